@@ -1,0 +1,398 @@
+Differential-delay tracker: specification
+=========================================
+
+The differential-delay tracker correlates the direct and the translated
+copy of up to 32 GPS C/A signals. The direct copy is the signal as the
+ground station receives it, and the translated copy is the same signal
+relayed through a vehicle's translator. For every satellite and every
+millisecond the chip reports the delay of the translated copy against the
+direct one (translator group delay plus path difference) and the Doppler
+of both. It is built in IHP SG13G2 with a 127.875 MHz core clock, which is
+125 times the C/A chip rate and exactly five times the 25.575 MS/s sample
+rate.
+
+The chip top ``ddt_chip`` holds the pad ring, the two capture front ends,
+the sequencer, the packet port and the measurement path. Four copies of one
+hardened correlator partition ``ddt_corr`` serve eight satellites each.
+Ports, registers and packets are given in the interface note.
+
+Levels and units
+----------------
+
+==============  ======================================================  =========
+Unit            Function                                                Level
+==============  ======================================================  =========
+ddt_capture     ADC capture, 512x16 buffer, pointers, overflow count    top (x2)
+ddt_sequencer   block pacing, slips, passes, broadcast, gate enables    top
+ddt_pkt_rx      packet-in capture, 16-entry FIFO, parser, CRC           top
+ddt_config      top registers, configuration bus, soft resets           top
+ddt_meas        record collection, measurement packets, 256x64 FIFO     top
+ddt_pkt_tx      packet framer, divided clocks, pad registers            top
+ddt_clock_ctrl  regional gates, test clock muxes                        top
+ddt_reset_ctrl  reset synchronizers, soft reset pulses                  top
+ddt_corr        partition: broadcast registers, engines, tracking       partition
+ddt_engine      four time-shared slots, NCOs, correlators, drain        partition
+ddt_nco         32-bit phase accumulator                                partition
+ddt_ca_gen      C/A G1 and G2 generator step                            partition
+ddt_epl         early, prompt and late correlators                      partition
+ddt_lag_bank    32-lag complex correlator bank and drain bank           partition
+ddt_track       seeds, lag powers, loops, records                       partition
+==============  ======================================================  =========
+
+``ENGINES`` in ``ddt_pkg`` sets the engines per partition (1 to 3,
+planned 2). The partition is instantiated without parameter overrides.
+SRAMs, clock gates, clock muxes, synchronizers and pads are behind the
+wrappers ``ddt_sram_*``, ``ddt_clock_gate``, ``ddt_clock_mux``,
+``ddt_sync``, ``ddt_reset_sync`` and ``ddt_pad_*``.
+
+Memories
+--------
+
+==========================================  ==================================  =====
+Use                                         Macro                               Count
+==========================================  ==================================  =====
+coherent lag sums, one per engine           RM_IHPSG13_2P_256x32_c2_bm_bist     8
+noncoherent lag powers, one per partition   RM_IHPSG13_1P_256x32_c2_bm_bist     4
+capture buffers                             RM_IHPSG13_2P_512x16_c2_bm_bist     2
+measurement FIFO                            RM_IHPSG13_1P_256x64_c2_bm_bist     1
+==========================================  ==================================  =====
+
+Every read is registered beside its macro before any logic, because the
+macros take 5.2 to 6.5 ns from clock to data at the slow corner. A wrapper
+therefore returns read data in the second cycle after the request. At
+ENGINES = 3 the noncoherent store needs 384 words and becomes
+RM_IHPSG13_1P_512x32_c2_bm_bist. A_DLY and B_DLY are tied high, and
+memories are disabled in scan shift.
+
+Clocks and modes
+----------------
+
+============== ========================== ============ ===============================
+SDC clock      Source                     Period (ns)  Domain
+============== ========================== ============ ===============================
+clk_core       pin clk_core               7.820        everything not below
+clk_adc_d      pin adc_d_clk              39.100       direct capture write side
+clk_adc_t      pin adc_t_clk              39.100       translated capture write side
+clk_pkt_in     pin pkt_in_clk             20.000       packet-in capture, FIFO write
+clk_pkt_out    clk_core / 4               31.280       forwarded on pkt_out_clk
+clk_pkt_out_q  clk_core / 4, one cycle on 31.280       packet-out data and frame
+============== ========================== ============ ===============================
+
+The ADC and packet-in clocks are asynchronous to the core. clk_pkt_out and
+clk_pkt_out_q come from a divider on the ungated core trunk, which runs
+whenever the core is out of reset.
+
+In the mode ``func`` every clock runs at its period. In ``shift``,
+test_mode and scan_en are 1, clk_core runs at 20 MHz, the clock muxes put
+the ADC and packet-in registers on clk_core, every clock gate is open
+through its test enable, and the memories are disabled. Reset
+synchronizers are bypassed when test_mode is 1.
+
+Block timing
+------------
+
+64 samples arrive every 320 core cycles. The sequencer replays each block
+to the engines four times, one pass for each engine slot. A pass is 64
+cycles with one sample of each stream per cycle, followed by at least 8
+idle cycles, so a block takes 288 cycles and the sequencer keeps up with an
+ADC up to 10% fast.
+
+Capture. Each front end registers the pins on its ADC clock, packs two
+samples into a 16-bit word (the earlier sample in bits 7:0) and writes the
+buffer, one word every second sample, at word address (sample / 2) mod
+512. The write pointer, a count of words with one wrap bit, crosses into
+the core domain in Gray code through two-flop synchronizers, and the read
+pointer crosses back. A word that would overwrite unread data is dropped
+and counted in the overflow count. A sample is readable in the core once
+the word that holds it has been written and its pointer has been
+synchronized.
+
+Start of a block. The sequencer keeps a read pointer in samples for each
+stream and the number of readable samples ``avail``. It starts a block when
+the previous block's four passes have been sent, the gate enables have been
+steady for two cycles, and:
+
+- the direct stream is not lost: every stream that is not lost has at
+  least 64 readable samples (paced by the direct stream);
+- only the direct stream is lost: the translated stream has 64 (paced by
+  the translated stream);
+- both are lost: 320 cycles have passed since the last block started
+  (paced by the timer).
+
+Slips. At the start of a block in which neither stream is lost, the
+sequencer compares ``avail_t - avail_d``. At 4 or more it drops one
+translated sample (the translated read pointer moves on by one) and sends
+slip +1 (``01``); at -4 or less it repeats one (the pointer moves back by
+one) and sends slip -1 (``11``). The threshold is 4 rather than 2 because
+samples become readable in pairs. The signed slip count goes into every
+measurement packet.
+
+Lost streams. A stream whose written sample count has not grown by 64 for
+640 core cycles is lost. While lost, its samples are broadcast as zero and
+its read pointer follows its write pointer, so its buffer stays empty. It
+is found again once 64 samples have arrived since it was marked lost. At
+the first block after that, the sequencer moves its read pointer, without
+a slip, so that its ``avail`` equals the other stream's (or, with the other
+stream lost, to 64). A capture soft reset marks its stream lost.
+
+Time offset. For every block in which neither stream is lost, the
+sequencer notes the core cycle at which the word holding each stream's
+last sample of the block became readable, takes five cycles off a word
+whose block-end sample is its first sample, and adds the translated time
+minus the direct time to a signed 32-bit sum.
+
+Block number. A 24-bit count of blocks started since the reset of the
+core, wrapping. Block 0 is the first block.
+
+Broadcast
+---------
+
+Broadcast latency is fixed at 3 core cycles from the capture-buffer read
+edge to every engine's sample register, within the budget of 4: the
+capture output register beside the macro (one copy per partition), then
+the partition's input register (one copy per engine), then the engine's
+input register. Half-word select and lost-stream zeroing sit between the
+capture output register and the partition port. Both streams take the same
+stages, so lag 0 means the same broadcast cycle for both. The fourth cycle
+of the budget is left for a repeater stage. Synthesis keeps the copies.
+
+Engine
+------
+
+An engine time-shares four slots. Each slot keeps its context in
+flip-flops and is worked on directly during its own pass, so no context is
+copied between passes. All arithmetic is two's complement and wraps unless
+saturation is stated.
+
+Carrier rotation. For each sample with carrier phase ``phi`` (32 bits), the
+index ``p = phi[31:29]`` selects ``C = COS[p]`` and ``S = SIN[p]`` with
+COS = (2, 1, -1, -2, -2, -1, 1, 2) and SIN = (1, 2, 2, 1, -1, -2, -2, -1).
+The rotated sample is ``ri = I*C + Q*S`` and ``rq = Q*C - I*S`` (7 bits
+signed). The phase then advances by the rate: ``phi += rate``.
+
+Code NCO and C/A generator. The code phase is a chip index (0 to 1022) and
+a 32-bit fraction. Each sample uses the current chip; then ``frac += rate``
+and a carry moves to the next chip: the previous chip takes the current
+one, the current chip takes the generator's output, the index counts up
+modulo 1023 and G1 and G2 step. A carry out of index 1022 is the code
+epoch. G1 has feedback from bits 3 and 10, G2 from bits 2, 3, 6, 8, 9 and
+10; both shift towards bit 10, and the generator's output is ``G1[10] xor
+G2[a] xor G2[b]`` with the tap pair (a, b) of the PRN from the GPS
+interface specification's table (PRN 1: 2 and 6, ... PRN 32: 4 and 9). Chip
+0 of every PRN starts from all ones in G1 and G2. Chip value 0 is +1 and 1
+is -1.
+
+Direct correlators. Prompt is the current chip. Early is the next chip
+when ``frac[31]`` is 1, else the current chip; late is the current chip
+when ``frac[31]`` is 1, else the previous chip. The noise chip is the
+generator's output with G2 taps 1 and 10, a code that no PRN of 1 to 32
+uses. It is taken from the held generator state, which is that of the
+next chip: ``G1[10] xor G2[1] xor G2[10]``. Each slot sums E, P, L and noise, I and Q, as 24-bit
+values over its direct interval, which never overflow at L <= 8.
+
+Translated path. The translated carrier advances by the direct carrier
+rate plus the slot's translated delta ``tca_delta``. The translated code
+NCO runs at the direct code rate. A 32-entry history ``h`` holds the
+translated prompt chip of the last 32 replica steps, ``h[0]`` the newest.
+Each sample shifts the current chip into ``h`` before the sums. Lag ``k``
+adds ``h[k] * (ri, rq)`` into its I and Q sums (13 bits signed over one
+pass). The translated noise sum, 24 bits, uses the noise chip of the
+translated generator's held state. The rotated sample is registered in four kept
+copies, each beside 16 of the 64 lag sums.
+
+Replica steps. A sample normally takes one replica step: the current
+translated chip is shifted into ``h``, the sums are formed, and then the
+translated carrier and code NCO advance once. At the first sample of a
+pass an adjustment ``a`` from -1 to 1 changes that. With a = 1, the current
+chip is first shifted into ``h`` and both NCOs advance once, and then the
+normal step follows. With a = -1, a copy of ``h[0]`` is shifted in instead
+of the current chip, and neither NCO advances after the sums. ``a`` is the
+block's slip (+1 for a dropped sample, -1 for a repeated one) when there
+is one, else the pending window move of the delay-locked loop. A window
+move that meets a slip waits for the next block. The window offset W
+counts -a over all adjustments, so W rises when the replica is held back,
+and the slot's slip count adds the slips.
+
+Drain. At the end of each pass the 64 lag sums move to a drain bank, and
+during the next 72 cycles they are added into the engine's 256x32 SRAM,
+each word ``{I[15:0], Q[15:0]}`` with saturation to 16 bits. The word
+address is ``{bank, slot[1:0], lag[4:0]}``. On the first pass of a lag
+interval the drain writes without adding, which clears the bank. Port A
+reads for the drain in the first 32 cycles of the 72-cycle frame after each
+pass and for the tracking unit in the other 40; port B only writes, for the
+drain.
+
+Intervals. The direct interval of a slot ends at the end of its pass in
+the block in which the L-th direct code epoch since the interval began
+occurred. The lag interval ends likewise on the translated epochs, so lag
+sums do not straddle translated data-bit edges. At the end of a direct
+interval the engine hands the E, P, L and noise sums to the tracking unit
+and clears them. At the end of a lag interval, once its last drain is
+written, the bank flips and the engine hands the tracking unit the bank,
+the block number, W, the slip count, both code phases (taken at the end of
+that pass), both carrier rates and the translated noise sums.
+
+Slot states. A slot whose PRN is 0 is idle: its NCOs hold, nothing
+accumulates, and it makes no record. A seed load (interface note) sets the
+context: carrier phases and rates from the seeds, ``tca_delta`` =
+TCA_OFFSET, both code states, W, and zero for the slip count, the sums,
+``h`` and the epoch counts. Its first direct and lag intervals begin with
+the pass in which it loads.
+
+Tracking unit
+-------------
+
+One tracking unit per partition holds the seeds, forms lag powers, runs the
+loops and writes the records. One shared pipelined 18 x 18 multiplier
+serves squares and gains. ``sat16`` saturates to -32768..32767, and
+``>>>`` is an arithmetic shift.
+
+Direct loops, at each direct interval end with sums E, P, L (I and Q):
+
+- ``x16 = sat16(x >>> DSHIFT)`` for each of the six sums;
+- ``Epow = EI16^2 + EQ16^2`` and ``Lpow = LI16^2 + LQ16^2`` (unsigned 32,
+  saturating), and ``dcode = sat18((Epow - Lpow) >>> 14)``;
+- ``dcar = PQ16`` when ``PI16 >= 0``, else ``-PQ16`` (Costas, decision
+  directed);
+- ``freq += (ki * dcar) >>> 4``, then ``dca_rate = DCA_RATE seed + freq +
+  ((kp * dcar) >>> 4)``;
+- ``dco_rate = DCO_RATE seed + ((kc * dcode) >>> 4)``.
+
+Products are of an 18-bit signed operand and the 16-bit unsigned gain, and
+sums are 32-bit and wrap. With loops off (LOOP bit 16 at 0) no rate, ``tca_delta`` or window
+changes, and ``freq`` and ``trim`` stay 0. After a restart ``freq``,
+``trim``, the previous peak I and Q and the noncoherent count are 0.
+
+Lag powers, at each lag interval end: for each lag k the word's ``I`` and
+``Q`` give ``pow = (I^2 + Q^2) >> 6`` (unsigned), which is added into the
+noncoherent word for the slot and lag, or written without adding on the
+first interval of a noncoherent set. The noncoherent count is at most 64,
+so the 32-bit word cannot overflow.
+
+After the adds, over the noncoherent powers ``P[0..31]``:
+
+- the peak lag ``k*`` is the first index of the largest power;
+- fine delay: with ``k*`` at 0 or 31, or ``den = 2*(2*P[k*] - P[k*-1] -
+  P[k*+1])`` equal to 0, it is 0; otherwise ``trunc((P[k*+1] - P[k*-1]) *
+  128 / den)``, rounded toward zero, which lies in -64..64;
+- translated noise power ``(NI16^2 + NQ16^2) >> 6`` with ``N16 =
+  sat16(N)``, saturated to 16 bits in the record;
+- frequency loop: ``cross = sat18((Ip*Qc - Qp*Ic) >>> 14)`` from the peak
+  lag's coherent I and Q of this interval (c) and of the slot's previous
+  lag interval (p, zero after a restart); ``trim += (kf * cross) >>> 4``
+  and ``tca_delta = TCA_OFFSET + trim``;
+- when the set has N intervals, the delay-locked loop sets a pending window
+  move a = +1 for ``k* < 16`` and a = -1 for ``k* > 16`` (the window moves
+  toward the peak, lag 16 being its centre), and the next interval starts a
+  new set.
+
+Record powers: the direct prompt power ``PI16^2 + PQ16^2`` (saturating
+32 bits) and the direct noise power ``(DNI16^2 + DNQ16^2) >> 6`` (saturated
+to 16 bits, with ``DN16 = sat16(DN >>> DSHIFT)``) are kept from the latest
+direct interval. Each lag interval end gives one record (interface note).
+
+Update timing. The loops apply their results at fixed blocks, so that the
+results depend on the samples alone and not on the tracking unit's
+latency. New direct and code rates from an interval that ended in block b
+first act in the slot's pass of block b + 1. ``tca_delta`` and the window
+move from a lag interval that ended in block b first act in block b + 8.
+The tracking unit must deliver them in time, and an assertion fails if it
+does not.
+
+Clock gating
+------------
+
+A trunk runs from the clock pad at the southwest corner to seven regional
+gates: one at each partition entry, and one each for the capture,
+packet and measurement regions. Behind each partition entry is a gate for
+every engine; the tracking unit is behind the partition gate only.
+
+Gate enables come from the sequencer's gate-enable registers, which are
+ordinary leaves on an ungated branch, each placed beside its gate. eng_en
+runs from a sequencer register beside the partition's port corner
+straight to the engine gates. The rules:
+
+- an engine gate is on while one of its slots is enabled in SLOT_ENABLE,
+  and stays on after that until its partition's busy is low;
+- a partition gate is on while one of its engine gates is on, while busy
+  is high, and from 3 cycles before until 2 cycles after each
+  configuration write to it;
+- the capture, packet and measurement gates are on out of reset;
+- every gate is on while the reset of the logic behind it is active, and
+  in scan shift.
+
+A gate that turns on for a slot does so at least two cycles before the
+first pass that needs it.
+
+Resets
+------
+
+rst_n asserts asynchronously and is released through a reset synchronizer
+in each domain (core, direct ADC, translated ADC, packet in). Soft resets
+from the SOFT_RESET register reset each capture front end, the correlator
+array and the measurement path alone; their lengths are in the interface
+note and cover the synchronizer, the gate enable, the gate and the
+partition's reset register. A port never accepts a transfer while the logic
+behind it is in reset.
+
+Scan
+----
+
+Full scan with 8 chains at the chip. Each partition has two chains and the
+scan ports in its RTL. Chip chain c is a top segment followed by chain
+c mod 2 of partition c / 2, with a lockup latch at every level and domain
+boundary. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The partitions sit in the four quadrants around a cross-shaped top region:
+a horizontal band through the middle and a vertical stem to the north and
+south edges. One partition layout is placed as R0 (northwest), MY
+(northeast), MX (southwest) and R180 (southeast), so that its ports, at one
+corner, all face the centre. The band holds, west to east, the direct
+capture and its SRAM, the translated capture SRAM, the sequencer and gates
+at the centre, and the measurement assembler and its FIFO. Inside a
+partition (R0, ports at the southeast corner) engine 0's SRAM lies along
+the north edge as R0 and engine 1's along the south edge as MX, pins
+inward, each lag bank in front of its SRAM, the noncoherent SRAM beside
+engine 0's, and the tracking unit between the engines towards the port
+corner. No macro is turned by 90 degrees.
+
+============  =======================================================
+Edge          Signal pads
+============  =======================================================
+west          adc_d_clk, adc_d_data[7:0], clk_core at the south end
+south         adc_t_clk, adc_t_data[7:0]
+north         pkt_in_clk, pkt_in_data, pkt_in_frame, pkt_out_clk, pkt_out_data, pkt_out_frame
+east          rst_n, test_mode, scan_en, scan_in[7:0], scan_out[7:0]
+============  =======================================================
+
+Power
+-----
+
+Partitions have Metal1 rails tied by via stacks to a vertical TopMetal1
+grid, which forms the block pins, and horizontal Metal5 straps across the
+SRAMs' vertical Metal4 supply pins. The top has a core ring and a TopMetal1
+and TopMetal2 grid fed from the supply pads, and joins the partitions from
+TopMetal2. The static IR-drop limit of 3% per rail is shared as 1% inside a
+partition and 2% at the top.
+
+Targets
+-------
+
+======================================================  =====================
+Target                                                  Value
+======================================================  =====================
+core clock, slow corner (1.08 V, 125 C, 5% OCV)         7.820 ns
+setup and hold uncertainty                              250 ps, 50 ps
+insertion delay, core pad to any flop                   at most 5.9 ns
+skew within a partition, across the core domain         0.5 ns, 0.8 ns
+trunk arrival at the four partition-entry gates         within 150 ps
+broadcast, capture-buffer read to every engine          at most 4 cycles
+regional and engine gate enables                        one cycle
+utilization, partitions and top                         64%, 62%
+plain channels                                          at most 40 um
+static IR drop per rail                                 3%
+reports with 32 slots busy                              32 per millisecond
+======================================================  =====================

@@ -1,0 +1,12 @@
+// Input pad.
+module ddt_pad_in (
+  inout  wire  pad,
+  output logic core
+);
+
+  sg13g2_IOPadIn u_cell (
+    .pad (pad),
+    .p2c (core)
+  );
+
+endmodule
