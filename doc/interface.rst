@@ -216,8 +216,10 @@ which res_valid is high and res_ready was high in the cycle before. Once
 the first beat has moved, the other four follow in the next four cycles,
 whatever res_ready does, and the last has res_last high. After res_last the
 partition keeps res_valid low for at least two cycles. ddt_meas raises
-res_ready only when it sees res_first and has room for a whole record,
-and lowers it in the cycle after the last beat has moved. After its own
+res_ready when it sees res_first, grants one partition at a time in turn,
+and lowers res_ready in the cycle after the last beat has moved. A record
+that finds no room for its packet in the FIFO is still taken, and is then
+dropped and counted. After its own
 reset, ddt_meas discards beats until a first beat.
 
 Result record
