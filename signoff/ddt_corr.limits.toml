@@ -1,0 +1,24 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 46000
+
+[limits]
+ir_drop_pct = 1.0    # 3% per rail, shared with 2% at the top
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# CLOCKS
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 7.82
+uncertainty_ns = [0.05, 0.25]

@@ -1,0 +1,70 @@
+include = "signoff/ddt_corr.limits.toml"
+design = "designs/ddt_corr.json"
+
+[files]
+synth = "build/ddt_corr/ddt_corr_synth.v"
+def = "build/ddt_corr/final/ddt_corr.def"
+gds = "build/ddt_corr/final/ddt_corr.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ddt_corr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ddt_corr_shift.sdc"]
+
+# PORT BUDGETS
+# The partition's share of each top-to-partition path; the derivation is in the
+# partition budget note.
+
+[[timing.port]]
+name = "*"
+input_ns = [0.2, 1.5]
+output_ns = [0.0, 4.7]
+driver = "sg13g2_buf_4"
+load_ff = 20
+against = "mean"
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.2, 2.0]
+
+[[timing.port]]
+name = "bc_*"
+input_ns = [0.2, 4.7]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.2, 4.7]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.2, 4.7]
+
+[[timing.port]]
+name = "res_ready"
+input_ns = [0.2, 4.7]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.2, 4.7]
+optional = true
+
+# MACROS
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in the layout; the RTL ties scan_out to 0"
