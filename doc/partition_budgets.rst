@@ -1,0 +1,154 @@
+Partition budgets and floorplan
+===============================
+
+The correlator partition ``ddt_corr`` is hardened once and placed four
+times at the top, so its port timing is fixed by budgets that both levels
+keep. Every port but ``eng_en`` is registered inside the partition. Port
+delays count from the mean clock arrival at the partition's registers, so
+a budget means the same before and after the clock tree is built.
+
+Port budgets
+------------
+
+The core clock has a period of 7.82 ns at the slow corner, with 0.25 ns of
+setup uncertainty, 0.05 ns of hold uncertainty and 5% early and late
+derates on cells and nets. The same budgets hold in the shift mode, whose
+50 ns period leaves them far from binding.
+
+=================================================  =========  =========  ==================
+Ports                                              Max (ns)   Min (ns)   Counted from
+=================================================  =========  =========  ==================
+``bc_*``, ``cfg_*``, ``rst_n``, ``res_ready``      4.70       0.20       rising edge
+``scan_en``                                        4.70       0.20       rising edge
+``eng_en[*]``                                      1.50       0.20       rising edge
+``scan_in[*]``                                     2.00       0.20       falling edge
+``res_*``, ``busy``, ``scan_out[*]`` (outputs)     4.70       0.00       rising edge
+=================================================  =========  =========  ==================
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs carry 20 fF, which stands
+for the first buffer of the top.
+
+Registered inputs
+~~~~~~~~~~~~~~~~~
+
+The broadcast and the configuration bus come from top registers one cycle
+away (the capture output register beside the capture buffer, and the
+configuration registers). The path from the top register to the
+partition's input register then crosses the band and the port corner in
+one cycle. We give the top 60% of the period (4.70 ns), because its part
+holds the long wire. It covers:
+
+- the top register's clock-to-output, 0.33 ns at the slow corner as
+  measured on the partition's own output registers,
+- the half-word select and lost-stream zeroing after the capture output
+  register,
+- the skew between the top's leaves and the partition's mean arrival,
+  up to 0.8 ns by the core's skew target,
+- buffered wire from the band to the farthest partition's port corner.
+
+The partition keeps 7.82 - 0.25 - 4.70 = 2.87 ns from the port to the
+input register, less that register's setup (0.34 ns for a scan flop at the
+slow corner). That is ample for a port buffer and the wire from the corner
+to the per-engine copies of the input register.
+
+The least input delay, 0.20 ns, lies below the clock-to-output of a
+register at the fast corner (0.23 ns), so the top can meet it without hold
+buffers of its own. The partition then pads its own input paths for hold.
+
+Engine gate enables
+~~~~~~~~~~~~~~~~~~~
+
+``eng_en`` runs from a sequencer register placed beside the partition's
+port corner straight to the engine gates, with only wire between. Its
+budget of 1.50 ns covers that register's clock-to-output (0.33 ns), a short
+wire and the skew between a top leaf and the partition's mean arrival.
+
+Inside the partition the gate's clock pin is early on the tree, ahead of
+the leaves by the gated branch's own delay. After the tree of the first
+placement (build/ddt_corr, placement parasitics, slow corner only) the mean
+leaf arrival was 1.97 ns and an engine gate's clock pin 0.58 ns, so the
+gate is 1.4 ns early. The enable
+therefore keeps about 7.82 - 0.25 - 1.50 - 1.4 - 0.22 = 4.45 ns for the wire
+from the corner to the gate and the gate's setup (0.22 ns for
+``sg13g2_slgcp_1``).
+
+Outputs and scan
+~~~~~~~~~~~~~~~~
+
+Result beats leave from output registers to ``ddt_meas`` at the east end
+of the band. As for the inputs, the top takes 4.70 ns for the wire and its
+own register, and the partition keeps 2.87 ns from the mean arrival for
+clock-to-output and the wire to the corner. The least output delay of 0
+leaves the hold check to the top's own register.
+
+``scan_in`` comes from the top's lockup latch, which opens on the falling
+edge, so its delay counts from that edge. ``scan_en`` is a plain input on
+the same budget as the registered inputs. It is left free in the
+functional constraints so that scan paths are timed and repaired for hold
+in the flow, and held at 1 in the shift mode.
+
+Outline
+-------
+
+The outline follows from the cell area at synthesis of the full partition
+RTL at ENGINES = 2. The first synthesis gave 85,652 cells, 16,702 of them
+flip-flops, and 1,457,589 um2 of standard cells besides the three memories.
+The outline was sized from it. The RTL changed while the layout was set up,
+and the synthesis that the placed layout comes from (netlist
+build/ddt_corr/ddt_corr_synth.v) gave 85,379 cells, 16,707 flip-flops and
+1,459,744 um2, which the table below uses.
+
+=========================================================  ================
+Item                                                       Area (um2)
+=========================================================  ================
+standard cells at synthesis                                1,459,744
+scan swap (16,707 flops, 14.5 um2 each)                    242,505
+clock tree and repair, 17% of the above                    289,382
+engine stores, 2 x RM_IHPSG13_2P_256x32 (702.83 x 136.97)  192,533
+noncoherent store, RM_IHPSG13_1P_256x32 (416.64 x 118.78)  49,488
+core at 64% utilization                                    3,490,083
+=========================================================  ================
+
+We keep the aspect ratio of the first estimate (1.16 by 1.03 mm) and round
+to the site grid (0.48 by 3.78 um): the core is 4128 sites by 466 rows,
+1981.44 by 1761.48 um (3,490,267 um2, just above the 3,490,083 needed),
+with a margin of 4.80 um at the sides and 3.78 um at top and bottom, so
+the die is 1991.04 by 1769.04 um. Utilization counts standard cells with
+tree and repair buffers (fill, tap and decap left out) plus macros, over
+the core.
+
+This outline is three times the first estimate of a 1.2 mm2 core, because
+the synthesized partition has 3.7 times the cells of that estimate (85,379
+against 23,000). The tracking unit alone holds 7,483 of the flip-flops, and
+each engine 4,541. The placed layout of that netlist measures 58.2% by this
+definition, before the clock tree.
+
+Macros, keep-outs and pins
+--------------------------
+
+- Engine 0's store lies in the northwest corner as R0 and engine 1's in
+  the southwest corner as MX, both flush with the core edge, so that their
+  pins on the bottom edge face inward. The noncoherent store lies in the
+  northeast corner as R0. No macro is turned by 90 degrees.
+- Cells keep 12 um clear of a macro's pin edge, for the Metal2 pins, and
+  4 um elsewhere. Rows stop 4 um from every macro, where the memory grid's
+  halo begins.
+- Inputs take the south edge within 320 um of the southeast corner, and
+  outputs the east edge within 320 um of it, both starting 8 um from the
+  corner.
+- The supply grid has Metal1 rails and 4 um TopMetal1 straps at a 60 um
+  pitch, joined by via stacks. The TopMetal1 straps are the block's supply
+  pins. Over each memory, 2.6 um Metal5 straps at a 16 um pitch cross its
+  Metal4 pins (VDD!, VDDARRAY! and VSS!) and join the TopMetal1 straps.
+- Signals route on Metal2 to Metal5, with Metal1 inside the cells and
+  rails.
+
+Scan
+----
+
+Every flip-flop is swapped for its scan twin after the floorplan. After
+the first global placement the flops are stitched into two chains of
+equal length. Each chain takes the flops of one sector around the port
+corner, runs outward through half of it and back through the other, so
+that ``scan_in`` and ``scan_out`` both stay at the corner. The first
+placement gave chains of 8,354 and 8,353 flops.

@@ -1,0 +1,55 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = ddt_corr
+export DESIGN_NICKNAME = ddt_corr
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/ddt_corr/ddt_corr_synth.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ddt_corr_func.sdc
+export PARTITION_SDC = $(SDC_FILE)
+
+# MEMORIES
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export LAG_STORE = RM_IHPSG13_2P_256x32_c2_bm_bist
+export POWER_STORE = RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(LAG_STORE).lef $(SRAM_DIR)/lef/$(POWER_STORE).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(LAG_STORE).gds $(SRAM_DIR)/gds/$(POWER_STORE).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(LAG_STORE)_slow_1p08V_125C.lib \
+	$(SRAM_DIR)/lib/$(POWER_STORE)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(LAG_STORE)_fast_1p32V_m55C.lib \
+	$(SRAM_DIR)/lib/$(POWER_STORE)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(LAG_STORE)_typ_1p20V_25C.lib \
+	$(SRAM_DIR)/lib/$(POWER_STORE)_typ_1p20V_25C.lib
+
+# CORNERS
+export CORNERS = slow fast
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# FLOORPLAN
+# Die and core are on the site grid (0.48 x 3.78 um); the derivation of the
+# outline is in the partition budgets note.
+export DIE_AREA = 0 0 1991.04 1769.04
+export CORE_AREA = 4.80 3.78 1986.24 1765.26
+export DONT_USE_CELLS = sg13g2_IOPad*
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/ddt_corr/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/ddt_corr/macros.tcl
+export MACRO_PLACE_HALO = 4 4
+export PDN_TCL = $(PROJECT_ROOT)/flow/ddt_corr/pdn.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/ddt_corr/rows.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/ddt_corr/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/ddt_corr/pins.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/ddt_corr/cts.tcl
