@@ -2,20 +2,19 @@
 module ddt_chip
   import ddt_pkg::*;
 (
-  // Input pins are inout, as the bidirectional terminals of their pad cells.
-  inout  wire       clk_core,
-  inout  wire       rst_n,
-  inout  wire       test_mode,
-  inout  wire       scan_en,
-  inout  wire [7:0] scan_in,
+  input  wire       clk_core,
+  input  wire       rst_n,
+  input  wire       test_mode,
+  input  wire       scan_en,
+  input  wire [7:0] scan_in,
   output wire [7:0] scan_out,
-  inout  wire       adc_d_clk,
-  inout  wire [7:0] adc_d_data,
-  inout  wire       adc_t_clk,
-  inout  wire [7:0] adc_t_data,
-  inout  wire       pkt_in_clk,
-  inout  wire       pkt_in_frame,
-  inout  wire [7:0] pkt_in_data,
+  input  wire       adc_d_clk,
+  input  wire [7:0] adc_d_data,
+  input  wire       adc_t_clk,
+  input  wire [7:0] adc_t_data,
+  input  wire       pkt_in_clk,
+  input  wire       pkt_in_frame,
+  input  wire [7:0] pkt_in_data,
   output wire       pkt_out_clk,
   output wire       pkt_out_frame,
   output wire [7:0] pkt_out_data

@@ -7,9 +7,11 @@ package ddt_pkg;
   localparam int SLOTS = SLOTS_PER_ENGINE * ENGINES; // slots per partition
   localparam int CORRS = 4;
   localparam int CHIP_SLOTS = CORRS * SLOTS;
-  localparam int SLOT_BITS = (SLOTS > 4) ? 3 : 2;   // local slot number width
-  localparam int NC_WORDS = SLOTS * 32;
+  localparam int SLOT_BITS = (SLOTS > 8) ? 4 : ((SLOTS > 4) ? 3 : 2);  // local slot number width
+  localparam int NC_WORDS = SLOTS * 32;             // noncoherent powers in the partition store
   localparam int NC_ADDR_BITS = (NC_WORDS > 256) ? 9 : 8;
+  localparam int STORE_WORDS = 2 * NC_WORDS;         // and 32 words of slot state a slot
+  localparam int STORE_ADDR_BITS = (STORE_WORDS > 512) ? 10 : ((STORE_WORDS > 256) ? 9 : 8);
 
   // BLOCK TIMING
   localparam int BLOCK_SAMPLES = 64;

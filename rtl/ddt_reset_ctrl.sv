@@ -38,14 +38,12 @@ module ddt_reset_ctrl
   ddt_reset_sync u_sync_core (
     .clk       (clk_core),
     .rst_n_in  (rst_n_pin),
-    .test_mode (test_mode),
     .rst_n_out (core_rst_n)
   );
 
   ddt_reset_sync u_sync_pkt_in (
     .clk       (clk_pkt_in),
     .rst_n_in  (rst_n_pin),
-    .test_mode (test_mode),
     .rst_n_out (pkt_in_rst_n)
   );
 
@@ -87,14 +85,12 @@ module ddt_reset_ctrl
   ddt_reset_sync u_sync_adc_d (
     .clk       (clk_adc_d),
     .rst_n_in  (adc_d_rst_in),
-    .test_mode (test_mode),
     .rst_n_out (adc_d_rst_n)
   );
 
   ddt_reset_sync u_sync_adc_t (
     .clk       (clk_adc_t),
     .rst_n_in  (adc_t_rst_in),
-    .test_mode (test_mode),
     .rst_n_out (adc_t_rst_n)
   );
 

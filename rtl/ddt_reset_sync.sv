@@ -2,24 +2,20 @@
 module ddt_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
-  input  logic test_mode,
   output logic rst_n_out
 );
 
   logic stage1;
-  logic stage2;
 
+  // Both stages stay off the scan chains; with the pin high they hold 1 in shift.
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
+      stage1    <= 1'b0;
+      rst_n_out <= 1'b0;
     end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
+      stage1    <= 1'b1;
+      rst_n_out <= stage1;
     end
   end
-
-  // Scan drives the reset straight from the pin, so shift is never held in reset.
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
 
 endmodule

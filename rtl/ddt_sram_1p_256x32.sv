@@ -1,4 +1,4 @@
-// Single-port 256x32 store with a registered read port, for the noncoherent lag powers.
+// Single-port 256x32 partition store with a registered read port, at one engine a partition.
 module ddt_sram_1p_256x32 (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,4 +1,4 @@
-// Single-port 512x32 store with a registered read port, for the noncoherent lag powers at three engines a partition.
+// Single-port 512x32 partition store with a registered read port.
 module ddt_sram_1p_512x32 (
   input  logic        clk,
   input  logic        rst_n,
