@@ -52,16 +52,21 @@ Memories
 Use                                         Macro                               Count
 ==========================================  ==================================  =====
 coherent lag sums, one per engine           RM_IHPSG13_2P_256x32_c2_bm_bist     8
-noncoherent lag powers, one per partition   RM_IHPSG13_1P_256x32_c2_bm_bist     4
+partition store, one per partition          RM_IHPSG13_1P_512x32_c2_bm_bist     4
 capture buffers                             RM_IHPSG13_2P_512x16_c2_bm_bist     2
 measurement FIFO                            RM_IHPSG13_1P_256x64_c2_bm_bist     1
 ==========================================  ==================================  =====
 
 Every read is registered beside its macro before any logic, because the
 macros take 5.2 to 6.5 ns from clock to data at the slow corner. A wrapper
-therefore returns read data in the second cycle after the request. At
-ENGINES = 3 the noncoherent store needs 384 words and becomes
-RM_IHPSG13_1P_512x32_c2_bm_bist. A_DLY and B_DLY are tied high, and
+therefore returns read data in the second cycle after the request.
+
+The partition store holds the noncoherent lag powers (256 words at ENGINES
+= 2) and, above them, each slot's seed set, loop state and record copy. In
+flip-flops these would take about 6,500 bits a partition, several times the
+macro's area with their multiplexers. The store is
+RM_IHPSG13_1P_256x32_c2_bm_bist at ENGINES = 1 and
+RM_IHPSG13_1P_1024x32_c2_bm_bist at ENGINES = 3. A_DLY and B_DLY are tied high, and
 memories are disabled in scan shift.
 
 Clocks and modes

@@ -25,20 +25,18 @@ Port                    Dir   Function
 ======================  ====  ============================================================
 clk, rst_n, test_mode   in    engine clock behind its gate, partition reset, scan mode
 bc_*                    in    the engine's copy of the registered broadcast; the engine
-                              registers it once more in its input register
-prn[3:0][5:0]           out   PRN of each slot's context (0 idle)
-seed_pending[3:0]       in    slot s has a committed seed set
-seed_*[3:0]             in    the seed registers of the four slots, as in the interface
-                              note (prn, dca_rate, dca_phase, dco_rate, dco_frac,
-                              dco_state, tca_offset, tca_phase, tco_frac, tco_state,
-                              window, start_block)
-seed_taken[3:0]         out   one-cycle pulse: slot s loaded its seeds at this pass start
-dir_end[3:0]            out   one-cycle pulse: slot s's direct interval ended with the
-                              pass that just finished
-lag_end[3:0]            out   one-cycle pulse: slot s's lag interval ended and its last
-                              drain is written; the bank has flipped
-ctx_sel[1:0]            in    slot whose context the ctx_* outputs show
-ctx_block[23:0]         out   block of that slot's latest pass
+                              registers it once more in its input register (in_valid,
+                              in_slot, in_first, in_last, in_slip, in_block, in_direct,
+                              in_translated)
+loop_len[3:0]           in    L - 1 from the LOOP register
+pass_done               out   one-cycle pulse after every pass; ctx_* then show that
+                              pass's slot until the next pass_done
+dir_end                 out   with pass_done: the pass ended the slot's direct interval
+lag_end                 out   one-cycle pulse, later than pass_done and before the next
+                              one: the slot's lag interval ended and its last drain is
+                              written; the bank has flipped
+ctx_slot[1:0]           out   slot of the latest pass
+ctx_block[23:0]         out   block of that pass
 ctx_e_i ... ctx_n_q     out   E, P, L and direct noise sums, 24 bits each
 ctx_tn_i, ctx_tn_q      out   translated noise sums, 24 bits
 ctx_bank                out   bank that holds the finished lag sums
@@ -48,11 +46,19 @@ ctx_dcode[31:0]         out   direct code phase, record format
 ctx_tcode[31:0]         out   translated code phase, record format
 ctx_dca_rate[31:0]      out   direct carrier rate in use
 ctx_tca_rate[31:0]      out   translated carrier rate in use (dca_rate + tca_delta)
-wr_valid, wr_slot[1:0]  in    direct update: dca_rate and dco_rate take wr_dca_rate and
-wr_dca_rate, wr_dco_rate      wr_dco_rate at once
+wr_valid                in    write one field of slot ctx_slot's context
+wr_field[3:0]           in    field, numbered as the seed registers 0 to 10 (0 PRN,
+                              1 DCA_RATE, 2 DCA_PHASE, 3 DCO_RATE, 4 DCO_FRAC,
+                              5 DCO_STATE, 6 tca_delta, 7 TCA_PHASE, 8 TCO_FRAC,
+                              9 TCO_STATE, 10 W)
+wr_data[31:0]           in    the field's value, in the seed register's format
+restart                 in    slot ctx_slot restarts at the start of its next pass: sums,
+                              h, epoch counts and slip count go to 0, its next lag
+                              interval clears its bank, and a pending lag update is
+                              dropped
 upd_valid, upd_slot     in    lag update for a later block: tca_delta and a window move
 upd_tca_delta[31:0]           (01 a = +1, 11 a = -1, 00 none) that first act in the
-upd_move[1:0]                 slot's pass of block upd_block
+upd_move[1:0]                 slot's pass of block upd_block; any slot, any time
 upd_block[23:0]
 trk_grant               out   the tracking unit may use port A in this cycle
 trk_rd_en               in    read request, only while trk_grant is high
@@ -61,24 +67,39 @@ trk_rd_data[31:0]       out   valid in the second cycle after trk_rd_en
 busy                    out   a drain or a pending event is not done
 ======================  ====  ============================================================
 
-A slot's context does not change between the end of its pass and the start
-of its next pass, which is at least 224 cycles later. The sums of a
-finished interval are cleared at the first sample of the next pass, not at
-the end of the interval. The tracking unit reads ctx_* for a dir_end or
-lag_end event, and writes a direct update, only in that window, and an
-engine assertion fails otherwise. A direct update from an interval that
-ended in block b is written before the slot's pass in block b + 1 starts,
-so it acts from block b + 1. A seed load
-discards the slot's pending lag update, and a direct or lag update in the
-cycle of seed_taken is ignored for that slot.
+The four slot contexts rotate through fixed register positions, so the
+working slot's context needs no multiplexer: the slot in its pass sits in
+the working position, and at each pass end the contexts move on by one.
+The slot whose pass ended last sits in a fixed position until the next
+pass_done, and that is the only context that ctx_* show and wr_* and
+restart change. Both engines of a partition see the same broadcast, so
+their pass_done pulses come together. The tracking unit does every ctx
+read, every wr_* write and restart for a pass between its pass_done and the
+next (at least 72 cycles), and an engine assertion fails otherwise.
 
-ddt_track holds the seed registers and the loop registers, takes the
-configuration writes, arbitrates the two engines' events, reads the lag
-sums through trk_rd, owns the noncoherent SRAM, runs the loops on one
-shared multiplier, and sends the records. Its per-slot state is the loop
-state (freq, trim, dco base, previous peak I and Q, noncoherent count), the
-direct prompt and noise powers of the latest direct interval, and a copy of
-the record fields taken at lag_end.
+Seed loads. The tracking unit keeps the seed sets. When the pass that just
+ended for slot s was in block b, and slot s has a pending set whose start
+block is b + 1 or earlier (by the modular rule), the tracking unit writes
+the set's fields 0 to 10 with wr_* (tca_delta takes TCA_OFFSET) and pulses
+restart in that window. This is the load of the interface note, at the
+start of slot s's pass in block b + 1. A slot whose set loads in this way
+gets no direct update and no record for the pass that just ended.
+
+Direct updates. At dir_end the tracking unit computes the new DCA_RATE and
+DCO_RATE and writes fields 1 and 3 in the same window, so they act from
+block b + 1.
+
+ddt_track holds the loop registers, takes the configuration writes,
+arbitrates the two engines' events, reads the lag sums through trk_rd,
+owns the partition's single-port store, runs the loops on one shared
+multiplier, and sends the records. The store is RM_IHPSG13_1P_512x32 at
+ENGINES = 2 (256x32 at ENGINES = 1, 1024x32 at ENGINES = 3). Its lower part
+holds the noncoherent powers (32 words a slot); above them each slot has 32
+words for its seed set, its loop state (freq, trim, dco base, previous peak
+I and Q, noncoherent count, the direct prompt and noise powers of the latest
+direct interval) and the copy of its record fields taken at lag_end. In
+flip-flops the tracking unit keeps only each slot's pending flag and start
+block, one record being sent, and its working registers.
 
 Inside the top
 --------------

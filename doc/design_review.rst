@@ -1,0 +1,209 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had taken no
+part in it and had only the requirements and the plan. They worked
+concrete cases through it and recomputed its budgets, and reported faults
+that they could show. A second round of cases, found by reading the plan
+and the requirements, followed. Each row below gives the failing case, the
+fix now in the specification, and the test or run that covers it. Bench
+runs are named by their ``+test`` value (testbench note); RTL assertions by
+their unit and message. A row whose cover is not built yet says so.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The capture buffer's clock-to-data (6.4 to 6.5 ns, 6.7 ns derated)
+       leaves about 0.5 ns for select, zeroing and 1 mm of wire to the
+       centre broadcast register; slack -0.16 to -0.45 ns.
+     - high
+     - Every SRAM read is registered beside its macro. Broadcast takes 3
+       cycles from the read edge (capture output register per partition,
+       partition input register per engine, engine input register).
+     - Placed slow-corner timing of both levels (runs/); the ddt_chip
+       assertion "broadcast latency" in every bench run. Signed-off timing
+       of every SRAM read path: not run yet.
+   * - 2
+     - Engine SRAM port A has two users in cycles 216 to 241 of a block, and
+       nothing clears a finished bank, so interval k+2 adds onto k.
+     - high
+     - The first pass of an interval writes without adding. Port A serves
+       the drain in the first 32 cycles of each 72-cycle frame and the
+       tracking unit in the other 40.
+     - ddt_engine assertion "port A has two requesters"; records compared
+       bit for bit with the model over several intervals in workload and
+       track.
+   * - 3
+     - Translated sums straddle translated data-bit edges: at 0.5 ms of
+       differential delay every lag sum cancels at a bit transition.
+     - medium
+     - The lag interval ends at the block boundary after the translated
+       replica's own epoch.
+     - track: PRN 28 at 0.5 ms delay with a data-bit edge, records compared
+       with the model.
+   * - 4
+     - No lag of the 32-sample window measures noise; the farthest lag still
+       holds 13% of the peak power, so noise reads 7 dB high.
+     - medium
+     - One noise correlator per path on a code that no PRN uses (G2 taps 1
+       and 10).
+     - track: satellites at two signal levels, noise powers compared with
+       the model.
+   * - 5
+     - The 32-bit noncoherent word saturates after two full-scale intervals;
+       at ENGINES = 3 a partition needs 384 words.
+     - medium
+     - Noncoherent count at most 64, each power shifted right by 6. The
+       store grows with ENGINES.
+     - strong: full-scale satellites at a noncoherent count of 4 (a count of
+       64 needs 64 ms of simulation); the bound at 64 follows from the
+       per-interval maximum the run shows. Lint at ENGINES = 3 (make
+       lint-engines).
+   * - 6
+     - With the slot table empty, gated partitions and engines never see the
+       pad or array reset, and their state stays unknown.
+     - high
+     - Every gate is on while the reset behind it is active; the reset
+       lengths cover synchronizer, enable, gate and the partition's reset
+       register.
+     - reset_soft: array reset with gated partitions, then an assignment.
+       Four-state simulation with an empty slot table: not built yet.
+   * - 7
+     - A gated partition loses configuration writes, and closing a gate
+       while a record waits repeats a beat every cycle.
+     - high
+     - Seeds land in the partition's ungated part; the sequencer opens a
+       partition's gate for every write to it; a gate closes only when busy
+       is low.
+     - config: seeds written to a gated partition; reset_soft: the last
+       satellite of a partition removed while its record is pending.
+   * - 8
+     - A soft reset in mid-record corrupts the stream or stalls it.
+     - high
+     - res_first on the result port; ddt_meas discards beats until a first
+       beat after its reset and drops a partial record on an array reset.
+     - reset_beat: measurement and array resets at each beat of a record.
+   * - 9
+     - Losing the direct ADC clock stops every report, and the translated
+       buffer overflows in 40 us.
+     - medium
+     - Pace on the streams that are not lost, then on a 320-cycle timer;
+       reports say which stream paced.
+     - adc_clocks: each ADC clock and both stopped and restarted; the
+       capture and sequencer unit bench.
+   * - 10
+     - Re-seeding a running slot is overwritten by the next loop update;
+       reassigning a slot mid-interval labels old sums with the new PRN.
+     - medium
+     - Seed sets load at a start block as a restart, and the record in
+       flight is dropped.
+     - reseed: PRN 5 replaced by PRN 9 in mid-interval.
+   * - 11
+     - Gate-control registers on the trunk sit about 1.9 ns before the
+       leaves, against the 0.8 ns skew target.
+     - medium
+     - Gate-enable registers are balanced leaves on an ungated branch,
+       beside their gates.
+     - Skew over every core register and the enable-path slack table: not
+       built yet (clock tree).
+   * - 12
+     - Engine-gate enables pass two register stages.
+     - medium
+     - eng_en is the one unregistered partition input, from a sequencer
+       register beside the port corner, with a partition port budget.
+     - The partition budget of 1.5 ns in its constraints; flat timing of
+       every engine-gate enable at both corners: not built yet.
+   * - 13
+     - A square partition cannot hold two 703 um engine SRAMs on one edge,
+       so one would be turned and its Metal4 pins would run along the Metal5
+       straps.
+     - medium
+     - No macro turned; engine SRAMs on the north and south edges, pins
+       inward.
+     - check_floorplan.py in CI (macro orientation, pin sides).
+   * - 14
+     - The plan blamed the area growth on the macros, which explain a third
+       of it.
+     - low
+     - The outline is sized from the first synthesis.
+     - Cell counts and areas at the first synthesis (runs/).
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Seeds load at a block the host cannot know, and an idle slot has no
+       epoch at which to load them.
+     - high
+     - Every record carries its interval-end block; a seed set names a
+       start block and loads there, in idle slots too.
+     - reseed; config: a start block in an idle slot.
+   * - S2
+     - The record does not determine the differential delay, because it
+       lacks the translated code phase.
+     - high
+     - Both code phases are taken at the end of the lag interval and
+       reported.
+     - workload and track: records compared with the model.
+   * - S3
+     - A stream that is found again stays misaligned, because slip
+       compensation keeps the error.
+     - high
+     - The found stream is realigned to equal counts without slips, and a
+       block starts only when every stream not lost holds 64 samples.
+     - Capture and sequencer unit bench (found-again realignment);
+       adc_clocks.
+   * - S4
+     - A registered res_ready loses or repeats beats when the measurement
+       path stalls.
+     - high
+     - res_ready grants a whole record; the partition waits two cycles after
+       res_last.
+     - ddt_meas assertion "record beat moved without a grant"; workload,
+       where four partitions offer records together.
+   * - S5
+     - A report can pair a window offset with a slip count of a later
+       block.
+     - medium
+     - Each record carries its end block and the slot's own slip count;
+       status words give the block to which the time-offset sum belongs.
+     - workload and track (end block against the model); slips in the
+       engine unit bench.
+   * - S6
+     - The time offset is one sample wrong after every odd slip, because the
+       half-word's write comes one sample late.
+     - medium
+     - Five core cycles are taken off a word whose block-end sample is its
+       first.
+     - Capture and sequencer unit bench (142 blocks with an odd start).
+
+Weaknesses found later
+----------------------
+
+- The translated noise field of the record has no shift and saturates
+  at 65535 for strong satellites, and the noise correlator picks up the
+  satellite's own Gold cross-correlation there.
+- The frequency loop's cross product changes sign at a data-bit edge
+  between lag intervals, so the loop steps the wrong way once a bit edge.
+- The sequencer keeps arrival times for the last 16 words of each stream;
+  when blocks are held back further, those blocks are left out of the
+  time-offset sum.
