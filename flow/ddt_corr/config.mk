@@ -33,6 +33,7 @@ export DIE_AREA = 0 0 1991.04 1769.04
 export CORE_AREA = 4.80 3.78 1986.24 1765.26
 export DONT_USE_CELLS = sg13g2_IOPad*
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/ddt_corr/scan_swap.tcl
+export SCAN_EXCLUDE = reset_q
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/ddt_corr/macros.tcl
 export MACRO_PLACE_HALO = 4 4
 export PDN_TCL = $(PROJECT_ROOT)/flow/ddt_corr/pdn.tcl

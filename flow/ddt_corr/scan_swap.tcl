@@ -12,12 +12,22 @@ set scan_twin {
     sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 
+# Reset synchronizer stages stay off the chains: shifting through them
+# would reset the logic behind them in the middle of a load.
+set unscanned {}
+if {[info exists ::env(SCAN_EXCLUDE)]} { set unscanned $::env(SCAN_EXCLUDE) }
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![dict exists $scan_twin $master_name]} continue
     set name [$inst getName]
+    set excluded 0
+    foreach pattern $unscanned {
+        if {[string match $pattern $name]} { set excluded 1 }
+    }
+    if {$excluded} continue
     set twin [$db findMaster [dict get $scan_twin $master_name]]
     set connections {}
     foreach iterm [$inst getITerms] {
