@@ -10,26 +10,26 @@ Chip pins
 
 All signal pins are 3.3 V pads on IOPadIn and IOPadOut30mA cells.
 
-=================  ====  =========  ===================================================
-Pin                Dir   Clock      Function
-=================  ====  =========  ===================================================
-clk_core           in    --         core clock, 127.875 MHz (20 MHz in scan shift)
-rst_n              in    async      chip reset, active low
-test_mode          in    static     1 selects the scan configuration
-scan_en            in    clk_core   1 shifts the scan chains
-scan_in[7:0]       in    clk_core   scan chain inputs
-scan_out[7:0]      out   clk_core   scan chain outputs (0 in the functional mode)
-adc_d_clk          in    --         direct ADC clock, 25.575 MHz
-adc_d_data[7:0]    in    adc_d_clk  direct sample: [7:4] I, [3:0] Q, two's complement
-adc_t_clk          in    --         translated ADC clock, 25.575 MHz
-adc_t_data[7:0]    in    adc_t_clk  translated sample, as adc_d_data
-pkt_in_clk         in    --         packet-in clock, 50 MHz
-pkt_in_frame       in    pkt_in_clk high for every byte of a packet
-pkt_in_data[7:0]   in    pkt_in_clk packet byte
-pkt_out_clk        out   --         forwarded packet-out clock, clk_core / 4
-pkt_out_frame      out   pkt_out_clk high for every byte of a packet
-pkt_out_data[7:0]  out   pkt_out_clk packet byte
-=================  ====  =========  ===================================================
+=================  ====  ===========  ===================================================
+Pin                Dir   Clock        Function
+=================  ====  ===========  ===================================================
+clk_core           in    --           core clock, 127.875 MHz (20 MHz in scan shift)
+rst_n              in    async        chip reset, active low
+test_mode          in    static       1 selects the scan configuration
+scan_en            in    clk_core     1 shifts the scan chains
+scan_in[7:0]       in    clk_core     scan chain inputs
+scan_out[7:0]      out   clk_core     scan chain outputs (0 in the functional mode)
+adc_d_clk          in    --           direct ADC clock, 25.575 MHz
+adc_d_data[7:0]    in    adc_d_clk    direct sample: [7:4] I, [3:0] Q, two's complement
+adc_t_clk          in    --           translated ADC clock, 25.575 MHz
+adc_t_data[7:0]    in    adc_t_clk    translated sample, as adc_d_data
+pkt_in_clk         in    --           packet-in clock, 50 MHz
+pkt_in_frame       in    pkt_in_clk   high for every byte of a packet
+pkt_in_data[7:0]   in    pkt_in_clk   packet byte
+pkt_out_clk        out   --           forwarded packet-out clock, clk_core / 4
+pkt_out_frame      out   pkt_out_clk  high for every byte of a packet
+pkt_out_data[7:0]  out   pkt_out_clk  packet byte
+=================  ====  ===========  ===================================================
 
 Every input is sampled on the rising edge of its clock. The ADC inputs
 are valid from 2 ns to 17 ns after the rising edge of their clock that
@@ -86,13 +86,13 @@ or the core is in reset, and a packet cut by a reset is discarded.
 Write addresses
 ---------------
 
-=============  ============================================
-Address[15:12] Target
-=============  ============================================
-0 to 3         partition 0 to 3; Address[11:0] is its word address
-4              top registers; Address[11:0] is the word index
-others         ignored
-=============  ============================================
+===============  ====================================================
+Address[15:12]   Target
+===============  ====================================================
+0 to 3           partition 0 to 3; Address[11:0] is its word address
+4                top registers; Address[11:0] is the word index
+others           ignored
+===============  ====================================================
 
 Top registers
 -------------
@@ -317,3 +317,32 @@ stream lost, and the stream is found again as for a lost stream. A
 measurement reset cuts a packet on pkt_out: pkt_out_frame falls at once,
 and the short packet fails its CRC at the receiver. An array reset drops
 a record that ddt_meas has started to take.
+
+Where requests meet
+-------------------
+
+=============================================  =============================================================
+Requests                                       Outcome
+=============================================  =============================================================
+a loop update and a seed load for one slot     the load wins: the slot gets no direct update for its last
+                                               pass, a pending lag update is dropped, and no later update
+                                               computed before the load reaches it
+a COMMIT and a load in the same cycle          the set stays pending with the registers' new values and
+                                               loads at the slot's next pass that meets its start block
+a seed load and the slot's interval end        the load is a restart: the ended interval gives no record
+                                               and the new interval starts with the load's pass
+two writes in one packet                       they take effect in packet order; to one register, the
+                                               second value stays
+a write to a gated partition                   the partition's gate opens 3 cycles ahead; the write is
+                                               never lost
+a write while the array is in reset            discarded
+an array reset and a record on the result      the record is dropped; ddt_meas takes nothing of it
+port
+a measurement reset and a pending record       the FIFO is emptied; the partition's grant ends, and beats
+                                               already granted are discarded until the next first beat
+a slip and a pending window move               the slip is applied at the pass's first sample and the move
+                                               waits for the next block without a slip
+records of two partitions at once              granted one whole record at a time, in turn; the order
+                                               between partitions is free
+a record and a full FIFO                       the record is taken and dropped, and the drop count rises
+=============================================  =============================================================

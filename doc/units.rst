@@ -104,34 +104,34 @@ block, one record being sent, and its working registers.
 Inside the top
 --------------
 
-=================================  ======================================================
-Signal                             Between
-=================================  ======================================================
-cap_rd_en, cap_rd_addr[8:0]        sequencer to each capture (word address)
-cap_rd_data[3:0][15:0]             each capture to the sequencer: the four partition copies
-                                   of the capture output register
-cap_wr_words[9:0]                  each capture to the sequencer: words written, with the
-                                   wrap bit, after the Gray synchronizer, binary
-cap_rd_words[9:0]                  sequencer to each capture: words freed, binary; the
-                                   capture crosses it back in Gray code
-cap_overflow[15:0]                 each capture to ddt_meas: overflow count, core domain
-slot_enable[31:0]                  ddt_config to the sequencer
-cfg_gate_req[3:0]                  ddt_config to the sequencer: hold partition p's gate on
-cfg_valid[3:0], cfg_addr, cfg_data ddt_config to the partitions, 3 cycles after the request
-soft_reset_req[3:0]                ddt_config to ddt_reset_ctrl: one-cycle pulses
-rx_wr_valid, rx_wr_addr[15:0],     ddt_pkt_rx to ddt_config: one write of a good packet
+====================================  ========================================================
+Signal                                Between
+====================================  ========================================================
+cap_rd_en, cap_rd_addr[8:0]           sequencer to each capture (word address)
+cap_rd_data[3:0][15:0]                each capture to the sequencer: the four partition copies
+                                      of the capture output register
+cap_wr_words[9:0]                     each capture to the sequencer: words written, with the
+                                      wrap bit, after the Gray synchronizer, binary
+cap_rd_words[9:0]                     sequencer to each capture: words freed, binary; the
+                                      capture crosses it back in Gray code
+cap_overflow[15:0]                    each capture to ddt_meas: overflow count, core domain
+slot_enable[31:0]                     ddt_config to the sequencer
+cfg_gate_req[3:0]                     ddt_config to the sequencer: hold partition p's gate on
+cfg_valid[3:0], cfg_addr, cfg_data    ddt_config to the partitions, 3 cycles after the request
+soft_reset_req[3:0]                   ddt_config to ddt_reset_ctrl: one-cycle pulses
+rx_wr_valid, rx_wr_addr[15:0],        ddt_pkt_rx to ddt_config: one write of a good packet
 rx_wr_data[31:0]
-rx_errors[7:0]                     ddt_pkt_rx to ddt_meas
-seq_block[23:0], seq_pace[1:0],    sequencer to ddt_meas: newest block, its pacing stream,
-seq_lost[1:0], seq_time_sum[31:0], lost flags, time-offset sum, slip count
+rx_errors[7:0]                        ddt_pkt_rx to ddt_meas
+seq_block[23:0], seq_pace[1:0],       sequencer to ddt_meas: newest block, its pacing stream,
+seq_lost[1:0], seq_time_sum[31:0],    lost flags, time-offset sum, slip count
 seq_slips[15:0]
-tx_valid, tx_data[63:0],           ddt_meas to ddt_pkt_tx: packet words (first has type,
-tx_first, tx_last, tx_ready        length and the start of the record); tx_ready pops one
-gate_en_part[3:0], gate_en_cap,    sequencer gate-enable registers to ddt_clock_ctrl
+tx_valid, tx_data[63:0],              ddt_meas to ddt_pkt_tx: packet words (first has type,
+tx_first, tx_last, tx_ready           length and the start of the record); tx_ready pops one
+gate_en_part[3:0], gate_en_cap,       sequencer gate-enable registers to ddt_clock_ctrl
 gate_en_pkt, gate_en_meas
-eng_en[3:0][ENGINES-1:0]           sequencer registers to the partitions
-=================================  ======================================================
+eng_en[3:0][ENGINES-1:0]              sequencer registers to the partitions
+====================================  ========================================================
 
 The measurement packet's words in the FIFO are the seven 64-bit words of
-bytes 2 to 57 (five record beats and two status words) with the type and length put in front by ddt_pkt_tx, which
-also computes the CRC.
+bytes 2 to 57 (five record beats and two status words). ddt_pkt_tx puts
+the type and length in front and computes the CRC.
