@@ -13,6 +13,7 @@
     "rtl/ddt_sram_2p_256x32.sv",
     "rtl/ddt_sram_1p_256x32.sv",
     "rtl/ddt_sram_1p_512x32.sv",
+    "rtl/ddt_sram_1p_1024x32.sv",
     "rtl/ddt_clock_gate.sv",
     "rtl/ddt_chip.sv",
     "rtl/ddt_capture.sv",

@@ -39,7 +39,9 @@ module ddt_corr
   assign scan_out = 2'b00;
 
   // PARTITION RESET REGISTER
-  // In scan the pin drives the reset directly, so that shift is never held in reset.
+  // It stays off the scan chains, so with rst_n high it holds the partition out
+  // of reset during shift. The reset is then timed to the clock, which lets
+  // synthesis gate register banks.
   logic reset_q;
   logic reset_n;
 
@@ -51,7 +53,7 @@ module ddt_corr
     end
   end
 
-  assign reset_n = test_mode ? rst_n : reset_q;
+  assign reset_n = reset_q;
 
   // BROADCAST INPUT REGISTERS, ONE COPY PER ENGINE
   logic [ENGINES-1:0]        bcq_valid;
@@ -109,25 +111,10 @@ module ddt_corr
 
   // ENGINE INTERFACE
   logic [3:0]                      loop_len;
-  logic [ENGINES-1:0][3:0]         seed_pending;
-  logic [ENGINES-1:0][3:0][5:0]    seed_prn;
-  logic [ENGINES-1:0][3:0][31:0]   seed_dca_rate;
-  logic [ENGINES-1:0][3:0][31:0]   seed_dca_phase;
-  logic [ENGINES-1:0][3:0][31:0]   seed_dco_rate;
-  logic [ENGINES-1:0][3:0][31:0]   seed_dco_frac;
-  logic [ENGINES-1:0][3:0][31:0]   seed_dco_state;
-  logic [ENGINES-1:0][3:0][31:0]   seed_tca_offset;
-  logic [ENGINES-1:0][3:0][31:0]   seed_tca_phase;
-  logic [ENGINES-1:0][3:0][31:0]   seed_tco_frac;
-  logic [ENGINES-1:0][3:0][31:0]   seed_tco_state;
-  logic [ENGINES-1:0][3:0][15:0]   seed_window;
-  logic [ENGINES-1:0][3:0][23:0]   seed_start_block;
-  logic [ENGINES-1:0][3:0]         seed_taken;
-  logic [ENGINES-1:0][3:0][5:0]    prn;
-  logic [ENGINES-1:0][3:0]         dir_end;
-  logic [ENGINES-1:0][3:0]         lag_end;
-  logic [ENGINES-1:0]              ctx_rd;
-  logic [ENGINES-1:0][1:0]         ctx_sel;
+  logic [ENGINES-1:0]              pass_done;
+  logic [ENGINES-1:0]              dir_end;
+  logic [ENGINES-1:0]              lag_end;
+  logic [ENGINES-1:0][1:0]         ctx_slot;
   logic [ENGINES-1:0][23:0]        ctx_block;
   logic [ENGINES-1:0][23:0]        ctx_e_i;
   logic [ENGINES-1:0][23:0]        ctx_e_q;
@@ -147,9 +134,9 @@ module ddt_corr
   logic [ENGINES-1:0][31:0]        ctx_dca_rate;
   logic [ENGINES-1:0][31:0]        ctx_tca_rate;
   logic [ENGINES-1:0]              wr_valid;
-  logic [1:0]                      wr_slot;
-  logic [31:0]                     wr_dca_rate;
-  logic [31:0]                     wr_dco_rate;
+  logic [ENGINES-1:0][3:0]         wr_field;
+  logic [ENGINES-1:0][31:0]        wr_data;
+  logic [ENGINES-1:0]              restart;
   logic [ENGINES-1:0]              upd_valid;
   logic [1:0]                      upd_slot;
   logic [31:0]                     upd_tca_delta;
@@ -161,7 +148,6 @@ module ddt_corr
   logic [ENGINES-1:0][31:0]        trk_rd_data;
   logic [ENGINES-1:0]              eng_busy;
   logic [ENGINES-1:0]              eng_clk;
-  logic [ENGINES-1:0]              pass_start;
   logic                            trk_busy;
 
   // ENGINES
@@ -174,142 +160,112 @@ module ddt_corr
     );
 
     ddt_engine u_engine (
-      .clk              (eng_clk[e]),
-      .rst_n            (reset_n),
-      .test_mode        (test_mode),
-      .bc_valid         (bcq_valid[e]),
-      .bc_slot          (bcq_slot[e]),
-      .bc_first         (bcq_first[e]),
-      .bc_last          (bcq_last[e]),
-      .bc_slip          (bcq_slip[e]),
-      .bc_block         (bcq_block[e]),
-      .bc_direct        (bcq_direct[e]),
-      .bc_translated    (bcq_translated[e]),
-      .loop_len         (loop_len),
-      .prn              (prn[e]),
-      .seed_pending     (seed_pending[e]),
-      .seed_prn         (seed_prn[e]),
-      .seed_dca_rate    (seed_dca_rate[e]),
-      .seed_dca_phase   (seed_dca_phase[e]),
-      .seed_dco_rate    (seed_dco_rate[e]),
-      .seed_dco_frac    (seed_dco_frac[e]),
-      .seed_dco_state   (seed_dco_state[e]),
-      .seed_tca_offset  (seed_tca_offset[e]),
-      .seed_tca_phase   (seed_tca_phase[e]),
-      .seed_tco_frac    (seed_tco_frac[e]),
-      .seed_tco_state   (seed_tco_state[e]),
-      .seed_window      (seed_window[e]),
-      .seed_start_block (seed_start_block[e]),
-      .seed_taken       (seed_taken[e]),
-      .dir_end          (dir_end[e]),
-      .lag_end          (lag_end[e]),
-      .ctx_rd           (ctx_rd[e]),
-      .ctx_sel          (ctx_sel[e]),
-      .ctx_block        (ctx_block[e]),
-      .ctx_e_i          (ctx_e_i[e]),
-      .ctx_e_q          (ctx_e_q[e]),
-      .ctx_p_i          (ctx_p_i[e]),
-      .ctx_p_q          (ctx_p_q[e]),
-      .ctx_l_i          (ctx_l_i[e]),
-      .ctx_l_q          (ctx_l_q[e]),
-      .ctx_n_i          (ctx_n_i[e]),
-      .ctx_n_q          (ctx_n_q[e]),
-      .ctx_tn_i         (ctx_tn_i[e]),
-      .ctx_tn_q         (ctx_tn_q[e]),
-      .ctx_bank         (ctx_bank[e]),
-      .ctx_window       (ctx_window[e]),
-      .ctx_slips        (ctx_slips[e]),
-      .ctx_dcode        (ctx_dcode[e]),
-      .ctx_tcode        (ctx_tcode[e]),
-      .ctx_dca_rate     (ctx_dca_rate[e]),
-      .ctx_tca_rate     (ctx_tca_rate[e]),
-      .wr_valid         (wr_valid[e]),
-      .wr_slot          (wr_slot),
-      .wr_dca_rate      (wr_dca_rate),
-      .wr_dco_rate      (wr_dco_rate),
-      .upd_valid        (upd_valid[e]),
-      .upd_slot         (upd_slot),
-      .upd_tca_delta    (upd_tca_delta),
-      .upd_move         (upd_move),
-      .upd_block        (upd_block),
-      .trk_grant        (trk_grant[e]),
-      .trk_rd_en        (trk_rd_en[e]),
-      .trk_rd_addr      (trk_rd_addr),
-      .trk_rd_data      (trk_rd_data[e]),
-      .busy             (eng_busy[e])
+      .clk           (eng_clk[e]),
+      .rst_n         (reset_n),
+      .test_mode     (test_mode),
+      .bc_valid      (bcq_valid[e]),
+      .bc_slot       (bcq_slot[e]),
+      .bc_first      (bcq_first[e]),
+      .bc_last       (bcq_last[e]),
+      .bc_slip       (bcq_slip[e]),
+      .bc_block      (bcq_block[e]),
+      .bc_direct     (bcq_direct[e]),
+      .bc_translated (bcq_translated[e]),
+      .loop_len      (loop_len),
+      .pass_done     (pass_done[e]),
+      .dir_end       (dir_end[e]),
+      .lag_end       (lag_end[e]),
+      .ctx_slot      (ctx_slot[e]),
+      .ctx_block     (ctx_block[e]),
+      .ctx_e_i       (ctx_e_i[e]),
+      .ctx_e_q       (ctx_e_q[e]),
+      .ctx_p_i       (ctx_p_i[e]),
+      .ctx_p_q       (ctx_p_q[e]),
+      .ctx_l_i       (ctx_l_i[e]),
+      .ctx_l_q       (ctx_l_q[e]),
+      .ctx_n_i       (ctx_n_i[e]),
+      .ctx_n_q       (ctx_n_q[e]),
+      .ctx_tn_i      (ctx_tn_i[e]),
+      .ctx_tn_q      (ctx_tn_q[e]),
+      .ctx_bank      (ctx_bank[e]),
+      .ctx_window    (ctx_window[e]),
+      .ctx_slips     (ctx_slips[e]),
+      .ctx_dcode     (ctx_dcode[e]),
+      .ctx_tcode     (ctx_tcode[e]),
+      .ctx_dca_rate  (ctx_dca_rate[e]),
+      .ctx_tca_rate  (ctx_tca_rate[e]),
+      .wr_valid      (wr_valid[e]),
+      .wr_field      (wr_field[e]),
+      .wr_data       (wr_data[e]),
+      .restart       (restart[e]),
+      .upd_valid     (upd_valid[e]),
+      .upd_slot      (upd_slot),
+      .upd_tca_delta (upd_tca_delta),
+      .upd_move      (upd_move),
+      .upd_block     (upd_block),
+      .trk_grant     (trk_grant[e]),
+      .trk_rd_en     (trk_rd_en[e]),
+      .trk_rd_addr   (trk_rd_addr),
+      .trk_rd_data   (trk_rd_data[e]),
+      .busy          (eng_busy[e])
     );
-
-    assign pass_start[e] = bcq_valid[e] & bcq_first[e];
   end
 
   // TRACKING UNIT
+  // Every engine's copy of the broadcast carries the same passes, so the
+  // first copy marks pass starts and ends for the tracking unit.
   ddt_track u_track (
-    .clk              (clk),
-    .rst_n            (reset_n),
-    .test_mode        (test_mode),
-    .cfg_valid        (cfgq_valid),
-    .cfg_addr         (cfgq_addr),
-    .cfg_data         (cfgq_data),
-    .loop_len         (loop_len),
-    .seed_pending     (seed_pending),
-    .seed_prn         (seed_prn),
-    .seed_dca_rate    (seed_dca_rate),
-    .seed_dca_phase   (seed_dca_phase),
-    .seed_dco_rate    (seed_dco_rate),
-    .seed_dco_frac    (seed_dco_frac),
-    .seed_dco_state   (seed_dco_state),
-    .seed_tca_offset  (seed_tca_offset),
-    .seed_tca_phase   (seed_tca_phase),
-    .seed_tco_frac    (seed_tco_frac),
-    .seed_tco_state   (seed_tco_state),
-    .seed_window      (seed_window),
-    .seed_start_block (seed_start_block),
-    .seed_taken       (seed_taken),
-    .prn              (prn),
-    .dir_end          (dir_end),
-    .lag_end          (lag_end),
-    .ctx_rd           (ctx_rd),
-    .ctx_sel          (ctx_sel),
-    .ctx_block        (ctx_block),
-    .ctx_e_i          (ctx_e_i),
-    .ctx_e_q          (ctx_e_q),
-    .ctx_p_i          (ctx_p_i),
-    .ctx_p_q          (ctx_p_q),
-    .ctx_l_i          (ctx_l_i),
-    .ctx_l_q          (ctx_l_q),
-    .ctx_n_i          (ctx_n_i),
-    .ctx_n_q          (ctx_n_q),
-    .ctx_tn_i         (ctx_tn_i),
-    .ctx_tn_q         (ctx_tn_q),
-    .ctx_bank         (ctx_bank),
-    .ctx_window       (ctx_window),
-    .ctx_slips        (ctx_slips),
-    .ctx_dcode        (ctx_dcode),
-    .ctx_tcode        (ctx_tcode),
-    .ctx_dca_rate     (ctx_dca_rate),
-    .ctx_tca_rate     (ctx_tca_rate),
-    .wr_valid         (wr_valid),
-    .wr_slot          (wr_slot),
-    .wr_dca_rate      (wr_dca_rate),
-    .wr_dco_rate      (wr_dco_rate),
-    .upd_valid        (upd_valid),
-    .upd_slot         (upd_slot),
-    .upd_tca_delta    (upd_tca_delta),
-    .upd_move         (upd_move),
-    .upd_block        (upd_block),
-    .trk_grant        (trk_grant),
-    .trk_rd_en        (trk_rd_en),
-    .trk_rd_addr      (trk_rd_addr),
-    .trk_rd_data      (trk_rd_data),
-    .pass_start       (pass_start),
-    .pass_slot        (bcq_slot),
-    .pass_block       (bcq_block),
-    .res_ready        (res_ready_q),
-    .res_valid        (res_valid),
-    .res_data         (res_data),
-    .res_first        (res_first),
-    .res_last         (res_last),
-    .busy             (trk_busy)
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .test_mode     (test_mode),
+    .cfg_valid     (cfgq_valid),
+    .cfg_addr      (cfgq_addr),
+    .cfg_data      (cfgq_data),
+    .loop_len      (loop_len),
+    .pass_done     (pass_done),
+    .dir_end       (dir_end),
+    .lag_end       (lag_end),
+    .ctx_slot      (ctx_slot),
+    .ctx_block     (ctx_block),
+    .ctx_e_i       (ctx_e_i),
+    .ctx_e_q       (ctx_e_q),
+    .ctx_p_i       (ctx_p_i),
+    .ctx_p_q       (ctx_p_q),
+    .ctx_l_i       (ctx_l_i),
+    .ctx_l_q       (ctx_l_q),
+    .ctx_n_i       (ctx_n_i),
+    .ctx_n_q       (ctx_n_q),
+    .ctx_tn_i      (ctx_tn_i),
+    .ctx_tn_q      (ctx_tn_q),
+    .ctx_bank      (ctx_bank),
+    .ctx_window    (ctx_window),
+    .ctx_slips     (ctx_slips),
+    .ctx_dcode     (ctx_dcode),
+    .ctx_tcode     (ctx_tcode),
+    .ctx_dca_rate  (ctx_dca_rate),
+    .ctx_tca_rate  (ctx_tca_rate),
+    .wr_valid      (wr_valid),
+    .wr_field      (wr_field),
+    .wr_data       (wr_data),
+    .restart       (restart),
+    .upd_valid     (upd_valid),
+    .upd_slot      (upd_slot),
+    .upd_tca_delta (upd_tca_delta),
+    .upd_move      (upd_move),
+    .upd_block     (upd_block),
+    .trk_grant     (trk_grant),
+    .trk_rd_en     (trk_rd_en),
+    .trk_rd_addr   (trk_rd_addr),
+    .trk_rd_data   (trk_rd_data),
+    .pass_start    (bcq_valid[0] & bcq_first[0]),
+    .pass_slot     (bcq_slot[0]),
+    .pass_end      (bcq_valid[0] & bcq_last[0]),
+    .res_ready     (res_ready_q),
+    .res_valid     (res_valid),
+    .res_data      (res_data),
+    .res_first     (res_first),
+    .res_last      (res_last),
+    .busy          (trk_busy)
   );
 
   // BUSY

@@ -1,4 +1,4 @@
-// Correlator engine that time-shares four satellite slots.
+// Correlator engine that time-shares four satellite slots in rotating context positions.
 module ddt_engine
   import ddt_pkg::*;
 (
@@ -18,30 +18,13 @@ module ddt_engine
 
   input  logic [3:0]            loop_len,          // interval length L - 1, code periods
 
-  // seeds
-  output logic [3:0][5:0]       prn,
-  input  logic [3:0]            seed_pending,
-  input  logic [3:0][5:0]       seed_prn,
-  input  logic [3:0][31:0]      seed_dca_rate,
-  input  logic [3:0][31:0]      seed_dca_phase,
-  input  logic [3:0][31:0]      seed_dco_rate,
-  input  logic [3:0][31:0]      seed_dco_frac,
-  input  logic [3:0][31:0]      seed_dco_state,
-  input  logic [3:0][31:0]      seed_tca_offset,
-  input  logic [3:0][31:0]      seed_tca_phase,
-  input  logic [3:0][31:0]      seed_tco_frac,
-  input  logic [3:0][31:0]      seed_tco_state,
-  input  logic [3:0][15:0]      seed_window,
-  input  logic [3:0][23:0]      seed_start_block,
-  output logic [3:0]            seed_taken,
-
   // events
-  output logic [3:0]            dir_end,
-  output logic [3:0]            lag_end,
+  output logic                  pass_done,
+  output logic                  dir_end,
+  output logic                  lag_end,
 
-  // context read
-  input  logic                  ctx_rd,            // the tracking unit reads the ctx outputs
-  input  logic [1:0]            ctx_sel,
+  // context of the slot whose pass ended last
+  output logic [1:0]            ctx_slot,
   output logic [23:0]           ctx_block,
   output logic [23:0]           ctx_e_i,
   output logic [23:0]           ctx_e_q,
@@ -61,11 +44,11 @@ module ddt_engine
   output logic [31:0]           ctx_dca_rate,
   output logic [31:0]           ctx_tca_rate,
 
-  // direct update
+  // context writes
   input  logic                  wr_valid,
-  input  logic [1:0]            wr_slot,
-  input  logic [31:0]           wr_dca_rate,
-  input  logic [31:0]           wr_dco_rate,
+  input  logic [3:0]            wr_field,
+  input  logic [31:0]           wr_data,
+  input  logic                  restart,
 
   // lag update
   input  logic                  upd_valid,
@@ -82,6 +65,31 @@ module ddt_engine
 
   output logic                  busy
 );
+
+  // CONTEXT FIELDS
+  // The phases live in the NCOs and the sums in the correlators, which rotate alike.
+  typedef struct packed {
+    logic [5:0]  prn;
+    logic [31:0] dca_rate;
+    logic [31:0] dco_rate;
+    logic [31:0] tca_delta;
+    logic [31:0] dco_state;                      // DCO_STATE format
+    logic [30:0] tco_state;                      // TCO_STATE format
+    logic [31:0] history;
+    logic [15:0] window;
+    logic [15:0] slips;
+    logic [3:0]  dir_count;
+    logic [3:0]  lag_count;
+    logic        dir_hit;                        // L-th epoch seen, interval ends with the pass
+    logic        lag_hit;
+    logic        bank;                           // bank that accumulates
+    logic [1:0]  move_waiting;
+    logic        restart;                        // restart at the next pass start
+    logic        update_pending;
+    logic [31:0] update_delta;
+    logic [1:0]  update_move;
+    logic [3:0]  update_block;                   // low bits of the block, at most 9 ahead
+  } context_t;
 
   // INPUT REGISTER
   logic                  in_valid;
@@ -118,53 +126,6 @@ module ddt_engine
     end
   end
 
-  // SLOT CONTEXT
-  logic [3:0][31:0] dca_rate;
-  logic [3:0][31:0] dco_rate;
-  logic [3:0][31:0] tca_delta;
-  logic [3:0][31:0] dco_state;                   // DCO_STATE format
-  logic [3:0][30:0] tco_state;                   // TCO_STATE format
-  logic [3:0][31:0] history;
-  logic [3:0][15:0] window;
-  logic [3:0][15:0] slips;
-  logic [3:0][3:0]  dir_count;
-  logic [3:0][3:0]  lag_count;
-  logic [3:0]       dir_hit;                     // L-th epoch seen, interval ends with the pass
-  logic [3:0]       lag_hit;
-  logic [3:0]       acc_bank;                    // bank that accumulates
-  logic [3:0]       update_pending;
-  logic [3:0][31:0] update_delta;
-  logic [3:0][1:0]  update_move;
-  logic [3:0][23:0] update_block;
-  logic [3:0][1:0]  move_waiting;
-  logic [3:0][31:0] dca_phase;
-  logic [3:0][31:0] tca_phase;
-  logic [3:0][31:0] dco_frac;
-  logic [3:0][31:0] tco_frac;
-
-  // PASS START DECISIONS
-  function automatic logic reached(input logic [23:0] block, input logic [23:0] target);
-    return (block - target) < 24'h800000;
-  endfunction
-
-  logic seed_due;
-  logic update_due;
-  logic load_q;
-  logic update_due_q;
-
-  assign seed_due = bc_valid & bc_first & seed_pending[bc_slot] & reached(bc_block, seed_start_block[bc_slot]);
-  assign update_due = bc_valid & bc_first & update_pending[bc_slot] & reached(bc_block, update_block[bc_slot]);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      load_q <= 1'b0;
-      update_due_q <= 1'b0;
-    end else begin
-      load_q <= seed_due;
-      update_due_q <= update_due;
-    end
-  end
-
   // SAMPLE DELAY
   // The first cycle of a pass prepares the slot, so its samples follow one cycle later.
   logic       s1_valid;
@@ -189,10 +150,46 @@ module ddt_engine
     end
   end
 
-  // CONTEXT STAGE CONTROL
+  // PASS END
+  // Every pass rotates the contexts, an idle slot's too, in the cycle after its
+  // last sum, so that nothing else changes the working position then.
+  logic pass_end;
+  logic rotate;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_end <= 1'b0;
+      rotate <= 1'b0;
+      pass_done <= 1'b0;
+      ctx_slot <= 2'd3;
+      ctx_block <= '0;
+    end else begin
+      pass_end <= s1_valid & s1_last;
+      rotate <= pass_end;
+      pass_done <= rotate;
+      if (rotate) begin
+        ctx_slot <= in_slot;
+        ctx_block <= in_block;
+      end
+    end
+  end
+
+  // CONTEXT RING
+  // Position 0 works, position 3 holds the slot whose pass ended last.
+  context_t [3:0] ring;
+  context_t       work;
+  context_t       work_next;
+  context_t       done_hold;
+  context_t [3:0] ring_next;
+
+  assign work = ring[0];
+
+  // PASS START DECISIONS
   logic       prep;
-  logic       load;
   logic       active;
+  logic       restart_now;
+  logic [3:0] update_distance;
+  logic       update_due;
   logic       run_prep;
   logic       run_sample;
   logic [1:0] move_now;
@@ -208,13 +205,15 @@ module ddt_engine
   logic       trans_step;
 
   assign prep = in_valid & in_first;
-  assign load = prep & load_q;
-  assign active = |prn[in_slot];
-  assign run_prep = prep & ~load_q & active;
+  assign active = |work.prn;
+  assign restart_now = prep & work.restart;
+  assign update_distance = in_block[3:0] - work.update_block;
+  assign update_due = prep & ~work.restart & work.update_pending & ~update_distance[3];
+  assign run_prep = prep & ~work.restart & active;
   assign run_sample = s1_valid & active;
 
   // Adjustment: a slip wins over a window move, which then waits for the next block.
-  assign move_now = update_due_q ? update_move[in_slot] : move_waiting[in_slot];
+  assign move_now = update_due ? work.update_move : work.move_waiting;
   assign slip_up = in_slip == 2'b01;
   assign slip_down = in_slip == 2'b11;
   assign has_slip = slip_up | slip_down;
@@ -233,80 +232,89 @@ module ddt_engine
     end
   end
 
+  // CONTEXT WRITE DECODE
+  logic [10:0] field_write;
+
+  always_comb begin
+    field_write = '0;
+    if (wr_valid && wr_field <= 4'd10) begin
+      field_write[wr_field] = 1'b1;
+    end
+  end
+
   // CARRIER NCOS
   logic [31:0] delta_now;
   logic [31:0] dca_now;
   logic [31:0] tca_now;
+  logic [31:0] dca_done;
+  logic [31:0] tca_done;
   logic        unused_carrier_carry;
   logic        unused_trans_carry;
 
-  assign delta_now = (prep & update_due_q) ? update_delta[in_slot] : tca_delta[in_slot];
+  assign delta_now = update_due ? work.update_delta : work.tca_delta;
 
   ddt_nco #(.OFFSET(1'b0)) u_dca (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .slot    (in_slot),
-    .load    (load),
-    .advance (direct_step),
-    .seed    (seed_dca_phase),
-    .rate    (dca_rate[in_slot]),
-    .offset  (32'd0),
-    .phase   (dca_phase),
-    .current (dca_now),
-    .carry   (unused_carrier_carry)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rotate     (rotate),
+    .advance    (direct_step),
+    .rate       (work.dca_rate),
+    .offset     (32'd0),
+    .write      (field_write[SEED_DCA_PHASE]),
+    .write_data (wr_data),
+    .current    (dca_now),
+    .done       (dca_done),
+    .carry      (unused_carrier_carry)
   );
 
   ddt_nco #(.OFFSET(1'b1)) u_tca (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .slot    (in_slot),
-    .load    (load),
-    .advance (trans_step),
-    .seed    (seed_tca_phase),
-    .rate    (dca_rate[in_slot]),
-    .offset  (delta_now),
-    .phase   (tca_phase),
-    .current (tca_now),
-    .carry   (unused_trans_carry)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rotate     (rotate),
+    .advance    (trans_step),
+    .rate       (work.dca_rate),
+    .offset     (delta_now),
+    .write      (field_write[SEED_TCA_PHASE]),
+    .write_data (wr_data),
+    .current    (tca_now),
+    .done       (tca_done),
+    .carry      (unused_trans_carry)
   );
 
   // DIRECT CODE
   logic [31:0] dco_now;
+  logic [31:0] dco_done;
   logic        dco_carry;
-  logic [31:0] dstate_now;
   logic        dco_chip;
   logic        dco_noise;
   logic        dco_wrap;
   logic [9:0]  dco_index_next;
   logic [9:0]  dco_g1_next;
   logic [9:0]  dco_g2_next;
-  logic [31:0] dstate_next;
   logic        direct_epoch;
   logic        early;
   logic        prompt;
   logic        late;
 
   ddt_nco #(.OFFSET(1'b0)) u_dco (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .slot    (in_slot),
-    .load    (load),
-    .advance (direct_step),
-    .seed    (seed_dco_frac),
-    .rate    (dco_rate[in_slot]),
-    .offset  (32'd0),
-    .phase   (dco_frac),
-    .current (dco_now),
-    .carry   (dco_carry)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rotate     (rotate),
+    .advance    (direct_step),
+    .rate       (work.dco_rate),
+    .offset     (32'd0),
+    .write      (field_write[SEED_DCO_FRAC]),
+    .write_data (wr_data),
+    .current    (dco_now),
+    .done       (dco_done),
+    .carry      (dco_carry)
   );
 
-  assign dstate_now = dco_state[in_slot];
-
   ddt_ca_gen u_dgen (
-    .prn        (prn[in_slot]),
-    .index      (dstate_now[9:0]),
-    .g1         (dstate_now[19:10]),
-    .g2         (dstate_now[29:20]),
+    .prn        (work.prn),
+    .index      (work.dco_state[9:0]),
+    .g1         (work.dco_state[19:10]),
+    .g2         (work.dco_state[29:20]),
     .chip       (dco_chip),
     .noise      (dco_noise),
     .epoch      (dco_wrap),
@@ -315,50 +323,44 @@ module ddt_engine
     .g2_next    (dco_g2_next)
   );
 
-  assign dstate_next = load ? seed_dco_state[in_slot] : {dstate_now[30], dco_chip, dco_g2_next, dco_g1_next, dco_index_next};
   assign direct_epoch = direct_step & dco_carry & dco_wrap;
 
   // Early is half a chip ahead of prompt, late half a chip behind.
-  assign prompt = dstate_now[30];
+  assign prompt = work.dco_state[30];
   assign early = dco_now[31] ? dco_chip : prompt;
-  assign late = dco_now[31] ? prompt : dstate_now[31];
+  assign late = dco_now[31] ? prompt : work.dco_state[31];
 
   // TRANSLATED CODE
   logic [31:0] tco_now;
+  logic [31:0] tco_done;
   logic        tco_carry;
-  logic [30:0] tstate_now;
   logic        tco_chip;
   logic        tco_noise;
   logic        tco_wrap;
   logic [9:0]  tco_index_next;
   logic [9:0]  tco_g1_next;
   logic [9:0]  tco_g2_next;
-  logic [30:0] tstate_next;
   logic        trans_epoch;
-  logic [31:0] history_now;
-  logic [31:0] history_next;
 
   ddt_nco #(.OFFSET(1'b0)) u_tco (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .slot    (in_slot),
-    .load    (load),
-    .advance (trans_step),
-    .seed    (seed_tco_frac),
-    .rate    (dco_rate[in_slot]),
-    .offset  (32'd0),
-    .phase   (tco_frac),
-    .current (tco_now),
-    .carry   (tco_carry)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rotate     (rotate),
+    .advance    (trans_step),
+    .rate       (work.dco_rate),
+    .offset     (32'd0),
+    .write      (field_write[SEED_TCO_FRAC]),
+    .write_data (wr_data),
+    .current    (tco_now),
+    .done       (tco_done),
+    .carry      (tco_carry)
   );
 
-  assign tstate_now = tco_state[in_slot];
-
   ddt_ca_gen u_tgen (
-    .prn        (prn[in_slot]),
-    .index      (tstate_now[9:0]),
-    .g1         (tstate_now[19:10]),
-    .g2         (tstate_now[29:20]),
+    .prn        (work.prn),
+    .index      (work.tco_state[9:0]),
+    .g1         (work.tco_state[19:10]),
+    .g2         (work.tco_state[29:20]),
     .chip       (tco_chip),
     .noise      (tco_noise),
     .epoch      (tco_wrap),
@@ -367,161 +369,172 @@ module ddt_engine
     .g2_next    (tco_g2_next)
   );
 
-  assign tstate_next = load ? seed_tco_state[in_slot][30:0] : {tco_chip, tco_g2_next, tco_g1_next, tco_index_next};
   assign trans_epoch = trans_step & tco_carry & tco_wrap;
-
-  // A held first sample shifts in a copy of h[0] instead of the current chip.
-  assign history_now = history[in_slot];
-  assign history_next = load ? 32'd0 : {history_now[30:0], hold_now ? history_now[0] : tstate_now[30]};
 
   // INTERVAL COUNTS
   logic       dir_clear;
   logic [3:0] dir_count_base;
   logic       dir_hit_base;
   logic       dir_final;
-  logic [3:0] dir_count_next;
-  logic       dir_hit_next;
   logic       lag_clear;
   logic [3:0] lag_count_base;
   logic       lag_hit_base;
   logic       lag_final;
-  logic [3:0] lag_count_next;
-  logic       lag_hit_next;
   logic       fresh_dir;                         // the pass starts a direct interval
   logic       fresh_lag;                         // the pass starts a lag interval
 
-  assign dir_clear = load | (prep & dir_hit[in_slot]);
-  assign dir_count_base = dir_clear ? 4'd0 : dir_count[in_slot];
-  assign dir_hit_base = ~dir_clear & dir_hit[in_slot];
+  assign dir_clear = restart_now | (prep & work.dir_hit);
+  assign dir_count_base = dir_clear ? 4'd0 : work.dir_count;
+  assign dir_hit_base = ~dir_clear & work.dir_hit;
   assign dir_final = dir_count_base == loop_len;
-  assign dir_count_next = (direct_epoch & ~dir_hit_base & ~dir_final) ? dir_count_base + 4'd1 : dir_count_base;
-  assign dir_hit_next = dir_hit_base | (direct_epoch & dir_final);
 
-  assign lag_clear = load | (prep & lag_hit[in_slot]);
-  assign lag_count_base = lag_clear ? 4'd0 : lag_count[in_slot];
-  assign lag_hit_base = ~lag_clear & lag_hit[in_slot];
+  assign lag_clear = restart_now | (prep & work.lag_hit);
+  assign lag_count_base = lag_clear ? 4'd0 : work.lag_count;
+  assign lag_hit_base = ~lag_clear & work.lag_hit;
   assign lag_final = lag_count_base == loop_len;
-  assign lag_count_next = (trans_epoch & ~lag_hit_base & ~lag_final) ? lag_count_base + 4'd1 : lag_count_base;
-  assign lag_hit_next = lag_hit_base | (trans_epoch & lag_final);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh_dir <= 1'b0;
       fresh_lag <= 1'b0;
     end else if (prep) begin
-      fresh_dir <= load_q | dir_hit[in_slot];
-      fresh_lag <= load_q | lag_hit[in_slot];
+      fresh_dir <= work.restart | work.dir_hit;
+      fresh_lag <= work.restart | work.lag_hit;
     end
   end
 
-  // WINDOW AND SLIPS
-  logic [15:0] window_next;
-  logic [15:0] slips_next;
-
+  // WORKING POSITION
   always_comb begin
-    if (load) begin
-      window_next = seed_window[in_slot];
-      slips_next = 16'd0;
-    end else begin
-      window_next = window[in_slot] - {{15{adjust_down}}, adjust_up | adjust_down};
-      slips_next = slips[in_slot] + {{15{slip_down}}, has_slip};
+    work_next = work;
+
+    if (prep) begin
+      work_next.dir_count = dir_count_base;
+      work_next.lag_count = lag_count_base;
+      work_next.dir_hit = dir_hit_base;
+      work_next.lag_hit = lag_hit_base;
+      work_next.move_waiting = (has_slip | ~active) ? move_now : 2'd0;
+      if (update_due) begin
+        work_next.tca_delta = work.update_delta;
+        work_next.update_pending = 1'b0;
+      end
     end
-  end
 
-  // CONTEXT REGISTERS
-  logic context_write;
+    // A restart drops the window move and the lag update held for the slot.
+    if (restart_now) begin
+      work_next.history = 32'd0;
+      work_next.slips = 16'd0;
+      work_next.move_waiting = 2'd0;
+      work_next.restart = 1'b0;
+      work_next.update_pending = 1'b0;
+    end
 
-  assign context_write = load | run_prep | run_sample;
+    if (run_prep) begin
+      work_next.window = work.window - {{15{adjust_down}}, adjust_up | adjust_down};
+      work_next.slips = work.slips + {{15{slip_down}}, has_slip};
+    end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prn <= '0;
-      dca_rate <= '0;
-      dco_rate <= '0;
-      tca_delta <= '0;
-      dco_state <= '0;
-      tco_state <= '0;
-      history <= '0;
-      window <= '0;
-      slips <= '0;
-      dir_count <= '0;
-      lag_count <= '0;
-      dir_hit <= '0;
-      lag_hit <= '0;
-      move_waiting <= '0;
-      update_pending <= '0;
-      update_delta <= '0;
-      update_move <= '0;
-      update_block <= '0;
-    end else begin
-      for (int s = 0; s < 4; s++) begin
-        if (in_slot == 2'(s)) begin
-          if (load) begin
-            prn[s] <= seed_prn[s];
-          end
-          if (load | (direct_step & dco_carry)) begin
-            dco_state[s] <= dstate_next;
-          end
-          if (load | (trans_step & tco_carry)) begin
-            tco_state[s] <= tstate_next;
-          end
-          if (load | pre_step | run_sample) begin
-            history[s] <= history_next;
-          end
-          if (load | run_prep) begin
-            window[s] <= window_next;
-            slips[s] <= slips_next;
-          end
-          if (context_write) begin
-            dir_count[s] <= dir_count_next;
-            lag_count[s] <= lag_count_next;
-            dir_hit[s] <= dir_hit_next;
-            lag_hit[s] <= lag_hit_next;
-          end
-          if (load) begin
-            tca_delta[s] <= seed_tca_offset[s];
-          end else if (prep & update_due_q) begin
-            tca_delta[s] <= update_delta[s];
-          end
-          if (load) begin
-            move_waiting[s] <= 2'd0;
-          end else if (prep) begin
-            move_waiting[s] <= (has_slip | ~active) ? move_now : 2'd0;
-          end
-        end
+    // The a = +1 step shifts the current chip into h before the first sample.
+    if (pre_step | run_sample) begin
+      work_next.history = {work.history[30:0], hold_now ? work.history[0] : work.tco_state[30]};
+    end
 
-        // A seed load wins over a direct update in the same cycle.
-        if (load && in_slot == 2'(s)) begin
-          dca_rate[s] <= seed_dca_rate[s];
-          dco_rate[s] <= seed_dco_rate[s];
-        end else if (wr_valid && wr_slot == 2'(s)) begin
-          dca_rate[s] <= wr_dca_rate;
-          dco_rate[s] <= wr_dco_rate;
-        end
+    if (direct_step & dco_carry) begin
+      work_next.dco_state = {work.dco_state[30], dco_chip, dco_g2_next, dco_g1_next, dco_index_next};
+    end
 
-        // A seed load drops the held lag update and any update in the same cycle.
-        if (load && in_slot == 2'(s)) begin
-          update_pending[s] <= 1'b0;
-        end else if (upd_valid && upd_slot == 2'(s)) begin
-          update_pending[s] <= 1'b1;
-          update_delta[s] <= upd_tca_delta;
-          update_move[s] <= upd_move;
-          update_block[s] <= upd_block;
-        end else if (prep && update_due_q && in_slot == 2'(s)) begin
-          update_pending[s] <= 1'b0;
-        end
+    if (trans_step & tco_carry) begin
+      work_next.tco_state = {tco_chip, tco_g2_next, tco_g1_next, tco_index_next};
+    end
+
+    if (direct_epoch & ~dir_hit_base) begin
+      if (dir_final) begin
+        work_next.dir_hit = 1'b1;
+      end else begin
+        work_next.dir_count = dir_count_base + 4'd1;
+      end
+    end
+
+    if (trans_epoch & ~lag_hit_base) begin
+      if (lag_final) begin
+        work_next.lag_hit = 1'b1;
+      end else begin
+        work_next.lag_count = lag_count_base + 4'd1;
       end
     end
   end
 
+  // DONE POSITION
+  logic bank_flip;
+
+  always_comb begin
+    done_hold = ring[3];
+    if (field_write[SEED_PRN]) done_hold.prn = wr_data[5:0];
+    if (field_write[SEED_DCA_RATE]) done_hold.dca_rate = wr_data;
+    if (field_write[SEED_DCO_RATE]) done_hold.dco_rate = wr_data;
+    if (field_write[SEED_DCO_STATE]) done_hold.dco_state = wr_data;
+    if (field_write[SEED_TCA_OFFSET]) done_hold.tca_delta = wr_data;
+    if (field_write[SEED_TCO_STATE]) done_hold.tco_state = wr_data[30:0];
+    if (field_write[SEED_WINDOW]) done_hold.window = wr_data[15:0];
+    if (restart) done_hold.restart = 1'b1;
+    if (bank_flip) done_hold.bank = ~ring[3].bank;
+  end
+
+  // LAG UPDATE DECODE
+  // Slot ctx_slot + 1 + p sits in position p and ctx_slot in position 3, counted
+  // after this cycle's rotation, so that an update follows its slot.
+  logic [1:0] done_slot_next;
+  logic [1:0] update_offset;
+  logic [3:0] update_write;
+
+  assign done_slot_next = rotate ? in_slot : ctx_slot;
+  assign update_offset = upd_slot - done_slot_next;
+
+  always_comb begin
+    update_write = '0;
+    if (upd_valid) begin
+      case (update_offset)
+        2'd0: update_write[3] = 1'b1;
+        2'd1: update_write[0] = 1'b1;
+        2'd2: update_write[1] = 1'b1;
+        default: update_write[2] = 1'b1;
+      endcase
+    end
+  end
+
+  // ROTATION
+  always_comb begin
+    if (rotate) begin
+      ring_next = {ring[0], done_hold, ring[2], ring[1]};
+    end else begin
+      ring_next = {done_hold, ring[2], ring[1], work_next};
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (update_write[p]) begin
+        ring_next[p].update_pending = 1'b1;
+        ring_next[p].update_delta = upd_tca_delta;
+        ring_next[p].update_move = upd_move;
+        ring_next[p].update_block = upd_block[3:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring <= '0;
+    end else begin
+      ring <= ring_next;
+    end
+  end
+
   // CARRIER ROTATION
-  function automatic logic [13:0] rotate(input logic [7:0] sample, input logic [2:0] phase);
-    logic [6:0] i;
-    logic [6:0] q;
-    logic [6:0] ri;
-    logic [6:0] rq;
-    i = {{3{sample[7]}}, sample[7:4]};
-    q = {{3{sample[3]}}, sample[3:0]};
+  // A rotated sample lies in -24..24, so 6 bits hold it.
+  function automatic logic [11:0] rotate_sample(input logic [7:0] sample, input logic [2:0] phase);
+    logic [5:0] i;
+    logic [5:0] q;
+    logic [5:0] ri;
+    logic [5:0] rq;
+    i = {{2{sample[7]}}, sample[7:4]};
+    q = {{2{sample[3]}}, sample[3:0]};
     case (phase)
       3'd0: begin
         ri = (i << 1) + q;
@@ -559,50 +572,44 @@ module ddt_engine
     return {ri, rq};
   endfunction
 
-  logic [13:0] direct_rotated;
-  logic [13:0] trans_rotated;
+  logic [11:0] direct_rotated;
+  logic [11:0] trans_rotated;
 
-  assign direct_rotated = rotate(s1_direct, dca_now[31:29]);
-  assign trans_rotated = run_sample ? rotate(s1_translated, tca_now[31:29]) : 14'd0;
+  assign direct_rotated = rotate_sample(s1_direct, dca_now[31:29]);
+  assign trans_rotated = run_sample ? rotate_sample(s1_translated, tca_now[31:29]) : 12'd0;
 
   // CORRELATOR STAGE REGISTERS
   logic       s2_valid;
   logic       s2_first;
-  logic       s2_last;
-  logic [6:0] s2_direct_i;
-  logic [6:0] s2_direct_q;
+  logic [5:0] s2_direct_i;
+  logic [5:0] s2_direct_q;
   logic       s2_early;
   logic       s2_prompt;
   logic       s2_late;
   logic       s2_dnoise;
   logic       s2_tnoise;
-  logic       pass_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
       s2_first <= 1'b0;
-      s2_last <= 1'b0;
-      s2_direct_i <= 7'd0;
-      s2_direct_q <= 7'd0;
+      s2_direct_i <= 6'd0;
+      s2_direct_q <= 6'd0;
       s2_early <= 1'b0;
       s2_prompt <= 1'b0;
       s2_late <= 1'b0;
       s2_dnoise <= 1'b0;
       s2_tnoise <= 1'b0;
-      pass_done <= 1'b0;
     end else begin
       s2_valid <= run_sample;
       s2_first <= run_sample & s1_first;
-      s2_last <= run_sample & s1_last;
-      s2_direct_i <= direct_rotated[13:7];
-      s2_direct_q <= direct_rotated[6:0];
+      s2_direct_i <= direct_rotated[11:6];
+      s2_direct_q <= direct_rotated[5:0];
       s2_early <= early;
       s2_prompt <= prompt;
       s2_late <= late;
       s2_dnoise <= dco_noise;
       s2_tnoise <= tco_noise;
-      pass_done <= s2_valid & s2_last;
     end
   end
 
@@ -613,33 +620,32 @@ module ddt_engine
   ddt_epl #(.CHIPS(4)) u_epl (
     .clk       (clk),
     .rst_n     (rst_n),
+    .rotate    (rotate),
     .valid     (s2_valid),
-    .slot      (in_slot),
     .fresh     (s2_first & fresh_dir),
     .sample_i  (s2_direct_i),
     .sample_q  (s2_direct_q),
     .chip      ({s2_dnoise, s2_late, s2_prompt, s2_early}),
-    .read_slot (ctx_sel),
     .sum_i     (direct_sum_i),
     .sum_q     (direct_sum_q)
   );
 
   // LAG BANK AND TRANSLATED NOISE
-  logic [6:0]  copy_i;
-  logic [6:0]  copy_q;
-  logic [12:0] drain_i;
-  logic [12:0] drain_q;
+  logic [5:0]  noise_i;
+  logic [5:0]  noise_q;
+  logic [11:0] drain_i;
+  logic [11:0] drain_q;
 
   ddt_lag_bank u_lag (
     .clk        (clk),
     .rst_n      (rst_n),
-    .sample_i   (trans_rotated[13:7]),
-    .sample_q   (trans_rotated[6:0]),
-    .history    (history[in_slot]),
+    .sample_i   (trans_rotated[11:6]),
+    .sample_q   (trans_rotated[5:0]),
+    .history    (work.history),
     .first      (s2_first),
-    .drain_load (pass_done),
-    .copy_i     (copy_i),
-    .copy_q     (copy_q),
+    .drain_load (rotate),
+    .noise_i    (noise_i),
+    .noise_q    (noise_q),
     .drain_i    (drain_i),
     .drain_q    (drain_q)
   );
@@ -647,13 +653,12 @@ module ddt_engine
   ddt_epl #(.CHIPS(1)) u_tnoise (
     .clk       (clk),
     .rst_n     (rst_n),
+    .rotate    (rotate),
     .valid     (s2_valid),
-    .slot      (in_slot),
     .fresh     (s2_first & fresh_lag),
-    .sample_i  (copy_i),
-    .sample_q  (copy_q),
+    .sample_i  (noise_i),
+    .sample_q  (noise_q),
     .chip      (s2_tnoise),
-    .read_slot (ctx_sel),
     .sum_i     (ctx_tn_i),
     .sum_q     (ctx_tn_q)
   );
@@ -668,10 +673,10 @@ module ddt_engine
   logic       drain_bank;
   logic       drain_clear;
   logic       drain_end;
-  logic       lag_done;
   logic       drain_last;
 
   assign drain_last = drain_write & (write_lag == 5'd31);
+  assign bank_flip = drain_last & drain_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -683,40 +688,36 @@ module ddt_engine
       drain_bank <= 1'b0;
       drain_clear <= 1'b0;
       drain_end <= 1'b0;
-      lag_done <= 1'b0;
-      acc_bank <= '0;
+      lag_end <= 1'b0;
     end else begin
       if (run_sample & s1_last) begin
         drain_read <= 1'b1;
         drain_slot <= in_slot;
-        drain_bank <= acc_bank[in_slot];
+        drain_bank <= work.bank;
       end else if (drain_read && read_lag == 5'd31) begin
         drain_read <= 1'b0;
       end
       if (drain_read) begin
         read_lag <= read_lag + 5'd1;
       end
-      if (pass_done) begin
+      if (rotate & drain_read) begin
         drain_write <= 1'b1;
         drain_clear <= fresh_lag;
-        drain_end <= lag_hit[drain_slot];
+        drain_end <= work.lag_hit;
       end else if (drain_last) begin
         drain_write <= 1'b0;
       end
       if (drain_write) begin
         write_lag <= write_lag + 5'd1;
       end
-      lag_done <= drain_last & drain_end;
-      if (drain_last & drain_end) begin
-        acc_bank[drain_slot] <= ~acc_bank[drain_slot];
-      end
+      lag_end <= bank_flip;
     end
   end
 
   // SATURATING ADD
-  function automatic logic [15:0] add_sat(input logic [15:0] old, input logic [12:0] part);
+  function automatic logic [15:0] add_sat(input logic [15:0] old, input logic [11:0] part);
     logic [16:0] total;
-    total = {old[15], old} + {{4{part[12]}}, part};
+    total = {old[15], old} + {{5{part[11]}}, part};
     if (total[16] != total[15]) begin
       return total[16] ? 16'h8000 : 16'h7fff;
     end
@@ -749,21 +750,12 @@ module ddt_engine
   assign trk_grant = ~drain_read;
   assign trk_rd_data = sram_rd_data;
 
-  // EVENTS
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      seed_taken[s] = load & (in_slot == 2'(s));
-      dir_end[s] = pass_done & (in_slot == 2'(s)) & dir_hit[s];
-      lag_end[s] = lag_done & (drain_slot == 2'(s));
-    end
-  end
+  // EVENTS AND CONTEXT OUTPUTS
+  logic unused_bits;
 
-  assign busy = in_valid | s1_valid | s2_valid | pass_done | drain_read | drain_write | lag_done;
+  assign dir_end = pass_done & ring[3].dir_hit;
+  assign busy = in_valid | s1_valid | pass_end | rotate | s2_valid | pass_done | drain_read | drain_write | lag_end;
 
-  // CONTEXT READ
-  logic        unused_bits;
-
-  assign ctx_block = (ctx_sel <= in_slot) ? in_block : in_block - 24'd1;
   assign ctx_e_i = direct_sum_i[0];
   assign ctx_e_q = direct_sum_q[0];
   assign ctx_p_i = direct_sum_i[1];
@@ -772,23 +764,41 @@ module ddt_engine
   assign ctx_l_q = direct_sum_q[2];
   assign ctx_n_i = direct_sum_i[3];
   assign ctx_n_q = direct_sum_q[3];
-  assign ctx_bank = ~acc_bank[ctx_sel];
-  assign ctx_window = window[ctx_sel];
-  assign ctx_slips = slips[ctx_sel];
-  assign ctx_dcode = {dco_state[ctx_sel][9:0], dco_frac[ctx_sel][31:10]};
-  assign ctx_tcode = {tco_state[ctx_sel][9:0], tco_frac[ctx_sel][31:10]};
-  assign ctx_dca_rate = dca_rate[ctx_sel];
-  assign ctx_tca_rate = dca_rate[ctx_sel] + tca_delta[ctx_sel];
-  assign unused_bits = ^{dca_phase, tca_phase, dca_now[28:0], tca_now[28:0], dco_now[30:0], tco_now, history_now[31], seed_tco_state[0][31], seed_tco_state[1][31], seed_tco_state[2][31], seed_tco_state[3][31], unused_carrier_carry, unused_trans_carry};
+  assign ctx_bank = ~ring[3].bank;
+  assign ctx_window = ring[3].window;
+  assign ctx_slips = ring[3].slips;
+  assign ctx_dcode = {ring[3].dco_state[9:0], dco_done[31:10]};
+  assign ctx_tcode = {ring[3].tco_state[9:0], tco_done[31:10]};
+  assign ctx_dca_rate = ring[3].dca_rate;
+  assign ctx_tca_rate = ring[3].dca_rate + ring[3].tca_delta;
+  assign unused_bits = ^{dca_done, tca_done, dca_now[28:0], tca_now[28:0], dco_now[30:0], tco_now, dco_done[9:0], tco_done[9:0],
+                         upd_block[23:4], unused_carrier_carry, unused_trans_carry};
 
   // ASSERTIONS
-  logic        pass_open;
-  logic [23:0] update_slot_block;
-  logic        update_late;
+  function automatic logic reached(input logic [23:0] block, input logic [23:0] target);
+    return (block - target) < 24'h800000;
+  endfunction
 
-  assign pass_open = in_valid | s1_valid | s2_valid;
+  logic        window_open;                      // a pass_done has been seen since reset
+  logic        all_idle;
+  logic [23:0] update_slot_block;
+  logic [23:0] update_ahead;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_open <= 1'b0;
+    end else if (pass_done) begin
+      window_open <= 1'b1;
+    end
+  end
+
+  // The latest started pass of slot upd_slot, with passes in slot order.
   assign update_slot_block = (upd_slot <= in_slot) ? in_block : in_block - 24'd1;
-  assign update_late = reached(update_slot_block, upd_block) | (bc_valid & bc_first & (bc_slot == upd_slot) & reached(bc_block, upd_block));
+  assign update_ahead = upd_block - update_slot_block;
+  assign all_idle = ~|{ring[0].prn, ring[1].prn, ring[2].prn, ring[3].prn};
+
+  a_rotate_alone: assert property (@(posedge clk) disable iff (!rst_n) rotate |-> !prep && !s1_valid && !s2_valid)
+    else $error("rotation while the working position is in use");
 
   a_port_a_single: assert property (@(posedge clk) disable iff (!rst_n) !(drain_read && trk_rd_en))
     else $error("port A has two requesters");
@@ -796,14 +806,20 @@ module ddt_engine
   a_grant: assert property (@(posedge clk) disable iff (!rst_n) trk_rd_en |-> trk_grant)
     else $error("trk_rd_en without trk_grant");
 
-  a_ctx_window: assert property (@(posedge clk) disable iff (!rst_n) ctx_rd |-> !(pass_open && ctx_sel == in_slot))
-    else $error("ctx read of slot %0d during its own pass", ctx_sel);
+  a_write_window: assert property (@(posedge clk) disable iff (!rst_n) (wr_valid || restart) |-> window_open)
+    else $error("context write or restart before the first pass_done");
 
-  a_write_window: assert property (@(posedge clk) disable iff (!rst_n) wr_valid |-> !(pass_open && wr_slot == in_slot))
-    else $error("direct update of slot %0d during its own pass", wr_slot);
+  a_write_field: assert property (@(posedge clk) disable iff (!rst_n) wr_valid |-> wr_field <= 4'd10)
+    else $error("context write of field %0d, which does not exist", wr_field);
 
-  a_update_in_time: assert property (@(posedge clk) disable iff (!rst_n) upd_valid |-> !update_late)
+  a_update_in_time: assert property (@(posedge clk) disable iff (!rst_n) upd_valid |-> !reached(update_slot_block, upd_block))
     else $error("lag update of slot %0d for block %0d after its pass started", upd_slot, upd_block);
+
+  a_update_range: assert property (@(posedge clk) disable iff (!rst_n) upd_valid |-> reached(update_slot_block, upd_block) || update_ahead <= 24'd9)
+    else $error("lag update of slot %0d for block %0d is more than 9 blocks ahead", upd_slot, upd_block);
+
+  a_slot_order: assert property (@(posedge clk) disable iff (!rst_n) prep |-> in_slot == ctx_slot + 2'd1 || all_idle)
+    else $error("pass of slot %0d follows slot %0d, out of slot order", in_slot, ctx_slot);
 
   a_pass_length: assert property (@(posedge clk) disable iff (!rst_n) $past(in_valid && in_first, 63) |-> in_valid && in_last && !in_first)
     else $error("pass of slot %0d is not 64 samples", in_slot);

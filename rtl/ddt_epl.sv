@@ -1,35 +1,41 @@
-// Per-slot complex correlators of a rotated sample against a set of chips.
+// Complex correlators of a rotated sample against a set of chips, over the four rotating slot positions.
 module ddt_epl #(
   parameter int CHIPS = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   valid,
-  input  logic [1:0]             slot,
+  input  logic                   rotate,      // pass end: the contexts move on by one
+  input  logic                   valid,       // never with rotate
   input  logic                   fresh,       // first sample of an interval
-  input  logic [6:0]             sample_i,
-  input  logic [6:0]             sample_q,
+  input  logic [5:0]             sample_i,
+  input  logic [5:0]             sample_q,
   input  logic [CHIPS-1:0]       chip,        // chip value 1 is -1
-  input  logic [1:0]             read_slot,
-  output logic [CHIPS-1:0][23:0] sum_i,
+  output logic [CHIPS-1:0][23:0] sum_i,       // slot whose pass ended last
   output logic [CHIPS-1:0][23:0] sum_q
 );
 
+  // Position 0 works, position 3 holds the slot whose pass ended last.
   logic [3:0][CHIPS-1:0][23:0] acc_i;
   logic [3:0][CHIPS-1:0][23:0] acc_q;
-  logic [CHIPS-1:0][23:0]      next_i;
-  logic [CHIPS-1:0][23:0]      next_q;
+  logic [CHIPS-1:0][23:0]      base_i;
+  logic [CHIPS-1:0][23:0]      base_q;
+  logic [CHIPS-1:0][23:0]      step_i;
+  logic [CHIPS-1:0][23:0]      step_q;
   logic [23:0]                 wide_i;
   logic [23:0]                 wide_q;
 
-  assign wide_i = {{17{sample_i[6]}}, sample_i};
-  assign wide_q = {{17{sample_q[6]}}, sample_q};
+  assign wide_i = {{18{sample_i[5]}}, sample_i};
+  assign wide_q = {{18{sample_q[5]}}, sample_q};
 
   // ADD OR SUBTRACT
+  // The working position always loads the adder, which adds zero without a
+  // sample and takes position 1 in at a rotation.
   always_comb begin
     for (int c = 0; c < CHIPS; c++) begin
-      next_i[c] = (fresh ? 24'd0 : acc_i[slot][c]) + (wide_i ^ {24{chip[c]}}) + 24'(chip[c]);
-      next_q[c] = (fresh ? 24'd0 : acc_q[slot][c]) + (wide_q ^ {24{chip[c]}}) + 24'(chip[c]);
+      base_i[c] = rotate ? acc_i[1][c] : (fresh ? 24'd0 : acc_i[0][c]);
+      base_q[c] = rotate ? acc_q[1][c] : (fresh ? 24'd0 : acc_q[0][c]);
+      step_i[c] = valid ? wide_i ^ {24{chip[c]}} : 24'd0;
+      step_q[c] = valid ? wide_q ^ {24{chip[c]}} : 24'd0;
     end
   end
 
@@ -38,16 +44,18 @@ module ddt_epl #(
       acc_i <= '0;
       acc_q <= '0;
     end else begin
-      for (int s = 0; s < 4; s++) begin
-        if (valid && slot == 2'(s)) begin
-          acc_i[s] <= next_i;
-          acc_q[s] <= next_q;
-        end
+      for (int c = 0; c < CHIPS; c++) begin
+        acc_i[0][c] <= base_i[c] + step_i[c] + 24'(valid & chip[c]);
+        acc_q[0][c] <= base_q[c] + step_q[c] + 24'(valid & chip[c]);
+      end
+      if (rotate) begin
+        acc_i[3:1] <= {acc_i[0], acc_i[3], acc_i[2]};
+        acc_q[3:1] <= {acc_q[0], acc_q[3], acc_q[2]};
       end
     end
   end
 
-  assign sum_i = acc_i[read_slot];
-  assign sum_q = acc_q[read_slot];
+  assign sum_i = acc_i[3];
+  assign sum_q = acc_q[3];
 
 endmodule

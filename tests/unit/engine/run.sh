@@ -32,7 +32,7 @@ grep coverage "$build/run.log"
 
 # Port A's two assertions fail in the same cycle, so the second needs an error limit of 2.
 status=0
-for case in "grant 1 two requesters" "grant 2 without trk_grant" "ctx 1 ctx read" "wr 1 direct update" "upd 1 lag update" "short 1 not 64 samples"; do
+for case in "grant 1 two requesters" "grant 2 without trk_grant" "window 1 before the first pass_done" "field 1 does not exist" "late 1 after its pass started" "far 1 more than 9 blocks ahead" "order 1 out of slot order" "short 1 not 64 samples"; do
   set -- $case
   name=$1
   limit=$2

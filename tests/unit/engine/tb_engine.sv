@@ -8,71 +8,56 @@ module tb_engine;
   always #4 clk = ~clk;
 
   // ENGINE PORTS
-  logic             test_mode = 1'b0;
-  logic             bc_valid = 1'b0;
-  logic [1:0]       bc_slot = 2'd0;
-  logic             bc_first = 1'b0;
-  logic             bc_last = 1'b0;
-  logic [1:0]       bc_slip = 2'd0;
-  logic [23:0]      bc_block = 24'd0;
-  logic [7:0]       bc_direct = 8'd0;
-  logic [7:0]       bc_translated = 8'd0;
-  logic [3:0]       loop_len = 4'd0;
-  logic [3:0][5:0]  prn;
-  logic [3:0]       seed_pending;
-  logic [3:0][5:0]  seed_prn;
-  logic [3:0][31:0] seed_dca_rate;
-  logic [3:0][31:0] seed_dca_phase;
-  logic [3:0][31:0] seed_dco_rate;
-  logic [3:0][31:0] seed_dco_frac;
-  logic [3:0][31:0] seed_dco_state;
-  logic [3:0][31:0] seed_tca_offset;
-  logic [3:0][31:0] seed_tca_phase;
-  logic [3:0][31:0] seed_tco_frac;
-  logic [3:0][31:0] seed_tco_state;
-  logic [3:0][15:0] seed_window;
-  logic [3:0][23:0] seed_start_block;
-  logic [3:0]       seed_taken;
-  logic [3:0]       dir_end;
-  logic [3:0]       lag_end;
-  logic             ctx_rd = 1'b0;
-  logic [1:0]       ctx_sel = 2'd0;
-  logic [23:0]      ctx_block;
-  logic [23:0]      ctx_e_i;
-  logic [23:0]      ctx_e_q;
-  logic [23:0]      ctx_p_i;
-  logic [23:0]      ctx_p_q;
-  logic [23:0]      ctx_l_i;
-  logic [23:0]      ctx_l_q;
-  logic [23:0]      ctx_n_i;
-  logic [23:0]      ctx_n_q;
-  logic [23:0]      ctx_tn_i;
-  logic [23:0]      ctx_tn_q;
-  logic             ctx_bank;
-  logic [15:0]      ctx_window;
-  logic [15:0]      ctx_slips;
-  logic [31:0]      ctx_dcode;
-  logic [31:0]      ctx_tcode;
-  logic [31:0]      ctx_dca_rate;
-  logic [31:0]      ctx_tca_rate;
-  logic             wr_valid = 1'b0;
-  logic [1:0]       wr_slot = 2'd0;
-  logic [31:0]      wr_dca_rate = 32'd0;
-  logic [31:0]      wr_dco_rate = 32'd0;
-  logic             upd_valid = 1'b0;
-  logic [1:0]       upd_slot = 2'd0;
-  logic [31:0]      upd_tca_delta = 32'd0;
-  logic [1:0]       upd_move = 2'd0;
-  logic [23:0]      upd_block = 24'd0;
-  logic             trk_grant;
-  logic             trk_rd_en = 1'b0;
-  logic [7:0]       trk_rd_addr = 8'd0;
-  logic [31:0]      trk_rd_data;
-  logic             busy;
+  logic        test_mode = 1'b0;
+  logic        bc_valid = 1'b0;
+  logic [1:0]  bc_slot = 2'd0;
+  logic        bc_first = 1'b0;
+  logic        bc_last = 1'b0;
+  logic [1:0]  bc_slip = 2'd0;
+  logic [23:0] bc_block = 24'd0;
+  logic [7:0]  bc_direct = 8'd0;
+  logic [7:0]  bc_translated = 8'd0;
+  logic [3:0]  loop_len = 4'd0;
+  logic        pass_done;
+  logic        dir_end;
+  logic        lag_end;
+  logic [1:0]  ctx_slot;
+  logic [23:0] ctx_block;
+  logic [23:0] ctx_e_i;
+  logic [23:0] ctx_e_q;
+  logic [23:0] ctx_p_i;
+  logic [23:0] ctx_p_q;
+  logic [23:0] ctx_l_i;
+  logic [23:0] ctx_l_q;
+  logic [23:0] ctx_n_i;
+  logic [23:0] ctx_n_q;
+  logic [23:0] ctx_tn_i;
+  logic [23:0] ctx_tn_q;
+  logic        ctx_bank;
+  logic [15:0] ctx_window;
+  logic [15:0] ctx_slips;
+  logic [31:0] ctx_dcode;
+  logic [31:0] ctx_tcode;
+  logic [31:0] ctx_dca_rate;
+  logic [31:0] ctx_tca_rate;
+  logic        wr_valid = 1'b0;
+  logic [3:0]  wr_field = 4'd0;
+  logic [31:0] wr_data = 32'd0;
+  logic        restart = 1'b0;
+  logic        upd_valid = 1'b0;
+  logic [1:0]  upd_slot = 2'd0;
+  logic [31:0] upd_tca_delta = 32'd0;
+  logic [1:0]  upd_move = 2'd0;
+  logic [23:0] upd_block = 24'd0;
+  logic        trk_grant;
+  logic        trk_rd_en = 1'b0;
+  logic [7:0]  trk_rd_addr = 8'd0;
+  logic [31:0] trk_rd_data;
+  logic        busy;
 
   ddt_engine u_engine (.*);
 
-  // SEED REGISTERS OF THE BENCH
+  // SEED SETS OF THE BENCH TRACKING UNIT
   bit [5:0]  sd_prn[4];
   bit [31:0] sd_dca_rate[4];
   bit [31:0] sd_dca_phase[4];
@@ -86,24 +71,6 @@ module tb_engine;
   bit [15:0] sd_window[4];
   bit [23:0] sd_start[4];
   bit        sd_pending[4];
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      seed_pending[s] = sd_pending[s];
-      seed_prn[s] = sd_prn[s];
-      seed_dca_rate[s] = sd_dca_rate[s];
-      seed_dca_phase[s] = sd_dca_phase[s];
-      seed_dco_rate[s] = sd_dco_rate[s];
-      seed_dco_frac[s] = sd_dco_frac[s];
-      seed_dco_state[s] = sd_dco_state[s];
-      seed_tca_offset[s] = sd_tca_offset[s];
-      seed_tca_phase[s] = sd_tca_phase[s];
-      seed_tco_frac[s] = sd_tco_frac[s];
-      seed_tco_state[s] = sd_tco_state[s];
-      seed_window[s] = sd_window[s];
-      seed_start_block[s] = sd_start[s];
-    end
-  end
 
   // C/A REFERENCE
   int tap_a[33] = '{0, 2, 3, 4, 5, 1, 2, 1, 2, 3, 2, 3, 5, 6, 7, 8, 9, 1, 2, 3, 4, 5, 6, 1, 4, 5, 6, 7, 8, 1, 2, 3, 4};
@@ -261,6 +228,8 @@ module tb_engine;
   bit        m_dhit[4];
   bit        m_thit[4];
   bit        m_bank[4];
+  bit        m_restart[4];
+  bit        m_idle_pass[4];
   bit        m_upd_pend[4];
   bit [31:0] m_upd_delta[4];
   bit [1:0]  m_upd_move[4];
@@ -271,7 +240,6 @@ module tb_engine;
   bit        m_mem_valid[256];
   int        exp_dir[4];
   int        exp_lag[4];
-  int        exp_seed[4];
 
   // coverage of the cases under test
   int cov_load = 0;
@@ -289,6 +257,11 @@ module tb_engine;
   int cov_same_end = 0;
   int cov_ctx = 0;
   int cov_words = 0;
+  int cov_rotation = 0;
+  int cov_edge_write = 0;
+  int cov_updates = 0;
+  int cov_edge_update = 0;
+  int cov_dropped = 0;
 
   function automatic bit reached(bit [23:0] block, bit [23:0] target);
     bit [23:0] distance;
@@ -347,8 +320,36 @@ module tb_engine;
     m_sum[s][index + 1] += chip ? -rq : rq;
   endtask
 
+  // One field write of the context, as the engine takes it.
+  task automatic model_write(int s, int field, bit [31:0] data);
+    case (field)
+      0: m_prn[s] = data[5:0];
+      1: m_dca_rate[s] = data;
+      2: m_dca_phase[s] = data;
+      3: m_dco_rate[s] = data;
+      4: m_dco_frac[s] = data;
+      5: begin
+        m_didx[s] = int'(data[9:0]);
+        m_dg1[s] = data[19:10];
+        m_dg2[s] = data[29:20];
+        m_dcur[s] = data[30];
+        m_dprev[s] = data[31];
+      end
+      6: m_tca_delta[s] = data;
+      7: m_tca_phase[s] = data;
+      8: m_tco_frac[s] = data;
+      9: begin
+        m_tidx[s] = int'(data[9:0]);
+        m_tg1[s] = data[19:10];
+        m_tg2[s] = data[29:20];
+        m_tcur[s] = data[30];
+      end
+      10: m_window[s] = data[15:0];
+      default: ;
+    endcase
+  endtask
+
   task automatic model_pass(int s, bit [23:0] b, bit [1:0] slip, bit [7:0] direct[64], bit [7:0] translated[64]);
-    bit        load;
     bit        due;
     bit [1:0]  move;
     bit        up;
@@ -358,7 +359,6 @@ module tb_engine;
     bit        hold;
     bit        fresh_d;
     bit        fresh_t;
-    bit [31:0] st;
     int        lag_i[32];
     int        lag_q[32];
     int        i;
@@ -378,39 +378,27 @@ module tb_engine;
     int        new_q;
 
     m_block[s] = b;
-    load = sd_pending[s] && reached(b, sd_start[s]);
+    m_idle_pass[s] = m_prn[s] == 0 && !m_restart[s];
     hold = 1'b0;
-    fresh_d = 1'b0;
-    fresh_t = 1'b0;
-    if (load) begin
-      exp_seed[s]++;
-      cov_load++;
-      m_prn[s] = sd_prn[s];
-      m_dca_rate[s] = sd_dca_rate[s];
-      m_dco_rate[s] = sd_dco_rate[s];
-      m_tca_delta[s] = sd_tca_offset[s];
-      m_dca_phase[s] = sd_dca_phase[s];
-      m_tca_phase[s] = sd_tca_phase[s];
-      m_dco_frac[s] = sd_dco_frac[s];
-      m_tco_frac[s] = sd_tco_frac[s];
-      st = sd_dco_state[s];
-      m_didx[s] = int'(st[9:0]);
-      m_dg1[s] = st[19:10];
-      m_dg2[s] = st[29:20];
-      m_dcur[s] = st[30];
-      m_dprev[s] = st[31];
-      st = sd_tco_state[s];
-      m_tidx[s] = int'(st[9:0]);
-      m_tg1[s] = st[19:10];
-      m_tg2[s] = st[29:20];
-      m_tcur[s] = st[30];
-      m_h[s] = 32'd0;
-      m_window[s] = sd_window[s];
-      m_slips[s] = 16'd0;
+    fresh_d = m_dhit[s];
+    fresh_t = m_thit[s];
+    if (m_dhit[s]) begin
       m_dcnt[s] = 0;
       m_dhit[s] = 1'b0;
+    end
+    if (m_thit[s]) begin
       m_tcnt[s] = 0;
       m_thit[s] = 1'b0;
+    end
+    if (m_restart[s]) begin
+      // The fields came by context writes; the restart clears the rest.
+      cov_load++;
+      if (m_upd_pend[s] && s == drop_slot && m_upd_block[s] == drop_block) cov_dropped++;
+      m_restart[s] = 1'b0;
+      m_h[s] = 32'd0;
+      m_slips[s] = 16'd0;
+      m_dcnt[s] = 0;
+      m_tcnt[s] = 0;
       m_upd_pend[s] = 1'b0;
       m_move_wait[s] = 2'd0;
       fresh_d = 1'b1;
@@ -433,16 +421,6 @@ module tb_engine;
         if (down) cov_slip_down++;
         if (!up && !down && move == 2'b01) cov_move_up++;
         if (!up && !down && move == 2'b11) cov_move_down++;
-        fresh_d = m_dhit[s];
-        fresh_t = m_thit[s];
-        if (m_dhit[s]) begin
-          m_dcnt[s] = 0;
-          m_dhit[s] = 1'b0;
-        end
-        if (m_thit[s]) begin
-          m_tcnt[s] = 0;
-          m_thit[s] = 1'b0;
-        end
         if (adjust_up) begin
           m_h[s] = {m_h[s][30:0], m_tcur[s]};
           trans_advance(s);
@@ -530,43 +508,94 @@ module tb_engine;
     end
   endtask
 
+  // CONTEXT OUTPUTS
+  typedef struct {
+    bit [23:0] sums[10];
+    bit        bank;
+    bit [15:0] window;
+    bit [15:0] slips;
+    bit [31:0] dcode;
+    bit [31:0] tcode;
+    bit [31:0] dca_rate;
+    bit [31:0] tca_rate;
+  } view_t;
+
+  function automatic view_t view_now();
+    view_t v;
+    v.sums = '{ctx_e_i, ctx_e_q, ctx_p_i, ctx_p_q, ctx_l_i, ctx_l_q, ctx_n_i, ctx_n_q, ctx_tn_i, ctx_tn_q};
+    v.bank = ctx_bank;
+    v.window = ctx_window;
+    v.slips = ctx_slips;
+    v.dcode = ctx_dcode;
+    v.tcode = ctx_tcode;
+    v.dca_rate = ctx_dca_rate;
+    v.tca_rate = ctx_tca_rate;
+    return v;
+  endfunction
+
+  function automatic bit views_equal(view_t a, view_t b);
+    for (int f = 0; f < 10; f++) begin
+      if (a.sums[f] != b.sums[f]) return 1'b0;
+    end
+    return a.bank == b.bank && a.window == b.window && a.slips == b.slips && a.dcode == b.dcode &&
+           a.tcode == b.tcode && a.dca_rate == b.dca_rate && a.tca_rate == b.tca_rate;
+  endfunction
+
+  // The bank flips at lag_end, after the pass_done of the pass that ended the lag interval.
+  task automatic check_context(int s, string when);
+    bit [31:0] dcode;
+    bit [31:0] tcode;
+    view_t     v;
+    v = view_now();
+    cov_ctx++;
+    if (ctx_slot != 2'(s)) fail($sformatf("%s: ctx_slot %0d, expected %0d", when, ctx_slot, s));
+    for (int f = 0; f < 10; f++) begin
+      if (v.sums[f] != 24'(m_sum[s][f])) fail($sformatf("%s: slot %0d sum %0d is %0d, expected %0d", when, s, f, $signed(v.sums[f]), $signed(24'(m_sum[s][f]))));
+    end
+    dcode = {10'(m_didx[s]), m_dco_frac[s][31:10]};
+    tcode = {10'(m_tidx[s]), m_tco_frac[s][31:10]};
+    if (v.dcode != dcode) fail($sformatf("%s: slot %0d dcode %h, expected %h", when, s, v.dcode, dcode));
+    if (v.tcode != tcode) fail($sformatf("%s: slot %0d tcode %h, expected %h", when, s, v.tcode, tcode));
+    if (v.window != m_window[s]) fail($sformatf("%s: slot %0d window %0d, expected %0d", when, s, $signed(v.window), $signed(m_window[s])));
+    if (v.slips != m_slips[s]) fail($sformatf("%s: slot %0d slips %0d, expected %0d", when, s, $signed(v.slips), $signed(m_slips[s])));
+    if (v.dca_rate != m_dca_rate[s]) fail($sformatf("%s: slot %0d dca rate %h, expected %h", when, s, v.dca_rate, m_dca_rate[s]));
+    if (v.tca_rate != m_dca_rate[s] + m_tca_delta[s]) fail($sformatf("%s: slot %0d tca rate %h", when, s, v.tca_rate));
+    if (ctx_block != m_block[s]) fail($sformatf("%s: slot %0d block %0d, expected %0d", when, s, ctx_block, m_block[s]));
+    if (exp_lag[s] == 0 && v.bank != ~m_bank[s]) fail($sformatf("%s: slot %0d finished bank %0d", when, s, v.bank));
+  endtask
+
   // BENCH TRACKING UNIT
-  int        ctx_queue[$];
-  int        ctx_bank_queue[$];
+  typedef struct {
+    longint    when;
+    int        kind;                           // 0 field write, 1 restart, 2 lag update
+    int        slot;
+    int        field;
+    bit [31:0] data;
+    bit [23:0] block;
+    bit [1:0]  move;
+  } action_t;
+
+  action_t   actions[$];
+  longint    cycle = 0;
+  longint    done_cycle = -1;
+  longint    edge_cycle = -1;
+  int        pass_slots[$];
   int        read_addr_queue[$];
   bit [31:0] read_expect_queue[$];
-  int        upd_queue[$];
-  int        wr_queue[$];
   bit [31:0] pipe_expect[3];
   int        pipe_addr[3];
   bit        pipe_valid[3];
   bit        forced_slip[bit [23:0]];
+  bit        loading[4];
+  view_t     snap[4];
+  bit        snap_valid[4];
+  view_t     last_view;
+  bit        last_wrote;
+  int        window_slot = -1;
+  int        lag_updates = 0;
+  int        drop_slot = -1;
+  bit [23:0] drop_block;
   string     bad_case = "";
-
-  task automatic check_context(int s, bit with_bank);
-    bit [31:0] dcode;
-    bit [31:0] tcode;
-    int        got[10];
-    ctx_sel = 2'(s);
-    ctx_rd = 1'b1;
-    #1;
-    cov_ctx++;
-    got = '{int'(ctx_e_i), int'(ctx_e_q), int'(ctx_p_i), int'(ctx_p_q), int'(ctx_l_i), int'(ctx_l_q), int'(ctx_n_i), int'(ctx_n_q), int'(ctx_tn_i), int'(ctx_tn_q)};
-    for (int f = 0; f < 10; f++) begin
-      if (24'(got[f]) != 24'(m_sum[s][f])) fail($sformatf("slot %0d sum %0d is %0d, expected %0d", s, f, $signed(24'(got[f])), $signed(24'(m_sum[s][f]))));
-    end
-    dcode = {10'(m_didx[s]), m_dco_frac[s][31:10]};
-    tcode = {10'(m_tidx[s]), m_tco_frac[s][31:10]};
-    if (ctx_dcode != dcode) fail($sformatf("slot %0d dcode %h, expected %h", s, ctx_dcode, dcode));
-    if (ctx_tcode != tcode) fail($sformatf("slot %0d tcode %h, expected %h", s, ctx_tcode, tcode));
-    if (ctx_window != m_window[s]) fail($sformatf("slot %0d window %0d, expected %0d", s, $signed(ctx_window), $signed(m_window[s])));
-    if (ctx_slips != m_slips[s]) fail($sformatf("slot %0d slips %0d, expected %0d", s, $signed(ctx_slips), $signed(m_slips[s])));
-    if (ctx_dca_rate != m_dca_rate[s]) fail($sformatf("slot %0d dca rate %h, expected %h", s, ctx_dca_rate, m_dca_rate[s]));
-    if (ctx_tca_rate != m_dca_rate[s] + m_tca_delta[s]) fail($sformatf("slot %0d tca rate %h", s, ctx_tca_rate));
-    if (ctx_block != m_block[s]) fail($sformatf("slot %0d block %0d, expected %0d", s, ctx_block, m_block[s]));
-    if (prn[s] != m_prn[s]) fail($sformatf("slot %0d prn %0d, expected %0d", s, prn[s], m_prn[s]));
-    if (with_bank && ctx_bank != ~m_bank[s]) fail($sformatf("slot %0d finished bank %0d", s, ctx_bank));
-  endtask
 
   task automatic queue_bank_reads(int s, bit bank);
     bit [7:0] addr;
@@ -577,36 +606,161 @@ module tb_engine;
     end
   endtask
 
+  task automatic add_action(longint when, int kind, int s, int field, bit [31:0] data);
+    action_t a;
+    a.when = when;
+    a.kind = kind;
+    a.slot = s;
+    a.field = field;
+    a.data = data;
+    a.block = 24'd0;
+    a.move = 2'd0;
+    actions.push_back(a);
+  endtask
+
+  // Field writes at distinct random cycles of the 72-cycle window, one of them
+  // sometimes in its last cycle, which is the cycle of the next rotation.
+  task automatic schedule_writes(int s, int fields[$], bit [31:0] values[$]);
+    int offsets[$];
+    int pick;
+    for (int o = 0; o < 72; o++) offsets.push_back(o);
+    offsets.shuffle();
+    if ($urandom_range(0, 3) != 0) begin
+      pick = $urandom_range(0, fields.size() - 1);
+      for (int f = 0; f < fields.size(); f++) begin
+        add_action(done_cycle + ((f == pick) ? 71 : (offsets[f] == 71 ? offsets[fields.size()] : offsets[f])), 0, s, fields[f], values[f]);
+      end
+    end else begin
+      for (int f = 0; f < fields.size(); f++) add_action(done_cycle + offsets[f], 0, s, fields[f], values[f]);
+    end
+  endtask
+
+  task automatic seed_load(int s);
+    int        fields[$];
+    bit [31:0] values[$];
+    fields = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10};
+    values = '{32'(sd_prn[s]), sd_dca_rate[s], sd_dca_phase[s], sd_dco_rate[s], sd_dco_frac[s], sd_dco_state[s],
+               sd_tca_offset[s], sd_tca_phase[s], sd_tco_frac[s], sd_tco_state[s], 32'(sd_window[s])};
+    schedule_writes(s, fields, values);
+    add_action(done_cycle + (($urandom_range(0, 2) == 0) ? 71 : $urandom_range(0, 71)), 1, s, 0, 32'd0);
+    sd_pending[s] = 1'b0;
+    loading[s] = 1'b1;
+  endtask
+
+  task automatic direct_update(int s);
+    int        fields[$];
+    bit [31:0] values[$];
+    fields = '{1, 3};
+    values = '{m_dca_rate[s] + 32'($urandom_range(0, 131072)) - 32'd65536, m_dco_rate[s] + 32'($urandom_range(0, 2048)) - 32'd1024};
+    schedule_writes(s, fields, values);
+  endtask
+
+  // A lag update from the interval that ended in block b, sent some time later.
+  task automatic lag_update(int s, bit [23:0] b);
+    action_t a;
+    lag_updates++;
+    if (lag_updates % 4 == 1) begin
+      // In the last cycle of this window, which is the next rotation at 72-cycle passes.
+      a.when = done_cycle + 71;
+      a.block = b + 24'($urandom_range(1, 8));
+    end else if ($urandom_range(0, 3) == 0) begin
+      a.when = cycle + $urandom_range(200, 400);
+      a.block = b + 24'($urandom_range(3, 8));
+    end else begin
+      a.when = cycle + $urandom_range(0, 150);
+      a.block = b + 24'($urandom_range(1, 8));
+    end
+    a.kind = 2;
+    a.slot = s;
+    a.field = 0;
+    a.data = m_tca_delta[s] + 32'($urandom_range(0, 65536)) - 32'd32768;
+    case ($urandom_range(0, 2))
+      0: a.move = 2'b00;
+      1: a.move = 2'b01;
+      default: a.move = 2'b11;
+    endcase
+    if (a.move != 2'b00 && $urandom_range(0, 2) == 0) forced_slip[a.block] = 1'b1;
+
+    // A restart before the update is due must drop it.
+    if (lag_updates == 6 && !sd_pending[s]) begin
+      a.when = cycle + 1;
+      a.block = b + 24'd8;
+      a.data = m_tca_delta[s] + 32'h00100000;
+      a.move = 2'b01;
+      drop_slot = s;
+      drop_block = a.block;
+      set_seed(s, 11, b + 24'd2, 32'h00300000, 32'h50000000, 700, 710, 32'h00020000);
+    end
+    actions.push_back(a);
+  endtask
+
   // One call per cycle, at the falling edge: events, read data, then this cycle's requests.
   task automatic service();
-    int        s;
-    bit [31:0] rate;
-    ctx_rd = 1'b0;
+    int  s;
+    int  expected;
+    bit  wrote;
+    cycle++;
     trk_rd_en = 1'b0;
     wr_valid = 1'b0;
+    restart = 1'b0;
     upd_valid = 1'b0;
 
-    for (int e = 0; e < 4; e++) begin
-      if (seed_taken[e]) begin
-        if (exp_seed[e] == 0) fail($sformatf("unexpected seed_taken of slot %0d", e));
-        else exp_seed[e]--;
-        sd_pending[e] = 1'b0;
+    if (pass_done) begin
+      // The window of the previous slot closed with the last cycle.
+      if (window_slot >= 0) begin
+        snap[window_slot] = last_view;
+        snap_valid[window_slot] = !last_wrote;
+        if (edge_cycle == cycle - 1 && cycle - done_cycle == 72) cov_edge_write++;
       end
-      if (dir_end[e]) begin
+      done_cycle = cycle;
+      s = int'(ctx_slot);
+      window_slot = s;
+      loading[s] = 1'b0;
+      if (pass_slots.size() == 0) fail("pass_done without a pass");
+      else begin
+        expected = pass_slots.pop_front();
+        if (s != expected) fail($sformatf("pass_done shows slot %0d, expected %0d", s, expected));
+      end
+      check_context(s, "pass_done");
+
+      // Rotation: the other three passes leave the context as it was.
+      if (snap_valid[s]) begin
+        if (ctx_dca_rate != snap[s].dca_rate) fail($sformatf("slot %0d dca rate changed across the other passes", s));
+        if (m_idle_pass[s]) begin
+          cov_rotation++;
+          if (!views_equal(view_now(), snap[s])) fail($sformatf("idle slot %0d context changed across the other passes", s));
+        end
+      end
+
+      if (dir_end) begin
         cov_dir_end++;
-        if (exp_dir[e] == 0) fail($sformatf("unexpected dir_end of slot %0d", e));
-        else exp_dir[e]--;
-        ctx_queue.push_back(e);
-        ctx_bank_queue.push_back(0);
+        if (exp_dir[s] == 0) fail($sformatf("unexpected dir_end of slot %0d", s));
+        else exp_dir[s]--;
+      end else if (exp_dir[s] != 0) begin
+        fail($sformatf("missing dir_end of slot %0d", s));
+        exp_dir[s] = 0;
       end
-      if (lag_end[e]) begin
-        cov_lag_end++;
-        if (exp_lag[e] == 0) fail($sformatf("unexpected lag_end of slot %0d", e));
-        else exp_lag[e]--;
-        ctx_queue.push_back(e);
-        ctx_bank_queue.push_back(1);
-        queue_bank_reads(e, ~m_bank[e]);
+
+      if (bad_case == "field" && ctx_block == 24'd3 && s == 2) begin
+        wr_valid = 1'b1;
+        wr_field = 4'd12;
+      end else if (sd_pending[s] && reached(ctx_block + 24'd1, sd_start[s])) begin
+        seed_load(s);
+      end else if (dir_end) begin
+        direct_update(s);
       end
+    end else if (dir_end) begin
+      fail("dir_end without pass_done");
+    end
+
+    if (lag_end) begin
+      cov_lag_end++;
+      s = int'(ctx_slot);
+      if (exp_lag[s] == 0) fail($sformatf("unexpected lag_end of slot %0d", s));
+      else exp_lag[s]--;
+      check_context(s, "lag_end");
+      queue_bank_reads(s, ~m_bank[s]);
+      if (!loading[s]) lag_update(s, ctx_block);
     end
 
     if (pipe_valid[2]) begin
@@ -626,48 +780,56 @@ module tb_engine;
       pipe_expect[1] = read_expect_queue.pop_front();
     end
 
-    // The update of a slot follows its context check, as in the tracking unit.
-    if (ctx_queue.size() > 0) begin
-      s = ctx_queue.pop_front();
-      if (ctx_bank_queue.pop_front() != 0) begin
-        check_context(s, 1'b1);
-        upd_queue.push_back(s);
-      end else begin
-        check_context(s, 1'b0);
-        wr_queue.push_back(s);
+    // A mid-window look at the context
+    if (window_slot >= 0 && cycle == done_cycle + 40) check_context(window_slot, "window");
+    last_view = view_now();
+
+    // This cycle's writes and updates
+    wrote = 1'b0;
+    for (int n = actions.size() - 1; n >= 0; n--) begin
+      if (actions[n].when == cycle) begin
+        case (actions[n].kind)
+          0: begin
+            if (wr_valid) fail("bench scheduled two writes in one cycle");
+            wr_valid = 1'b1;
+            wr_field = 4'(actions[n].field);
+            wr_data = actions[n].data;
+            model_write(actions[n].slot, actions[n].field, actions[n].data);
+            wrote = 1'b1;
+          end
+          1: begin
+            restart = 1'b1;
+            m_restart[actions[n].slot] = 1'b1;
+            wrote = 1'b1;
+          end
+          default: begin
+            if (actions[n].when == done_cycle + 71) cov_edge_update++;
+            if (upd_valid) begin
+              actions[n].when++;
+              continue;
+            end
+            cov_updates++;
+            upd_valid = 1'b1;
+            upd_slot = 2'(actions[n].slot);
+            upd_block = actions[n].block;
+            upd_tca_delta = actions[n].data;
+            upd_move = actions[n].move;
+            m_upd_pend[actions[n].slot] = 1'b1;
+            m_upd_block[actions[n].slot] = actions[n].block;
+            m_upd_delta[actions[n].slot] = actions[n].data;
+            m_upd_move[actions[n].slot] = actions[n].move;
+          end
+        endcase
+        if (actions[n].kind != 2 && cycle == done_cycle + 71) edge_cycle = cycle;
+        actions.delete(n);
       end
     end
+    last_wrote = wrote;
 
-    if (wr_queue.size() > 0) begin
-      s = wr_queue.pop_front();
+    if (bad_case == "window" && cycle == 3) begin
       wr_valid = 1'b1;
-      wr_slot = 2'(s);
-      rate = m_dca_rate[s] + 32'($urandom_range(0, 131072)) - 32'd65536;
-      wr_dca_rate = rate;
-      m_dca_rate[s] = rate;
-      rate = m_dco_rate[s] + 32'($urandom_range(0, 2048)) - 32'd1024;
-      wr_dco_rate = rate;
-      m_dco_rate[s] = rate;
+      wr_field = 4'd1;
     end
-
-    if (upd_queue.size() > 0) begin
-      s = upd_queue.pop_front();
-      upd_valid = 1'b1;
-      upd_slot = 2'(s);
-      upd_block = m_block[s] + 24'($urandom_range(1, 3));
-      upd_tca_delta = m_tca_delta[s] + 32'($urandom_range(0, 65536)) - 32'd32768;
-      case ($urandom_range(0, 2))
-        0: upd_move = 2'b00;
-        1: upd_move = 2'b01;
-        default: upd_move = 2'b11;
-      endcase
-      m_upd_pend[s] = 1'b1;
-      m_upd_block[s] = upd_block;
-      m_upd_delta[s] = upd_tca_delta;
-      m_upd_move[s] = upd_move;
-      if (upd_move != 2'b00 && $urandom_range(0, 2) == 0) forced_slip[upd_block] = 1'b1;
-    end
-
   endtask
 
   task automatic tick();
@@ -682,6 +844,7 @@ module tb_engine;
   task automatic drive_pass(int s, bit [23:0] b, bit [1:0] slip, int length, int gap);
     tick();
     model_pass(s, b, slip, blk_direct, blk_translated);
+    pass_slots.push_back(s);
     for (int n = 0; n < length; n++) begin
       if (n > 0) tick();
       bc_valid = 1'b1;
@@ -692,18 +855,15 @@ module tb_engine;
       bc_block = b;
       bc_direct = blk_direct[n];
       bc_translated = blk_translated[n];
-      if (bad_case == "ctx" && b == 24'd3 && s == 1 && n == 20) begin
-        ctx_sel = 2'd1;
-        ctx_rd = 1'b1;
+      if (bad_case == "late" && b == 24'd3 && s == 1 && n == 30) begin
+        upd_valid = 1'b1;
+        upd_slot = 2'd1;
+        upd_block = 24'd3;
       end
-      if (bad_case == "wr" && b == 24'd3 && s == 1 && n == 30) begin
-        wr_valid = 1'b1;
-        wr_slot = 2'd1;
-      end
-      if (bad_case == "upd" && b == 24'd3 && s == 1 && n == 30) begin
+      if (bad_case == "far" && b == 24'd3 && s == 1 && n == 30) begin
         upd_valid = 1'b1;
         upd_slot = 2'd0;
-        upd_block = 24'd3;
+        upd_block = 24'd16;
       end
       if (bad_case == "grant" && b == 24'd3 && s == 1 && n == 10) begin
         trk_rd_en = 1'b1;
@@ -718,10 +878,14 @@ module tb_engine;
     repeat (gap - 1) tick();
   endtask
 
+  function automatic bit bench_busy();
+    return busy || actions.size() > 0 || read_addr_queue.size() > 0 || pipe_valid[1] || pipe_valid[2];
+  endfunction
+
   task automatic wait_idle();
     int guard;
     guard = 0;
-    while ((busy || ctx_queue.size() > 0 || read_addr_queue.size() > 0 || pipe_valid[1] || pipe_valid[2] || wr_queue.size() > 0 || upd_queue.size() > 0) && guard < 2000) begin
+    while (bench_busy() && guard < 2000) begin
       tick();
       guard++;
     end
@@ -729,13 +893,11 @@ module tb_engine;
     if (guard >= 2000) fail("engine does not go idle");
   endtask
 
-  // Whole store and every slot context, with nothing in flight.
+  // Whole store, with nothing in flight.
   task automatic full_check();
     wait_idle();
     for (int s = 0; s < 4; s++) begin
-      if (exp_dir[s] != 0 || exp_lag[s] != 0 || exp_seed[s] != 0) fail($sformatf("slot %0d missed events %0d %0d %0d", s, exp_dir[s], exp_lag[s], exp_seed[s]));
-      tick();
-      check_context(s, 1'b1);
+      if (exp_dir[s] != 0 || exp_lag[s] != 0) fail($sformatf("slot %0d missed events %0d %0d", s, exp_dir[s], exp_lag[s]));
     end
     for (int a = 0; a < 256; a++) begin
       if (m_mem_valid[a]) begin
@@ -767,6 +929,7 @@ module tb_engine;
     bit [1:0] slip;
     int       gap;
     int       blocks;
+    int       order[4];
     void'($value$plusargs("bad=%s", bad_case));
     check_generator();
 
@@ -775,15 +938,17 @@ module tb_engine;
       sd_prn[s] = 6'd0;
       exp_dir[s] = 0;
       exp_lag[s] = 0;
-      exp_seed[s] = 0;
       m_prn[s] = 6'd0;
       m_bank[s] = 1'b0;
+      m_restart[s] = 1'b0;
+      snap_valid[s] = 1'b0;
+      loading[s] = 1'b0;
     end
 
     // Slot 0 ends intervals about every 32 blocks, slot 1 every 80; slot 2 never, and saturates.
-    set_seed(0, 1, 24'd0, 32'h028f5c29, 32'h80000000, 1000, 1010, 32'h00c49ba6);
-    set_seed(1, 7, 24'd0, 32'hfd70a3d7, 32'h33333333, 1015, 1020, 32'hff3b6459);
-    set_seed(2, 23, 24'd0, 32'd0, 32'h0000a7c5, 500, 500, 32'd0);
+    set_seed(0, 1, 24'd1, 32'h028f5c29, 32'h80000000, 1000, 1010, 32'h00c49ba6);
+    set_seed(1, 7, 24'd1, 32'hfd70a3d7, 32'h33333333, 1015, 1020, 32'hff3b6459);
+    set_seed(2, 23, 24'd1, 32'd0, 32'h0000a7c5, 500, 500, 32'd0);
     sd_dca_phase[2] = 32'd0;
     sd_tca_phase[2] = 32'd0;
 
@@ -791,7 +956,7 @@ module tb_engine;
     rst_n = 1'b1;
     repeat (4) tick();
 
-    blocks = (bad_case == "") ? 260 : 6;
+    blocks = (bad_case == "") ? 262 : 6;
     for (int b = 0; b < blocks; b++) begin
       for (int n = 0; n < 64; n++) begin
         blk_direct[n] = 8'($urandom);
@@ -810,10 +975,15 @@ module tb_engine;
       if (b == 200) set_seed(1, 0, 24'd201, 32'd0, 32'd0, 0, 0, 32'd0);
       if (b == 210) set_seed(1, 5, 24'd212, 32'h00400000, 32'h60000000, 1010, 1000, 32'h00010000);
 
-      for (int s = 0; s < 4; s++) begin
+      // The first block starts at slot 2, as after an engine gate opens with
+      // every slot idle, so the ring starts out of step with the slot numbers.
+      order = '{0, 1, 2, 3};
+      if (bad_case == "order" && b == 3) order = '{0, 2, 3, 1};
+      for (int k = 0; k < 4; k++) begin
+        if (b == 0 && k < 2) continue;
         gap = ($urandom_range(0, 3) == 0) ? 8 + $urandom_range(0, 12) : 8;
-        if (bad_case == "short" && b == 3 && s == 2) drive_pass(s, 24'(b), slip, 63, gap + 1);
-        else drive_pass(s, 24'(b), slip, 64, gap);
+        if (bad_case == "short" && b == 3 && k == 2) drive_pass(order[k], 24'(b), slip, 63, gap + 1);
+        else drive_pass(order[k], 24'(b), slip, 64, gap);
       end
       repeat ($urandom_range(0, 24)) tick();
 
@@ -825,13 +995,16 @@ module tb_engine;
     end
     full_check();
 
-    $display("coverage: loads %0d, slips +%0d -%0d, moves +%0d -%0d, waited %0d, saturations +%0d -%0d",
-             cov_load, cov_slip_up, cov_slip_down, cov_move_up, cov_move_down, cov_move_wait, cov_sat_pos, cov_sat_neg);
+    $display("coverage: loads %0d, slips +%0d -%0d, moves +%0d -%0d, waited %0d, saturations +%0d -%0d, lag updates %0d",
+             cov_load, cov_slip_up, cov_slip_down, cov_move_up, cov_move_down, cov_move_wait, cov_sat_pos, cov_sat_neg, cov_updates);
     $display("coverage: clearing drains %0d, adding drains %0d, dir_end %0d, lag_end %0d, both at once %0d, context checks %0d, words %0d",
              cov_clear, cov_add, cov_dir_end, cov_lag_end, cov_same_end, cov_ctx, cov_words);
+    $display("coverage: idle rotations checked %0d, writes in the rotation cycle %0d, lag updates in a rotation cycle %0d, dropped by a restart %0d",
+             cov_rotation, cov_edge_write, cov_edge_update, cov_dropped);
     if (bad_case == "") begin
-      if (cov_load < 5 || cov_slip_up == 0 || cov_slip_down == 0 || cov_move_up == 0 || cov_move_down == 0 || cov_move_wait == 0) fail("a case was not reached");
+      if (cov_load < 8 || cov_slip_up == 0 || cov_slip_down == 0 || cov_move_up == 0 || cov_move_down == 0 || cov_move_wait == 0) fail("a case was not reached");
       if (cov_sat_pos == 0 || cov_sat_neg == 0 || cov_clear == 0 || cov_add == 0 || cov_dir_end < 5 || cov_lag_end < 5 || cov_same_end == 0) fail("a case was not reached");
+      if (cov_rotation < 20 || cov_edge_write < 5 || cov_updates < 5 || cov_edge_update < 2 || cov_dropped != 1) fail("a case was not reached");
     end
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
     $display("PASS");

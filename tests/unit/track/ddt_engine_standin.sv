@@ -5,6 +5,7 @@ module ddt_engine
 (
   input  logic                clk,
   input  logic                rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                test_mode,
   input  logic                bc_valid,
   input  logic [1:0]          bc_slot,
@@ -15,25 +16,11 @@ module ddt_engine
   input  logic [7:0]          bc_direct,
   input  logic [7:0]          bc_translated,
   input  logic [3:0]          loop_len,
-  output logic [3:0][5:0]     prn,
-  input  logic [3:0]          seed_pending,
-  input  logic [3:0][5:0]     seed_prn,
-  input  logic [3:0][31:0]    seed_dca_rate,
-  input  logic [3:0][31:0]    seed_dca_phase,
-  input  logic [3:0][31:0]    seed_dco_rate,
-  input  logic [3:0][31:0]    seed_dco_frac,
-  input  logic [3:0][31:0]    seed_dco_state,
-  input  logic [3:0][31:0]    seed_tca_offset,
-  input  logic [3:0][31:0]    seed_tca_phase,
-  input  logic [3:0][31:0]    seed_tco_frac,
-  input  logic [3:0][31:0]    seed_tco_state,
-  input  logic [3:0][15:0]    seed_window,
-  input  logic [3:0][23:0]    seed_start_block,
-  output logic [3:0]          seed_taken,
-  output logic [3:0]          dir_end,
-  output logic [3:0]          lag_end,
-  input  logic                ctx_rd,
-  input  logic [1:0]          ctx_sel,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                pass_done,
+  output logic                dir_end,
+  output logic                lag_end,
+  output logic [1:0]          ctx_slot,
   output logic [23:0]         ctx_block,
   output logic [23:0]         ctx_e_i,
   output logic [23:0]         ctx_e_q,
@@ -53,9 +40,9 @@ module ddt_engine
   output logic [31:0]         ctx_dca_rate,
   output logic [31:0]         ctx_tca_rate,
   input  logic                wr_valid,
-  input  logic [1:0]          wr_slot,
-  input  logic [31:0]         wr_dca_rate,
-  input  logic [31:0]         wr_dco_rate,
+  input  logic [3:0]          wr_field,
+  input  logic [31:0]         wr_data,
+  input  logic                restart,
   input  logic                upd_valid,
   input  logic [1:0]          upd_slot,
   input  logic [31:0]         upd_tca_delta,
@@ -81,87 +68,155 @@ module ddt_engine
     end
   end
 
-  // ENGINE INPUT REGISTER
+  // INPUT REGISTER AND PASS END, TIMED AS THE ENGINE
   logic        in_valid;
-  logic        in_first;
+  logic        in_last;
   logic [1:0]  in_slot;
   logic [23:0] in_block;
+  logic        s1_last;
+  logic        rotate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-      in_first <= 1'b0;
+      in_last  <= 1'b0;
       in_slot  <= '0;
       in_block <= '0;
+      s1_last  <= 1'b0;
+      rotate   <= 1'b0;
     end else begin
       in_valid <= bc_valid;
-      in_first <= bc_first;
-      in_slot  <= bc_slot;
-      in_block <= bc_block;
+      in_last  <= bc_last;
+      if (bc_valid) begin
+        in_slot  <= bc_slot;
+        in_block <= bc_block;
+      end
+      s1_last <= in_valid & in_last;
+      rotate  <= s1_last;
     end
   end
 
-  logic       pass_start;
-  logic [5:0] prn_q [4];
-  logic [3:0] dir_window;
-  logic [3:0] ctx_window_open;
+  // CONTEXT OF THE LATEST PASS
+  // By default the context changes with pass_done; +ctx_late moves it one cycle later.
+  ctx_t        shown;
+  logic        late;
+  logic        ctx_load;
+  logic [6:0]  lag_timer;
+  logic [6:0]  drain_count;
 
-  assign pass_start = in_valid && in_first;
+  initial late = $test$plusargs("ctx_late");
 
-  always_comb begin
-    seed_taken = '0;
-    if (pass_start && seed_pending[in_slot] && (24'(in_block - seed_start_block[in_slot]) < 24'h800000)) begin
-      seed_taken[in_slot] = 1'b1;
+  assign ctx_load = late ? pass_done : rotate;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_done   <= 1'b0;
+      dir_end     <= 1'b0;
+      lag_end     <= 1'b0;
+      lag_timer   <= '0;
+      ctx_slot    <= 2'd3;
+      ctx_block   <= '0;
+      shown       <= '0;
+      drain_count <= '0;
+    end else begin
+      pass_done <= rotate;
+      dir_end   <= rotate && ev_dir[index][in_slot];
+      if (rotate) begin
+        ev_dir[index][in_slot] <= 1'b0;
+        if (ev_lag[index][in_slot]) begin
+          lag_timer <= 7'(lag_delay);
+          ev_lag[index][in_slot] <= 1'b0;
+        end
+      end else if (lag_timer != 7'd0) begin
+        lag_timer <= lag_timer - 7'd1;
+      end
+      lag_end <= (lag_timer == 7'd1);
+      if (ctx_load) begin
+        ctx_slot  <= in_slot;
+        ctx_block <= in_block;
+        shown     <= ctx[index][in_slot];
+      end
+      if (s1_last) drain_count <= 7'd32;
+      else if (drain_count != 7'd0) drain_count <= drain_count - 7'd1;
     end
-    for (int s = 0; s < 4; s++) prn[s] = prn_q[s];
   end
 
-  // SEED LOAD, UPDATES AND THE DIRECT UPDATE WINDOW
+  assign ctx_e_i      = shown.e_i;
+  assign ctx_e_q      = shown.e_q;
+  assign ctx_p_i      = shown.p_i;
+  assign ctx_p_q      = shown.p_q;
+  assign ctx_l_i      = shown.l_i;
+  assign ctx_l_q      = shown.l_q;
+  assign ctx_n_i      = shown.n_i;
+  assign ctx_n_q      = shown.n_q;
+  assign ctx_tn_i     = shown.tn_i;
+  assign ctx_tn_q     = shown.tn_q;
+  assign ctx_bank     = shown.bank;
+  assign ctx_window   = shown.window;
+  assign ctx_slips    = shown.slips;
+  assign ctx_dcode    = shown.dcode;
+  assign ctx_tcode    = shown.tcode;
+  assign ctx_dca_rate = shown.dca_rate;
+  assign ctx_tca_rate = shown.tca_rate;
+
+  // CONTEXT WRITES, COLLECTED PER WINDOW
+  // A window is closed by the next pass_done: eleven fields and a restart
+  // make a seed load, fields 1 and 3 alone a direct update.
+  logic        seen_pass;
+  logic [1:0]  win_slot;
+  logic [23:0] win_block;
+  logic [10:0] win_mask;
+  logic        win_restart;
+  logic [31:0] win_value [11];
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < 4; s++) prn_q[s] <= '0;
-      dir_window <= '0;
-      ctx_window_open <= '0;
+      seen_pass   <= 1'b0;
+      win_slot    <= '0;
+      win_block   <= '0;
+      win_mask    <= '0;
+      win_restart <= 1'b0;
     end else begin
-      for (int s = 0; s < 4; s++) begin
-        if (dir_end[s] || lag_end[s]) ctx_window_open[s] <= 1'b1;
-      end
-      if (pass_start) ctx_window_open[in_slot] <= 1'b0;
-      if (ctx_rd && (!ctx_window_open[ctx_sel] || (pass_start && in_slot == ctx_sel))) begin
+      if ((wr_valid || restart) && (!seen_pass || pass_done)) begin
         window_errors <= window_errors + 1;
-        $error("engine %0d slot %0d context read outside its window", index, ctx_sel);
+        $error("engine %0d: context write or restart outside a window", index);
       end
-      for (int s = 0; s < 4; s++) begin
-        if (dir_end[s]) dir_window[s] <= 1'b1;
-      end
-      if (pass_start) dir_window[in_slot] <= 1'b0;
-      if (|seed_taken) begin
-        prn_q[in_slot] <= seed_prn[in_slot];
-        load_count[index][in_slot] <= load_count[index][in_slot] + 1;
-        load_block[index][in_slot] <= in_block;
-        load_seed[index][in_slot][0]  <= 32'(seed_prn[in_slot]);
-        load_seed[index][in_slot][1]  <= seed_dca_rate[in_slot];
-        load_seed[index][in_slot][2]  <= seed_dca_phase[in_slot];
-        load_seed[index][in_slot][3]  <= seed_dco_rate[in_slot];
-        load_seed[index][in_slot][4]  <= seed_dco_frac[in_slot];
-        load_seed[index][in_slot][5]  <= seed_dco_state[in_slot];
-        load_seed[index][in_slot][6]  <= seed_tca_offset[in_slot];
-        load_seed[index][in_slot][7]  <= seed_tca_phase[in_slot];
-        load_seed[index][in_slot][8]  <= seed_tco_frac[in_slot];
-        load_seed[index][in_slot][9]  <= seed_tco_state[in_slot];
-        load_seed[index][in_slot][10] <= 32'(seed_window[in_slot]);
-        load_seed[index][in_slot][11] <= 32'(seed_start_block[in_slot]);
-      end
-      if (wr_valid && !seed_taken[wr_slot]) begin
-        if (!dir_window[wr_slot] || (pass_start && in_slot == wr_slot)) begin
+      if (wr_valid && seen_pass) begin
+        if (wr_field > 4'd10 || win_mask[wr_field]) begin
           window_errors <= window_errors + 1;
-          $error("engine %0d slot %0d direct update outside its window", index, wr_slot);
+          $error("engine %0d: field %0d written twice or out of range", index, wr_field);
+        end else begin
+          win_mask[wr_field]  <= 1'b1;
+          win_value[wr_field] <= wr_data;
         end
-        wr_count[index][wr_slot] <= wr_count[index][wr_slot] + 1;
-        wr_dca[index][wr_slot]   <= wr_dca_rate;
-        wr_dco[index][wr_slot]   <= wr_dco_rate;
       end
-      if (upd_valid && !seed_taken[upd_slot]) begin
+      if (restart) win_restart <= 1'b1;
+      if (pass_done) begin
+        if (seen_pass) begin
+          if (win_restart) begin
+            if (win_mask != 11'h7ff) begin
+              window_errors <= window_errors + 1;
+              $error("engine %0d slot %0d: restart with fields %b", index, win_slot, win_mask);
+            end
+            load_count[index][win_slot] <= load_count[index][win_slot] + 1;
+            load_block[index][win_slot] <= win_block + 24'd1;
+            for (int f = 0; f < 11; f++) load_seed[index][win_slot][f] <= win_value[f];
+          end else if (win_mask == 11'b000_0000_1010) begin
+            wr_count[index][win_slot] <= wr_count[index][win_slot] + 1;
+            wr_dca[index][win_slot]   <= win_value[1];
+            wr_dco[index][win_slot]   <= win_value[3];
+          end else if (win_mask != 11'd0) begin
+            window_errors <= window_errors + 1;
+            $error("engine %0d slot %0d: field writes %b without a restart", index, win_slot, win_mask);
+          end
+        end
+        seen_pass   <= 1'b1;
+        win_slot    <= in_slot;
+        win_block   <= in_block;
+        win_mask    <= '0;
+        win_restart <= 1'b0;
+      end
+      if (upd_valid) begin
         upd_count[index][upd_slot] <= upd_count[index][upd_slot] + 1;
         upd_delta[index][upd_slot] <= upd_tca_delta;
         upd_mv[index][upd_slot]    <= upd_move;
@@ -169,46 +224,21 @@ module ddt_engine
       end
       if (trk_rd_en && !trk_grant) begin
         grant_errors <= grant_errors + 1;
-        $error("engine %0d lag read outside the grant", index);
+        $error("engine %0d: lag read outside the grant", index);
       end
     end
   end
 
-  // EVENTS AND CONTEXT
-  assign dir_end      = ev_dir[index];
-  assign lag_end      = ev_lag[index];
-  assign ctx_block    = ctx[index][ctx_sel].block;
-  assign ctx_e_i      = ctx[index][ctx_sel].e_i;
-  assign ctx_e_q      = ctx[index][ctx_sel].e_q;
-  assign ctx_p_i      = ctx[index][ctx_sel].p_i;
-  assign ctx_p_q      = ctx[index][ctx_sel].p_q;
-  assign ctx_l_i      = ctx[index][ctx_sel].l_i;
-  assign ctx_l_q      = ctx[index][ctx_sel].l_q;
-  assign ctx_n_i      = ctx[index][ctx_sel].n_i;
-  assign ctx_n_q      = ctx[index][ctx_sel].n_q;
-  assign ctx_tn_i     = ctx[index][ctx_sel].tn_i;
-  assign ctx_tn_q     = ctx[index][ctx_sel].tn_q;
-  assign ctx_bank     = ctx[index][ctx_sel].bank;
-  assign ctx_window   = ctx[index][ctx_sel].window;
-  assign ctx_slips    = ctx[index][ctx_sel].slips;
-  assign ctx_dcode    = ctx[index][ctx_sel].dcode;
-  assign ctx_tcode    = ctx[index][ctx_sel].tcode;
-  assign ctx_dca_rate = ctx[index][ctx_sel].dca_rate;
-  assign ctx_tca_rate = ctx[index][ctx_sel].tca_rate;
-
-  // PORT A: 32 DRAIN CYCLES, THEN 40 FOR THE TRACKING UNIT
-  logic [6:0]  frame;
-  logic        rd_q;
-  logic [7:0]  rd_addr_q;
+  // PORT A: THE DRAIN READS FOR 32 CYCLES AFTER EACH PASS
+  logic       rd_q;
+  logic [7:0] rd_addr_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame       <= '0;
       rd_q        <= 1'b0;
       rd_addr_q   <= '0;
       trk_rd_data <= '0;
     end else begin
-      frame     <= (frame == 7'd71) ? 7'd0 : frame + 7'd1;
       rd_q      <= trk_rd_en;
       rd_addr_q <= trk_rd_addr;
       // Drain reads overwrite the read register, so late captures show up.
@@ -216,7 +246,7 @@ module ddt_engine
     end
   end
 
-  assign trk_grant = (frame >= 7'd32);
+  assign trk_grant = (drain_count == 7'd0);
   assign busy      = 1'b0;
 
 endmodule

@@ -4,12 +4,12 @@ set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl_dir=${RTL_DIR:-$root/rtl}
-build=${BUILD_DIR:-$root/build/trk/unit}
+build=${BUILD_DIR:-$root/build/unit_track}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
-rtl="$rtl_dir/ddt_pkg.sv $rtl_dir/ddt_clock_gate.sv $rtl_dir/ddt_sram_1p_256x32.sv $rtl_dir/ddt_sram_1p_512x32.sv $rtl_dir/ddt_track_mul.sv $rtl_dir/ddt_track.sv"
-models="-DFUNCTIONAL $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
+rtl="$rtl_dir/ddt_pkg.sv $rtl_dir/ddt_clock_gate.sv $rtl_dir/ddt_sram_1p_256x32.sv $rtl_dir/ddt_sram_1p_512x32.sv $rtl_dir/ddt_sram_1p_1024x32.sv $rtl_dir/ddt_track_mul.sv $rtl_dir/ddt_track.sv"
+models="-DFUNCTIONAL $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v"
 
 verilator --lint-only -Wall --top-module ddt_track "$here/lint.vlt" \
   $rtl $models
@@ -40,3 +40,7 @@ verilator --binary --timing -j 2 --assert -Wno-fatal -Wno-lint -Wno-style \
 
 "$build/tb_track" +verilator+seed+${SEED:-1} ${PLUSARGS} | tee "$build/run.log"
 grep -q '^PASS' "$build/run.log"
+
+# Early lag interval ends, with the context changing one cycle after pass_done.
+"$build/tb_track" +verilator+seed+${SEED:-1} +lag_delay=10 +ctx_late ${PLUSARGS} | tee "$build/run_early.log"
+grep -q '^PASS' "$build/run_early.log"

@@ -70,9 +70,9 @@ module tb_track;
 
   // BROADCAST: FOUR 72-CYCLE PASSES AND 32 IDLE CYCLES A BLOCK
   int   cur_block = 0;
-  int   done_slot = -1;
-  int   done_block = -1;
-  event pass_done;
+  int   begin_slot = -1;
+  int   begin_block = -1;
+  event pass_begin;
 
   initial begin
     bc_valid = 0; bc_slot = 0; bc_first = 0; bc_last = 0; bc_slip = 0;
@@ -90,10 +90,10 @@ module tb_track;
           bc_block      = 24'(cur_block);
           bc_direct     = 8'($urandom);
           bc_translated = 8'($urandom);
-          if (i == 66) begin
-            done_slot  = s;
-            done_block = cur_block;
-            -> pass_done;
+          if (i == 0) begin
+            begin_slot  = s;
+            begin_block = cur_block;
+            -> pass_begin;
           end
         end
       end
@@ -105,8 +105,31 @@ module tb_track;
     end
   end
 
-  task automatic wait_pass_end(int s, int block);
-    while (!(done_slot == s && done_block == block)) @(pass_done);
+  // PASS ENDS AS THE ENGINES SIGNAL THEM
+  int   pd_slot = -1;
+  int   pd_block = -1;
+  event pd_event;
+
+  always @(posedge clk) begin
+    if (dut.g_engine[0].u_engine.pass_done) begin
+      pd_slot  = int'(dut.g_engine[0].u_engine.in_slot);
+      pd_block = int'(dut.g_engine[0].u_engine.in_block);
+      -> pd_event;
+    end
+  end
+
+  task automatic wait_start(int s, int block);
+    while (!(begin_slot == s && begin_block == block)) @(pass_begin);
+  endtask
+
+  task automatic wait_pd(int s, int block);
+    while (!(pd_slot == s && pd_block == block)) @(pd_event);
+  endtask
+
+  // The window that the pass (block, s) opens closes with the next pass_done.
+  task automatic window_close(int s, int block);
+    wait_pd((s + 1) % 4, (s == 3) ? block + 1 : block);
+    repeat (2) @(negedge clk);
   endtask
 
   // CONFIGURATION WRITES
@@ -119,14 +142,17 @@ module tb_track;
     cfg_valid = 1'b0;
   endtask
 
-  // EVENT PULSES FROM THE ENGINE STAND-INS
-  task automatic fire(int e, int s, bit lag);
+  // Eight writes in a row, the longest burst a packet can bring, to seed
+  // registers of slot 7, which is never committed.
+  task automatic cfg_burst();
+    for (int i = 0; i < 8; i++) begin
+      @(negedge clk);
+      cfg_valid = 1'b1;
+      cfg_addr  = {5'b0, 3'd7, 4'(i)};
+      cfg_data  = $urandom;
+    end
     @(negedge clk);
-    if (lag) ev_lag[e][s] = 1'b1;
-    else ev_dir[e][s] = 1'b1;
-    @(negedge clk);
-    ev_lag[e][s] = 1'b0;
-    ev_dir[e][s] = 1'b0;
+    cfg_valid = 1'b0;
   endtask
 
   // MEASUREMENT SIDE OF THE RESULT PORT
@@ -358,34 +384,44 @@ module tb_track;
     end
   endtask
 
-  lag_out_t expect_rec [$];
-  int       expect_slot [$];
+  lag_out_t expect_rec [SLOTS][$];
+
+  task automatic request_direct(int g, ctx_t c, output logic [31:0] dca, output logic [31:0] dco);
+    ctx[g / 4][g % 4] = c;
+    ref_direct(g, c, dca, dco);
+    ev_dir[g / 4][g % 4] = 1'b1;
+  endtask
 
   task automatic do_direct(int g, int block);
     ctx_t c;
     logic [31:0] dca, dco;
     int count_before;
+    wait_start(g % 4, block);
     c = random_ctx(block, 1'b0);
-    ctx[g / 4][g % 4] = c;
-    ref_direct(g, c, dca, dco);
+    request_direct(g, c, dca, dco);
     count_before = wr_count[g / 4][g % 4];
-    fire(g / 4, g % 4, 1'b0);
-    repeat (60) @(negedge clk);
+    window_close(g % 4, block);
     check(wr_count[g / 4][g % 4] == count_before + 1, $sformatf("slot %0d direct update count", g));
     check(wr_dca[g / 4][g % 4] == dca, $sformatf("slot %0d dca_rate %h, expected %h", g, wr_dca[g / 4][g % 4], dca));
     check(wr_dco[g / 4][g % 4] == dco, $sformatf("slot %0d dco_rate %h, expected %h", g, wr_dco[g / 4][g % 4], dco));
   endtask
 
-  task automatic prepare_lag(int g, int block, bit bank, int peak, int amplitude, output lag_out_t out);
-    ctx_t c;
-    c = random_ctx(block, bank);
+  // Lag interval end with the slot's pass in this block; the caller waits for the pass start.
+  task automatic request_lag(int g, ctx_t c, int peak, int amplitude, output lag_out_t out);
     ctx[g / 4][g % 4] = c;
-    fill_lags(g, bank, peak, amplitude);
+    fill_lags(g, c.bank, peak, amplitude);
     ref_lag(g, c, 6'(load_seed[g / 4][g % 4][0]), out);
+    ev_lag[g / 4][g % 4] = 1'b1;
+    expect_rec[g].push_back(out);
+  endtask
+
+  task automatic do_lag(int g, int block, bit bank, int peak, int amplitude, output lag_out_t out);
+    wait_start(g % 4, block);
+    request_lag(g, random_ctx(block, bank), peak, amplitude, out);
   endtask
 
   function automatic logic [31:0] nc_word(int g, int k);
-    return dut.u_track.g_nc_256.u_nc.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[{3'(g), 5'(k)}];
+    return dut.u_track.g_store_512.u_store.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[g * 32 + k];
   endfunction
 
   task automatic check_nc(int g);
@@ -403,14 +439,13 @@ module tb_track;
     check(upd_blk[g / 4][g % 4] == out.upd_block, $sformatf("slot %0d update block %0d, expected %0d", g, upd_blk[g / 4][g % 4], out.upd_block));
   endtask
 
-  task automatic seed_slot(int g, int start, logic [31:0] seeds [12]);
-    for (int i = 0; i < 12; i++) begin
-      cfg_write({5'b0, 3'(g), 4'(i)}, (i == 11) ? 32'(start) : seeds[i]);
-    end
+  task automatic seed_slot(int g, int start, logic [31:0] seeds [11]);
+    for (int i = 0; i < 11; i++) cfg_write({5'b0, 3'(g), 4'(i)}, seeds[i]);
+    cfg_write({5'b0, 3'(g), 4'd11}, 32'(start));
     cfg_write({5'b0, 3'(g), 4'd12}, 32'd0);
   endtask
 
-  task automatic init_ref(int g, logic [31:0] seeds [12]);
+  task automatic init_ref(int g, logic [31:0] seeds [11]);
     sref[g].freq = 0;
     sref[g].trim = 0;
     sref[g].dca_seed = longint'(seeds[1]);
@@ -424,35 +459,78 @@ module tb_track;
     sref[g].first = 1;
   endtask
 
+  task automatic check_load(int g, int block, int count, logic [31:0] seeds [11]);
+    check(load_count[g / 4][g % 4] == count, $sformatf("slot %0d loaded %0d times, expected %0d", g, load_count[g / 4][g % 4], count));
+    check(load_block[g / 4][g % 4] == 24'(block), $sformatf("slot %0d loaded for block %0d, expected %0d", g, load_block[g / 4][g % 4], block));
+    for (int i = 0; i < 11; i++) begin
+      check(load_seed[g / 4][g % 4][i] == seeds[i],
+            $sformatf("slot %0d field %0d loaded %h, expected %h", g, i, load_seed[g / 4][g % 4][i], seeds[i]));
+    end
+  endtask
+
+  // Records of one slot leave in order; the order between slots is free.
   task automatic compare_records();
-    check(got.size() == expect_rec.size(), $sformatf("%0d records received, %0d expected", got.size(), expect_rec.size()));
-    for (int i = 0; i < got.size() && i < expect_rec.size(); i++) begin
-      for (int b = 0; b < 5; b++) begin
-        check(got[i][b] == expect_rec[i].beats[b],
-              $sformatf("record %0d (slot %0d) beat %0d %h, expected %h", i, expect_slot[i], b, got[i][b], expect_rec[i].beats[b]));
+    record_t per_slot [SLOTS][$];
+    foreach (got[i]) per_slot[int'(got[i][0][62:60])].push_back(got[i]);
+    for (int g = 0; g < SLOTS; g++) begin
+      check(per_slot[g].size() == expect_rec[g].size(),
+            $sformatf("slot %0d: %0d records received, %0d expected", g, per_slot[g].size(), expect_rec[g].size()));
+      for (int i = 0; i < per_slot[g].size() && i < expect_rec[g].size(); i++) begin
+        for (int b = 0; b < 5; b++) begin
+          check(per_slot[g][i][b] == expect_rec[g][i].beats[b],
+                $sformatf("slot %0d record %0d beat %0d %h, expected %h", g, i, b, per_slot[g][i][b], expect_rec[g][i].beats[b]));
+        end
       end
     end
   endtask
 
-  // JOB TRACE WITH +trace
+  // TRACE OF THE TRACKING UNIT WITH +trace
   bit trace_on;
-  int job_prev;
   initial trace_on = $test$plusargs("trace");
   always @(posedge clk) begin
-    if (trace_on && int'(dut.u_track.job) != job_prev) begin
-      $display("%0t block %0d job %0d slot %0d", $time, cur_block, dut.u_track.job, dut.u_track.job_g);
+    if (trace_on) begin
+      if (dut.pass_done[0]) $display("%0t pass_done block %0d slot %0d", $time, pd_block, pd_slot);
+      if (|dut.u_track.copy_done) $display("%0t copy done slot %0d", $time, dut.u_track.b_g);
+      if (|dut.u_track.load_done) $display("%0t load done slot %0d", $time, dut.u_track.b_g);
+      if (|dut.u_track.dir_done) $display("%0t direct done slot %0d", $time, dut.u_track.dir_g);
+      if (dut.u_track.scan_take) $display("%0t scan start slot %0d", $time, dut.u_track.scan_pick);
+      if (dut.u_track.rec_set) $display("%0t record ready slot %0d", $time, dut.u_track.sc_g);
+      if (dut.u_track.sl_start) $display("%0t record load slot %0d", $time, dut.u_track.rec_pick);
+      if (dut.u_track.sl_complete) $display("%0t record on the port slot %0d", $time, dut.u_track.sl_g);
+      if (|dut.lag_end) $display("%0t lag_end %b", $time, dut.lag_end);
     end
-    job_prev <= int'(dut.u_track.job);
+  end
+
+  // WINDOW USE
+  // Cycles from pass_done until the window's loads, direct updates and
+  // record copies of an engine are done; the tracking unit's assertion
+  // fails where they are not done by the next pass_done.
+  int window_age [ENGINES];
+  int window_most = 0;
+
+  always @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      bit open;
+      open = dut.u_track.w_load[e] || dut.u_track.w_dir[e] || dut.u_track.w_copy[e] || dut.u_track.w_pre[e] || dut.u_track.pd_q[e]
+          || (dut.u_track.a_job == 1 && dut.u_track.a_e == e) || (dut.u_track.b_job != 0 && dut.u_track.b_e == e);
+      if (dut.pass_done[e]) window_age[e] = 0;
+      else window_age[e]++;
+      if (open && window_age[e] + 1 > window_most) window_most = window_age[e] + 1;
+    end
   end
 
   // TEST SEQUENCE
-  logic [31:0] seeds [SLOTS][12];
-  lag_out_t    o1, o5, o6, oa, ob;
+  logic [31:0] seeds [SLOTS][11];
+  lag_out_t    o0, o1, o5, o6, oa, ob;
+  int          burst_at;
 
   initial begin
     rst_n = 1'b0;
     cfg_valid = 1'b0; cfg_addr = '0; cfg_data = '0;
     eng_en = '1;
+    if (!$value$plusargs("lag_delay=%d", lag_delay)) lag_delay = 33;
+    if (!$value$plusargs("burst_at=%d", burst_at)) burst_at = 28;
+    $display("tb_track: lag_end %0d cycles after pass_done, configuration burst %0d cycles after it", lag_delay, burst_at);
     for (int e = 0; e < ENGINES; e++) begin
       ev_dir[e] = '0;
       ev_lag[e] = '0;
@@ -474,152 +552,187 @@ module tb_track;
     cfg_write(12'h101, {16'(kf), 16'(kc)});
     cfg_write(12'h102, 32'h0001_0000 | (32'(dshift) << 10) | (32'(n_set - 1) << 4));
 
-    // Seed sets for slots 1, 5 and 6, loading at block 2.
+    // Seed sets for slots 0, 1, 4, 5 and 6, loading at block 2.
     foreach (seeds[g, i]) seeds[g][i] = $urandom;
     foreach (seeds[g]) begin
       seeds[g][0] = 32'(g + 3);
       seeds[g][9][31] = 1'b0;
       seeds[g][10] = 32'($urandom_range(0, 65535));
     end
+    seed_slot(0, 2, seeds[0]);
     seed_slot(1, 2, seeds[1]);
+    seed_slot(4, 2, seeds[4]);
     seed_slot(5, 2, seeds[5]);
     seed_slot(6, 2, seeds[6]);
     // A second DCA_RATE and COMMIT while the set is pending replace the pending value.
     seeds[1][1] = $urandom;
     cfg_write({5'b0, 3'd1, 4'd1}, seeds[1][1]);
     cfg_write({5'b0, 3'd1, 4'd12}, 32'd0);
-    check(dut.u_track.pend_q == 8'b0110_0010, "seed sets pending after COMMIT");
+    check(dut.u_track.pend == 8'b0111_0011, "seed sets pending after COMMIT");
     foreach (seeds[g]) begin
-      if (g == 1 || g == 5 || g == 6) init_ref(g, seeds[g]);
+      if (g inside {0, 1, 4, 5, 6}) init_ref(g, seeds[g]);
     end
 
-    wait_pass_end(3, 2);
+    wait_pd(3, 2);
+    repeat (2) @(negedge clk);
     foreach (seeds[g]) begin
-      if (g == 1 || g == 5 || g == 6) begin
-        check(load_count[g / 4][g % 4] == 1, $sformatf("slot %0d loaded once", g));
-        check(load_block[g / 4][g % 4] == 24'd2, $sformatf("slot %0d loaded at block %0d", g, load_block[g / 4][g % 4]));
-        for (int i = 0; i < 12; i++) begin
-          check(load_seed[g / 4][g % 4][i] == ((i == 11) ? 32'd2 : seeds[g][i]),
-                $sformatf("slot %0d seed %0d loaded %h, expected %h", g, i, load_seed[g / 4][g % 4][i], seeds[g][i]));
-        end
-      end
+      if (g inside {0, 1, 4, 5, 6}) check_load(g, 2, 1, seeds[g]);
     end
-    check(dut.u_track.pend_q == 8'b0, "seed sets no longer pending after the load");
+    check(dut.u_track.pend == 8'b0, "seed sets no longer pending after the load");
 
-    // Direct loops: slot 1 twice, slots 1 and 5 in the same cycle, slot 6 alone.
-    wait_pass_end(1, 3);
+    // Direct loops: slot 1 twice, slots 1 and 5 in one window, slot 6 alone.
     do_direct(1, 3);
-    wait_pass_end(1, 4);
+    wait_start(1, 4);
     begin
-      ctx_t c1, c5;
       logic [31:0] dca1, dco1, dca5, dco5;
-      c1 = random_ctx(4, 1'b0);
-      c5 = random_ctx(4, 1'b0);
-      ctx[0][1] = c1;
-      ctx[1][1] = c5;
-      ref_direct(1, c1, dca1, dco1);
-      ref_direct(5, c5, dca5, dco5);
-      @(negedge clk);
-      ev_dir[0][1] = 1'b1;
-      ev_dir[1][1] = 1'b1;
-      @(negedge clk);
-      ev_dir[0][1] = 1'b0;
-      ev_dir[1][1] = 1'b0;
-      repeat (80) @(negedge clk);
-      check(wr_count[0][1] == 2 && wr_count[1][1] == 1, "direct update counts after the shared cycle");
+      logic [31:0] dca6, dco6;
+      request_direct(1, random_ctx(4, 1'b0), dca1, dco1);
+      request_direct(5, random_ctx(4, 1'b0), dca5, dco5);
+      request_direct(6, random_ctx(4, 1'b0), dca6, dco6);
+      window_close(1, 4);
+      check(wr_count[0][1] == 2 && wr_count[1][1] == 1, "direct update counts after the shared window");
       check(wr_dca[0][1] == dca1 && wr_dco[0][1] == dco1, "slot 1 second direct update");
       check(wr_dca[1][1] == dca5 && wr_dco[1][1] == dco5, "slot 5 direct update");
+      window_close(2, 4);
+      check(wr_count[1][2] == 1 && wr_dca[1][2] == dca6 && wr_dco[1][2] == dco6, "slot 6 direct update");
     end
-    wait_pass_end(2, 4);
-    do_direct(6, 4);
 
-    // First lag interval of a set (N = 2): slots 1 and 5 end in the same cycle.
-    wait_pass_end(1, 5);
-    prepare_lag(1, 5, 1'b0, 20, 20000, o1);
-    prepare_lag(5, 5, 1'b1, 9, 12000, o5);
-    repeat (72) @(negedge clk);
-    @(negedge clk);
-    ev_lag[0][1] = 1'b1;
-    ev_lag[1][1] = 1'b1;
-    @(negedge clk);
-    ev_lag[0][1] = 1'b0;
-    ev_lag[1][1] = 1'b0;
-    expect_rec.push_back(o1); expect_slot.push_back(1);
-    expect_rec.push_back(o5); expect_slot.push_back(5);
-    wait_pass_end(0, 7);
+    // First lag interval of a set (N = 2): slots 1 and 5 end in one window.
+    wait_start(1, 5);
+    request_lag(1, random_ctx(5, 1'b0), 20, 20000, o1);
+    request_lag(5, random_ctx(5, 1'b1), 9, 12000, o5);
+    wait_pd(0, 7);
     check_nc(1);
     check_nc(5);
     check_upd(1, o1, 1);
     check_upd(5, o5, 1);
 
     // Second interval: the noncoherent add, the set ends and the window moves.
-    wait_pass_end(1, 7);
-    prepare_lag(1, 7, 1'b1, 21, 15000, o1);
-    prepare_lag(5, 7, 1'b0, 8, 30000, o5);
-    repeat (72) @(negedge clk);
-    fire(0, 1, 1'b1);
-    repeat (3) @(negedge clk);
-    fire(1, 1, 1'b1);
-    expect_rec.push_back(o1); expect_slot.push_back(1);
-    expect_rec.push_back(o5); expect_slot.push_back(5);
-    wait_pass_end(0, 9);
+    wait_start(1, 7);
+    request_lag(1, random_ctx(7, 1'b1), 21, 15000, o1);
+    request_lag(5, random_ctx(7, 1'b0), 8, 30000, o5);
+    wait_pd(3, 8);
     check_nc(1);
     check_nc(5);
     check_upd(1, o1, 2);
     check_upd(5, o5, 2);
     check(o1.move == 2'b11 && o5.move == 2'b01, "test profile gives both window moves");
 
+    // Busiest window: both engines end a direct and a lag interval in the
+    // same pass, slot 0's lag scan runs into it, and a burst of eight
+    // configuration writes lands in it.
+    do_lag(0, 9, 1'b0, 12, 18000, o0);
+    wait_start(1, 9);
+    begin
+      ctx_t c1, c5;
+      logic [31:0] dca1, dco1, dca5, dco5;
+      int n1, n5;
+      c1 = random_ctx(9, 1'b0);
+      c5 = random_ctx(9, 1'b1);
+      request_direct(1, c1, dca1, dco1);
+      request_direct(5, c5, dca5, dco5);
+      request_lag(1, c1, 3, 22000, o1);
+      request_lag(5, c5, 27, 26000, o5);
+      request_lag(6, random_ctx(9, 1'b0), 16, 25000, o6);
+      n1 = wr_count[0][1];
+      n5 = wr_count[1][1];
+      wait_pd(0, 9);
+      wait_pd(1, 9);
+      check(dut.u_track.scan_active, "slot 0 lag scan still running at the busy window");
+      repeat (burst_at) @(negedge clk);
+      cfg_burst();
+      window_close(1, 9);
+      check(wr_count[0][1] == n1 + 1 && wr_dca[0][1] == dca1 && wr_dco[0][1] == dco1, "slot 1 direct update in the busy window");
+      check(wr_count[1][1] == n5 + 1 && wr_dca[1][1] == dca5 && wr_dco[1][1] == dco5, "slot 5 direct update in the busy window");
+    end
+
+    // A second burst while the lag scans write noncoherent words, then
+    // direct updates that read back the loop state of the busy window.
+    begin
+      int waited;
+      waited = 0;
+      while (dut.u_track.a_job != 3 && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      check(dut.u_track.a_job == 3, "lag scan running at the second burst");
+    end
+    repeat (5) @(negedge clk);
+    cfg_burst();
+    wait_start(1, 10);
+    begin
+      logic [31:0] dca1, dco1, dca5, dco5;
+      int n1, n5;
+      n1 = wr_count[0][1];
+      n5 = wr_count[1][1];
+      request_direct(1, random_ctx(10, 1'b0), dca1, dco1);
+      request_direct(5, random_ctx(10, 1'b0), dca5, dco5);
+      window_close(1, 10);
+      check(wr_count[0][1] == n1 + 1 && wr_dca[0][1] == dca1 && wr_dco[0][1] == dco1, "slot 1 direct update after the busy window");
+      check(wr_count[1][1] == n5 + 1 && wr_dca[1][1] == dca5 && wr_dco[1][1] == dco5, "slot 5 direct update after the busy window");
+    end
+    wait_pd(0, 11);
+    check_nc(0);
+    check_nc(1);
+    check_nc(5);
+    check_upd(0, o0, 1);
+    check_upd(1, o1, 3);
+    check_upd(5, o5, 3);
+
     // Slot 6: one record sent, then a second one dropped by a restart.
-    wait_pass_end(2, 9);
-    prepare_lag(6, 9, 1'b0, 16, 25000, o6);
-    repeat (72) @(negedge clk);
-    fire(1, 2, 1'b1);
-    expect_rec.push_back(o6); expect_slot.push_back(6);
-    wait_pass_end(0, 11);
+    wait_pd(0, 12);
     compare_records();
 
     meas_hold = 1;
-    wait_pass_end(1, 11);
-    prepare_lag(1, 11, 1'b0, 5, 20000, oa);
-    repeat (72) @(negedge clk);
-    fire(0, 1, 1'b1);
-    expect_rec.push_back(oa); expect_slot.push_back(1);
-    wait_pass_end(2, 11);
-    prepare_lag(6, 11, 1'b1, 12, 20000, ob);
-    repeat (72) @(negedge clk);
-    fire(1, 2, 1'b1);
-    repeat (300) @(negedge clk);
-    check(res_valid && res_first, "slot 1 record held on the port");
+    do_lag(1, 13, 1'b0, 5, 20000, oa);
+    do_lag(6, 13, 1'b1, 12, 20000, ob);
+    void'(expect_rec[6].pop_back());
+    wait_pd(0, 14);
+    repeat (200) @(negedge clk);
+    check(res_valid && res_first && res_data[62:60] == 3'd1, "slot 1 record held on the port");
     check(dut.u_track.rec_valid[6], "slot 6 record waiting behind it");
     seeds[6][6] = $urandom;
-    seeds[6][0] = 6'd17;
-    seed_slot(6, 13, seeds[6]);
+    seeds[6][0] = 32'd17;
+    seed_slot(6, 16, seeds[6]);
     init_ref(6, seeds[6]);
-    wait_pass_end(2, 13);
-    check(load_count[1][2] == 2 && load_block[1][2] == 24'd13, "slot 6 restarted at block 13");
-    check(!dut.u_track.rec_valid[6], "slot 6 record dropped by the restart");
+    wait_pd(2, 16);
+    repeat (2) @(negedge clk);
+    check_load(6, 16, 2, seeds[6]);
+    check(!dut.u_track.rec_valid[6] && !(dut.u_track.sl_active && dut.u_track.sl_g == 3'd6), "slot 6 record dropped by the restart");
     meas_hold = 0;
-    repeat (100) @(negedge clk);
 
     // After the restart: first flag, fresh noncoherent set, trim from the new offset.
-    wait_pass_end(2, 14);
-    prepare_lag(6, 14, 1'b0, 14, 20000, o6);
-    repeat (72) @(negedge clk);
-    fire(1, 2, 1'b1);
-    expect_rec.push_back(o6); expect_slot.push_back(6);
-    wait_pass_end(1, 16);
+    do_lag(6, 17, 1'b0, 14, 20000, o6);
+    wait_pd(1, 19);
     check_nc(6);
     // The update of the dropped interval reached the engine before the restart, which discards it.
     check_upd(6, o6, 3);
     compare_records();
-    check(got.size() > 6 && got[6][0][63] && got[6][0][59:54] == 6'd17, "record after the restart has the first flag and the new PRN");
+    check(expect_rec[6].size() == 2 && got.size() > 0, "slot 6 kept its first record and the one after the restart");
+    begin
+      bit seen_first;
+      seen_first = 0;
+      foreach (got[i]) if (got[i][0][62:60] == 3'd6 && got[i][0][63] && got[i][0][59:54] == 6'd17) seen_first = 1;
+      check(seen_first, "record after the restart has the first flag and the new PRN");
+    end
 
-    check(window_errors == 0, "direct updates inside their windows");
+    check(window_errors == 0, "context writes inside their windows");
     check(grant_errors == 0, "lag reads inside the grant");
     check(stalled_cycles > 0, "result port saw stalls");
-    repeat (400) @(negedge clk);
-    check(!busy, "partition idle at the end");
-    $display("tb_track: %0d checks, %0d errors, %0d records, %0d stall cycles", checks, errors, got.size(), stalled_cycles);
+    // The broadcast goes on, so busy still rises briefly at every pass end.
+    begin
+      int idle_cycles;
+      idle_cycles = 0;
+      repeat (400) begin
+        @(negedge clk);
+        if (!busy) idle_cycles++;
+      end
+      check(idle_cycles > 200, $sformatf("partition idle in %0d of the last 400 cycles", idle_cycles));
+      check(dut.u_track.lag_pend == 0 && dut.u_track.rec_valid == 0 && !dut.u_track.scan_active && !res_valid,
+            "no lag scan or record left at the end");
+    end
+    $display("tb_track: %0d checks, %0d errors, %0d records, %0d stall cycles, window work done %0d cycles after pass_done at most",
+             checks, errors, got.size(), stalled_cycles, window_most);
     if (errors == 0) $display("PASS");
     else $display("FAIL");
     $finish;

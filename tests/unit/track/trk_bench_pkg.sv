@@ -27,8 +27,9 @@ package trk_bench_pkg;
   // DRIVEN BY THE TESTBENCH
   ctx_t        ctx      [E][4];
   logic [31:0] lag_mem  [E][256];
-  logic [3:0]  ev_dir   [E];
-  logic [3:0]  ev_lag   [E];
+  logic [3:0]  ev_dir   [E];      // direct interval ends with the slot's next pass
+  logic [3:0]  ev_lag   [E];      // lag interval ends with the slot's next pass
+  int          lag_delay = 33;    // cycles from pass_done to lag_end
 
   // WRITTEN BY THE STAND-IN
   int          wr_count  [E][4];
@@ -40,7 +41,7 @@ package trk_bench_pkg;
   logic [23:0] upd_blk   [E][4];
   int          load_count [E][4];
   logic [23:0] load_block [E][4];
-  logic [31:0] load_seed  [E][4][12];
+  logic [31:0] load_seed  [E][4][11];
   int          window_errors;
   int          grant_errors;
 
