@@ -91,7 +91,8 @@ In the mode ``func`` every clock runs at its period. In ``shift``,
 test_mode and scan_en are 1, clk_core runs at 20 MHz, the clock muxes put
 the ADC and packet-in registers on clk_core, every clock gate is open
 through its test enable, and the memories are disabled. Reset
-synchronizers are bypassed when test_mode is 1.
+synchronizers and the partition's reset register stay off the scan
+chains; with rst_n high they hold the logic out of reset during shift.
 
 Block timing
 ------------

@@ -146,6 +146,7 @@ module ddt_sequencer
   logic [CORRS-1:0][2:0]          cfg_hold;
   logic [CORRS-1:0][ENGINES-1:0]  eng_want;
   logic [CORRS-1:0][ENGINES-1:0]  eng_next;
+  logic [CORRS-1:0][ENGINES-1:0]  eng_on;      // engine gate state; eng_en is its copy at each partition's pins
   logic [CORRS-1:0]               part_next;
   logic                           between_blocks;
   logic                           turn_on_pending;
@@ -552,12 +553,12 @@ module ddt_sequencer
     turn_on_pending = 1'b0;
     for (int p = 0; p < CORRS; p++) begin
       for (int e = 0; e < ENGINES; e++) begin
-        if (eng_en[p][e]) begin
+        if (eng_on[p][e]) begin
           eng_next[p][e] = eng_want[p][e] || busy_q[p] || array_force;
         end else begin
           eng_next[p][e] = (eng_want[p][e] && between_blocks) || array_force;
         end
-        if (eng_want[p][e] && !eng_en[p][e]) begin
+        if (eng_want[p][e] && !eng_on[p][e]) begin
           turn_on_pending = 1'b1;
         end
       end
@@ -571,6 +572,7 @@ module ddt_sequencer
       busy_q        <= '0;
       array_hold    <= 3'(ARRAY_HOLD);
       cfg_hold      <= '0;
+      eng_on        <= '1;
       eng_en        <= '1;
       gate_en_part  <= '1;
       gate_en_cap   <= 1'b1;
@@ -591,12 +593,13 @@ module ddt_sequencer
           cfg_hold[p] <= cfg_hold[p] - 3'd1;
         end
       end
+      eng_on       <= eng_next;
       eng_en       <= eng_next;
       gate_en_part <= part_next;
       gate_en_cap  <= 1'b1;
       gate_en_pkt  <= 1'b1;
       gate_en_meas <= 1'b1;
-      if (eng_next != eng_en) begin
+      if (eng_next != eng_on) begin
         steady_cycles <= '0;
       end else if (steady_cycles != 2'd3) begin
         steady_cycles <= steady_cycles + 2'd1;

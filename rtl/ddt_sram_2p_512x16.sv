@@ -13,7 +13,6 @@ module ddt_sram_2p_512x16 (
 );
 
   logic [15:0] macro_dout;
-  logic        rd_en_q;
 
   // Memories are held off during scan shift.
   RM_IHPSG13_2P_512x16_c2_bm_bist u_macro (
@@ -54,19 +53,17 @@ module ddt_sram_2p_512x16 (
   );
 
   // OUTPUT REGISTERS BESIDE THE MACRO
-  // Synthesis keeps the four copies, one for each partition's broadcast.
+  // Synthesis keeps the four copies, one for each partition's broadcast. They
+  // load every cycle, with no enable in front of them, because the macro's
+  // clock-to-data leaves little of the period; the macro holds its last read.
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_en_q <= 1'b0;
       rd_data <= '0;
     end else begin
-      rd_en_q <= rd_en;
-      if (rd_en_q) begin
-        rd_data[0] <= macro_dout;
-        rd_data[1] <= macro_dout;
-        rd_data[2] <= macro_dout;
-        rd_data[3] <= macro_dout;
-      end
+      rd_data[0] <= macro_dout;
+      rd_data[1] <= macro_dout;
+      rd_data[2] <= macro_dout;
+      rd_data[3] <= macro_dout;
     end
   end
 
