@@ -151,7 +151,7 @@ def parse_pins(entries, dbu):
     for entry in entries:
         tokens = entry.split()
         name = tokens[1]
-        pin = {'net': None, 'use': 'SIGNAL', 'direction': None, 'layers': [], 'x': None, 'y': None}
+        pin = {'net': None, 'use': 'SIGNAL', 'direction': None, 'layers': [], 'x': None, 'y': None, 'ports': []}
         for index, token in enumerate(tokens):
             if token == 'NET':
                 pin['net'] = tokens[index + 1]
@@ -161,9 +161,10 @@ def parse_pins(entries, dbu):
                 pin['direction'] = tokens[index + 1]
             elif token == 'LAYER':
                 pin['layers'].append(tokens[index + 1])
-            elif token in ('PLACED', 'FIXED') and tokens[index + 1] == '(' and pin['x'] is None:
-                pin['x'] = int(tokens[index + 2]) / dbu
-                pin['y'] = int(tokens[index + 3]) / dbu
+            elif token in ('PLACED', 'FIXED') and tokens[index + 1] == '(':
+                pin['ports'].append((int(tokens[index + 2]) / dbu, int(tokens[index + 3]) / dbu))
+                if pin['x'] is None:
+                    pin['x'], pin['y'] = pin['ports'][0]
         pins[name] = pin
     return pins
 
@@ -183,8 +184,24 @@ def parse_nets(entries):
 def special_layers(entries):
     layers = set()
     for entry in entries:
-        layers.update(re.findall(r'(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)', entry))
+        if not special_signal(entry):
+            layers.update(re.findall(r'(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)', entry))
     return layers
+
+
+# A port on a pad's bond pad is written as a special net of signal use.
+def special_signal(entry):
+    found = re.search(r'\+\s*USE\s+(\S+)', entry)
+    return found is not None and found.group(1) not in ('POWER', 'GROUND')
+
+
+def add_special_signal_nets(nets, entries):
+    for name, net in parse_nets([entry for entry in entries if special_signal(entry)]).items():
+        if name in nets:
+            nets[name]['connections'] += [item for item in net['connections'] if item not in nets[name]['connections']]
+            nets[name]['layers'] |= net['layers']
+        else:
+            nets[name] = net
 
 
 # GEOMETRY
@@ -194,6 +211,29 @@ def placed_box(component, cell):
     if component['orient'] in ('E', 'W', 'FE', 'FW'):
         width, height = height, width
     return (component['x'], component['y'], component['x'] + width, component['y'] + height)
+
+
+# The cross-shaped top region between four partitions in the core's
+# quadrants: a band across the core between the partition rows and a stem
+# from edge to edge between the columns. The rest of the core outside the
+# partitions is plain channel.
+def top_region(components, cells, master, core):
+    boxes = [placed_box(component, cells[master]) for component in components.values()
+             if component['master'] == master]
+    if len(boxes) != 4:
+        raise CheckError(f'the top region needs four {master} partitions, the DEF has {len(boxes)}')
+    west = sorted(boxes, key=lambda box: box[0])[:2]
+    east = sorted(boxes, key=lambda box: box[0])[2:]
+    south = sorted(boxes, key=lambda box: box[1])[:2]
+    north = sorted(boxes, key=lambda box: box[1])[2:]
+    stem = min(box[0] for box in east) - max(box[2] for box in west)
+    band = min(box[1] for box in north) - max(box[3] for box in south)
+    if stem <= 0 or band <= 0:
+        raise CheckError(f'the partitions leave no cross between them (stem {stem:.2f} um, band {band:.2f} um)')
+    width, height = core[2] - core[0], core[3] - core[1]
+    region = band * width + stem * (height - band)
+    partitions = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
+    return region, partitions, width * height - partitions - region
 
 
 def overlap(first, second):
@@ -241,6 +281,7 @@ def check(def_path, targets, root):
     components = parse_components(sections['COMPONENTS'], dbu)
     pins = parse_pins(sections['PINS'], dbu)
     nets = parse_nets(sections['NETS'])
+    add_special_signal_nets(nets, sections.get('SPECIALNETS', []))
     missing = sorted({component['master'] for component in components.values()} - set(cells))
     if missing:
         raise CheckError(f'masters without LEF: {" ".join(missing[:5])}')
@@ -275,11 +316,22 @@ def check(def_path, targets, root):
         else:
             cell_area += area
             cell_count += 1
-    utilization = 100.0 * (cell_area + macro_area) / core_area
     low, high = targets['utilization']['min_pct'], targets['utilization']['max_pct']
-    report.result(low <= utilization <= high, 'utilization',
-                  f'{utilization:.1f}% (cells {cell_count}, {cell_area:.0f} um2, macros {macro_area:.0f} um2, '
-                  f'core {core_area:.0f} um2), target {low} to {high}%')
+    partition_master = targets['utilization'].get('partition_master')
+    if partition_master:
+        region, partition_area, channel_area = top_region(components, cells, partition_master, core)
+        macro_area -= partition_area
+        utilization = 100.0 * (cell_area + macro_area) / region
+        report.result(low <= utilization <= high, 'utilization',
+                      f'{utilization:.1f}% of the top region (cells {cell_count}, {cell_area:.0f} um2, '
+                      f'macros {macro_area:.0f} um2, region {region:.0f} um2 of a core of {core_area:.0f} um2, '
+                      f'less partitions {partition_area:.0f} um2 and plain channels {channel_area:.0f} um2), '
+                      f'target {low} to {high}%')
+    else:
+        utilization = 100.0 * (cell_area + macro_area) / core_area
+        report.result(low <= utilization <= high, 'utilization',
+                      f'{utilization:.1f}% (cells {cell_count}, {cell_area:.0f} um2, macros {macro_area:.0f} um2, '
+                      f'core {core_area:.0f} um2), target {low} to {high}%')
 
     # Macros
     macros = {name: component for name, component in components.items()
@@ -341,8 +393,10 @@ def check(def_path, targets, root):
     # Pins
     rule = targets['pins']
     die = header['die']
-    corner_x = die[2] if 'east' in rule['corner'] else die[0]
-    corner_y = die[1] if 'south' in rule['corner'] else die[3]
+    corner = rule.get('corner', 'southwest')
+    corner_x = die[2] if 'east' in corner else die[0]
+    corner_y = die[1] if 'south' in corner else die[3]
+    limit = rule.get('max_from_corner_um')
     edge_of = {'east': lambda pin: abs(pin['x'] - die[2]), 'west': lambda pin: abs(pin['x'] - die[0]),
                'north': lambda pin: abs(pin['y'] - die[3]), 'south': lambda pin: abs(pin['y'] - die[1])}
     wrong_side, far, unplaced_pins = [], [], []
@@ -356,13 +410,53 @@ def check(def_path, targets, root):
             wrong_side.append(name)
             continue
         along = abs(pin['y'] - corner_y) if on_edges[0] in ('east', 'west') else abs(pin['x'] - corner_x)
-        if along > rule['max_from_corner_um']:
+        if limit is not None and along > limit:
             far.append(f'{name} {along:.0f} um')
     report.result(not (wrong_side or far or unplaced_pins), 'pin sides',
-                  f'{len(signal_pins)} signal pins on {" and ".join(rule["edges"])} within '
-                  f'{rule["max_from_corner_um"]} um of the {rule["corner"]} corner; {len(unplaced_pins)} unplaced, '
+                  f'{len(signal_pins)} signal pins on {" and ".join(rule["edges"])}'
+                  + (f' within {limit} um of the {corner} corner' if limit is not None else '')
+                  + f'; {len(unplaced_pins)} unplaced, '
                   f'{len(wrong_side)} on other edges, {len(far)} too far'
                   + (f' (such as {(unplaced_pins + wrong_side + far)[0]})' if unplaced_pins or wrong_side or far else ''))
+
+    # Ports on bond pads take the pad's layer.
+    on_bond_pads = set()
+    if 'bond_pads' in rule:
+        pads = [placed_box(component, cells[component['master']]) for component in components.values()
+                if any(fnmatch.fnmatch(component['master'], pattern) for pattern in rule['bond_pads'])]
+        for name, pin in signal_pins.items():
+            if any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in pads for x, y in pin['ports']):
+                on_bond_pads.add(name)
+        off_pads = sorted(set(signal_pins) - on_bond_pads)
+        report.result(not off_pads, 'pins on bond pads',
+                      f'{len(on_bond_pads)} of {len(signal_pins)} signal pins on {len(pads)} bond pads'
+                      + (f', such as {off_pads[0]} off them' if off_pads else ''))
+
+    # Edge of each port
+    if 'port_edges' in rule:
+        def nearest_edge(pin):
+            return min(edge_of, key=lambda edge: edge_of[edge](pin))
+        for edge, patterns in rule['port_edges'].items():
+            named = sorted(name for name in signal_pins if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns))
+            wrong = [f'{name} on {nearest_edge(signal_pins[name])}' for name in named
+                     if signal_pins[name]['x'] is None or nearest_edge(signal_pins[name]) != edge]
+            report.result(named and not wrong, f'pins {edge}',
+                          f'{len(named)} ports of {" ".join(patterns)}' + (f', {len(wrong)} elsewhere: {", ".join(wrong[:4])}' if wrong else ''))
+        given = {name for name in signal_pins for patterns in rule['port_edges'].values()
+                 if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)}
+        free = sorted(set(signal_pins) - given)
+        report.result(not free, 'pins by edge', f'{len(given)} of {len(signal_pins)} signal pins have an edge'
+                      + (f', not {", ".join(free[:4])}' if free else ''))
+    for name, place in rule.get('corner_ports', {}).items():
+        pin = signal_pins.get(name)
+        if pin is None or pin['x'] is None:
+            report.result(False, f'pin {name}', 'no such placed pin')
+            continue
+        x = die[2] if 'east' in place['corner'] else die[0]
+        y = die[1] if 'south' in place['corner'] else die[3]
+        distance = max(abs(pin['x'] - x), abs(pin['y'] - y))
+        report.result(distance <= place['max_um'], f'pin {name}',
+                      f'{distance:.0f} um from the {place["corner"]} corner, at most {place["max_um"]} um')
 
     # Routing layers
     rule = targets['routing']
@@ -384,7 +478,8 @@ def check(def_path, targets, root):
     for net in nets.values():
         wire_layers |= net['layers']
     for name, pin in signal_pins.items():
-        wire_layers |= set(pin['layers'])
+        if name not in on_bond_pads:
+            wire_layers |= set(pin['layers'])
     high_wires = sorted(layer for layer in wire_layers if order.get(layer, len(order)) > high or order.get(layer, -1) < low)
     if high_wires:
         problems.append(f'signal wires or pins on {" ".join(high_wires)}')
@@ -399,14 +494,15 @@ def check(def_path, targets, root):
     report.result(not problems, 'routing layers',
                   f'signals {rule["min_layer"]} to {rule["max_layer"]}, supply up to {rule["max_supply_layer"]}; '
                   f'settings {settings.get("MIN_ROUTING_LAYER")} to {settings.get("MAX_ROUTING_LAYER")}, {routed}'
+                  + (f', {len(on_bond_pads)} pins on bond pads' if on_bond_pads else '')
                   + (f': {"; ".join(problems)}' if problems else ''))
 
     if 'scan' in targets:
-        check_scan(targets['scan'], components, cells, nets, pins, report)
+        check_scan(targets['scan'], components, cells, nets, pins, report, settings.get('SCAN_EXCLUDE', '').split())
     return report
 
 
-def check_scan(rule, components, cells, nets, pins, report):
+def check_scan(rule, components, cells, nets, pins, report, excluded):
     def is_scan(master):
         return any(fnmatch.fnmatch(master, pattern) for pattern in rule['scan_flops'])
 
@@ -416,11 +512,23 @@ def check_scan(rule, components, cells, nets, pins, report):
     def inverts(master):
         return any(fnmatch.fnmatch(master, pattern) for pattern in rule['inverting'])
 
+    # Arcs through cells whose pins the LEF gives no plain direction (pads)
+    # and through hardened blocks, whose chains the walk takes as one step.
+    arcs = {}
+    for master_pattern, source, target in rule.get('arcs', []):
+        for instance, component in components.items():
+            if fnmatch.fnmatch(component['master'], master_pattern):
+                arcs[(instance, source)] = target
+    backward = {(instance, target): source for (instance, source), target in arcs.items()}
+
     plain = sorted(name for name, component in components.items()
                    if any(fnmatch.fnmatch(component['master'], pattern) for pattern in rule['plain_flops']))
+    kept = [name for name in plain if any(fnmatch.fnmatchcase(name.replace('\\', ''), pattern) for pattern in excluded)]
+    plain = [name for name in plain if name not in kept]
     scan_flops = {name for name, component in components.items() if is_scan(component['master'])}
     report.result(not plain and scan_flops, 'scan flops',
                   f'{len(scan_flops)} scan flops, {len(plain)} flops without scan'
+                  + (f', {len(kept)} kept off the chains by SCAN_EXCLUDE' if kept else '')
                   + (f' (such as {plain[0]})' if plain else ''))
 
     loads, driver = {}, {}
@@ -442,25 +550,61 @@ def check_scan(rule, components, cells, nets, pins, report):
         for instance, pin in net['connections']:
             net_of[(instance, pin)] = net_name
 
-    # Scan inputs and ports that a net reaches through buffers and
-    # inverters, each with the number of inversions on the way.
-    def reach(net_name, inversions, seen):
+    # Nets that a port held in shift reaches through pads and buffers. A
+    # gate of rule['held']['gates'] passes scan data when all its other
+    # inputs are on these nets.
+    held_nets = set()
+    held = rule.get('held')
+    if held:
+        todo, done = [(pins.get(held['port'], {}).get('net'), 0)], set()
+        while todo:
+            net_name, parity = todo.pop()
+            if not net_name or (net_name, parity) in done or net_name not in nets:
+                continue
+            done.add((net_name, parity))
+            if parity == 0:
+                held_nets.add(net_name)
+            for instance, pin in nets[net_name]['connections']:
+                if instance == 'PIN':
+                    continue
+                master = components[instance]['master']
+                if (instance, pin) in arcs:
+                    todo.append((net_of.get((instance, arcs[(instance, pin)])), parity))
+                elif passes(master) and cells[master]['pins'].get(pin) == 'INPUT':
+                    todo += [(net_of.get((instance, out)), parity ^ inverts(master)) for out in output_pin.get(instance, [])]
+
+    def held_gate(instance, pin):
+        master = components[instance]['master']
+        if not held or not any(fnmatch.fnmatch(master, pattern) for pattern in held['gates']):
+            return False
+        others = [other for other, direction in cells[master]['pins'].items() if direction == 'INPUT' and other != pin]
+        return bool(others) and all(net_of.get((instance, other)) in held_nets for other in others)
+
+    # Scan inputs and ports that a net reaches through buffers, inverters,
+    # pads, held gates and blocks, each with the number of inversions on the
+    # way; blocks crossed are listed.
+    def reach(net_name, inversions, seen, crossed):
         flops, ports = [], []
         for instance, pin in nets[net_name]['connections']:
             if instance == 'PIN':
                 ports.append((pin, inversions))
                 continue
             master = components[instance]['master']
+            following = []
             if pin == rule['data_pin'] and instance in scan_flops:
                 flops.append((instance, inversions))
-            elif passes(master) and cells[master]['pins'].get(pin) == 'INPUT':
-                for out in output_pin.get(instance, []):
-                    following = net_of.get((instance, out))
-                    if following and following not in seen:
-                        seen.add(following)
-                        more_flops, more_ports = reach(following, inversions + inverts(master), seen)
-                        flops += more_flops
-                        ports += more_ports
+            elif (instance, pin) in arcs:
+                following = [net_of.get((instance, arcs[(instance, pin)]))]
+                if cells[master]['class'].startswith('BLOCK'):
+                    crossed.append(instance)
+            elif (passes(master) and cells[master]['pins'].get(pin) == 'INPUT') or held_gate(instance, pin):
+                following = [net_of.get((instance, out)) for out in output_pin.get(instance, [])]
+            for net in following:
+                if net and net not in seen:
+                    seen.add(net)
+                    more_flops, more_ports = reach(net, inversions + inverts(master), seen, crossed)
+                    flops += more_flops
+                    ports += more_ports
         return flops, ports
 
     visited = set()
@@ -470,8 +614,9 @@ def check_scan(rule, components, cells, nets, pins, report):
         problems = []
         net_name = pins.get(start, {}).get('net')
         length = 0
+        crossed = []
         while net_name:
-            flops, ports = reach(net_name, 0, {net_name})
+            flops, ports = reach(net_name, 0, {net_name}, crossed)
             ends = [inversions for port, inversions in ports if port == end]
             if ends and not flops:
                 if ends[0] % 2:
@@ -493,6 +638,7 @@ def check_scan(rule, components, cells, nets, pins, report):
             problems.append(f'the chain stops before {end}')
         lengths.append(length)
         report.result(not problems, f'scan chain {chain}', f'{start} to {end}, {length} flops'
+                      + (f' and the chain of {" ".join(crossed)}' if crossed else '')
                       + (f': {"; ".join(problems)}' if problems else ''))
     left = scan_flops - visited
     report.result(not left, 'scan coverage', f'{len(visited)} of {len(scan_flops)} scan flops on the chains'
@@ -510,6 +656,10 @@ def check_scan(rule, components, cells, nets, pins, report):
         steps = 0
         while net_name and net_name != enable_net and steps < 64:
             source = driver.get(net_name)
+            if source in backward:
+                net_name = net_of.get((source[0], backward[source]))
+                steps += 1
+                continue
             if not source or not passes(components[source[0]]['master']):
                 net_name = None
                 break
@@ -527,10 +677,17 @@ def check_scan(rule, components, cells, nets, pins, report):
 
 def main():
     parser = argparse.ArgumentParser(description='Floorplan and scan checks of a placed DEF.')
-    parser.add_argument('def_file')
-    parser.add_argument('--targets', required=True)
+    parser.add_argument('files', nargs='+', metavar='[TARGETS] DEF',
+                        help='the placed DEF, after the targets file when --targets is not given')
+    parser.add_argument('--targets')
     parser.add_argument('--root', default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     arguments = parser.parse_args()
+    if arguments.targets is None and len(arguments.files) == 2:
+        arguments.targets, arguments.def_file = arguments.files
+    elif arguments.targets is not None and len(arguments.files) == 1:
+        arguments.def_file = arguments.files[0]
+    else:
+        parser.error('give the DEF with --targets, or the targets file and the DEF')
     try:
         with open(arguments.targets) as stream:
             targets = json.load(stream)

@@ -57,10 +57,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # SCAN
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched in the layout; the RTL drives the top segments' outputs with 0"
+reason = "the scan chains are stitched in the layout, where the RTL drives the top segments' outputs with 0, and the layout wires the test enables of the clock gates that synthesis infers to test_mode"
 
 # CROSSINGS
 
@@ -69,3 +69,66 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the chip reset pin, released through a reset synchronizer in each domain"
+
+# PORTS
+# Budgets of the ports that the specification leaves to the design, as the
+# constraints give them. Test ports are driven and strobed by the tester on
+# the core clock at the pads.
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.2, 1.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.2, 1.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "pkt_out_*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "adc_*_data*"
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+
+[[timing.port]]
+name = "pkt_in_*"
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.0]
+optional = true    # held by case analysis in every mode
+
+# The packet-out and scan-out pads drive the board's 10 pF, above the pad
+# cells' own capacitance limit but inside their delay tables.
+[[timing.macro_pin]]
+name = ["g_pad_pkt_out_data*.u_pad.u_cell/pad", "u_pad_pkt_out_frame.u_cell/pad", "u_pad_pkt_out_clk.u_cell/pad",
+        "g_pad_scan_out*.u_pad.u_cell/pad"]
+reason = "the packet-out pads drive the board's 10 pF, which the specification sets, and the scan-out pads the same board load towards the tester; both are above the pad cell's Liberty capacitance limit and inside its delay tables, which reach 30 pF"

@@ -64,7 +64,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # SCAN
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched in the layout; the RTL ties scan_out to 0"
+reason = "the scan chains are stitched in the layout, where the RTL ties scan_out to 0, and the layout wires the test enables of the clock gates that synthesis infers to test_mode"
