@@ -84,7 +84,7 @@
   "macros": [
     "ddt_corr",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_2P_512x16_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],

@@ -64,12 +64,12 @@ budget of 1.50 ns covers that register's clock-to-output (0.33 ns), a short
 wire and the skew between a top leaf and the partition's mean arrival.
 
 Inside the partition the gate's clock pin is early on the tree, ahead of
-the leaves by the gated branch's own delay. After the tree of the first
-placement (build/ddt_corr, placement parasitics, slow corner only) the mean
-leaf arrival was 1.97 ns and an engine gate's clock pin 0.58 ns, so the
-gate is 1.4 ns early. The enable
-therefore keeps about 7.82 - 0.25 - 1.50 - 1.4 - 0.22 = 4.45 ns for the wire
-from the corner to the gate and the gate's setup (0.22 ns for
+the leaves by the gated branch's own delay. After the tree of the
+partition's current placement (build/ddt_corr, placement parasitics, slow
+corner only) the mean leaf arrival was 1.88 ns and the earlier engine
+gate's clock pin 0.54 ns, so that gate is 1.34 ns early. The enable
+therefore keeps about 7.82 - 0.25 - 1.50 - 1.34 - 0.22 = 4.51 ns for the
+wire from the corner to the gate and the gate's setup (0.22 ns for
 ``sg13g2_slgcp_1``).
 
 Outputs and scan
@@ -90,46 +90,51 @@ in the flow, and held at 1 in the shift mode.
 Outline
 -------
 
-The outline follows from the cell area at synthesis of the full partition
-RTL at ENGINES = 2. The first synthesis gave 85,652 cells, 16,702 of them
-flip-flops, and 1,457,589 um2 of standard cells besides the three memories.
-The outline was sized from it. The RTL changed while the layout was set up,
-and the synthesis that the placed layout comes from (netlist
-build/ddt_corr/ddt_corr_synth.v) gave 85,379 cells, 16,707 flip-flops and
-1,459,744 um2, which the table below uses.
+The outline follows from the cell area at synthesis of the partition RTL
+at ENGINES = 2, with the engines' rotating slot contexts, the tracking
+unit's seeds, loop state and record copies in the partition store, and
+clock gating. The synthesis that the placed layout comes from (netlist
+build/ddt_corr/ddt_corr_synth.v) gave 42,655 cells, 10,463 flip-flops,
+1,274 clock gates (1,272 inferred and the two engine gates) and 851,858 um2
+of standard cells besides the three memories. The table below uses it.
 
 =========================================================  ================
 Item                                                       Area (um2)
 =========================================================  ================
-standard cells at synthesis                                1,459,744
-scan swap (16,707 flops, 14.5 um2 each)                    242,505
-clock tree and repair, 17% of the above                    289,382
+standard cells at synthesis                                851,858
+scan swap (10,462 flops, 14.5 um2 each)                    151,858
+clock tree and repair, 17% of the above                    170,632
 engine stores, 2 x RM_IHPSG13_2P_256x32 (702.83 x 136.97)  192,533
-noncoherent store, RM_IHPSG13_1P_256x32 (416.64 x 118.78)  49,488
-core at 64% utilization                                    3,490,083
+partition store, RM_IHPSG13_1P_512x32 (416.64 x 191.34)    79,720
+core at 64% utilization                                    2,260,314
 =========================================================  ================
 
-We keep the aspect ratio of the first estimate (1.16 by 1.03 mm) and round
-to the site grid (0.48 by 3.78 um): the core is 4128 sites by 466 rows,
-1981.44 by 1761.48 um (3,490,267 um2, just above the 3,490,083 needed),
-with a margin of 4.80 um at the sides and 3.78 um at top and bottom, so
-the die is 1991.04 by 1769.04 um. Utilization counts standard cells with
-tree and repair buffers (fill, tap and decap left out) plus macros, over
-the core.
+The reset register stays off the chains, so one flop fewer is swapped than
+synthesis keeps. We keep the aspect ratio of the first estimate (1.16 by
+1.03 mm) and round to the site grid (0.48 by 3.78 um): the core is 3323
+sites by 375 rows, 1595.04 by 1417.50 um (2,260,969 um2, just above the
+2,260,314 needed), with a margin of 4.80 um at the sides and 3.78 um at top
+and bottom, so the die is 1604.64 by 1425.06 um. The north edge then holds
+engine 0's store (702.83 um) and the partition store (416.64 um) with
+476 um between them. Utilization counts standard cells with tree and repair
+buffers (fill, tap and decap left out) plus macros, over the core.
 
-This outline is three times the first estimate of a 1.2 mm2 core, because
-the synthesized partition has 3.7 times the cells of that estimate (85,379
-against 23,000). The tracking unit alone holds 7,483 of the flip-flops, and
-each engine 4,541. The placed layout of that netlist measures 58.2% by this
-definition, before the clock tree.
+The placed layout of that netlist measures 59.2% by this definition, and
+60.7% after the clock tree, so the tree and the repairs so far added about
+10% to the area of the scan netlist. The remaining margin is left for the
+repairs after routing. The first RTL gave 85,379 cells and a core of
+3.49 mm2. The outline is still about twice the first estimate of a
+1.2 mm2 core, because the synthesized partition has 1.9 times the cells of
+that estimate (42,655 against 23,000).
 
 Macros, keep-outs and pins
 --------------------------
 
 - Engine 0's store lies in the northwest corner as R0 and engine 1's in
   the southwest corner as MX, both flush with the core edge, so that their
-  pins on the bottom edge face inward. The noncoherent store lies in the
-  northeast corner as R0. No macro is turned by 90 degrees.
+  pins on the bottom edge face inward. The partition store lies beside
+  engine 0's on the north edge, in the northeast corner as R0, nearest the
+  tracking unit. No macro is turned by 90 degrees.
 - Cells keep 12 um clear of a macro's pin edge, for the Metal2 pins, and
   4 um elsewhere. Rows stop 4 um from every macro, where the memory grid's
   halo begins.
@@ -150,5 +155,34 @@ Every flip-flop is swapped for its scan twin after the floorplan. After
 the first global placement the flops are stitched into two chains of
 equal length. Each chain takes the flops of one sector around the port
 corner, runs outward through half of it and back through the other, so
-that ``scan_in`` and ``scan_out`` both stay at the corner. The first
-placement gave chains of 8,354 and 8,353 flops.
+that ``scan_in`` and ``scan_out`` both stay at the corner. The current
+placement gave two chains of 5,231 flops. The reset register is left off
+them (SCAN_EXCLUDE), because shifting through it would reset the partition
+in the middle of a load.
+
+Views for the top
+-----------------
+
+The top sees the partition through a LEF abstract and one Liberty timing
+model for each corner of the kit (slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m40C, with the memories' fast_1p32V_m55C views). Each model is
+written with only its own corner's libraries loaded, because with several
+corners in one session the fast model takes the slow clock-to-output and
+would hide hold misses at the top.
+
+- The models come from the functional constraints without their driving
+  cells, which would otherwise count into every arc. Port delays count
+  from the mean clock arrival, as in sign-off.
+- They carry the partition's own clock tree latency and no source
+  latency, so the top's tree can allow for the latency that they give.
+- test_mode is held at 0 in the functional mode, so it has no arcs in the
+  models.
+- The abstract blocks every layer from Metal1 to TopMetal1 over the whole
+  outline. The top reaches the partition only at its signal pins (Metal2
+  on the south edge, Metal3 on the east edge) and at the TopMetal1 supply
+  straps, which are the VDD and VSS pins.
+
+Until the partition routes, the views are written from the clock-tree
+database with placement estimates of the wires, so their figures are
+estimates. Once it routes, they are written from the routed database with
+its extracted parasitics.

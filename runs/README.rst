@@ -57,3 +57,15 @@ macros excluded. A dash is a figure that the stage does not give.
      - --
      - 0.23
      - first-synthesis
+   * - 4
+     - ddt_corr
+     - 868608a
+     - synthesis
+     - 42,655
+     - -0.96
+     - --
+     - --
+     - --
+     - --
+     - 1.12 with macros
+     - size-rework

@@ -46,7 +46,7 @@ lib = { slow = "build/ddt_corr/views/ddt_corr_slow.lib", typical = "build/ddt_co
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"

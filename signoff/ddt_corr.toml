@@ -59,7 +59,7 @@ optional = true
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # SCAN
 

@@ -11,15 +11,15 @@ export PARTITION_SDC = $(SDC_FILE)
 # MEMORIES
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export LAG_STORE = RM_IHPSG13_2P_256x32_c2_bm_bist
-export POWER_STORE = RM_IHPSG13_1P_256x32_c2_bm_bist
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(LAG_STORE).lef $(SRAM_DIR)/lef/$(POWER_STORE).lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(LAG_STORE).gds $(SRAM_DIR)/gds/$(POWER_STORE).gds
+export PARTITION_STORE = RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(LAG_STORE).lef $(SRAM_DIR)/lef/$(PARTITION_STORE).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(LAG_STORE).gds $(SRAM_DIR)/gds/$(PARTITION_STORE).gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(LAG_STORE)_slow_1p08V_125C.lib \
-	$(SRAM_DIR)/lib/$(POWER_STORE)_slow_1p08V_125C.lib
+	$(SRAM_DIR)/lib/$(PARTITION_STORE)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(LAG_STORE)_fast_1p32V_m55C.lib \
-	$(SRAM_DIR)/lib/$(POWER_STORE)_fast_1p32V_m55C.lib
+	$(SRAM_DIR)/lib/$(PARTITION_STORE)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(LAG_STORE)_typ_1p20V_25C.lib \
-	$(SRAM_DIR)/lib/$(POWER_STORE)_typ_1p20V_25C.lib
+	$(SRAM_DIR)/lib/$(PARTITION_STORE)_typ_1p20V_25C.lib
 
 # CORNERS
 export CORNERS = slow fast
@@ -29,11 +29,11 @@ export TNS_END_PERCENT = 100
 # FLOORPLAN
 # Die and core are on the site grid (0.48 x 3.78 um); the derivation of the
 # outline is in the partition budgets note.
-export DIE_AREA = 0 0 1991.04 1769.04
-export CORE_AREA = 4.80 3.78 1986.24 1765.26
+export DIE_AREA = 0 0 1604.64 1425.06
+export CORE_AREA = 4.80 3.78 1599.84 1421.28
 export DONT_USE_CELLS = sg13g2_IOPad*
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/ddt_corr/scan_swap.tcl
-export SCAN_EXCLUDE = reset_q
+export SCAN_EXCLUDE = reset_q*
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/ddt_corr/macros.tcl
 export MACRO_PLACE_HALO = 4 4
 export PDN_TCL = $(PROJECT_ROOT)/flow/ddt_corr/pdn.tcl

@@ -1,7 +1,8 @@
 # MACRO PLACEMENT
 # Engine 0's lag-sum store lies along the north edge as R0 and engine 1's
 # along the south edge as MX, so both face their bottom-edge pins inward. The
-# noncoherent store lies beside engine 0's, at the port corner's side.
+# partition store lies beside engine 0's on the north edge, at the port
+# corner's side.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,10 +29,10 @@ proc size_of {inst} {
     list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
-set lag_stores [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist]
-set power_stores [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist]
-if {[llength $lag_stores] != 2 || [llength $power_stores] != 1} {
-    utl::error FLW 1 "expected 2 lag-sum and 1 noncoherent store, found [llength $lag_stores] and [llength $power_stores]"
+set lag_stores [macros_of $::env(LAG_STORE)]
+set partition_stores [macros_of $::env(PARTITION_STORE)]
+if {[llength $lag_stores] != 2 || [llength $partition_stores] != 1} {
+    utl::error FLW 1 "expected 2 lag-sum stores and 1 partition store, found [llength $lag_stores] and [llength $partition_stores]"
 }
 lassign $lag_stores engine0_store engine1_store
 
@@ -39,16 +40,16 @@ lassign [size_of $engine0_store] width height
 place_macro -macro_name [$engine0_store getName] -location [list $core_lx [expr {$core_uy - $height}]] -orientation R0 -exact
 place_macro -macro_name [$engine1_store getName] -location [list $core_lx $core_ly] -orientation MX -exact
 
-set power_store [lindex $power_stores 0]
-lassign [size_of $power_store] width height
-place_macro -macro_name [$power_store getName] -location [list [expr {$core_ux - $width}] [expr {$core_uy - $height}]] -orientation R0 -exact
+set partition_store [lindex $partition_stores 0]
+lassign [size_of $partition_store] width height
+place_macro -macro_name [$partition_store getName] -location [list [expr {$core_ux - $width}] [expr {$core_uy - $height}]] -orientation R0 -exact
 
 # KEEP-OUTS
 # Cells stay clear of each macro's edges, and further from its pin edge so
 # that the Metal2 pins can be reached.
 set pin_side_keepout 12.0
 set other_keepout 4.0
-foreach inst [concat $lag_stores $power_stores] {
+foreach inst [concat $lag_stores $partition_stores] {
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     set lx [expr {[$box xMin] / double($dbu) - $other_keepout}]
