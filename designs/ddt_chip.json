@@ -76,7 +76,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=track",
+      "+test=strong",
+      "+test=idle",
+      "+test=reseed",
+      "+test=reset_pin +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_soft",
+      "+test=reset_beat",
+      "+test=adc_clocks",
+      "+test=config"
     ]
   },
   "spec": "doc/spec.rst",

@@ -89,8 +89,8 @@ Die and core
 
 The core is the sum of the partitions, the top region and the channels:
 
-- width: 39.84 + 2 x 1661.28 + 120.00 + 10.08 = 3492.48 um (7276 sites)
-- height: 11.34 + 2 x 1474.20 + 241.92 + 11.34 = 3213.00 um (850 rows)
+- width: 39.84 + 2 x 1604.64 + 120.00 + 10.08 = 3379.20 um (7040 sites)
+- height: 11.34 + 2 x 1425.06 + 241.92 + 11.34 = 3114.72 um (824 rows)
 
 The pad ring is 320 um deep: the seal ring offset and the bond pads take
 140 um and the pad cells 180 um. A gap of about 40 um between the pads and
@@ -102,11 +102,11 @@ the site grid, and the die is rounded up to whole microns with at least
 =========================  ====================  ==========
 Area                       Size (um)             mm2
 =========================  ====================  ==========
-die                        4213 x 3936           16.58
-core                       3492.48 x 3213.00     11.22
-partitions (4)             1661.28 x 1474.20     9.80
-band                       3492.48 x 241.92      0.84
-stem, outside the band     120.00 x 2971.08      0.36
+die                        4100 x 3838           15.74
+core                       3379.20 x 3114.72     10.53
+partitions (4)             1604.64 x 1425.06     9.15
+band                       3379.20 x 241.92      0.82
+stem, outside the band     120.00 x 2872.80      0.34
 plain channels                                   0.22
 =========================  ====================  ==========
 

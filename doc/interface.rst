@@ -81,7 +81,11 @@ before its last byte or stays high after it. The writes of a good packet
 take effect in the order in which they stand in the packet, after its
 CRC byte has arrived. Two writes to one register in one packet leave the
 second value. Nothing is accepted from pkt_in while the packet-in domain
-or the core is in reset, and a packet cut by a reset is discarded.
+or the core is in reset, and a packet cut by a reset is discarded. After
+rst_n rises, the first packet accepted is one whose first byte is taken at
+the eighth rising edge of pkt_in_clk or later: the release passes the
+packet-in synchronizer, and the core's ready flag crosses back through a
+second one. A packet that starts earlier is discarded.
 
 Write addresses
 ---------------
@@ -241,8 +245,8 @@ Beat  Bits      Field
 1     63:32     direct code phase at the end of that block: [31:22] chip, [21:0]
                 fraction bits 31:10
 1     31:0      translated code phase at the same moment, same format
-2     63:32     direct carrier rate in use in that block
-2     31:0      translated carrier rate in use in that block
+2     63:32     direct carrier rate at the end of that pass, after its loop update
+2     31:0      translated carrier rate at the same moment
 3     63:32     noncoherent power at the peak lag
 3     31:16     translated noise power of the interval, saturated to 16 bits
 3     15:0      direct noise power of the latest direct interval, saturated to 16 bits

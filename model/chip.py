@@ -109,6 +109,11 @@ class Partition:
                 rates = tracker.direct_end(self.registers, event)
                 if rates is not None:
                     context.dca_rate, context.dco_rate = rates
+                    # The record of a lag end in the same pass shows the rates
+                    # as the direct update leaves them.
+                    if lag_end is not None:
+                        lag_end.direct_rate = context.dca_rate
+                        lag_end.translated_rate = context.translated_rate()
             else:
                 record, tracker.update = tracker.lag_end(self.registers, slot, context.prn,
                                                          block, event)

@@ -548,13 +548,16 @@ module ddt_sequencer
   assign array_force = array_reset || (array_hold != 3'd0);
   assign between_blocks = !in_block && !s1_valid;
 
-  // An engine gate opens only between blocks, and the next block waits until the enables have been steady for two cycles.
+  // Gates open and close only between blocks, and the next block waits until
+  // the enables have been steady for two cycles. A clock stopped in a pass would
+  // leave a sample in the partition's input registers, which the engine would
+  // take as the middle of a pass when its clock starts again.
   always_comb begin
     turn_on_pending = 1'b0;
     for (int p = 0; p < CORRS; p++) begin
       for (int e = 0; e < ENGINES; e++) begin
         if (eng_on[p][e]) begin
-          eng_next[p][e] = eng_want[p][e] || busy_q[p] || array_force;
+          eng_next[p][e] = eng_want[p][e] || busy_q[p] || array_force || !between_blocks;
         end else begin
           eng_next[p][e] = (eng_want[p][e] && between_blocks) || array_force;
         end
@@ -562,7 +565,8 @@ module ddt_sequencer
           turn_on_pending = 1'b1;
         end
       end
-      part_next[p] = (|eng_next[p]) || busy_q[p] || cfg_gate_req[p] || (cfg_hold[p] != 3'd0) || array_force;
+      part_next[p] = (|eng_next[p]) || busy_q[p] || cfg_gate_req[p] || (cfg_hold[p] != 3'd0) || array_force
+                     || (gate_en_part[p] && !between_blocks);
     end
   end
 
