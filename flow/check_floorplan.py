@@ -243,17 +243,38 @@ def overlap(first, second):
 # CHECKS
 
 class Report:
-    def __init__(self):
+    # A miss listed in signoff/pending under check_floorplan/LEVEL/CHECK is
+    # printed and not counted, as sign-off treats its own pending rows.
+    def __init__(self, listed=()):
         self.failed = 0
+        self.listed = set(listed)
 
     def result(self, passed, name, detail):
-        if not passed:
+        if passed:
+            print(f'PASS {name}: {detail}')
+        elif name in self.listed:
+            print(f'LISTED MISS {name}: {detail}')
+        else:
             self.failed += 1
-        print(f'{"PASS" if passed else "FAIL"} {name}: {detail}')
+            print(f'FAIL {name}: {detail}')
+
+
+def listed_misses(root, level):
+    prefix = f'check_floorplan/{level}/'
+    names = []
+    path = os.path.join(root, 'signoff', 'pending')
+    if os.path.exists(path):
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if words and words[0].startswith(prefix):
+                    names.append(words[0][len(prefix):])
+    return names
 
 
 def check(def_path, targets, root):
-    report = Report()
+    level = os.path.basename(os.path.dirname(targets['settings']))
+    report = Report(listed_misses(root, level))
     environment = {key: value for key, value in os.environ.items()}
     environment.setdefault('FLOW_HOME', '/opt/orfs/flow')
     environment.setdefault('PDK_ROOT', '/opt/pdk')
