@@ -82,6 +82,7 @@ module ddt_sequencer
   logic                  pace_timer;
   logic                  start_go;
   logic [8:0]            block_timer;
+  logic                  timer_due;       // the timer reaches a block time in this cycle
   logic signed [11:0]    avail_diff;
   logic                  slip_up;
   logic                  slip_down;
@@ -207,7 +208,7 @@ module ddt_sequencer
   assign ready_t = pre_ready[1];
   assign pace_direct = !lost[0] && ready_d && (lost[1] || ready_t);
   assign pace_translated = lost[0] && !lost[1] && ready_t;
-  assign pace_timer = lost[0] && lost[1] && (block_timer >= 9'(TIMER_CYCLES - 1));
+  assign pace_timer = timer_due;
 
   // The last idle cycle of a block's fourth pass already counts as free.
   assign start_window = !s1_valid && (!in_block || (pass_index == 2'd3 && pass_count == 7'(PASS_CYCLES - 1)));
@@ -322,6 +323,7 @@ module ddt_sequencer
       blk_slip    <= 2'b00;
       blk_pace    <= PACE_DIRECT;
       block_timer <= '0;
+      timer_due   <= 1'b0;
       slip_count  <= 1'b0;
       seq_slips   <= '0;
     end else begin
@@ -330,6 +332,8 @@ module ddt_sequencer
       end else if (block_timer != 9'h1FF) begin
         block_timer <= block_timer + 9'd1;
       end
+      // Decided a cycle ahead, off the start decision's path.
+      timer_due <= !start_go && lost[0] && lost[1] && (block_timer >= 9'(TIMER_CYCLES - 2));
       if (s1_valid) begin
         next_block <= next_block + 1'b1;
         blk_number <= next_block;
