@@ -69,3 +69,51 @@ macros excluded. A dash is a figure that the stage does not give.
      - --
      - 1.12 with macros
      - size-rework
+   * - 5
+     - ddt_corr
+     - 6860d17
+     - placement
+     - 49,883
+     - +0.354
+     - 0
+     - -0.41 (before repair)
+     - --
+     - --
+     - 1.07
+     - placement
+   * - 6
+     - ddt_corr
+     - cf79f63
+     - clock tree
+     - --
+     - +0.325
+     - 0
+     - +0.27 slow, +0.078 fast
+     - --
+     - --
+     - --
+     - placement
+   * - 7
+     - ddt_chip
+     - cf79f63
+     - placement (earlier die)
+     - 15,098
+     - -0.663
+     - -2.79
+     - --
+     - --
+     - --
+     - 0.31
+     - placement
+   * - 8
+     - ddt_chip
+     - 6860d17
+     - placement
+     - 14,711
+     - -1.394
+     - -4.88
+     - -0.56 (before tree)
+     - --
+     - --
+     - 0.30
+     - placement
