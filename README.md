@@ -9,17 +9,59 @@ the differential delay and the Doppler of each satellite. The chip top
 packet port and the measurement path; four copies of the hardened correlator
 partition `ddt_corr` serve eight satellites each.
 
-LAYOUT_PICTURE
+![The placed chip: four partitions around the cross-shaped top region, inside the pad ring](doc/images/ddt_chip_placed.png)
 
-The design is not signed off. FIGURES_SOURCE
+The design is not signed off: it has been taken through placement at both
+levels, and no level has been routed or run through the whole sign-off.
+The figures below come from commit 6860d17 (the flow run recorded in
+runs/placement.rst) unless a row says otherwise.
 
 ## Targets and results
 
-RESULTS_TABLE
+| Target (specification) | Value | Measured | Source |
+|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.820 ns | partition +0.354 ns at placement, +0.325 ns after its clock tree; top -1.394 ns at placement (no repair yet) | runs/placement.rst |
+| Hold uncertainty | 50 ps | partition +0.27 ns slow, +0.078 ns fast after its tree; top not judged | runs/placement.rst |
+| Reports with 32 slots busy | at least 32 per ms | 32 per ms (bench run workload) | `signoff run --only bench` |
+| Broadcast latency | at most 4 cycles | 3 cycles, held by an assertion in every bench run | rtl/ddt_chip.sv |
+| Satellites | 32 | 32 (ENGINES = 2) | runs/size-rework.rst |
+| Cells, chip (estimate 112,000) | -- | 4 x 42,655 + 11,898 at synthesis | runs/size-rework.rst |
+| Utilization, partition | 64% | 59.2% at placement | floorplan check |
+| Utilization, top | 62% | 49.4% at placement (listed miss) | floorplan check |
+| Plain channels | at most 40 um | 39.84 um widest | doc/chip_floorplan.rst |
+| Core / die area (estimate 4.2 / 6.9 mm2) | -- | 10.5 / 15.7 mm2 | doc/chip_floorplan.rst |
+| Insertion delay, skews, trunk arrival | 5.9 ns; 0.5 / 0.8 ns; 150 ps | not built yet (no trunk) | -- |
+| Gate enables | one cycle | not measured yet | -- |
+| Static IR drop | 3% (1% partition, 2% top) | not run yet | -- |
+| Routing layers | partition Metal1 to Metal5; top to TopMetal1 | set in the flow; not routed yet | flow/*/config.mk |
 
 ## Status
 
-STATUS
+Closed:
+
+- specification, interface, unit interfaces and review table in doc/;
+- the whole RTL at full size, ENGINES = 2, with the fixes of both review rounds;
+- the reference model and its cases, with records compared bit for bit;
+- the chip testbench: 7 of its 10 runs pass, and the partition's check
+  (workload, tested where it stands) passes;
+- synthesis, floorplan and placement of both levels, scan swap and stitching,
+  partition views, and the early sign-off and floorplan check in CI.
+
+Open (listed in signoff/pending):
+
+- three reset runs of the testbench fail (random start state, soft array
+  reset in traffic, reset at a record beat);
+- the top misses setup at placement by -1.394 ns (scan_en to the packet-out
+  pad registers) and -0.488 ns (translated capture read);
+- the top region's utilization is 49.4% against 62%;
+- not built yet: clock trunk and trees at the top, routing, GDS, the whole
+  sign-off in both modes, coverage, mutants, the scan shift simulation, the
+  four-state simulation and flat timing.
+
+ENGINES = 1 would bring the chip to about 111,600 cells, nearest the
+specification's estimate, but it serves 16 satellites; two engines are kept
+for the 32 satellites and the goal of 32 reports a millisecond
+(runs/size-rework.rst).
 
 ## Building and testing
 
