@@ -184,3 +184,8 @@ chip-floorplan: chip-views $(CHIP_RESULTS)/1_2_yosys.v
 chip-place: chip-floorplan
 	$(CHIP_FLOW) place
 	STAGE_DB=$(CHIP_RESULTS)/3_place.odb STAGE_DEF=$(CHIP_BUILD)/ddt_chip_placed.def $(CHIP_WRITE_DEF)
+
+# The tools come with the machine, not from a registry: stop at once if one is missing.
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
