@@ -821,9 +821,10 @@ module ddt_engine
   a_slot_order: assert property (@(posedge clk) disable iff (!rst_n) prep |-> in_slot == ctx_slot + 2'd1 || all_idle)
     else $error("pass of slot %0d follows slot %0d, out of slot order", in_slot, ctx_slot);
 
-  // The protocol checks look one cycle back at most, so a pass cut by a reset,
-  // or the tail of one that a reset release lands in, is no fault.
-  a_pass_start: assert property (@(posedge clk) disable iff (!rst_n) !in_valid && $past(rst_n) |=> !in_valid || in_first)
+  // The protocol checks look two cycles back at most, past the partition's
+  // input register and the engine's, so a pass cut by a reset, or the tail of
+  // one that a reset release lands in, is no fault.
+  a_pass_start: assert property (@(posedge clk) disable iff (!rst_n) !in_valid && $past(rst_n) && $past(rst_n, 2) |=> !in_valid || in_first)
     else $error("sample outside a pass");
 
   a_pass_after_last: assert property (@(posedge clk) disable iff (!rst_n) in_valid && in_last |=> !in_valid || in_first)

@@ -42,15 +42,17 @@ Closed:
 - specification, interface, unit interfaces and review table in doc/;
 - the whole RTL at full size, ENGINES = 2, with the fixes of both review rounds;
 - the reference model and its cases, with records compared bit for bit;
-- the chip testbench: 7 of its 10 runs pass, and the partition's check
+- the chip testbench: 8 of its 10 runs pass, and the partition's check
   (workload, tested where it stands) passes;
 - synthesis, floorplan and placement of both levels, scan swap and stitching,
   partition views, and the early sign-off and floorplan check in CI.
 
 Open (listed in signoff/pending):
 
-- three reset runs of the testbench fail (random start state, soft array
-  reset in traffic, reset at a record beat);
+- two reset runs of the testbench fail (random start state, soft array
+  reset in traffic): records carry a window offset that the seeds did not
+  give, most likely because the seed registers live in the partition store,
+  which no reset clears;
 - the top misses setup at placement by -1.394 ns (scan_en to the packet-out
   pad registers) and -0.488 ns (translated capture read);
 - the top region's utilization is 49.4% against 62%;
