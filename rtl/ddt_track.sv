@@ -365,6 +365,7 @@ module ddt_track
   logic [AB-1:0] st_addr;
   logic [31:0]   st_wdata;
   logic [31:0]   st_rdata;
+  logic [31:0]   st_q;                         // the store's read data as it leaves the macro
 
 
   always_comb begin
@@ -402,7 +403,7 @@ module ddt_track
         .we        (st_we),
         .addr      (st_addr),
         .wdata     (st_wdata),
-        .rdata     (st_rdata)
+        .rdata     (st_q)
       );
     end else if (AB == 9) begin : g_store_512
       ddt_sram_1p_512x32 u_store (
@@ -413,7 +414,7 @@ module ddt_track
         .we        (st_we),
         .addr      (st_addr),
         .wdata     (st_wdata),
-        .rdata     (st_rdata)
+        .rdata     (st_q)
       );
     end else begin : g_store_256
       ddt_sram_1p_256x32 u_store (
@@ -424,10 +425,49 @@ module ddt_track
         .we        (st_we),
         .addr      (st_addr),
         .wdata     (st_wdata),
-        .rdata     (st_rdata)
+        .rdata     (st_q)
       );
     end
   endgenerate
+
+  // SEED WORDS NOT WRITTEN SINCE RESET
+  // The store is not cleared by a reset, yet the seed registers read 0 until
+  // they are written: a flag for each slot's seed word marks it written, and
+  // a read of a word whose flag is clear returns 0.
+  logic [SLOTS-1:0][10:0] seed_set;
+  logic                   rd_blank;             // this cycle's read is of an unwritten seed word
+  logic                   rt1_z;
+  logic                   rt2_z;
+  logic [PB-1:0]          rd_region;
+  logic [PB-1:0]          rd_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_set <= '0;
+    end else if (cfg_store) begin
+      seed_set[cfg_slot][cfg_index] <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    rd_region = st_addr[AB-1:5];
+    rd_slot   = rd_region - PB'(SLOTS);
+    rd_blank  = 1'b0;
+    if (st_en && !st_we && rd_region >= PB'(SLOTS) && rd_slot < PB'(SLOTS) && st_addr[4:0] <= 5'd10)
+      rd_blank = !seed_set[GW'(rd_slot)][st_addr[3:0]];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rt1_z <= 1'b0;
+      rt2_z <= 1'b0;
+    end else begin
+      rt1_z <= rd_blank;
+      rt2_z <= rt1_z;
+    end
+  end
+
+  assign st_rdata = rt2_z ? 32'd0 : st_q;
 
   // READ TAGS
   // Every store read carries its owner to the cycle its data arrives.
