@@ -453,6 +453,11 @@ module ddt_tb;
     end else if (index == 12) begin
       s = snapshot(g);
       s.optional = array_reset_in_packet;
+      // The bench predicts a load at START_BLOCK; a COMMIT sent too late for
+      // that would load at a later block, so the schedule is the bench's error.
+      if (block_estimate() >= 0 && block_estimate() >= s.load_block)
+        fail($sformatf("bench schedule: COMMIT of slot %0d sent at block %0d for START_BLOCK %0d",
+                       g, block_estimate(), s.load_block));
       // The load drops a record of the old set that is not yet sent.
       if (sets[g].size() > 0)
         add_drop(g, s.load_block - 3, s.load_block);
@@ -994,6 +999,11 @@ module ddt_tb;
     t_edges = 0;
     pk_edges = 0;
     pkt_queue.delete();
+    // The reset stops pkt_out_clk, so the receiver drops a packet that it cuts here.
+    if (rx_active)
+      short_packets++;
+    rx_active = 1'b0;
+    rx_bytes.delete();
     clear_bench_state();
     #(t_release - $realtime);
     while (!quiet_time($realtime, 2.1))
@@ -1301,7 +1311,8 @@ module ddt_tb;
     // All four soft resets together.
     write_one(16'h4001, 32'hF);
     wait_cycles(8 * 320);
-    seed_group(groups, offsets, block_estimate() + 4, 1'b1);
+    // Six full seed sets take twelve packets, about six blocks.
+    seed_group(groups, offsets, block_estimate() + 10, 1'b1);
     flags_free = 1'b0;
     wait_first_records(groups, 24);
   endtask
