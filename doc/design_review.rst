@@ -30,8 +30,9 @@ First round
      - Every SRAM read is registered beside its macro. Broadcast takes 3
        cycles from the read edge (capture output register per partition,
        partition input register per engine, engine input register).
-     - Placed slow-corner timing of both levels (runs/); the ddt_chip
-       assertion "broadcast latency" in every bench run. Signed-off timing
+     - Placed slow-corner timing of both levels (runs/); the assertions
+       a_broadcast_first (ddt_sequencer) and a_first_in and a_first_from
+       (ddt_corr) in every bench run. Signed-off timing
        of every SRAM read path: not run yet.
    * - 2
      - Engine SRAM port A has two users in cycles 216 to 241 of a block, and

@@ -552,37 +552,4 @@ module ddt_chip
   // Chain c ends in chain c mod 2 of partition c / 2; the top segments are stitched in the layout.
   assign scan_out_out = test_mode_in ? corr_scan_out : 8'd0;
 
-`ifndef SYNTHESIS
-  // BROADCAST LATENCY
-  // u_seq.rd_first is high in the cycle that presents a pass's first read to the capture buffers, so
-  // at its sampling edge the buffer reads. The engine's in_first register loads at the third edge after
-  // that read edge and is therefore sampled high four edges after rd_first.
-  logic [CORRS-1:0][ENGINES-1:0] engine_clock_on;
-
-  for (genvar p = 0; p < CORRS; p++) begin : g_clock_on
-    for (genvar e = 0; e < ENGINES; e++) begin : g_engine
-      assign engine_clock_on[p][e] = (eng_en[p][e] && gate_en_part[p]) || test_mode_in;
-    end
-  end
-
-  for (genvar e = 0; e < ENGINES; e++) begin : g_latency
-    assert property (@(posedge clk_core_in) disable iff (!corr_rst_n[0]) ($past(engine_clock_on[0][e], 1) && $past(engine_clock_on[0][e], 2) && $past(engine_clock_on[0][e], 3) && $past(engine_clock_on[0][e], 4) && $past(u_seq.rd_first, 4)) |-> $rose(u_corr0.g_engine[e].u_engine.in_first))
-      else $error("partition 0 engine %0d: in_first did not rise three cycles after the first read", e);
-    assert property (@(posedge clk_core_in) disable iff (!corr_rst_n[0]) ($past(engine_clock_on[0][e], 1) && $past(engine_clock_on[0][e], 2) && $past(engine_clock_on[0][e], 3) && $past(engine_clock_on[0][e], 4) && $rose(u_corr0.g_engine[e].u_engine.in_first)) |-> $past(u_seq.rd_first, 4))
-      else $error("partition 0 engine %0d: in_first rose without a first read three cycles before", e);
-    assert property (@(posedge clk_core_in) disable iff (!corr_rst_n[1]) ($past(engine_clock_on[1][e], 1) && $past(engine_clock_on[1][e], 2) && $past(engine_clock_on[1][e], 3) && $past(engine_clock_on[1][e], 4) && $past(u_seq.rd_first, 4)) |-> $rose(u_corr1.g_engine[e].u_engine.in_first))
-      else $error("partition 1 engine %0d: in_first did not rise three cycles after the first read", e);
-    assert property (@(posedge clk_core_in) disable iff (!corr_rst_n[1]) ($past(engine_clock_on[1][e], 1) && $past(engine_clock_on[1][e], 2) && $past(engine_clock_on[1][e], 3) && $past(engine_clock_on[1][e], 4) && $rose(u_corr1.g_engine[e].u_engine.in_first)) |-> $past(u_seq.rd_first, 4))
-      else $error("partition 1 engine %0d: in_first rose without a first read three cycles before", e);
-    assert property (@(posedge clk_core_in) disable iff (!corr_rst_n[2]) ($past(engine_clock_on[2][e], 1) && $past(engine_clock_on[2][e], 2) && $past(engine_clock_on[2][e], 3) && $past(engine_clock_on[2][e], 4) && $past(u_seq.rd_first, 4)) |-> $rose(u_corr2.g_engine[e].u_engine.in_first))
-      else $error("partition 2 engine %0d: in_first did not rise three cycles after the first read", e);
-    assert property (@(posedge clk_core_in) disable iff (!corr_rst_n[2]) ($past(engine_clock_on[2][e], 1) && $past(engine_clock_on[2][e], 2) && $past(engine_clock_on[2][e], 3) && $past(engine_clock_on[2][e], 4) && $rose(u_corr2.g_engine[e].u_engine.in_first)) |-> $past(u_seq.rd_first, 4))
-      else $error("partition 2 engine %0d: in_first rose without a first read three cycles before", e);
-    assert property (@(posedge clk_core_in) disable iff (!corr_rst_n[3]) ($past(engine_clock_on[3][e], 1) && $past(engine_clock_on[3][e], 2) && $past(engine_clock_on[3][e], 3) && $past(engine_clock_on[3][e], 4) && $past(u_seq.rd_first, 4)) |-> $rose(u_corr3.g_engine[e].u_engine.in_first))
-      else $error("partition 3 engine %0d: in_first did not rise three cycles after the first read", e);
-    assert property (@(posedge clk_core_in) disable iff (!corr_rst_n[3]) ($past(engine_clock_on[3][e], 1) && $past(engine_clock_on[3][e], 2) && $past(engine_clock_on[3][e], 3) && $past(engine_clock_on[3][e], 4) && $rose(u_corr3.g_engine[e].u_engine.in_first)) |-> $past(u_seq.rd_first, 4))
-      else $error("partition 3 engine %0d: in_first rose without a first read three cycles before", e);
-  end
-`endif
-
 endmodule

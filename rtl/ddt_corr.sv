@@ -209,6 +209,15 @@ module ddt_corr
       .trk_rd_data   (trk_rd_data[e]),
       .busy          (eng_busy[e])
     );
+
+    // A first sample at the port loads the engine's input register at the second edge when the
+    // engine's clock runs at that edge.
+    a_first_in: assert property (@(posedge clk) disable iff (!reset_n)
+        $past(bc_first) && (eng_en[e] || test_mode) |=> g_engine[e].u_engine.in_first)
+      else $error("engine %0d: a first sample at the port did not reach the engine two cycles later", e);
+    a_first_from: assert property (@(posedge clk) disable iff (!reset_n)
+        $rose(g_engine[e].u_engine.in_first) |-> $past(bc_first, 2))
+      else $error("engine %0d: in_first rose without a first sample at the port two cycles before", e);
   end
 
   // TRACKING UNIT

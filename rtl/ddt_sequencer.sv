@@ -453,6 +453,12 @@ module ddt_sequencer
     end
   end
 
+  // The first read of a pass leaves on every partition's bc_first two edges later; the partition
+  // adds two more, so the broadcast takes the fixed three cycles from the read edge.
+  a_broadcast_first: assert property (@(posedge clk) disable iff (!rst_n)
+      $past(rst_n, 2) |-> (bc_first == {CORRS{$past(rd_first, 2)}}))
+    else $error("bc_first is not the first read of two cycles before");
+
   // HALF-WORD SELECT AND LOST-STREAM ZEROING
   always_comb begin
     for (int p = 0; p < CORRS; p++) begin

@@ -23,7 +23,7 @@ runs/placement.rst) unless a row says otherwise.
 | Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.820 ns | partition +0.354 ns at placement, +0.325 ns after its clock tree; top -1.394 ns at placement (no repair yet) | runs/placement.rst |
 | Hold uncertainty | 50 ps | partition +0.27 ns slow, +0.078 ns fast after its tree; top not judged | runs/placement.rst |
 | Reports with 32 slots busy | at least 32 per ms | 32 per ms (bench run workload) | `signoff run --only bench` |
-| Broadcast latency | at most 4 cycles | 3 cycles, held by an assertion in every bench run | rtl/ddt_chip.sv |
+| Broadcast latency | at most 4 cycles | 3 cycles, held by assertions in every bench run | rtl/ddt_sequencer.sv, rtl/ddt_corr.sv |
 | Satellites | 32 | 32 (ENGINES = 2) | runs/size-rework.rst |
 | Cells, chip (estimate 112,000) | -- | 4 x 42,655 + 11,898 at synthesis | runs/size-rework.rst |
 | Utilization, partition | 64% | 59.2% at placement | floorplan check |
