@@ -12,8 +12,23 @@ TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SLOW_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 BUILD = $(PROJECT_ROOT)/build
 
+# CONTENT STAMPS
+# A stage depends on a stamp that holds the checksums of its inputs. The stamp
+# is rewritten only when a checksum changes, so new content reruns the stage
+# and a new date alone does not.
+STAMPS = $(BUILD)/stamps
+define content_stamp
+$(STAMPS)/$(1).sha256: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+.PHONY: FORCE
+FORCE:
+
 include $(PROJECT_ROOT)/tools/corr.mk
 include $(PROJECT_ROOT)/tools/chip.mk
+include $(PROJECT_ROOT)/tools/measure.mk
 
 # The tools come with the machine, not from a registry: stop at once if one is missing.
 .PHONY: tools-present

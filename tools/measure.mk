@@ -1,0 +1,132 @@
+# MEASUREMENTS
+# The inputs default to both levels' final databases. Before routing, name
+# earlier ones: an empty SPEF then takes the placement estimate of a single
+# level, and a SPEF of none times a flat chip without wires, which fails.
+#   make measure-corr-clock MEASURE_CORR_DB=$(CORR_RESULTS)/4_cts.odb MEASURE_CORR_SPEF=
+MEASURE_THREADS ?= 2
+MEASURE_BUILD ?= $(BUILD)/measure
+MEASURE_SCRIPTS = $(PROJECT_ROOT)/flow/measure
+MEASURE_LAYOUT = $(LAYPNR) -threads $(MEASURE_THREADS) -exit -no_init
+
+MEASURE_CORR_DB ?= $(CORR_RESULTS)/6_final.odb
+MEASURE_CORR_SPEF ?= $(CORR_RESULTS)/6_final.spef
+MEASURE_CHIP_DB ?= $(CHIP_RESULTS)/6_final.odb
+MEASURE_CHIP_SPEF ?= $(CHIP_RESULTS)/6_final.spef
+# Each corner may have its own extraction, as sign-off makes them.
+MEASURE_CORR_SPEF_slow ?= $(MEASURE_CORR_SPEF)
+MEASURE_CORR_SPEF_typ ?= $(MEASURE_CORR_SPEF)
+MEASURE_CORR_SPEF_fast ?= $(MEASURE_CORR_SPEF)
+MEASURE_CHIP_SPEF_slow ?= $(MEASURE_CHIP_SPEF)
+MEASURE_CHIP_SPEF_typ ?= $(MEASURE_CHIP_SPEF)
+MEASURE_CHIP_SPEF_fast ?= $(MEASURE_CHIP_SPEF)
+MEASURE_FLAT_SDC ?= $(CHIP_SDC)
+MEASURE_CORR_NETLIST = $(MEASURE_BUILD)/netlist/ddt_corr.v
+MEASURE_CHIP_NETLIST = $(MEASURE_BUILD)/netlist/ddt_chip.v
+MEASURE_CORR_VIEWS ?= $(CORR_VIEWS)
+MEASURE_PARTITIONS ?= u_corr0 u_corr1 u_corr2 u_corr3
+MEASURE_CORR_TREE_BUILT ?= 1
+MEASURE_CHIP_TREE_BUILT ?= 1
+MEASURE_VCD ?=
+MEASURE_VCD_SCOPE ?=
+
+# Counts of gates come from the RTL's package, so that a gate lost in the
+# layout fails the clock measurement.
+MEASURE_ENGINES := $(shell sed -n 's/.*localparam int ENGINES = \([0-9]*\);.*/\1/p' $(PROJECT_ROOT)/rtl/ddt_pkg.sv)
+MEASURE_CORRS := $(shell sed -n 's/.*localparam int CORRS = \([0-9]*\);.*/\1/p' $(PROJECT_ROOT)/rtl/ddt_pkg.sv)
+
+# Specification's targets
+MEASURE_TARGETS = MEASURE_PERIOD=7.82 MEASURE_INSERTION_MAX=5.9 MEASURE_PARTITION_SKEW_MAX=0.5 \
+	MEASURE_CORE_SKEW_MAX=0.8 MEASURE_ENTRY_SPREAD_MAX=0.15 MEASURE_TARGET_CORNER=slow
+MEASURE_RAIL_LIMIT ?= 3
+MEASURE_SUPPLY_V ?= 1.2
+MEASURE_FEED_PITCH ?= 100.8
+
+# Libraries by corner
+IO_CORNER_slow = slow_1p08V_3p0V_125C
+IO_CORNER_typ = typ_1p2V_3p3V_25C
+IO_CORNER_fast = fast_1p32V_3p6V_m40C
+measure_cells = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib
+measure_srams = $(foreach name,$(2),$(SRAM_DIR)/lib/$(name)_$(SRAM_CORNER_$(1)).lib)
+measure_corr_libs = $(call measure_cells,$(1)) $(call measure_srams,$(1),$(CORR_SRAMS))
+measure_chip_libs = $(call measure_cells,$(1)) $(PLATFORM_DIR)/lib/sg13g2_io_$(IO_CORNER_$(1)).lib \
+	$(call measure_srams,$(1),$(CORR_SRAMS) $(CHIP_SRAMS))
+MEASURE_PHYSICAL = bondpad_* sg13g2_Corner sg13g2_Filler* sg13g2_fill_* sg13g2_decap_* \
+	sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss
+
+measure_corr_level = MEASURE_DB=$(MEASURE_CORR_DB) MEASURE_SPEF="$(filter-out none,$(MEASURE_CORR_SPEF_$(1)))" \
+	MEASURE_SDC=$(CORR_SDC) MEASURE_RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl
+measure_flat = MEASURE_NETLISTS="$(MEASURE_CHIP_NETLIST) $(MEASURE_CORR_NETLIST)" MEASURE_TOP=ddt_chip \
+	MEASURE_TOP_SPEF="$(MEASURE_CHIP_SPEF_$(1))" MEASURE_PART_SPEF="$(MEASURE_CORR_SPEF_$(1))" \
+	MEASURE_PART_PATHS="$(MEASURE_PARTITIONS)" MEASURE_PHYSICAL_CELLS="$(MEASURE_PHYSICAL)" MEASURE_PAD_CELLS='sg13g2_IOPad* bondpad_*'
+MEASURE_CORR_GATES = MEASURE_REGIONAL_COUNT=0 MEASURE_ENTRY_COUNT=0 \
+	MEASURE_ENGINE_GATES='g_engine*.u_gate.u_cell' MEASURE_ENGINE_COUNT=$(MEASURE_ENGINES)
+MEASURE_CHIP_GATES = MEASURE_REGIONAL_GATES='u_clock_ctrl.*u_gate*.u_cell' MEASURE_REGIONAL_COUNT=$(shell expr $(MEASURE_CORRS) + 3) \
+	MEASURE_ENTRY_GATES='u_clock_ctrl.g_part*.u_gate.u_cell' MEASURE_ENTRY_COUNT=$(MEASURE_CORRS) \
+	MEASURE_ENGINE_GATES='u_corr*/g_engine*.u_gate.u_cell' MEASURE_ENGINE_COUNT=$(shell expr $(MEASURE_CORRS) \* $(MEASURE_ENGINES))
+
+# One session a corner: both corners run, and the target fails if either
+# failed. $(1) names the report, $(2) the script, $(3) and $(4) the
+# functions that give a corner's settings and libraries, $(5) the other
+# settings and $(6) the corner.
+measure_corner = env MEASURE_CORNER=$(6) MEASURE_REPORT=$(MEASURE_BUILD)/$(1)_$(6).rpt $(call $(3),$(6)) $(5) \
+	MEASURE_LIBS="$(call $(4),$(6))" $(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/$(2) > $(MEASURE_BUILD)/$(1)_$(6).log 2>&1; \
+	result=$$?; tail -1 $(MEASURE_BUILD)/$(1)_$(6).log | sed 's/^/$(1) $(6): /'; [ $$result -eq 0 ]
+measure_corners = status=0; \
+	{ $(call measure_corner,$(1),$(2),$(3),$(4),$(5),slow); } || status=1; \
+	{ $(call measure_corner,$(1),$(2),$(3),$(4),$(5),fast); } || status=1; \
+	exit $$status
+
+.PHONY: measure measure-corr-clock measure-netlists measure-chip-clock measure-flat measure-corr-ir measure-ir
+
+measure: measure-corr-clock measure-chip-clock measure-flat measure-ir
+
+measure-corr-clock:
+	mkdir -p $(MEASURE_BUILD)
+	@$(call measure_corners,corr_clock,clock.tcl,measure_corr_level,measure_corr_libs,$(MEASURE_CORR_GATES) $(MEASURE_TARGETS))
+
+# NETLISTS FOR FLAT TIMING
+# Written afresh from the databases named on every run, so that flat timing
+# reads the same layout as the other measurements whatever the files' dates.
+measure-netlists:
+	mkdir -p $(MEASURE_BUILD)/netlist
+	MEASURE_DB=$(MEASURE_CORR_DB) MEASURE_NETLIST=$(MEASURE_CORR_NETLIST) $(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/netlist.tcl \
+		> $(MEASURE_CORR_NETLIST).log 2>&1 || { tail -5 $(MEASURE_CORR_NETLIST).log; exit 1; }
+	MEASURE_DB=$(MEASURE_CHIP_DB) MEASURE_NETLIST=$(MEASURE_CHIP_NETLIST) $(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/netlist.tcl \
+		> $(MEASURE_CHIP_NETLIST).log 2>&1 || { tail -5 $(MEASURE_CHIP_NETLIST).log; exit 1; }
+
+# The chip's clock targets need every flop, so they are measured on the
+# flat chip, partitions included, not on the partitions' timing models.
+measure-chip-clock: measure-netlists
+	@$(call measure_corners,chip_clock,clock.tcl,measure_flat,measure_chip_libs,MEASURE_SDC=$(CHIP_SDC) $(MEASURE_CHIP_GATES) $(MEASURE_TARGETS))
+
+# MEASURE_FLAT_SDC may name the shift mode's constraints.
+measure-flat: measure-netlists
+	@$(call measure_corners,flat,flat.tcl,measure_flat,measure_chip_libs,MEASURE_SDC=$(MEASURE_FLAT_SDC))
+
+# POWER GRID
+# Power at the typical corner. The partition is fed where the top's
+# TopMetal2 stripes cross its straps, the chip at its core supply pads, and
+# each partition instance at the top draws the partition's own power.
+MEASURE_GRID_COMMON = MEASURE_NETS="VDD VSS" MEASURE_SUPPLY_V=$(MEASURE_SUPPLY_V) MEASURE_RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+	MEASURE_VCD="$(MEASURE_VCD)" MEASURE_VCD_SCOPE="$(MEASURE_VCD_SCOPE)"
+MEASURE_CHECK_GRID = python3 $(MEASURE_SCRIPTS)/power_grid.py --tech-lef $(TECH_LEF) --supply $(MEASURE_SUPPLY_V) \
+	--rail-limit $(MEASURE_RAIL_LIMIT)
+
+measure-corr-ir:
+	mkdir -p $(MEASURE_BUILD)
+	env $(MEASURE_GRID_COMMON) MEASURE_OUT=$(MEASURE_BUILD)/grid_corr MEASURE_DB=$(MEASURE_CORR_DB) \
+		MEASURE_SPEF="$(filter-out none,$(MEASURE_CORR_SPEF_typ))" MEASURE_SDC=$(CORR_SDC) MEASURE_LIBS="$(call measure_corr_libs,typ)" \
+		MEASURE_FEED=straps MEASURE_FEED_PITCH=$(MEASURE_FEED_PITCH) MEASURE_TREE_BUILT=$(MEASURE_CORR_TREE_BUILT) \
+		$(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/power_grid.tcl > $(MEASURE_BUILD)/grid_corr.log 2>&1 \
+		|| { tail -5 $(MEASURE_BUILD)/grid_corr.log; exit 1; }
+	$(MEASURE_CHECK_GRID) --report $(MEASURE_BUILD)/ir_corr.rpt $(MEASURE_BUILD)/grid_corr
+
+measure-ir: measure-corr-ir
+	env $(MEASURE_GRID_COMMON) MEASURE_OUT=$(MEASURE_BUILD)/grid_chip MEASURE_DB=$(MEASURE_CHIP_DB) \
+		MEASURE_SPEF="$(filter-out none,$(MEASURE_CHIP_SPEF_typ))" MEASURE_SDC=$(CHIP_SDC) \
+		MEASURE_LIBS="$(call measure_chip_libs,typ) $(MEASURE_CORR_VIEWS)/ddt_corr_typ.lib" MEASURE_FEED=pads \
+		MEASURE_TREE_BUILT=$(MEASURE_CHIP_TREE_BUILT) \
+		MEASURE_BLOCK_POWER="ddt_corr $$(awk '/^total_power/ {print $$2}' $(MEASURE_BUILD)/grid_corr/summary.txt)" \
+		$(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/power_grid.tcl > $(MEASURE_BUILD)/grid_chip.log 2>&1 \
+		|| { tail -5 $(MEASURE_BUILD)/grid_chip.log; exit 1; }
+	$(MEASURE_CHECK_GRID) --report $(MEASURE_BUILD)/ir_chip.rpt $(MEASURE_BUILD)/grid_chip $(MEASURE_BUILD)/grid_corr
