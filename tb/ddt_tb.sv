@@ -50,7 +50,6 @@ module ddt_tb;
   );
 
   // CONSTANTS
-  localparam real ADC_PERIOD = 39.1;
   localparam real PKT_IN_PERIOD = 20.0;
   localparam logic [31:0] FAST_RATE = 32'hFFC0_0000;  // 1023 chips in exactly 1024 samples, one code period every 16 blocks
   localparam int MAX_SAMPLES = 1 << 20;
@@ -62,12 +61,14 @@ module ddt_tb;
   string   case_dir = "";
   real     core_period = 7.82;
   real     adc_phase = 20.332;                      // translated edges after direct edges, ns
+  real     adc_period = 39.1;                       // both ADC clocks
   int      fail_count = 0;
   longint  core_cycles = 0;
   longint  cycles_since_release = 0;
   bit      judge = 1'b0;                            // outputs are judged only after a reset has acted
   bit      case_mode = 1'b0;
   bit      bit_exact = 1'b0;
+  bit      direct_power_due = 1'b0;                 // records must carry a direct prompt power
   realtime watchdog_ns = 1.0e6;
   realtime liveness_ns = 40 * 320 * 7.82;
 
@@ -158,10 +159,10 @@ module ddt_tb;
         #5.0;
         // Sample n is driven after edge n + 2, so the chip takes it at edge n + 3.
         adc_d_data_r = d_sample(d_edges - 2);
-        #(ADC_PERIOD / 2.0 - 5.0);
+        #(adc_period / 2.0 - 5.0);
         adc_d_clk_r = 1'b0;
       end
-      next_edge = next_edge + ADC_PERIOD;
+      next_edge = next_edge + adc_period;
     end
   end
 
@@ -181,10 +182,10 @@ module ddt_tb;
         end
         #5.0;
         adc_t_data_r = t_sample(t_edges - 2);
-        #(ADC_PERIOD / 2.0 - 5.0);
+        #(adc_period / 2.0 - 5.0);
         adc_t_clk_r = 1'b0;
       end
-      next_edge = next_edge + ADC_PERIOD;
+      next_edge = next_edge + adc_period;
     end
   end
 
@@ -538,6 +539,22 @@ module ddt_tb;
     send_config(writes);
   endtask
 
+  // Seeds for slot g whose SLOT_ENABLE bit stays clear. They are sent but kept out of the
+  // bench's image, so any record of the slot fails as one from an unseeded slot.
+  task automatic seed_silent(int g, int start_block, int offset);
+    write_t writes[$];
+    write_t part[$];
+    byte unsigned bytes[$];
+    seed_writes(writes, g, 1 + (g * 7) % 32, start_block, index_for_offset(offset), index_for_offset(offset), 1'b0);
+    while (writes.size() > 0) begin
+      part.delete();
+      while (writes.size() > 0 && part.size() < 8)
+        part.push_back(writes.pop_front());
+      build_config(part, bytes);
+      send_bytes(bytes);
+    end
+  endtask
+
   // PREDICTION OF RECORD HEADERS
   function automatic longint carries_needed(int index0, int j, int loop_l);
     return longint'(1023 - index0) + longint'(j * loop_l - 1) * 1023;
@@ -643,6 +660,9 @@ module ddt_tb;
                      {s.dca_rate, s.dca_rate + s.tca_offset}));
     if (r.beat[4][63:32] != 32'h0)
       fail($sformatf("slot %0d block %0d: slips and zero field %h, expected 0", g, b, r.beat[4][63:32]));
+    // Noise samples give a prompt power of 0 only by a chance far below 1e-6.
+    if (direct_power_due && r.beat[4][31:0] == 32'h0)
+      fail($sformatf("slot %0d block %0d: direct prompt power 0, though a direct interval has ended", g, b));
   endfunction
 
   // Records that are more than 12 blocks behind the newest block must have come.
@@ -929,6 +949,10 @@ module ddt_tb;
   function automatic bit time_sum_fits(logic signed [31:0] tsum, int newest);
     longint s;
     s = longint'(tsum);
+    // With the ADC off 5 core cycles a sample, the offset of each block moves by a cycle as the
+    // clocks drift, so the sum need only lie within the bounds.
+    if (adc_period != 39.1)
+      return s >= longint'(tsum_low) * longint'(newest) && s <= longint'(tsum_high) * longint'(newest + 1);
     for (int d = tsum_low; d <= tsum_high; d++)
       if (s == longint'(d) * longint'(newest + 1) || s == longint'(d) * longint'(newest))
         return 1'b1;
@@ -951,12 +975,12 @@ module ddt_tb;
     realtime d;
     realtime p;
     d = t - d_last_edge;
-    p = d - ADC_PERIOD * $floor(d / ADC_PERIOD);
-    if (p < margin || p > ADC_PERIOD - margin)
+    p = d - adc_period * $floor(d / adc_period);
+    if (p < margin || p > adc_period - margin)
       return 1'b0;
     d = t - t_last_edge;
-    p = d - ADC_PERIOD * $floor(d / ADC_PERIOD);
-    if (p < margin || p > ADC_PERIOD - margin)
+    p = d - adc_period * $floor(d / adc_period);
+    if (p < margin || p > adc_period - margin)
       return 1'b0;
     d = t - pkt_last_edge;
     p = d - PKT_IN_PERIOD * $floor(d / PKT_IN_PERIOD);
@@ -1106,7 +1130,7 @@ module ddt_tb;
     if (fail_count > 0)
       finish_run();
     liveness_ns = 1.5e6;
-    watchdog_ns = 64.0 * ADC_PERIOD * real'(last_expected_block + 48) + 2.0e5;
+    watchdog_ns = 64.0 * adc_period * real'(last_expected_block + 48) + 2.0e5;
     if (test_name == "workload")
       watchdog_ns = watchdog_ns + 1.3e6;
     pin_reset(20.0, 8);
@@ -1177,7 +1201,7 @@ module ddt_tb;
     e = d_edges + ahead;
     if (e % 2 != 0)
       e++;
-    return d_last_edge + (e - d_edges) * ADC_PERIOD;
+    return d_last_edge + (e - d_edges) * adc_period;
   endfunction
 
   function automatic realtime next_translated_word_edge(int ahead);
@@ -1185,7 +1209,7 @@ module ddt_tb;
     e = t_edges + ahead;
     if (e % 2 != 0)
       e++;
-    return t_last_edge + (e - t_edges) * ADC_PERIOD;
+    return t_last_edge + (e - t_edges) * adc_period;
   endfunction
 
   // A packet with eight writes to an idle slot, cut by the reset that follows it.
@@ -1203,11 +1227,13 @@ module ddt_tb;
   task automatic reset_pin_run();
     int groups[$];
     int offsets[$];
+    int silent[$];
     realtime t_word;
     realtime t_byte;
     write_t writes[$];
     groups = '{0, 12, 21, 26};
     offsets = '{0, 1, 2, 3};
+    silent = '{5, 9, 17, 29};                       // the other engine of each partition
     watchdog_ns = 2.5e6;
 
     // Random start, then the shortest reset.
@@ -1215,6 +1241,9 @@ module ddt_tb;
     wait_cycles(40);
     pin_reset($realtime + 3.0, 4);
     seed_group(groups, offsets, 3, 1'b0);
+    // A seeded slot whose engine clock stays gated must give no record.
+    foreach (silent[i])
+      seed_silent(silent[i], 6, i);
     wait_first_records(groups, 24);
     expect_record(0, set_end(0, 2), 24);
 
@@ -1453,6 +1482,8 @@ module ddt_tb;
     offsets = '{0, 4, 8, 12};
     watchdog_ns = 1.5e6;
     pin_reset(20.0, 4);
+    // Slot 2 runs lag intervals of two code periods (L = 2).
+    write_one(16'h0102, 32'h1);
     seed_group(groups, offsets, 4, 1'b1);
     wait_first_records(groups, 24);
 
@@ -1556,6 +1587,9 @@ module ddt_tb;
     wait_cycles(200);
     seed_group(groups, offsets, 10, 1'b1);
     enable_slots(slot_enable | 32'h2000_0000);
+    seed_silent(1, block_estimate() + 4, 4);
+    seed_silent(20, block_estimate() + 4, 6);
+    seed_silent(24, block_estimate() + 4, 8);
 
     // Two writes to one register in one packet, and a write after COMMIT joining the pending set.
     writes.delete();
@@ -1611,6 +1645,32 @@ module ddt_tb;
                    arrived(17, b_pending) ? "sent" : "dropped"));
   endtask
 
+  // Lag and direct intervals of nine code periods (L = 9) in one slot of every engine. The direct
+  // epochs come two blocks ahead of the translated ones, so each record follows a direct interval.
+  task automatic loop_length_run();
+    int groups[$];
+    write_t writes[$];
+    logic [31:0] mask;
+    groups = '{1, 5, 10, 14, 19, 23, 24, 28};
+    watchdog_ns = 2.0e6;
+    liveness_ns = 200.0 * 320.0 * core_period;
+    pin_reset(20.0, 4);
+    for (int p = 0; p < 4; p++)
+      writes.push_back(wr(16'(p << 12) | 16'h0102, 32'h8));
+    mask = 32'h0;
+    foreach (groups[i])
+      mask[groups[i]] = 1'b1;
+    writes.push_back(wr(16'h4000, mask));
+    send_config(writes);
+    foreach (groups[i]) begin
+      writes.delete();
+      seed_writes(writes, groups[i], 1 + (groups[i] * 7) % 32, 4, index_for_offset(i), index_for_offset(i + 2), 1'b0);
+      send_config(writes);
+    end
+    direct_power_due = 1'b1;
+    wait_first_records(groups, 9 * 16 + 24);
+  endtask
+
   // RUN SELECTION
   initial begin
     clear_image();
@@ -1619,6 +1679,10 @@ module ddt_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     case_dir = {"tests/cases/", test_name};
+    // The track case runs both ADCs 0.26% fast, so that block starts drift against the core clock
+    // and the gaps between blocks change in length; its records must not change.
+    if (test_name == "track")
+      adc_period = 39.0;
     if (test_name == "workload" || test_name == "track" || test_name == "strong" || test_name == "idle" ||
         test_name == "reseed") begin
       run_case();
@@ -1631,6 +1695,7 @@ module ddt_tb;
         "reset_beat": reset_beat_run();
         "adc_clocks": adc_clock_run();
         "config":     config_run();
+        "loop_length": loop_length_run();
         default:      fail({"unknown test ", test_name});
       endcase
       wait_cycles(24 * 320);
