@@ -30,7 +30,15 @@ include $(PROJECT_ROOT)/tools/corr.mk
 include $(PROJECT_ROOT)/tools/chip.mk
 include $(PROJECT_ROOT)/tools/measure.mk
 
+# FOUR-STATE SIMULATION
+# The RTL from X with the kit's cell and memory models, timing checks off.
+POPPY ?= poppy
+XPROP_THREADS ?= 1
+.PHONY: xprop-sim
+xprop-sim:
+	$(POPPY) sim -f $(XPROP_LIST) --top $(XPROP_TOP) --seed $(XPROP_SEED) -nospecify --threads $(XPROP_THREADS) --build-threads $(XPROP_THREADS) > $(XPROP_LOG) 2>&1
+
 # The tools come with the machine, not from a registry: stop at once if one is missing.
 .PHONY: tools-present
 tools-present:
-	@for tool in $(GATESYN) $(LAYPNR); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
