@@ -62,7 +62,16 @@
     "seconds": 40,
     "instance": "dut.u_corr0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=track",
+      "+test=strong",
+      "+test=idle",
+      "+test=reseed",
+      "+test=reset_pin +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_soft",
+      "+test=reset_beat",
+      "+test=adc_clocks",
+      "+test=config"
     ]
   },
   "spec": "doc/spec.rst",

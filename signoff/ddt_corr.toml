@@ -93,3 +93,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched in the layout, where the RTL ties scan_out to 0, and the layout wires the test enables of the clock gates that synthesis infers to test_mode"
+
+# EXTRA BENCH
+# The chip bench's run with nine code periods a lag interval, through the chip's RTL.
+
+[[extra_bench]]
+top = "ddt_tb"
+files = ["rtl/ddt_chip.sv", "rtl/ddt_capture.sv", "rtl/ddt_sequencer.sv", "rtl/ddt_pkt_rx.sv", "rtl/ddt_crc16.sv", "rtl/ddt_config.sv", "rtl/ddt_meas.sv", "rtl/ddt_pkt_tx.sv", "rtl/ddt_clock_ctrl.sv", "rtl/ddt_reset_ctrl.sv", "rtl/ddt_sram_2p_512x16.sv", "rtl/ddt_sram_1p_256x64.sv", "rtl/ddt_clock_mux.sv", "rtl/ddt_sync.sv", "rtl/ddt_reset_sync.sv", "rtl/ddt_pad_in.sv", "rtl/ddt_pad_out.sv", "rtl/ddt_pad_vdd.sv", "rtl/ddt_pad_vss.sv", "rtl/ddt_pad_iovdd.sv", "rtl/ddt_pad_iovss.sv", "tb/ddt_tb.sv"]
+plusargs = ["+test=loop_length"]
