@@ -14,29 +14,50 @@ CHIP_NETLIST = $(CHIP_BUILD)/ddt_chip_synth.v
 CHIP_ORFS = $(CHIP_BUILD)/orfs
 CHIP_RESULTS = $(CHIP_ORFS)/results/ihp-sg13g2/ddt_chip/base
 IO_SLOW_CELLS = $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+CHIP_DIE_WIDTH = $(word 3,$(shell sed -n 's/^export DIE_AREA = //p' $(CHIP_CONFIG)))
+CHIP_DIE_HEIGHT = $(word 4,$(shell sed -n 's/^export DIE_AREA = //p' $(CHIP_CONFIG)))
 
 # Partition views: those that the partition's flow writes (corr-views), or,
 # with CHIP_PARTITION=standin, a stand-in made from its placed DEF alone,
 # with its outline and pins and with its port budgets as timing.
 # CHIP_PARTITION_STEP= on the command line takes the views as they stand.
+# CHIP_PARTITION_VIEWS=DIR on the command line takes them from DIR, such as
+# a copy made by chip-views-snapshot, which the partition's flow does not
+# rewrite while the top is built on it.
 CHIP_PARTITION ?= views
 ifeq ($(CHIP_PARTITION),standin)
-CHIP_PARTITION_VIEWS = $(CHIP_BUILD)/partition
-CHIP_PARTITION_STEP = $(CHIP_PARTITION_VIEWS)/ddt_corr.lef
+CHIP_PARTITION_VIEWS ?= $(CHIP_BUILD)/partition
+CHIP_PARTITION_STEP ?= $(CHIP_PARTITION_VIEWS)/ddt_corr.lef
 else
-CHIP_PARTITION_VIEWS = $(CORR_VIEWS)
-CHIP_PARTITION_STEP = corr-views
+CHIP_PARTITION_VIEWS ?= $(CORR_VIEWS)
+CHIP_PARTITION_STEP ?= corr-views
 endif
 CHIP_PARTITION_LEF = $(CHIP_PARTITION_VIEWS)/ddt_corr.lef
 CHIP_PARTITION_LIBS = $(foreach corner,slow typ fast,$(CHIP_PARTITION_VIEWS)/ddt_corr_$(corner).lib)
+CHIP_PARTITION_GDS ?= $(CORR_BUILD)/final/ddt_corr.gds
 
 ifeq ($(CHIP_PARTITION),standin)
 $(CHIP_PARTITION_LEF) $(CHIP_PARTITION_LIBS) &: $(CORR_BUILD)/ddt_corr_placed.def $(PROJECT_ROOT)/flow/ddt_chip/partition_standin.py
 	mkdir -p $(CHIP_PARTITION_VIEWS)
 	python3 $(PROJECT_ROOT)/flow/ddt_chip/partition_standin.py $< $(CHIP_PARTITION_VIEWS)
-else
+else ifneq ($(CHIP_PARTITION_STEP),)
 $(CHIP_PARTITION_LEF) $(CHIP_PARTITION_LIBS) &: $(CHIP_PARTITION_STEP) ;
 endif
+
+# Snapshot of the partition's views and GDS as they stand, checked for a
+# whole set: CHIP_SNAPSHOT names the folder, CORR_GDS the partition's GDS.
+CHIP_SNAPSHOT ?= $(BUILD)/chip/views
+CORR_GDS ?= $(CORR_BUILD)/final/ddt_corr.gds
+.PHONY: chip-views-snapshot
+chip-views-snapshot:
+	rm -rf $(CHIP_SNAPSHOT).new
+	mkdir -p $(CHIP_SNAPSHOT).new
+	cp -p $(CORR_VIEWS)/ddt_corr.lef $(foreach corner,slow typ fast,$(CORR_VIEWS)/ddt_corr_$(corner).lib) $(CHIP_SNAPSHOT).new/
+	-cp -p $(CORR_VIEWS)/*.log $(CORR_VIEWS)/*.sdc $(CHIP_SNAPSHOT).new/
+	if [ -f $(CORR_GDS) ]; then cp -p $(CORR_GDS) $(CHIP_SNAPSHOT).new/ddt_corr.gds; fi
+	python3 $(PROJECT_ROOT)/flow/ddt_chip/check_views.py $(CHIP_SNAPSHOT).new
+	rm -rf $(CHIP_SNAPSHOT)
+	mv $(CHIP_SNAPSHOT).new $(CHIP_SNAPSHOT)
 
 $(CHIP_NETLIST): $(CHIP_RTL) $(CHIP_SDC) $(PROJECT_ROOT)/tools/synth.tcl $(CHIP_PARTITION_LIBS)
 	mkdir -p $(CHIP_BUILD)/synth
@@ -54,6 +75,7 @@ CHIP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHIP_CONFIG) \
 	SYNTH_NETLIST_FILES=$(CHIP_NETLIST) SDC_FILE=$(CHIP_SDC) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	PARTITION_LEF=$(CHIP_PARTITION_LEF) PARTITION_SLOW_LIB=$(CHIP_PARTITION_VIEWS)/ddt_corr_slow.lib \
 	PARTITION_TYP_LIB=$(CHIP_PARTITION_VIEWS)/ddt_corr_typ.lib PARTITION_FAST_LIB=$(CHIP_PARTITION_VIEWS)/ddt_corr_fast.lib \
+	PARTITION_GDS=$(CHIP_PARTITION_GDS) \
 	-o $(CHIP_RESULTS)/1_2_yosys.v -o $(CHIP_RESULTS)/1_2_yosys.sdc
 
 CHIP_HOOKS = $(wildcard $(PROJECT_ROOT)/flow/ddt_chip/*.tcl)
@@ -66,7 +88,7 @@ $(CHIP_RESULTS)/1_2_yosys.v: $(CHIP_NETLIST) $(CHIP_CONFIG) $(CHIP_HOOKS) $(CHIP
 
 CHIP_WRITE_DEF = $(LAYPNR) -threads $(THREADS) -exit -no_init $(PROJECT_ROOT)/flow/ddt_chip/write_def.tcl
 
-.PHONY: chip-views chip-synth chip-floorplan chip-place
+.PHONY: chip-views chip-synth chip-floorplan chip-place chip-cts chip-route chip-final chip-gds
 chip-views: $(CHIP_PARTITION_STEP)
 
 chip-synth: chip-views $(CHIP_NETLIST)
@@ -78,3 +100,60 @@ chip-floorplan: chip-views $(CHIP_RESULTS)/1_2_yosys.v
 chip-place: chip-floorplan
 	$(CHIP_FLOW) place
 	STAGE_DB=$(CHIP_RESULTS)/3_place.odb STAGE_DEF=$(CHIP_BUILD)/ddt_chip_placed.def $(CHIP_WRITE_DEF)
+
+# Hold of scan shift, then functional hold at the fast corner alone, each in
+# a session of its own (flow/ddt_chip/mode_hold.tcl); the result replaces
+# the flow's 4_cts.odb, so routing starts from it.
+CHIP_LIBS_slow = $(SLOW_CELLS) $(IO_SLOW_CELLS) $(foreach name,$(CHIP_SRAMS),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib) \
+	$(CHIP_PARTITION_VIEWS)/ddt_corr_slow.lib
+CHIP_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(foreach name,$(CHIP_SRAMS),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib) $(CHIP_PARTITION_VIEWS)/ddt_corr_fast.lib
+CHIP_MODE_HOLD = SLOW_LIBS="$(CHIP_LIBS_slow)" FAST_LIBS="$(CHIP_LIBS_fast)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" HOLD_MARGIN=0.1 \
+	$(LAYPNR) -threads $(THREADS) -exit -no_init $(PROJECT_ROOT)/flow/ddt_chip/mode_hold.tcl
+
+$(CHIP_RESULTS)/4_cts_hold.log: $(CHIP_RESULTS)/4_1_cts.odb $(PROJECT_ROOT)/flow/ddt_chip/mode_hold.tcl \
+		$(PROJECT_ROOT)/constraints/ddt_chip_shift.sdc $(CHIP_SDC)
+	HOLD_CORNERS="slow fast" HOLD_SDC=$(PROJECT_ROOT)/constraints/ddt_chip_shift.sdc HOLD_DB_IN=$< \
+		HOLD_DB_OUT=$(CHIP_RESULTS)/4_2_shift_hold.odb $(CHIP_MODE_HOLD) > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	HOLD_CORNERS=fast HOLD_SDC=$(CHIP_SDC) HOLD_DB_IN=$(CHIP_RESULTS)/4_2_shift_hold.odb \
+		HOLD_DB_OUT=$(CHIP_RESULTS)/4_cts.odb $(CHIP_MODE_HOLD) >> $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	grep '^worst slack' $@.tmp
+	mv $@.tmp $@
+
+.PHONY: chip-cts-tree
+chip-cts-tree: chip-place
+	$(CHIP_FLOW) cts
+
+chip-cts: chip-cts-tree
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(CHIP_RESULTS)/4_cts_hold.log
+	STAGE_DB=$(CHIP_RESULTS)/4_cts.odb STAGE_DEF=$(CHIP_BUILD)/ddt_chip_cts.def $(CHIP_WRITE_DEF)
+
+chip-route: chip-cts
+	$(CHIP_FLOW) route
+	STAGE_DB=$(CHIP_RESULTS)/5_route.odb STAGE_DEF=$(CHIP_BUILD)/ddt_chip_routed.def $(CHIP_WRITE_DEF)
+
+# The final stage extracts, reports and writes the netlist and DEF that
+# sign-off reads (build/ddt_chip/final).
+chip-final: chip-route
+	$(CHIP_FLOW) final
+	mkdir -p $(CHIP_BUILD)/final
+	cp $(CHIP_RESULTS)/6_final.def $(CHIP_BUILD)/final/ddt_chip.def
+	cp $(CHIP_RESULTS)/6_final.v $(CHIP_BUILD)/final/ddt_chip.v
+	cp $(CHIP_RESULTS)/6_final.odb $(CHIP_BUILD)/final/ddt_chip.odb
+
+# The flow's GDS holds the cells, the pads, the memories and the partitions;
+# the seal ring and the metal fill are added to its top cell afterwards.
+# The kit's Activ and Metal1 to Metal5 fill had not ended after 15 minutes
+# on this die, so only TopMetal1 and TopMetal2 are filled by default.
+CHIP_FILL_SKIP ?= -rd no_activ -rd no_metal
+KLAYOUT_SG13 = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+SG13_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+chip-gds: chip-final
+	$(CHIP_FLOW) gds
+	$(KLAYOUT_SG13) -r $(SG13_SCRIPTS)/sealring.py -rd width=$(CHIP_DIE_WIDTH) -rd height=$(CHIP_DIE_HEIGHT) \
+		-rd input=$(CHIP_RESULTS)/6_final.gds -rd output=$(CHIP_BUILD)/final/ddt_chip_sealed.gds \
+		> $(CHIP_BUILD)/final/sealring.log 2>&1 || { tail -20 $(CHIP_BUILD)/final/sealring.log; exit 1; }
+	$(KLAYOUT_SG13) -r $(SG13_SCRIPTS)/filler.py $(CHIP_FILL_SKIP) -rd output_file=$(CHIP_BUILD)/final/ddt_chip.gds \
+		$(CHIP_BUILD)/final/ddt_chip_sealed.gds > $(CHIP_BUILD)/final/filler.log 2>&1 \
+		|| { tail -20 $(CHIP_BUILD)/final/filler.log; exit 1; }

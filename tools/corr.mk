@@ -29,38 +29,109 @@ CORR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CORR_CONFIG) \
 	SYNTH_NETLIST_FILES=$(CORR_NETLIST) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	-o $(CORR_RESULTS)/1_2_yosys.v -o $(CORR_RESULTS)/1_2_yosys.sdc
 
-CORR_HOOKS = $(filter-out %/views.tcl %/abstract.tcl %/write_stage_def.tcl,$(wildcard $(PROJECT_ROOT)/flow/ddt_corr/*.tcl))
+CORR_HOOKS = $(filter-out %/views.tcl %/abstract.tcl %/write_stage_def.tcl %/spef.tcl %/timing.tcl,$(wildcard $(PROJECT_ROOT)/flow/ddt_corr/*.tcl))
 
-$(CORR_RESULTS)/1_2_yosys.v: $(CORR_NETLIST) $(CORR_CONFIG) $(CORR_HOOKS)
+# The flow is redone when the content of its inputs changes, not their dates:
+# the stamp holds their checksums and is rewritten only when these differ.
+CORR_STAMP = $(CORR_BUILD)/flow_inputs.sha256
+
+$(CORR_STAMP): $(CORR_NETLIST) $(CORR_SDC) $(CORR_CONFIG) $(CORR_HOOKS)
+	sha256sum $^ > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CORR_RESULTS)/1_2_yosys.v: $(CORR_STAMP)
 	rm -rf $(CORR_ORFS)
 	mkdir -p $(CORR_RESULTS)
 	cp $(CORR_NETLIST) $@
 	cp $(CORR_SDC) $(CORR_RESULTS)/1_2_yosys.sdc
 
-WRITE_STAGE_DEF = $(LAYPNR) -threads $(THREADS) -exit -no_init $(PROJECT_ROOT)/flow/ddt_corr/write_stage_def.tcl
+# A stage's DEF is written again only when its database is newer.
+CORR_STAGE_DEF = test $(2) -nt $(1) || STAGE_DB=$(1) STAGE_DEF=$(2) \
+	$(LAYPNR) -threads $(THREADS) -exit -no_init $(PROJECT_ROOT)/flow/ddt_corr/write_stage_def.tcl
 
-.PHONY: corr-synth corr-floorplan corr-place corr-cts corr-views
+.PHONY: corr-synth corr-floorplan corr-place corr-cts corr-grt corr-route corr-final corr-timing corr-views
 corr-synth: $(CORR_NETLIST)
 
 corr-floorplan: $(CORR_RESULTS)/1_2_yosys.v
 	$(CORR_FLOW) floorplan
-	STAGE_DB=$(CORR_RESULTS)/2_floorplan.odb STAGE_DEF=$(CORR_BUILD)/ddt_corr_floorplan.def $(WRITE_STAGE_DEF)
+	$(call CORR_STAGE_DEF,$(CORR_RESULTS)/2_floorplan.odb,$(CORR_BUILD)/ddt_corr_floorplan.def)
 
 corr-place: corr-floorplan
 	$(CORR_FLOW) place
-	STAGE_DB=$(CORR_RESULTS)/3_place.odb STAGE_DEF=$(CORR_BUILD)/ddt_corr_placed.def $(WRITE_STAGE_DEF)
+	$(call CORR_STAGE_DEF,$(CORR_RESULTS)/3_place.odb,$(CORR_BUILD)/ddt_corr_placed.def)
 
 corr-cts: corr-place
 	$(CORR_FLOW) cts
 
+corr-grt: corr-cts
+	$(CORR_FLOW) grt
+
+corr-route: corr-grt
+	$(CORR_FLOW) route
+	$(call CORR_STAGE_DEF,$(CORR_RESULTS)/5_route.odb,$(CORR_BUILD)/ddt_corr_routed.def)
+
+# FINAL LAYOUT
+# The final stage streams the GDS with the memories' own and writes the DEF
+# that sign-off reads. Parasitics come from the kit's nominal extraction
+# rules, with the capacitance scaled to the spread of its other rule sets at
+# the slow (max) and fast (min) corners.
+CORR_FINAL = $(CORR_BUILD)/final
+CORR_EXTRACTION_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+CORR_SPEF_SCALE_slow = 1.12
+CORR_SPEF_SCALE_typ = 1
+CORR_SPEF_SCALE_fast = 0.88
+
+# The flow's GDS merge hangs on a phony step and would stream anew on every
+# call, so the final stage runs only when the routed database is newer.
+corr-final: corr-route
+	test $(CORR_RESULTS)/6_final.gds -nt $(CORR_RESULTS)/5_route.odb || $(CORR_FLOW) finish
+	mkdir -p $(CORR_FINAL)
+	cmp -s $(CORR_RESULTS)/6_final.def $(CORR_FINAL)/ddt_corr.def || cp $(CORR_RESULTS)/6_final.def $(CORR_FINAL)/ddt_corr.def
+	cmp -s $(CORR_RESULTS)/6_final.gds $(CORR_FINAL)/ddt_corr.gds || cp $(CORR_RESULTS)/6_final.gds $(CORR_FINAL)/ddt_corr.gds
+	cmp -s $(CORR_RESULTS)/6_final.v $(CORR_FINAL)/ddt_corr.v || cp $(CORR_RESULTS)/6_final.v $(CORR_FINAL)/ddt_corr.v
+	test $(CORR_FINAL)/ddt_corr_nominal.spef -nt $(CORR_RESULTS)/6_final.odb || { \
+		STAGE_DB=$(CORR_RESULTS)/6_final.odb STAGE_SPEF=$(CORR_FINAL)/ddt_corr_nominal.spef \
+		EXTRACTION_RULES=$(CORR_EXTRACTION_RULES) \
+		$(LAYPNR) -threads $(THREADS) -exit -no_init $(PROJECT_ROOT)/flow/ddt_corr/spef.tcl \
+		> $(CORR_FINAL)/spef.log 2>&1 || { tail -20 $(CORR_FINAL)/spef.log; exit 1; }; \
+		$(foreach corner,slow typ fast,sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(CORR_SPEF_SCALE_$(corner)) PF/' \
+			$(CORR_FINAL)/ddt_corr_nominal.spef > $(CORR_FINAL)/ddt_corr_$(corner).spef;) }
+	grep -m1 '^\*C_UNIT' $(CORR_FINAL)/ddt_corr_slow.spef $(CORR_FINAL)/ddt_corr_fast.spef
+
+# TIMING OF THE FINAL LAYOUT
+# One session for each mode and corner, from the final SPEF of that corner.
+CORR_TIMING = $(CORR_BUILD)/timing
+CORR_MODES = func shift
+CORR_TIMING_LIBS_slow = $(SLOW_CELLS) $(foreach name,$(CORR_SRAMS),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+CORR_TIMING_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach name,$(CORR_SRAMS),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
+CORR_TIMING_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach name,$(CORR_SRAMS),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+
+define CORR_TIMING_RUN
+	TIMING_LIBS="$(CORR_TIMING_LIBS_$(2))" TIMING_DB=$(CORR_RESULTS)/6_final.odb \
+		TIMING_SPEF=$(CORR_FINAL)/ddt_corr_$(2).spef TIMING_SDC=$(PROJECT_ROOT)/constraints/ddt_corr_$(1).sdc \
+		$(LAYPNR) -threads $(THREADS) -exit -no_init $(PROJECT_ROOT)/flow/ddt_corr/timing.tcl \
+		> $(CORR_TIMING)/$(1)_$(2).log 2>&1 || { tail -20 $(CORR_TIMING)/$(1)_$(2).log; exit 1; }
+	grep -E '^(worst slack|tns)' $(CORR_TIMING)/$(1)_$(2).log | sed 's/^/$(1) $(2): /'
+
+endef
+
+corr-timing:
+	mkdir -p $(CORR_TIMING)
+	$(foreach mode,$(CORR_MODES),$(foreach corner,slow fast,$(call CORR_TIMING_RUN,$(mode),$(corner))))
+
 # VIEWS FOR THE TOP
 # Each corner's timing model is written in a laypnr session of its own, from
 # the partition's constraints without driving cells. CORR_VIEW_STAGE names the
-# database (4_cts until the partition routes, then the routed one with its
-# SPEF in CORR_VIEW_SPEF).
+# database: 6_final, with each corner's SPEF from the final stage, or an
+# earlier one such as 4_cts, with placement parasitics, for a top that starts
+# before the partition routes. CORR_VIEW_SPEF names another SPEF for every
+# corner.
 CORR_VIEWS = $(CORR_BUILD)/views
-CORR_VIEW_STAGE ?= 4_cts
+CORR_VIEW_STAGE ?= 6_final
+CORR_VIEW_ROUTED = $(filter 5_% 6_%,$(CORR_VIEW_STAGE))
 CORR_VIEW_SPEF ?=
+CORR_VIEW_SPEF_OF = $(if $(CORR_VIEW_SPEF),$(CORR_VIEW_SPEF),$(if $(CORR_VIEW_ROUTED),$(CORR_FINAL)/ddt_corr_$(1).spef))
+CORR_VIEW_STEP = $(if $(CORR_VIEW_ROUTED),corr-final,corr-cts)
 CORR_VIEW_DB = $(CORR_RESULTS)/$(CORR_VIEW_STAGE).odb
 CORR_VIEW_TREE = $(if $(filter 1_% 2_% 3_%,$(CORR_VIEW_STAGE)),0,1)
 CELL_CORNER_slow = slow_1p08V_125C
@@ -73,15 +144,16 @@ SRAM_CORNER_fast = fast_1p32V_m55C
 define CORR_VIEW
 	VIEW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib $(foreach name,$(CORR_SRAMS),$(SRAM_DIR)/lib/$(name)_$(SRAM_CORNER_$(1)).lib)" \
 		VIEW_DB=$(CORR_VIEW_DB) VIEW_SDC=$(CORR_VIEWS)/ddt_corr_views.sdc VIEW_TREE_BUILT=$(CORR_VIEW_TREE) \
-		VIEW_SPEF="$(CORR_VIEW_SPEF)" PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=ddt_corr \
+		VIEW_SPEF="$(call CORR_VIEW_SPEF_OF,$(1))" PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=ddt_corr \
 		VIEW_LIBRARY=ddt_corr_$(1) VIEW_LIB_FILE=$(CORR_VIEWS)/ddt_corr_$(1).lib \
 		$(LAYPNR) -threads $(THREADS) -exit -no_init $(PROJECT_ROOT)/flow/ddt_corr/views.tcl \
 		> $(CORR_VIEWS)/ddt_corr_$(1).log 2>&1 || { tail -20 $(CORR_VIEWS)/ddt_corr_$(1).log; exit 1; }
 	grep '^worst slack' $(CORR_VIEWS)/ddt_corr_$(1).log | sed 's/^/$(1): /'
 endef
 
-corr-views: corr-cts
+corr-views: $(CORR_VIEW_STEP)
 	mkdir -p $(CORR_VIEWS)
+	$(if $(CORR_VIEW_ROUTED),cp $(CORR_FINAL)/ddt_corr.gds $(CORR_VIEWS)/ddt_corr.gds,rm -f $(CORR_VIEWS)/ddt_corr.gds)
 	grep -v '^ *set_driving_cell' $(CORR_SDC) > $(CORR_VIEWS)/ddt_corr_views.sdc
 	VIEW_DB=$(CORR_VIEW_DB) VIEW_LEF_FILE=$(CORR_VIEWS)/ddt_corr.lef \
 		$(LAYPNR) -threads $(THREADS) -exit -no_init $(PROJECT_ROOT)/flow/ddt_corr/abstract.tcl \
