@@ -25,6 +25,7 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(LAG_STORE)_typ_1p20V_25C.lib \
 export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
 
 # FLOORPLAN
 # Die and core are on the site grid (0.48 x 3.78 um); the derivation of the
@@ -38,8 +39,10 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/ddt_corr/macros.tcl
 export MACRO_PLACE_HALO = 4 4
 export PDN_TCL = $(PROJECT_ROOT)/flow/ddt_corr/pdn.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/ddt_corr/rows.tcl
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/ddt_corr/tracks.tcl
 
 # ROUTING LAYERS
+# Metal1 holds the cells' pins and rails; signals route on Metal2 to Metal5.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -54,3 +57,12 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/ddt_corr/pins.tcl
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/ddt_corr/cts.tcl
+
+# GLOBAL AND DETAILED ROUTE
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/ddt_corr/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/ddt_corr/port_diodes.tcl
+export OR_SEED = 1
+
+# FILL
+# Plain fill cells only: the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
