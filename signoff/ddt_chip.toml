@@ -6,6 +6,15 @@ synth = "build/ddt_chip/ddt_chip_synth.v"
 def = "build/ddt_chip/final/ddt_chip.def"
 gds = "build/ddt_chip/final/ddt_chip.gds"
 
+# PLATFORM
+# The kit's views with the pad cells and the bond pads, which the pad ring
+# places.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
 # CORNERS
 # The pads' Liberty joins the kit's corners.
 
@@ -62,6 +71,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched in the layout, where the RTL drives the top segments' outputs with 0, and the layout wires the test enables of the clock gates that synthesis infers to test_mode"
 
+# LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, at each change of clock net and before each partition's chain input, open while the launching clock is low"
+
 # CROSSINGS
 
 [[crossing]]
@@ -69,6 +84,30 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the chip reset pin, released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cap_d.wr_gray", "u_cap_d.rd_gray", "u_cap_d.drop_gray", "u_cap_t.wr_gray", "u_cap_t.rd_gray", "u_cap_t.drop_gray",
+        "u_pkt_rx.wr_gray", "u_pkt_rx.rd_gray"]
+reason = "Gray-coded pointers and drop counts of the capture buffers and the packet-in FIFO, each bit into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_ctrl.soft_active", "u_pkt_rx.core_alive"]
+modes = ["func"]
+reason = "soft resets from the core into the ADC and packet-in domains, released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pkt_rx.fifo_mem"]
+to = ["u_pkt_rx.entry"]
+reason = "packet-in FIFO words, read in the core domain only after the write pointer has crossed through its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_lockup_*"]
+to = ["u_corr*.scan_in"]
+reason = "scan chains into the partitions: scan_en is 0 in the functional mode, so the partition's first scan flop takes its functional data, and the chains shift only in scan shift, where every register is on the core clock"
 
 # PORTS
 # Budgets of the ports that the specification leaves to the design, as the
@@ -132,3 +171,11 @@ optional = true    # held by case analysis in every mode
 name = ["g_pad_pkt_out_data*.u_pad.u_cell/pad", "u_pad_pkt_out_frame.u_cell/pad", "u_pad_pkt_out_clk.u_cell/pad",
         "g_pad_scan_out*.u_pad.u_cell/pad"]
 reason = "the packet-out pads drive the board's 10 pF, which the specification sets, and the scan-out pads the same board load towards the tester; both are above the pad cell's Liberty capacitance limit and inside its delay tables, which reach 30 pF"
+
+# EXTRA BENCH
+# A run of the chip bench that the ten runs leave out for time: nine code periods a lag interval.
+
+[[extra_bench]]
+top = "ddt_tb"
+files = ["tb/ddt_tb.sv"]
+plusargs = ["+test=loop_length"]

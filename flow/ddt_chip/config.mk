@@ -28,7 +28,9 @@ export PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/ddt_corr_fast.lib
 export PARTITION_TYP_LIB ?= $(PARTITION_VIEWS)/ddt_corr_typ.lib
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(CAPTURE_STORE).lef $(SRAM_DIR)/lef/$(FIFO_STORE).lef \
 	$(PARTITION_LEF)
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(CAPTURE_STORE).gds $(SRAM_DIR)/gds/$(FIFO_STORE).gds
+export PARTITION_GDS ?= $(PARTITION_VIEWS)/ddt_corr.gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(CAPTURE_STORE).gds $(SRAM_DIR)/gds/$(FIFO_STORE).gds \
+	$(PARTITION_GDS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(CAPTURE_STORE)_slow_1p08V_125C.lib \
 	$(SRAM_DIR)/lib/$(FIFO_STORE)_slow_1p08V_125C.lib $(PARTITION_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(CAPTURE_STORE)_fast_1p32V_m55C.lib \
@@ -60,7 +62,29 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW_DIR)/global_place_post.tcl
+export PRE_RESIZE_TCL = $(CHIP_FLOW_DIR)/scan_enable_tree.tcl
+export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW_DIR)/place_repair.tcl
+
+# CLOCK TREE
+# The trunk is placed by hand (PRE_CTS_TCL), which adds its leaf nets to
+# CTS_ARGS. The liberty fanout limit of 8 binds the clock too, and CTS_ARGS
+# replaces CTS_CLUSTER_SIZE, so the flags are written out.
+export PRE_CTS_TCL = $(CHIP_FLOW_DIR)/clock_trunk.tcl
+export CLOCK_TOP_DELAY_CELLS ?= 7
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CHIP_FLOW_DIR)/cts_post.tcl
 
 # ROUTING
+# Antenna cells go beside the partitions' pins before global routing, since
+# their abstract carries no antenna values.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW_DIR)/partition_antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# FINISH
+# Plain fill cells only: the decap cells break Metal1 spacing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_FINAL_REPORT_TCL = $(CHIP_FLOW_DIR)/final_report_pre.tcl

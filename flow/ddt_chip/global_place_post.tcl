@@ -3,3 +3,4 @@
 source $::env(CHIP_FLOW_DIR)/scan_stitch.tcl
 source $::env(CHIP_FLOW_DIR)/enables.tcl
 source $::env(CHIP_FLOW_DIR)/pad_registers.tcl
+source $::env(CHIP_FLOW_DIR)/clock_gates.tcl
