@@ -9,7 +9,7 @@ include tools/tools.mk
 LEVELS = ddt_corr ddt_chip
 SIGNOFF_OUT = build/signoff-ci
 
-.PHONY: all lint lint-engines cases model-test bench early floorplan-check flow ci signoff clean
+.PHONY: all lint lint-engines cases model-test bench function xprop scan-sim early floorplan-check flow routed layout-ci ci signoff clean
 
 all: flow
 
@@ -50,14 +50,26 @@ cases:
 model-test:
 	$(PYTHON) -m unittest model.test_model
 
-# FUNCTION: design and bench at both levels
+# FUNCTION: design, bench, coverage and mutants at both levels
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 bench:
 	signoff lock
-	signoff run signoff/ddt_corr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ddt_corr-function
-	signoff run signoff/ddt_chip.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ddt_chip-function
+	signoff run signoff/ddt_corr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ddt_corr-bench
+	signoff run signoff/ddt_chip.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ddt_chip-bench
 
-# LAYOUT AS FAR AS IT GOES
-flow: corr-place chip-place
+function:
+	signoff lock
+	signoff run signoff/ddt_corr.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ddt_corr-function
+	signoff run signoff/ddt_chip.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ddt_chip-function
+
+xprop:
+	BUILD_DIR=$(PROJECT_ROOT)/build/xprop bash tests/xprop/run.sh
+
+scan-sim: chip-final
+	BUILD_DIR=$(PROJECT_ROOT)/build/scan THREADS=$(THREADS) bash tests/scan/run.sh
+
+# LAYOUT THROUGH DETAILED ROUTING AND THE FINAL STAGE
+flow: corr-final corr-views chip-final
 
 early: flow
 	signoff run signoff/ddt_corr.toml --early build/ddt_corr/ddt_corr_placed.def --out $(SIGNOFF_OUT)/ddt_corr-early
@@ -67,8 +79,28 @@ floorplan-check: flow
 	$(PYTHON) flow/check_floorplan.py flow/ddt_corr/targets.json build/ddt_corr/ddt_corr_placed.def
 	$(PYTHON) flow/check_floorplan.py flow/ddt_chip/targets.json build/ddt_chip/ddt_chip_placed.def
 
-# The test command: what CI runs on every landing.
-ci: model-test bench flow early floorplan-check
+# Checks of the routed layouts: unconstrained endpoints, constraints that
+# match nothing, illegal macros, unconnected supplies, unrouted nets, router
+# violations and negative slack fail unless signoff/pending lists them.
+ROUTED_CHECKS = placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions,clocks
+routed: flow
+	signoff run signoff/ddt_corr.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/ddt_corr-routed
+	signoff run signoff/ddt_chip.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/ddt_chip-routed
+
+layout-ci: flow early floorplan-check routed
+
+# The test command: what CI runs on every landing. The function checks and
+# the layout run side by side.
+ci: model-test xprop
+	$(MAKE) -j2 --output-sync=target function layout-ci
+
+# The whole sign-off of both levels, the partition first, from a clean
+# checkout to GDS, with the project's own measurements and simulations.
+signoff: model-test xprop chip-gds scan-sim
+	signoff lock
+	signoff run signoff/ddt_corr.toml --out build/signoff/ddt_corr
+	signoff run signoff/ddt_chip.toml --out build/signoff/ddt_chip
+	$(MAKE) measure
 
 clean:
-	rm -rf build/ddt_corr build/ddt_chip $(SIGNOFF_OUT)
+	rm -rf build/ddt_corr build/ddt_chip build/xprop build/scan build/measure $(SIGNOFF_OUT)
