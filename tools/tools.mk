@@ -29,6 +29,7 @@ FORCE:
 include $(PROJECT_ROOT)/tools/corr.mk
 include $(PROJECT_ROOT)/tools/chip.mk
 include $(PROJECT_ROOT)/tools/measure.mk
+include $(PROJECT_ROOT)/tools/eqcheck.mk
 
 # FOUR-STATE SIMULATION
 # The RTL from X with the kit's cell and memory models, timing checks off.
@@ -41,4 +42,4 @@ xprop-sim:
 # The tools come with the machine, not from a registry: stop at once if one is missing.
 .PHONY: tools-present
 tools-present:
-	@for tool in $(GATESYN) $(LAYPNR) $(POPPY); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done

@@ -1,0 +1,119 @@
+# EQUIVALENCE OF THE LAYOUT NETLISTS WITH THE RTL
+# Included after corr.mk and chip.mk, whose library and result variables it reads.
+EQCHECK ?= eqcheck
+EQ_THREADS ?= 3
+EQ_BUDGET_S ?= 1100
+
+# eqcheck refuses a path through a symbolic link, and inputs in its working
+# folder: each level runs in the real build folder, with its inputs in in/.
+EQ_BUILD ?= $(shell readlink -f $(BUILD))/eq
+EQ_CORR = $(EQ_BUILD)/ddt_corr
+EQ_CHIP = $(EQ_BUILD)/ddt_chip
+
+# The netlists under test: a .v as written, or an .odb that is written out first.
+EQ_CORR_NETLIST ?= $(CORR_RESULTS)/6_final.v
+EQ_CHIP_NETLIST ?= $(CHIP_RESULTS)/6_final.v
+
+EQ_CORR_LIBS = $(SLOW_CELLS) $(foreach name,$(CORR_SRAMS),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+EQ_CHIP_LIBS = $(SLOW_CELLS) $(foreach name,$(CHIP_SRAMS),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+EQ_CHIP_RTL := $(addprefix $(PROJECT_ROOT)/,$(shell python3 $(PROJECT_ROOT)/scripts/design_files.py $(PROJECT_ROOT)/designs/ddt_chip.json))
+EQ_KIT_PADS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+EQ_NETLIST_EDIT = python3 $(PROJECT_ROOT)/scripts/netlist_edit.py
+
+# COMMON STEPS
+# $(1) netlist or database, $(2) the copy in the inputs folder
+define EQ_SNAPSHOT
+	$(if $(filter %.odb,$(1)),NETLIST_DB=$(1) NETLIST_OUT=$(2) \
+		$(LAYPNR) -threads $(EQ_THREADS) -exit -no_init $(PROJECT_ROOT)/tools/eqcheck/write_netlist.tcl \
+		> $(dir $(2))../write_netlist.log 2>&1 || { tail -20 $(dir $(2))../write_netlist.log; exit 1; },cp $(1) $(2))
+	sha256sum $(1) $(2)
+endef
+
+# $(1) level, $(2) libraries, $(3) working folder
+define EQ_JOB
+	sed -e "s#@LIBERTY@#$(foreach lib,$(2),'$(lib)',)#" -e 's#,\]#]#' \
+		-e 's#@THREADS@#$(EQ_THREADS)#' -e 's#@BUDGET@#$(EQ_BUDGET_S)#' \
+		$(PROJECT_ROOT)/tools/eqcheck/$(1).yaml > $(3)/job.yaml
+endef
+
+# Only exit 0 passes: 1 is a difference, 2 no answer (the budget ran out),
+# 3 to 5 a refused input or a tool that could not run.
+define EQ_RUN
+	cd $(1) && start=$$(date +%s) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; } ; \
+		echo "$(notdir $(1)): eqcheck exit $$status after $$(( $$(date +%s) - start )) s" | tee status.txt; \
+		grep -E 'Verdict|diagnosis' eqcheck.out | cut -c1-600; \
+		test $$status -eq 0
+endef
+
+# PARTITION
+# scan_en and test_mode are held low, and scan_out is taken off both sides.
+.PHONY: eqcheck eqcheck-corr eqcheck-chip eqcheck-corr-inputs eqcheck-chip-inputs eqcheck-corr-mutant eqcheck-chip-mutant
+eqcheck: eqcheck-corr eqcheck-chip
+
+eqcheck-corr-inputs:
+	rm -rf $(EQ_CORR)
+	mkdir -p $(EQ_CORR)/in
+	$(call EQ_SNAPSHOT,$(EQ_CORR_NETLIST),$(EQ_CORR)/in/final.v)
+	$(EQ_NETLIST_EDIT) $(EQ_CORR)/in/final.v $(EQ_CORR)/in/net.v --module ddt_corr --drop-port scan_out
+	$(GATESYN) ref --top ddt_corr $(addprefix --lib ,$(EQ_CORR_LIBS)) --remove-port scan_out \
+		--threads $(EQ_THREADS) --findings $(EQ_CORR)/in/ref.findings -o $(EQ_CORR)/in/ref.v $(CORR_RTL) \
+		> $(EQ_CORR)/ref.log 2>&1 || { tail -20 $(EQ_CORR)/ref.log; exit 1; }
+	$(call EQ_JOB,corr,$(EQ_CORR_LIBS),$(EQ_CORR))
+
+eqcheck-corr: eqcheck-corr-inputs
+	$(call EQ_RUN,$(EQ_CORR))
+
+# CHIP
+# The partitions are boxes compared at their pins. The pads are the kit's
+# cells, read from its Verilog so that the pins' constants reach the core: the
+# reference takes every model, the netlist those with logic, and the supply
+# pads are left out of it. The scan_out pads go with the port. The stitched
+# chains end on the partitions' scan_in pins, which the partition's RTL never
+# reads, and its check shows that its netlist does not with scan_en low: the
+# copy wires them to the scan_in pads as the RTL does.
+EQ_CHIP_SCAN_IN = \
+	u_corr0.scan_in=g_pad_scan_in[1].u_pad.u_cell.p2c,g_pad_scan_in[0].u_pad.u_cell.p2c \
+	u_corr1.scan_in=g_pad_scan_in[3].u_pad.u_cell.p2c,g_pad_scan_in[2].u_pad.u_cell.p2c \
+	u_corr2.scan_in=g_pad_scan_in[5].u_pad.u_cell.p2c,g_pad_scan_in[4].u_pad.u_cell.p2c \
+	u_corr3.scan_in=g_pad_scan_in[7].u_pad.u_cell.p2c,g_pad_scan_in[6].u_pad.u_cell.p2c
+
+eqcheck-chip-inputs:
+	rm -rf $(EQ_CHIP)
+	mkdir -p $(EQ_CHIP)/in
+	$(call EQ_SNAPSHOT,$(EQ_CHIP_NETLIST),$(EQ_CHIP)/in/final.v)
+	$(EQ_NETLIST_EDIT) $(EQ_CHIP)/in/final.v $(EQ_CHIP)/in/net.v --module ddt_chip --drop-port scan_out \
+		--drop-instance 'g_pad_scan_out\[\d+\]\.u_pad\.u_cell' $(foreach rule,$(EQ_CHIP_SCAN_IN),--connect '$(rule)')
+	python3 $(PROJECT_ROOT)/scripts/pad_models.py $(EQ_KIT_PADS) $(EQ_CHIP)/in/pads.v
+	python3 $(PROJECT_ROOT)/scripts/pad_models.py --logic-only $(EQ_KIT_PADS) $(EQ_CHIP)/in/pads_logic.v
+	$(GATESYN) ref --top ddt_chip $(addprefix --lib ,$(EQ_CHIP_LIBS)) --blackbox ddt_corr --remove-port scan_out \
+		--threads $(EQ_THREADS) --findings $(EQ_CHIP)/in/ref.findings -o $(EQ_CHIP)/in/ref.v \
+		$(EQ_CHIP_RTL) $(EQ_CHIP)/in/pads.v > $(EQ_CHIP)/ref.log 2>&1 || { tail -20 $(EQ_CHIP)/ref.log; exit 1; }
+	$(call EQ_JOB,chip,$(EQ_CHIP_LIBS),$(EQ_CHIP))
+
+eqcheck-chip: eqcheck-chip-inputs
+	$(call EQ_RUN,$(EQ_CHIP))
+
+# BAD INPUT
+# The same job on a copy of the netlist with one cell of another function
+# passes only if eqcheck finds the difference (exit 1). The cell and instance
+# are those of the last netlists; EQ_*_MUTANT names others.
+EQ_CORR_MUTANT ?= sg13g2_and2_2 sg13g2_or2_2 _36276_
+EQ_CHIP_MUTANT ?= sg13g2_nand2_1 sg13g2_nor2_1 _09171_
+
+# $(1) level folder, $(2) module, $(3) cell, new cell and instance
+define EQ_MUTANT
+	rm -rf $(1)-mutant
+	cp -r $(1) $(1)-mutant
+	$(EQ_NETLIST_EDIT) $(1)/in/net.v $(1)-mutant/in/net.v --module $(2) \
+		--swap $(word 1,$(3)) $(word 2,$(3)) --instance $(word 3,$(3))
+	cd $(1)-mutant && start=$$(date +%s) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; } ; \
+		echo "$(notdir $(1))-mutant: eqcheck exit $$status after $$(( $$(date +%s) - start )) s" | tee status.txt; \
+		grep -E 'Verdict|suspect' eqcheck.out | cut -c1-600; \
+		test $$status -eq 1
+endef
+
+eqcheck-corr-mutant: eqcheck-corr-inputs
+	$(call EQ_MUTANT,$(EQ_CORR),ddt_corr,$(EQ_CORR_MUTANT))
+
+eqcheck-chip-mutant: eqcheck-chip-inputs
+	$(call EQ_MUTANT,$(EQ_CHIP),ddt_chip,$(EQ_CHIP_MUTANT))
