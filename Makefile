@@ -87,10 +87,11 @@ routed: flow
 	signoff run signoff/ddt_corr.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/ddt_corr-routed
 	signoff run signoff/ddt_chip.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/ddt_chip-routed
 
-layout-ci: flow early floorplan-check routed
+layout-ci: flow early floorplan-check routed eqcheck
 
 # The test command: what CI runs on every landing. The function checks and
-# the layout run side by side.
+# the layout run side by side; the layout ends with the equivalence of both
+# levels' last netlists with the RTL.
 ci: model-test xprop
 	$(MAKE) -j2 --output-sync=target function layout-ci
 
@@ -100,7 +101,7 @@ signoff: model-test xprop chip-gds scan-sim
 	signoff lock
 	signoff run signoff/ddt_corr.toml --out build/signoff/ddt_corr
 	signoff run signoff/ddt_chip.toml --out build/signoff/ddt_chip
-	$(MAKE) measure
+	$(MAKE) measure eqcheck
 
 clean:
 	rm -rf build/ddt_corr build/ddt_chip build/xprop build/scan build/measure $(SIGNOFF_OUT)
