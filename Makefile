@@ -92,8 +92,16 @@ layout-ci: flow early floorplan-check routed eqcheck
 # The test command: what CI runs on every landing. The function checks and
 # the layout run side by side; the layout ends with the equivalence of both
 # levels' last netlists with the RTL.
+# The two run as separate make calls, since the flow's own make does not
+# take parallel jobs.
 ci: model-test xprop
-	$(MAKE) -j2 --output-sync=target function layout-ci
+	mkdir -p build
+	$(MAKE) function > build/ci-function.log 2>&1 & function_job=$$!; \
+	$(MAKE) layout-ci; layout_status=$$?; \
+	wait $$function_job; function_status=$$?; \
+	cat build/ci-function.log; \
+	echo "function checks: exit $$function_status, layout: exit $$layout_status"; \
+	test $$function_status -eq 0 && test $$layout_status -eq 0
 
 # The whole sign-off of both levels, the partition first, from a clean
 # checkout to GDS, with the project's own measurements and simulations.
