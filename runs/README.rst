@@ -4,7 +4,8 @@ Runs
 One row for every run of a level's flow that was judged, newest last.
 Slack figures are at the slow corner (1.08 V, 125 C) with 5% derates; WNS
 and TNS are setup, in ns. Area is standard-cell area after the stage,
-macros excluded. A dash is a figure that the stage does not give.
+macros excluded, except in rows 9 to 12, which give sign-off's cell area
+with the memories. A dash is a figure that the stage does not give.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +118,51 @@ macros excluded. A dash is a figure that the stage does not give.
      - --
      - 0.30
      - placement
+   * - 9
+     - ddt_corr
+     - a21ba73
+     - final, GDS, whole sign-off
+     - 53,661
+     - +0.340
+     - 0
+     - +0.232 / +0.055 fast
+     - 0
+     - 0 (router and drc)
+     - 1.110
+     - routing
+   * - 10
+     - ddt_chip
+     - a21ba73, run 3
+     - global route (failed)
+     - --
+     - --
+     - --
+     - --
+     - 7,318
+     - --
+     - --
+     - routing
+   * - 11
+     - ddt_chip
+     - a21ba73, run 4
+     - detailed route
+     - --
+     - +0.086 (after tree)
+     - 0
+     - +0.232
+     - 0
+     - 0 (router)
+     - 0.318
+     - routing
+   * - 12
+     - ddt_chip
+     - a21ba73, run 7
+     - final, GDS, sign-off without drc
+     - --
+     - +0.318
+     - 0
+     - -0.080 func, -0.214 shift
+     - 0
+     - 0 (router); drc not run
+     - 0.318
+     - routing

@@ -9,31 +9,36 @@ the differential delay and the Doppler of each satellite. The chip top
 packet port and the measurement path; four copies of the hardened correlator
 partition `ddt_corr` serve eight satellites each.
 
-![The placed chip: four partitions around the cross-shaped top region, inside the pad ring](doc/images/ddt_chip_placed.png)
+![The routed chip: four partitions around the cross-shaped top region, inside the pad ring](doc/images/ddt_chip_routed.png)
 
-The design is not signed off: it has been taken through placement at both
-levels, and no level has been routed or run through the whole sign-off.
-The figures below come from commit 6860d17 (the flow run recorded in
-runs/placement.rst) unless a row says otherwise.
+The design is not signed off. Both levels have been routed and streamed to
+GDS, the partition has been through the whole sign-off, and the top through
+all of it but drc; the misses are listed in signoff/pending. The figures
+below come from the layouts of the RTL of commit a21ba73 (runs/routing.rst)
+unless a row says otherwise.
 
 ## Targets and results
 
 | Target (specification) | Value | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.820 ns | partition +0.354 ns at placement, +0.325 ns after its clock tree; top -1.394 ns at placement (no repair yet) | runs/placement.rst |
-| Hold uncertainty | 50 ps | partition +0.27 ns slow, +0.078 ns fast after its tree; top not judged | runs/placement.rst |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.820 ns | partition +0.340 ns, top +0.318 ns at sign-off; flat +0.287 ns | runs/routing.rst |
+| Hold, 50 ps uncertainty | >= 0 | partition +0.232 ns slow, +0.055 ns fast; top -0.080 ns (one endpoint, func) and -0.214 ns (one endpoint, shift), listed misses | runs/routing.rst |
 | Reports with 32 slots busy | at least 32 per ms | 32 per ms (bench run workload) | `signoff run --only bench` |
 | Broadcast latency | at most 4 cycles | 3 cycles, held by assertions in every bench run | rtl/ddt_sequencer.sv, rtl/ddt_corr.sv |
 | Satellites | 32 | 32 (ENGINES = 2) | runs/size-rework.rst |
-| Cells, chip (estimate 112,000) | -- | 4 x 42,655 + 11,898 at synthesis | runs/size-rework.rst |
-| Utilization, partition | 64% | 59.2% at placement | floorplan check |
-| Utilization, top | 62% | 49.4% at placement (listed miss) | floorplan check |
-| Plain channels | at most 40 um | 39.84 um widest | doc/chip_floorplan.rst |
+| Cells at synthesis (estimate 112,000) | -- | 4 x 43,175 + about 12,000 | runs/routing.rst |
+| Utilization, partition | 64% | 61.1% after routing | runs/routing.rst |
+| Utilization, top | 62% | 50.6% after routing (listed miss) | runs/routing.rst |
 | Core / die area (estimate 4.2 / 6.9 mm2) | -- | 10.5 / 15.7 mm2 | doc/chip_floorplan.rst |
-| Insertion delay, skews, trunk arrival | 5.9 ns; 0.5 / 0.8 ns; 150 ps | not built yet (no trunk) | -- |
-| Gate enables | one cycle | not measured yet | -- |
-| Static IR drop | 3% (1% partition, 2% top) | not run yet | -- |
-| Routing layers | partition Metal1 to Metal5; top to TopMetal1 | set in the flow; not routed yet | flow/*/config.mk |
+| Insertion delay, pad to every flop | at most 5.9 ns | 4.250 ns (slow) | flow/measure, runs/routing.rst |
+| Skew within a partition / across the core domain | 0.5 / 0.8 ns | 0.157 ns / 0.938 ns (missed: the packet-out divider's flop is early) | flow/measure, runs/routing.rst |
+| Trunk arrival at the partition-entry gates | within 150 ps | 3 ps | flow/measure, runs/routing.rst |
+| Gate enables | one cycle | all 15 within one cycle at both corners | flow/measure, runs/routing.rst |
+| Static IR drop (1% partition, 2% top, 3% in all) | 3% | sign-off ir passes at both levels (partition 0.032%); own grid run at an activity of 0.1: top 2.71%, partition 0.24%, 2.95% in all | runs/routing.rst |
+| Current density | DC limits of the technology | 29.5% of the limit at worst | flow/measure |
+| Line and branch coverage | 90% | chip 98.96% / 97.04%; partition 97.62% / 94.74% | `signoff run --only coverage` |
+| Mutants (all / control) | 26 of 30 / 14 of 20 | chip 23 / 15 (all missed); partition 26 / 14 | `signoff run --only mutants` |
+| Routing | 0 violations | 0 at both levels; partition drc and lvs pass; top drc not run | runs/routing.rst |
 
 ## Status
 
@@ -42,23 +47,28 @@ Closed:
 - specification, interface, unit interfaces and review table in doc/;
 - the whole RTL at full size, ENGINES = 2, with the fixes of both review rounds;
 - the reference model and its cases, with records compared bit for bit;
-- the chip testbench: 8 of its 10 runs pass, and the partition's check
-  (workload, tested where it stands) passes;
-- synthesis, floorplan and placement of both levels, scan swap and stitching,
-  partition views, and the early sign-off and floorplan check in CI.
+- the chip testbench: all 10 runs pass (with the partition tested where it
+  stands), with an extra run for longer lag intervals; coverage above 90%;
+- the four-state simulation with the slot table empty (tests/xprop) and
+  the scan shift simulation through all eight chains (tests/scan);
+- synthesis, floorplan, placement, clock tree, routing and GDS of both
+  levels; the partition's views written from its routed database, one corner
+  a session; the equivalence of both final netlists with the RTL;
+- the partition's whole sign-off but gatesim and the record.
 
 Open (listed in signoff/pending):
 
-- two reset runs of the testbench fail (random start state, soft array
-  reset in traffic): records carry a window offset that the seeds did not
-  give, most likely because the seed registers live in the partition store,
-  which no reset clears;
-- the top misses setup at placement by -1.394 ns (scan_en to the packet-out
-  pad registers) and -0.488 ns (translated capture read);
-- the top region's utilization is 49.4% against 62%;
-- not built yet: clock trunk and trees at the top, routing, GDS, the whole
-  sign-off in both modes, coverage, mutants, the scan shift simulation, the
-  four-state simulation and flat timing.
+- the top misses hold at two endpoints (pkt_out_data[5] in the functional
+  mode, a capture input register's scan input in shift mode);
+- chip mutants: 23 of 30 caught against 26;
+- gate-level runs fail at both levels, cause not found yet;
+- the top: crossings (a lockup latch behind two synchronizers' first
+  stages), equiv and rtl (the partitions' scan inputs come from lockup
+  latches in the layout), lvs at the east pad row, drc not run and the fill
+  of the lower layers not in, utilization 50.6% against 62%;
+- core-domain skew 0.938 ns against 0.8 ns, and the top's own static drop
+  over its 2% share in the project's own grid run;
+- no whole run with `--record` yet; RTL freeze not declared.
 
 ENGINES = 1 would bring the chip to about 111,600 cells, nearest the
 specification's estimate, but it serves 16 satellites; two engines are kept
@@ -71,10 +81,15 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the reference model's self-tests, `signoff run --only
-lock,design,bench` at both levels, the layout flow at full size as far as it
-goes, `signoff run --early` on each level's placed DEF, and the floorplan
-check. `make signoff` rebuilds every level and runs the whole sign-off.
+It runs the reference model's self-tests and the four-state simulation,
+then side by side `signoff run --only lock,design,bench,coverage,mutants`
+at both levels, and the layout flow at full size through detailed routing
+and the final stage, with `signoff run --early` on each level's placed DEF,
+the floorplan check, sign-off's checks of the routed layouts (placement,
+macros, grid, routing, antenna, slack, constrained, sdc, exceptions,
+clocks) and the equivalence check of both final netlists. `make signoff`
+rebuilds every level to GDS and runs the whole sign-off, the scan shift
+simulation and the project's own measurements.
 
 The project needs the machine's `signoff` command (the sign-off of record),
 the synthesis, layout, simulation and equivalence tools named in
