@@ -46,8 +46,12 @@ Top region
 ----------
 
 The band holds, from west to east, the direct capture buffer, the
-translated capture buffer beside the stem, the sequencer and the regional
-gates at the centre, and the measurement FIFO beside the stem. Every SRAM
+translated capture buffer west of the stem, the sequencer and the regional
+gates at the centre, and the measurement FIFO east of the stem. The
+partitions' pins on their band edges lie within the last 320 um before the
+stem, so the translated capture buffer and the FIFO stand clear of them: with
+a macro in front of the pins, global routing overflowed by 7,318 at their
+mouths (runs/routing.rst). Every SRAM
 lies against the band's north edge in R0, 10.08 um below the northern
 partitions, with its pins facing down into the band, where its logic is
 placed. The stem holds the packet port north of the band, next to the
