@@ -157,3 +157,41 @@ chip-gds: chip-final
 	$(KLAYOUT_SG13) -r $(SG13_SCRIPTS)/filler.py $(CHIP_FILL_SKIP) -rd output_file=$(CHIP_BUILD)/final/ddt_chip.gds \
 		$(CHIP_BUILD)/final/ddt_chip_sealed.gds > $(CHIP_BUILD)/final/filler.log 2>&1 \
 		|| { tail -20 $(CHIP_BUILD)/final/filler.log; exit 1; }
+
+# Hold ECO on the routed top (flow/ddt_chip/eco_hold.tcl): delay cells
+# before the listed pins, legalised alone, the touched nets routed again and
+# the rows refilled. Parasitics come from a sign-off run of the routed top
+# (by default the routed checks of make routed),
+# named by CHIP_ECO_PARASITICS; the router's DRC report must be empty. The
+# partition's views are read as they stand, since their own rule would
+# rebuild them.
+CHIP_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(foreach name,$(CHIP_SRAMS),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib) $(CHIP_PARTITION_VIEWS)/ddt_corr_typ.lib
+CHIP_ECO = $(CHIP_BUILD)/eco
+CHIP_ECO_PARASITICS ?= $(BUILD)/signoff-ci/ddt_chip-routed/parasitics
+CHIP_ECO_SPEF_slow = $(CHIP_ECO_PARASITICS)/slow_1p08V_125C.spef
+CHIP_ECO_SPEF_typ = $(CHIP_ECO_PARASITICS)/typ_1p20V_25C.spef
+CHIP_ECO_SPEF_fast = $(CHIP_ECO_PARASITICS)/fast_1p32V_m40C.spef
+CHIP_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' $(CHIP_CONFIG))
+CHIP_MIN_ROUTING_LAYER = $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' $(CHIP_CONFIG))
+CHIP_MAX_ROUTING_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(CHIP_CONFIG))
+
+$(CHIP_ECO)/ddt_chip.odb: $(CHIP_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/ddt_chip/eco_hold.tcl \
+		$(PROJECT_ROOT)/flow/ddt_chip/fastroute.tcl $(CHIP_SDC) \
+		$(CHIP_ECO_SPEF_slow) $(CHIP_ECO_SPEF_typ) $(CHIP_ECO_SPEF_fast)
+	mkdir -p $(CHIP_ECO)
+	ECO_LIBS_slow="$(CHIP_LIBS_slow)" ECO_LIBS_typ="$(CHIP_LIBS_typ)" ECO_LIBS_fast="$(CHIP_LIBS_fast)" \
+		ECO_SPEF_slow=$(CHIP_ECO_SPEF_slow) ECO_SPEF_typ=$(CHIP_ECO_SPEF_typ) ECO_SPEF_fast=$(CHIP_ECO_SPEF_fast) \
+		ECO_DB_IN=$< ECO_SDC=$(CHIP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+		FASTROUTE_TCL=$(PROJECT_ROOT)/flow/ddt_chip/fastroute.tcl MIN_ROUTING_LAYER=$(CHIP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(CHIP_MAX_ROUTING_LAYER) \
+		FILL_CELLS="$(CHIP_FILL_CELLS)" ECO_DRC_REPORT=$(CHIP_ECO)/eco_drc.rpt \
+		ECO_DB_OUT=$(CHIP_ECO)/ddt_chip.odb.tmp ECO_DEF_OUT=$(CHIP_ECO)/ddt_chip.def ECO_VERILOG_OUT=$(CHIP_ECO)/ddt_chip.v \
+		$(LAYPNR) -threads $(THREADS) -exit -no_init $(PROJECT_ROOT)/flow/ddt_chip/eco_hold.tcl > $(CHIP_ECO)/eco.log 2>&1 \
+		|| { tail -20 $(CHIP_ECO)/eco.log; exit 1; }
+	test -f $(CHIP_ECO)/eco_drc.rpt && test ! -s $(CHIP_ECO)/eco_drc.rpt \
+		|| { echo "router DRC violations after the ECO: $(CHIP_ECO)/eco_drc.rpt"; exit 1; }
+	grep -E '^before|^new cells' $(CHIP_ECO)/eco.log
+	mv $(CHIP_ECO)/ddt_chip.odb.tmp $@
+
+.PHONY: chip-eco
+chip-eco: $(CHIP_ECO)/ddt_chip.odb
