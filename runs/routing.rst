@@ -113,6 +113,21 @@ minutes, so only the top metals are filled. The top region is 50.6% used
 after routing against 62%; only the stem could shrink, and it is the most
 crowded part of the routing.
 
+Hold ECO
+--------
+
+flow/ddt_chip/eco_hold.tcl (``make chip-eco``) puts a delay cell before
+the two failing pins and five neighbouring packet-out registers that passed
+by under 0.13 ns, legalises only the seven new cells (the largest move 29
+um), routes the 14 touched nets again and refills; the router reports no
+violation. Sign-off's slack check on the ECO's DEF (build/ecochk/so, a
+copy of the configuration with that DEF) passed all 48 items: setup
++0.318 ns, hold +0.050 ns at worst, in both modes. The ECO's layout is not
+yet the input of sign-off or of the GDS, so the two hold rows stay listed.
+The router's own check also found two Metal spacing faults on untouched
+nets (net211 on Metal2 at an SRAM's pins, net2213 on Metal5) in the final
+layout before the ECO; sign-off's routing check did not report them.
+
 Measurements of the project's own
 ---------------------------------
 

@@ -59,7 +59,9 @@ Closed:
 Open (listed in signoff/pending):
 
 - the top misses hold at two endpoints (pkt_out_data[5] in the functional
-  mode, a capture input register's scan input in shift mode);
+  mode, a capture input register's scan input in shift mode); the hold ECO
+  (make chip-eco) mends both, and sign-off's slack check passed on its DEF,
+  but it is not yet the input of sign-off and the GDS;
 - chip mutants: 23 of 30 caught against 26;
 - gate-level runs fail at both levels, cause not found yet;
 - the top: crossings (a lockup latch behind two synchronizers' first
