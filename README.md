@@ -36,8 +36,9 @@ unless a row says otherwise.
 | Gate enables | one cycle | all 15 within one cycle at both corners | flow/measure, runs/routing.rst |
 | Static IR drop (1% partition, 2% top, 3% in all) | 3% | sign-off ir passes at both levels (partition 0.032%); own grid run at an activity of 0.1: top 2.71%, partition 0.24%, 2.95% in all | runs/routing.rst |
 | Current density | DC limits of the technology | 29.5% of the limit at worst | flow/measure |
-| Line and branch coverage | 90% | chip 98.96% / 97.04%; partition 97.62% / 94.74% | `signoff run --only coverage` |
-| Mutants (all / control) | 26 of 30 / 14 of 20 | chip 23 / 15 (all missed); partition 26 / 14 | `signoff run --only mutants` |
+| Line and branch coverage | 90% | chip 98.96% / 97.04%; partition 99.10% / 97.86% | `make ci` on a clean clone of 55036d3 |
+| Mutants (all / control) | 26 of 30 / 14 of 20 | chip 23 / 15 (all missed); partition 26 / 15 | `make ci` on a clean clone of 55036d3 |
+| Bench run time, all runs | under 40 s | 42 s in that CI run, on a loaded machine (40 s unloaded) | `make ci` on a clean clone of 55036d3 |
 | Routing | 0 violations | 0 at both levels; partition drc and lvs pass; top drc not run | runs/routing.rst |
 
 ## Status
@@ -70,6 +71,7 @@ Open (listed in signoff/pending):
   of the lower layers not in, utilization 50.6% against 62%;
 - core-domain skew 0.938 ns against 0.8 ns, and the top's own static drop
   over its 2% share in the project's own grid run;
+- the bench's runs take 40 to 42 s together, at or over the 40 s aim;
 - no whole run with `--record` yet; RTL freeze not declared.
 
 ENGINES = 1 would bring the chip to about 111,600 cells, nearest the
@@ -89,7 +91,8 @@ at both levels, and the layout flow at full size through detailed routing
 and the final stage, with `signoff run --early` on each level's placed DEF,
 the floorplan check, sign-off's checks of the routed layouts (placement,
 macros, grid, routing, antenna, slack, constrained, sdc, exceptions,
-clocks) and the equivalence check of both final netlists. `make signoff`
+clocks) and the equivalence check of both final netlists; a clean clone
+took 27 minutes. `make signoff`
 rebuilds every level to GDS and runs the whole sign-off, the scan shift
 simulation and the project's own measurements.
 
