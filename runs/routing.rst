@@ -57,7 +57,15 @@ grid and ir (0.032% drop). Excerpt::
     ERROR gatesim      0 of 2 items passed, 231 s
 
 gatesim fails (listed): the workload run from seed 1 stops at 113 ns on
-the packet-out gap assertion of the top's RTL, on both netlists. The first
+the packet-out gap assertion of the top's RTL, on both netlists. The pad
+registers' clock stands still through the pin reset, so pkt_out_frame and
+the assertion's gap count keep their random start, and the first pad edge
+after release reads a rising frame. The chip's gate-level runs fail for a
+kindred reason: a reset that comes out of a register (corr_q, reset_q) can
+start at 0 in a two-state simulation and never fall, so the flops behind it
+keep their random start until their first clock edge. The RTL bench fails
+the same way from 11 of 16 random seeds of the idle run (build/gsim/rtlrand).
+Neither fix is in yet. The first
 whole run also showed the chip assertion of the broadcast latency reaching
 into the partitions, which kept the bench from building once a partition
 was a netlist; commit a21ba73 moved it to each side of the partition port.
