@@ -64,7 +64,10 @@ Open (listed in signoff/pending):
   (make chip-eco) mends both, and sign-off's slack check passed on its DEF,
   but it is not yet the input of sign-off and the GDS;
 - chip mutants: 23 of 30 caught against 26;
-- gate-level runs fail at both levels, cause not found yet;
+- gate-level runs fail at both levels: a reset that comes out of a
+  register can start at 0 in a two-state simulation and never fall, and
+  the packet-out gap assertion reads the pad registers' random start; the
+  RTL bench fails the same way from most random seeds of the idle run;
 - the top: crossings (a lockup latch behind two synchronizers' first
   stages), equiv and rtl (the partitions' scan inputs come from lockup
   latches in the layout), lvs at the east pad row, drc not run and the fill
