@@ -150,6 +150,17 @@ module ddt_corr
   logic [ENGINES-1:0]              eng_clk;
   logic                            trk_busy;
 
+  // Assertions wait until the reset has reached the registers. In a two-state
+  // simulation from a random start, a reset that is low from the first
+  // instant acts only at the first clock edge.
+  logic reset_done = 1'b0;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // ENGINES
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     ddt_clock_gate u_gate (
@@ -212,10 +223,10 @@ module ddt_corr
 
     // A first sample at the port loads the engine's input register at the second edge when the
     // engine's clock runs at that edge.
-    a_first_in: assert property (@(posedge clk) disable iff (!reset_n)
+    a_first_in: assert property (@(posedge clk) disable iff (!reset_n || !reset_done)
         $past(bc_first) && (eng_en[e] || test_mode) |=> g_engine[e].u_engine.in_first)
       else $error("engine %0d: a first sample at the port did not reach the engine two cycles later", e);
-    a_first_from: assert property (@(posedge clk) disable iff (!reset_n)
+    a_first_from: assert property (@(posedge clk) disable iff (!reset_n || !reset_done)
         $rose(g_engine[e].u_engine.in_first) |-> $past(bc_first, 2))
       else $error("engine %0d: in_first rose without a first sample at the port two cycles before", e);
   end

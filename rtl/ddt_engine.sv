@@ -775,6 +775,17 @@ module ddt_engine
                          upd_block[23:4], unused_carrier_carry, unused_trans_carry};
 
   // ASSERTIONS
+  // Assertions wait until the reset has reached the registers. In a two-state
+  // simulation from a random start, a reset that is low from the first
+  // instant acts only at the first clock edge.
+  logic reset_done = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   function automatic logic reached(input logic [23:0] block, input logic [23:0] target);
     return (block - target) < 24'h800000;
   endfunction
@@ -797,40 +808,40 @@ module ddt_engine
   assign update_ahead = upd_block - update_slot_block;
   assign all_idle = ~|{ring[0].prn, ring[1].prn, ring[2].prn, ring[3].prn};
 
-  a_rotate_alone: assert property (@(posedge clk) disable iff (!rst_n) rotate |-> !prep && !s1_valid && !s2_valid)
+  a_rotate_alone: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) rotate |-> !prep && !s1_valid && !s2_valid)
     else $error("rotation while the working position is in use");
 
-  a_port_a_single: assert property (@(posedge clk) disable iff (!rst_n) !(drain_read && trk_rd_en))
+  a_port_a_single: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) !(drain_read && trk_rd_en))
     else $error("port A has two requesters");
 
-  a_grant: assert property (@(posedge clk) disable iff (!rst_n) trk_rd_en |-> trk_grant)
+  a_grant: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) trk_rd_en |-> trk_grant)
     else $error("trk_rd_en without trk_grant");
 
-  a_write_window: assert property (@(posedge clk) disable iff (!rst_n) (wr_valid || restart) |-> window_open)
+  a_write_window: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) (wr_valid || restart) |-> window_open)
     else $error("context write or restart before the first pass_done");
 
-  a_write_field: assert property (@(posedge clk) disable iff (!rst_n) wr_valid |-> wr_field <= 4'd10)
+  a_write_field: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) wr_valid |-> wr_field <= 4'd10)
     else $error("context write of field %0d, which does not exist", wr_field);
 
-  a_update_in_time: assert property (@(posedge clk) disable iff (!rst_n) upd_valid |-> !reached(update_slot_block, upd_block))
+  a_update_in_time: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) upd_valid |-> !reached(update_slot_block, upd_block))
     else $error("lag update of slot %0d for block %0d after its pass started", upd_slot, upd_block);
 
-  a_update_range: assert property (@(posedge clk) disable iff (!rst_n) upd_valid |-> reached(update_slot_block, upd_block) || update_ahead <= 24'd9)
+  a_update_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) upd_valid |-> reached(update_slot_block, upd_block) || update_ahead <= 24'd9)
     else $error("lag update of slot %0d for block %0d is more than 9 blocks ahead", upd_slot, upd_block);
 
-  a_slot_order: assert property (@(posedge clk) disable iff (!rst_n) prep |-> in_slot == ctx_slot + 2'd1 || all_idle)
+  a_slot_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) prep |-> in_slot == ctx_slot + 2'd1 || all_idle)
     else $error("pass of slot %0d follows slot %0d, out of slot order", in_slot, ctx_slot);
 
   // The protocol checks look two cycles back at most, past the partition's
   // input register and the engine's, so a pass cut by a reset, or the tail of
   // one that a reset release lands in, is no fault.
-  a_pass_start: assert property (@(posedge clk) disable iff (!rst_n) !in_valid && $past(rst_n) && $past(rst_n, 2) |=> !in_valid || in_first)
+  a_pass_start: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) !in_valid && $past(rst_n) && $past(rst_n, 2) |=> !in_valid || in_first)
     else $error("sample outside a pass");
 
-  a_pass_after_last: assert property (@(posedge clk) disable iff (!rst_n) in_valid && in_last |=> !in_valid || in_first)
+  a_pass_after_last: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) in_valid && in_last |=> !in_valid || in_first)
     else $error("sample outside a pass");
 
-  a_pass_gap: assert property (@(posedge clk) disable iff (!rst_n) in_valid && !in_last |=> in_valid && !in_first)
+  a_pass_gap: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) in_valid && !in_last |=> in_valid && !in_first)
     else $error("pass of slot %0d is not 64 samples", in_slot);
 
 endmodule

@@ -85,7 +85,18 @@ module ddt_lag_bank
   assign drain_q = bank_q[0];
 
   // ASSERTIONS
-  a_drain_empty: assert property (@(posedge clk) disable iff (!rst_n) drain_load |-> bank_i == '0 && bank_q == '0)
+  // Assertions wait until the reset has reached the registers. In a two-state
+  // simulation from a random start, a reset that is low from the first
+  // instant acts only at the first clock edge.
+  logic reset_done = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  a_drain_empty: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) drain_load |-> bank_i == '0 && bank_q == '0)
     else $error("drain bank loaded before it has emptied");
 
 endmodule

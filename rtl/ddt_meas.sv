@@ -216,27 +216,38 @@ module ddt_meas
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) word_valid |-> ((wr_ptr - rd_ptr) < 9'(FIFO_WORDS)))
+  // Assertions wait until the reset has reached the registers. In a two-state
+  // simulation from a random start, a reset that is low from the first
+  // instant acts only at the first clock edge.
+  logic reset_done = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done) word_valid |-> ((wr_ptr - rd_ptr) < 9'(FIFO_WORDS)))
     else $error("measurement FIFO overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(res_ready))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done) $onehot0(res_ready))
     else $error("more than one result grant");
 
   for (genvar p = 0; p < CORRS; p++) begin : g_grant_check
-    assert property (@(posedge clk) disable iff (!rst_n || !array_rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_done || !array_rst_n)
                      (res_valid[p] && ready_prev[p]) |-> (taking && (grant == 2'(p))))
       else $error("record beat moved without a grant, partition %0d", p);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || !array_rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done || !array_rst_n)
                    beat_moved |-> (res_first[grant] == (beat_count == 3'd0)))
     else $error("res_first not on the first beat of a record");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !array_rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done || !array_rst_n)
                    beat_moved |-> (res_last[grant] == (beat_count == 3'(RECORD_BEATS - 1))))
     else $error("res_last not on the last beat of a record");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !array_rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done || !array_rst_n)
                    (beat_moved && !beat_final) |=> res_valid[grant])
     else $error("record beats not in consecutive cycles");
 

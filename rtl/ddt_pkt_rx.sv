@@ -341,9 +341,20 @@ module ddt_pkt_rx
   end
 
   // ASSERTIONS
+  // Assertions wait until the reset has reached the registers. In a two-state
+  // simulation from a random start, a reset that is low from the first
+  // instant acts only at the first clock edge.
+  logic reset_done = 1'b0;
+
+  always @(posedge clk_pkt or negedge rst_pkt_n) begin
+    if (!rst_pkt_n) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // The parser drains a byte per cycle and stalls at most 8 cycles, so the
   // 50 MHz writer can never fill the FIFO.
-  assert property (@(posedge clk_pkt) disable iff (!rst_pkt_n) hold_valid |-> !fifo_full)
+  assert property (@(posedge clk_pkt) disable iff (!rst_pkt_n || !reset_done) hold_valid |-> !fifo_full)
     else $error("packet-in FIFO overflow");
 
 endmodule

@@ -161,12 +161,34 @@ module ddt_pkt_tx
   end
 
   // ASSERTIONS
-  // Byte times with the frame high and low, seen at the pins
-  int frame_run;
-  int gap_run;
+  // Assertions wait until the reset has reached the registers. In a two-state
+  // simulation from a random start, a reset that is low from the first
+  // instant acts only at the first clock edge. The pad clock stands still in
+  // a pin reset, so the pins are judged from the third pad edge after it.
+  logic       reset_done = 1'b0;
+  logic [1:0] pad_edges = 2'd0;
+  int         frame_run;                 // byte times with the frame high, at the pins
+  int         gap_run;                   // and with it low
 
-  always_ff @(posedge pad_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  always @(posedge pad_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pad_edges <= '0;
+    end else if (reset_done && pad_edges != 2'd3) begin
+      pad_edges <= pad_edges + 2'd1;
+    end
+  end
+
+  always @(posedge pad_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_run <= 0;
+      gap_run   <= GAP_BYTES;
+    end else if (pad_edges != 2'd3) begin
       frame_run <= 0;
       gap_run   <= GAP_BYTES;
     end else if (pkt_out_frame) begin
@@ -178,19 +200,19 @@ module ddt_pkt_tx
     end
   end
 
-  assert property (@(posedge pad_clk) disable iff (!rst_n) $rose(pkt_out_frame) |-> (gap_run >= GAP_BYTES))
+  assert property (@(posedge pad_clk) disable iff (!rst_n || pad_edges != 2'd3) $rose(pkt_out_frame) |-> (gap_run >= GAP_BYTES))
     else $error("packet-out gap shorter than two byte times");
 
-  assert property (@(posedge pad_clk) disable iff (!rst_n) pkt_out_frame |-> (frame_run < PACKET_BYTES))
+  assert property (@(posedge pad_clk) disable iff (!rst_n || pad_edges != 2'd3) pkt_out_frame |-> (frame_run < PACKET_BYTES))
     else $error("packet-out frame longer than a packet, so the gap is missing");
 
-  assert property (@(posedge clk) disable iff (!rst_n) load_word |-> tx_valid)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done) load_word |-> tx_valid)
     else $error("packet word not ready when due");
 
-  assert property (@(posedge clk) disable iff (!rst_n) load_word |-> (tx_first == (byte_index == 6'd2)))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done) load_word |-> (tx_first == (byte_index == 6'd2)))
     else $error("packet word out of step with the framer");
 
-  assert property (@(posedge clk) disable iff (!rst_n) load_word |-> (tx_last == (byte_index == 6'd50)))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done) load_word |-> (tx_last == (byte_index == 6'd50)))
     else $error("packet word out of step with the framer");
 
 endmodule

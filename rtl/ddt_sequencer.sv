@@ -403,8 +403,19 @@ module ddt_sequencer
   assign cap_t_rd_addr = iss_ptr[1][9:1];
   assign rd_first = iss_valid && iss_first;
 
+  // Assertions wait until the reset has reached the registers. In a two-state
+  // simulation from a random start, a reset that is low from the first
+  // instant acts only at the first clock edge.
+  logic reset_done = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // A pass reads from its block's start, on both streams.
-  assert property (@(posedge clk) rd_first |-> (iss_ptr == blk_start))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done) rd_first |-> (iss_ptr == blk_start))
     else $error("first read of a pass is not at the block start");
 
   // BROADCAST PIPELINE
@@ -455,7 +466,7 @@ module ddt_sequencer
 
   // The first read of a pass leaves on every partition's bc_first two edges later; the partition
   // adds two more, so the broadcast takes the fixed three cycles from the read edge.
-  a_broadcast_first: assert property (@(posedge clk) disable iff (!rst_n)
+  a_broadcast_first: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
       $past(rst_n, 2) |-> (bc_first == {CORRS{$past(rd_first, 2)}}))
     else $error("bc_first is not the first read of two cycles before");
 

@@ -1598,6 +1598,17 @@ module ddt_track
              || (|lag_pend) || (|rec_valid) || sl_active || (send != SEND_IDLE);
 
   // ASSERTIONS
+  // Assertions wait until the reset has reached the registers. In a two-state
+  // simulation from a random start, a reset that is low from the first
+  // instant acts only at the first clock edge.
+  logic reset_done = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   /* verilator lint_off SYNCASYNCNET */
   logic [2:0] sva_beats;
   logic [1:0] sva_after_last;
@@ -1619,48 +1630,48 @@ module ddt_track
     end
   end
 
-  a_beat_order: assert property (@(posedge clk) disable iff (!rst_n)
+  a_beat_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     res_valid |-> (res_first == (sva_beats == 3'd0)) && (res_last == (sva_beats == 3'd4)))
     else $error("result beat %0d out of order", sva_beats);
 
-  a_beat_lost: assert property (@(posedge clk) disable iff (!rst_n)
+  a_beat_lost: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     (sva_beats != 3'd0) |-> res_valid)
     else $error("result beat %0d lost", sva_beats);
 
-  a_beat_repeated: assert property (@(posedge clk) disable iff (!rst_n)
+  a_beat_repeated: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     (res_valid && sva_beats != 3'd0) |-> (beat == sva_beats))
     else $error("result beat %0d sent as beat %0d", sva_beats, beat);
 
-  a_first_held: assert property (@(posedge clk) disable iff (!rst_n)
+  a_first_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     (res_valid && res_first && !res_ready) |=> (res_valid && res_first && $stable(res_data)))
     else $error("first beat withdrawn before it moved");
 
-  a_record_gap: assert property (@(posedge clk) disable iff (!rst_n)
+  a_record_gap: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     (|sva_after_last) |-> !res_valid)
     else $error("result port idle for less than two cycles after a record");
 
-  a_queue_a: assert property (@(posedge clk) disable iff (!rst_n)
+  a_queue_a: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     (s_pop -> (s_push || sq_full)) && (a_pop -> (a_push || aq_full)) && !(s_push && sq_full && !s_pop) && !(a_push && aq_full && !a_pop))
     else $error("lane A read queue out of step");
 
-  a_write_clash: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_clash: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
     !(|(dir_wr & ({ENGINES{rt2_v && rt2_k == TAG_LOAD}} & (ENGINES'(1) << rt2_e)))))
     else $error("direct update and seed load write one engine in the same cycle");
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine_checks
-    a_window_deadline: assert property (@(posedge clk) disable iff (!rst_n)
+    a_window_deadline: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
       pass_done[e] |-> !w_load[e] && !w_dir[e] && !w_copy[e] && !pd_q[e]
                        && !(a_job == A_DIR && a_e == EW'(e)) && !(b_job != B_IDLE && b_e == EW'(e)))
       else $error("engine %0d: seed load, direct update or record copy not done before the next pass_done", e);
 
-    a_copy_event: assert property (@(posedge clk) disable iff (!rst_n)
+    a_copy_event: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
       lag_take[e] |-> !w_copy[e] && !lag_pend[window_slot[e]] && !(scan_active && sc_g == window_slot[e] && !sc_cancel)
                       && !rec_valid[window_slot[e]] && !(sl_active && sl_g == window_slot[e]))
       else $error("engine %0d slot %0d: lag interval end while the previous one is unprocessed", e, ctx_slot[e]);
   end
 
   for (genvar g = 0; g < SLOTS; g++) begin : g_slot_checks
-    a_lag_deadline: assert property (@(posedge clk) disable iff (!rst_n)
+    a_lag_deadline: assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
       (pass_start && pass_slot == 2'(g % 4) && age[g] == 3'd7)
         |-> !(lag_pend[g] || (scan_active && sc_g == GW'(g) && !sc_upd_done && !sc_cancel)))
       else $error("slot %0d: lag update not delivered before its pass eight blocks on", g);

@@ -806,6 +806,7 @@ module ddt_tb;
   realtime out_last_rise = 0.0;
   realtime out_prev_rise = 0.0;
   int      cycles_since_out_rise = 0;
+  int      out_rises = 0;                            // pkt_out_clk rising edges since rst_n rose
   int      pace_expected = 0;
   int      lost_expected = 0;
   int      tsum_low = 0;
@@ -830,6 +831,9 @@ module ddt_tb;
     end
   end
 
+  always @(negedge rst_n)
+    out_rises = 0;
+
   always @(posedge pkt_out_clk) begin
     out_prev_rise = out_last_rise;
     out_last_rise = $realtime;
@@ -842,7 +846,12 @@ module ddt_tb;
                                   $realtime - out_prev_rise < 4.0 * core_period - 0.01))
         fail($sformatf("pkt_out_clk period %0.3f ns, expected %0.3f", $realtime - out_prev_rise, 4.0 * core_period));
     end
-    if (!judge || !rst_n) begin
+    // The pad registers are clocked one core cycle after pkt_out_clk, and their clock stands still
+    // in a pin reset, so the first edge after the release shows their reset value. A simulation
+    // from a random start may not have cleared them, so that edge is not judged.
+    if (rst_n)
+      out_rises++;
+    if (!judge || !rst_n || out_rises == 1) begin
       rx_active = 1'b0;
       rx_seen = 1'b0;
       rx_low = 0;
