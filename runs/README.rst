@@ -1,6 +1,20 @@
 Runs
 ====
 
+RTL freeze
+----------
+
+The RTL is frozen at commit a63591b. Its last change lets each unit's
+assertions start only once the reset has reached its registers, as the
+gate-level runs from random starts required. Synthesis gives the same
+netlists at both levels as before that change, byte for byte, so the
+layouts made from a21ba73 stand for the frozen RTL. An RTL change after the
+freeze needs a reason from a report, a review or a failing test, named in
+its commit.
+
+Table of runs
+-------------
+
 One row for every run of a level's flow that was judged, newest last.
 Slack figures are at the slow corner (1.08 V, 125 C) with 5% derates; WNS
 and TNS are setup, in ns. Area is standard-cell area after the stage,
