@@ -158,6 +158,8 @@ module ddt_corr
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       reset_done <= 1'b1;
+    end else begin
+      reset_done <= reset_done;
     end
   end
 

@@ -93,6 +93,8 @@ module ddt_lag_bank
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_done <= 1'b1;
+    end else begin
+      reset_done <= reset_done;
     end
   end
 

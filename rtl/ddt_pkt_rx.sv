@@ -349,6 +349,8 @@ module ddt_pkt_rx
   always @(posedge clk_pkt or negedge rst_pkt_n) begin
     if (!rst_pkt_n) begin
       reset_done <= 1'b1;
+    end else begin
+      reset_done <= reset_done;
     end
   end
 

@@ -173,6 +173,8 @@ module ddt_pkt_tx
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_done <= 1'b1;
+    end else begin
+      reset_done <= reset_done;
     end
   end
 

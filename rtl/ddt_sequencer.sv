@@ -411,6 +411,8 @@ module ddt_sequencer
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_done <= 1'b1;
+    end else begin
+      reset_done <= reset_done;
     end
   end
 

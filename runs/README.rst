@@ -4,13 +4,15 @@ Runs
 RTL freeze
 ----------
 
-The RTL is frozen at commit a63591b. Its last change lets each unit's
+The RTL is frozen at the commit that follows a63591b and gives each
+assertion helper register an else branch. Commit a63591b let each unit's
 assertions start only once the reset has reached its registers, as the
-gate-level runs from random starts required. Synthesis gives the same
-netlists at both levels as before that change, byte for byte, so the
-layouts made from a21ba73 stand for the frozen RTL. An RTL change after the
-freeze needs a reason from a report, a review or a failing test, named in
-its commit.
+gate-level runs from random starts required, and sign-off's own RTL reader
+refused its helper registers (an asynchronous load without an else), so
+its rtl and mutants checks could not run. Synthesis gives the same netlists
+at both levels as before either change, byte for byte, so the layouts made
+from a21ba73 stand for the frozen RTL. An RTL change after the freeze needs
+a reason from a report, a review or a failing test, named in its commit.
 
 Table of runs
 -------------
