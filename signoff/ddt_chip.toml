@@ -66,10 +66,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # SCAN
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_corr*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched in the layout, where the RTL drives the top segments' outputs with 0, and the layout wires the test enables of the clock gates that synthesis infers to test_mode"
+reason = "the scan chains are stitched in the layout, where the RTL drives the top segments' outputs with 0, and the layout wires the test enables of the clock gates that synthesis infers to test_mode; each top segment ends in a lockup latch that drives its partition's scan_in pin, which the RTL ties to the scan_in pad, and the partition's RTL never reads that pin, nor its netlist with scan_en low (the partition's own equivalence check), so both sides hold it at 0"
 
 # LATCHES
 [[allow]]

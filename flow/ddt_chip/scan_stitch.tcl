@@ -40,6 +40,9 @@ foreach inst [$block getInsts] {
   if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
     continue
   }
+  if { [regexp {\.stage1(\\?\[[0-9]+\\?\])?(\$.*)?$} [$inst getName]] } {
+    utl::error FLW 916 "synchronizer first stage [$inst getName] is a scan flop"
+  }
   set box [$inst getBBox]
   set dx [expr { ([$box xMin] + [$box xMax]) / 2.0 - $centre_x }]
   set dy [expr { ([$box yMin] + [$box yMax]) / 2.0 - $centre_y }]

@@ -4,6 +4,8 @@
 # after placement, each flop's scan input holds its own output.
 # Reset synchronizer stages (SCAN_EXCLUDE) stay plain flops: shifting
 # through them would reset the logic behind them in the middle of a load.
+# The first stage of every synchronizer stays a plain flop too, so that it
+# feeds its second stage alone and no chain link or lockup latch.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_twin {
@@ -35,7 +37,7 @@ foreach inst [$block getInsts] {
   if { ![dict exists $scan_twin [[$inst getMaster] getName]] } {
     continue
   }
-  set excluded 0
+  set excluded [regexp {\.stage1(\\?\[[0-9]+\\?\])?(\$.*)?$} [$inst getName]]
   foreach pattern $unscanned {
     if { [string match $pattern [$inst getName]] } {
       set excluded 1
