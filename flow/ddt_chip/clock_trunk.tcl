@@ -96,7 +96,22 @@ for { set i 0 } { $i < $::env(CLOCK_TOP_DELAY_CELLS) } { incr i } {
   lappend trunk_nets $net
 }
 set top_net $net
-set tap_net [trunk_buffer clk_trunk_tap [$db findMaster sg13g2_buf_8] [list $hub_x [expr { $hub_y - 24.0 }]] $top_net]
+
+# The partitions' latest flops are clocked at about 4.2 ns at the slow
+# corner, and with the trunk alone the tap's leaves came out at 3.3 to
+# 3.45 ns, past the core domain's skew limit. Five more buffers stand in
+# front of the tap alone, which put its leaves at 3.9 to 4.0 ns; the trees
+# behind the region gates are matched to the tap after the tree is built
+# (cts_post.tcl).
+set tap_delay_cells 5
+if { [info exists ::env(CLOCK_TAP_DELAY_CELLS)] } {
+  set tap_delay_cells $::env(CLOCK_TAP_DELAY_CELLS)
+}
+for { set i 0 } { $i < $tap_delay_cells } { incr i } {
+  set net [trunk_buffer "clk_trunk_tap_delay_$i" $delay_master [list [expr { $hub_x - 10.0 + 5.0 * $i }] [expr { $hub_y - 20.0 }]] $net]
+  lappend trunk_nets $net
+}
+set tap_net [trunk_buffer clk_trunk_tap [$db findMaster sg13g2_buf_8] [list $hub_x [expr { $hub_y - 24.0 }]] $net]
 
 # The four partition-entry gates stand at the corners of the crossing, at
 # equal distances from the hub; their wires to the partitions' clock pins
