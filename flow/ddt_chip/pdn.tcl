@@ -14,13 +14,17 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 # CORE RING AND GRID
 # The ring is fed from the core supply pads on every edge. TopMetal2 runs
 # across the partitions and feeds them; TopMetal1 serves the band and stem.
+# Each partition draws its current through the TopMetal2 stripes that
+# cross it. At a pitch of 100.8 um the top's worst static drop lay on those
+# stripes, between the ring and the partitions' middles, so the pitch is
+# halved.
 define_pdn_grid -name {core} -voltage_domains {CORE}
 add_pdn_ring -grid {core} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {3.0} \
   -core_offsets {4.0} -connect_to_pads
 add_pdn_stripe -grid {core} -layer {Metal1} -width {0.44} -followpins -extend_to_core_ring
 add_pdn_stripe -grid {core} -layer {TopMetal1} -width {5.0} -pitch {75.6} -offset {20.0} \
   -extend_to_core_ring
-add_pdn_stripe -grid {core} -layer {TopMetal2} -width {10.0} -pitch {100.8} -offset {30.0} \
+add_pdn_stripe -grid {core} -layer {TopMetal2} -width {10.0} -pitch {50.4} -offset {30.0} \
   -extend_to_core_ring
 add_pdn_connect -grid {core} -layers {Metal1 TopMetal1}
 add_pdn_connect -grid {core} -layers {TopMetal1 TopMetal2}
