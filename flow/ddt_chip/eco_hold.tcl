@@ -18,21 +18,16 @@ foreach corner $corners {
 
 # HOLD TARGETS
 # Each entry is a load pin and the delay cell put in front of it, beside the
-# pin. The packet-out data register of bit 5 misses hold at every corner
-# with 6.9 ns of setup in hand. Its neighbours (bits 2, 3, 4 and 6 and the
-# frame flag) pass sign-off by 20 to 130 ps, but miss by up to 50 ps on our
-# own extraction, so they are padded too. The scan input into the capture
-# register misses shift hold at the slow corner with 39 ns of setup in hand.
+# pin, for the endpoints that sign-off's slack check reports on the routed
+# top. Run 7 needed seven (the packet-out data and frame registers, and the
+# scan input of a capture input register). Since the mode hold repair keeps
+# its cells from the later sizing, the routed top meets hold in both modes
+# and the list is empty.
 # Slack here mixes the corners' generated clock latencies, so it is only a
 # guide: the result is judged in sessions of one corner each.
-set targets {
-  {u_pkt_tx.pkt_out_data[5]$_DFF_PP0_/D sg13g2_dlygate4sd2_1}
-  {u_pkt_tx.pkt_out_data[2]$_DFF_PP0_/D sg13g2_dlygate4sd1_1}
-  {u_pkt_tx.pkt_out_data[3]$_DFF_PP0_/D sg13g2_dlygate4sd1_1}
-  {u_pkt_tx.pkt_out_data[4]$_DFF_PP0_/D sg13g2_dlygate4sd1_1}
-  {u_pkt_tx.pkt_out_data[6]$_DFF_PP0_/D sg13g2_dlygate4sd1_1}
-  {u_pkt_tx.pkt_out_frame$_DFF_PP0_/D sg13g2_dlygate4sd1_1}
-  {u_cap_d.pin_data[4]$_DFF_PN0_/SCD sg13g2_dlygate4sd3_1}
+set targets {}
+if {[llength $targets] == 0} {
+  error "no hold targets are listed"
 }
 foreach target $targets {
   set path [find_timing_paths -path_delay min -to [get_pins [lindex $target 0]]]
