@@ -75,17 +75,31 @@ if {[info exists ::env(MEASURE_BLOCK_POWER)]} {
     }
 }
 
+# PADS
+# A pad cell's Liberty puts its output load on iovdd, so the timer's pad
+# power is not drawn from the core grid: the pads are left out of the core
+# nets' current, as sign-off's drop analysis leaves them out.
+set pad_count 0
+foreach inst [$block getInsts] {
+    if {[string match PAD* [[$inst getMaster] getType]]} {
+        set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+        incr pad_count
+    }
+}
+
 report_power > $out/power.rpt
 set stream [open $out/power.rpt]
 set total ""
+set pad_total 0.0
 foreach line [split [read $stream] \n] {
+    regexp {^Pad\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> pad_total
     if {[regexp {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> total]} {
         break
     }
 }
 close $stream
-if {![string is double -strict $total]} {
-    grid_fail "cannot read the total power in $out/power.rpt"
+if {![string is double -strict $total] || ![string is double -strict $pad_total]} {
+    grid_fail "cannot read the total or the pad power in $out/power.rpt"
 }
 
 # SOURCES
@@ -181,6 +195,7 @@ set summary [open $out/summary.txt w]
 puts $summary "design [$block getName]"
 puts $summary "activity $activity"
 puts $summary "total_power $total W"
+puts $summary "pad_power $pad_total W of $pad_count pad cells, not drawn from the core nets"
 foreach entry $block_power {
     puts $summary "block_power $entry"
 }
