@@ -78,9 +78,17 @@ CHIP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHIP_CONFIG) \
 	PARTITION_GDS=$(CHIP_PARTITION_GDS) \
 	-o $(CHIP_RESULTS)/1_2_yosys.v -o $(CHIP_RESULTS)/1_2_yosys.sdc
 
-CHIP_HOOKS = $(wildcard $(PROJECT_ROOT)/flow/ddt_chip/*.tcl)
+CHIP_HOOKS = $(filter-out %/eco_hold.tcl %/write_def.tcl,$(wildcard $(PROJECT_ROOT)/flow/ddt_chip/*.tcl))
 
-$(CHIP_RESULTS)/1_2_yosys.v: $(CHIP_NETLIST) $(CHIP_CONFIG) $(CHIP_HOOKS) $(CHIP_PARTITION_LEF) $(CHIP_PARTITION_LIBS)
+# The flow is redone when the content of its inputs changes, not their dates:
+# the stamp holds their checksums and is rewritten only when these differ.
+CHIP_STAMP = $(CHIP_BUILD)/flow_inputs.sha256
+
+$(CHIP_STAMP): $(CHIP_NETLIST) $(CHIP_SDC) $(CHIP_CONFIG) $(CHIP_HOOKS) $(CHIP_PARTITION_LEF) $(CHIP_PARTITION_LIBS)
+	sha256sum $^ > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHIP_RESULTS)/1_2_yosys.v: $(CHIP_STAMP)
 	rm -rf $(CHIP_ORFS)
 	mkdir -p $(CHIP_RESULTS)
 	cp $(CHIP_NETLIST) $@
@@ -143,20 +151,30 @@ chip-final: chip-route
 	cp $(CHIP_RESULTS)/6_final.odb $(CHIP_BUILD)/final/ddt_chip.odb
 
 # The flow's GDS holds the cells, the pads, the memories and the partitions;
-# the seal ring and the metal fill are added to its top cell afterwards.
-# The kit's Activ and Metal1 to Metal5 fill had not ended after 15 minutes
-# on this die, so only TopMetal1 and TopMetal2 are filled by default.
+# the seal ring and the fill are added to its top cell afterwards. The
+# kit's seal ring script draws its width along y, so it is given the die's
+# height as width: with the sizes as named, the ring of this 4100 x 3838 um
+# die came out 3838 um wide and crossed the east pad row. The kit's filler
+# draws TopMetal1 and TopMetal2 fill; its Activ and Metal1 to Metal5 steps
+# had not ended after 15 minutes on this die, so those layers are filled by
+# the project's own tiled step (flow/ddt_chip/fill.py).
 CHIP_FILL_SKIP ?= -rd no_activ -rd no_metal
+CHIP_FILL_SCRIPT = $(PROJECT_ROOT)/flow/ddt_chip/fill.py
+PYTHON_EXE ?= python3
 KLAYOUT_SG13 = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 SG13_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 chip-gds: chip-final
 	$(CHIP_FLOW) gds
-	$(KLAYOUT_SG13) -r $(SG13_SCRIPTS)/sealring.py -rd width=$(CHIP_DIE_WIDTH) -rd height=$(CHIP_DIE_HEIGHT) \
+	$(KLAYOUT_SG13) -r $(SG13_SCRIPTS)/sealring.py -rd width=$(CHIP_DIE_HEIGHT) -rd height=$(CHIP_DIE_WIDTH) \
 		-rd input=$(CHIP_RESULTS)/6_final.gds -rd output=$(CHIP_BUILD)/final/ddt_chip_sealed.gds \
 		> $(CHIP_BUILD)/final/sealring.log 2>&1 || { tail -20 $(CHIP_BUILD)/final/sealring.log; exit 1; }
-	$(KLAYOUT_SG13) -r $(SG13_SCRIPTS)/filler.py $(CHIP_FILL_SKIP) -rd output_file=$(CHIP_BUILD)/final/ddt_chip.gds \
+	$(KLAYOUT_SG13) -r $(SG13_SCRIPTS)/filler.py $(CHIP_FILL_SKIP) -rd output_file=$(CHIP_BUILD)/final/ddt_chip_topfill.gds \
 		$(CHIP_BUILD)/final/ddt_chip_sealed.gds > $(CHIP_BUILD)/final/filler.log 2>&1 \
 		|| { tail -20 $(CHIP_BUILD)/final/filler.log; exit 1; }
+	$(PYTHON_EXE) $(CHIP_FILL_SCRIPT) --threads $(THREADS) $(CHIP_BUILD)/final/ddt_chip_topfill.gds \
+		$(CHIP_BUILD)/final/ddt_chip.tmp.gds > $(CHIP_BUILD)/final/fill.log 2>&1 \
+		|| { tail -20 $(CHIP_BUILD)/final/fill.log; exit 1; }
+	mv $(CHIP_BUILD)/final/ddt_chip.tmp.gds $(CHIP_BUILD)/final/ddt_chip.gds
 
 # Hold ECO on the routed top (flow/ddt_chip/eco_hold.tcl): delay cells
 # before the listed pins, legalised alone, the touched nets routed again and
