@@ -597,6 +597,11 @@ module ddt_tb;
   } record_t;
 
   record_t received[$];
+  bit      turn_check = 1'b0;                       // every partition's records of burst_local slots come together
+  bit      burst_local [8];
+  int      turn_next = 0;                           // partition after the last one served
+  int      burst_served [int];                      // key block * 8 + local slot, bit per partition served
+  int      tn_power_max = 0;
   int      records_total = 0;
   int      newest_block = -1;
   realtime last_packet_time = 0.0;
@@ -660,9 +665,37 @@ module ddt_tb;
                      {s.dca_rate, s.dca_rate + s.tca_offset}));
     if (r.beat[4][63:32] != 32'h0)
       fail($sformatf("slot %0d block %0d: slips and zero field %h, expected 0", g, b, r.beat[4][63:32]));
+    // Noise samples over a 16-block interval give a translated noise power of a few thousand, so
+    // a saturated one is a sum gone wrong rather than chance.
+    if (int'(r.beat[3][31:16]) > tn_power_max)
+      tn_power_max = int'(r.beat[3][31:16]);
+    if (s.loop_l == 1 && r.beat[3][31:16] == 16'hFFFF)
+      fail($sformatf("slot %0d block %0d: translated noise power saturated over one code period", g, b));
     // Noise samples give a prompt power of 0 only by a chance far below 1e-6.
     if (direct_power_due && r.beat[4][31:0] == 32'h0)
       fail($sformatf("slot %0d block %0d: direct prompt power 0, though a direct interval has ended", g, b));
+  endfunction
+
+  // Records of one burst request in the same cycle, so the measurement path must take them in
+  // turn, starting from the partition after the last one served.
+  function automatic void check_turn(record_t r);
+    int b;
+    int key;
+    int want;
+    b = int'(r.beat[0][53:30]);
+    key = b * 8 + r.slot;
+    if (turn_check && burst_local[r.slot]) begin
+      if (!burst_served.exists(key))
+        burst_served[key] = 0;
+      want = turn_next;
+      while (burst_served[key][want])
+        want = (want + 1) % 4;
+      if (r.part != want)
+        fail($sformatf("record of partition %0d block %0d local slot %0d out of turn, partition %0d was due", r.part,
+                       b, r.slot, want));
+      burst_served[key] = burst_served[key] | (1 << r.part);
+    end
+    turn_next = (r.part + 1) % 4;
   endfunction
 
   // Records that are more than 12 blocks behind the newest block must have come.
@@ -947,10 +980,12 @@ module ddt_tb;
     if (r.status1[7:0] != 8'h0)
       fail($sformatf("records dropped for a full FIFO: %0d", r.status1[7:0]));
 
-    if (case_mode)
+    if (case_mode) begin
       check_expected(r);
-    else
+    end else begin
+      check_turn(r);
       check_predicted(r);
+    end
     arrivals[(r.part * 8 + r.slot) * (1 << 24) + b] = received.size();
     received.push_back(r);
   endfunction
@@ -1017,6 +1052,8 @@ module ddt_tb;
     lost_expected = 0;
     cut_ok_until = -1.0;
     d_edge_time.delete();
+    turn_next = 0;
+    burst_served.delete();
   endfunction
 
   // rst_n low from t_assert for cycles core periods; the release keeps 2.1 ns from every ADC edge.
@@ -1077,6 +1114,8 @@ module ddt_tb;
     $display("FIGURE cycles %0d", core_cycles);
     $display("NOTE run %s: %0d records received, %0d short packets allowed by a reset", test_name, records_total,
              short_packets);
+    if (!case_mode)
+      $display("NOTE run %s: largest translated noise power %0d", test_name, tn_power_max);
     if (fail_count == 0)
       $display("BENCH PASS");
     else
@@ -1586,7 +1625,7 @@ module ddt_tb;
     realtime lat;
     groups = '{8, 13, 17};
     offsets = '{2, 5, 9};
-    watchdog_ns = 1.5e6;
+    watchdog_ns = 2.0e6;
     pin_reset(20.0, 4);
 
     // Seeds written to partition 3 while its clock is gated, enabled only afterwards.
@@ -1652,6 +1691,30 @@ module ddt_tb;
     wait_cycles(20 * 320);
     note($sformatf("record of slot 17 at block %0d, pending at its removal: %s", b_pending,
                    arrived(17, b_pending) ? "sent" : "dropped"));
+
+    // Measurement turn, after a pin reset.
+    turn_run();
+  endtask
+
+  // Local slots 0 and 5 seeded alike in every partition, so that their records come in bursts of
+  // four, and slot 2 of partition 0 alone, whose records move the turn on between bursts.
+  task automatic turn_run();
+    int groups[$];
+    int offsets[$];
+    int b;
+    groups = '{0, 8, 16, 24, 5, 13, 21, 29, 2};
+    offsets = '{1, 1, 1, 1, 6, 6, 6, 6, 11};
+    // Block starts drift against the core clock, so the gap before an engine's slot 0 pass varies.
+    adc_period = 39.0;
+    pin_reset(20.0, 4);
+    turn_check = 1'b1;
+    burst_local[0] = 1'b1;
+    burst_local[5] = 1'b1;
+    // Nine full seed sets take eighteen packets, about eight blocks.
+    seed_group(groups, offsets, 12, 1'b1);
+    for (int j = 1; j <= 4; j++)
+      foreach (groups[i])
+        expect_record(groups[i], set_end(groups[i], j), 24);
   endtask
 
   // Lag and direct intervals of nine code periods (L = 9) in one slot of every engine. The direct
@@ -1704,6 +1767,10 @@ module ddt_tb;
         "reset_beat": reset_beat_run();
         "adc_clocks": adc_clock_run();
         "config":     config_run();
+        "turn":       begin
+          watchdog_ns = 1.0e6;
+          turn_run();
+        end
         "loop_length": loop_length_run();
         default:      fail({"unknown test ", test_name});
       endcase
