@@ -103,13 +103,19 @@ ci: model-test xprop
 	echo "function checks: exit $$function_status, layout: exit $$layout_status"; \
 	test $$function_status -eq 0 && test $$layout_status -eq 0
 
+# The measurements read each level's extraction per corner: the partition's
+# from its final stage, the top's from a sign-off run of it, named by $(1).
+measure_parasitics = $(foreach corner,slow typ fast,MEASURE_CORR_SPEF_$(corner)=$(PROJECT_ROOT)/build/ddt_corr/final/ddt_corr_$(corner).spef) \
+	MEASURE_CHIP_SPEF_slow=$(PROJECT_ROOT)/$(1)/slow_1p08V_125C.spef MEASURE_CHIP_SPEF_typ=$(PROJECT_ROOT)/$(1)/typ_1p20V_25C.spef \
+	MEASURE_CHIP_SPEF_fast=$(PROJECT_ROOT)/$(1)/fast_1p32V_m40C.spef
+
 # The whole sign-off of both levels, the partition first, from a clean
 # checkout to GDS, with the project's own measurements and simulations.
 signoff: model-test xprop chip-gds scan-sim
 	signoff lock
 	signoff run signoff/ddt_corr.toml --out build/signoff/ddt_corr
 	signoff run signoff/ddt_chip.toml --out build/signoff/ddt_chip
-	$(MAKE) measure eqcheck
+	$(MAKE) measure eqcheck $(call measure_parasitics,build/signoff/ddt_chip/parasitics)
 
 clean:
 	rm -rf build/ddt_corr build/ddt_chip build/xprop build/scan build/measure $(SIGNOFF_OUT)
