@@ -546,10 +546,16 @@ def check_scan(rule, components, cells, nets, pins, report, excluded):
                    if any(fnmatch.fnmatch(component['master'], pattern) for pattern in rule['plain_flops']))
     kept = [name for name in plain if any(fnmatch.fnmatchcase(name.replace('\\', ''), pattern) for pattern in excluded)]
     plain = [name for name in plain if name not in kept]
+    # The first stage of a synchronizer stays a plain flop, so that it feeds
+    # its second stage alone; the scan swap keeps off the same names.
+    first_stage = rule.get('synchronizer_first_stage')
+    first_stages = [name for name in plain if first_stage and re.search(first_stage, name)]
+    plain = [name for name in plain if name not in first_stages]
     scan_flops = {name for name, component in components.items() if is_scan(component['master'])}
     report.result(not plain and scan_flops, 'scan flops',
                   f'{len(scan_flops)} scan flops, {len(plain)} flops without scan'
                   + (f', {len(kept)} kept off the chains by SCAN_EXCLUDE' if kept else '')
+                  + (f', {len(first_stages)} synchronizer first stages kept off the chains' if first_stages else '')
                   + (f' (such as {plain[0]})' if plain else ''))
 
     loads, driver = {}, {}
