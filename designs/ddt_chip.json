@@ -85,7 +85,8 @@
       "+test=reset_soft",
       "+test=reset_beat",
       "+test=adc_clocks",
-      "+test=config"
+      "+test=config",
+      "+test=scan_config +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/spec.rst",

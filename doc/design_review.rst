@@ -208,3 +208,12 @@ Weaknesses found later
 - The sequencer keeps arrival times for the last 16 words of each stream;
   when blocks are held back further, those blocks are left out of the
   time-offset sum.
+- In the scan configuration the packet-out pad registers' assertion
+  (packet-out frame longer than a packet) counts core edges as byte
+  times, so it stops a simulation after 15 bytes of a packet. The
+  scan_config run therefore cuts every packet after 8 bytes, and its CRC
+  and status words are not checked there.
+- In the scan configuration a soft reset of the translated capture still
+  acts on the sequencer: in a scratch simulation its overflow count fell
+  behind the direct one. The unit resets themselves follow rst_n alone, as
+  planned.

@@ -41,6 +41,17 @@ rising edge of pkt_out_clk. The receiver needs 14 ns setup and 2 ns
 hold, with a 10 pF load on each pin. pkt_out_clk runs whenever the core
 is out of reset.
 
+With test_mode at 1 (the scan configuration) every register runs on
+clk_core. The ADC and packet-in inputs are then sampled on the rising edge
+of clk_core, and adc_d_clk, adc_t_clk and pkt_in_clk are not used. Every
+clock gate is open, the memories are disabled, and scan_en at 1 shifts
+the chains. With scan_en at 0 the logic takes its functional next state.
+pkt_out_clk still runs at clk_core / 4, but pkt_out_data and pkt_out_frame
+change on the rising edge of clk_core that raises pkt_out_clk, one core
+cycle earlier than in the functional mode. Because the memories are off,
+seeds do not reach the partition store, and records come only from what
+the store holds.
+
 Samples
 -------
 

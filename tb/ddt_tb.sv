@@ -5,6 +5,7 @@ module ddt_tb;
   // PIN DRIVERS
   logic       clk_core_r = 1'b0;
   logic       rst_n_r = 1'b1;
+  logic       test_mode_r = 1'b0;
   logic       adc_d_clk_r = 1'b0;
   logic       adc_t_clk_r = 1'b0;
   logic [7:0] adc_d_data_r = 8'h00;
@@ -15,7 +16,7 @@ module ddt_tb;
 
   wire       clk_core = clk_core_r;
   wire       rst_n = rst_n_r;
-  wire       test_mode = 1'b0;
+  wire       test_mode = test_mode_r;
   wire       scan_en = 1'b0;
   wire [7:0] scan_in = 8'h00;
   wire [7:0] scan_out;
@@ -210,11 +211,13 @@ module ddt_tb;
   realtime pkt_last_edge = 0.0;
   int      pk_edges = 0;
   int      pkt_min_edges = 7;                       // first byte is taken at the eighth edge after rst_n rises
+  bit      pkt_in_run = 1'b1;
 
   initial begin
     int value;
     #3.0;
     forever begin
+      wait (pkt_in_run);
       pkt_in_clk_r = 1'b1;
       pkt_last_edge = $realtime;
       if (rst_n)
@@ -1743,6 +1746,142 @@ module ddt_tb;
     wait_first_records(groups, 9 * 16 + 24);
   endtask
 
+  // SCAN CONFIGURATION
+  // With test_mode high the clock selects put the ADC and packet-in registers on clk_core, so
+  // their inputs follow clk_core and their own clocks stand still.
+  bit           scan_config = 1'b0;
+  bit           scan_judge = 1'b0;
+  logic [9:0]   scan_before = '0;                   // pkt_out_clk, frame and data just before a core edge
+  logic [9:0]   scan_after = '0;                    // and just after it
+  int           scan_clock_cycles = -100;           // core edges since pkt_out_clk rose
+  int           scan_packets = 0;
+  byte unsigned scan_bytes[$];
+
+  always @(posedge clk_core) begin
+    if (scan_config) begin
+      #2.0;
+      adc_d_data_r = 8'($urandom);
+      adc_t_data_r = 8'($urandom);
+    end
+  end
+
+  function automatic void scan_edge();
+    bit rose;
+    rose = scan_after[9] && !scan_before[9];
+    scan_clock_cycles++;
+    if (rose) begin
+      if (scan_clock_cycles > 0 && scan_clock_cycles != 4)
+        fail($sformatf("pkt_out_clk period of %0d core cycles in the scan configuration", scan_clock_cycles));
+      scan_clock_cycles = 0;
+    end else if (scan_clock_cycles > 4) begin
+      fail("pkt_out_clk stopped in the scan configuration");
+      scan_clock_cycles = 0;
+    end
+    // The pad registers take clk_core here, so they load the framer's byte at the core edge that
+    // raises pkt_out_clk, one core cycle before the functional mode's pad clock would.
+    if (scan_after[8:0] != scan_before[8:0] && !rose)
+      fail($sformatf("pkt_out data or frame changed at a core edge %0d cycles after pkt_out_clk rose",
+                     scan_clock_cycles));
+    if (rose && scan_after[8]) begin
+      scan_bytes.push_back(scan_after[7:0]);
+      if (scan_bytes.size() == 1) begin
+        scan_packets++;
+        note("measurement packet starts in the scan configuration");
+        if (scan_bytes[0] != 8'h4D)
+          fail($sformatf("packet type %h in the scan configuration", scan_bytes[0]));
+      end
+      if (scan_bytes.size() == 2 && scan_bytes[1] != 8'd56)
+        fail($sformatf("packet length %0d in the scan configuration", scan_bytes[1]));
+    end else if (rose && scan_bytes.size() > 0) begin
+      fail($sformatf("packet of %0d bytes ended before the bench cut it", scan_bytes.size()));
+      scan_bytes.delete();
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (scan_config) begin
+      #0.5;
+      scan_after = {pkt_out_clk, pkt_out_frame, pkt_out_data};
+      if (scan_judge && rst_n)
+        scan_edge();
+      #(core_period - 1.0);
+      if (scan_judge && rst_n && {pkt_out_clk, pkt_out_frame, pkt_out_data} != scan_after)
+        fail("pkt_out changed between core edges in the scan configuration");
+      scan_before = {pkt_out_clk, pkt_out_frame, pkt_out_data};
+    end
+  end
+
+  // One byte per core cycle; the packet-in FIFO holds 16 bytes, so packets are 24 cycles apart
+  // to cover the parser's stall after each one.
+  task automatic scan_send(ref write_t writes[$]);
+    byte unsigned bytes[$];
+    build_config(writes, bytes);
+    foreach (bytes[i]) begin
+      @(posedge clk_core);
+      #2.0;
+      pkt_in_frame_r = 1'b1;
+      pkt_in_data_r = bytes[i];
+    end
+    @(posedge clk_core);
+    #2.0;
+    pkt_in_frame_r = 1'b0;
+    repeat (24) @(posedge clk_core);
+  endtask
+
+  task automatic scan_pin_reset();
+    @(posedge clk_core);
+    #2.0;
+    rst_n_r = 1'b0;
+    scan_judge = 1'b0;
+    repeat (8) @(posedge clk_core);
+    #2.0;
+    rst_n_r = 1'b1;
+    scan_bytes.delete();
+    scan_clock_cycles = -100;
+    repeat (16) @(posedge clk_core);
+    scan_judge = 1'b1;
+  endtask
+
+  // The memories are off in this configuration, so the seeds never reach the partition store, and
+  // a slot loads whatever word the store holds from the start. Records, and with them packets,
+  // come only from a random start state.
+  // The pad registers' own assertion counts pad clock edges as byte times, and here they are core
+  // edges, so a whole packet trips it after 15 bytes. Each packet is therefore cut by rst_n after
+  // 8 bytes, and its CRC and status words stay unchecked.
+  task automatic scan_config_run();
+    write_t writes[$];
+    int timeout;
+    watchdog_ns = 1.0e6;
+    test_mode_r = 1'b1;
+    scan_config = 1'b1;
+    adc_d_run = 1'b0;
+    adc_t_run = 1'b0;
+    pkt_in_run = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      scan_pin_reset();
+      writes.delete();
+      writes.push_back(wr(16'h4000, 32'h1111_1111));
+      scan_send(writes);
+      for (int g = 0; g < 32; g += 4) begin
+        writes.delete();
+        seed_writes(writes, g, 1 + g, 2, index_for_offset(g % 16), index_for_offset(g % 16), 1'b0);
+        scan_send(writes);
+      end
+
+      // 64 blocks of 289 core cycles
+      timeout = 18500;
+      while (scan_bytes.size() < 8 && timeout > 0) begin
+        @(posedge clk_core);
+        timeout--;
+      end
+      if (timeout == 0)
+        fail($sformatf("no measurement packet started in the scan configuration (round %0d)", k));
+    end
+    scan_pin_reset();
+    if (scan_packets < 3)
+      fail($sformatf("%0d measurement packets started in the scan configuration, 3 expected", scan_packets));
+  endtask
+
   // RUN SELECTION
   initial begin
     clear_image();
@@ -1758,6 +1897,8 @@ module ddt_tb;
     if (test_name == "workload" || test_name == "track" || test_name == "strong" || test_name == "idle" ||
         test_name == "reseed") begin
       run_case();
+    end else if (test_name == "scan_config") begin
+      scan_config_run();
     end else begin
       adc_phase = 20.332;
       time_sum_window();
