@@ -45,6 +45,10 @@ FILL_SPACE = 0.45
 # covered, so those layers are filled inside the core only, to keep the
 # corner windows under the 75% coverage limit.
 CORE_ONLY = ('Metal3', 'Metal4', 'Metal5')
+# Metal2 is also filled inside the pad cells, corners and I/O fillers, which
+# use little of it: without them the die's Metal2 stayed at 32.6% against
+# the kit's 35% minimum (M2.j). Bond pads and memories keep it out.
+OVER_PADS = ('Metal2',)
 
 # KEEP-OUTS (um)
 METAL_SPACE = 0.43                       # MFil.c 0.42, with a grid step to spare
@@ -134,6 +138,7 @@ def main():
     # the standard cells take metal fill between their own shapes.
     cells = db.Region()
     pads = db.Region()
+    blocks = db.Region()
     for instance in top.each_inst():
         name = instance.cell.name
         if name.upper().startswith('VIA') or name.startswith('sealring') or name.endswith('FILL_CELL'):
@@ -141,12 +146,15 @@ def main():
         cells.insert(instance.bbox())
         if name.startswith(('sg13g2_IOPad', 'sg13g2_Filler', 'sg13g2_Corner', 'bondpad', 'RM_IHPSG13')):
             pads.insert(instance.bbox())
+        if name.startswith(('bondpad', 'RM_IHPSG13')):
+            blocks.insert(instance.bbox())
     if cells.is_empty():
         fail('no placed cells in the top cell')
     cells.merge()
     pads.merge()
     device_frame = frame - cells.sized(um(CELL_SPACE))
     metal_frame = frame - pads.sized(um(PAD_SPACE))
+    pad_frame = frame - blocks.merged().sized(um(PAD_SPACE))
     print(f'frame {frame.area() * dbu * dbu / 1e6:.3f} mm2, free of cells {device_frame.area() * dbu * dbu / 1e6:.3f} mm2',
           flush=True)
 
@@ -186,7 +194,7 @@ def main():
     for name, number in METALS.items():
         metal = [(number, DRAWING), (number, PIN), (number, FILLER)]
         blocked = [(number, NOFILL), (number, SLIT), NOMETFILLER]
-        area = metal_frame & core if name in CORE_ONLY else metal_frame
+        area = metal_frame & core if name in CORE_ONLY else pad_frame if name in OVER_PADS else metal_frame
         # Each fill step keeps its space only to the fill of the same
         # polygon, so the tile pieces stop short of the tile edges, and the
         # inner and outer parts of each other, by half the filler space.
