@@ -179,3 +179,9 @@ reason = "the packet-out pads drive the board's 10 pF, which the specification s
 top = "ddt_tb"
 files = ["tb/ddt_tb.sv"]
 plusargs = ["+test=loop_length"]
+
+# DECKS
+# The kit's extra rules are left out at the top, as a release leaves them
+# out for a design of over 10,000 cells; the partitions' own runs take them.
+[decks]
+extra_rules = false
