@@ -86,7 +86,8 @@
       "+test=reset_beat",
       "+test=adc_clocks",
       "+test=config",
-      "+test=scan_config +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=scan_config +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=loop_length"
     ]
   },
   "spec": "doc/spec.rst",

@@ -172,14 +172,6 @@ name = ["g_pad_pkt_out_data*.u_pad.u_cell/pad", "u_pad_pkt_out_frame.u_cell/pad"
         "g_pad_scan_out*.u_pad.u_cell/pad"]
 reason = "the packet-out pads drive the board's 10 pF, which the specification sets, and the scan-out pads the same board load towards the tester; both are above the pad cell's Liberty capacitance limit and inside its delay tables, which reach 30 pF"
 
-# EXTRA BENCH
-# A run of the chip bench that the ten runs leave out for time: nine code periods a lag interval.
-
-[[extra_bench]]
-top = "ddt_tb"
-files = ["tb/ddt_tb.sv"]
-plusargs = ["+test=loop_length"]
-
 # DECKS
 # The kit's extra rules are left out at the top, as a release leaves them
 # out for a design of over 10,000 cells; the partitions' own runs take them.
