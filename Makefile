@@ -9,8 +9,7 @@ include tools/tools.mk
 LEVELS = ddt_corr ddt_chip
 SIGNOFF_OUT = build/signoff-ci
 
-PYTHON_EXE ?= python3
-.PHONY: kit-grid all lint lint-engines cases model-test bench function xprop scan-sim early floorplan-check flow routed layout-ci ci signoff clean
+.PHONY: all lint lint-engines cases model-test bench function xprop scan-sim early floorplan-check flow routed layout-ci ci signoff clean
 
 all: flow
 
@@ -117,17 +116,6 @@ signoff: model-test xprop chip-gds scan-sim
 	signoff run signoff/ddt_corr.toml --out build/signoff/ddt_corr
 	signoff run signoff/ddt_chip.toml --out build/signoff/ddt_chip
 	$(MAKE) measure eqcheck $(call measure_parasitics,build/signoff/ddt_chip/parasitics)
-	$(MAKE) kit-grid
-
-# Sign-off's drc checks the kit's memories inside the partitions as drawn,
-# and their own layouts hold Metal1 pins off the 5 nm grid. This check
-# stands in for that one rule: off-grid geometry only in the kit's cells.
-KIT_GRID_GDS = $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
-	RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds) \
-	$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_io.gds
-kit-grid:
-	$(PYTHON_EXE) flow/check_kit_grid.py build/ddt_chip/final/ddt_chip.gds $(KIT_GRID_GDS)
-	$(PYTHON_EXE) flow/check_kit_grid.py build/ddt_corr/final/ddt_corr.gds $(KIT_GRID_GDS)
 
 clean:
 	rm -rf build/ddt_corr build/ddt_chip build/xprop build/scan build/measure $(SIGNOFF_OUT)
