@@ -20,7 +20,7 @@ Table of runs
 One row for every run of a level's flow that was judged, newest last.
 Slack figures are at the slow corner (1.08 V, 125 C) with 5% derates; WNS
 and TNS are setup, in ns. Area is standard-cell area after the stage,
-macros excluded, except in rows 9 to 14, which give sign-off's cell area
+macros excluded, except in rows 9 to 16, which give sign-off's cell area
 with the memories. A dash is a figure that the stage does not give.
 
 .. list-table::
@@ -206,3 +206,27 @@ with the memories. A dash is a figure that the stage does not give.
      - 0 (router and drc)
      - 1.110
      - second-pass
+   * - 15
+     - ddt_corr
+     - 6137efd (rebuilt at 1ac77cb)
+     - whole sign-off, SIGNOFF PASS
+     - 53,661
+     - +0.340
+     - 0
+     - +0.055 fast
+     - 0
+     - 0 (router and drc)
+     - 1.110
+     - third-pass
+   * - 16
+     - ddt_chip
+     - 6137efd (rebuilt at d19b645)
+     - whole sign-off, SIGNOFF PASS
+     - 16,177
+     - +0.061
+     - 0
+     - +0.045 fast func, +0.109 fast shift
+     - 0
+     - 0 (router); drc: 2048 markers of one rule in the kit's memory layout (tool item)
+     - 0.319
+     - third-pass

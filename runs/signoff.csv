@@ -9,7 +9,7 @@ ddt_chip,exceptions,11
 ddt_chip,hold_slack_ns,0.044646
 ddt_chip,max_delays_ns,57.82
 ddt_chip,period_ns,7.82
-ddt_chip,power_mw,31.7193
+ddt_chip,power_mw,248.504
 ddt_chip,setup_slack_ns,0.060593
 ddt_chip,synth_cells,11857
 ddt_chip,timed_endpoints,22645
