@@ -15,7 +15,9 @@ extraction from its whole run below) give these figures:
 - core-domain skew: 0.300 ns slow, 0.156 ns fast;
 - trunk spread at the partition-entry gates: 0 ps;
 - flat timing: passes at both corners;
-- static drop: 1.551% VDD and 1.933% VSS in all.
+- static drop: 1.551% VDD and 1.933% VSS in all;
+- grid current density: at worst 14.9% of the technology LEF's DC limit
+  (TopMetal2, VDD, at the top).
 
 The router's standalone check (drt::check_drc) finds no violation on this
 build's final database. The ten faults that it listed on run 13 were not
