@@ -143,14 +143,21 @@ The mutants check noted that the bench's own runs alone caught 25 of 30,
 since one catch came from the extra bench run loop_length, and a release
 counts only the bench's own runs. That run takes 2.6 s, and the other
 eleven take 29.2 s together, so it now stands among the bench's own runs
-(d19b645). The second whole run, with the files of d19b645
-(build/signoff/ddt_chip2), had passed every check but drc, which was still
-running, when this record was first written::
+(d19b645). The second whole run with ``--record``, on the files of
+d19b645 (build/signoff/ddt_chip2)::
 
     PASS  bench        18 of 18 items passed, 131 s
     PASS  gatesim      24 of 24 items passed, 307 s
     PASS  lvs          26 of 26 items passed, 2057 s
     PASS  mutants      2 of 2 items passed, 2234 s
+    PASS  drc          3 of 3 items passed, 5500 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS ddt_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The mutants now meet both bars by the bench's own runs. Both runs still
+noted the 'tool:' row, which they had read at their start. It was removed
+while they ran, since nothing failed under it. The recorded figures in
+runs/signoff.csv are the same in both runs.
 
 =============================  ==================  ==================
 Figure of the top              Run 13              This pass

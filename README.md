@@ -17,7 +17,7 @@ PASS, 28 and 30 checks). The top's run takes each partition as a black box
 that the partition's own run has cleared. One own floorplan target stays
 open: the top region is 48.4% used against 62%. The figures below come
 from this pass's rebuild and the whole runs on the files of commits 1ac77cb
-(partition) and a202930 (top) (runs/third-pass.rst), on the RTL of commit
+(partition) and d19b645 (top) (runs/third-pass.rst), on the RTL of commit
 6137efd, at which the RTL is frozen, unless a row says otherwise.
 
 ## Targets and results
@@ -40,7 +40,7 @@ from this pass's rebuild and the whole runs on the files of commits 1ac77cb
 | Static IR drop (1% partition, 2% top, 3% in all) | 3% | sign-off ir passes at both levels; own grid run at an activity of 0.1, pads' own current left out: top 1.312% VDD / 1.734% VSS, partition 0.239% / 0.200%, 1.551% / 1.933% in all | runs/third-pass.rst |
 | Current density | DC limits of the technology | 14.9% of the limit at worst (TopMetal2, VDD, top) | flow/measure, runs/third-pass.rst |
 | Line and branch coverage | 90% | chip 99.1% / 97.7%; partition 99.1% / 97.9% | `make ci` on a clean clone of a202930 |
-| Mutants (all / control) | 26 of 30 / 14 of 20 | chip 26 / 17, by the bench's own runs alone (second whole run, files of d19b645); partition 26 / 15, by the design's own bench alone | runs/third-pass.rst |
+| Mutants (all / control) | 26 of 30 / 14 of 20 | chip 26 / 17, by the bench's own runs alone; partition 26 / 15, by the design's own bench alone | runs/third-pass.rst |
 | Bench run time, all runs | under 40 s | 39.0 s for the 12 runs in the second whole run of the top, with CI running beside it | runs/third-pass.rst |
 | Routing | 0 violations | 0 at both levels; partition drc (with the extra rules) and lvs pass; top lvs and drc (main and density rules) pass | runs/third-pass.rst |
 
