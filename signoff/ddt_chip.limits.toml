@@ -112,3 +112,12 @@ load_ff = 10000
 [[goal]]
 figure = "bench_reports_per_ms"    # measurement reports per millisecond, 32 slots busy
 min = 32
+
+# OUTLINE
+# Four partitions at their own outline, the top's cells (0.319 mm2) and
+# memories (0.270 mm2) at the specification's 62% utilization of the top
+# region, plain channels of at most 40 um, and the pad ring with its seal ring.
+
+[[goal]]
+figure = "die_area_um2"
+max = 15100000

@@ -22,3 +22,12 @@ name = "clk_core"
 modes = ["func"]
 period_ns = 7.82
 uncertainty_ns = [0.05, 0.25]
+
+# OUTLINE
+# The partition's cells (1.110 mm2) and memories (0.272 mm2) at the frozen
+# RTL's first routed sign-off, at the specification's 64% utilization of the
+# core, with the core's margins to the die.
+
+[[goal]]
+figure = "die_area_um2"
+max = 2200000
