@@ -75,9 +75,12 @@ early: flow
 	signoff run signoff/ddt_corr.toml --early build/ddt_corr/ddt_corr_placed.def --out $(SIGNOFF_OUT)/ddt_corr-early
 	signoff run signoff/ddt_chip.toml --early build/ddt_chip/ddt_chip_placed.def --out $(SIGNOFF_OUT)/ddt_chip-early
 
+# Utilization is judged whole on the routed DEF; at placement only its maximum.
 floorplan-check: flow
-	$(PYTHON) flow/check_floorplan.py flow/ddt_corr/targets.json build/ddt_corr/ddt_corr_placed.def
-	$(PYTHON) flow/check_floorplan.py flow/ddt_chip/targets.json build/ddt_chip/ddt_chip_placed.def
+	$(PYTHON) flow/check_floorplan.py --stage placed flow/ddt_corr/targets.json build/ddt_corr/ddt_corr_placed.def
+	$(PYTHON) flow/check_floorplan.py --stage routed flow/ddt_corr/targets.json build/ddt_corr/ddt_corr_routed.def
+	$(PYTHON) flow/check_floorplan.py --stage placed flow/ddt_chip/targets.json build/ddt_chip/ddt_chip_placed.def
+	$(PYTHON) flow/check_floorplan.py --stage routed flow/ddt_chip/targets.json build/ddt_chip/ddt_chip_routed.def
 
 # Checks of the routed layouts: unconstrained endpoints, constraints that
 # match nothing, illegal macros, unconnected supplies, unrouted nets, router

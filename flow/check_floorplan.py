@@ -213,11 +213,11 @@ def placed_box(component, cell):
     return (component['x'], component['y'], component['x'] + width, component['y'] + height)
 
 
-# The cross-shaped top region between four partitions in the core's
-# quadrants: a band across the core between the partition rows and a stem
-# from edge to edge between the columns. The rest of the core outside the
-# partitions is plain channel.
-def top_region(components, cells, master, core):
+# The top region between four partitions in the core's quadrants: the band
+# across the core between the partition rows. The centre channel between
+# the partition columns and the rest of the core outside the partitions are
+# plain channels, each at most max_channel_um wide.
+def top_region(components, cells, master, core, max_channel):
     boxes = [placed_box(component, cells[master]) for component in components.values()
              if component['master'] == master]
     if len(boxes) != 4:
@@ -226,14 +226,21 @@ def top_region(components, cells, master, core):
     east = sorted(boxes, key=lambda box: box[0])[2:]
     south = sorted(boxes, key=lambda box: box[1])[:2]
     north = sorted(boxes, key=lambda box: box[1])[2:]
-    stem = min(box[0] for box in east) - max(box[2] for box in west)
+    channels = {
+        'centre': min(box[0] for box in east) - max(box[2] for box in west),
+        'west': min(box[0] for box in west) - core[0],
+        'east': core[2] - max(box[2] for box in east),
+        'south': min(box[1] for box in south) - core[1],
+        'north': core[3] - max(box[3] for box in north),
+    }
     band = min(box[1] for box in north) - max(box[3] for box in south)
-    if stem <= 0 or band <= 0:
-        raise CheckError(f'the partitions leave no cross between them (stem {stem:.2f} um, band {band:.2f} um)')
+    if band <= 0 or min(channels.values()) < 0:
+        raise CheckError(f'the partitions leave no band between them (band {band:.2f} um) or overlap the core edge')
     width, height = core[2] - core[0], core[3] - core[1]
-    region = band * width + stem * (height - band)
+    region = band * width
     partitions = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
-    return region, partitions, width * height - partitions - region
+    wide = {name: size for name, size in channels.items() if size > max_channel + 0.001}
+    return region, partitions, width * height - partitions - region, channels, wide
 
 
 def overlap(first, second):
@@ -272,7 +279,7 @@ def listed_misses(root, level):
     return names
 
 
-def check(def_path, targets, root):
+def check(def_path, targets, root, stage='routed'):
     level = os.path.basename(os.path.dirname(targets['settings']))
     report = Report(listed_misses(root, level))
     environment = {key: value for key, value in os.environ.items()}
@@ -338,21 +345,31 @@ def check(def_path, targets, root):
             cell_area += area
             cell_count += 1
     low, high = targets['utilization']['min_pct'], targets['utilization']['max_pct']
+    # The clock tree, hold repair and antenna cells add 3 to 5% of the area
+    # after placement, so a placed DEF is held to the maximum alone and the
+    # whole range binds on the routed one.
+    judged_low = low if stage == 'routed' else 0.0
+    target_text = f'target {low} to {high}%' + ('' if stage == 'routed' else ', at placement at most the maximum')
     partition_master = targets['utilization'].get('partition_master')
     if partition_master:
-        region, partition_area, channel_area = top_region(components, cells, partition_master, core)
+        max_channel = targets['utilization']['max_channel_um']
+        region, partition_area, channel_area, channels, wide = top_region(components, cells, partition_master, core,
+                                                                         max_channel)
+        report.result(not wide, 'channels',
+                      ', '.join(f'{name} {size:.2f} um' for name, size in channels.items())
+                      + f', at most {max_channel} um')
         macro_area -= partition_area
         utilization = 100.0 * (cell_area + macro_area) / region
-        report.result(low <= utilization <= high, 'utilization',
+        report.result(judged_low <= utilization <= high, 'utilization',
                       f'{utilization:.1f}% of the top region (cells {cell_count}, {cell_area:.0f} um2, '
-                      f'macros {macro_area:.0f} um2, region {region:.0f} um2 of a core of {core_area:.0f} um2, '
+                      f'macros {macro_area:.0f} um2, band {region:.0f} um2 of a core of {core_area:.0f} um2, '
                       f'less partitions {partition_area:.0f} um2 and plain channels {channel_area:.0f} um2), '
-                      f'target {low} to {high}%')
+                      + target_text)
     else:
         utilization = 100.0 * (cell_area + macro_area) / core_area
-        report.result(low <= utilization <= high, 'utilization',
+        report.result(judged_low <= utilization <= high, 'utilization',
                       f'{utilization:.1f}% (cells {cell_count}, {cell_area:.0f} um2, macros {macro_area:.0f} um2, '
-                      f'core {core_area:.0f} um2), target {low} to {high}%')
+                      f'core {core_area:.0f} um2), ' + target_text)
 
     # Macros
     macros = {name: component for name, component in components.items()
@@ -707,6 +724,8 @@ def main():
     parser.add_argument('files', nargs='+', metavar='[TARGETS] DEF',
                         help='the placed DEF, after the targets file when --targets is not given')
     parser.add_argument('--targets')
+    parser.add_argument('--stage', choices=('placed', 'routed'), default='routed',
+                        help='placed holds utilization to the maximum alone')
     parser.add_argument('--root', default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     arguments = parser.parse_args()
     if arguments.targets is None and len(arguments.files) == 2:
@@ -718,7 +737,7 @@ def main():
     try:
         with open(arguments.targets) as stream:
             targets = json.load(stream)
-        report = check(arguments.def_file, targets, arguments.root)
+        report = check(arguments.def_file, targets, arguments.root, arguments.stage)
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         print(f'FAIL check: {type(error).__name__}: {error}')
         return 2

@@ -1,6 +1,6 @@
 # REGIONAL CLOCK GATES
-# The trunk ends at the hub, at the crossing of the band and the stem, and
-# all seven regional gates stand around it.
+# The trunk ends at the hub, at the centre of the band, and all seven
+# regional gates stand around it.
 # Each gate-enable register, with the inverter of a register that resets to
 # 1, is moved beside its gate, so that only wire lies between them; its
 # other loads go behind a buffer there (the procs of the engine enables).
@@ -30,14 +30,15 @@ if { [dict size $gates] != 7 } {
   utl::error FLW 961 "expected seven regional clock gates, found [dict keys $gates]"
 }
 
-# Places in microns. A partition's clock pin lies over a band macro, so its
-# gate stands at the nearest corner of the crossing, where the stem meets
-# the partition's edge; the four are alike by symmetry.
+# Places in microns. Each partition-entry gate stands at the band's edge in
+# front of its partition's clock pin. The four pins are mirror images about
+# the hub, so the four trunk wires to the gates are alike.
 set gate_places {}
+set gate_width [region_microns [[[ord::get_db] findMaster sg13g2_slgcp_1] getWidth]]
 for { set p 0 } { $p < 4 } { incr p } {
   set partition [$block findInst "u_corr$p"]
   lassign [[$partition findITerm clk] getAvgXY] found x y
-  set x [expr { [region_microns $x] < $hub_x ? $stem_x0 + 8.0 : $stem_x1 - 20.0 }]
+  set x [expr { [region_microns $x] - 0.5 * $gate_width }]
   set y [expr { [region_microns $y] > $hub_y ? $band_y1 - 12.0 : $band_y0 + 8.0 }]
   dict set gate_places "u_corr$p" [list $x $y]
 }

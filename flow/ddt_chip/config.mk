@@ -44,10 +44,10 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # FLOORPLAN
 # The outline is derived in the chip floorplan note: a 320 um pad ring, a
-# 40 um gap for the core ring, and a core of four partitions around the
-# cross-shaped top region. The core's corner lies on the site grid.
-export DIE_AREA = 0 0 4100 3838
-export CORE_AREA = 360 362.88 3739.20 3477.60
+# 40 um gap for the core ring, and a core of four partitions on either side
+# of the band. The core's corner lies on the site grid.
+export DIE_AREA = 0 0 3934 3834
+export CORE_AREA = 360 362.88 3573.60 3473.82
 export FOOTPRINT_TCL = $(CHIP_FLOW_DIR)/pad.tcl
 export MAKE_TRACKS = $(CHIP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(CHIP_FLOW_DIR)/fastroute.tcl

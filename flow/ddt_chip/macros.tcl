@@ -33,7 +33,7 @@ foreach name {u_corr0 u_corr1 u_corr2 u_corr3} {
 # BAND SRAMS
 # Against the band's north edge with their pins down, towards the band's
 # logic. West to east: direct capture, translated capture west of the
-# stem, and the measurement FIFO east of it.
+# centre, and the measurement FIFO east of it.
 set gap 10.08
 set capture_d [find_macro RM_IHPSG13_2P_512x16_c2_bm_bist "*u_cap_d*"]
 set capture_t [find_macro RM_IHPSG13_2P_512x16_c2_bm_bist "*u_cap_t*"]
@@ -44,7 +44,7 @@ set capture_height [region_microns [[$capture_d getMaster] getHeight]]
 set fifo_height [region_microns [[$fifo getMaster] getHeight]]
 
 # The partitions' pins on their band edges lie within the last 320 um
-# before the stem. A macro in front of them leaves their wires only the
+# before the centre channel. A macro in front of them leaves their wires only the
 # gap above or below it, which overflowed in global routing, so the
 # translated capture buffer and the FIFO stand clear of those pins.
 set pin_reach 0.0
@@ -63,6 +63,14 @@ set fifo_width [region_microns [[$fifo getMaster] getWidth]]
 place_fixed $capture_d [expr { $core_x0 + $::region_channel_west }] [expr { $band_y1 - $gap - $capture_height }] R0
 place_fixed $capture_t [expr { $stem_x0 - $pin_reach - $clearance - $capture_width }] [expr { $band_y1 - $gap - $capture_height }] R0
 place_fixed $fifo [expr { $stem_x1 + $pin_reach + $clearance }] [expr { $band_y1 - $gap - $fifo_height }] R0
+
+# CENTRE CHANNEL
+# Between the partitions the stem is a plain channel for the north and south
+# pads' wires, so no cell is placed there outside the band.
+odb::dbBlockage_create [ord::get_db_block] [region_dbu $stem_x0] [region_dbu $core_y0] \
+  [region_dbu $stem_x1] [region_dbu $band_y0]
+odb::dbBlockage_create [ord::get_db_block] [region_dbu $stem_x0] [region_dbu $band_y1] \
+  [region_dbu $stem_x1] [region_dbu $core_y1]
 
 # KEEP-OUTS
 # No cell within 4 um of a macro, so that its pins and edges stay free for

@@ -2,11 +2,11 @@
 # Most north and south pads stand over the partitions, so the placer can
 # leave a pad's register far inside the band. After global placement each
 # register that takes a data pad's input, or drives an output pad through
-# buffers or inverters, is moved to the core edge, at the point of the top
-# region nearest to its pad. Its wire to the pad then runs along the edge
-# channel, and its reset and data come up the stem or along the band, where
-# repeaters can stand, rather than across a partition. Clock, reset, scan
-# and test pads drive no data pin and are left alone.
+# buffers or inverters, is moved to the point of the band nearest to its
+# pad's wire: a west or east pad's register to the core edge at the band,
+# a north or south pad's to the band's edge at the mouth of the centre
+# channel, which carries its wire between the partitions. Clock, reset,
+# scan and test pads drive no data pin and are left alone.
 source $::env(CHIP_FLOW_DIR)/regions.tcl
 
 set block [ord::get_db_block]
@@ -97,8 +97,8 @@ foreach pad [$block getInsts] {
     east [expr { [$die xMax] - $x }] west [expr { $x - [$die xMin] }]]
   set edge [lindex [lsort -stride 2 -index 1 -integer $to_edge] 0]
   switch $edge {
-    north { set y [expr { [$core yMax] - $inset }] }
-    south { set y [expr { [$core yMin] + $inset }] }
+    north { set y [expr { [region_dbu $band_y1] - $inset }] }
+    south { set y [expr { [region_dbu $band_y0] + $inset }] }
     east { set x [expr { [$core xMax] - $inset }] }
     west { set x [expr { [$core xMin] + $inset }] }
   }
@@ -113,4 +113,4 @@ foreach pad [$block getInsts] {
     incr moved
   }
 }
-utl::info FLW 941 "$moved pad registers and repeaters moved to the core edge in front of their pads"
+utl::info FLW 941 "$moved pad registers and repeaters moved to the band in front of their pads' wires"

@@ -1,6 +1,6 @@
 # PLACEMENT TIMING REPAIR
 # The flow repairs no setup before the clock tree, so the long paths to the
-# pad registers at the stem's ends and the capture read logic are repaired
+# pad registers at the channel's mouths and the capture read logic are repaired
 # here, with ideal clocks, and placed again. Hold waits for the tree.
 estimate_parasitics -placement
 repair_timing -setup -verbose

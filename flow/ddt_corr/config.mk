@@ -30,8 +30,8 @@ export SKIP_REPORT_METRICS = 1
 # FLOORPLAN
 # Die and core are on the site grid (0.48 x 3.78 um); the derivation of the
 # outline is in the partition budgets note.
-export DIE_AREA = 0 0 1604.64 1425.06
-export CORE_AREA = 4.80 3.78 1599.84 1421.28
+export DIE_AREA = 0 0 1576.80 1394.82
+export CORE_AREA = 4.80 3.78 1572.00 1391.04
 export DONT_USE_CELLS = sg13g2_IOPad*
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/ddt_corr/scan_swap.tcl
 export SCAN_EXCLUDE = reset_q*
