@@ -1,9 +1,14 @@
 include = "signoff/ddt_chip.limits.toml"
 design = "designs/ddt_chip.json"
 
+# stage = "preeco" names the routed top before the timing ECO, whose
+# extraction the ECO reads.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/ddt_chip/ddt_chip_synth.v"
-def = "build/ddt_chip/final/ddt_chip.def"
+def = "build/ddt_chip/$stage/ddt_chip.def"
 gds = "build/ddt_chip/final/ddt_chip.gds"
 
 # PLATFORM
