@@ -78,7 +78,7 @@ CHIP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHIP_CONFIG) \
 	PARTITION_GDS=$(CHIP_PARTITION_GDS) \
 	-o $(CHIP_RESULTS)/1_2_yosys.v -o $(CHIP_RESULTS)/1_2_yosys.sdc
 
-CHIP_HOOKS = $(filter-out %/eco_hold.tcl %/write_def.tcl,$(wildcard $(PROJECT_ROOT)/flow/ddt_chip/*.tcl))
+CHIP_HOOKS = $(filter-out %/eco_probe.tcl %/eco_apply.tcl %/write_def.tcl,$(wildcard $(PROJECT_ROOT)/flow/ddt_chip/*.tcl))
 
 # The flow is redone when the content of its inputs changes, not their dates:
 # the stamp holds their checksums and is rewritten only when these differ.
@@ -141,14 +141,17 @@ chip-route: chip-cts
 	$(CHIP_FLOW) route
 	STAGE_DB=$(CHIP_RESULTS)/5_route.odb STAGE_DEF=$(CHIP_BUILD)/ddt_chip_routed.def $(CHIP_WRITE_DEF)
 
-# The final stage extracts, reports and writes the netlist and DEF that
-# sign-off reads (build/ddt_chip/final).
+# The final stage extracts, reports and writes the netlist and DEF of the
+# routed top before the timing ECO (build/ddt_chip/preeco); the ECO below
+# writes the netlist, DEF and database that sign-off reads (build/ddt_chip/final).
+CHIP_PRE_ECO = $(CHIP_BUILD)/preeco
 chip-final: chip-route
 	$(CHIP_FLOW) final
-	mkdir -p $(CHIP_BUILD)/final
-	cp $(CHIP_RESULTS)/6_final.def $(CHIP_BUILD)/final/ddt_chip.def
-	cp $(CHIP_RESULTS)/6_final.v $(CHIP_BUILD)/final/ddt_chip.v
-	cp $(CHIP_RESULTS)/6_final.odb $(CHIP_BUILD)/final/ddt_chip.odb
+	mkdir -p $(CHIP_PRE_ECO)
+	cp $(CHIP_RESULTS)/6_final.def $(CHIP_PRE_ECO)/ddt_chip.def
+	cp $(CHIP_RESULTS)/6_final.v $(CHIP_PRE_ECO)/ddt_chip.v
+	cp $(CHIP_RESULTS)/6_final.odb $(CHIP_PRE_ECO)/ddt_chip.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) chip-eco
 
 # The flow's GDS holds the cells, the pads, the memories and the partitions;
 # the seal ring and the fill are added to its top cell afterwards. The
@@ -176,40 +179,64 @@ chip-gds: chip-final
 		|| { tail -20 $(CHIP_BUILD)/final/fill.log; exit 1; }
 	mv $(CHIP_BUILD)/final/ddt_chip.tmp.gds $(CHIP_BUILD)/final/ddt_chip.gds
 
-# Hold ECO on the routed top (flow/ddt_chip/eco_hold.tcl): delay cells
-# before the listed pins, legalised alone, the touched nets routed again and
-# the rows refilled. Parasitics come from a sign-off run of the routed top
-# (by default the routed checks of make routed),
-# named by CHIP_ECO_PARASITICS; the router's DRC report must be empty. The
-# partition's views are read as they stand, since their own rule would
-# rebuild them.
+# TIMING ECO ON THE ROUTED TOP
+# Sign-off extracts the layout before the ECO (its slack check alone, with
+# stage=preeco). Each mode and corner is then timed in a laypnr session of
+# its own (flow/ddt_chip/eco_probe.tcl); flow/ddt_chip/eco_plan.py makes
+# delay cells smaller on paths short of CHIP_ECO_TARGET of setup slack where
+# every mode and corner keeps the target of hold slack through them, and
+# puts delay cells before pins short of hold; flow/ddt_chip/eco_apply.tcl
+# changes the layout and routes the touched nets again. The result is timed
+# again on the same extraction and must have no path short of the target,
+# and the router's DRC report must be empty.
 CHIP_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 	$(foreach name,$(CHIP_SRAMS),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib) $(CHIP_PARTITION_VIEWS)/ddt_corr_typ.lib
 CHIP_ECO = $(CHIP_BUILD)/eco
-CHIP_ECO_PARASITICS ?= $(BUILD)/signoff-ci/ddt_chip-routed/parasitics
-CHIP_ECO_SPEF_slow = $(CHIP_ECO_PARASITICS)/slow_1p08V_125C.spef
-CHIP_ECO_SPEF_typ = $(CHIP_ECO_PARASITICS)/typ_1p20V_25C.spef
-CHIP_ECO_SPEF_fast = $(CHIP_ECO_PARASITICS)/fast_1p32V_m40C.spef
+CHIP_ECO_TARGET ?= 0.05
+CHIP_ECO_SIGNOFF = $(CHIP_ECO)/signoff
+CHIP_SPEF_slow = slow_1p08V_125C
+CHIP_SPEF_typ = typ_1p20V_25C
+CHIP_SPEF_fast = fast_1p32V_m40C
 CHIP_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' $(CHIP_CONFIG))
 CHIP_MIN_ROUTING_LAYER = $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' $(CHIP_CONFIG))
 CHIP_MAX_ROUTING_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(CHIP_CONFIG))
 
-$(CHIP_ECO)/ddt_chip.odb: $(CHIP_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/ddt_chip/eco_hold.tcl \
-		$(PROJECT_ROOT)/flow/ddt_chip/fastroute.tcl $(CHIP_SDC) \
-		$(CHIP_ECO_SPEF_slow) $(CHIP_ECO_SPEF_typ) $(CHIP_ECO_SPEF_fast)
-	mkdir -p $(CHIP_ECO)
-	ECO_LIBS_slow="$(CHIP_LIBS_slow)" ECO_LIBS_typ="$(CHIP_LIBS_typ)" ECO_LIBS_fast="$(CHIP_LIBS_fast)" \
-		ECO_SPEF_slow=$(CHIP_ECO_SPEF_slow) ECO_SPEF_typ=$(CHIP_ECO_SPEF_typ) ECO_SPEF_fast=$(CHIP_ECO_SPEF_fast) \
-		ECO_DB_IN=$< ECO_SDC=$(CHIP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-		FASTROUTE_TCL=$(PROJECT_ROOT)/flow/ddt_chip/fastroute.tcl MIN_ROUTING_LAYER=$(CHIP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(CHIP_MAX_ROUTING_LAYER) \
-		FILL_CELLS="$(CHIP_FILL_CELLS)" ECO_DRC_REPORT=$(CHIP_ECO)/eco_drc.rpt \
-		ECO_DB_OUT=$(CHIP_ECO)/ddt_chip.odb.tmp ECO_DEF_OUT=$(CHIP_ECO)/ddt_chip.def ECO_VERILOG_OUT=$(CHIP_ECO)/ddt_chip.v \
-		$(LAYPNR) -threads $(THREADS) -exit -no_init $(PROJECT_ROOT)/flow/ddt_chip/eco_hold.tcl > $(CHIP_ECO)/eco.log 2>&1 \
-		|| { tail -20 $(CHIP_ECO)/eco.log; exit 1; }
-	test -f $(CHIP_ECO)/eco_drc.rpt && test ! -s $(CHIP_ECO)/eco_drc.rpt \
-		|| { echo "router DRC violations after the ECO: $(CHIP_ECO)/eco_drc.rpt"; exit 1; }
-	grep -E '^before|^new cells' $(CHIP_ECO)/eco.log
-	mv $(CHIP_ECO)/ddt_chip.odb.tmp $@
+# $(1) mode, $(2) corner, $(3) database, $(4) folder of the results
+define CHIP_ECO_PROBE
+	ECO_CORNER=$(2) ECO_MODE=$(1) ECO_LIBS="$(CHIP_LIBS_$(2))" ECO_DB_IN=$(3) \
+		ECO_SDC=$(PROJECT_ROOT)/constraints/ddt_chip_$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+		ECO_SPEF=$(CHIP_ECO_SIGNOFF)/parasitics/$(CHIP_SPEF_$(2)).spef ECO_TARGET=$(CHIP_ECO_TARGET) \
+		ECO_OUT=$(4)/$(1)_$(2).tsv $(LAYPNR) -threads $(THREADS) -exit -no_init \
+		$(PROJECT_ROOT)/flow/ddt_chip/eco_probe.tcl > $(4)/$(1)_$(2).log 2>&1 || { tail -20 $(4)/$(1)_$(2).log; exit 1; }
+
+endef
+CHIP_ECO_SESSIONS = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)_$(corner)))
 
 .PHONY: chip-eco
-chip-eco: $(CHIP_ECO)/ddt_chip.odb
+chip-eco:
+	rm -rf $(CHIP_ECO)
+	mkdir -p $(CHIP_ECO)/before $(CHIP_ECO)/after
+	signoff run $(PROJECT_ROOT)/signoff/ddt_chip.toml -D stage=preeco --only slack --out $(CHIP_ECO_SIGNOFF) \
+		> $(CHIP_ECO)/signoff.log 2>&1 || true
+	test -s $(CHIP_ECO_SIGNOFF)/parasitics/$(CHIP_SPEF_slow).spef && test -s $(CHIP_ECO_SIGNOFF)/parasitics/$(CHIP_SPEF_typ).spef \
+		&& test -s $(CHIP_ECO_SIGNOFF)/parasitics/$(CHIP_SPEF_fast).spef \
+		|| { tail -20 $(CHIP_ECO)/signoff.log; echo "no extraction of the routed top"; exit 1; }
+	grep -E '^(PASS|FAIL) +slack|^ +fail' $(CHIP_ECO)/signoff.log || true
+	$(foreach mode,func shift,$(foreach corner,slow typ fast,$(call CHIP_ECO_PROBE,$(mode),$(corner),$(CHIP_PRE_ECO)/ddt_chip.odb,$(CHIP_ECO)/before)))
+	python3 $(PROJECT_ROOT)/flow/ddt_chip/eco_plan.py --target $(CHIP_ECO_TARGET) --out $(CHIP_ECO)/plan.tsv \
+		$(foreach session,$(CHIP_ECO_SESSIONS),$(CHIP_ECO)/before/$(session).tsv)
+	ECO_LIBS="$(CHIP_LIBS_slow)" ECO_DB_IN=$(CHIP_PRE_ECO)/ddt_chip.odb ECO_PLAN=$(CHIP_ECO)/plan.tsv \
+		PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=$(PROJECT_ROOT)/flow/ddt_chip/fastroute.tcl \
+		MIN_ROUTING_LAYER=$(CHIP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(CHIP_MAX_ROUTING_LAYER) \
+		FILL_CELLS="$(CHIP_FILL_CELLS)" ECO_DRC_REPORT=$(CHIP_ECO)/eco_drc.rpt \
+		ECO_DB_OUT=$(CHIP_ECO)/ddt_chip.odb ECO_DEF_OUT=$(CHIP_ECO)/ddt_chip.def ECO_VERILOG_OUT=$(CHIP_ECO)/ddt_chip.v \
+		$(LAYPNR) -threads $(THREADS) -exit -no_init $(PROJECT_ROOT)/flow/ddt_chip/eco_apply.tcl > $(CHIP_ECO)/apply.log 2>&1 \
+		|| { tail -20 $(CHIP_ECO)/apply.log; exit 1; }
+	test -f $(CHIP_ECO)/eco_drc.rpt && test ! -s $(CHIP_ECO)/eco_drc.rpt \
+		|| { echo "router DRC violations after the ECO: $(CHIP_ECO)/eco_drc.rpt"; exit 1; }
+	grep -E '^(swap|insert) ' $(CHIP_ECO)/apply.log || true
+	$(foreach mode,func shift,$(foreach corner,slow typ fast,$(call CHIP_ECO_PROBE,$(mode),$(corner),$(CHIP_ECO)/ddt_chip.odb,$(CHIP_ECO)/after)))
+	python3 $(PROJECT_ROOT)/flow/ddt_chip/eco_plan.py --verify --target $(CHIP_ECO_TARGET) --out $(CHIP_ECO)/after/plan.tsv \
+		$(foreach session,$(CHIP_ECO_SESSIONS),$(CHIP_ECO)/after/$(session).tsv)
+	mkdir -p $(CHIP_BUILD)/final
+	cp $(CHIP_ECO)/ddt_chip.def $(CHIP_ECO)/ddt_chip.v $(CHIP_ECO)/ddt_chip.odb $(CHIP_BUILD)/final/

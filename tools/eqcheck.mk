@@ -12,7 +12,7 @@ EQ_CHIP = $(EQ_BUILD)/ddt_chip
 
 # The netlists under test: a .v as written, or an .odb that is written out first.
 EQ_CORR_NETLIST ?= $(CORR_RESULTS)/6_final.v
-EQ_CHIP_NETLIST ?= $(CHIP_RESULTS)/6_final.v
+EQ_CHIP_NETLIST ?= $(CHIP_BUILD)/final/ddt_chip.v
 
 EQ_CORR_LIBS = $(SLOW_CELLS) $(foreach name,$(CORR_SRAMS),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
 EQ_CHIP_LIBS = $(SLOW_CELLS) $(foreach name,$(CHIP_SRAMS),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)

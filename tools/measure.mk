@@ -10,7 +10,7 @@ MEASURE_LAYOUT = $(LAYPNR) -threads $(MEASURE_THREADS) -exit -no_init
 
 MEASURE_CORR_DB ?= $(CORR_RESULTS)/6_final.odb
 MEASURE_CORR_SPEF ?= $(CORR_RESULTS)/6_final.spef
-MEASURE_CHIP_DB ?= $(CHIP_RESULTS)/6_final.odb
+MEASURE_CHIP_DB ?= $(CHIP_BUILD)/final/ddt_chip.odb
 MEASURE_CHIP_SPEF ?= $(CHIP_RESULTS)/6_final.spef
 # Each corner may have its own extraction, as sign-off makes them.
 MEASURE_CORR_SPEF_slow ?= $(MEASURE_CORR_SPEF)
