@@ -75,8 +75,8 @@ wire from the corner to the gate and the gate's setup (0.22 ns for
 Outputs and scan
 ~~~~~~~~~~~~~~~~
 
-Result beats leave from output registers to ``ddt_meas`` at the east end
-of the band. As for the inputs, the top takes 4.70 ns for the wire and its
+Result beats leave from output registers to ``ddt_meas`` east of the
+band's centre. As for the inputs, the top takes 4.70 ns for the wire and its
 own register, and the partition keeps 2.87 ns from the mean arrival for
 clock-to-output and the wire to the corner. The least output delay of 0
 leaves the hold check to the top's own register.
@@ -110,22 +110,30 @@ core at 64% utilization                                    2,260,314
 =========================================================  ================
 
 The reset register stays off the chains, so one flop fewer is swapped than
-synthesis keeps. We keep the aspect ratio of the first estimate (1.16 by
-1.03 mm) and round to the site grid (0.48 by 3.78 um): the core is 3323
-sites by 375 rows, 1595.04 by 1417.50 um (2,260,969 um2, just above the
-2,260,314 needed), with a margin of 4.80 um at the sides and 3.78 um at top
-and bottom, so the die is 1604.64 by 1425.06 um. The north edge then holds
-engine 0's store (702.83 um) and the partition store (416.64 um) with
-476 um between them. Utilization counts standard cells with tree and repair
-buffers (fill, tap and decap left out) plus macros, over the core.
+synthesis keeps. The first outline kept the aspect ratio of the first
+estimate and came to a core of 1595.04 x 1417.50 um. Its sign-off gave
+1,109,936 um2 of standard cells after routing (sign-off's cell area, tree,
+repair and hold cells included, fill, tap and decap left out) beside the
+272,253 um2 of the three memories, 61.1% of that core.
 
-The placed layout of that netlist measures 59.2% by this definition, and
-60.7% after the clock tree, so the tree and the repairs so far added about
-10% to the area of the scan netlist. The remaining margin is left for the
-repairs after routing. The first RTL gave 85,379 cells and a core of
-3.49 mm2. The outline is still about twice the first estimate of a
-1.2 mm2 core, because the synthesized partition has 1.9 times the cells of
-that estimate (42,655 against 23,000).
+The outline is now set from those routed figures. At the specification's
+64%, 1,382,189 um2 needs a core of 2,159,670 um2. We keep the core's
+margins (4.80 um at the sides, 3.78 um at top and bottom) and the height of
+367 rows, and take 3265 sites of width: the core is 1567.20 x 1387.26 um
+(2,174,114 um2) and the die 1576.80 x 1394.82 um (2,199,352 um2, within the
+2.2 mm2 that the four partitions may take at the top). The north edge
+then holds engine 0's store (702.83 um) and the partition store (416.64 um)
+with 438 um between them. Utilization counts standard cells with tree and
+repair buffers (fill, tap and decap left out) plus macros, over the core.
+
+On this outline the placed layout measures 62.0% and the routed one 63.6%
+(floorplan check on build/ddt_corr, files of the outline commit), within
+the 61 to 64% that the floorplan check holds after routing. A first try at
+1573.92 um of width came to 64.0% after routing, just over the target,
+because its clock tree took 4,458 buffers against 2,314 here. The first RTL
+gave 85,379 cells and a core of 3.49 mm2. The outline is still about twice
+the first estimate of a 1.2 mm2 core, because the synthesized partition has
+1.9 times the cells of that estimate (42,655 against 23,000).
 
 Macros, keep-outs and pins
 --------------------------
@@ -138,9 +146,10 @@ Macros, keep-outs and pins
 - Cells keep 12 um clear of a macro's pin edge, for the Metal2 pins, and
   4 um elsewhere. Rows stop 4 um from every macro, where the memory grid's
   halo begins.
-- Inputs take the south edge within 320 um of the southeast corner, and
-  outputs the east edge within 320 um of it, both starting 8 um from the
-  corner.
+- Every pin takes the south edge within 320 um of the southeast corner,
+  starting 8 um from the corner. The east edge faces the top's 10.08 um
+  centre channel, which has no room for the 70 outputs, so it holds no
+  pins.
 - The supply grid has Metal1 rails and 4 um TopMetal1 straps at a 60 um
   pitch, joined by via stacks. The TopMetal1 straps are the block's supply
   pins. Over each memory, 2.6 um Metal5 straps at a 16 um pitch cross its

@@ -352,13 +352,14 @@ boundary. No chain ends on a synchronizer's first stage.
 Floorplan
 ---------
 
-The partitions sit in the four quadrants around a cross-shaped top region:
-a horizontal band through the middle and a vertical stem to the north and
-south edges. One partition layout is placed as R0 (northwest), MY
-(northeast), MX (southwest) and R180 (southeast), so that its ports, at one
-corner, all face the centre. The band holds, west to east, the direct
-capture and its SRAM, the translated capture SRAM, the sequencer and gates
-at the centre, and the measurement assembler and its FIFO. Inside a
+The partitions sit in the four quadrants, on either side of the top
+region, a horizontal band through the middle of the core. A plain channel
+between the partition columns carries the north and south pads' wires to
+the band. One partition layout is placed as R0 (northwest), MY
+(northeast), MX (southwest) and R180 (southeast), so that its ports, all on
+one edge at one corner, face the centre of the band. The band holds, west
+to east, the direct capture and its SRAM, the translated capture SRAM, the
+sequencer, gates and pad registers of the north and south pads at the centre, and the measurement assembler and its FIFO. Inside a
 partition (R0, ports at the southeast corner) engine 0's SRAM lies along
 the north edge as R0 and engine 1's along the south edge as MX, pins
 inward, each lag bank in front of its SRAM, the noncoherent SRAM beside
