@@ -30,6 +30,7 @@ include $(PROJECT_ROOT)/tools/corr.mk
 include $(PROJECT_ROOT)/tools/chip.mk
 include $(PROJECT_ROOT)/tools/measure.mk
 include $(PROJECT_ROOT)/tools/eqcheck.mk
+include $(PROJECT_ROOT)/tools/handoff.mk
 
 # FOUR-STATE SIMULATION
 # The RTL from X with the kit's cell and memory models, timing checks off.

@@ -1,0 +1,110 @@
+# HAND-OFF VIEWS
+# Both levels' views are taken from the databases that sign-off read and
+# go to HANDOFF, one folder a level, with MANIFEST.json beside them. Nothing
+# is built here, so a missing input fails. Logs and the sources lists that
+# the manifest reads go to HANDOFF/work.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_THREADS ?= 2
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_CHIP_PARASITICS ?= $(HANDOFF_SIGNOFF)/ddt_chip/parasitics
+HANDOFF_CORR_DB ?= $(CORR_RESULTS)/6_final.odb
+HANDOFF_CHIP_DB ?= $(CHIP_BUILD)/final/ddt_chip.odb
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_SCRIPTS = $(PROJECT_ROOT)/flow/handoff
+HANDOFF_LAYOUT = $(LAYPNR) -threads $(HANDOFF_THREADS) -exit -no_init
+PYTHON ?= python3
+ifeq ($(strip $(HANDOFF)),)
+$(error HANDOFF names no folder)
+endif
+
+# RECORDS
+# Each view goes into its level's sources list with its kind (copy or
+# written), its stage and the files it came from, relative to the checkout.
+handoff_relative = $(patsubst $(PROJECT_ROOT)/%,%,$(1))
+handoff_record = printf '%s\t%s\t%s\t%s\n' '$(1)/$(2)' '$(3)' '$(4)' '$(call handoff_relative,$(5))' \
+	>> $(HANDOFF_WORK)/$(1).sources
+
+# A new run of a level clears its folder and the manifest first, so that no
+# view or manifest of an earlier run is left behind.
+handoff_start = rm -rf $(HANDOFF)/$(1) $(HANDOFF)/MANIFEST.json $(HANDOFF_WORK)/$(1).sources && mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)
+
+# $(1) level, $(2) file name, $(3) stage, $(4) source
+define handoff_copy
+	cp $(4) $(HANDOFF)/$(1)/$(2)
+	$(call handoff_record,$(1),$(2),copy,$(3),$(4))
+
+endef
+
+# NETLISTS FROM THE FINAL DATABASE
+# The session also writes the database as DEF, which must equal the DEF that
+# sign-off read, $(3); the router's stamp line is left out of the comparison.
+define handoff_netlists
+	HANDOFF_DB=$(2) HANDOFF_DEF=$(HANDOFF_WORK)/$(1).def \
+		HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_PG_NETLIST=$(HANDOFF)/$(1)/$(1)_pg.v \
+		$(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS)/netlist.tcl > $(HANDOFF_WORK)/$(1)_netlist.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/$(1)_netlist.log; exit 1; }
+	diff -q -I '^# generated-by:' $(HANDOFF_WORK)/$(1).def $(3) \
+		|| { echo "$(2) is not the layout of $(3)"; exit 1; }
+	rm $(HANDOFF_WORK)/$(1).def
+	$(call handoff_record,$(1),$(1).v,written,final database without supplies,$(2) $(3))
+	$(call handoff_record,$(1),$(1)_pg.v,written,final database with supplies,$(2) $(3))
+endef
+
+# The mode SDC files are the ones that the layout and sign-off read. The
+# functional one must still equal the copy that the flow took.
+# $(1) level, $(2) the flow's copy
+define handoff_constraints
+	cmp -s $(PROJECT_ROOT)/constraints/$(1)_func.sdc $(2) \
+		|| { echo "constraints/$(1)_func.sdc changed after the layout read it"; exit 1; }
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_copy,$(1),$(1)_$(mode).sdc,constraints,$(PROJECT_ROOT)/constraints/$(1)_$(mode).sdc))
+endef
+
+.PHONY: handoff handoff-corr handoff-chip
+
+# PARTITION
+# Abstract and timing models are the partition's views, which the top was
+# built and signed off with; SPEF comes from its final stage.
+handoff-corr:
+	$(call handoff_start,ddt_corr)
+	$(call handoff_netlists,ddt_corr,$(HANDOFF_CORR_DB),$(CORR_FINAL)/ddt_corr.def)
+	$(call handoff_copy,ddt_corr,ddt_corr.gds,final stage,$(CORR_FINAL)/ddt_corr.gds)
+	$(call handoff_copy,ddt_corr,ddt_corr.lef,partition views,$(CORR_VIEWS)/ddt_corr.lef)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,ddt_corr,ddt_corr_$(corner).lib,partition views,$(CORR_VIEWS)/ddt_corr_$(corner).lib))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,ddt_corr,ddt_corr_$(corner).spef,final stage extraction,$(CORR_FINAL)/ddt_corr_$(corner).spef))
+	$(call handoff_constraints,ddt_corr,$(CORR_RESULTS)/1_2_yosys.sdc)
+
+# CHIP
+# Each corner's timing model is written in a session of its own that loads
+# only that corner's Liberty, with the sign-off run's extraction of that
+# corner and the functional constraints without driving cells.
+define handoff_chip_model
+	HANDOFF_LIBS="$(CHIP_LIBS_$(1))" HANDOFF_DB=$(HANDOFF_CHIP_DB) HANDOFF_SDC=$(HANDOFF_WORK)/ddt_chip_model.sdc \
+		HANDOFF_SPEF=$(HANDOFF_CHIP_PARASITICS)/$(CELL_CORNER_$(1)).spef \
+		HANDOFF_LIBRARY=ddt_chip_$(1) HANDOFF_CELL=ddt_chip HANDOFF_LIB_FILE=$(HANDOFF)/ddt_chip/ddt_chip_$(1).lib \
+		$(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS)/timing_model.tcl > $(HANDOFF_WORK)/ddt_chip_$(1).log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/ddt_chip_$(1).log; exit 1; }
+	grep '^worst slack' $(HANDOFF_WORK)/ddt_chip_$(1).log | sed 's/^/ddt_chip $(1): /'
+	$(call handoff_record,ddt_chip,ddt_chip_$(1).lib,written,timing model of the final database,$(HANDOFF_CHIP_DB) $(CHIP_BUILD)/final/ddt_chip.def $(HANDOFF_CHIP_PARASITICS)/$(CELL_CORNER_$(1)).spef $(CHIP_SDC) $(CHIP_PARTITION_VIEWS)/ddt_corr_$(1).lib)
+
+endef
+
+handoff-chip:
+	$(call handoff_start,ddt_chip)
+	$(call handoff_netlists,ddt_chip,$(HANDOFF_CHIP_DB),$(CHIP_BUILD)/final/ddt_chip.def)
+	$(call handoff_copy,ddt_chip,ddt_chip.gds,final GDS with seal ring and fill,$(CHIP_BUILD)/final/ddt_chip.gds)
+	HANDOFF_DB=$(HANDOFF_CHIP_DB) HANDOFF_LEF_FILE=$(HANDOFF)/ddt_chip/ddt_chip.lef \
+		$(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS)/abstract.tcl > $(HANDOFF_WORK)/ddt_chip_lef.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/ddt_chip_lef.log; exit 1; }
+	$(call handoff_record,ddt_chip,ddt_chip.lef,written,abstract of the final database,$(HANDOFF_CHIP_DB) $(CHIP_BUILD)/final/ddt_chip.def)
+	grep -v '^ *set_driving_cell' $(CHIP_SDC) > $(HANDOFF_WORK)/ddt_chip_model.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_chip_model,$(corner)))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,ddt_chip,ddt_chip_$(corner).spef,sign-off extraction,$(HANDOFF_CHIP_PARASITICS)/$(CELL_CORNER_$(corner)).spef))
+	$(call handoff_constraints,ddt_chip,$(CHIP_RESULTS)/1_2_yosys.sdc)
+
+# MANIFEST
+handoff: handoff-corr handoff-chip
+	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_manifest.py --root $(PROJECT_ROOT) --out $(HANDOFF) \
+		--level ddt_corr $(call handoff_relative,$(HANDOFF_SIGNOFF)/ddt_corr/report.json) \
+		--level ddt_chip $(call handoff_relative,$(HANDOFF_SIGNOFF)/ddt_chip/report.json)
