@@ -115,7 +115,7 @@ signoff: model-test xprop chip-gds scan-sim
 	signoff lock
 	signoff run signoff/ddt_corr.toml --out build/signoff/ddt_corr
 	signoff run signoff/ddt_chip.toml --out build/signoff/ddt_chip
-	$(MAKE) measure eqcheck $(call measure_parasitics,build/signoff/ddt_chip/parasitics)
+	$(MAKE) measure eqcheck handoff $(call measure_parasitics,build/signoff/ddt_chip/parasitics)
 
 clean:
 	rm -rf build/ddt_corr build/ddt_chip build/xprop build/scan build/measure $(SIGNOFF_OUT)
