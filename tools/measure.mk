@@ -130,3 +130,46 @@ measure-ir: measure-corr-ir
 		$(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/power_grid.tcl > $(MEASURE_BUILD)/grid_chip.log 2>&1 \
 		|| { tail -5 $(MEASURE_BUILD)/grid_chip.log; exit 1; }
 	$(MEASURE_CHECK_GRID) --report $(MEASURE_BUILD)/ir_chip.rpt $(MEASURE_BUILD)/grid_chip $(MEASURE_BUILD)/grid_corr
+
+# CLOCK TABLES
+# doc/clock_tables.rst from the final layouts: trunk arrival at every clock
+# gate and the slack of every gate enable, at the slow and the fast corner,
+# each in a session of its own. The top's extraction is that of the sign-off
+# run named by CLOCK_TABLES_SIGNOFF, which must have read the top's DEF as it
+# stands, and the partition's is that of its final stage. CLOCK_TABLES_RUN
+# names the runs in the file's source note.
+#   make clock-tables CLOCK_TABLES_SIGNOFF=build/signoff/ddt_chip CLOCK_TABLES_RUN='run 16'
+CLOCK_TABLES_DOC ?= $(PROJECT_ROOT)/doc/clock_tables.rst
+CLOCK_TABLES_SIGNOFF ?= $(BUILD)/signoff/ddt_chip
+CLOCK_TABLES_CORR_SIGNOFF ?= $(BUILD)/signoff/ddt_corr
+CLOCK_TABLES_CHIP_DEF ?= $(CHIP_BUILD)/final/ddt_chip.def
+CLOCK_TABLES_CORR_DEF ?= $(CORR_BUILD)/final/ddt_corr.def
+CLOCK_TABLES_ENABLE_REGISTERS ?= u_seq.gate_en_* u_seq.eng_en*
+CLOCK_TABLES_RUN ?=
+CLOCK_TABLES_TIMING = $(foreach corner,slow fast,$(MEASURE_BUILD)/clock_tables_$(corner).tsv)
+
+clock-tables: MEASURE_CHIP_SPEF_slow = $(CLOCK_TABLES_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+clock-tables: MEASURE_CHIP_SPEF_fast = $(CLOCK_TABLES_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+clock-tables: MEASURE_CORR_SPEF_slow = $(CORR_FINAL)/ddt_corr_slow.spef
+clock-tables: MEASURE_CORR_SPEF_fast = $(CORR_FINAL)/ddt_corr_fast.spef
+
+.PHONY: clock-tables
+clock-tables: measure-netlists
+	rm -f $(CLOCK_TABLES_TIMING)
+	@$(call measure_corners,clock_tables,clock_tables.tcl,measure_flat,measure_chip_libs,MEASURE_SDC=$(CHIP_SDC) \
+		$(MEASURE_CHIP_GATES) $(MEASURE_TARGETS) CLOCK_TABLES_ENABLE_REGISTERS='$(CLOCK_TABLES_ENABLE_REGISTERS)')
+	@! grep -m 3 -E '^\[WARNING [A-Z]+-[0-9]+\] [^ ]+\.spef:' $(foreach corner,slow fast,$(MEASURE_BUILD)/clock_tables_$(corner).log) \
+		|| { echo "clock tables: the extraction names pins or nodes that the layout lacks"; exit 1; }
+	CLOCK_TABLES_LEVEL=top MEASURE_DB=$(MEASURE_CHIP_DB) MEASURE_PART_PATHS="$(MEASURE_PARTITIONS)" \
+		CLOCK_TABLES_TIMING="$(CLOCK_TABLES_TIMING)" CLOCK_TABLES_DATA=$(MEASURE_BUILD)/clock_places_top.tsv \
+		$(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/clock_places.tcl > $(MEASURE_BUILD)/clock_places_top.log 2>&1 \
+		|| { tail -5 $(MEASURE_BUILD)/clock_places_top.log; exit 1; }
+	CLOCK_TABLES_LEVEL=partition MEASURE_DB=$(MEASURE_CORR_DB) MEASURE_PART_PATHS="$(MEASURE_PARTITIONS)" \
+		CLOCK_TABLES_TIMING="$(CLOCK_TABLES_TIMING)" CLOCK_TABLES_DATA=$(MEASURE_BUILD)/clock_places_partition.tsv \
+		$(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/clock_places.tcl > $(MEASURE_BUILD)/clock_places_partition.log 2>&1 \
+		|| { tail -5 $(MEASURE_BUILD)/clock_places_partition.log; exit 1; }
+	env $(MEASURE_TARGETS) python3 $(MEASURE_SCRIPTS)/clock_tables.py $(foreach corner,slow fast,--timing $(corner)=$(MEASURE_BUILD)/clock_tables_$(corner).tsv) \
+		--top-places $(MEASURE_BUILD)/clock_places_top.tsv --partition-places $(MEASURE_BUILD)/clock_places_partition.tsv \
+		--signoff $(CLOCK_TABLES_SIGNOFF) --layout-def $(CLOCK_TABLES_CHIP_DEF) \
+		--partition-signoff $(CLOCK_TABLES_CORR_SIGNOFF) --partition-def $(CLOCK_TABLES_CORR_DEF) \
+		--run "$(CLOCK_TABLES_RUN)" --project $(PROJECT_ROOT) --output $(CLOCK_TABLES_DOC)
