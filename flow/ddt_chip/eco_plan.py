@@ -93,9 +93,9 @@ def plan(probes, target):
         if gained < needed:
             unresolved.append(f'setup {session[0]} {session[1]} {endpoint} {slack:+.3f} ns')
 
-    # Hold misses get a delay cell before the pin: the smallest whose low
-    # delay covers the miss in every session and whose high delay the
-    # pin's setup slack still takes.
+    # Hold misses get delay cells before the pin: the fewest and then the
+    # smallest whose low delay covers the miss in every session and whose
+    # high delay the pin's setup slack still takes.
     inserts = {}
     by_pin = {}
     for probe in probes:
@@ -103,17 +103,20 @@ def plan(probes, target):
             by_pin.setdefault(pin, {})[probe['session']] = (slack, setup)
     for pin, seen in sorted(by_pin.items()):
         chosen = None
-        for master in reversed(SIZES):
-            delays = cell_delays(probes, master)
-            covered = all(delays[session][0] >= target - slack for session, (slack, _) in seen.items())
-            room = all(setup is None or setup - delays[session][1] >= target
-                       for session, (_, setup) in seen.items())
-            if covered and room:
-                chosen = master
+        for count in (1, 2, 3):
+            for master in reversed(SIZES):
+                delays = cell_delays(probes, master)
+                covered = all(count * delays[session][0] >= target - slack for session, (slack, _) in seen.items())
+                room = all(setup is None or setup - count * delays[session][1] >= target
+                           for session, (_, setup) in seen.items())
+                if covered and room:
+                    chosen = (master, count)
+                    break
+            if chosen:
                 break
         if chosen is None:
             worst = min(slack for slack, _ in seen.values())
-            unresolved.append(f'hold {pin} {worst:+.3f} ns: no delay cell covers it')
+            unresolved.append(f'hold {pin} {worst:+.3f} ns: no chain of up to three delay cells covers it')
         else:
             inserts[pin] = chosen
     return swaps, inserts, unresolved
@@ -144,9 +147,10 @@ def main():
     with open(arguments.out, 'w') as stream:
         for name, master in sorted(swaps.items()):
             stream.write(f'swap\t{name}\t{master}\n')
-        for pin, master in sorted(inserts.items()):
-            stream.write(f'insert\t{pin}\t{master}\n')
-    print(f'eco plan: {len(swaps)} delay cells made smaller, {len(inserts)} delay cells added, '
+        for pin, (master, count) in sorted(inserts.items()):
+            for _ in range(count):
+                stream.write(f'insert\t{pin}\t{master}\n')
+    print(f'eco plan: {len(swaps)} delay cells made smaller, {sum(count for _, count in inserts.values())} delay cells added, '
           f'{len(unresolved)} misses unresolved')
     return 1 if unresolved else 0
 

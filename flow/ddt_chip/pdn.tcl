@@ -13,7 +13,7 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # CORE RING AND GRID
 # The ring is fed from the core supply pads on every edge. TopMetal2 runs
-# across the partitions and feeds them; TopMetal1 serves the band and stem.
+# across the partitions and feeds them; TopMetal1 serves the band.
 # Each partition draws its current through the TopMetal2 stripes that
 # cross it. At a pitch of 100.8 um the top's worst static drop lay on those
 # stripes, between the ring and the partitions' middles, so the pitch is
@@ -26,6 +26,22 @@ add_pdn_stripe -grid {core} -layer {TopMetal1} -width {5.0} -pitch {75.6} -offse
   -extend_to_core_ring
 add_pdn_stripe -grid {core} -layer {TopMetal2} -width {10.0} -pitch {50.4} -offset {30.0} \
   -extend_to_core_ring
+
+# CENTRE CHANNEL
+# A VDD and VSS pair on TopMetal1 runs the channel from ring to ring, so
+# that the north and south core pads feed the band's middle straight down;
+# without it the band's grid was fed along the ring from the corners.
+# Each stripe keeps TopMetal1's 1.64 um spacing from the partitions.
+source $::env(CHIP_FLOW_DIR)/regions.tcl
+set geometry [region_geometry]
+lassign [dict get $geometry stem] stem_x0 stem_x1
+lassign [dict get $geometry core] core_x0
+set channel_stripe 2.4
+set channel_gap 1.8
+set channel_offset [expr { $stem_x0 - $core_x0 + 0.5 * ($stem_x1 - $stem_x0 - 2 * $channel_stripe - $channel_gap) }]
+add_pdn_stripe -grid {core} -layer {TopMetal1} -width $channel_stripe -spacing $channel_gap \
+  -pitch {20.0} -offset $channel_offset -number_of_straps 1 -extend_to_core_ring
+
 add_pdn_connect -grid {core} -layers {Metal1 TopMetal1}
 add_pdn_connect -grid {core} -layers {TopMetal1 TopMetal2}
 
