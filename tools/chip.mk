@@ -225,7 +225,7 @@ chip-eco:
 	$(foreach mode,func shift,$(foreach corner,slow typ fast,$(call CHIP_ECO_PROBE,$(mode),$(corner),$(CHIP_PRE_ECO)/ddt_chip.odb,$(CHIP_ECO)/before)))
 	python3 $(PROJECT_ROOT)/flow/ddt_chip/eco_plan.py --target $(CHIP_ECO_TARGET) --out $(CHIP_ECO)/plan.tsv \
 		$(foreach session,$(CHIP_ECO_SESSIONS),$(CHIP_ECO)/before/$(session).tsv)
-	ECO_LIBS="$(CHIP_LIBS_slow)" ECO_DB_IN=$(CHIP_PRE_ECO)/ddt_chip.odb ECO_PLAN=$(CHIP_ECO)/plan.tsv \
+	CHIP_FLOW_DIR=$(PROJECT_ROOT)/flow/ddt_chip ECO_LIBS="$(CHIP_LIBS_slow)" ECO_DB_IN=$(CHIP_PRE_ECO)/ddt_chip.odb ECO_PLAN=$(CHIP_ECO)/plan.tsv \
 		PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=$(PROJECT_ROOT)/flow/ddt_chip/fastroute.tcl \
 		MIN_ROUTING_LAYER=$(CHIP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(CHIP_MAX_ROUTING_LAYER) \
 		FILL_CELLS="$(CHIP_FILL_CELLS)" ECO_DRC_REPORT=$(CHIP_ECO)/eco_drc.rpt \
