@@ -64,8 +64,8 @@ partition has a 4 um placement keep-out.
 Macro                          x (um)                 Size (um)
 =============================  =====================  ==============
 direct capture buffer          399.84 to 802.45       402.61 x 219.77
-translated capture buffer      1233.87 to 1636.48     402.61 x 219.77
-measurement FIFO               2326.88 to 3111.36     784.48 x 118.78
+translated capture buffer      1234.09 to 1636.70     402.61 x 219.77
+measurement FIFO               2326.66 to 3111.14     784.48 x 118.78
 =============================  =====================  ==============
 
 The band's height sets the top region's utilization. The top's standard
@@ -178,7 +178,11 @@ Inside it:
 - TopMetal1 stripes, 5 um wide at a pitch of 75.6 um, cross the rails by
   via stacks wherever there are rows, and stop at the partitions, whose own
   TopMetal1 grid forms their supply pins;
-- TopMetal2 stripes, 10 um wide at a pitch of 100.8 um, run across the whole
+- a VDD and VSS pair of TopMetal1 stripes, 2.4 um wide and 1.8 um apart,
+  runs the centre channel from ring to ring, 1.74 um clear of the
+  partitions, so that the north and south core pads feed the middle of the
+  band directly;
+- TopMetal2 stripes, 10 um wide at a pitch of 50.4 um, run across the whole
   core and join the partitions' TopMetal1 pins by vias;
 - each SRAM has Metal5 straps, 2 um wide at a pitch of 20 um, across its
   upright Metal4 supply pins, joined to the TopMetal1 stripes above.

@@ -188,8 +188,8 @@ would hide hold misses at the top.
   models.
 - The abstract blocks every layer from Metal1 to TopMetal1 over the whole
   outline. The top reaches the partition only at its signal pins (Metal2
-  on the south edge, Metal3 on the east edge) and at the TopMetal1 supply
-  straps, which are the VDD and VSS pins.
+  on the south edge) and at the TopMetal1 supply straps, which are the VDD
+  and VSS pins.
 
 Until the partition routes, the views are written from the clock-tree
 database with placement estimates of the wires, so their figures are

@@ -20,8 +20,8 @@ Table of runs
 One row for every run of a level's flow that was judged, newest last.
 Slack figures are at the slow corner (1.08 V, 125 C) with 5% derates; WNS
 and TNS are setup, in ns. Area is standard-cell area after the stage,
-macros excluded, except in rows 9 to 16, which give sign-off's cell area
-with the memories. A dash is a figure that the stage does not give.
+macros excluded; rows 9 to 16 give sign-off's cell area, which also
+leaves the memories out. A dash is a figure that the stage does not give.
 
 .. list-table::
    :header-rows: 1
