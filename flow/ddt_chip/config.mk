@@ -40,7 +40,14 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(CAPTURE_STORE)_typ_1p20V_25C.lib 
 
 # CORNERS
 export CORNERS = slow fast
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is repaired in sessions of one mode and corner (mode_hold.tcl) and
+# by the timing ECO after routing. The flow's own repairs after the clock
+# tree and after global routing time both corners in one session, where
+# the generated packet-out clocks take mixed latencies: they saw -3.6 ns of
+# hold at the packet-out registers and put 3.3 ns of delay cells on scan_en,
+# which then missed setup at 223 registers. Their hold margin is set below
+# any path's slack, so they repair setup alone.
+export HOLD_SLACK_MARGIN = -100
 
 # FLOORPLAN
 # The outline is derived in the chip floorplan note: a 320 um pad ring, a

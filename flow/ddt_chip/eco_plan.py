@@ -105,7 +105,12 @@ def plan(probes, target):
         chosen = None
         for count in (1, 2, 3):
             for master in reversed(SIZES):
-                delays = cell_delays(probes, master)
+                # A master with too few cells in the layout to gauge its
+                # delay is passed over.
+                try:
+                    delays = cell_delays(probes, master)
+                except PlanError:
+                    continue
                 covered = all(count * delays[session][0] >= target - slack for session, (slack, _) in seen.items())
                 room = all(setup is None or setup - count * delays[session][1] >= target
                            for session, (_, setup) in seen.items())

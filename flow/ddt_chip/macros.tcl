@@ -60,9 +60,38 @@ foreach mterm [$master getMTerms] {
 }
 set clearance 20.16
 set fifo_width [region_microns [[$fifo getMaster] getWidth]]
-place_fixed $capture_d [expr { $core_x0 + $::region_channel_west }] [expr { $band_y1 - $gap - $capture_height }] R0
-place_fixed $capture_t [expr { $stem_x0 - $pin_reach - $clearance - $capture_width }] [expr { $band_y1 - $gap - $capture_height }] R0
-place_fixed $fifo [expr { $stem_x1 + $pin_reach + $clearance }] [expr { $band_y1 - $gap - $fifo_height }] R0
+
+# The core grid's TopMetal1 stripes (pdn.tcl) run over the SRAMs, centred
+# every 37.8 um from 20 um and 5 um wide. A stripe over an SRAM's edge met
+# the SRAM straps' vias with cut spacing and short errors, so each SRAM is
+# moved by whole sites, away from the partitions' pins, until both its
+# edges stand 4 um clear of every stripe.
+proc clear_of_stripes { x width direction } {
+  set core_x0 [lindex [dict get [region_geometry] core] 0]
+  for { set step 0 } { $step < 200 } { incr step } {
+    set clear 1
+    foreach edge [list $x [expr { $x + $width }]] {
+      set offset [expr { fmod($edge - $core_x0 - 20.0, 37.8) }]
+      if { $offset < 0 } {
+        set offset [expr { $offset + 37.8 }]
+      }
+      if { min($offset, 37.8 - $offset) < 2.5 + 4.0 } {
+        set clear 0
+      }
+    }
+    if { $clear } {
+      return $x
+    }
+    set x [expr { $x + $direction * 0.48 }]
+  }
+  utl::error FLW 902 "no place clear of the TopMetal1 stripes near $x"
+}
+set capture_d_x [clear_of_stripes [expr { $core_x0 + $::region_channel_west }] $capture_width 1]
+set capture_t_x [clear_of_stripes [expr { $stem_x0 - $pin_reach - $clearance - $capture_width }] $capture_width -1]
+set fifo_x [clear_of_stripes [expr { $stem_x1 + $pin_reach + $clearance }] $fifo_width 1]
+place_fixed $capture_d $capture_d_x [expr { $band_y1 - $gap - $capture_height }] R0
+place_fixed $capture_t $capture_t_x [expr { $band_y1 - $gap - $capture_height }] R0
+place_fixed $fifo $fifo_x [expr { $band_y1 - $gap - $fifo_height }] R0
 
 # CENTRE CHANNEL
 # Between the partitions the stem is a plain channel for the north and south

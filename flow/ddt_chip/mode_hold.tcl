@@ -1,11 +1,11 @@
 # HOLD OF ONE MODE BEHIND THE TREE
-# The flow repairs the functional mode alone. Scan shift puts every
-# register on the core clock, where the ADC-side registers sit behind the
-# test clock selects and the input pads' data pins keep their hold checks,
-# so shift hold is repaired in a session of its own with the shift
-# constraints. A second pass repairs functional hold at the fast corner
-# alone, where the packet-out clock's latency is not mixed with the slow
-# corner's.
+# The flow's own repairs time both corners at once and are held to setup
+# (config.mk). Scan shift puts every register on the core clock, where the
+# ADC-side registers sit behind the test clock selects and the input pads'
+# data pins keep their hold checks, so shift hold is repaired in a session
+# of its own with the shift constraints. Two more passes repair functional
+# hold at the fast corner and then at the slow corner, each alone, so that
+# the packet-out clocks' latencies of the two corners are not mixed.
 define_corners {*}$::env(HOLD_CORNERS)
 foreach corner $::env(HOLD_CORNERS) {
   foreach lib $::env([string toupper $corner]_LIBS) {

@@ -1,7 +1,7 @@
 # CROSS-SHAPED TOP REGION
 # The partitions sit against the core's corners, with plain channels to the
 # core edge. The band and the stem are what lies between them.
-set ::region_channel_west 39.84   ;# clock trunk from the southwest corner pad
+set ::region_channel_west 29.76   ;# clock trunk from the southwest corner pad
 set ::region_channel_east 10.08
 set ::region_channel_south 11.34
 set ::region_channel_north 11.34
