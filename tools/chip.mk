@@ -109,8 +109,10 @@ chip-place: chip-floorplan
 	$(CHIP_FLOW) place
 	STAGE_DB=$(CHIP_RESULTS)/3_place.odb STAGE_DEF=$(CHIP_BUILD)/ddt_chip_placed.def $(CHIP_WRITE_DEF)
 
-# Hold of scan shift, then functional hold at the fast corner alone, each in
-# a session of its own (flow/ddt_chip/mode_hold.tcl); the result replaces
+# Hold of scan shift, then functional hold at the fast corner and at the
+# slow corner, each in a session of its own (flow/ddt_chip/mode_hold.tcl),
+# since with both corners loaded the generated packet-out clocks take mixed
+# latencies; the result replaces
 # the flow's 4_cts.odb, so routing starts from it.
 CHIP_LIBS_slow = $(SLOW_CELLS) $(IO_SLOW_CELLS) $(foreach name,$(CHIP_SRAMS),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib) \
 	$(CHIP_PARTITION_VIEWS)/ddt_corr_slow.lib
@@ -125,6 +127,8 @@ $(CHIP_RESULTS)/4_cts_hold.log: $(CHIP_RESULTS)/4_1_cts.odb $(PROJECT_ROOT)/flow
 	HOLD_CORNERS="slow fast" HOLD_SDC=$(PROJECT_ROOT)/constraints/ddt_chip_shift.sdc HOLD_DB_IN=$< \
 		HOLD_DB_OUT=$(CHIP_RESULTS)/4_2_shift_hold.odb $(CHIP_MODE_HOLD) > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	HOLD_CORNERS=fast HOLD_SDC=$(CHIP_SDC) HOLD_DB_IN=$(CHIP_RESULTS)/4_2_shift_hold.odb \
+		HOLD_DB_OUT=$(CHIP_RESULTS)/4_3_func_fast_hold.odb $(CHIP_MODE_HOLD) >> $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	HOLD_CORNERS=slow HOLD_SDC=$(CHIP_SDC) HOLD_DB_IN=$(CHIP_RESULTS)/4_3_func_fast_hold.odb \
 		HOLD_DB_OUT=$(CHIP_RESULTS)/4_cts.odb $(CHIP_MODE_HOLD) >> $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	grep '^worst slack' $@.tmp
 	mv $@.tmp $@
@@ -153,23 +157,39 @@ chip-final: chip-route
 	cp $(CHIP_RESULTS)/6_final.odb $(CHIP_PRE_ECO)/ddt_chip.odb
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) chip-eco
 
-# The flow's GDS holds the cells, the pads, the memories and the partitions;
-# the seal ring and the fill are added to its top cell afterwards. The
-# kit's seal ring script draws its width along y, so it is given the die's
-# height as width: with the sizes as named, the ring of this 4100 x 3838 um
-# die came out 3838 um wide and crossed the east pad row. The kit's filler
-# draws TopMetal1 and TopMetal2 fill; its Activ and Metal1 to Metal5 steps
-# had not ended after 15 minutes on this die, so those layers are filled by
-# the project's own tiled step (flow/ddt_chip/fill.py).
+# The chip's GDS is streamed from the final DEF (after the timing ECO) with
+# the GDS of the cells, pads, memories and partition, and each cell name
+# keeps one definition (flow/ddt_chip/merge_gds.py): a later stream's version
+# of a name is dropped where it equals the first on every drawn layer, and
+# kept under a name of its own where it differs. flow/ddt_chip/check_cells.py
+# then checks that every name has one definition and that each dropped
+# version equals the kept one. The seal ring and the fill are added to its
+# top cell afterwards. The kit's seal ring script draws its width along y,
+# so it is given the die's height as width: with the sizes as named, the
+# ring of a 4100 x 3838 um die came out 3838 um wide and crossed the east
+# pad row. The kit's filler draws TopMetal1 and TopMetal2 fill; its Activ and
+# Metal1 to Metal5 steps had not ended after 15 minutes on this die, so those
+# layers are filled by the project's own tiled step (flow/ddt_chip/fill.py).
 CHIP_FILL_SKIP ?= -rd no_activ -rd no_metal
 CHIP_FILL_SCRIPT = $(PROJECT_ROOT)/flow/ddt_chip/fill.py
 PYTHON_EXE ?= python3
 KLAYOUT_SG13 = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 SG13_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+CHIP_KLAYOUT_TECH = $(CHIP_ORFS)/objects/ihp-sg13g2/ddt_chip/base/klayout.lyt
+CHIP_GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+CHIP_STREAMS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(CHIP_SRAMS),$(SRAM_DIR)/gds/$(name).gds) \
+	$(CHIP_PARTITION_GDS) $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
 chip-gds: chip-final
-	$(CHIP_FLOW) gds
+	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/ddt_chip/merge_gds.py --def $(CHIP_BUILD)/final/ddt_chip.def \
+		--tech $(CHIP_KLAYOUT_TECH) --top ddt_chip --allow-empty '$(CHIP_GDS_ALLOW_EMPTY)' \
+		--out $(CHIP_BUILD)/final/ddt_chip_merged.gds $(CHIP_STREAMS) > $(CHIP_BUILD)/final/merge.log 2>&1 \
+		|| { tail -20 $(CHIP_BUILD)/final/merge.log; exit 1; }
+	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/ddt_chip/check_cells.py --def $(CHIP_BUILD)/final/ddt_chip.def \
+		--tech $(CHIP_KLAYOUT_TECH) --top ddt_chip $(CHIP_BUILD)/final/ddt_chip_merged.gds $(CHIP_STREAMS) \
+		> $(CHIP_BUILD)/final/check_cells.log 2>&1 || { tail -20 $(CHIP_BUILD)/final/check_cells.log; exit 1; }
+	tail -1 $(CHIP_BUILD)/final/check_cells.log
 	$(KLAYOUT_SG13) -r $(SG13_SCRIPTS)/sealring.py -rd width=$(CHIP_DIE_HEIGHT) -rd height=$(CHIP_DIE_WIDTH) \
-		-rd input=$(CHIP_RESULTS)/6_final.gds -rd output=$(CHIP_BUILD)/final/ddt_chip_sealed.gds \
+		-rd input=$(CHIP_BUILD)/final/ddt_chip_merged.gds -rd output=$(CHIP_BUILD)/final/ddt_chip_sealed.gds \
 		> $(CHIP_BUILD)/final/sealring.log 2>&1 || { tail -20 $(CHIP_BUILD)/final/sealring.log; exit 1; }
 	$(KLAYOUT_SG13) -r $(SG13_SCRIPTS)/filler.py $(CHIP_FILL_SKIP) -rd output_file=$(CHIP_BUILD)/final/ddt_chip_topfill.gds \
 		$(CHIP_BUILD)/final/ddt_chip_sealed.gds > $(CHIP_BUILD)/final/filler.log 2>&1 \
@@ -180,63 +200,31 @@ chip-gds: chip-final
 	mv $(CHIP_BUILD)/final/ddt_chip.tmp.gds $(CHIP_BUILD)/final/ddt_chip.gds
 
 # TIMING ECO ON THE ROUTED TOP
-# Sign-off extracts the layout before the ECO (its slack check alone, with
-# stage=preeco). Each mode and corner is then timed in a laypnr session of
-# its own (flow/ddt_chip/eco_probe.tcl); flow/ddt_chip/eco_plan.py makes
-# delay cells smaller on paths short of CHIP_ECO_TARGET of setup slack where
-# every mode and corner keeps the target of hold slack through them, and
-# puts delay cells before pins short of hold; flow/ddt_chip/eco_apply.tcl
-# changes the layout and routes the touched nets again. The result is timed
-# again on the same extraction and must have no path short of the target,
-# and the router's DRC report must be empty.
+# In rounds (tools/eco_rounds.sh): sign-off extracts the layout that the
+# round starts from (its slack check alone, with stage naming the layout's
+# folder); each mode and corner is timed in a laypnr session of its own
+# (flow/ddt_chip/eco_probe.tcl); flow/ddt_chip/eco_plan.py makes delay cells
+# smaller on paths short of CHIP_ECO_TARGET of setup slack where every mode
+# and corner keeps the target of hold slack through them, and puts delay
+# cells before pins short of hold; flow/ddt_chip/eco_apply.tcl changes the
+# layout and routes the touched nets again, with an empty router DRC report.
+# The first round that finds nothing short of the target gives the final
+# netlist, DEF and database (build/ddt_chip/final).
 CHIP_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 	$(foreach name,$(CHIP_SRAMS),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib) $(CHIP_PARTITION_VIEWS)/ddt_corr_typ.lib
 CHIP_ECO = $(CHIP_BUILD)/eco
 CHIP_ECO_TARGET ?= 0.05
-CHIP_ECO_SIGNOFF = $(CHIP_ECO)/signoff
-CHIP_SPEF_slow = slow_1p08V_125C
-CHIP_SPEF_typ = typ_1p20V_25C
-CHIP_SPEF_fast = fast_1p32V_m40C
+CHIP_ECO_ROUNDS ?= 4
 CHIP_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' $(CHIP_CONFIG))
 CHIP_MIN_ROUTING_LAYER = $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' $(CHIP_CONFIG))
 CHIP_MAX_ROUTING_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(CHIP_CONFIG))
 
-# $(1) mode, $(2) corner, $(3) database, $(4) folder of the results
-define CHIP_ECO_PROBE
-	ECO_CORNER=$(2) ECO_MODE=$(1) ECO_LIBS="$(CHIP_LIBS_$(2))" ECO_DB_IN=$(3) \
-		ECO_SDC=$(PROJECT_ROOT)/constraints/ddt_chip_$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-		ECO_SPEF=$(CHIP_ECO_SIGNOFF)/parasitics/$(CHIP_SPEF_$(2)).spef ECO_TARGET=$(CHIP_ECO_TARGET) \
-		ECO_OUT=$(4)/$(1)_$(2).tsv $(LAYPNR) -threads $(THREADS) -exit -no_init \
-		$(PROJECT_ROOT)/flow/ddt_chip/eco_probe.tcl > $(4)/$(1)_$(2).log 2>&1 || { tail -20 $(4)/$(1)_$(2).log; exit 1; }
-
-endef
-CHIP_ECO_SESSIONS = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)_$(corner)))
-
 .PHONY: chip-eco
 chip-eco:
-	rm -rf $(CHIP_ECO)
-	mkdir -p $(CHIP_ECO)/before $(CHIP_ECO)/after
-	signoff run $(PROJECT_ROOT)/signoff/ddt_chip.toml -D stage=preeco --only slack --out $(CHIP_ECO_SIGNOFF) \
-		> $(CHIP_ECO)/signoff.log 2>&1 || true
-	test -s $(CHIP_ECO_SIGNOFF)/parasitics/$(CHIP_SPEF_slow).spef && test -s $(CHIP_ECO_SIGNOFF)/parasitics/$(CHIP_SPEF_typ).spef \
-		&& test -s $(CHIP_ECO_SIGNOFF)/parasitics/$(CHIP_SPEF_fast).spef \
-		|| { tail -20 $(CHIP_ECO)/signoff.log; echo "no extraction of the routed top"; exit 1; }
-	grep -E '^(PASS|FAIL) +slack|^ +fail' $(CHIP_ECO)/signoff.log || true
-	$(foreach mode,func shift,$(foreach corner,slow typ fast,$(call CHIP_ECO_PROBE,$(mode),$(corner),$(CHIP_PRE_ECO)/ddt_chip.odb,$(CHIP_ECO)/before)))
-	python3 $(PROJECT_ROOT)/flow/ddt_chip/eco_plan.py --target $(CHIP_ECO_TARGET) --out $(CHIP_ECO)/plan.tsv \
-		$(foreach session,$(CHIP_ECO_SESSIONS),$(CHIP_ECO)/before/$(session).tsv)
-	CHIP_FLOW_DIR=$(PROJECT_ROOT)/flow/ddt_chip ECO_LIBS="$(CHIP_LIBS_slow)" ECO_DB_IN=$(CHIP_PRE_ECO)/ddt_chip.odb ECO_PLAN=$(CHIP_ECO)/plan.tsv \
-		PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=$(PROJECT_ROOT)/flow/ddt_chip/fastroute.tcl \
-		MIN_ROUTING_LAYER=$(CHIP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(CHIP_MAX_ROUTING_LAYER) \
-		FILL_CELLS="$(CHIP_FILL_CELLS)" ECO_DRC_REPORT=$(CHIP_ECO)/eco_drc.rpt \
-		ECO_DB_OUT=$(CHIP_ECO)/ddt_chip.odb ECO_DEF_OUT=$(CHIP_ECO)/ddt_chip.def ECO_VERILOG_OUT=$(CHIP_ECO)/ddt_chip.v \
-		$(LAYPNR) -threads $(THREADS) -exit -no_init $(PROJECT_ROOT)/flow/ddt_chip/eco_apply.tcl > $(CHIP_ECO)/apply.log 2>&1 \
-		|| { tail -20 $(CHIP_ECO)/apply.log; exit 1; }
-	test -f $(CHIP_ECO)/eco_drc.rpt && test ! -s $(CHIP_ECO)/eco_drc.rpt \
-		|| { echo "router DRC violations after the ECO: $(CHIP_ECO)/eco_drc.rpt"; exit 1; }
-	grep -E '^(swap|insert) ' $(CHIP_ECO)/apply.log || true
-	$(foreach mode,func shift,$(foreach corner,slow typ fast,$(call CHIP_ECO_PROBE,$(mode),$(corner),$(CHIP_ECO)/ddt_chip.odb,$(CHIP_ECO)/after)))
-	python3 $(PROJECT_ROOT)/flow/ddt_chip/eco_plan.py --verify --target $(CHIP_ECO_TARGET) --out $(CHIP_ECO)/after/plan.tsv \
-		$(foreach session,$(CHIP_ECO_SESSIONS),$(CHIP_ECO)/after/$(session).tsv)
-	mkdir -p $(CHIP_BUILD)/final
-	cp $(CHIP_ECO)/ddt_chip.def $(CHIP_ECO)/ddt_chip.v $(CHIP_ECO)/ddt_chip.odb $(CHIP_BUILD)/final/
+	ECO_FOLDER=$(CHIP_ECO) ECO_ROUNDS=$(CHIP_ECO_ROUNDS) ECO_TARGET=$(CHIP_ECO_TARGET) ECO_MODES="func shift" \
+		ECO_CORNERS="slow typ fast" ECO_SPEF_slow=slow_1p08V_125C ECO_SPEF_typ=typ_1p20V_25C ECO_SPEF_fast=fast_1p32V_m40C \
+		ECO_LIBS_slow="$(CHIP_LIBS_slow)" ECO_LIBS_typ="$(CHIP_LIBS_typ)" ECO_LIBS_fast="$(CHIP_LIBS_fast)" \
+		PROJECT_ROOT=$(PROJECT_ROOT) LAYPNR=$(LAYPNR) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		CHIP_FLOW_DIR=$(PROJECT_ROOT)/flow/ddt_chip FASTROUTE_TCL=$(PROJECT_ROOT)/flow/ddt_chip/fastroute.tcl \
+		MIN_ROUTING_LAYER=$(CHIP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(CHIP_MAX_ROUTING_LAYER) FILL_CELLS="$(CHIP_FILL_CELLS)" \
+		bash $(PROJECT_ROOT)/tools/eco_rounds.sh
