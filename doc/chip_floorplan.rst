@@ -5,7 +5,7 @@ The chip top ``ddt_chip`` is a pad ring around a core of four copies of the
 hardened partition ``ddt_corr`` and a top region between them. The
 partitions fill the four quadrants, and the top region is a horizontal band
 through the middle of the core, from the west edge to the east edge.
-Between the two partition columns a plain channel of 10.08 um carries the
+Between the two partition columns a plain channel of 20.16 um carries the
 wires of the north and south pads to the band. The layout scripts are in
 ``flow/ddt_chip``. They take the partition's size from its abstract and find
 the pads, macros and partitions by query, so only the die and core areas in
@@ -34,9 +34,9 @@ plain channels to the core edge and between the columns:
 =======  =========  ============================================
 Channel  Width      Use
 =======  =========  ============================================
-west     39.84 um   clock trunk from the southwest corner pad
-centre   10.08 um   north and south pad wires to the band
-east     10.08 um   clearance to the core ring
+west     29.76 um   clock trunk from the southwest corner pad
+centre   20.16 um   north and south pad wires to the band
+east     10.08 um   east pad wires and their repeaters
 south    11.34 um   clearance to the core ring (3 rows)
 north    11.34 um   clearance to the core ring (3 rows)
 =======  =========  ============================================
@@ -111,7 +111,7 @@ Die and core
 
 The core is the sum of the partitions, the band and the channels:
 
-- width: 39.84 + 2 x 1576.80 + 10.08 + 10.08 = 3213.60 um (6695 sites)
+- width: 29.76 + 2 x 1576.80 + 20.16 + 10.08 = 3213.60 um (6695 sites)
 - height: 11.34 + 2 x 1394.82 + 298.62 + 11.34 = 3110.94 um (823 rows)
 
 The pad ring is 320 um deep: the seal ring offset and the bond pads take
@@ -179,7 +179,7 @@ Inside it:
   via stacks wherever there are rows, and stop at the partitions, whose own
   TopMetal1 grid forms their supply pins;
 - a VDD and VSS pair of TopMetal1 stripes, 2.4 um wide and 1.8 um apart,
-  runs the centre channel from ring to ring, 1.74 um clear of the
+  runs the centre channel from ring to ring, 6.78 um clear of the
   partitions, so that the north and south core pads feed the middle of the
   band directly;
 - TopMetal2 stripes, 10 um wide at a pitch of 50.4 um, run across the whole

@@ -147,7 +147,7 @@ Macros, keep-outs and pins
   4 um elsewhere. Rows stop 4 um from every macro, where the memory grid's
   halo begins.
 - Every pin takes the south edge within 320 um of the southeast corner,
-  starting 8 um from the corner. The east edge faces the top's 10.08 um
+  starting 8 um from the corner. The east edge faces the top's 20.16 um
   centre channel, which has no room for the 70 outputs, so it holds no
   pins.
 - The supply grid has Metal1 rails and 4 um TopMetal1 straps at a 60 um
