@@ -176,18 +176,19 @@ PYTHON_EXE ?= python3
 KLAYOUT_SG13 = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 SG13_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 CHIP_KLAYOUT_TECH = $(CHIP_ORFS)/objects/ihp-sg13g2/ddt_chip/base/klayout.lyt
-CHIP_GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 CHIP_STREAMS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(CHIP_SRAMS),$(SRAM_DIR)/gds/$(name).gds) \
 	$(CHIP_PARTITION_GDS) $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
+# The flow's KLayout technology names its LEF files relative to the folder
+# of the flow's own DEF, so the final DEF is read with a copy that names them
+# whole.
+CHIP_GDS_TOP = --def $(CHIP_BUILD)/final/ddt_chip.def --tech $(CHIP_BUILD)/final/klayout.lyt --top ddt_chip
 chip-gds: chip-final
-	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/ddt_chip/merge_gds.py --def $(CHIP_BUILD)/final/ddt_chip.def \
-		--tech $(CHIP_KLAYOUT_TECH) --top ddt_chip --allow-empty '$(CHIP_GDS_ALLOW_EMPTY)' \
-		--out $(CHIP_BUILD)/final/ddt_chip_merged.gds $(CHIP_STREAMS) > $(CHIP_BUILD)/final/merge.log 2>&1 \
-		|| { tail -20 $(CHIP_BUILD)/final/merge.log; exit 1; }
-	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/ddt_chip/check_cells.py --def $(CHIP_BUILD)/final/ddt_chip.def \
-		--tech $(CHIP_KLAYOUT_TECH) --top ddt_chip $(CHIP_BUILD)/final/ddt_chip_merged.gds $(CHIP_STREAMS) \
-		> $(CHIP_BUILD)/final/check_cells.log 2>&1 || { tail -20 $(CHIP_BUILD)/final/check_cells.log; exit 1; }
-	tail -1 $(CHIP_BUILD)/final/check_cells.log
+	python3 -c 'import os, re, sys; text = open(sys.argv[1]).read(); \
+		whole = lambda match: "<lef-files>" + os.path.normpath(os.path.join(sys.argv[2], match.group(1))) + "</lef-files>"; \
+		open(sys.argv[3], "w").write(re.sub("<lef-files>([^<]*)</lef-files>", whole, text))' \
+		$(CHIP_KLAYOUT_TECH) $(CHIP_RESULTS) $(CHIP_BUILD)/final/klayout.lyt
+	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/ddt_chip/merge_gds.py $(CHIP_GDS_TOP) --out $(CHIP_BUILD)/final/ddt_chip_merged.gds \
+		$(CHIP_STREAMS) > $(CHIP_BUILD)/final/merge.log 2>&1 || { tail -20 $(CHIP_BUILD)/final/merge.log; exit 1; }
 	$(KLAYOUT_SG13) -r $(SG13_SCRIPTS)/sealring.py -rd width=$(CHIP_DIE_HEIGHT) -rd height=$(CHIP_DIE_WIDTH) \
 		-rd input=$(CHIP_BUILD)/final/ddt_chip_merged.gds -rd output=$(CHIP_BUILD)/final/ddt_chip_sealed.gds \
 		> $(CHIP_BUILD)/final/sealring.log 2>&1 || { tail -20 $(CHIP_BUILD)/final/sealring.log; exit 1; }
@@ -197,7 +198,15 @@ chip-gds: chip-final
 	$(PYTHON_EXE) $(CHIP_FILL_SCRIPT) --threads $(THREADS) $(CHIP_BUILD)/final/ddt_chip_topfill.gds \
 		$(CHIP_BUILD)/final/ddt_chip.tmp.gds > $(CHIP_BUILD)/final/fill.log 2>&1 \
 		|| { tail -20 $(CHIP_BUILD)/final/fill.log; exit 1; }
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) chip-gds-check CHIP_CHECK_GDS=$(CHIP_BUILD)/final/ddt_chip.tmp.gds
 	mv $(CHIP_BUILD)/final/ddt_chip.tmp.gds $(CHIP_BUILD)/final/ddt_chip.gds
+
+CHIP_CHECK_GDS ?= $(CHIP_BUILD)/final/ddt_chip.gds
+.PHONY: chip-gds-check
+chip-gds-check:
+	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/ddt_chip/check_cells.py $(CHIP_GDS_TOP) $(CHIP_CHECK_GDS) $(CHIP_STREAMS) \
+		> $(CHIP_BUILD)/final/check_cells.log 2>&1 || { tail -20 $(CHIP_BUILD)/final/check_cells.log; exit 1; }
+	tail -1 $(CHIP_BUILD)/final/check_cells.log
 
 # TIMING ECO ON THE ROUTED TOP
 # In rounds (tools/eco_rounds.sh): sign-off extracts the layout that the
