@@ -88,8 +88,13 @@ placement is legalized:
   their pads' wires. A west or east pad's register stands at the core edge
   inside the band. A north or south pad's register stands at the band's
   edge at the mouth of the centre channel, so that its wire runs along the
-  edge channel to the centre channel and down it to the band. The longest
-  such wire, from the outermost packet pad, is about 2.4 mm.
+  edge channel to the centre channel and down it to the band. On the
+  final layout 24 of the 29 north and south pad paths run down the
+  centre channel, 1.5 to 2.6 mm from pad to register (pkt_in_data[0],
+  with its hold delay cells, 3.9 mm). The router takes
+  the other five (pkt_in_clk, pkt_in_data[1] and [3], adc_t_data[6] and
+  [7]) round the partitions through the west and east channels, 3.9 to
+  4.5 mm; their timing is met with several nanoseconds to spare.
 
 The stages of the reset synchronizers stay plain flip-flops, off the scan
 chains, because shifting through them would reset the logic behind them in

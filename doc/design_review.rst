@@ -197,6 +197,81 @@ Second round
        first.
      - Capture and sequencer unit bench (142 blocks with an odd start).
 
+Floorplan change
+----------------
+
+The top region changed from a cross (a band and a stem) to a band sized to
+the specification's 62%, with a plain channel between the partition
+columns, and the partition's outline shrank to 64% with every pin on its
+band edge (chip floorplan note, partition budgets note). The change was
+reviewed in the same way, by a reviewer with the requirements, the plan
+and the new notes, who worked concrete cases on the routed top of the
+first layout of the new outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The stem carried the only ring-to-ring TopMetal1 stripes through the
+       middle of the core; the 10.08 um channel carries none, so the north
+       and south core pads reach the band only along the ring. A coarse
+       resistive model put the top's drop at 1.92% (VDD) and 2.12% (VSS)
+       against the 2% share.
+     - high
+     - A VDD and VSS pair of TopMetal1 stripes runs the centre channel from
+       ring to ring (chip floorplan note, Power grid). The project's own
+       grid run on that first layout, before the pair, gave 1.360% and
+       1.246% at the top, so the model's figures did not hold.
+     - Own grid run (make measure-ir) and sign-off's ir check in the top's
+       whole run on the new outline (runs/outline.rst).
+   * - 2
+     - The 10.08 um channel carried 21 of the 29 north and south pad wires;
+       eight went round the partitions through the west and east channels,
+       3.8 to 4.6 mm, and the packet-in clock took another path than most
+       of its data.
+     - medium
+     - The centre channel is 20.16 um and the west channel 29.76 um, with
+       the die unchanged, and global routing may use the channel's whole
+       Metal2 and Metal4. The remaining detours are listed in the
+       weaknesses below.
+     - Count of the pad paths through the channel on the final DEF
+       (runs/outline.rst); timing of the pad ports in sign-off's slack check.
+   * - 3
+     - Shift-mode hold at the slow corner misses by 0.483 ns from
+       pkt_in_data[0] to its pad register, whose data wire detours through
+       the west channel; the shift hold repair ran on placement estimates.
+     - high
+     - The timing ECO on the routed top puts delay cells before pins short
+       of hold in any mode and corner, timed on sign-off's extraction.
+     - Sign-off's slack check, hold in both modes at all three corners, in
+       the top's whole run.
+   * - 4
+     - Setup at the slow corner misses by up to 0.087 ns at 35 registers
+       from scan_en and scan_in[5], behind 3.3 ns of hold delay cells at
+       the scan_en pad.
+     - medium
+     - The delay came from the flow's own hold repairs, which time both
+       corners in one session and mix the generated packet-out clocks'
+       latencies (-3.6 ns of false hold at the packet-out registers). Hold
+       is now repaired only in sessions of one mode and corner, and the
+       timing ECO makes delay cells smaller where every mode and corner
+       keeps hold slack.
+     - Sign-off's slack check in the top's whole run.
+   * - 5
+     - The floorplan note gave 2.4 mm for the longest pad wire (routed up
+       to 4.6 mm), called the east channel clearance alone, and gave a
+       TopMetal2 pitch of 100.8 um; the partition note still named
+       east-edge pins.
+     - low
+     - Mended in both notes.
+     - Reading against the final DEF.
+
 Weaknesses found later
 ----------------------
 
@@ -217,3 +292,8 @@ Weaknesses found later
   acts on the sequencer: in a scratch simulation its overflow count fell
   behind the direct one. The unit resets themselves follow rst_n alone, as
   planned.
+- Five of the 29 north and south pad paths (pkt_in_clk, pkt_in_data[1]
+  and [3], adc_t_data[6] and [7]) are routed round the partitions through
+  the west and east channels, 3.9 to 4.5 mm, rather than down the centre
+  channel; the packet-in clock therefore takes another path than most of
+  its data. Their timing is met in sign-off's slack check.

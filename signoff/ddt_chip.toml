@@ -108,12 +108,6 @@ from = ["u_pkt_rx.fifo_mem"]
 to = ["u_pkt_rx.entry"]
 reason = "packet-in FIFO words, read in the core domain only after the write pointer has crossed through its synchronizer"
 
-[[crossing]]
-scheme = "static"
-from = ["scan_lockup_*"]
-to = ["u_corr*.scan_in"]
-reason = "scan chains into the partitions: scan_en is 0 in the functional mode, so the partition's first scan flop takes its functional data, and the chains shift only in scan shift, where every register is on the core clock"
-
 # PORTS
 # Budgets of the ports that the specification leaves to the design, as the
 # constraints give them. Test ports are driven and strobed by the tester on

@@ -1,0 +1,368 @@
+Chip integration
+================
+
+``ddt_chip`` is a die of 3934 x 3834 um in IHP SG13G2 with a seal ring, 82
+pads and a 127.875 MHz core clock. Its core holds four copies of the
+hardened correlator partition ``ddt_corr`` and the top region between them
+(Chip floorplan). These notes give what a chip team needs to bond, clock,
+reset, test and time the die on its board. Functions, pins and registers
+are in the specification and in Interfaces, and are not repeated here.
+
+Each figure below names the run that gave it, so that it can be renewed
+from a later run. Timing at the ports comes from the routed checks of the
+top on the new outline. Power and static drop still come from the whole
+runs of the earlier outline (runs 15 and 16 of the runs table).
+
+Pad ring
+--------
+
+The pad ring has 58 signal pads, 16 core supply pads and 8 I/O supply
+pads at a pitch of 85 um, with an ``sg13g2_Corner`` cell in each corner and
+I/O fillers in the gaps. Every pad has its own 70 x 70 um bond pad
+(``bondpad_70x70``) between the pad cell and the seal ring, and every bond
+pad centre lies 105 um from its die edge. Inputs are ``sg13g2_IOPadIn`` and
+outputs ``sg13g2_IOPadOut30mA``, all at 3.3 V. Signal pads are grouped by
+interface and centred on the band or the centre channel, as Chip floorplan
+(Pad ring) describes. The core clock pad is the first pad of the west edge,
+at the southwest corner.
+
+.. include:: pad_ring.rst
+
+``make pad-table`` writes that table again from the top's final DEF.
+
+Supplies
+--------
+
+==========  ==================  ====  =============================================
+Net         Use                 Pads  Voltage (slow, typical, fast corner)
+==========  ==================  ====  =============================================
+VDD         core supply         8     1.08, 1.20, 1.32 V
+VSS         core ground         8     0 V
+IOVDD       I/O supply          4     3.0, 3.3, 3.6 V
+IOVSS       I/O ground          4     0 V
+==========  ==================  ====  =============================================
+
+Every edge has two VDD and VSS pairs, halfway between its signal pads and
+each end of the edge, and one IOVDD and one IOVSS pad beside or among its
+signal pads. IOVDD, IOVSS and the pads' own core supply run through the
+ring of pad cells, fillers and corners by abutment.
+
+The core supply pads feed a core ring of two 10 um rings, 3 um apart and
+4 um from the core, on TopMetal1 along the west and east sides and on
+TopMetal2 along the south and north sides. The ring is joined to the core
+supply pads on every edge, and the core grid behind it (TopMetal1 and
+TopMetal2 stripes over the whole core, the partitions fed from TopMetal2)
+is given in Chip floorplan (Power grid). The static-drop figures below take
+every core supply pad as a source, so every core supply pad must be bonded.
+
+Clocks and modes
+----------------
+
+===============  ============================  =========  =========  ==============================
+SDC clock        Source                        func (ns)  shift      Relation
+===============  ============================  =========  =========  ==============================
+clk_core         pin clk_core                  7.820      50.000     core clock
+clk_pkt_out      clk_core, edges 1 5 9, at     31.280     --         generated, forwarded
+                 pin pkt_out_clk
+clk_pkt_out_q    clk_core, edges 3 7 11, at    31.280     --         generated, clocks the
+                 u_pkt_tx.u_pad_clock_mux                            packet-out pad registers
+clk_adc_d        pin adc_d_clk                 39.100     --         asynchronous
+clk_adc_t        pin adc_t_clk                 39.100     --         asynchronous
+clk_pkt_in       pin pkt_in_clk                20.000     --         asynchronous
+===============  ============================  =========  =========  ==============================
+
+The two packet-out clocks come from a divider by four on the ungated core
+trunk, which runs whenever the core is out of reset. clk_pkt_out is the
+clock at the pkt_out_clk pin, against which the receiver samples, and
+clk_pkt_out_q is one core cycle later, so data and frame change 7.82 ns
+after each rising edge of pkt_out_clk. The ADC and packet-in clocks are
+asynchronous to the core. Each crossing passes a two-flop synchronizer, or
+is FIFO data read only after its pointer has crossed, and the constraints
+bound it by one core period without a hold check (Differential-delay
+tracker: specification, Clocks and modes).
+
+=====  ==============================  =========  ========  =========================================
+Mode   Constraints                     test_mode  scan_en   Clocks
+=====  ==============================  =========  ========  =========================================
+func   constraints/ddt_chip_func.sdc   0 (case)   free      all six at their periods
+shift  constraints/ddt_chip_shift.sdc  1 (case)   1 (case)  clk_core at 20 MHz through the core pad
+=====  ==============================  =========  ========  =========================================
+
+Both modes take 5% early and late derates on cells and nets, 250 ps of
+setup and 50 ps of hold uncertainty, a 0.5 ns transition on every input
+and 10 pF on every output pad. The constraints take a 50% duty cycle,
+because the lockup latches of the scan chains open on the falling edge.
+The trunk arrival at every clock gate and the enable slack of each gate at
+both corners are in Clock tables, which ``make clock-tables`` writes from
+the sign-off extraction.
+
+In the routed checks of the top on the new outline the worst setup slack
+over both modes and all three corners is +0.287 ns (func, slow, a scan_in
+path) and the worst hold slack +0.052 ns (shift, slow, at a pkt_in_data
+input).
+
+Reset
+-----
+
+rst_n asserts asynchronously and is released through a reset synchronizer
+in each of the core, direct ADC, translated ADC and packet-in domains. The
+board sequence is:
+
+1. Hold test_mode and scan_en at 0 for the functional mode, and rst_n at 0.
+2. Run clk_core and keep rst_n low for at least 4 clk_core cycles. The ADC
+   and packet-in clocks may be stopped meanwhile.
+3. Release rst_n. pkt_out_clk runs from the end of the core's reset.
+4. The first ADC sample written is the one on the pins at the third rising
+   edge of its ADC clock after rst_n rises, as long as rst_n does not
+   change within 2 ns of a rising edge of that clock.
+5. The first packet accepted is one whose first byte is taken at the
+   eighth rising edge of pkt_in_clk after rst_n rises, or later. An earlier
+   packet is discarded.
+
+The soft resets of the SOFT_RESET register have lengths fixed by the
+hardware: 32 core cycles for each capture front end and 16 for the
+correlator array and for the measurement path. Writes take effect in
+packet order and partition writes during the array reset are discarded, so
+a packet that starts an array reset should carry no partition writes after
+it. What each reset clears is in Interfaces (Resets).
+
+Scan
+----
+
+The chip has full scan on eight chains. With test_mode at 1, every register
+runs on clk_core, every clock gate is open and the memories are disabled.
+scan_en at 1 shifts the chains at 20 MHz through the core clock pad, and
+scan_en at 0 gives a capture cycle. rst_n must stay high during shift,
+because the reset synchronizers stay off the chains and hold the logic out
+of reset. Chip chain c runs from scan_in[c] through a segment of top flops
+and then chain c mod 2 of partition c / 2 to scan_out[c], with a lockup
+latch at every level and domain boundary. scan_out is 0 in the functional
+mode.
+
+=====  ============  ===============  ======================  ===========
+Chain  Top flops     Partition chain  Partition chain flops   Total flops
+=====  ============  ===============  ======================  ===========
+0      380           u_corr0 chain 0  5,276                   5,656
+1      380           u_corr0 chain 1  5,276                   5,656
+2      380           u_corr1 chain 0  5,276                   5,656
+3      380           u_corr1 chain 1  5,276                   5,656
+4      380           u_corr2 chain 0  5,276                   5,656
+5      380           u_corr2 chain 1  5,276                   5,656
+6      380           u_corr3 chain 0  5,276                   5,656
+7      377           u_corr3 chain 1  5,276                   5,653
+=====  ============  ===============  ======================  ===========
+
+The counts are those of the floorplan check on the top's final DEF and the
+partition's routed DEF of the new outline, and equal the scan stitching
+lines of both placements. The top has 3,037 scan flops and 30 lockup
+latches. A load takes 5,656 shift cycles, 282.8 us at 20 MHz.
+
+The tester drives scan_in and strobes scan_out on clk_core with 10 ns of
+the 50 ns shift period on each side of the chip (the shift constraints). In
+the routed checks of the top on the new outline the shift paths have these
+slacks:
+
+===========  ===========  ===========  ===========  ===========
+Pins         Setup, slow  Setup, fast  Hold, slow   Hold, fast
+===========  ===========  ===========  ===========  ===========
+scan_in      +36.173      +38.184      +0.363       +0.625
+scan_out     +28.561      +35.084      +8.838       +3.476
+===========  ===========  ===========  ===========  ===========
+
+Board timing
+------------
+
+The ADC and packet-in inputs are sampled on the rising edge of their own
+forwarded clock, and packet-out data and frame are sampled by the receiver
+on the rising edge of pkt_out_clk. The budgets below are those of the
+functional constraints, and each output pad carries 10 pF. The slacks (ns)
+are from the routed checks of the top on the new outline, mode func, with
+sign-off's extraction at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Budget (ns)
+     - Setup, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+   * - adc_d_data[7:0]
+     - adc_d_clk
+     - input delay 17 max, 2 min
+     - +16.452
+     - +19.404
+     - +5.348
+     - +3.443
+   * - adc_t_data[7:0]
+     - adc_t_clk
+     - input delay 17 max, 2 min
+     - +15.582
+     - +19.099
+     - +5.018
+     - +3.260
+   * - pkt_in_data[7:0], pkt_in_frame
+     - pkt_in_clk
+     - input delay 9 max, 1.5 min
+     - +8.129
+     - +9.246
+     - +1.764
+     - +1.769
+   * - pkt_out_data[7:0], pkt_out_frame
+     - pkt_out_clk
+     - receiver setup 14, hold 2
+     - +7.511
+     - +8.460
+     - +4.508
+     - +5.001
+
+Every figure is the worst over the pins of its row. The pkt_out paths
+include the output pad's own delay into 10 pF (5.32 ns at the slow corner
+on pkt_out_data[5]), and the forwarded clock passes the same pad type into
+the same load. The constraints take no skew between the board traces of
+pkt_out_clk and its data, so that skew must come out of the slacks above.
+
+Power and static drop
+---------------------
+
+Both tables come from the earlier outline (cross-shaped top region, die
+15.74 mm2). They are to be renewed from the whole runs of the new outline.
+
+====================================  ========  =====================================================
+Figure                                Value     Run
+====================================  ========  =====================================================
+chip, workload, typical corner        248.5 mW  run 16, sign-off power check (Third pass)
+each partition, the same workload     54.2 mW   run 15, sign-off power check (Third pass)
+pad cells, within the chip figure     5.5 mW    run 16, sign-off power check
+====================================  ========  =====================================================
+
+The workload is the bench's run with all 32 slots busy. The chip figure
+counts each partition copy with its own run's power. Activity comes from a
+run without cell delays, so glitch power is left out.
+
+The specification allows 3% static drop per rail, which we share as 1% in
+a partition and 2% at the top, because the drops add.
+
+=========  =======  ===========================  ============================  ==================================
+Level      Limit    Sign-off ir, VDD / VSS       Own grid run, VDD / VSS       Run
+=========  =======  ===========================  ============================  ==================================
+partition  1%       0.030% / 0.032%              0.239% / 0.200%               run 15; own run on run 13's layout
+top        2%       1.128% / 0.774%              1.312% / 1.734%               run 16; own run on run 13's layout
+in all     3%       1.158% / 0.806%              1.551% / 1.933%               sums of the rows above
+=========  =======  ===========================  ============================  ==================================
+
+Sign-off's ir check uses the workload's activity with the supply pads (or
+the partition's pins) as ideal sources, and leaves out the pads' own
+current. The top's VDD figure is 13.5 mV. The project's own grid run
+(``flow/measure``) uses an activity of 0.1 and also leaves out the pads'
+current (Second pass, Sign-off of run 13, and Third pass, Rebuild). The
+worst current density in that run was 14.9% of the DC limit of the
+technology LEF, on TopMetal2 of VDD at the top.
+
+Hand-off views
+--------------
+
+``make signoff`` ends with ``make handoff``, which can also be run alone
+once both whole sign-off runs are in ``build/signoff``. It builds nothing:
+the views are copied or written from the databases that sign-off read, and
+a missing input fails. The views go to ``build/handoff``, one folder for
+each level, with ``MANIFEST.json`` beside them and the logs in
+``build/handoff/work``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (LEVEL is ddt_chip or ddt_corr)
+     - View
+     - Taken from
+   * - LEVEL.gds
+     - layout, the chip's with seal ring and fill
+     - final stage
+   * - LEVEL.v, LEVEL_pg.v
+     - netlist without and with supplies
+     - final database
+   * - LEVEL.lef
+     - abstract
+     - chip: final database; partition: the views the top was built with
+   * - LEVEL_slow.lib, LEVEL_typ.lib, LEVEL_fast.lib
+     - timing model of each corner
+     - chip: final database with sign-off's extraction of that corner;
+       partition: the views the top was built with
+   * - LEVEL_slow.spef, LEVEL_typ.spef, LEVEL_fast.spef
+     - extraction of each corner
+     - chip: the sign-off run; partition: its final stage
+   * - LEVEL_func.sdc, LEVEL_shift.sdc
+     - constraints of each mode
+     - constraints/
+
+The chip's timing models are written with only their own corner's
+libraries loaded and with the functional constraints without driving
+cells. ``make handoff`` stops when the final database no longer gives the
+final DEF, or when the functional constraints changed after the layout
+read them. The manifest is written only when every view is present and
+every source is unchanged since the sign-off run that read it. It records
+the commit (marked dirty for a changed checkout), each level's sign-off
+report and verdict, the sources that the run read, and for each file its
+stage, kind, sources, size and SHA-256.
+
+Known limits
+------------
+
+Not signed off on the new outline:
+
+- On the new outline both levels have passed sign-off's routed checks
+  (placement, antenna, grid, slack, macros, constrained, clocks,
+  exceptions, sdc and routing). The whole runs of both levels, and with
+  them power, static drop, drc, lvs, mutants and the hand-off views, are
+  still to complete on it.
+- signoff/pending lists the top region's utilization (48.4% against 62%)
+  and the die areas of both levels against their goals, all on the
+  earlier outline. On the new outline the floorplan check gives 61.8% on
+  the top's final DEF, and the dies are 2,199,352 um2 (partition) and
+  15,083,000 um2 (chip), within their goals.
+- The top's drc leaves out the kit's extra rules, as a release does for a
+  design of over 10,000 cells. The partition's runs take them.
+
+Found by sign-off, our checks or review:
+
+- In the top's routed DEF each signal port is on TopMetal2, over its pad
+  cell's pad pin and over its bond pad. The final stage leaves only a 3 um
+  strip on TopMetal1 over the pad pin, at the inner edge of the bond pad,
+  so the floorplan check's "pins on bond pads" fails on the final DEF
+  (0 of 58) while it passes on the routed DEF that CI checks. The chip's
+  abstract is written from the same database. The bond pads themselves
+  carry their nets, and the table above gives their centres.
+- Sign-off's antenna check cannot check the inputs of ``bondpad_70x70`` and
+  ``sg13g2_IOPadOut30mA``, for want of ANTENNAGATEAREA in the kit's LEF.
+- The kit's extraction rules are nominal only, so sign-off takes the slow
+  and fast corners' RC as the nominal capacitance times 1.12 and 0.88.
+- Equivalence and the crossing check run with scan_en and test_mode at 0.
+  The scan paths are covered by the scan shift simulation through all
+  eight chains, whose last recorded pass was on an earlier layout, with
+  chains of 5,666 flops (First full pass: routing, GDS and sign-off).
+- No mode times the capture cycle of the scan configuration (test_mode 1,
+  scan_en 0). The ADC and packet-in registers are then on clk_core, and
+  their paths to and from core registers are timed only in func, as
+  crossings without a hold check.
+- The partition's equivalence rests 44 of its 32,501 compare points on
+  20,000 random cycles rather than a proof (run 15, ``u_track.u_mul``).
+- Four mutants of the top survive (Third pass, Mutants); the reasons given
+  there for them are reasoning, not proofs.
+
+Weaknesses of the design (Design review, Weaknesses found later):
+
+- The translated noise field of the record has no shift and saturates at
+  65535 for strong satellites, where the noise correlator also picks up
+  the satellite's own Gold cross-correlation.
+- The frequency loop's cross product changes sign at a data-bit edge
+  between lag intervals, so the loop steps the wrong way once at each bit
+  edge.
+- The sequencer keeps arrival times for the last 16 words of each stream.
+  Blocks held back further than that are left out of the time-offset sum.
+- In the scan configuration the packet-out pad registers' assertion counts
+  core edges as byte times and stops a simulation after 15 bytes of a
+  packet, so the scan configuration run checks neither CRC nor status words.
+- In the scan configuration a soft reset of the translated capture still
+  acts on the sequencer.
