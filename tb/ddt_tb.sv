@@ -1754,8 +1754,18 @@ module ddt_tb;
   logic [9:0]   scan_before = '0;                   // pkt_out_clk, frame and data just before a core edge
   logic [9:0]   scan_after = '0;                    // and just after it
   int           scan_clock_cycles = -100;           // core edges since pkt_out_clk rose
-  int           scan_packets = 0;
+  int           scan_gap = 0;                       // pkt_out_clk cycles with the frame low
+  bit           scan_gap_known = 1'b0;
+  bit           scan_asserts_off = 1'b0;
   byte unsigned scan_bytes[$];
+  longint       scan_start = 0;                     // core cycles after the release, at byte 0
+  int           scan_round = 0;
+  int           scan_packets = 0;                   // whole packets in the round
+  longint       scan_reference[$];                  // packet starts of the first round
+  longint       scan_write_cycle = -1;              // both capture resets written here
+  int           scan_delayed = 0;
+  logic [63:0]  scan_word = '0;                     // the measurement FIFO's read word
+  bit           scan_word_known = 1'b0;
 
   always @(posedge clk_core) begin
     if (scan_config) begin
@@ -1764,6 +1774,76 @@ module ddt_tb;
       adc_t_data_r = 8'($urandom);
     end
   end
+
+  function automatic void scan_assertions_on();
+    if (scan_asserts_off)
+      $asserton;
+    scan_asserts_off = 1'b0;
+  endfunction
+
+  // The later rounds repeat the first round's packets at the same cycles after the release, since
+  // rst_n clears every register and the memories are off throughout. Both capture resets delay
+  // the next block to the 320-cycle timer, 31 or 32 cycles late, which the pkt_out_clk grid makes
+  // 28 or 32. A record taken before that block may still leave at its old cycle.
+  function automatic void scan_schedule();
+    longint reference;
+    longint delay;
+    bit on_time;
+    bit delayed;
+    if (scan_round == 0) begin
+      scan_reference.push_back(scan_start);
+      return;
+    end
+    if (scan_packets >= scan_reference.size())
+      return;
+    reference = scan_reference[scan_packets];
+    delay = scan_start - reference;
+    on_time = (delay == 0);
+    delayed = (delay >= 28 && delay <= 32);
+    if (scan_write_cycle < 0 || reference < scan_write_cycle) begin
+      if (!on_time)
+        fail($sformatf("scan round %0d: packet %0d starts %0d cycles after the release, %0d in the first round",
+                       scan_round, scan_packets, scan_start, reference));
+    end else if (reference < scan_write_cycle + 700) begin
+      if (!on_time && !delayed)
+        fail($sformatf("scan round %0d: packet %0d starts %0d cycles after the first round's, 0 or 28 to 32 expected",
+                       scan_round, scan_packets, delay));
+    end else begin
+      if (!delayed)
+        fail($sformatf("scan round %0d: packet %0d starts %0d cycles after the first round's, 28 to 32 expected",
+                       scan_round, scan_packets, delay));
+      scan_delayed++;
+    end
+  endfunction
+
+  // The measurement FIFO is off, so every word of a packet is the one that the FIFO's read
+  // register takes from the idle macro, the same in every packet of the run.
+  function automatic void scan_packet();
+    logic [15:0] crc;
+    logic [63:0] word;
+    scan_schedule();
+    scan_packets++;
+    if (scan_bytes.size() != 60 || scan_bytes[0] != 8'h4D || scan_bytes[1] != 8'd56) begin
+      fail($sformatf("packet of %0d bytes, type %h, length %0d in the scan configuration", scan_bytes.size(),
+                     scan_bytes[0], scan_bytes.size() > 1 ? scan_bytes[1] : 8'h0));
+      return;
+    end
+    crc = crc16(scan_bytes, 58);
+    if (crc != {scan_bytes[58], scan_bytes[59]})
+      fail($sformatf("packet CRC %h, expected %h in the scan configuration", {scan_bytes[58], scan_bytes[59]}, crc));
+    for (int k = 0; k < 7; k++) begin
+      word = 64'h0;
+      for (int i = 0; i < 8; i++)
+        word = {word[55:0], scan_bytes[2 + 8 * k + i]};
+      if (!scan_word_known) begin
+        scan_word = word;
+        scan_word_known = 1'b1;
+        note($sformatf("measurement FIFO read word %h in the scan configuration", word));
+      end else if (word != scan_word) begin
+        fail($sformatf("packet word %0d is %h, the FIFO's read word is %h", k, word, scan_word));
+      end
+    end
+  endfunction
 
   function automatic void scan_edge();
     bit rose;
@@ -1778,23 +1858,40 @@ module ddt_tb;
       scan_clock_cycles = 0;
     end
     // The pad registers take clk_core here, so they load the framer's byte at the core edge that
-    // raises pkt_out_clk, one core cycle before the functional mode's pad clock would.
+    // raises pkt_out_clk, one core cycle before the functional mode's pad clock would. The byte
+    // then holds for four core cycles.
     if (scan_after[8:0] != scan_before[8:0] && !rose)
       fail($sformatf("pkt_out data or frame changed at a core edge %0d cycles after pkt_out_clk rose",
                      scan_clock_cycles));
-    if (rose && scan_after[8]) begin
-      scan_bytes.push_back(scan_after[7:0]);
-      if (scan_bytes.size() == 1) begin
-        scan_packets++;
-        note("measurement packet starts in the scan configuration");
-        if (scan_bytes[0] != 8'h4D)
-          fail($sformatf("packet type %h in the scan configuration", scan_bytes[0]));
+    if (!rose)
+      return;
+    if (scan_after[8]) begin
+      if (scan_bytes.size() == 0) begin
+        if (scan_gap_known && scan_gap < 2)
+          fail($sformatf("only %0d pkt_out cycles with the frame low between packets in the scan configuration",
+                         scan_gap));
+        scan_start = cycles_since_release;
       end
-      if (scan_bytes.size() == 2 && scan_bytes[1] != 8'd56)
-        fail($sformatf("packet length %0d in the scan configuration", scan_bytes[1]));
-    end else if (rose && scan_bytes.size() > 0) begin
-      fail($sformatf("packet of %0d bytes ended before the bench cut it", scan_bytes.size()));
-      scan_bytes.delete();
+      scan_bytes.push_back(scan_after[7:0]);
+      // The pad registers' frame-length assertion counts core edges as byte times here and would
+      // stop the run at byte 15, so all assertions are off from byte 12 to the end of the frame.
+      if (scan_bytes.size() == 12) begin
+        $assertoff;
+        scan_asserts_off = 1'b1;
+      end
+      if (scan_bytes.size() == 61) begin
+        fail("pkt_out frame high for more than 60 bytes in the scan configuration");
+        scan_assertions_on();
+      end
+    end else begin
+      if (scan_bytes.size() > 0) begin
+        scan_assertions_on();
+        scan_packet();
+        scan_bytes.delete();
+        scan_gap = 0;
+        scan_gap_known = 1'b1;
+      end
+      scan_gap++;
     end
   endfunction
 
@@ -1836,28 +1933,35 @@ module ddt_tb;
     repeat (8) @(posedge clk_core);
     #2.0;
     rst_n_r = 1'b1;
+    scan_assertions_on();
     scan_bytes.delete();
     scan_clock_cycles = -100;
+    scan_gap_known = 1'b0;
+    scan_packets = 0;
     repeat (16) @(posedge clk_core);
     scan_judge = 1'b1;
   endtask
 
   // The memories are off in this configuration, so the seeds never reach the partition store, and
   // a slot loads whatever word the store holds from the start. Records, and with them packets,
-  // come only from a random start state.
-  // The pad registers' own assertion counts pad clock edges as byte times, and here they are core
-  // edges, so a whole packet trips it after 15 bytes. Each packet is therefore cut by rst_n after
-  // 8 bytes, and its CRC and status words stay unchecked.
+  // come only from a random start state. The rounds then differ only in their soft resets, which
+  // reset no unit here.
   task automatic scan_config_run();
     write_t writes[$];
     int timeout;
+    int wanted;
+    int late;
+    int in_flight;
+    longint seeded;
     watchdog_ns = 1.0e6;
     test_mode_r = 1'b1;
     scan_config = 1'b1;
     adc_d_run = 1'b0;
     adc_t_run = 1'b0;
     pkt_in_run = 1'b0;
-    for (int k = 0; k < 3; k++) begin
+    wanted = 0;
+    seeded = 0;
+    for (scan_round = 0; scan_round < 3; scan_round++) begin
       scan_pin_reset();
       writes.delete();
       writes.push_back(wr(16'h4000, 32'h1111_1111));
@@ -1868,18 +1972,55 @@ module ddt_tb;
         scan_send(writes);
       end
 
-      // 64 blocks of 289 core cycles
+      // Translated capture, array and measurement resets in the first packet
+      if (scan_round == 1) begin
+        timeout = 18500;
+        while (scan_bytes.size() == 0 && timeout > 0) begin
+          @(posedge clk_core);
+          timeout--;
+        end
+        in_flight = scan_packets;
+        writes.delete();
+        writes.push_back(wr(16'h4001, 32'hE));
+        scan_send(writes);
+        if (scan_bytes.size() == 0 || scan_packets != in_flight)
+          fail("bench: the soft reset write in the scan configuration did not meet a packet");
+      end
+
+      // Both capture resets, right after the seeds
+      if (scan_round == 0)
+        seeded = cycles_since_release;
+      if (scan_round == 2) begin
+        scan_write_cycle = cycles_since_release;
+        writes.delete();
+        writes.push_back(wr(16'h4001, 32'h3));
+        scan_send(writes);
+      end
+
+      // The first round takes at least four packets, two of them well after the seeds. 64 blocks
+      // of 289 core cycles.
       timeout = 18500;
-      while (scan_bytes.size() < 8 && timeout > 0) begin
+      while (timeout > 0) begin
+        late = 0;
+        foreach (scan_reference[i])
+          if (scan_reference[i] >= seeded + 700)
+            late++;
+        if (scan_round == 0 ? (scan_packets >= 4 && late >= 2) : (scan_packets >= wanted))
+          break;
         @(posedge clk_core);
         timeout--;
       end
       if (timeout == 0)
-        fail($sformatf("no measurement packet started in the scan configuration (round %0d)", k));
+        fail($sformatf("%0d measurement packets in scan round %0d, %0d late, %0d expected", scan_packets, scan_round,
+                       late, wanted));
+      if (scan_round == 0)
+        wanted = scan_packets;
     end
     scan_pin_reset();
-    if (scan_packets < 3)
-      fail($sformatf("%0d measurement packets started in the scan configuration, 3 expected", scan_packets));
+    note($sformatf("scan configuration: %0d packets a round, %0d of them judged as delayed after both capture resets",
+                   wanted, scan_delayed));
+    if (scan_delayed < 2)
+      fail($sformatf("only %0d packets judged after both capture resets in the scan configuration", scan_delayed));
   endtask
 
   // RUN SELECTION
