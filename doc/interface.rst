@@ -48,9 +48,14 @@ clock gate is open, the memories are disabled, and scan_en at 1 shifts
 the chains. With scan_en at 0 the logic takes its functional next state.
 pkt_out_clk still runs at clk_core / 4, but pkt_out_data and pkt_out_frame
 change on the rising edge of clk_core that raises pkt_out_clk, one core
-cycle earlier than in the functional mode. Because the memories are off,
-seeds do not reach the partition store, and records come only from what
-the store holds.
+cycle earlier than in the functional mode, and then hold for four core
+cycles. Because the memories are off, seeds do not reach the partition
+store, and records come only from what the store holds. The measurement
+FIFO is off too. A packet still leaves for every record taken, with its
+type, length and CRC, but each of its seven words is the word that the
+FIFO's read register takes from the idle macro, the same in every packet.
+Records and status words are therefore not seen at the pins in this
+configuration.
 
 Samples
 -------
@@ -332,6 +337,18 @@ stream lost, and the stream is found again as for a lost stream. A
 measurement reset cuts a packet on pkt_out: pkt_out_frame falls at once,
 and the short packet fails its CRC at the receiver. An array reset drops
 a record that ddt_meas has started to take.
+
+In the scan configuration every unit reset follows rst_n alone, so that
+the tester controls each reset from its pin. A write to SOFT_RESET still
+starts its pulse, but the pulse resets no unit. A measurement reset does
+not cut a packet, an array reset drops no record and discards no write,
+and a capture reset leaves the capture's pointers and overflow count as
+they are. The sequencer still takes a capture pulse as in the functional
+mode: it marks the stream lost, and the stream is found again at the next
+block. With both streams lost at once, that block starts on the timer, 320
+core cycles after the start of the block before it, where it would start
+as soon as that block's four passes are done. Every later record moves by
+the same number of cycles.
 
 Where requests meet
 -------------------

@@ -67,7 +67,7 @@ flip-flops these would take about 6,500 bits a partition, several times the
 macro's area with their multiplexers. The store is
 RM_IHPSG13_1P_256x32_c2_bm_bist at ENGINES = 1 and
 RM_IHPSG13_1P_1024x32_c2_bm_bist at ENGINES = 3. A_DLY and B_DLY are tied high, and
-memories are disabled in scan shift.
+memories are disabled while test_mode is 1.
 
 Clocks and modes
 ----------------
@@ -340,6 +340,14 @@ array and the measurement path alone; their lengths are in the interface
 note and cover the synchronizer, the gate enable, the gate and the
 partition's reset register. A port never accepts a transfer while the logic
 behind it is in reset.
+
+With test_mode at 1 every unit reset and the reset input of each ADC
+domain take rst_n alone, so that no reset in the scan configuration comes
+from a register on a chain and the tester controls them all from the pin.
+The soft reset pulses still run there. The sequencer takes the capture
+pulses as data, as in the functional mode, and marks each stream lost, and
+the array pulse holds the gates on, which test_mode already does. What this
+gives at the pins is in the interface note, under Resets.
 
 Scan
 ----
