@@ -6,13 +6,14 @@ import sys
 
 import klayout.db as db
 
-# Layers that no deck of the kit reads: the place-and-route outline
-# (prBoundary, datatype 4) and the same outline on 235/4, which some of the
-# kit's memories carry instead. Versions of a cell that differ only there
-# are the same cell to DRC and LVS, so such a difference is only listed.
-NON_DRAWN = {(189, 4): 'prBoundary.boundary', (235, 4): 'boundary outside the kit layer table'}
+# Layers that no deck of the kit reads: the cell outline on prBoundary
+# (189/4), and the same outline on 235/4, which is not in the kit's layer
+# table and which some of the kit's memories carry instead. Versions of a
+# cell that differ only there are the same cell to DRC and LVS, so such a
+# difference is only listed.
+NON_DRAWN = {(189, 4), (235, 4)}
 
-BGNSTR, STRNAME = 0x05, 0x06
+ENDLIB, BGNSTR, STRNAME = 0x04, 0x05, 0x06
 
 
 def fail(message):
@@ -36,7 +37,7 @@ def structure_names(path):
             elif record == STRNAME and expect_name:
                 counts[data[position + 4:position + length].rstrip(b'\0').decode()] += 1
                 expect_name = False
-            elif record == 0x04:
+            elif record == ENDLIB:
                 break
             position += length
     return counts
@@ -57,9 +58,8 @@ def own_layers(layout, cell):
     return layers
 
 
+# Own shapes are counted too, since a cell read twice has the same area.
 def same_own(layout_a, cell_a, layout_b, cell_b, base_name):
-    """Equal own shapes on every layer, in number too, so that a cell read
-    twice differs, and the same instances of the same cells."""
     layers_a = own_layers(layout_a, cell_a)
     layers_b = own_layers(layout_b, cell_b)
     if set(layers_a) != set(layers_b):
@@ -155,9 +155,11 @@ def main():
     names = structure_names(arguments.gds)
     if not names:
         fail(f'no structures read from {arguments.gds}')
-    for name, count in sorted(names.items()):
-        if count > 1:
-            errors.append(f'{name}: {count} structures in the stream')
+    repeated = [f'{name} ({count} times)' for name, count in sorted(names.items()) if count > 1]
+    if repeated:
+        print(f'error: structures defined more than once: {" ".join(repeated)}')
+        print('FAIL: the stream defines a name more than once')
+        sys.exit(1)
 
     layout = db.Layout()
     layout.read(arguments.gds)

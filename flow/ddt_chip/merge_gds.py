@@ -1,7 +1,6 @@
 import argparse
 import collections
 import os
-import re
 import sys
 import tempfile
 
@@ -42,7 +41,6 @@ def main():
     parser.add_argument('--tech', required=True, help='KLayout technology file of the flow')
     parser.add_argument('--layer-map', default='')
     parser.add_argument('--top', required=True)
-    parser.add_argument('--allow-empty', default='', help='regular expression of cells that may stay empty')
     parser.add_argument('--out', required=True)
     parser.add_argument('streams', nargs='+', help='GDS files, the first definition of a name wins')
     args = parser.parse_args()
@@ -114,15 +112,12 @@ def main():
         if cell.cell_index() != top.cell_index():
             layout.prune_cell(cell.cell_index(), -1)
 
-    # CHECKS
-    errors = 0
-    allowed = re.compile(args.allow_empty) if args.allow_empty else None
-    for cell in layout.each_cell():
-        if cell.is_ghost_cell() or cell.is_empty():
-            if allowed is not None and allowed.fullmatch(cell.name):
-                continue
-            print(f'error: cell {cell.name} has no layout in any stream')
-            errors += 1
+    # MISSING CELLS
+    # The kit's memories hold some empty cells of their own, which are kept
+    # as they are. A cell that no stream defines stays a ghost cell.
+    missing = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
+    for name in missing:
+        print(f'error: cell {name} has no layout in any stream')
 
     # REPORT
     used = set(cell.name for cell in layout.each_cell())
@@ -132,14 +127,14 @@ def main():
             continue
         classes[(source[name], tuple(paths))] += 1
     print(f'cells: {layout.cells()}')
-    print(f'names defined in more than one source: {sum(classes.values()) + len(renamed)}')
+    print(f'names defined in more than one source: {sum(classes.values()) + len(used & set(renamed))}')
     for (kept, paths), count in sorted(classes.items()):
         print(f'  {count} kept from {kept}, dropped from {" ".join(paths)}')
     for new_name, (name, path) in sorted(renamed.items()):
         if new_name in used:
             print(f'  {name} of {path} differs on a drawn layer, kept as {new_name}')
-    if errors:
-        fail(f'{errors} cells without layout')
+    if missing:
+        fail(f'{len(missing)} cells without layout')
 
     layout.write(args.out)
 
