@@ -9,7 +9,7 @@ include tools/tools.mk
 LEVELS = ddt_corr ddt_chip
 SIGNOFF_OUT = build/signoff-ci
 
-.PHONY: all lint lint-engines cases model-test bench function xprop scan-sim early floorplan-check flow routed layout-ci ci signoff clean
+.PHONY: all lint lint-engines cases model-test bench function xprop scan-sim early floorplan-check flow routed layout-ci ci signoff pad-table clean
 
 all: flow
 
@@ -114,11 +114,19 @@ measure_parasitics = $(foreach corner,slow typ fast,MEASURE_CORR_SPEF_$(corner)=
 
 # The whole sign-off of both levels, the partition first, from a clean
 # checkout to GDS, with the project's own measurements and simulations.
-signoff: model-test xprop chip-gds scan-sim
+# SIGNOFF_FLAGS=--release gives the release bars.
+SIGNOFF_FLAGS ?=
+signoff: model-test xprop chip-gds scan-sim floorplan-check
 	signoff lock
-	signoff run signoff/ddt_corr.toml --out build/signoff/ddt_corr
-	signoff run signoff/ddt_chip.toml --out build/signoff/ddt_chip
+	signoff run signoff/ddt_corr.toml $(SIGNOFF_FLAGS) --out build/signoff/ddt_corr
+	signoff run signoff/ddt_chip.toml $(SIGNOFF_FLAGS) --out build/signoff/ddt_chip
 	$(MAKE) measure eqcheck handoff $(call measure_parasitics,build/signoff/ddt_chip/parasitics)
+
+# The pad table of the integration notes, from the top's final DEF. It reads
+# what is built and builds nothing, so a missing DEF fails.
+pad-table:
+	$(PYTHON) flow/pad_table.py --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef --out doc/pad_ring.rst \
+		build/ddt_chip/final/ddt_chip.def
 
 clean:
 	rm -rf build/ddt_corr build/ddt_chip build/xprop build/scan build/measure $(SIGNOFF_OUT)
