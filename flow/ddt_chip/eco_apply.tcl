@@ -116,13 +116,14 @@ check_placement
 
 # OUTPUTS
 # Physical-only cells (fill, pad spacers, bond pads, antenna diodes) stay
-# out of the netlist, as in the final stage.
+# out of the netlist, as in the final stage. A bond pad (class COVER) has a
+# signal pin but no timing model.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
     set signals [lsearch -all -inline -not -regexp [lmap term [$master getMTerms] {$term getSigType}] {POWER|GROUND}]
     set timed [expr {[sta::find_liberty_cell [$master getName]] ne ""}]
-    if {[string match *SPACER* [$master getType]] || [string match *ANTENNA* [$master getType]] || (!$timed && [llength $signals] == 0)} {
+    if {[string match *SPACER* [$master getType]] || [string match *ANTENNA* [$master getType]] || [$master getType] eq "COVER" || (!$timed && [llength $signals] == 0)} {
       lappend physical [$master getName]
     }
   }
