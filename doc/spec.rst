@@ -367,12 +367,12 @@ the band. One partition layout is placed as R0 (northwest), MY
 (northeast), MX (southwest) and R180 (southeast), so that its ports, all on
 one edge at one corner, face the centre of the band. The band holds, west
 to east, the direct capture and its SRAM, the translated capture SRAM, the
-sequencer, gates and pad registers of the north and south pads at the centre, and the measurement assembler and its FIFO. Inside a
-partition (R0, ports at the southeast corner) engine 0's SRAM lies along
-the north edge as R0 and engine 1's along the south edge as MX, pins
-inward, each lag bank in front of its SRAM, the noncoherent SRAM beside
-engine 0's, and the tracking unit between the engines towards the port
-corner. No macro is turned by 90 degrees.
+sequencer, gates and pad registers of the north and south pads at the
+centre, and the measurement assembler and its FIFO. Inside a partition
+(R0, ports at the southeast corner) engine 0's SRAM lies along the north
+edge as R0 and engine 1's along the south edge as MX, pins inward, each
+lag bank in front of its SRAM, the noncoherent SRAM beside engine 0's, and
+the tracking unit between the engines towards the port corner. No macro is turned by 90 degrees.
 
 ============  =======================================================
 Edge          Signal pads
