@@ -230,3 +230,27 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - 0 (router); drc: 2048 markers of one rule in the kit's memory layout (tool item)
      - 0.319
      - third-pass
+   * - 17
+     - ddt_corr
+     - 6137efd (new outline, files of 307993f)
+     - whole sign-off, SIGNOFF PASS
+     - 53,442
+     - +0.476
+     - 0
+     - +0.080
+     - 12
+     - 0 (router and drc)
+     - 1.111
+     - outline
+   * - 18
+     - ddt_chip
+     - 6137efd (new outline, files of 563861f)
+     - whole sign-off, SIGNOFF PASS
+     - 16,301
+     - +0.077
+     - 0
+     - +0.052 fast func, +0.089 fast shift
+     - 1
+     - 0 (router and drc)
+     - 0.322
+     - outline

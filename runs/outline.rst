@@ -79,6 +79,24 @@ more (doc/design_review.rst, Floorplan change)::
   its edge, where the router found six via errors on VDD; each SRAM now
   keeps both edges 4 um clear of the stripes.
 
+The whole run with ``--record`` (build/signoff/ddt_chip, files of 563861f,
+with the partition's run above as its black box)::
+
+    PASS  lvs          26 of 26 items passed, 1489 s
+    PASS  mutants      2 of 2 items passed, 1738 s
+    PASS  drc          3 of 3 items passed, 4486 s
+    SIGNOFF PASS ddt_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup +0.077 ns (functional mode, slow corner), hold +0.052 ns (functional
+mode, fast corner) and +0.089 ns (shift, fast corner), 248.2 mW on the
+workload, sign-off's static drop 1.339% VDD and 0.845% VSS at the top.
+The bench's 12 runs took 22.4 s; coverage 99.2% of lines and 98.0% of
+branches; mutants 26 of 30 and 17 of 20 of control, by the bench's own
+runs. The timing ECO's netlist then still held the 82 bond pads, which the
+equivalence check refused (CI dry run of 563861f); the layout was not
+changed by the fix (380439b), and the final DEF is the one that this run
+read (same checksum).
+
 The chip GDS is merged from the ECO's DEF with one definition of each cell
 name (flow/ddt_chip/merge_gds.py). On the final layout 283 names came from
 more than one stream; three memory cells that differ on drawn Metal2 labels
@@ -106,9 +124,9 @@ die (um2)           2,286,708         2,199,352         15,735,800        15,082
 core (um2)          2,260,969         2,174,114         10,525,262        9,997,317
 utilization         59.5% / 61.1%     62.0% / 63.6%     48.4% / 50.7%     58.7% / 61.7%
 cells (routed)      53,661            53,442            16,177            16,301
-WNS (ns)            +0.340            +0.476            +0.061            CHIP_WNS
+WNS (ns)            +0.340            +0.476            +0.061            +0.077
 TNS (ns)            0                 0                 0                 0
-hold (ns)           +0.055            +0.080            +0.045            CHIP_HOLD
+hold (ns)           +0.055            +0.080            +0.045            +0.052
 overflow            39                12                163               1
 router DRC          0                 0                 0                 0
 run time            not recorded      1 min 28 s        not recorded      about 4 min, ECO 1 min

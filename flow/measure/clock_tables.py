@@ -193,14 +193,10 @@ class Layout:
         north = min(b["box"][1] for b in boxes if b["box"][1] >= middle_y)
         west = max(b["box"][2] for b in boxes if b["box"][0] < middle_x)
         east = min(b["box"][0] for b in boxes if b["box"][0] >= middle_x)
-        in_band = south <= y <= north
-        in_stem = west <= x <= east
-        if in_band and in_stem:
-            return "top, band and stem crossing"
-        if in_band:
+        if south <= y <= north:
             return "top, band"
-        if in_stem:
-            return "top, stem"
+        if west <= x <= east:
+            return "top, centre channel"
         return "top, edge channel"
 
 
