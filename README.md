@@ -140,8 +140,10 @@ the final stage and the top's timing ECO, with `signoff run --early` on
 each level's placed DEF, the floorplan check on the placed and routed
 DEFs, sign-off's checks of the routed layouts (placement, macros, grid,
 routing, antenna, slack, constrained, sdc, exceptions, clocks) and the
-equivalence check of both final netlists; a clean clone of CI_COMMIT took
-CI_MINUTES minutes. `make signoff` rebuilds every level to GDS from a
+equivalence check of both final netlists; a clean clone of 563861f took
+21 minutes and failed only on the chip's equivalence check, whose cause
+(bond pads in the ECO's netlist) 380439b removed; the equivalence of both
+levels then passed on that clone. `make signoff` rebuilds every level to GDS from a
 clean checkout and runs the whole sign-off, the scan shift simulation, the
 floorplan check, the project's own measurements and the hand-off views;
 `make signoff SIGNOFF_FLAGS=--release` holds it to the release bars.
