@@ -9,9 +9,9 @@ reset, test and time the die on its board. Functions, pins and registers
 are in the specification and in Interfaces, and are not repeated here.
 
 Each figure below names the run that gave it, so that it can be renewed
-from a later run. Timing at the ports comes from the routed checks of the
-top on the new outline. Power and static drop still come from the whole
-runs of the earlier outline (runs 15 and 16 of the runs table).
+from a later run. Timing, power and static drop come from the whole
+sign-off runs of the new outline, run 17 of the partition and run 18 of
+the top (Runs, Table of runs).
 
 Pad ring
 --------
@@ -96,10 +96,11 @@ The trunk arrival at every clock gate and the enable slack of each gate at
 both corners are in Clock tables, which ``make clock-tables`` writes from
 the sign-off extraction.
 
-In the routed checks of the top on the new outline the worst setup slack
-over both modes and all three corners is +0.287 ns (func, slow, a scan_in
-path) and the worst hold slack +0.052 ns (shift, slow, at a pkt_in_data
-input).
+In the top's whole run (run 18) the worst setup slack over both modes and
+all three corners is +0.077 ns (func, slow, from scan_in[4]). The worst
+hold slack is +0.052 ns in func at the fast corner, at an address input of
+the direct capture buffer, and +0.089 ns in shift at the fast corner, at a
+read-pointer synchronizer of the translated capture.
 
 Reset
 -----
@@ -159,14 +160,13 @@ latches. A load takes 5,656 shift cycles, 282.8 us at 20 MHz.
 
 The tester drives scan_in and strobes scan_out on clk_core with 10 ns of
 the 50 ns shift period on each side of the chip (the shift constraints). In
-the routed checks of the top on the new outline the shift paths have these
-slacks:
+the top's whole run (run 18) the shift paths have these slacks (ns):
 
 ===========  ===========  ===========  ===========  ===========
 Pins         Setup, slow  Setup, fast  Hold, slow   Hold, fast
 ===========  ===========  ===========  ===========  ===========
-scan_in      +36.173      +38.184      +0.363       +0.625
-scan_out     +28.561      +35.084      +8.838       +3.476
+scan_in      +37.057      +38.548      +0.526       +0.739
+scan_out     +27.588      +34.792      +8.724       +3.453
 ===========  ===========  ===========  ===========  ===========
 
 Board timing
@@ -176,8 +176,8 @@ The ADC and packet-in inputs are sampled on the rising edge of their own
 forwarded clock, and packet-out data and frame are sampled by the receiver
 on the rising edge of pkt_out_clk. The budgets below are those of the
 functional constraints, and each output pad carries 10 pF. The slacks (ns)
-are from the routed checks of the top on the new outline, mode func, with
-sign-off's extraction at each corner.
+are from the top's whole run (run 18), mode func, with sign-off's
+extraction at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -192,34 +192,34 @@ sign-off's extraction at each corner.
    * - adc_d_data[7:0]
      - adc_d_clk
      - input delay 17 max, 2 min
-     - +16.452
-     - +19.404
-     - +5.348
-     - +3.443
+     - +16.615
+     - +19.490
+     - +5.185
+     - +3.355
    * - adc_t_data[7:0]
      - adc_t_clk
      - input delay 17 max, 2 min
-     - +15.582
-     - +19.099
-     - +5.018
-     - +3.260
+     - +15.773
+     - +19.119
+     - +4.948
+     - +3.262
    * - pkt_in_data[7:0], pkt_in_frame
      - pkt_in_clk
      - input delay 9 max, 1.5 min
-     - +8.129
-     - +9.246
-     - +1.764
-     - +1.769
+     - +6.626
+     - +8.879
+     - +3.061
+     - +2.140
    * - pkt_out_data[7:0], pkt_out_frame
      - pkt_out_clk
      - receiver setup 14, hold 2
-     - +7.511
-     - +8.460
-     - +4.508
-     - +5.001
+     - +7.621
+     - +8.533
+     - +4.748
+     - +5.047
 
 Every figure is the worst over the pins of its row. The pkt_out paths
-include the output pad's own delay into 10 pF (5.32 ns at the slow corner
+include the output pad's own delay into 10 pF (5.12 ns at the slow corner
 on pkt_out_data[5]), and the forwarded clock passes the same pad type into
 the same load. The constraints take no skew between the board traces of
 pkt_out_clk and its data, so that skew must come out of the slacks above.
@@ -227,15 +227,15 @@ pkt_out_clk and its data, so that skew must come out of the slacks above.
 Power and static drop
 ---------------------
 
-Both tables come from the earlier outline (cross-shaped top region, die
-15.74 mm2). They are to be renewed from the whole runs of the new outline.
+Both tables come from the whole runs of the new outline (Outline at the
+specification's utilization).
 
 ====================================  ========  =====================================================
 Figure                                Value     Run
 ====================================  ========  =====================================================
-chip, workload, typical corner        248.5 mW  run 16, sign-off power check (Third pass)
-each partition, the same workload     54.2 mW   run 15, sign-off power check (Third pass)
-pad cells, within the chip figure     5.5 mW    run 16, sign-off power check
+chip, workload, typical corner        248.2 mW  run 18, sign-off power check
+each partition, the same workload     54.0 mW   run 17, sign-off power check
+pad cells, within the chip figure     5.5 mW    run 18, sign-off power check
 ====================================  ========  =====================================================
 
 The workload is the bench's run with all 32 slots busy. The chip figure
@@ -248,18 +248,19 @@ a partition and 2% at the top, because the drops add.
 =========  =======  ===========================  ============================  ==================================
 Level      Limit    Sign-off ir, VDD / VSS       Own grid run, VDD / VSS       Run
 =========  =======  ===========================  ============================  ==================================
-partition  1%       0.030% / 0.032%              0.239% / 0.200%               run 15; own run on run 13's layout
-top        2%       1.128% / 0.774%              1.312% / 1.734%               run 16; own run on run 13's layout
-in all     3%       1.158% / 0.806%              1.551% / 1.933%               sums of the rows above
+partition  1%       0.039% / 0.033%              0.182% / 0.195%               run 17; own run on its final layout
+top        2%       1.339% / 0.845%              1.305% / 1.161%               run 18; own run on its final layout
+in all     3%       1.377% / 0.878%              1.487% / 1.356%               sums of the rows above
 =========  =======  ===========================  ============================  ==================================
 
 Sign-off's ir check uses the workload's activity with the supply pads (or
 the partition's pins) as ideal sources, and leaves out the pads' own
-current. The top's VDD figure is 13.5 mV. The project's own grid run
-(``flow/measure``) uses an activity of 0.1 and also leaves out the pads'
-current (Second pass, Sign-off of run 13, and Third pass, Rebuild). The
-worst current density in that run was 14.9% of the DC limit of the
-technology LEF, on TopMetal2 of VDD at the top.
+current. The top's VDD figure is 16.1 mV. The project's own grid run
+(``flow/measure``) uses an activity of 0.1, reads the top's extraction
+from run 18 and also leaves out the pads' current (Outline at the
+specification's utilization, Own measurements). The worst current density
+in that run is 15.5% of the DC limit of the technology LEF, on TopMetal2
+of VDD at the top.
 
 Hand-off views
 --------------
@@ -310,20 +311,19 @@ stage, kind, sources, size and SHA-256.
 Known limits
 ------------
 
-Not signed off on the new outline:
+Both whole sign-off runs of the new outline have passed: the partition in
+run 17 (29 checks) and the top in run 18 (30 checks), with power, static
+drop, drc, lvs and mutants among them. The die areas of both levels meet
+their goals there, and signoff/pending is empty. Still open:
 
-- On the new outline both levels have passed sign-off's routed checks
-  (placement, antenna, grid, slack, macros, constrained, clocks,
-  exceptions, sdc and routing). The whole runs of both levels, and with
-  them power, static drop, drc, lvs, mutants and the hand-off views, are
-  still to complete on it.
-- signoff/pending lists the top region's utilization (48.4% against 62%)
-  and the die areas of both levels against their goals, all on the
-  earlier outline. On the new outline the floorplan check gives 61.8% on
-  the top's final DEF, and the dies are 2,199,352 um2 (partition) and
-  15,083,000 um2 (chip), within their goals.
+- Release 1.0 is not signed off. The release run from a clean checkout
+  (``make signoff SIGNOFF_FLAGS=--release``) has not been run.
 - The top's drc leaves out the kit's extra rules, as a release does for a
   design of over 10,000 cells. The partition's runs take them.
+- The partition's own GDS keeps the flow's merge, in which the leaf cells
+  that its two memory types share hold their shapes twice. The chip's GDS
+  takes those cells from the kit's streams instead, but the partition's
+  hand-off GDS still carries the doubled cells.
 
 Found by sign-off, our checks or review:
 
@@ -346,10 +346,12 @@ Found by sign-off, our checks or review:
   scan_en 0). The ADC and packet-in registers are then on clk_core, and
   their paths to and from core registers are timed only in func, as
   crossings without a hold check.
-- The partition's equivalence rests 44 of its 32,501 compare points on
-  20,000 random cycles rather than a proof (run 15, ``u_track.u_mul``).
-- Four mutants of the top survive (Third pass, Mutants); the reasons given
-  there for them are reasoning, not proofs.
+- The partition's equivalence with its RTL rests 44 of its 32,501 compare
+  points on 64 random runs of 20,000 cycles rather than a proof (run 17,
+  ``u_track.u_mul``).
+- Four mutants of the top survive in run 18, the same four as in the third
+  pass (Third pass, Mutants). The reasons given there for them are
+  reasoning, not proofs.
 
 Weaknesses of the design (Design review, Weaknesses found later):
 
@@ -366,3 +368,8 @@ Weaknesses of the design (Design review, Weaknesses found later):
   packet, so the scan configuration run checks neither CRC nor status words.
 - In the scan configuration a soft reset of the translated capture still
   acts on the sequencer.
+- Five of the 29 north and south pad paths (pkt_in_clk, pkt_in_data[1] and
+  [3], adc_t_data[6] and [7]) are routed round the partitions through the
+  west and east channels rather than down the centre channel, so the
+  packet-in clock takes another path than most of its data. Their timing
+  is within the slacks above.
