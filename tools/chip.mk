@@ -176,11 +176,9 @@ PYTHON_EXE ?= python3
 KLAYOUT_SG13 = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 SG13_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 CHIP_KLAYOUT_TECH = $(CHIP_ORFS)/objects/ihp-sg13g2/ddt_chip/base/klayout.lyt
-# The partition's memories come from the kit's streams ahead of the
-# partition's own GDS, whose flow merge holds the leaf cells that its two
-# memory types share with every shape twice.
-CHIP_PARTITION_SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-CHIP_STREAMS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(CHIP_SRAMS) $(CHIP_PARTITION_SRAMS),$(SRAM_DIR)/gds/$(name).gds) \
+# The partition, its memories included, comes from its own stream, which
+# is merged in the same way (the partition's final stage, tools/corr.mk).
+CHIP_STREAMS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(CHIP_SRAMS),$(SRAM_DIR)/gds/$(name).gds) \
 	$(CHIP_PARTITION_GDS) $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
 # The flow's KLayout technology names its LEF files relative to the folder
 # of the flow's own DEF, so the final DEF is read with a copy that names them

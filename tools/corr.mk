@@ -87,7 +87,6 @@ corr-final: corr-route
 	test $(CORR_RESULTS)/6_final.gds -nt $(CORR_RESULTS)/5_route.odb || $(CORR_FLOW) finish
 	mkdir -p $(CORR_FINAL)
 	cmp -s $(CORR_RESULTS)/6_final.def $(CORR_FINAL)/ddt_corr.def || cp $(CORR_RESULTS)/6_final.def $(CORR_FINAL)/ddt_corr.def
-	cmp -s $(CORR_RESULTS)/6_final.gds $(CORR_FINAL)/ddt_corr.gds || cp $(CORR_RESULTS)/6_final.gds $(CORR_FINAL)/ddt_corr.gds
 	cmp -s $(CORR_RESULTS)/6_final.v $(CORR_FINAL)/ddt_corr.v || cp $(CORR_RESULTS)/6_final.v $(CORR_FINAL)/ddt_corr.v
 	test $(CORR_FINAL)/ddt_corr_nominal.spef -nt $(CORR_RESULTS)/6_final.odb || { \
 		STAGE_DB=$(CORR_RESULTS)/6_final.odb STAGE_SPEF=$(CORR_FINAL)/ddt_corr_nominal.spef \
@@ -97,6 +96,49 @@ corr-final: corr-route
 		$(foreach corner,slow typ fast,sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(CORR_SPEF_SCALE_$(corner)) PF/' \
 			$(CORR_FINAL)/ddt_corr_nominal.spef > $(CORR_FINAL)/ddt_corr_$(corner).spef;) }
 	grep -m1 '^\*C_UNIT' $(CORR_FINAL)/ddt_corr_slow.spef $(CORR_FINAL)/ddt_corr_fast.spef
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) corr-gds
+
+# PARTITION GDS
+# Streamed from the final DEF as the chip's is (flow/ddt_chip/merge_gds.py):
+# the cells' and the memories' own streams from the kit, one definition of
+# each name, and a leaf cell that differs between the two memories kept
+# under a name of its own. The flow's GDS merge is not used, since it holds
+# the leaf cells that the two memories share with the shapes of both.
+# flow/ddt_chip/check_cells.py then checks one definition per name and that
+# every dropped version equals the kept one. It is redone when the content
+# of its inputs changes.
+CORR_GDS_SRAMS = $(LAG_STORE_SRAM) $(PARTITION_STORE_SRAM)
+LAG_STORE_SRAM = $(shell sed -n 's/^export LAG_STORE = //p' $(CORR_CONFIG))
+PARTITION_STORE_SRAM = $(shell sed -n 's/^export PARTITION_STORE = //p' $(CORR_CONFIG))
+CORR_STREAMS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(CORR_GDS_SRAMS),$(SRAM_DIR)/gds/$(name).gds)
+CORR_KLAYOUT_TECH = $(CORR_ORFS)/objects/ihp-sg13g2/ddt_corr/base/klayout.lyt
+CORR_GDS_TOP = --def $(CORR_FINAL)/ddt_corr.def --tech $(CORR_FINAL)/klayout.lyt --top ddt_corr
+CORR_CHECK_GDS ?= $(CORR_FINAL)/ddt_corr.gds
+PYTHON_EXE ?= python3
+.PHONY: corr-gds corr-gds-check
+corr-gds: $(CORR_FINAL)/ddt_corr.gds
+
+$(eval $(call content_stamp,corr-gds,$(CORR_FINAL)/ddt_corr.def $(CORR_KLAYOUT_TECH) $(CORR_STREAMS) \
+	$(PROJECT_ROOT)/flow/ddt_chip/merge_gds.py $(PROJECT_ROOT)/flow/ddt_chip/check_cells.py))
+
+# The flow's KLayout technology names its LEF files relative to the flow's
+# results folder, so the final DEF is read with a copy that names them whole.
+$(CORR_FINAL)/klayout.lyt: $(CORR_KLAYOUT_TECH)
+	python3 -c 'import os, re, sys; text = open(sys.argv[1]).read(); \
+		whole = lambda match: "<lef-files>" + os.path.normpath(os.path.join(sys.argv[2], match.group(1))) + "</lef-files>"; \
+		open(sys.argv[3], "w").write(re.sub("<lef-files>([^<]*)</lef-files>", whole, text))' \
+		$(CORR_KLAYOUT_TECH) $(CORR_RESULTS) $@
+
+$(CORR_FINAL)/ddt_corr.gds: $(STAMPS)/corr-gds.sha256 $(CORR_FINAL)/klayout.lyt
+	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/ddt_chip/merge_gds.py $(CORR_GDS_TOP) --out $(CORR_FINAL)/ddt_corr.tmp.gds \
+		$(CORR_STREAMS) > $(CORR_FINAL)/merge.log 2>&1 || { tail -20 $(CORR_FINAL)/merge.log; exit 1; }
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) corr-gds-check CORR_CHECK_GDS=$(CORR_FINAL)/ddt_corr.tmp.gds
+	mv $(CORR_FINAL)/ddt_corr.tmp.gds $@
+
+corr-gds-check: $(CORR_FINAL)/klayout.lyt
+	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/ddt_chip/check_cells.py $(CORR_GDS_TOP) $(CORR_CHECK_GDS) $(CORR_STREAMS) \
+		> $(CORR_FINAL)/check_cells.log 2>&1 || { tail -20 $(CORR_FINAL)/check_cells.log; exit 1; }
+	tail -1 $(CORR_FINAL)/check_cells.log
 
 # TIMING OF THE FINAL LAYOUT
 # One session for each mode and corner, from the final SPEF of that corner.

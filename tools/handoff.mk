@@ -63,17 +63,50 @@ endef
 
 .PHONY: handoff handoff-corr handoff-chip
 
+# PARTITION CONSTRAINTS
+# The partition's constraints take their port budgets from a helper of the
+# sign-off command, so the hand-off writes each mode's SDC again from a
+# timing session on the final database (flow/handoff/constraints.tcl: every
+# corner's Liberty and final-stage extraction, the mode's SDC read, then
+# written out). The written file must name no helper, and is then read alone
+# with the hand-off netlist and the slow Liberty
+# (flow/handoff/constraints_alone.tcl), where any error or warning fails
+# but the one that says that no LEF was read.
+# $(1) mode
+define handoff_corr_sdc
+	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+		$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(CORR_TIMING_LIBS_$(corner))" HANDOFF_SPEF_$(corner)=$(CORR_FINAL)/ddt_corr_$(corner).spef) \
+		HANDOFF_DB=$(HANDOFF_CORR_DB) HANDOFF_SDC=$(PROJECT_ROOT)/constraints/ddt_corr_$(1).sdc \
+		HANDOFF_SDC_OUT=$(HANDOFF)/ddt_corr/ddt_corr_$(1).sdc \
+		$(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS)/constraints.tcl > $(HANDOFF_WORK)/ddt_corr_$(1)_sdc.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/ddt_corr_$(1)_sdc.log; exit 1; }
+	grep '^worst slack' $(HANDOFF_WORK)/ddt_corr_$(1)_sdc.log | sed 's/^/ddt_corr $(1) constraints session: /'
+	! grep -v '^#' $(HANDOFF)/ddt_corr/ddt_corr_$(1).sdc | grep -n -E 'source|at_mean_arrival|clock_tree_built|/opt/' \
+		|| { echo "ddt_corr_$(1).sdc still names the helper"; exit 1; }
+	HANDOFF_LIBS="$(CORR_TIMING_LIBS_slow)" HANDOFF_NETLIST=$(HANDOFF)/ddt_corr/ddt_corr.v HANDOFF_CELL=ddt_corr \
+		HANDOFF_SDC_OUT=$(HANDOFF)/ddt_corr/ddt_corr_$(1).sdc \
+		$(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS)/constraints_alone.tcl > $(HANDOFF_WORK)/ddt_corr_$(1)_sdc_alone.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/ddt_corr_$(1)_sdc_alone.log; exit 1; }
+	! grep -v 'LPN-0068' $(HANDOFF_WORK)/ddt_corr_$(1)_sdc_alone.log | grep -n -i -E 'warning|error' \
+		|| { echo "ddt_corr_$(1).sdc does not read alone"; exit 1; }
+	grep '^worst slack' $(HANDOFF_WORK)/ddt_corr_$(1)_sdc_alone.log | sed 's/^/ddt_corr $(1) constraints alone, no extraction: /'
+	$(call handoff_record,ddt_corr,ddt_corr_$(1).sdc,written,mode constraints read on the final database with the extraction of each corner and written out,$(PROJECT_ROOT)/constraints/ddt_corr_$(1).sdc $(HANDOFF_CORR_DB) $(foreach corner,$(HANDOFF_CORNERS),$(CORR_FINAL)/ddt_corr_$(corner).spef))
+
+endef
+
 # PARTITION
 # Abstract and timing models are the partition's views, which the top was
 # built and signed off with; SPEF comes from its final stage.
 handoff-corr:
 	$(call handoff_start,ddt_corr)
 	$(call handoff_netlists,ddt_corr,$(HANDOFF_CORR_DB),$(CORR_FINAL)/ddt_corr.def)
-	$(call handoff_copy,ddt_corr,ddt_corr.gds,final stage,$(CORR_FINAL)/ddt_corr.gds)
+	$(call handoff_copy,ddt_corr,ddt_corr.gds,final stage merge of one definition per cell,$(CORR_FINAL)/ddt_corr.gds)
 	$(call handoff_copy,ddt_corr,ddt_corr.lef,partition views,$(CORR_VIEWS)/ddt_corr.lef)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,ddt_corr,ddt_corr_$(corner).lib,partition views,$(CORR_VIEWS)/ddt_corr_$(corner).lib))
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,ddt_corr,ddt_corr_$(corner).spef,final stage extraction,$(CORR_FINAL)/ddt_corr_$(corner).spef))
-	$(call handoff_constraints,ddt_corr,$(CORR_RESULTS)/1_2_yosys.sdc)
+	cmp -s $(PROJECT_ROOT)/constraints/ddt_corr_func.sdc $(CORR_RESULTS)/1_2_yosys.sdc \
+		|| { echo "constraints/ddt_corr_func.sdc changed after the layout read it"; exit 1; }
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_corr_sdc,$(mode)))
 
 # CHIP
 # Each corner's timing model is written in a session of its own that loads
