@@ -280,7 +280,8 @@ each level, with ``MANIFEST.json`` beside them and the logs in
      - Taken from
    * - LEVEL.gds
      - layout, the chip's with seal ring and fill
-     - final stage
+     - final stage; each cell name has one definition, the memories are
+       the kit's own streams
    * - LEVEL.v, LEVEL_pg.v
      - netlist without and with supplies
      - final database
@@ -296,7 +297,19 @@ each level, with ``MANIFEST.json`` beside them and the logs in
      - chip: the sign-off run; partition: its final stage
    * - LEVEL_func.sdc, LEVEL_shift.sdc
      - constraints of each mode
-     - constraints/
+     - chip: constraints/; partition: written from a timing session on the
+       final database (below)
+
+The partition's constraints in constraints/ take their port budgets from
+the mean clock arrival of the routed tree, computed by a helper of the
+sign-off command while the file is read, so they cannot be read where that
+command is missing. The hand-off writes each mode's SDC instead: the mode's
+constraints are read in a timing session on the final database with the
+Liberty and final-stage extraction of all three corners, and written out.
+The budgets and the reference register then stand in the file as numbers
+and names, and the file holds nothing else. ``make handoff`` fails when a
+written file still names the helper, and when it gives any error or
+warning read alone with the hand-off netlist and the slow Liberty.
 
 The chip's timing models are written with only their own corner's
 libraries loaded and with the functional constraints without driving
@@ -320,10 +333,6 @@ their goals there, and signoff/pending is empty. Still open:
   (``make signoff SIGNOFF_FLAGS=--release``) has not been run.
 - The top's drc leaves out the kit's extra rules, as a release does for a
   design of over 10,000 cells. The partition's runs take them.
-- The partition's own GDS keeps the flow's merge, in which the leaf cells
-  that its two memory types share hold their shapes twice. The chip's GDS
-  takes those cells from the kit's streams instead, but the partition's
-  hand-off GDS still carries the doubled cells.
 
 Found by sign-off, our checks or review:
 
