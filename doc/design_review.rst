@@ -284,10 +284,15 @@ Weaknesses found later
   when blocks are held back further, those blocks are left out of the
   time-offset sum.
 - In the scan configuration the packet-out pad registers' assertion
-  (packet-out frame longer than a packet) counts core edges as byte
-  times, so it stops a simulation after 15 bytes of a packet. The
-  scan_config run therefore cuts every packet after 8 bytes, and its CRC
-  and status words are not checked there.
+  (packet-out frame longer than a packet) counted core edges as byte
+  times, so it stopped a simulation after 15 bytes of a packet, and the
+  scan_config run turned every assertion off from byte 12 of each packet.
+  Mended: the bench's simulator (Verilator 5.046) turns every assertion
+  off when asked to turn off one (a two-assertion probe), so the
+  assertion itself now takes four core edges to a byte time while
+  test_mode is high, an assertion-only change to the frozen RTL; the
+  scan_config run keeps every assertion on throughout, and the
+  equivalence check of both levels still passes.
 - In the scan configuration a soft reset of the translated capture still
   acts on the sequencer: in a scratch simulation its overflow count fell
   behind the direct one. The unit resets themselves follow rst_n alone, as

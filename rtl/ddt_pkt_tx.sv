@@ -205,7 +205,10 @@ module ddt_pkt_tx
   assert property (@(posedge pad_clk) disable iff (!rst_n || pad_edges != 2'd3) $rose(pkt_out_frame) |-> (gap_run >= GAP_BYTES))
     else $error("packet-out gap shorter than two byte times");
 
-  assert property (@(posedge pad_clk) disable iff (!rst_n || pad_edges != 2'd3) pkt_out_frame |-> (frame_run < PACKET_BYTES))
+  // In the scan configuration (test_mode high) the pad registers take the
+  // core clock, so frame_run counts core edges, four to a byte time.
+  assert property (@(posedge pad_clk) disable iff (!rst_n || pad_edges != 2'd3)
+                   pkt_out_frame |-> (frame_run < (test_mode ? 4 * PACKET_BYTES : PACKET_BYTES)))
     else $error("packet-out frame longer than a packet, so the gap is missing");
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_done) load_word |-> tx_valid)

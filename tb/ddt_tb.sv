@@ -1756,7 +1756,6 @@ module ddt_tb;
   int           scan_clock_cycles = -100;           // core edges since pkt_out_clk rose
   int           scan_gap = 0;                       // pkt_out_clk cycles with the frame low
   bit           scan_gap_known = 1'b0;
-  bit           scan_asserts_off = 1'b0;
   byte unsigned scan_bytes[$];
   longint       scan_start = 0;                     // core cycles after the release, at byte 0
   int           scan_round = 0;
@@ -1774,12 +1773,6 @@ module ddt_tb;
       adc_t_data_r = 8'($urandom);
     end
   end
-
-  function automatic void scan_assertions_on();
-    if (scan_asserts_off)
-      $asserton;
-    scan_asserts_off = 1'b0;
-  endfunction
 
   // The later rounds repeat the first round's packets at the same cycles after the release, since
   // rst_n clears every register and the memories are off throughout. Both capture resets delay
@@ -1873,19 +1866,11 @@ module ddt_tb;
         scan_start = cycles_since_release;
       end
       scan_bytes.push_back(scan_after[7:0]);
-      // The pad registers' frame-length assertion counts core edges as byte times here and would
-      // stop the run at byte 15, so all assertions are off from byte 12 to the end of the frame.
-      if (scan_bytes.size() == 12) begin
-        $assertoff;
-        scan_asserts_off = 1'b1;
-      end
       if (scan_bytes.size() == 61) begin
         fail("pkt_out frame high for more than 60 bytes in the scan configuration");
-        scan_assertions_on();
       end
     end else begin
       if (scan_bytes.size() > 0) begin
-        scan_assertions_on();
         scan_packet();
         scan_bytes.delete();
         scan_gap = 0;
@@ -1933,7 +1918,6 @@ module ddt_tb;
     repeat (8) @(posedge clk_core);
     #2.0;
     rst_n_r = 1'b1;
-    scan_assertions_on();
     scan_bytes.delete();
     scan_clock_cycles = -100;
     scan_gap_known = 1'b0;
