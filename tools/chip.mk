@@ -180,13 +180,13 @@ CHIP_KLAYOUT_TECH = $(CHIP_ORFS)/objects/ihp-sg13g2/ddt_chip/base/klayout.lyt
 # is merged in the same way (the partition's final stage, tools/corr.mk).
 CHIP_STREAMS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(CHIP_SRAMS),$(SRAM_DIR)/gds/$(name).gds) \
 	$(CHIP_PARTITION_GDS) $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
-# The flow's KLayout technology names its LEF files relative to the folder
-# of the flow's own DEF, so the final DEF is read with a copy that names them
-# whole.
+# The flow's KLayout technology names its LEF files relative to the real
+# path of the folder of the flow's own DEF (a build folder that is a link is
+# resolved), so the final DEF is read with a copy that names them whole.
 CHIP_GDS_TOP = --def $(CHIP_BUILD)/final/ddt_chip.def --tech $(CHIP_BUILD)/final/klayout.lyt --top ddt_chip
 chip-gds: chip-final
 	python3 -c 'import os, re, sys; text = open(sys.argv[1]).read(); \
-		whole = lambda match: "<lef-files>" + os.path.normpath(os.path.join(sys.argv[2], match.group(1))) + "</lef-files>"; \
+		whole = lambda match: "<lef-files>" + os.path.normpath(os.path.join(os.path.realpath(sys.argv[2]), match.group(1))) + "</lef-files>"; \
 		open(sys.argv[3], "w").write(re.sub("<lef-files>([^<]*)</lef-files>", whole, text))' \
 		$(CHIP_KLAYOUT_TECH) $(CHIP_RESULTS) $(CHIP_BUILD)/final/klayout.lyt
 	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/ddt_chip/merge_gds.py $(CHIP_GDS_TOP) --out $(CHIP_BUILD)/final/ddt_chip_merged.gds \

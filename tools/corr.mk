@@ -121,11 +121,12 @@ corr-gds: $(CORR_FINAL)/ddt_corr.gds
 $(eval $(call content_stamp,corr-gds,$(CORR_FINAL)/ddt_corr.def $(CORR_KLAYOUT_TECH) $(CORR_STREAMS) \
 	$(PROJECT_ROOT)/flow/ddt_chip/merge_gds.py $(PROJECT_ROOT)/flow/ddt_chip/check_cells.py))
 
-# The flow's KLayout technology names its LEF files relative to the flow's
-# results folder, so the final DEF is read with a copy that names them whole.
+# The flow's KLayout technology names its LEF files relative to the real
+# path of the flow's results folder (a build folder that is a link is
+# resolved), so the final DEF is read with a copy that names them whole.
 $(CORR_FINAL)/klayout.lyt: $(CORR_KLAYOUT_TECH)
 	python3 -c 'import os, re, sys; text = open(sys.argv[1]).read(); \
-		whole = lambda match: "<lef-files>" + os.path.normpath(os.path.join(sys.argv[2], match.group(1))) + "</lef-files>"; \
+		whole = lambda match: "<lef-files>" + os.path.normpath(os.path.join(os.path.realpath(sys.argv[2]), match.group(1))) + "</lef-files>"; \
 		open(sys.argv[3], "w").write(re.sub("<lef-files>([^<]*)</lef-files>", whole, text))' \
 		$(CORR_KLAYOUT_TECH) $(CORR_RESULTS) $@
 
