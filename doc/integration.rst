@@ -324,15 +324,17 @@ stage, kind, sources, size and SHA-256.
 Known limits
 ------------
 
-Both whole sign-off runs of the new outline have passed: the partition in
-run 17 (29 checks) and the top in run 18 (30 checks), with power, static
-drop, drc, lvs and mutants among them. The die areas of both levels meet
-their goals there, and signoff/pending is empty. Still open:
+Release 1.0 is signed off: ``make signoff SIGNOFF_FLAGS=--release`` from
+a clean checkout gave SIGNOFF PASS at the partition (30 checks) and the
+top (31 checks), with power, static drop, drc, lvs, mutants and the record
+among them, on layouts equal to those of the whole runs 17 and 18 from
+which the figures here come (runs/release-1.0.rst). The die areas of both
+levels meet their goals, and signoff/pending is empty. Still open:
 
-- Release 1.0 is not signed off. The release run from a clean checkout
-  (``make signoff SIGNOFF_FLAGS=--release``) has not been run.
 - The top's drc leaves out the kit's extra rules, as a release does for a
-  design of over 10,000 cells. The partition's runs take them.
+  design of over 10,000 cells; the release run leaves them out at the
+  partition too, whose extra rules passed in a drc run on the same
+  geometry. The partition's density rules are not checked.
 
 Found by sign-off, our checks or review:
 

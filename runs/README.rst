@@ -13,6 +13,10 @@ its rtl and mutants checks could not run. Synthesis gives the same netlists
 at both levels as before either change, byte for byte, so the layouts made
 from a21ba73 stand for the frozen RTL. An RTL change after the freeze needs
 a reason from a report, a review or a failing test, named in its commit.
+One such change followed, in ef6a4db: the pad registers' frame-length
+assertion counts four core edges to a byte time while test_mode is high,
+so that the scan configuration run keeps every assertion on. It touches an
+assertion alone; synthesis and the layouts are unchanged (release 1.0).
 
 Table of runs
 -------------
@@ -254,3 +258,27 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - 0 (router and drc)
      - 0.322
      - outline
+   * - 19
+     - ddt_corr
+     - ef6a4db (release 1.0, files of da4d068)
+     - whole sign-off with --release, SIGNOFF PASS
+     - 53,442
+     - +0.476
+     - 0
+     - +0.080
+     - 12
+     - 0 (router and drc)
+     - 1.111
+     - release-1.0
+   * - 20
+     - ddt_chip
+     - ef6a4db (release 1.0, files of da4d068)
+     - whole sign-off with --release, SIGNOFF PASS
+     - 16,301
+     - +0.077
+     - 0
+     - +0.052 fast func, +0.089 fast shift
+     - 1
+     - 0 (router and drc)
+     - 0.322
+     - release-1.0
