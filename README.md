@@ -111,9 +111,10 @@ SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone, 2 h 16 min in all
 script passed, and the run ended with the hand-off views and their
 manifest. runs/release-1.0.rst has the verdict lines, the figures beside
 the earlier whole runs, the wall times and the SHA-256 of both GDS files
-(partition 9a839255..., chip 7506fe08...). The tag v1.0 marks the commit
-that carries that record; its design inputs (all but runs/, doc/ and this
-README) equal da4d068's.
+(partition 9a839255..., chip 7506fe08...). The tag v1.0 marks f96ef43,
+the commit that carries that record; its design inputs (all but runs/,
+doc/ and this README) equal da4d068's. Where the tag does not travel with
+the repository, f96ef43 is the release commit.
 
 ## Hand-off views
 
