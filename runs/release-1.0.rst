@@ -237,7 +237,7 @@ The project's own static-drop run (flow/measure/power_grid.tcl) takes its
 sources where the core grid's straps to the pad ring cross any supply pad
 cell, since every supply pad carries the vdd and vss rails of the ring:
 8 points on VDD and 12 on VSS in this run. The VDD points lie over VSS,
-IOVSS and IOVDD pads, 25 to 145 um along the pad ring from the nearest
+IOVSS and IOVDD pads, 25 to about 620 um along the pad ring from the nearest
 VDD pad, so the resistance of the pad ring's rails over that stretch is
 left out of the own figures (1.487% / 1.356% in all). Sign-off's ir
 check, with its own sources, passed at both levels. This is listed, not

@@ -95,7 +95,7 @@ Open:
   outline; the partition's density rules are not checked;
 - the own static-drop run takes its sources where the grid's straps meet
   the pad ring's rails over any supply pad, not at each supply's own pads,
-  and leaves out up to about 145 um of pad-ring rail (runs/release-1.0.rst);
+  and leaves out up to about 620 um of pad-ring rail (runs/release-1.0.rst);
 - weaknesses in doc/design_review.rst: the translated noise field
   saturates on strong satellites, the frequency loop's cross product
   changes sign at data-bit edges, the sequencer's 16-word arrival history,
