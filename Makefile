@@ -128,5 +128,12 @@ pad-table:
 	$(PYTHON) flow/pad_table.py --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef --out doc/pad_ring.rst \
 		build/ddt_chip/final/ddt_chip.def
 
+# RELEASE 1.1 SOURCES
+# The release's RTL, model, bench and cases with the patches of eco/1.1.
+ECO_SRC = build/eco/src
+.PHONY: eco-src
+eco-src:
+	bash scripts/eco_src.sh $(ECO_SRC)
+
 clean:
 	rm -rf build/ddt_corr build/ddt_chip build/xprop build/scan build/measure $(SIGNOFF_OUT)
