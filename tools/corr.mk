@@ -188,19 +188,30 @@ define CORR_VIEW
 	VIEW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib $(foreach name,$(CORR_SRAMS),$(SRAM_DIR)/lib/$(name)_$(SRAM_CORNER_$(1)).lib)" \
 		VIEW_DB=$(CORR_VIEW_DB) VIEW_SDC=$(CORR_VIEWS)/ddt_corr_views.sdc VIEW_TREE_BUILT=$(CORR_VIEW_TREE) \
 		VIEW_SPEF="$(call CORR_VIEW_SPEF_OF,$(1))" PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=ddt_corr \
-		VIEW_LIBRARY=ddt_corr_$(1) VIEW_LIB_FILE=$(CORR_VIEWS)/ddt_corr_$(1).lib \
+		VIEW_LIBRARY=ddt_corr_$(1) VIEW_LIB_FILE=$(CORR_VIEWS)/ddt_corr_$(1).lib.new \
 		$(LAYPNR) -threads $(THREADS) -exit -no_init $(PROJECT_ROOT)/flow/ddt_corr/views.tcl \
 		> $(CORR_VIEWS)/ddt_corr_$(1).log 2>&1 || { tail -20 $(CORR_VIEWS)/ddt_corr_$(1).log; exit 1; }
 	grep '^worst slack' $(CORR_VIEWS)/ddt_corr_$(1).log | sed 's/^/$(1): /'
+	@$(call replace_changed,$(CORR_VIEWS)/ddt_corr_$(1).lib)
 endef
+
+# A view is written under a temporary name and replaces the old one only
+# where the content differs, so that the top, whose flow reads the views by
+# date, is not redone for views that came out the same. The writer stamps
+# no date, so the whole files are compared.
+replace_changed = if cmp -s $(1).new $(1); then rm -f $(1).new; echo "$(notdir $(1)) unchanged"; \
+	else mv -f $(1).new $(1); echo "$(notdir $(1)) replaced"; fi
 
 corr-views: $(CORR_VIEW_STEP)
 	mkdir -p $(CORR_VIEWS)
-	$(if $(CORR_VIEW_ROUTED),cp $(CORR_FINAL)/ddt_corr.gds $(CORR_VIEWS)/ddt_corr.gds,rm -f $(CORR_VIEWS)/ddt_corr.gds)
-	grep -v '^ *set_driving_cell' $(CORR_SDC) > $(CORR_VIEWS)/ddt_corr_views.sdc
-	VIEW_DB=$(CORR_VIEW_DB) VIEW_LEF_FILE=$(CORR_VIEWS)/ddt_corr.lef \
+	$(if $(CORR_VIEW_ROUTED),cp $(CORR_FINAL)/ddt_corr.gds $(CORR_VIEWS)/ddt_corr.gds.new,rm -f $(CORR_VIEWS)/ddt_corr.gds)
+	@$(if $(CORR_VIEW_ROUTED),$(call replace_changed,$(CORR_VIEWS)/ddt_corr.gds))
+	grep -v '^ *set_driving_cell' $(CORR_SDC) > $(CORR_VIEWS)/ddt_corr_views.sdc.new
+	@$(call replace_changed,$(CORR_VIEWS)/ddt_corr_views.sdc)
+	VIEW_DB=$(CORR_VIEW_DB) VIEW_LEF_FILE=$(CORR_VIEWS)/ddt_corr.lef.new \
 		$(LAYPNR) -threads $(THREADS) -exit -no_init $(PROJECT_ROOT)/flow/ddt_corr/abstract.tcl \
 		> $(CORR_VIEWS)/ddt_corr_lef.log 2>&1 || { tail -20 $(CORR_VIEWS)/ddt_corr_lef.log; exit 1; }
+	@$(call replace_changed,$(CORR_VIEWS)/ddt_corr.lef)
 	$(call CORR_VIEW,slow)
 	$(call CORR_VIEW,typ)
 	$(call CORR_VIEW,fast)
