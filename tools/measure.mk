@@ -105,8 +105,10 @@ measure-flat: measure-netlists
 
 # POWER GRID
 # Power at the typical corner. The partition is fed where the top's
-# TopMetal2 stripes cross its straps, the chip at its core supply pads, and
-# each partition instance at the top draws the partition's own power.
+# TopMetal2 stripes cross its straps, and each partition instance at the top
+# draws the partition's own power. The chip's rails are fed at the bond pads
+# of their own supply pad cells, named here by net.
+MEASURE_SUPPLY_PADS ?= VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss
 MEASURE_GRID_COMMON = MEASURE_NETS="VDD VSS" MEASURE_SUPPLY_V=$(MEASURE_SUPPLY_V) MEASURE_RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
 	MEASURE_VCD="$(MEASURE_VCD)" MEASURE_VCD_SCOPE="$(MEASURE_VCD_SCOPE)"
 MEASURE_CHECK_GRID = python3 $(MEASURE_SCRIPTS)/power_grid.py --tech-lef $(TECH_LEF) --supply $(MEASURE_SUPPLY_V) \
@@ -125,6 +127,7 @@ measure-ir: measure-corr-ir
 	env $(MEASURE_GRID_COMMON) MEASURE_OUT=$(MEASURE_BUILD)/grid_chip MEASURE_DB=$(MEASURE_CHIP_DB) \
 		MEASURE_SPEF="$(filter-out none,$(MEASURE_CHIP_SPEF_typ))" MEASURE_SDC=$(CHIP_SDC) \
 		MEASURE_LIBS="$(call measure_chip_libs,typ) $(MEASURE_CORR_VIEWS)/ddt_corr_typ.lib" MEASURE_FEED=pads \
+		MEASURE_SUPPLY_PADS="$(MEASURE_SUPPLY_PADS)" \
 		MEASURE_TREE_BUILT=$(MEASURE_CHIP_TREE_BUILT) \
 		MEASURE_BLOCK_POWER="ddt_corr $$(awk '/^total_power/ {print $$2}' $(MEASURE_BUILD)/grid_corr/summary.txt)" \
 		$(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/power_grid.tcl > $(MEASURE_BUILD)/grid_chip.log 2>&1 \
