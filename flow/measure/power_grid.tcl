@@ -103,52 +103,111 @@ if {![string is double -strict $total] || ![string is double -strict $pad_total]
 }
 
 # SOURCES
-# At the chip the rails are fed where the core supply pads meet the ring:
-# each ring wire over a supply pad of the net is a source. A partition is
-# fed from the top's TopMetal2 stripes, which cross each of its top-layer
-# supply straps every MEASURE_FEED_PITCH microns.
-proc pad_sources {net} {
-    set points {}
-    set pads {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getType] eq "PAD_POWER"} {
-            lappend pads [$inst getBBox]
+# At the chip each rail is fed at its own bond pads: those of the supply pad
+# cells that MEASURE_SUPPLY_PADS names for the net (pairs of net and cell).
+# The pad cells' rail pins are part of the solved grid, so the pad ring
+# between those pads and the core grid's straps is in the figure. A
+# partition is fed from the top's TopMetal2 stripes, which cross each of its
+# top-layer supply straps every MEASURE_FEED_PITCH microns.
+proc touches {first second} {
+    return [expr {[$first xMin] <= [$second xMax] && [$second xMin] <= [$first xMax]
+                  && [$first yMin] <= [$second yMax] && [$second yMin] <= [$first yMax]}]
+}
+
+proc pad_sources {net bond_pads} {
+    set masters {}
+    foreach {net_name master} [grid_env MEASURE_SUPPLY_PADS] {
+        if {$net_name eq [$net getName]} {
+            lappend masters $master
         }
     }
-    if {[llength $pads] == 0} {
-        grid_fail "no supply pad on [$net getName]"
+    if {[llength $masters] == 0} {
+        grid_fail "MEASURE_SUPPLY_PADS names no pad cell for [$net getName]"
     }
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia]} {
+    set sources {}
+    foreach inst [[$net getBlock] getInsts] {
+        if {[lsearch -exact $masters [[$inst getMaster] getName]] < 0 || ![$inst isPlaced]} {
+            continue
+        }
+        set touching {}
+        foreach bond $bond_pads {
+            if {[touches [$inst getBBox] [$bond getBBox]]} {
+                lappend touching $bond
+            }
+        }
+        if {[llength $touching] != 1} {
+            grid_fail "[$inst getName] touches [llength $touching] bond pads, not one"
+        }
+        set box [[lindex $touching 0] getBBox]
+        lappend sources [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+            [expr {min([$box getDX], [$box getDY])}]]
+    }
+    if {[llength $sources] == 0} {
+        grid_fail "no placed $masters for [$net getName]"
+    }
+    return $sources
+}
+
+# Each source must lie whole on one bond pad whose pin is on the net, with
+# metal of the grid's top layer under it, and every bond pad of the net must
+# have a source. The solver moves a source that misses the top layer to the
+# nearest node of that layer without a word.
+proc check_pad_sources {net sources bond_pads layer} {
+    set fed {}
+    foreach source $sources {
+        lassign $source x y size
+        set half [expr {$size / 2}]
+        set square [odb::new_Rect [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+        set place [format "(%.3f, %.3f)" [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+        set under {}
+        foreach bond $bond_pads {
+            if {[[[$bond getBBox] getBox] contains $square]} {
+                lappend under $bond
+            }
+        }
+        if {[llength $under] != 1} {
+            grid_fail "the source of [$net getName] at $place lies on [llength $under] bond pads, not one"
+        }
+        set bond [lindex $under 0]
+        set nets {}
+        set covered 0
+        foreach iterm [$bond getITerms] {
+            if {[$iterm getNet] eq "NULL"} {
                 continue
             }
-            foreach pad $pads {
-                set x0 [expr {max([$box xMin], [$pad xMin])}]
-                set y0 [expr {max([$box yMin], [$pad yMin])}]
-                set x1 [expr {min([$box xMax], [$pad xMax])}]
-                set y1 [expr {min([$box yMax], [$pad yMax])}]
-                if {$x1 > $x0 && $y1 > $y0} {
-                    lappend points [list [$box getTechLayer] $x0 $y0 $x1 $y1]
+            lappend nets [[$iterm getNet] getName]
+            if {[$iterm getNet] ne $net} {
+                continue
+            }
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry shape_layer shape
+                if {$shape_layer eq $layer && [$shape contains $square]} {
+                    set covered 1
                 }
             }
         }
+        if {[lsearch -exact $nets [$net getName]] < 0} {
+            grid_fail "the source of [$net getName] at $place lies on [$bond getName], a bond pad of [join $nets {, }]"
+        }
+        if {!$covered} {
+            grid_fail "the source of [$net getName] at $place has no [$layer getName] of [$bond getName] under it"
+        }
+        if {[dict exists $fed [$bond getName]]} {
+            grid_fail "[$bond getName] has two sources of [$net getName]"
+        }
+        dict set fed [$bond getName] 1
     }
-    # Only the highest layer that reaches a pad is kept, since the solver
-    # takes its sources on one layer.
-    set top -1
-    foreach point $points {
-        set top [expr {max($top, [[lindex $point 0] getRoutingLevel])}]
-    }
-    set sources {}
-    foreach point $points {
-        lassign $point layer x0 y0 x1 y1
-        if {[$layer getRoutingLevel] == $top} {
-            lappend sources [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [expr {min($x1 - $x0, $y1 - $y0)}]]
+    set unfed {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[lsearch -exact $bond_pads $inst] >= 0 && ![dict exists $fed [$inst getName]]} {
+            lappend unfed [$inst getName]
         }
     }
-    return $sources
+    if {[llength $unfed] > 0} {
+        grid_fail "bond pads of [$net getName] without a source: [join $unfed {, }]"
+    }
+    return [dict keys $fed]
 }
 
 proc strap_sources {net pitch} {
@@ -189,8 +248,42 @@ proc strap_sources {net pitch} {
     return $sources
 }
 
+# The solver takes its sources on the highest layer of the net's grid and
+# pins. Only the pins of macros, pads and partitions reach above Metal1.
+proc grid_top_layer {net} {
+    set top NULL
+    set level 0
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $level} {
+                set top [$box getTechLayer]
+                set level [$top getRoutingLevel]
+            }
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isCore]} {
+            continue
+        }
+        foreach geometry [$iterm getGeometries] {
+            set layer [lindex $geometry 0]
+            if {[$layer getRoutingLevel] > $level} {
+                set top $layer
+                set level [$layer getRoutingLevel]
+            }
+        }
+    }
+    return $top
+}
+
 # ANALYSIS
 set feed [grid_env MEASURE_FEED]
+set bond_pads {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "COVER"} {
+        lappend bond_pads $inst
+    }
+}
 set summary [open $out/summary.txt w]
 puts $summary "design [$block getName]"
 puts $summary "activity $activity"
@@ -208,8 +301,12 @@ foreach net_name [grid_env MEASURE_NETS] {
     if {[$net getSigType] eq "GROUND"} {
         set volts 0
     }
+    set fed {}
     if {$feed eq "pads"} {
-        set sources [pad_sources $net]
+        set sources [pad_sources $net $bond_pads]
+        set layer [grid_top_layer $net]
+        set fed [check_pad_sources $net $sources $bond_pads $layer]
+        puts $summary "feed $net_name at [llength $fed] bond pads on [$layer getName]: [join [lsort $fed] { }]"
     } elseif {$feed eq "straps"} {
         set sources [strap_sources $net [expr {round([grid_env MEASURE_FEED_PITCH] * $dbu)}]]
     } else {
@@ -228,6 +325,32 @@ foreach net_name [grid_env MEASURE_NETS] {
 
     analyze_power_grid -net $net_name -vsrc $out/$net_name.vsrc \
         -voltage_file $out/$net_name.voltage.csv -enable_em -em_outfile $out/$net_name.current.csv
+
+    # FED BOND PADS
+    # The solver joins the shapes of a pin through a milliohm, so a fed bond
+    # pad reads a few microvolts off its source.
+    if {$feed eq "pads"} {
+        set stream [open $out/$net_name.voltage.csv]
+        gets $stream
+        set fed_worst 0
+        set fed_seen 0
+        while {[gets $stream line] >= 0} {
+            lassign [split $line ,] inst_name pin layer_name x y voltage
+            if {[lsearch -exact $fed $inst_name] < 0} {
+                continue
+            }
+            if {![string is double -strict $voltage]} {
+                grid_fail "cannot read the line $line of $out/$net_name.voltage.csv"
+            }
+            set fed_worst [expr {max($fed_worst, abs($volts - $voltage))}]
+            incr fed_seen
+        }
+        close $stream
+        if {$fed_seen != [llength $fed]} {
+            grid_fail "$out/$net_name.voltage.csv holds $fed_seen of the [llength $fed] fed bond pads"
+        }
+        puts $summary [format "fed %s bond pads within %.3f mV of the supply" $net_name [expr {1000 * $fed_worst}]]
+    }
 
     # Geometry for the current check: every wire box, and every via with
     # its cut count.
