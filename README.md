@@ -93,9 +93,12 @@ Open:
   partition too; the partition's took them in a drc run on the same
   geometry (runs/release-1.0.rst), the top's have not been run on this
   outline; the partition's density rules are not checked;
-- the own static-drop run takes its sources where the grid's straps meet
-  the pad ring's rails over any supply pad, not at each supply's own pads,
-  and leaves out up to about 620 um of pad-ring rail (runs/release-1.0.rst);
+- the own static-drop run of release 1.0 took its sources where the
+  grid's straps meet the pad ring over any supply pad (runs/release-1.0.rst);
+  fed at each rail's own bond pads, it puts the top at 2.001% VDD and
+  1.602% VSS on the release-1.0 databases (2.182% and 1.797% in all), and
+  the top's VDD figure is 0.001 points over the top's 2% share
+  (runs/pad-sources.rst);
 - weaknesses in doc/design_review.rst: the translated noise field
   saturates on strong satellites, the frequency loop's cross product
   changes sign at data-bit edges, the sequencer's 16-word arrival history,
