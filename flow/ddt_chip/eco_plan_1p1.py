@@ -1,17 +1,19 @@
 import argparse
-import math
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import eco_plan  # noqa: E402
 
-# Release 1.1's timing ECO plan. Setup misses are planned as in the release
-# (eco_plan.py: delay cells made smaller). A hold miss gets its delay cell at
-# the top of the branch of buffers and inverters that drives it, as long as
-# every endpoint below that branch is short of hold in some mode and corner,
-# so that no path with hold to spare is made slower. Load pins of one net
-# that head such branches share one delay cell.
+# Release 1.1's timing ECO plan, in two steps. 'groups' reads the repeater
+# trees above the pins short of hold and names the branch heads that take a
+# delay cell: a hold miss gets its cell at the top of the branch of buffers
+# and inverters that drives it, as long as every endpoint below that branch
+# is short of hold in some mode and corner, so that no path with hold to
+# spare is made slower; heads on one net share one cell. 'plan' then sizes
+# each cell from the delays that each session measured before the heads,
+# and plans setup misses as the release's ECO does (eco_plan.py: delay cells
+# made smaller).
 
 
 def read_tree(path):
@@ -19,20 +21,15 @@ def read_tree(path):
         lines = [line.rstrip('\n').split('\t') for line in stream]
     if not lines or lines[0][0] != 'session' or len(lines[0]) != 3:
         raise eco_plan.PlanError(f'{path}: no session line')
-    tree = {'session': (lines[0][1], lines[0][2]), 'loads': {}, 'below': {}, 'slack': {}}
+    tree = {'loads': {}, 'below': {}}
     for fields in lines[1:]:
-        if fields[0] != 'load' or len(fields) != 6:
+        if fields[0] != 'load' or len(fields) != 4:
             raise eco_plan.PlanError(f'{path}: unknown line {fields[0]}')
-        _, net, pin, below, setup, hold = fields
+        _, net, pin, below = fields
         tree['loads'].setdefault(net, []).append(pin)
         if below:
             tree['below'][pin] = below
-        tree['slack'][pin] = (slack_value(setup), slack_value(hold))
     return tree
-
-
-def slack_value(text):
-    return math.inf if text in ('INF', 'inf', '') else float(text)
 
 
 def branch_groups(tree, short):
@@ -49,9 +46,7 @@ def branch_groups(tree, short):
                 memo[pin] = bool(loads) and all(all_short(load) for load in loads)
         return memo[pin]
 
-    parent = {}
-    for pin, below in tree['below'].items():
-        parent[below] = pin
+    parent = {below: pin for pin, below in tree['below'].items()}
     groups = {}
     for net, loads in tree['loads'].items():
         if net in parent and all_short(parent[net]):
@@ -75,66 +70,100 @@ def branch_groups(tree, short):
     return groups
 
 
-def plan_holds(probes, trees, target):
+def number(text):
+    return None if text in ('INF', 'none') else float(text)
+
+
+def read_measure(path):
+    with open(path) as stream:
+        lines = [line.rstrip('\n').split('\t') for line in stream]
+    if not lines or lines[0][0] != 'session' or len(lines[0]) != 3:
+        raise eco_plan.PlanError(f'{path}: no session line')
+    measure = {'session': (lines[0][1], lines[0][2]), 'slack': {}, 'delay': {}}
+    for fields in lines[1:]:
+        if fields[0] == 'slack' and len(fields) == 4:
+            measure['slack'][fields[1]] = (number(fields[2]), number(fields[3]))
+        elif fields[0] == 'delay' and len(fields) == 5:
+            measure['delay'][(fields[1], fields[2])] = (number(fields[3]), number(fields[4]))
+        else:
+            raise eco_plan.PlanError(f'{path}: unknown line {fields[0]}')
+    return measure
+
+
+def read_groups(path):
+    groups = {}
+    with open(path) as stream:
+        for line in stream:
+            kind, index, net, heads = line.rstrip('\n').split('\t')
+            if kind != 'group':
+                raise eco_plan.PlanError(f'{path}: unknown line {kind}')
+            groups[index] = (net, heads.split(' '))
+    return groups
+
+
+def plan_holds(probes, groups, measures, target):
+    # A chain of count cells: the first, before the heads, as measured; each
+    # further one drives a delay cell, as the layout's own delay cells do.
     sessions = {probe['session'] for probe in probes}
-    if {tree['session'] for tree in trees} != sessions:
-        raise eco_plan.PlanError('the tree sessions differ from the probe sessions')
-    short = {pin for probe in probes for pin, _, _ in probe['hold']}
-    if not short:
-        return [], []
-    structure = trees[0]
-    for tree in trees[1:]:
-        if tree['loads'] != structure['loads']:
-            raise eco_plan.PlanError(f'{tree["session"]}: another tree than {structure["session"]}')
+    if {measure['session'] for measure in measures} != sessions:
+        raise eco_plan.PlanError('the measured sessions differ from the probe sessions')
     inserts = []
     unresolved = []
-    for net, heads in sorted(branch_groups(structure, short).items()):
+    for index, (net, heads) in sorted(groups.items(), key=lambda item: int(item[0])):
         chosen = None
         for count in (1, 2, 3):
             for master in reversed(eco_plan.SIZES):
                 try:
-                    delays = eco_plan.cell_delays(probes, master)
+                    gauge = eco_plan.cell_delays(probes, master)
                 except eco_plan.PlanError:
                     continue
                 fits = True
-                for tree in trees:
-                    low, high = delays[tree['session']]
-                    hold = min(tree['slack'][pin][1] for pin in heads)
-                    setup = min(tree['slack'][pin][0] for pin in heads)
-                    if count * low < target - hold or setup - count * high < target:
-                        fits = False
+                for measure in measures:
+                    setup, hold = measure['slack'][index]
+                    first_setup, first_hold = measure['delay'][(index, master)]
+                    low, high = gauge[measure['session']]
+                    if hold is not None:
+                        if first_hold is None or first_hold + (count - 1) * low < target - hold:
+                            fits = False
+                    if setup is not None:
+                        if first_setup is None or setup - first_setup - (count - 1) * high < target:
+                            fits = False
                 if fits:
                     chosen = (master, count)
                     break
             if chosen:
                 break
         if chosen is None:
-            worst = min(tree['slack'][pin][1] for tree in trees for pin in heads)
-            unresolved.append(f'hold {net} ({len(heads)} pins) {worst:+.3f} ns: no chain of up to three delay cells fits')
+            holds = [measure['slack'][index][1] for measure in measures if measure['slack'][index][1] is not None]
+            worst = f'{min(holds):+.3f} ns' if holds else 'no hold check'
+            unresolved.append(f'hold {net} ({len(heads)} pins) {worst}: no chain of up to three delay cells fits')
         else:
             inserts.append((heads, chosen[0], chosen[1]))
     return inserts, unresolved
 
 
-def main():
-    parser = argparse.ArgumentParser(description='Timing ECO plan of release 1.1 from the probes and trees of every session.')
-    parser.add_argument('--target', type=float, required=True)
-    parser.add_argument('--out', required=True)
-    parser.add_argument('--probes', nargs='+', required=True)
-    parser.add_argument('--trees', nargs='*', default=[])
-    arguments = parser.parse_args()
-    try:
-        probes = [eco_plan.read_probe(path) for path in arguments.probes]
-        swaps, _, unresolved = eco_plan.plan(probes, arguments.target)
-        unresolved = [line for line in unresolved if line.startswith('setup')]
-        trees = [read_tree(path) for path in arguments.trees]
-        if any(probe['hold'] for probe in probes) and not trees:
-            raise eco_plan.PlanError('hold misses but no trees')
-        inserts, hold_unresolved = plan_holds(probes, trees, arguments.target) if trees else ([], [])
-    except (eco_plan.PlanError, OSError, ValueError, KeyError) as error:
-        print(f'eco plan: {error}')
-        return 2
-    unresolved += hold_unresolved
+def groups_command(arguments):
+    probes = [eco_plan.read_probe(path) for path in arguments.probes]
+    short = {pin for probe in probes for pin, _, _ in probe['hold']}
+    tree = read_tree(arguments.tree)
+    with open(arguments.out, 'w') as stream:
+        for index, (net, heads) in enumerate(sorted(branch_groups(tree, short).items())):
+            stream.write(f'group\t{index}\t{net}\t{" ".join(heads)}\n')
+    return 0
+
+
+def plan_command(arguments):
+    probes = [eco_plan.read_probe(path) for path in arguments.probes]
+    swaps, _, unresolved = eco_plan.plan(probes, arguments.target)
+    unresolved = [line for line in unresolved if line.startswith('setup')]
+    inserts = []
+    if any(probe['hold'] for probe in probes):
+        if not arguments.groups or not arguments.measures:
+            raise eco_plan.PlanError('hold misses but no branch heads measured')
+        groups = read_groups(arguments.groups)
+        measures = [read_measure(path) for path in arguments.measures]
+        inserts, hold_unresolved = plan_holds(probes, groups, measures, arguments.target)
+        unresolved += hold_unresolved
     for line in unresolved:
         print(f'eco plan: unresolved {line}')
     with open(arguments.out, 'w') as stream:
@@ -146,6 +175,29 @@ def main():
     print(f'eco plan: {len(swaps)} delay cells made smaller, {sum(count for _, _, count in inserts)} delay cells added '
           f'before {sum(len(heads) for heads, _, _ in inserts)} pins, {len(unresolved)} misses unresolved')
     return 1 if unresolved else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Timing ECO plan of release 1.1.')
+    commands = parser.add_subparsers(dest='command', required=True)
+    groups = commands.add_parser('groups', help='branch heads above the pins short of hold')
+    groups.add_argument('--tree', required=True)
+    groups.add_argument('--out', required=True)
+    groups.add_argument('--probes', nargs='+', required=True)
+    plan = commands.add_parser('plan', help='the plan from the probes and the measured heads')
+    plan.add_argument('--target', type=float, required=True)
+    plan.add_argument('--out', required=True)
+    plan.add_argument('--probes', nargs='+', required=True)
+    plan.add_argument('--groups')
+    plan.add_argument('--measures', nargs='*', default=[])
+    arguments = parser.parse_args()
+    try:
+        if arguments.command == 'groups':
+            return groups_command(arguments)
+        return plan_command(arguments)
+    except (eco_plan.PlanError, OSError, ValueError, KeyError) as error:
+        print(f'eco plan: {error}')
+        return 2
 
 
 if __name__ == '__main__':
