@@ -16,7 +16,7 @@ stage=$ECO_START
 
 for round in $(seq 1 "$ECO_ROUNDS"); do
   work=$eco/round$round
-  mkdir -p "$work/probes" "$work/trees"
+  mkdir -p "$work/probes"
 
   # EXTRACTION
   # The slack check fails while paths are short, so its verdict is not read
@@ -59,16 +59,27 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   probes=$(ls "$work"/probes/*.tsv)
   awk -F'\t' '$1 == "hold" { print $2 }' $probes | sort -u > "$work/short.txt"
 
-  # TREES ABOVE HOLD MISSES
-  trees=""
+  # BRANCH HEADS ABOVE HOLD MISSES
+  # The trees are the same in every session, so one lists them; each
+  # session then measures the heads that the plan names.
+  heads=""
   if [ -s "$work/short.txt" ]; then
-    sessions eco_tree_1p1.tcl "$work/trees" || exit 1
-    trees=$(ls "$work"/trees/*.tsv)
+    set -- $ECO_MODES
+    mode=$1
+    set -- $ECO_CORNERS
+    session eco_tree_1p1.tcl "$mode" "$1" "$work/tree" || exit 1
+    python3 "$PROJECT_ROOT/flow/ddt_chip/eco_plan_1p1.py" groups --tree "$work/tree.tsv" --out "$work/groups.tsv" \
+      --probes $probes || exit 1
+    mkdir -p "$work/heads"
+    export ECO_GROUPS=$work/groups.tsv
+    sessions eco_tree_1p1.tcl "$work/heads" || exit 1
+    unset ECO_GROUPS
+    heads="--groups $work/groups.tsv --measures $(ls "$work"/heads/*.tsv | tr '\n' ' ')"
   fi
 
   # PLAN
-  python3 "$PROJECT_ROOT/flow/ddt_chip/eco_plan_1p1.py" --target "$ECO_TARGET" --out "$work/plan.tsv" \
-    --probes $probes --trees $trees
+  python3 "$PROJECT_ROOT/flow/ddt_chip/eco_plan_1p1.py" plan --target "$ECO_TARGET" --out "$work/plan.tsv" \
+    --probes $probes $heads
   planned=$?
   test $planned -le 1 || exit 1
   if [ ! -s "$work/plan.tsv" ]; then
