@@ -81,12 +81,18 @@ is FIFO data read only after its pointer has crossed, and the constraints
 bound it by one core period without a hold check (Differential-delay
 tracker: specification, Clocks and modes).
 
-=====  ==============================  =========  ========  =========================================
-Mode   Constraints                     test_mode  scan_en   Clocks
-=====  ==============================  =========  ========  =========================================
-func   constraints/ddt_chip_func.sdc   0 (case)   free      all six at their periods
-shift  constraints/ddt_chip_shift.sdc  1 (case)   1 (case)  clk_core at 20 MHz through the core pad
-=====  ==============================  =========  ========  =========================================
+=====  ===================================  =========  ========  =========================================
+Mode   Constraints                          test_mode  scan_en   Clocks
+=====  ===================================  =========  ========  =========================================
+func   constraints/ddt_chip_func.sdc        0 (case)   free      all six at their periods
+shift  constraints/ddt_chip_shift_1p1.sdc   1 (case)   free      clk_core at 20 MHz through the core pad
+=====  ===================================  =========  ========  =========================================
+
+The shift mode times the shift and the capture cycle together. Release 1.0
+held scan_en at 1 in it (constraints/ddt_chip_shift.sdc). The pad
+registers' data paths were timed there all the same, since the kit's scan
+flop checks D whatever its scan enable, but the paths of scan_en itself,
+which changes before and after each capture edge, were timed in no mode.
 
 Both modes take 5% early and late derates on cells and nets, 250 ps of
 setup and 50 ps of hold uncertainty, a 0.5 ns transition on every input
@@ -158,8 +164,16 @@ partition's routed DEF of the new outline, and equal the scan stitching
 lines of both placements. The top has 3,037 scan flops and 30 lockup
 latches. A load takes 5,656 shift cycles, 282.8 us at 20 MHz.
 
-The tester drives scan_in and strobes scan_out on clk_core with 10 ns of
-the 50 ns shift period on each side of the chip (the shift constraints). In
+The tester drives scan_in and scan_en and strobes scan_out on clk_core
+with 10 ns of the 50 ns shift period on each side of the chip (the shift
+constraints). In the capture cycle it drives the ADC and packet-in data
+pins and strobes the packet-out pins with the same budgets, and the ADC,
+packet-in and packet-out pad registers take clk_core, so their paths to
+and from the core are timed with setup and hold on clk_core. Their clock
+passes the test clock selects and the ADC domains' own trees, so at the
+slow corner scan_en reached the ADC registers up to 0.13 ns too early for
+their hold, and the branches of the scan_en tree that lead to them took
+15 delay cells (Scan capture cycle, in Runs). In
 the top's whole run (run 18) the shift paths have these slacks (ns):
 
 ===========  ===========  ===========  ===========  ===========
@@ -353,10 +367,8 @@ Found by sign-off, our checks or review:
   The scan paths are covered by the scan shift simulation through all
   eight chains, whose last recorded pass was on an earlier layout, with
   chains of 5,666 flops (First full pass: routing, GDS and sign-off).
-- No mode times the capture cycle of the scan configuration (test_mode 1,
-  scan_en 0). The ADC and packet-in registers are then on clk_core, and
-  their paths to and from core registers are timed only in func, as
-  crossings without a hold check.
+- The capture cycle is timed since release 1.1. Its figures (Scan capture
+  cycle, in Runs) were taken with release 1.0's partition views.
 - The partition's equivalence with its RTL rests 44 of its 32,501 compare
   points on 64 random runs of 20,000 cycles rather than a proof (run 17,
   ``u_track.u_mul``).
