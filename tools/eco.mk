@@ -1,0 +1,143 @@
+# FUNCTIONAL ECO OF THE PARTITION
+# Included by the Makefile after corr.mk, eqcheck.mk and the release 1.1
+# sources (eco-src). The patched RTL in ECO_SRC is synthesized with the
+# release's recipe; flow/eco/eco_cones.py plans the changed registers' cones
+# against the release's final database, and flow/eco/eco_apply.tcl applies
+# the plan in laypnr and routes the touched nets. The final views follow as
+# in the release, from the ECO database.
+ECO_SRC ?= $(BUILD)/eco/src
+ECO_CORR = $(BUILD)/eco/ddt_corr
+ECO_CORR_NETLIST = $(ECO_CORR)/ddt_corr_synth.v
+ECO_CORR_RESULTS = $(ECO_CORR)/results
+ECO_CORR_FINAL = $(ECO_CORR)/final
+ECO_CORR_WORK = $(ECO_CORR)/work
+ECO_CORR_TIMES = $(ECO_CORR)/times
+ECO_CORR_START = $(CORR_RESULTS)/6_final.odb
+# A written list of the changed and new registers, one a line; the plan
+# fails when the comparison of the two syntheses finds another set.
+ECO_CORR_REGISTERS ?=
+ECO_SUB_MAKE = $(MAKE) -f $(PROJECT_ROOT)/tools/tools.mk PROJECT_ROOT=$(PROJECT_ROOT) THREADS=$(THREADS)
+ECO_CORR_RTL_LIST = $(addprefix $(abspath $(ECO_SRC))/,$(shell python3 $(PROJECT_ROOT)/scripts/design_files.py $(ECO_SRC)/designs/ddt_corr.json))
+ECO_CORR_LEFS = $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach name,$(CORR_SRAMS),$(SRAM_DIR)/lef/$(name).lef)
+ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' $(CORR_CONFIG))
+ECO_MIN_ROUTING_LAYER = $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' $(CORR_CONFIG))
+ECO_MAX_ROUTING_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(CORR_CONFIG))
+ECO_LAYPNR = $(LAYPNR) -threads $(THREADS) -exit -no_init
+
+# Each step writes its wall time to $(ECO_CORR_TIMES)/STEP.txt.
+eco_start = mkdir -p $(ECO_CORR_TIMES) && date +%s > $(ECO_CORR_TIMES)/$(1).start
+eco_stop = echo "$(1) $$(( $$(date +%s) - $$(cat $(ECO_CORR_TIMES)/$(1).start) )) s" | tee $(ECO_CORR_TIMES)/$(1).txt
+
+.PHONY: eco-corr eco-corr-synth eco-corr-plan eco-corr-layout eco-corr-final eco-corr-views eco-corr-timing \
+	eco-corr-eqcheck eco-corr-eqcheck-synth eco-corr-eqcheck-rtl eco-corr-report
+eco-corr: eco-corr-final eco-corr-views eco-corr-timing eco-corr-eqcheck
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-corr-report
+
+# SYNTHESIS OF THE PATCHED RTL
+# The release's own rule, on the patched copy and into the ECO's folder.
+eco-corr-synth: eco-src
+	$(call eco_start,synthesis)
+	$(ECO_SUB_MAKE) corr-synth CORR_BUILD=$(ECO_CORR) CORR_SOURCE=$(abspath $(ECO_SRC)) CORR_RTL="$(ECO_CORR_RTL_LIST)"
+	$(call eco_stop,synthesis)
+
+# PLAN
+# Both designs are read into laypnr and written out pin by pin, so that the
+# planner sees the database's own names.
+eco-corr-plan: eco-corr-synth corr-final
+	$(call eco_start,plan)
+	mkdir -p $(ECO_CORR_WORK)
+	DUMP_DB=$(ECO_CORR_START) DUMP_OUT=$(ECO_CORR_WORK)/release.tsv \
+		$(ECO_LAYPNR) $(PROJECT_ROOT)/flow/eco/netlist_dump.tcl > $(ECO_CORR_WORK)/release_dump.log 2>&1 \
+		|| { tail -20 $(ECO_CORR_WORK)/release_dump.log; exit 1; }
+	DUMP_LEFS="$(ECO_CORR_LEFS)" DUMP_VERILOG=$(ECO_CORR_NETLIST) DUMP_TOP=ddt_corr DUMP_OUT=$(ECO_CORR_WORK)/patched.tsv \
+		$(ECO_LAYPNR) $(PROJECT_ROOT)/flow/eco/netlist_dump.tcl > $(ECO_CORR_WORK)/patched_dump.log 2>&1 \
+		|| { tail -20 $(ECO_CORR_WORK)/patched_dump.log; exit 1; }
+	python3 $(PROJECT_ROOT)/flow/eco/eco_cones.py --liberty $(SLOW_CELLS) \
+		--release $(ECO_CORR_WORK)/release.tsv --patched $(ECO_CORR_WORK)/patched.tsv \
+		--constant scan_en=0 --constant test_mode=0 $(if $(ECO_CORR_REGISTERS),--registers $(ECO_CORR_REGISTERS)) \
+		--fill $(ECO_FILL_CELLS) --out $(ECO_CORR_WORK)/plan.tsv --report $(ECO_CORR_WORK)/plan.rpt
+	$(call eco_stop,plan)
+
+# LAYOUT
+eco-corr-layout: eco-corr-plan
+	$(call eco_start,layout)
+	mkdir -p $(ECO_CORR_RESULTS)
+	ECO_LIBS="$(CORR_TIMING_LIBS_slow)" ECO_DB_IN=$(ECO_CORR_START) ECO_PLAN=$(ECO_CORR_WORK)/plan.tsv \
+		PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=$(PROJECT_ROOT)/flow/ddt_corr/fastroute.tcl \
+		MIN_ROUTING_LAYER=$(ECO_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(ECO_MAX_ROUTING_LAYER) FILL_CELLS="$(ECO_FILL_CELLS)" \
+		ECO_DRC_REPORT=$(ECO_CORR_RESULTS)/route_drc.rpt ECO_ANTENNA_REPORT=$(ECO_CORR_RESULTS)/antenna.rpt \
+		ECO_DB_OUT=$(ECO_CORR_RESULTS)/6_final.odb ECO_DEF_OUT=$(ECO_CORR_RESULTS)/6_final.def \
+		ECO_VERILOG_OUT=$(ECO_CORR_RESULTS)/6_final.v ECO_PG_VERILOG_OUT=$(ECO_CORR_RESULTS)/6_final_pg.v \
+		$(ECO_LAYPNR) $(PROJECT_ROOT)/flow/eco/eco_apply.tcl > $(ECO_CORR_RESULTS)/eco.log 2>&1 \
+		|| { tail -30 $(ECO_CORR_RESULTS)/eco.log; exit 1; }
+	grep -E 'FLW-098[0-9]' $(ECO_CORR_RESULTS)/eco.log
+	test ! -s $(ECO_CORR_RESULTS)/route_drc.rpt || { echo "router violations after the ECO: $(ECO_CORR_RESULTS)/route_drc.rpt"; exit 1; }
+	$(call eco_stop,layout)
+
+# FINAL VIEWS
+# DEF, netlists and SPEF as the release's final stage writes them, then the
+# GDS by the release's merge, with stamps of the ECO's own.
+eco-corr-final: eco-corr-layout
+	$(call eco_start,final)
+	mkdir -p $(ECO_CORR_FINAL)
+	cp $(ECO_CORR_RESULTS)/6_final.def $(ECO_CORR_FINAL)/ddt_corr.def
+	cp $(ECO_CORR_RESULTS)/6_final.v $(ECO_CORR_FINAL)/ddt_corr.v
+	cp $(ECO_CORR_RESULTS)/6_final_pg.v $(ECO_CORR_FINAL)/ddt_corr_pg.v
+	STAGE_DB=$(ECO_CORR_RESULTS)/6_final.odb STAGE_SPEF=$(ECO_CORR_FINAL)/ddt_corr_nominal.spef \
+		EXTRACTION_RULES=$(CORR_EXTRACTION_RULES) \
+		$(ECO_LAYPNR) $(PROJECT_ROOT)/flow/ddt_corr/spef.tcl > $(ECO_CORR_FINAL)/spef.log 2>&1 \
+		|| { tail -20 $(ECO_CORR_FINAL)/spef.log; exit 1; }
+	$(foreach corner,slow typ fast,sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(CORR_SPEF_SCALE_$(corner)) PF/' \
+		$(ECO_CORR_FINAL)/ddt_corr_nominal.spef > $(ECO_CORR_FINAL)/ddt_corr_$(corner).spef;)
+	$(ECO_SUB_MAKE) corr-gds CORR_FINAL=$(ECO_CORR_FINAL) STAMPS=$(ECO_CORR)/stamps
+	$(call eco_stop,final)
+
+# The partition's LEF abstract and one timing model a corner, each in a
+# laypnr session of its own, as corr-views writes them.
+eco-corr-views: eco-corr-final
+	$(call eco_start,views)
+	$(ECO_SUB_MAKE) corr-views CORR_VIEW_STEP= CORR_VIEWS=$(ECO_CORR)/views CORR_VIEW_DB=$(ECO_CORR_RESULTS)/6_final.odb \
+		CORR_FINAL=$(ECO_CORR_FINAL)
+	$(call eco_stop,views)
+
+# TIMING BEFORE AND AFTER
+# corr-timing on the release's database and on the ECO's, each with its own
+# extraction.
+eco-corr-timing: eco-corr-final
+	$(call eco_start,timing)
+	$(ECO_SUB_MAKE) corr-timing CORR_TIMING=$(ECO_CORR)/timing_release
+	$(ECO_SUB_MAKE) corr-timing CORR_RESULTS=$(ECO_CORR_RESULTS) CORR_FINAL=$(ECO_CORR_FINAL) CORR_TIMING=$(ECO_CORR)/timing
+	$(call eco_stop,timing)
+
+# EQUIVALENCE
+# The ECO netlist against the patched RTL with the release's job, and against
+# the synthesized patched netlist with the same settings, scan_out taken off
+# both sides.
+ECO_EQ_RTL = $(EQ_BUILD)/eco_ddt_corr_rtl
+ECO_EQ_SYNTH = $(EQ_BUILD)/eco_ddt_corr_synth
+eco-corr-eqcheck: eco-corr-eqcheck-rtl eco-corr-eqcheck-synth
+
+eco-corr-eqcheck-rtl: eco-corr-layout
+	$(call eco_start,eqcheck_rtl)
+	$(ECO_SUB_MAKE) eqcheck-corr EQ_CORR=$(ECO_EQ_RTL) EQ_CORR_NETLIST=$(ECO_CORR_RESULTS)/6_final.v CORR_RTL="$(ECO_CORR_RTL_LIST)"
+	$(call eco_stop,eqcheck_rtl)
+
+eco-corr-eqcheck-synth: eco-corr-layout
+	$(call eco_start,eqcheck_synth)
+	$(ECO_SUB_MAKE) eqcheck-corr-inputs EQ_CORR=$(ECO_EQ_SYNTH) EQ_CORR_NETLIST=$(ECO_CORR_RESULTS)/6_final.v \
+		CORR_RTL="$(ECO_CORR_RTL_LIST)"
+	$(EQ_NETLIST_EDIT) $(ECO_CORR_NETLIST) $(ECO_EQ_SYNTH)/in/synth.v --module ddt_corr --drop-port scan_out
+	$(call EQ_JOB,corr_synth,$(EQ_CORR_LIBS),$(ECO_EQ_SYNTH))
+	$(call EQ_RUN,$(ECO_EQ_SYNTH))
+	$(call eco_stop,eqcheck_synth)
+
+# REPORT
+# Cells added, removed and resized and nets routed again, from the release's
+# and the ECO's final DEF; slack before and after; equivalence; wall times.
+eco-corr-report:
+	python3 $(PROJECT_ROOT)/flow/eco/eco_report.py --release-def $(CORR_FINAL)/ddt_corr.def \
+		--eco-def $(ECO_CORR_FINAL)/ddt_corr.def --fill $(ECO_FILL_CELLS) \
+		--plan-report $(ECO_CORR_WORK)/plan.rpt --layout-log $(ECO_CORR_RESULTS)/eco.log \
+		--timing-before $(ECO_CORR)/timing_release --timing-after $(ECO_CORR)/timing \
+		--equivalence $(ECO_EQ_RTL)/status.txt $(ECO_EQ_SYNTH)/status.txt \
+		--times $(ECO_CORR_TIMES) --out $(ECO_CORR)/eco_report.txt
