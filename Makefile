@@ -135,5 +135,8 @@ ECO_SRC = build/eco/src
 eco-src:
 	bash scripts/eco_src.sh $(ECO_SRC)
 
+# The partition's functional ECO on the release database (make eco-corr).
+include tools/eco.mk
+
 clean:
 	rm -rf build/ddt_corr build/ddt_chip build/xprop build/scan build/measure $(SIGNOFF_OUT)
