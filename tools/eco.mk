@@ -34,7 +34,8 @@ eco-corr: eco-corr-final eco-corr-views eco-corr-timing eco-corr-eqcheck
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-corr-report
 
 # SYNTHESIS OF THE PATCHED RTL
-# The release's own rule, on the patched copy and into the ECO's folder.
+# The release's own rule, on the patched copy and into the ECO's folder; it
+# runs again only when a patched file's content changes.
 eco-corr-synth: eco-src
 	$(call eco_start,synthesis)
 	$(ECO_SUB_MAKE) corr-synth CORR_BUILD=$(ECO_CORR) CORR_SOURCE=$(abspath $(ECO_SRC)) CORR_RTL="$(ECO_CORR_RTL_LIST)"
@@ -43,7 +44,12 @@ eco-corr-synth: eco-src
 # PLAN
 # Both designs are read into laypnr and written out pin by pin, so that the
 # planner sees the database's own names.
+ECO_CORR_PLAN = $(ECO_CORR_WORK)/plan.tsv
 eco-corr-plan: eco-corr-synth corr-final
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ECO_CORR_PLAN)
+
+$(ECO_CORR_PLAN): $(ECO_CORR_NETLIST) $(ECO_CORR_START) $(PROJECT_ROOT)/flow/eco/eco_cones.py \
+		$(PROJECT_ROOT)/flow/eco/netlist_dump.tcl $(ECO_CORR_REGISTERS)
 	$(call eco_start,plan)
 	mkdir -p $(ECO_CORR_WORK)
 	DUMP_DB=$(ECO_CORR_START) DUMP_OUT=$(ECO_CORR_WORK)/release.tsv \
@@ -55,48 +61,62 @@ eco-corr-plan: eco-corr-synth corr-final
 	python3 $(PROJECT_ROOT)/flow/eco/eco_cones.py --liberty $(SLOW_CELLS) \
 		--release $(ECO_CORR_WORK)/release.tsv --patched $(ECO_CORR_WORK)/patched.tsv \
 		--constant scan_en=0 --constant test_mode=0 $(if $(ECO_CORR_REGISTERS),--registers $(ECO_CORR_REGISTERS)) \
-		--fill $(ECO_FILL_CELLS) --out $(ECO_CORR_WORK)/plan.tsv --report $(ECO_CORR_WORK)/plan.rpt
+		--fill $(ECO_FILL_CELLS) --out $@.tmp --report $(ECO_CORR_WORK)/plan.rpt 2> $(ECO_CORR_WORK)/plan.log \
+		|| { cat $(ECO_CORR_WORK)/plan.log; exit 1; }
+	mv $@.tmp $@
 	$(call eco_stop,plan)
 
 # LAYOUT
+ECO_CORR_DB = $(ECO_CORR_RESULTS)/6_final.odb
 eco-corr-layout: eco-corr-plan
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ECO_CORR_DB)
+
+$(ECO_CORR_DB): $(ECO_CORR_PLAN) $(PROJECT_ROOT)/flow/eco/eco_apply.tcl
 	$(call eco_start,layout)
 	mkdir -p $(ECO_CORR_RESULTS)
-	ECO_LIBS="$(CORR_TIMING_LIBS_slow)" ECO_DB_IN=$(ECO_CORR_START) ECO_PLAN=$(ECO_CORR_WORK)/plan.tsv \
+	ECO_LIBS="$(CORR_TIMING_LIBS_slow)" ECO_DB_IN=$(ECO_CORR_START) ECO_PLAN=$(ECO_CORR_PLAN) \
 		PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=$(PROJECT_ROOT)/flow/ddt_corr/fastroute.tcl \
 		MIN_ROUTING_LAYER=$(ECO_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(ECO_MAX_ROUTING_LAYER) FILL_CELLS="$(ECO_FILL_CELLS)" \
 		ECO_DRC_REPORT=$(ECO_CORR_RESULTS)/route_drc.rpt ECO_ANTENNA_REPORT=$(ECO_CORR_RESULTS)/antenna.rpt \
-		ECO_DB_OUT=$(ECO_CORR_RESULTS)/6_final.odb ECO_DEF_OUT=$(ECO_CORR_RESULTS)/6_final.def \
+		ECO_DB_OUT=$(ECO_CORR_RESULTS)/6_final.tmp.odb ECO_DEF_OUT=$(ECO_CORR_RESULTS)/6_final.def \
 		ECO_VERILOG_OUT=$(ECO_CORR_RESULTS)/6_final.v ECO_PG_VERILOG_OUT=$(ECO_CORR_RESULTS)/6_final_pg.v \
 		$(ECO_LAYPNR) $(PROJECT_ROOT)/flow/eco/eco_apply.tcl > $(ECO_CORR_RESULTS)/eco.log 2>&1 \
 		|| { tail -30 $(ECO_CORR_RESULTS)/eco.log; exit 1; }
-	grep -E 'FLW-098[0-9]' $(ECO_CORR_RESULTS)/eco.log
+	grep -E 'FLW-098[0-9]|DRT-0199' $(ECO_CORR_RESULTS)/eco.log
 	test ! -s $(ECO_CORR_RESULTS)/route_drc.rpt || { echo "router violations after the ECO: $(ECO_CORR_RESULTS)/route_drc.rpt"; exit 1; }
+	mv $(ECO_CORR_RESULTS)/6_final.tmp.odb $@
 	$(call eco_stop,layout)
 
 # FINAL VIEWS
 # DEF, netlists and SPEF as the release's final stage writes them, then the
 # GDS by the release's merge, with stamps of the ECO's own.
+ECO_CORR_SPEF = $(ECO_CORR_FINAL)/ddt_corr_nominal.spef
 eco-corr-final: eco-corr-layout
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ECO_CORR_SPEF)
+	$(call eco_start,gds)
+	$(ECO_SUB_MAKE) corr-gds CORR_FINAL=$(ECO_CORR_FINAL) STAMPS=$(ECO_CORR)/stamps
+	$(call eco_stop,gds)
+
+$(ECO_CORR_SPEF): $(ECO_CORR_DB)
 	$(call eco_start,final)
 	mkdir -p $(ECO_CORR_FINAL)
 	cp $(ECO_CORR_RESULTS)/6_final.def $(ECO_CORR_FINAL)/ddt_corr.def
 	cp $(ECO_CORR_RESULTS)/6_final.v $(ECO_CORR_FINAL)/ddt_corr.v
 	cp $(ECO_CORR_RESULTS)/6_final_pg.v $(ECO_CORR_FINAL)/ddt_corr_pg.v
-	STAGE_DB=$(ECO_CORR_RESULTS)/6_final.odb STAGE_SPEF=$(ECO_CORR_FINAL)/ddt_corr_nominal.spef \
-		EXTRACTION_RULES=$(CORR_EXTRACTION_RULES) \
+	STAGE_DB=$(ECO_CORR_DB) STAGE_SPEF=$@.tmp EXTRACTION_RULES=$(CORR_EXTRACTION_RULES) \
 		$(ECO_LAYPNR) $(PROJECT_ROOT)/flow/ddt_corr/spef.tcl > $(ECO_CORR_FINAL)/spef.log 2>&1 \
 		|| { tail -20 $(ECO_CORR_FINAL)/spef.log; exit 1; }
 	$(foreach corner,slow typ fast,sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(CORR_SPEF_SCALE_$(corner)) PF/' \
-		$(ECO_CORR_FINAL)/ddt_corr_nominal.spef > $(ECO_CORR_FINAL)/ddt_corr_$(corner).spef;)
-	$(ECO_SUB_MAKE) corr-gds CORR_FINAL=$(ECO_CORR_FINAL) STAMPS=$(ECO_CORR)/stamps
+		$@.tmp > $(ECO_CORR_FINAL)/ddt_corr_$(corner).spef;)
+	grep -m1 '^\*C_UNIT' $(ECO_CORR_FINAL)/ddt_corr_slow.spef $(ECO_CORR_FINAL)/ddt_corr_fast.spef
+	mv $@.tmp $@
 	$(call eco_stop,final)
 
 # The partition's LEF abstract and one timing model a corner, each in a
 # laypnr session of its own, as corr-views writes them.
 eco-corr-views: eco-corr-final
 	$(call eco_start,views)
-	$(ECO_SUB_MAKE) corr-views CORR_VIEW_STEP= CORR_VIEWS=$(ECO_CORR)/views CORR_VIEW_DB=$(ECO_CORR_RESULTS)/6_final.odb \
+	$(ECO_SUB_MAKE) corr-views CORR_VIEW_STEP= CORR_VIEWS=$(ECO_CORR)/views CORR_VIEW_DB=$(ECO_CORR_DB) \
 		CORR_FINAL=$(ECO_CORR_FINAL)
 	$(call eco_stop,views)
 
@@ -119,7 +139,8 @@ eco-corr-eqcheck: eco-corr-eqcheck-rtl eco-corr-eqcheck-synth
 
 eco-corr-eqcheck-rtl: eco-corr-layout
 	$(call eco_start,eqcheck_rtl)
-	$(ECO_SUB_MAKE) eqcheck-corr EQ_CORR=$(ECO_EQ_RTL) EQ_CORR_NETLIST=$(ECO_CORR_RESULTS)/6_final.v CORR_RTL="$(ECO_CORR_RTL_LIST)"
+	$(ECO_SUB_MAKE) eqcheck-corr EQ_CORR=$(ECO_EQ_RTL) EQ_CORR_NETLIST=$(ECO_CORR_RESULTS)/6_final.v \
+		CORR_RTL="$(ECO_CORR_RTL_LIST)"
 	$(call eco_stop,eqcheck_rtl)
 
 eco-corr-eqcheck-synth: eco-corr-layout
