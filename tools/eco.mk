@@ -1,12 +1,13 @@
 # FUNCTIONAL ECO OF THE PARTITION
-# Included by the Makefile after corr.mk, eqcheck.mk and the release 1.1
-# sources (eco-src). The patched RTL in ECO_SRC is synthesized with the
-# release's recipe; flow/eco/eco_cones.py plans the changed registers' cones
-# against the release's final database, and flow/eco/eco_apply.tcl applies
-# the plan in laypnr and routes the touched nets. The final views follow as
-# in the release, from the ECO database.
+# Included by the Makefile after the release 1.1 sources (eco-src). The
+# patched RTL in ECO_SRC is synthesized with the release's recipe;
+# flow/eco/eco_cones.py plans the changed registers' cones against the
+# release's final database, and flow/eco/eco_apply.tcl applies the plan in
+# laypnr and routes the touched nets. The final views follow as in the
+# release, from the ECO database. Each step is a file target, so that a later
+# step does not plan or route again.
 ECO_SRC ?= $(BUILD)/eco/src
-ECO_CORR = $(BUILD)/eco/ddt_corr
+ECO_CORR ?= $(BUILD)/eco/ddt_corr
 ECO_CORR_NETLIST = $(ECO_CORR)/ddt_corr_synth.v
 ECO_CORR_RESULTS = $(ECO_CORR)/results
 ECO_CORR_FINAL = $(ECO_CORR)/final
@@ -17,26 +18,40 @@ ECO_CORR_START = $(CORR_RESULTS)/6_final.odb
 # fails when the comparison of the two syntheses finds another set.
 ECO_CORR_REGISTERS ?=
 ECO_SUB_MAKE = $(MAKE) -f $(PROJECT_ROOT)/tools/tools.mk PROJECT_ROOT=$(PROJECT_ROOT) THREADS=$(THREADS)
-ECO_CORR_RTL_LIST = $(addprefix $(abspath $(ECO_SRC))/,$(shell python3 $(PROJECT_ROOT)/scripts/design_files.py $(ECO_SRC)/designs/ddt_corr.json))
+ECO_THIS_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
+ECO_CORR_RTL_LIST = $(addprefix $(abspath $(ECO_SRC))/,$(shell python3 $(PROJECT_ROOT)/scripts/design_files.py $(ECO_SRC)/designs/ddt_corr.json 2>/dev/null))
 ECO_CORR_LEFS = $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach name,$(CORR_SRAMS),$(SRAM_DIR)/lef/$(name).lef)
 ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' $(CORR_CONFIG))
 ECO_MIN_ROUTING_LAYER = $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' $(CORR_CONFIG))
 ECO_MAX_ROUTING_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(CORR_CONFIG))
 ECO_LAYPNR = $(LAYPNR) -threads $(THREADS) -exit -no_init
 
-# Each step writes its wall time to $(ECO_CORR_TIMES)/STEP.txt.
+# Each step that runs writes its wall time to $(ECO_CORR_TIMES)/STEP.txt.
 eco_start = mkdir -p $(ECO_CORR_TIMES) && date +%s > $(ECO_CORR_TIMES)/$(1).start
 eco_stop = echo "$(1) $$(( $$(date +%s) - $$(cat $(ECO_CORR_TIMES)/$(1).start) )) s" | tee $(ECO_CORR_TIMES)/$(1).txt
 
+ECO_CORR_PLAN = $(ECO_CORR_WORK)/plan.tsv
+ECO_CORR_DB = $(ECO_CORR_RESULTS)/6_final.odb
+ECO_CORR_SPEF = $(ECO_CORR_FINAL)/ddt_corr_nominal.spef
+ECO_CORR_GDS = $(ECO_CORR_FINAL)/ddt_corr.gds
+ECO_CORR_VIEWS = $(ECO_CORR)/views
+ECO_CORR_TIMING = $(ECO_CORR)/timing/func_slow.log
+ECO_RELEASE_TIMING = $(CORR_BUILD)/timing_release/func_slow.log
+ECO_EQ_RTL = $(EQ_BUILD)/eco_$(notdir $(ECO_CORR))_rtl
+ECO_EQ_SYNTH = $(EQ_BUILD)/eco_$(notdir $(ECO_CORR))_synth
+
 .PHONY: eco-corr eco-corr-synth eco-corr-plan eco-corr-layout eco-corr-final eco-corr-views eco-corr-timing \
-	eco-corr-eqcheck eco-corr-eqcheck-synth eco-corr-eqcheck-rtl eco-corr-report
+	eco-corr-eqcheck eco-corr-report
 eco-corr: eco-corr-final eco-corr-views eco-corr-timing eco-corr-eqcheck
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-corr-report
+	$(ECO_THIS_MAKE) eco-corr-report
 
 # SYNTHESIS OF THE PATCHED RTL
 # The release's own rule, on the patched copy and into the ECO's folder; it
-# runs again only when a patched file's content changes.
+# runs again only when a patched file is newer than the netlist.
 eco-corr-synth: eco-src
+	$(ECO_THIS_MAKE) $(ECO_CORR_NETLIST)
+
+$(ECO_CORR_NETLIST): $(ECO_CORR_RTL_LIST) $(CORR_SDC) $(PROJECT_ROOT)/tools/synth.tcl
 	$(call eco_start,synthesis)
 	$(ECO_SUB_MAKE) corr-synth CORR_BUILD=$(ECO_CORR) CORR_SOURCE=$(abspath $(ECO_SRC)) CORR_RTL="$(ECO_CORR_RTL_LIST)"
 	$(call eco_stop,synthesis)
@@ -44,9 +59,8 @@ eco-corr-synth: eco-src
 # PLAN
 # Both designs are read into laypnr and written out pin by pin, so that the
 # planner sees the database's own names.
-ECO_CORR_PLAN = $(ECO_CORR_WORK)/plan.tsv
 eco-corr-plan: eco-corr-synth corr-final
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ECO_CORR_PLAN)
+	$(ECO_THIS_MAKE) $(ECO_CORR_PLAN)
 
 $(ECO_CORR_PLAN): $(ECO_CORR_NETLIST) $(ECO_CORR_START) $(PROJECT_ROOT)/flow/eco/eco_cones.py \
 		$(PROJECT_ROOT)/flow/eco/netlist_dump.tcl $(ECO_CORR_REGISTERS)
@@ -67,9 +81,11 @@ $(ECO_CORR_PLAN): $(ECO_CORR_NETLIST) $(ECO_CORR_START) $(PROJECT_ROOT)/flow/eco
 	$(call eco_stop,plan)
 
 # LAYOUT
-ECO_CORR_DB = $(ECO_CORR_RESULTS)/6_final.odb
+# The change itself, legalisation of the new cells, routing of the touched
+# nets, fill, and the database, DEF and netlists of the final stage. A
+# router violation fails the step.
 eco-corr-layout: eco-corr-plan
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ECO_CORR_DB)
+	$(ECO_THIS_MAKE) $(ECO_CORR_DB)
 
 $(ECO_CORR_DB): $(ECO_CORR_PLAN) $(PROJECT_ROOT)/flow/eco/eco_apply.tcl
 	$(call eco_start,layout)
@@ -90,15 +106,11 @@ $(ECO_CORR_DB): $(ECO_CORR_PLAN) $(PROJECT_ROOT)/flow/eco/eco_apply.tcl
 # FINAL VIEWS
 # DEF, netlists and SPEF as the release's final stage writes them, then the
 # GDS by the release's merge, with stamps of the ECO's own.
-ECO_CORR_SPEF = $(ECO_CORR_FINAL)/ddt_corr_nominal.spef
 eco-corr-final: eco-corr-layout
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ECO_CORR_SPEF)
-	$(call eco_start,gds)
-	$(ECO_SUB_MAKE) corr-gds CORR_FINAL=$(ECO_CORR_FINAL) STAMPS=$(ECO_CORR)/stamps
-	$(call eco_stop,gds)
+	$(ECO_THIS_MAKE) $(ECO_CORR_GDS)
 
 $(ECO_CORR_SPEF): $(ECO_CORR_DB)
-	$(call eco_start,final)
+	$(call eco_start,extraction)
 	mkdir -p $(ECO_CORR_FINAL)
 	cp $(ECO_CORR_RESULTS)/6_final.def $(ECO_CORR_FINAL)/ddt_corr.def
 	cp $(ECO_CORR_RESULTS)/6_final.v $(ECO_CORR_FINAL)/ddt_corr.v
@@ -110,46 +122,58 @@ $(ECO_CORR_SPEF): $(ECO_CORR_DB)
 		$@.tmp > $(ECO_CORR_FINAL)/ddt_corr_$(corner).spef;)
 	grep -m1 '^\*C_UNIT' $(ECO_CORR_FINAL)/ddt_corr_slow.spef $(ECO_CORR_FINAL)/ddt_corr_fast.spef
 	mv $@.tmp $@
-	$(call eco_stop,final)
+	$(call eco_stop,extraction)
+
+$(ECO_CORR_GDS): $(ECO_CORR_SPEF)
+	$(call eco_start,gds)
+	$(ECO_SUB_MAKE) corr-gds CORR_FINAL=$(ECO_CORR_FINAL) STAMPS=$(ECO_CORR)/stamps
+	$(call eco_stop,gds)
 
 # The partition's LEF abstract and one timing model a corner, each in a
 # laypnr session of its own, as corr-views writes them.
 eco-corr-views: eco-corr-final
+	$(ECO_THIS_MAKE) $(ECO_CORR_VIEWS)/ddt_corr_fast.lib
+
+$(ECO_CORR_VIEWS)/ddt_corr_fast.lib: $(ECO_CORR_GDS)
 	$(call eco_start,views)
-	$(ECO_SUB_MAKE) corr-views CORR_VIEW_STEP= CORR_VIEWS=$(ECO_CORR)/views CORR_VIEW_DB=$(ECO_CORR_DB) \
+	$(ECO_SUB_MAKE) corr-views CORR_VIEW_STEP= CORR_VIEWS=$(ECO_CORR_VIEWS) CORR_VIEW_DB=$(ECO_CORR_DB) \
 		CORR_FINAL=$(ECO_CORR_FINAL)
 	$(call eco_stop,views)
 
 # TIMING BEFORE AND AFTER
 # corr-timing on the release's database and on the ECO's, each with its own
-# extraction.
-eco-corr-timing: eco-corr-final
+# extraction, every mode at the slow and fast corners.
+eco-corr-timing: eco-corr-final corr-final
+	$(ECO_THIS_MAKE) $(ECO_RELEASE_TIMING) $(ECO_CORR_TIMING)
+
+$(ECO_RELEASE_TIMING): $(ECO_CORR_START)
+	$(ECO_SUB_MAKE) corr-timing CORR_TIMING=$(dir $@)
+
+$(ECO_CORR_TIMING): $(ECO_CORR_SPEF)
 	$(call eco_start,timing)
-	$(ECO_SUB_MAKE) corr-timing CORR_TIMING=$(ECO_CORR)/timing_release
-	$(ECO_SUB_MAKE) corr-timing CORR_RESULTS=$(ECO_CORR_RESULTS) CORR_FINAL=$(ECO_CORR_FINAL) CORR_TIMING=$(ECO_CORR)/timing
+	$(ECO_SUB_MAKE) corr-timing CORR_RESULTS=$(ECO_CORR_RESULTS) CORR_FINAL=$(ECO_CORR_FINAL) CORR_TIMING=$(dir $@)
 	$(call eco_stop,timing)
 
 # EQUIVALENCE
 # The ECO netlist against the patched RTL with the release's job, and against
 # the synthesized patched netlist with the same settings, scan_out taken off
-# both sides.
-ECO_EQ_RTL = $(EQ_BUILD)/eco_ddt_corr_rtl
-ECO_EQ_SYNTH = $(EQ_BUILD)/eco_ddt_corr_synth
-eco-corr-eqcheck: eco-corr-eqcheck-rtl eco-corr-eqcheck-synth
+# both sides. A failed check keeps its verdict in status.failed beside it.
+eco-corr-eqcheck: eco-corr-layout
+	$(ECO_THIS_MAKE) $(ECO_EQ_RTL)/status.txt $(ECO_EQ_SYNTH)/status.txt
 
-eco-corr-eqcheck-rtl: eco-corr-layout
+$(ECO_EQ_RTL)/status.txt: $(ECO_CORR_DB)
 	$(call eco_start,eqcheck_rtl)
 	$(ECO_SUB_MAKE) eqcheck-corr EQ_CORR=$(ECO_EQ_RTL) EQ_CORR_NETLIST=$(ECO_CORR_RESULTS)/6_final.v \
-		CORR_RTL="$(ECO_CORR_RTL_LIST)"
+		CORR_RTL="$(ECO_CORR_RTL_LIST)" || { mv -f $@ $(dir $@)status.failed; exit 1; }
 	$(call eco_stop,eqcheck_rtl)
 
-eco-corr-eqcheck-synth: eco-corr-layout
+$(ECO_EQ_SYNTH)/status.txt: $(ECO_CORR_DB) $(ECO_CORR_NETLIST)
 	$(call eco_start,eqcheck_synth)
 	$(ECO_SUB_MAKE) eqcheck-corr-inputs EQ_CORR=$(ECO_EQ_SYNTH) EQ_CORR_NETLIST=$(ECO_CORR_RESULTS)/6_final.v \
 		CORR_RTL="$(ECO_CORR_RTL_LIST)"
 	$(EQ_NETLIST_EDIT) $(ECO_CORR_NETLIST) $(ECO_EQ_SYNTH)/in/synth.v --module ddt_corr --drop-port scan_out
 	$(call EQ_JOB,corr_synth,$(EQ_CORR_LIBS),$(ECO_EQ_SYNTH))
-	$(call EQ_RUN,$(ECO_EQ_SYNTH))
+	$(call EQ_RUN,$(ECO_EQ_SYNTH)) || { mv -f $@ $(dir $@)status.failed; exit 1; }
 	$(call eco_stop,eqcheck_synth)
 
 # REPORT
@@ -159,6 +183,6 @@ eco-corr-report:
 	python3 $(PROJECT_ROOT)/flow/eco/eco_report.py --release-def $(CORR_FINAL)/ddt_corr.def \
 		--eco-def $(ECO_CORR_FINAL)/ddt_corr.def --fill $(ECO_FILL_CELLS) \
 		--plan-report $(ECO_CORR_WORK)/plan.rpt --layout-log $(ECO_CORR_RESULTS)/eco.log \
-		--timing-before $(ECO_CORR)/timing_release --timing-after $(ECO_CORR)/timing \
+		--timing-before $(dir $(ECO_RELEASE_TIMING)) --timing-after $(dir $(ECO_CORR_TIMING)) \
 		--equivalence $(ECO_EQ_RTL)/status.txt $(ECO_EQ_SYNTH)/status.txt \
 		--times $(ECO_CORR_TIMES) --out $(ECO_CORR)/eco_report.txt
