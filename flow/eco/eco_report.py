@@ -10,10 +10,25 @@ import sys
 def read_def(path):
     components = {}
     nets = {}
+    clocks = set()
+    outline = []
+    pins = hashlib.sha1()
     section = None
     statement = []
     for line in open(path):
         stripped = line.strip()
+        if stripped.startswith("DIEAREA"):
+            outline.append(stripped)
+            continue
+        if stripped.startswith("PINS "):
+            section = "pins"
+            continue
+        if section == "pins":
+            if stripped.startswith("END PINS"):
+                section = None
+            else:
+                pins.update(stripped.encode())
+            continue
         if stripped.startswith("COMPONENTS "):
             section = "components"
             continue
@@ -41,12 +56,14 @@ def read_def(path):
                 head, _, routing = text.partition(" + ROUTED")
                 if not routing:
                     head, _, routing = text.partition(" + FIXED")
-                pins = sorted(re.findall(r"\( (\S+) (\S+) \)", head.split(" + ")[0]))
-                nets[fields[1]] = (hashlib.sha1(repr(pins).encode()).hexdigest(),
+                terminals = sorted(re.findall(r"\( (\S+) (\S+) \)", head.split(" + ")[0]))
+                nets[fields[1]] = (hashlib.sha1(repr(terminals).encode()).hexdigest(),
                                    hashlib.sha1(routing.encode()).hexdigest() if routing else None)
-    if not components or not nets:
-        sys.exit(f"{path}: no components or nets read")
-    return components, nets
+                if "+ USE CLOCK" in head:
+                    clocks.add(fields[1])
+    if not components or not nets or not outline:
+        sys.exit(f"{path}: no outline, components or nets read")
+    return components, nets, clocks, (tuple(outline), pins.hexdigest())
 
 
 def slack_lines(folder):
@@ -80,8 +97,8 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    release_components, release_nets = read_def(args.release_def)
-    eco_components, eco_nets = read_def(args.eco_def)
+    release_components, release_nets, release_clocks, release_frame = read_def(args.release_def)
+    eco_components, eco_nets, eco_clocks, eco_frame = read_def(args.eco_def)
     fill = set(args.fill)
 
     def logic(components):
@@ -95,8 +112,10 @@ def main():
     moved = sorted(name for name in kept if before[name][1] != after[name][1])
     fill_before = len(release_components) - len(before)
     fill_after = len(eco_components) - len(after)
-    fill_removed = len(set(release_components) - set(eco_components) - set(removed))
-    fill_added = len(set(eco_components) - set(release_components) - set(added))
+    release_fill = set((name,) + tuple(value[1] or ()) for name, value in release_components.items() if name not in before)
+    eco_fill = set((name,) + tuple(value[1] or ()) for name, value in eco_components.items() if name not in after)
+    fill_removed = len(release_fill - eco_fill)
+    fill_added = len(eco_fill - release_fill)
 
     new_nets = sorted(set(eco_nets) - set(release_nets))
     gone_nets = sorted(set(release_nets) - set(eco_nets))
@@ -124,6 +143,11 @@ def main():
     lines.append(f"  nets reconnected       {len(reconnected)}")
     lines.append(f"  nets rerouted          {len(rerouted) + len(new_nets)} ({len(new_nets)} new, {len(rerouted)} existing, "
                  f"of which {len(rerouted_untouched)} kept their pins)")
+    clock_changed = sorted(name for name in common & (release_clocks | eco_clocks) if eco_nets[name] != release_nets[name])
+    lines.append(f"  clock nets changed     {len(clock_changed)} of {len(release_clocks)}"
+                 + (f" ({' '.join(clock_changed[:8])})" if clock_changed else ""))
+    lines.append(f"  outline                {'unchanged' if eco_frame[0] == release_frame[0] else 'CHANGED'}")
+    lines.append(f"  pins                   {'unchanged' if eco_frame[1] == release_frame[1] else 'CHANGED'}")
     for pattern in ("FLW-0980", "FLW-0988", "FLW-0989"):
         for line in open(args.layout_log):
             if pattern in line:
@@ -132,21 +156,28 @@ def main():
     lines.extend("  " + line for line in drc[-2:])
     lines.append("")
 
-    lines.append("Timing (worst slack and TNS, ns)")
+    lines.append("Timing: worst setup and hold slack and setup TNS, ns, release -> ECO")
     timing_before = slack_lines(args.timing_before)
     timing_after = slack_lines(args.timing_after)
-    keys = sorted(set(key for values in timing_before.values() for key in values))
-    lines.append("  " + "run".ljust(14) + "".join(f"{key + ' before':>18}{key + ' after':>18}" for key in keys))
+    lines.append(f"  {'mode and corner':<16}{'setup':>22}{'hold':>22}{'setup TNS':>22}")
     for name in sorted(set(timing_before) | set(timing_after)):
-        row = "  " + name.ljust(14)
-        for key in keys:
-            row += f"{timing_before.get(name, {}).get(key, '-'):>18}{timing_after.get(name, {}).get(key, '-'):>18}"
+        row = f"  {name:<16}"
+        for key in ("worst slack max", "worst slack min", "tns max"):
+            old = timing_before.get(name, {}).get(key, "-")
+            new = timing_after.get(name, {}).get(key, "-")
+            row += f"{old + ' -> ' + new:>22}"
         lines.append(row)
     lines.append("")
 
     lines.append("Equivalence")
     for path in args.equivalence:
-        text = open(path).read().strip() if os.path.exists(path) else f"{path}: not run"
+        failed = os.path.join(os.path.dirname(path), "status.failed")
+        if os.path.exists(path):
+            text = open(path).read().strip()
+        elif os.path.exists(failed):
+            text = open(failed).read().strip()
+        else:
+            text = f"{path}: not run"
         lines.append("  " + text)
     lines.append("")
 
