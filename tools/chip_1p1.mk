@@ -26,3 +26,38 @@ chip-eco-1p1:
 		CHIP_FLOW_DIR=$(PROJECT_ROOT)/flow/ddt_chip FASTROUTE_TCL=$(PROJECT_ROOT)/flow/ddt_chip/fastroute.tcl \
 		MIN_ROUTING_LAYER=$(CHIP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(CHIP_MAX_ROUTING_LAYER) FILL_CELLS="$(CHIP_FILL_CELLS)" \
 		bash $(PROJECT_ROOT)/tools/eco_rounds_1p1.sh
+
+# RELEASE 1.1 TOP
+# The top of release 1.1 takes the partition of the functional ECO: its views
+# time the capture-cycle ECO, and its GDS goes into the chip's stream. The
+# chip's GDS is streamed from the 1.1 DEF as the release's is (chip-gds), into
+# build/ddt_chip/final_1p1.
+ECO_CORR_VIEWS_1P1 = $(BUILD)/eco/ddt_corr/views
+ECO_CORR_GDS_1P1 = $(BUILD)/eco/ddt_corr/final/ddt_corr.gds
+CHIP_1P1_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) CHIP_PARTITION_VIEWS=$(ECO_CORR_VIEWS_1P1) CHIP_PARTITION_STEP= \
+	CHIP_PARTITION_GDS=$(ECO_CORR_GDS_1P1) CHIP_1P1_SIGNOFF=$(PROJECT_ROOT)/signoff/ddt_chip_1p1.toml
+
+.PHONY: chip-1p1 chip-gds-1p1 chip-gds-1p1-stream
+chip-1p1: chip-final eco-corr-views
+	$(CHIP_1P1_MAKE) chip-eco-1p1
+	$(CHIP_1P1_MAKE) chip-gds-1p1-stream
+
+chip-gds-1p1: chip-1p1
+
+CHIP_1P1_GDS_TOP = --def $(CHIP_1P1_FINAL)/ddt_chip.def --tech $(CHIP_BUILD)/final/klayout.lyt --top ddt_chip
+chip-gds-1p1-stream:
+	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/ddt_chip/merge_gds.py $(CHIP_1P1_GDS_TOP) --out $(CHIP_1P1_FINAL)/ddt_chip_merged.gds \
+		$(CHIP_STREAMS) > $(CHIP_1P1_FINAL)/merge.log 2>&1 || { tail -20 $(CHIP_1P1_FINAL)/merge.log; exit 1; }
+	$(KLAYOUT_SG13) -r $(SG13_SCRIPTS)/sealring.py -rd width=$(CHIP_DIE_HEIGHT) -rd height=$(CHIP_DIE_WIDTH) \
+		-rd input=$(CHIP_1P1_FINAL)/ddt_chip_merged.gds -rd output=$(CHIP_1P1_FINAL)/ddt_chip_sealed.gds \
+		> $(CHIP_1P1_FINAL)/sealring.log 2>&1 || { tail -20 $(CHIP_1P1_FINAL)/sealring.log; exit 1; }
+	$(KLAYOUT_SG13) -r $(SG13_SCRIPTS)/filler.py $(CHIP_FILL_SKIP) -rd output_file=$(CHIP_1P1_FINAL)/ddt_chip_topfill.gds \
+		$(CHIP_1P1_FINAL)/ddt_chip_sealed.gds > $(CHIP_1P1_FINAL)/filler.log 2>&1 \
+		|| { tail -20 $(CHIP_1P1_FINAL)/filler.log; exit 1; }
+	$(PYTHON_EXE) $(CHIP_FILL_SCRIPT) --threads $(THREADS) $(CHIP_1P1_FINAL)/ddt_chip_topfill.gds \
+		$(CHIP_1P1_FINAL)/ddt_chip.tmp.gds > $(CHIP_1P1_FINAL)/fill.log 2>&1 \
+		|| { tail -20 $(CHIP_1P1_FINAL)/fill.log; exit 1; }
+	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/ddt_chip/check_cells.py $(CHIP_1P1_GDS_TOP) $(CHIP_1P1_FINAL)/ddt_chip.tmp.gds $(CHIP_STREAMS) \
+		> $(CHIP_1P1_FINAL)/check_cells.log 2>&1 || { tail -20 $(CHIP_1P1_FINAL)/check_cells.log; exit 1; }
+	tail -1 $(CHIP_1P1_FINAL)/check_cells.log
+	mv $(CHIP_1P1_FINAL)/ddt_chip.tmp.gds $(CHIP_1P1_FINAL)/ddt_chip.gds
