@@ -137,6 +137,7 @@ eco-src:
 
 # The partition's functional ECO on the release database (make eco-corr).
 include tools/eco.mk
+include tools/chip_1p1.mk
 
 clean:
 	rm -rf build/ddt_corr build/ddt_chip build/xprop build/scan build/measure $(SIGNOFF_OUT)
