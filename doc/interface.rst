@@ -264,12 +264,21 @@ Beat  Bits      Field
 2     63:32     direct carrier rate at the end of that pass, after its loop update
 2     31:0      translated carrier rate at the same moment
 3     63:32     noncoherent power at the peak lag
-3     31:16     translated noise power of the interval, saturated to 16 bits
+3     31:16     translated noise power of the interval, exponent and mantissa
 3     15:0      direct noise power of the latest direct interval, saturated to 16 bits
 4     63:48     slips applied to the slot since its restart, signed
 4     47:32     0
 4     31:0      direct prompt power of the latest direct interval
 ====  ========  ======================================================================
+
+The translated noise power field holds an exponent e in bits 31:30 of
+beat 3 and a mantissa m in bits 29:16. It carries the power ``P = NI16^2 +
+NQ16^2`` of the specification's tracking unit, which also gives the choice
+of e, and a reader decodes it as ``m * 64^e``, that is ``m << (6*e)``.
+With e = 0 this is P exactly. With e of 1 to 3, m lies from 256 to 16383
+and P from ``m * 64^e`` to ``(m + 1) * 64^e - 1``, because the mantissa is
+truncated. The largest field is 0xE000 (P = 2^31), and no input saturates
+it.
 
 Packets out
 -----------

@@ -281,12 +281,17 @@ After the adds, over the noncoherent powers ``P[0..31]``:
 - fine delay: with ``k*`` at 0 or 31, or ``den = 2*(2*P[k*] - P[k*-1] -
   P[k*+1])`` equal to 0, it is 0; otherwise ``trunc((P[k*+1] - P[k*-1]) *
   128 / den)``, rounded toward zero, which lies in -64..64;
-- translated noise power ``(NI16^2 + NQ16^2) >> 6`` with ``N16 =
-  sat16(N)``, saturated to 16 bits in the record;
-- frequency loop: ``cross = sat18((Ip*Qc - Qp*Ic) >>> 14)`` from the peak
-  lag's coherent I and Q of this interval (c) and of the slot's previous
-  lag interval (p, zero after a restart); ``trim += (kf * cross) >>> 4``
-  and ``tca_delta = TCA_OFFSET + trim``;
+- translated noise power ``P = NI16^2 + NQ16^2`` with ``N16 = N >>> 8``,
+  that is bits 23:8 of the 24-bit translated noise sums, at most 2^31 and
+  written into the record in a floating form (Translated noise power
+  below);
+- frequency loop, from the peak lag's coherent I and Q (16 bits signed)
+  of this interval (c) and of the slot's previous lag interval (p, zero
+  after a restart): ``cross = sat18((Ip*Qc - Qp*Ic) >>> 14)`` and ``dot =
+  Ip*Ic + Qp*Qc``, both from exact products and sums; the error ``ferr``
+  is ``-cross`` when ``dot < 0`` and ``cross`` otherwise, the sign being
+  applied after the shift and the saturation; ``trim += (kf * ferr) >>>
+  4`` and ``tca_delta = TCA_OFFSET + trim``;
 - when the set has N intervals, the delay-locked loop sets a pending window
   move a = +1 for ``k* < 16`` and a = -1 for ``k* > 16`` (the window moves
   toward the peak, lag 16 being its centre), and the next interval starts a
@@ -304,6 +309,129 @@ first act in the slot's pass of block b + 1. ``tca_delta`` and the window
 move from a lag interval that ended in block b first act in block b + 8.
 The tracking unit must deliver them in time, and an assertion fails if it
 does not.
+
+Frequency loop
+~~~~~~~~~~~~~~
+
+The translated replica's carrier runs at the direct carrier rate plus
+``tca_delta``, and the frequency loop moves ``trim`` until it follows the
+translated carrier. We write the peak lag's coherent sum of lag interval k
+as ``A * d(k) * exp(j*theta(k))``. Here A is its magnitude in drain units
+(at most 32767 per component), ``d(k)`` the data bit of the interval
+(+1 or -1) and ``theta(k)`` the carrier phase left at the middle of the
+interval. With a frequency error ``df`` (translated carrier minus replica,
+in Hz), the phase moves by ``w = 2*pi*df*T`` between the middles of two
+intervals, where T is L code periods (L ms at the nominal code rate,
+within one block). Then
+
+- ``cross = A^2 * d(k-1) * d(k) * sin(w) / 2^14``;
+- ``dot = A^2 * d(k-1) * d(k) * cos(w)``;
+- ``ferr = A^2 * sin(w) * sign(cos(w)) / 2^14``, in which the data bits
+  cancel.
+
+The product terms cannot reach the 18-bit limits: ``|Ip*Qc - Qp*Ic|`` is
+at most ``2^30 + 32768*32767``, so ``cross`` lies within +-131070, and
+neither the saturation nor the change of sign can overflow.
+
+Gain. Within ``|w| < pi/2`` each lag interval moves ``trim`` by
+``kf * A^2 * sin(w) / 2^18``. One unit of ``trim`` is ``fs / 2^32`` =
+5.955 mHz of replica frequency (fs = 25.575 MHz), and the step is towards
+the carrier, so for small errors it takes ``K * df`` off the error with
+
+  ``K = 2*pi * fs * kf * A^2 * T / 2^50 = 1.427e-7 * kf * A^2 * T`` (T in s).
+
+For example, A = 16384, kf = 7 and L = 1 give K = 0.27. The gain goes
+with A^2, so the host sets kf for the signal level, as for the direct
+loops. The discriminator sees half of each of the two intervals, so a
+step acts on the next error at half strength: ``df(k+1) = df(k) - K *
+(df(k-1) + df(k)) / 2``. The loop is stable for 0 < K < 2 and settles
+without overshoot for K up to 6 - 4*sqrt(2) = 0.34. That the update acts
+8 blocks into the next interval is left out of this; it is 2% of an
+interval at L = 1.
+
+Pull-in range. ``ferr`` has the sign of ``df`` while ``|w| < pi/2``, that
+is for ``|df| < 1/(4*T)`` (250 Hz at L = 1, 250/L Hz in general). Beyond
+that the sign of ``dot`` turns ``ferr`` over, and the loop settles at
+``df = +-1/(2*T)``, a false lock 500/L Hz from the carrier, so the seeds
+must put the replica within 1/(4*T) of the translated carrier. The
+coherent amplitude itself falls with the error as ``|sinc(df*T)|``, to
+0.90 of its peak at the edge of the pull-in range.
+
+Data-bit edges. When the data bit changes between two intervals, ``cross``
+and ``dot`` both change sign and ``ferr`` keeps its sign, so the step is
+the one of an interval without an edge. With ``cross`` alone, as in
+release 1.0, each such edge reversed the step. Lag intervals end on
+translated epochs, so at L = 1 every bit edge falls between two
+intervals. At a larger L an interval can hold an edge, and then has a
+smaller A and gives a smaller step. At a low signal-to-noise ratio the sign of
+``dot`` is sometimes wrong, which lowers the mean step below the figure
+above.
+
+Translated noise power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The translated noise sums have no bound below their own 24 bits. A rotated
+sample is at most 24 in magnitude (``|I|, |Q| <= 8`` and ``|C| + |S| =
+3``), so n samples give ``|N| <= 24*n``. A lag interval ends with the
+block that holds its L-th translated epoch, so at the nominal code rate it
+holds at most ``L*25575 + 63`` samples. At L = 16, the longest that LOOP
+allows, that is 409,263 samples and ``24*n`` = 9,822,312, above 2^23 =
+8,388,608; from L = 14 on, samples that follow the noise code can drive
+the sums to either end of their range. The record therefore takes the
+whole range. ``N16 = N >>> 8`` lies in -32768..32767, so the store word
+that carries the two sums from the record copy to the power cannot
+saturate, and ``P = NI16^2 + NQ16^2`` is at most 2^31 (both sums at
+-32768).
+
+No 16-bit linear field holds that range together with the thermal floor,
+which lies near P = 16 at L = 1 (below). The record's 16 bits therefore
+hold P in a floating form, an exponent e in bits 15:14 and a mantissa m in
+bits 13:0, with P about ``m * 64^e``:
+
+====================  ===  ============
+P                     e    m
+====================  ===  ============
+below 2^14            0    P
+2^14 to 2^20 - 1      1    ``P >> 6``
+2^20 to 2^26 - 1      2    ``P >> 12``
+2^26 to 2^31          3    ``P >> 18``
+====================  ===  ============
+
+The shifts truncate. The largest P, 2^31, gives e = 3 and m = 8192 (field
+0xE000), so the field cannot saturate. Below 2^14 it is exact. Above, m is
+at least 256, so ``m * 64^e`` lies below P by less than 64^e, which is
+less than 1/256 of P (0.017 dB). The tracking unit forms the field from
+the sum of the two squares by testing bits 31:26, 25:20 and 19:14 for
+zero and selecting one of four bit fields.
+
+Resolution. One unit of P is 2^16 of ``NI^2 + NQ^2``. Noise of sigma
+quantizer steps per component gives about ``10 * sigma^2 * n``, which is
+1.0e6 at sigma = 2 and L = 1 (P about 16) and 1.7e7 at L = 16 (P about
+250), both in the exact range. There the resolution is set by the
+truncation of the sums to N16 and not by the field: at L = 1 each N16 is
+a few units. The power of a single interval spreads about as widely as
+its mean in any case, since it is the square of two Gaussian sums. The
+largest P at L = 1, from inputs that follow the noise code at full scale
+(``|N| <= 24*n`` per sum), is 2 * 2403^2 = 1.15e7, 59 dB above that
+floor.
+
+Gold cross-correlation. The noise code (G1 xor G2 taps 1 and 10) belongs
+to the same Gold family as PRN 1 to 32, so against each of them it
+correlates at -1, -65 or 63 of 1023 at whole-chip shifts. The noise chip
+is that of the next chip, and a satellite at peak lag ``k*`` is ``k*/25``
+chip behind the replica's current chip, so the noise correlator meets it
+at a shift of ``1 + k*/25`` chips (1 to 2.24 over the window), between
+the whole-chip values. The largest level is 65/1023, 23.9 dB below the
+prompt power, for PRN 6, 10, 21, 23, 25, 26 and 27 at ``k*`` = 0 and PRN
+15 and 32 at ``k*`` = 25. At the window centre (``k*`` = 16) it is at
+most 42/1023, 27.7 dB below, for PRN 15 and 32. With a rotated
+amplitude of at most 24 per sample, the strongest satellite gives ``|N|
+<= 65/1023 * 24 * n``: 39,100 at L = 1 (P about 23,000, e = 1) and
+624,100 at L = 16 (P about 5.9e6, e = 2). The cross-correlation grows
+with n while thermal noise grows with the square root of n, so it stays a
+limit of the field and shows at every L. At the 65/1023 level a
+satellite of 0.45 quantizer steps gives ``|N|`` of about 1,600 at L = 1,
+of the order of the thermal noise at sigma = 2 (about 1,000 rms).
 
 Clock gating
 ------------
