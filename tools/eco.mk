@@ -75,22 +75,27 @@ $(ECO_CORR_PLAN): $(ECO_CORR_NETLIST) $(ECO_CORR_START) $(PROJECT_ROOT)/flow/eco
 	python3 $(PROJECT_ROOT)/flow/eco/eco_cones.py --liberty $(SLOW_CELLS) \
 		--release $(ECO_CORR_WORK)/release.tsv --patched $(ECO_CORR_WORK)/patched.tsv \
 		--constant scan_en=0 --constant test_mode=0 $(if $(ECO_CORR_REGISTERS),--registers $(ECO_CORR_REGISTERS)) \
-		--fill $(ECO_FILL_CELLS) --out $@.tmp --report $(ECO_CORR_WORK)/plan.rpt 2> $(ECO_CORR_WORK)/plan.log \
+		--out $@.tmp --report $(ECO_CORR_WORK)/plan.rpt 2> $(ECO_CORR_WORK)/plan.log \
 		|| { cat $(ECO_CORR_WORK)/plan.log; exit 1; }
 	mv $@.tmp $@
 	$(call eco_stop,plan)
 
 # LAYOUT
-# The change itself, legalisation of the new cells, routing of the touched
-# nets, fill, and the database, DEF and netlists of the final stage. A
-# router violation fails the step.
+# The change itself, timing repair of the new cells at both corners on
+# placement parasitics, legalisation, routing of the touched nets, fill, and
+# the database, DEF and netlists of the final stage. A router violation fails
+# the step.
+ECO_SETUP_MARGIN ?= 0.1
+ECO_HOLD_MARGIN ?= 0
 eco-corr-layout: eco-corr-plan
 	$(ECO_THIS_MAKE) $(ECO_CORR_DB)
 
 $(ECO_CORR_DB): $(ECO_CORR_PLAN) $(PROJECT_ROOT)/flow/eco/eco_apply.tcl
 	$(call eco_start,layout)
 	mkdir -p $(ECO_CORR_RESULTS)
-	ECO_LIBS="$(CORR_TIMING_LIBS_slow)" ECO_DB_IN=$(ECO_CORR_START) ECO_PLAN=$(ECO_CORR_PLAN) \
+	ECO_LIBS_SLOW="$(CORR_TIMING_LIBS_slow)" ECO_LIBS_FAST="$(CORR_TIMING_LIBS_fast)" ECO_SDC=$(CORR_SDC) \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_DB_IN=$(ECO_CORR_START) ECO_PLAN=$(ECO_CORR_PLAN) \
 		PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=$(PROJECT_ROOT)/flow/ddt_corr/fastroute.tcl \
 		MIN_ROUTING_LAYER=$(ECO_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(ECO_MAX_ROUTING_LAYER) FILL_CELLS="$(ECO_FILL_CELLS)" \
 		ECO_DRC_REPORT=$(ECO_CORR_RESULTS)/route_drc.rpt ECO_ANTENNA_REPORT=$(ECO_CORR_RESULTS)/antenna.rpt \
@@ -98,7 +103,7 @@ $(ECO_CORR_DB): $(ECO_CORR_PLAN) $(PROJECT_ROOT)/flow/eco/eco_apply.tcl
 		ECO_VERILOG_OUT=$(ECO_CORR_RESULTS)/6_final.v ECO_PG_VERILOG_OUT=$(ECO_CORR_RESULTS)/6_final_pg.v \
 		$(ECO_LAYPNR) $(PROJECT_ROOT)/flow/eco/eco_apply.tcl > $(ECO_CORR_RESULTS)/eco.log 2>&1 \
 		|| { tail -30 $(ECO_CORR_RESULTS)/eco.log; exit 1; }
-	grep -E 'FLW-098[0-9]|DRT-0199' $(ECO_CORR_RESULTS)/eco.log
+	grep -E 'FLW-09[89][0-9]|DRT-0199' $(ECO_CORR_RESULTS)/eco.log
 	test ! -s $(ECO_CORR_RESULTS)/route_drc.rpt || { echo "router violations after the ECO: $(ECO_CORR_RESULTS)/route_drc.rpt"; exit 1; }
 	mv $(ECO_CORR_RESULTS)/6_final.tmp.odb $@
 	$(call eco_stop,layout)
