@@ -3,8 +3,12 @@
 # new cells and nets, pin moves onto them, a sweep of the logic that they
 # leave unread, legalisation of the new cells alone, and routing of the
 # touched nets.
-foreach lib $::env(ECO_LIBS) {
-    read_liberty $lib
+define_corners slow fast
+foreach lib $::env(ECO_LIBS_SLOW) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_LIBS_FAST) {
+    read_liberty -corner fast $lib
 }
 read_db $::env(ECO_DB_IN)
 set block [ord::get_db_block]
@@ -38,18 +42,8 @@ proc find_inst {block name} {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# ROOM FOR THE NEW CELLS
-# The rows are full of fill, so the fill cells around the new cells' first
-# places are taken out; filler placement closes the gaps after routing.
-set unfilled 0
-foreach step $plan {
-    if {[lindex $step 0] eq "unfill"} {
-        odb::dbInst_destroy [find_inst $block [lindex $step 1]]
-        incr unfilled
-    }
-}
-
-# Every placed cell is locked, so that legalisation moves only new cells.
+# Every placed cell is locked until legalisation, so that timing repair and
+# the placer change only new cells.
 set statuses [dict create]
 foreach inst [$block getInsts] {
     dict set statuses [$inst getName] [$inst getPlacementStatus]
@@ -113,13 +107,12 @@ foreach step $plan {
         sweepable {
             dict set sweepable [lindex $step 1] 1
         }
-        unfill {}
         default {
             utl::error FLW 987 "unknown ECO step $kind"
         }
     }
 }
-utl::info FLW 980 "ECO: $added cells added, $moved pins moved, $unfilled fill cells taken out"
+utl::info FLW 980 "ECO: $added cells added, $moved pins moved"
 
 # SWEEP
 # Logic that the moves leave unread goes, back through its fan-in until a
@@ -173,13 +166,130 @@ foreach name $removed {
 }
 utl::info FLW 988 "ECO: [llength $removed] cells removed by the sweep"
 
+# TIMING REPAIR OF THE NEW CELLS
+# Every release cell and every net that the ECO left alone is marked
+# do-not-touch, so that sizing and buffering change only the new logic and
+# the nets that it reads; the marks are lifted again afterwards.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set protected_insts {}
+set protected_nets {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend protected_insts $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 1
+        lappend protected_nets $net
+    }
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+foreach inst $protected_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $protected_nets {
+    $net setDoNotTouch 0
+}
+
+# ROOM AND LEGAL PLACES
+# The rows are full of fill. Each new cell, repair buffers included, takes
+# the nearest run of fill cells wide enough for it, in its own row or the
+# next two either side; the fill goes and the cell takes the run's start
+# with the row's orientation. Filler placement closes the gaps after routing.
+set fill_masters $::env(FILL_CELLS)
+set row_height 0
+set row_orients [dict create]
+foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    dict set row_orients $y [$row getOrient]
+    set row_height [[$row getSite] getHeight]
+}
+set fill_rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $fill_masters} continue
+    lassign [$inst getLocation] x y
+    dict lappend fill_rows $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] [$inst getName]]
+}
+dict for {y cells} $fill_rows {
+    dict set fill_rows $y [lsort -integer -index 0 $cells]
+}
+
+set unfilled 0
+set new_insts {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend new_insts $inst
+    }
+}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_insts] {
+    set width [[$inst getMaster] getWidth]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    foreach row_y [dict keys $fill_rows] {
+        set row_distance [expr {abs($row_y + $row_height / 2 - $y)}]
+        if {$row_distance > 2.5 * $row_height} continue
+        set cells [dict get $fill_rows $row_y]
+        set count [llength $cells]
+        for {set first 0} {$first < $count} {incr first} {
+            set left [lindex $cells $first 0]
+            set right [lindex $cells $first 1]
+            set last $first
+            while {$right - $left < $width && $last + 1 < $count && [lindex $cells [expr {$last + 1}] 0] == $right} {
+                incr last
+                set right [lindex $cells $last 1]
+            }
+            if {$right - $left < $width} continue
+            set distance [expr {max($left - $x, 0, $x - $right) + $row_distance}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $row_y $first $last]
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 990 "no room for [$inst getName]"
+    }
+    lassign $best distance row_y first last
+    set cells [dict get $fill_rows $row_y]
+    set left [lindex $cells $first 0]
+    foreach cell [lrange $cells $first $last] {
+        odb::dbInst_destroy [$block findInst [lindex $cell 2]]
+        incr unfilled
+    }
+    dict set fill_rows $row_y [lreplace $cells $first $last]
+    $inst setOrient [dict get $row_orients $row_y]
+    $inst setLocation $left $row_y
+}
+utl::info FLW 991 "ECO: [llength $new_insts] new cells placed, $unfilled fill cells taken out"
+
 # LEGALISATION
+# The release cells are still locked, so only new cells may move.
 detailed_placement
 check_placement -verbose
 dict for {name status} $statuses {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
         $inst setPlacementStatus $status
+    }
+}
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+        }
     }
 }
 global_connect

@@ -148,7 +148,7 @@ def main():
                  + (f" ({' '.join(clock_changed[:8])})" if clock_changed else ""))
     lines.append(f"  outline                {'unchanged' if eco_frame[0] == release_frame[0] else 'CHANGED'}")
     lines.append(f"  pins                   {'unchanged' if eco_frame[1] == release_frame[1] else 'CHANGED'}")
-    for pattern in ("FLW-0980", "FLW-0988", "FLW-0989"):
+    for pattern in ("FLW-0980", "FLW-0988", "FLW-0991", "FLW-0989"):
         for line in open(args.layout_log):
             if pattern in line:
                 lines.append("  " + line.strip())

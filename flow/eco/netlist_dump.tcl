@@ -44,12 +44,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        puts $out [join [list master [$master getName] [$master getType] [$master getWidth] [$master getHeight]] \t]
-    }
-}
-
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     puts $out [join [list net [$net getName] [$net getSigType] [expr {[$net getWire] ne "NULL"}]] \t]
