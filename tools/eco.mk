@@ -81,31 +81,59 @@ $(ECO_CORR_PLAN): $(ECO_CORR_NETLIST) $(ECO_CORR_START) $(PROJECT_ROOT)/flow/eco
 	$(call eco_stop,plan)
 
 # LAYOUT
-# The change itself, timing repair of the new cells at both corners on
-# placement parasitics, legalisation, routing of the touched nets, fill, and
-# the database, DEF and netlists of the final stage. A router violation fails
-# the step.
-ECO_SETUP_MARGIN ?= 0.1
+# The change itself, with a first timing repair of the new cells at both
+# corners on placement parasitics, legalisation, routing of the touched nets,
+# fill, and the database, DEF and netlists of the final stage. Each further
+# round (ECO_REPAIR_ROUNDS in all) extracts the last result as the final
+# stage does and repairs the new cells on that extraction. A router
+# violation fails the step.
+ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0
+ECO_REPAIR_ROUNDS ?= 2
+ECO_LAYOUT_ENV = ECO_LIBS_SLOW="$(CORR_TIMING_LIBS_slow)" ECO_LIBS_FAST="$(CORR_TIMING_LIBS_fast)" ECO_SDC=$(CORR_SDC) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_REPAIR_SETTINGS=$(PROJECT_ROOT)/tools/eco_repair.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	FASTROUTE_TCL=$(PROJECT_ROOT)/flow/ddt_corr/fastroute.tcl FILL_CELLS="$(ECO_FILL_CELLS)" \
+	MIN_ROUTING_LAYER=$(ECO_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(ECO_MAX_ROUTING_LAYER)
+# $(1) round folder: its outputs
+eco_round_outputs = ECO_DRC_REPORT=$(1)/route_drc.rpt ECO_ANTENNA_REPORT=$(1)/antenna.rpt \
+	ECO_DB_OUT=$(1)/6_final.odb ECO_DEF_OUT=$(1)/6_final.def ECO_CELLS_OUT=$(1)/new_cells.txt \
+	ECO_VERILOG_OUT=$(1)/6_final.v ECO_PG_VERILOG_OUT=$(1)/6_final_pg.v
+
 eco-corr-layout: eco-corr-plan
 	$(ECO_THIS_MAKE) $(ECO_CORR_DB)
 
-$(ECO_CORR_DB): $(ECO_CORR_PLAN) $(PROJECT_ROOT)/flow/eco/eco_apply.tcl
+$(ECO_CORR_DB): $(ECO_CORR_PLAN) $(PROJECT_ROOT)/flow/eco/eco_apply.tcl $(PROJECT_ROOT)/flow/eco/eco_repair.tcl \
+		$(PROJECT_ROOT)/flow/eco/eco_steps.tcl $(PROJECT_ROOT)/tools/eco_repair.tcl
 	$(call eco_start,layout)
-	mkdir -p $(ECO_CORR_RESULTS)
-	ECO_LIBS_SLOW="$(CORR_TIMING_LIBS_slow)" ECO_LIBS_FAST="$(CORR_TIMING_LIBS_fast)" ECO_SDC=$(CORR_SDC) \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_DB_IN=$(ECO_CORR_START) ECO_PLAN=$(ECO_CORR_PLAN) \
-		PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=$(PROJECT_ROOT)/flow/ddt_corr/fastroute.tcl \
-		MIN_ROUTING_LAYER=$(ECO_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(ECO_MAX_ROUTING_LAYER) FILL_CELLS="$(ECO_FILL_CELLS)" \
-		ECO_DRC_REPORT=$(ECO_CORR_RESULTS)/route_drc.rpt ECO_ANTENNA_REPORT=$(ECO_CORR_RESULTS)/antenna.rpt \
-		ECO_DB_OUT=$(ECO_CORR_RESULTS)/6_final.tmp.odb ECO_DEF_OUT=$(ECO_CORR_RESULTS)/6_final.def \
-		ECO_VERILOG_OUT=$(ECO_CORR_RESULTS)/6_final.v ECO_PG_VERILOG_OUT=$(ECO_CORR_RESULTS)/6_final_pg.v \
-		$(ECO_LAYPNR) $(PROJECT_ROOT)/flow/eco/eco_apply.tcl > $(ECO_CORR_RESULTS)/eco.log 2>&1 \
-		|| { tail -30 $(ECO_CORR_RESULTS)/eco.log; exit 1; }
-	grep -E 'FLW-09[89][0-9]|DRT-0199' $(ECO_CORR_RESULTS)/eco.log
-	test ! -s $(ECO_CORR_RESULTS)/route_drc.rpt || { echo "router violations after the ECO: $(ECO_CORR_RESULTS)/route_drc.rpt"; exit 1; }
-	mv $(ECO_CORR_RESULTS)/6_final.tmp.odb $@
+	rm -rf $(ECO_CORR_RESULTS)
+	mkdir -p $(ECO_CORR_RESULTS)/round1
+	$(ECO_LAYOUT_ENV) ECO_DB_IN=$(ECO_CORR_START) ECO_PLAN=$(ECO_CORR_PLAN) $(call eco_round_outputs,$(ECO_CORR_RESULTS)/round1) \
+		$(ECO_LAYPNR) $(PROJECT_ROOT)/flow/eco/eco_apply.tcl > $(ECO_CORR_RESULTS)/round1/eco.log 2>&1 \
+		|| { tail -30 $(ECO_CORR_RESULTS)/round1/eco.log; exit 1; }
+	grep -E 'FLW-09[89][0-9]|DRT-0199|^worst slack' $(ECO_CORR_RESULTS)/round1/eco.log
+	test ! -s $(ECO_CORR_RESULTS)/round1/route_drc.rpt \
+		|| { echo "router violations after the ECO: $(ECO_CORR_RESULTS)/round1/route_drc.rpt"; exit 1; }
+	for round in $$(seq 2 $(ECO_REPAIR_ROUNDS)); do \
+		last=$(ECO_CORR_RESULTS)/round$$((round - 1)); here=$(ECO_CORR_RESULTS)/round$$round; mkdir -p $$here; \
+		STAGE_DB=$$last/6_final.odb STAGE_SPEF=$$last/nominal.spef EXTRACTION_RULES=$(CORR_EXTRACTION_RULES) \
+			$(ECO_LAYPNR) $(PROJECT_ROOT)/flow/ddt_corr/spef.tcl > $$last/spef.log 2>&1 || { tail -20 $$last/spef.log; exit 1; }; \
+		for corner in slow fast; do \
+			scale=$$(test $$corner = slow && echo $(CORR_SPEF_SCALE_slow) || echo $(CORR_SPEF_SCALE_fast)); \
+			sed "0,/^\*C_UNIT 1 PF/s//*C_UNIT $$scale PF/" $$last/nominal.spef > $$last/$$corner.spef; \
+		done; \
+		$(ECO_LAYOUT_ENV) ECO_DB_IN=$$last/6_final.odb ECO_CELLS_IN=$$last/new_cells.txt \
+			ECO_SPEF_SLOW=$$last/slow.spef ECO_SPEF_FAST=$$last/fast.spef $(call eco_round_outputs,$$here) \
+			$(ECO_LAYPNR) $(PROJECT_ROOT)/flow/eco/eco_repair.tcl > $$here/eco.log 2>&1 \
+			|| { tail -30 $$here/eco.log; exit 1; }; \
+		grep -E 'FLW-09[89][0-9]|DRT-0199|^worst slack' $$here/eco.log; \
+		test ! -s $$here/route_drc.rpt || { echo "router violations after repair round $$round: $$here/route_drc.rpt"; exit 1; }; \
+		rm -f $$last/*.spef; \
+	done
+	last=$(ECO_CORR_RESULTS)/round$(ECO_REPAIR_ROUNDS); \
+		for file in 6_final.def 6_final.v 6_final_pg.v new_cells.txt; do cp $$last/$$file $(ECO_CORR_RESULTS)/; done; \
+		cat $(ECO_CORR_RESULTS)/round*/eco.log > $(ECO_CORR_RESULTS)/eco.log; \
+		cp $$last/6_final.odb $@
 	$(call eco_stop,layout)
 
 # FINAL VIEWS
@@ -163,8 +191,9 @@ $(ECO_CORR_TIMING): $(ECO_CORR_SPEF)
 # The ECO netlist against the patched RTL with the release's job, and against
 # the synthesized patched netlist with the same settings, scan_out taken off
 # both sides. A failed check keeps its verdict in status.failed beside it.
+# The release's netlist against the patched synthesis must differ (below).
 eco-corr-eqcheck: eco-corr-layout
-	$(ECO_THIS_MAKE) $(ECO_EQ_RTL)/status.txt $(ECO_EQ_SYNTH)/status.txt
+	$(ECO_THIS_MAKE) $(ECO_EQ_RTL)/status.txt $(ECO_EQ_SYNTH)/status.txt eco-corr-eqcheck-release
 
 $(ECO_EQ_RTL)/status.txt: $(ECO_CORR_DB)
 	$(call eco_start,eqcheck_rtl)
@@ -181,6 +210,21 @@ $(ECO_EQ_SYNTH)/status.txt: $(ECO_CORR_DB) $(ECO_CORR_NETLIST)
 	$(call EQ_RUN,$(ECO_EQ_SYNTH)) || { mv -f $@ $(dir $@)status.failed; exit 1; }
 	$(call eco_stop,eqcheck_synth)
 
+# BAD INPUT
+# The same job with the release's own final netlist as the candidate passes
+# only if eqcheck finds the difference that the patch makes (exit 1).
+ECO_EQ_RELEASE = $(EQ_BUILD)/eco_$(notdir $(ECO_CORR))_release
+.PHONY: eco-corr-eqcheck-release
+eco-corr-eqcheck-release: $(ECO_EQ_SYNTH)/status.txt
+	rm -rf $(ECO_EQ_RELEASE)
+	cp -r $(ECO_EQ_SYNTH) $(ECO_EQ_RELEASE)
+	rm -f $(ECO_EQ_RELEASE)/status.txt
+	$(EQ_NETLIST_EDIT) $(CORR_RESULTS)/6_final.v $(ECO_EQ_RELEASE)/in/net.v --module ddt_corr --drop-port scan_out
+	cd $(ECO_EQ_RELEASE) && start=$$(date +%s) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; } ; \
+		echo "$(notdir $(ECO_EQ_RELEASE)): eqcheck exit $$status after $$(( $$(date +%s) - start )) s" | tee status.txt; \
+		grep -E 'Verdict|suspect' eqcheck.out | cut -c1-600; \
+		test $$status -eq 1
+
 # REPORT
 # Cells added, removed and resized and nets routed again, from the release's
 # and the ECO's final DEF; slack before and after; equivalence; wall times.
@@ -189,5 +233,5 @@ eco-corr-report:
 		--eco-def $(ECO_CORR_FINAL)/ddt_corr.def --fill $(ECO_FILL_CELLS) \
 		--plan-report $(ECO_CORR_WORK)/plan.rpt --layout-log $(ECO_CORR_RESULTS)/eco.log \
 		--timing-before $(dir $(ECO_RELEASE_TIMING)) --timing-after $(dir $(ECO_CORR_TIMING)) \
-		--equivalence $(ECO_EQ_RTL)/status.txt $(ECO_EQ_SYNTH)/status.txt \
+		--equivalence $(ECO_EQ_RTL)/status.txt $(ECO_EQ_SYNTH)/status.txt $(ECO_EQ_RELEASE)/status.txt \
 		--times $(ECO_CORR_TIMES) --out $(ECO_CORR)/eco_report.txt
