@@ -3,13 +3,10 @@
 # new cells and nets, pin moves onto them, a sweep of the logic that they
 # leave unread, legalisation of the new cells alone, and routing of the
 # touched nets.
-foreach lib $::env(ECO_LIBS) {
-    read_liberty $lib
-}
-read_db $::env(ECO_DB_IN)
+source [file join [file dirname [info script]] eco_steps.tcl]
+eco_read_design
 set block [ord::get_db_block]
 set db [ord::get_db]
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 set plan {}
 set stream [open $::env(ECO_PLAN)]
@@ -34,32 +31,12 @@ proc find_inst {block name} {
     return $inst
 }
 
-# ROUTING SETTINGS
-source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-
-# ROOM FOR THE NEW CELLS
-# The rows are full of fill, so the fill cells around the new cells' first
-# places are taken out; filler placement closes the gaps after routing.
-set unfilled 0
-foreach step $plan {
-    if {[lindex $step 0] eq "unfill"} {
-        odb::dbInst_destroy [find_inst $block [lindex $step 1]]
-        incr unfilled
-    }
-}
-
-# Every placed cell is locked, so that legalisation moves only new cells.
-set statuses [dict create]
-foreach inst [$block getInsts] {
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
+set release [eco_snapshot $block]
 
 # NEW NETS, CELLS AND PIN MOVES
 set touched [dict create]
+set new_cells [dict create]
 set sweepable [dict create]
 set released {}
 set added 0
@@ -72,6 +49,7 @@ foreach step $plan {
         }
         cell {
             lassign $step kind name master_name x y
+            dict set new_cells $name 1
             set master [$db findMaster $master_name]
             if {$master eq "NULL"} {
                 utl::error FLW 983 "no master $master_name"
@@ -113,13 +91,12 @@ foreach step $plan {
         sweepable {
             dict set sweepable [lindex $step 1] 1
         }
-        unfill {}
         default {
             utl::error FLW 987 "unknown ECO step $kind"
         }
     }
 }
-utl::info FLW 980 "ECO: $added cells added, $moved pins moved, $unfilled fill cells taken out"
+utl::info FLW 980 "ECO: $added cells added, $moved pins moved"
 
 # SWEEP
 # Logic that the moves leave unread goes, back through its fan-in until a
@@ -173,69 +150,19 @@ foreach name $removed {
 }
 utl::info FLW 988 "ECO: [llength $removed] cells removed by the sweep"
 
-# LEGALISATION
-detailed_placement
-check_placement -verbose
-dict for {name status} $statuses {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus $status
-    }
+# TIMING REPAIR, PLACES AND ROUTING
+# The first round of repair reads placement parasitics; later rounds
+# (eco_repair.tcl) read the extraction of the routed result.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+eco_repair $block $new_cells $touched
+set changed [eco_changed $block $release]
+foreach name $changed {
+    dict set new_cells $name 1
 }
-global_connect
-
-# INCREMENTAL ROUTING
-set rerouted 0
-dict for {name flag} $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-}
-utl::info FLW 989 "ECO: $rerouted touched nets routed again"
-global_route -end_incremental
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -or_seed 1 -verbose 1]
-detailed_route -output_drc $::env(ECO_DRC_REPORT) {*}$route_args
-
-# ANTENNAS
-# A rerouted long net can break an antenna rule again: repair and route
-# until none is left, at most twice.
-for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
-    repair_antennas
-    detailed_route -output_drc $::env(ECO_DRC_REPORT) {*}$route_args
-}
-check_antennas -report_file $::env(ECO_ANTENNA_REPORT)
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# OUTPUTS
-# As the flow's final stage: the database, then the DEF without routing
-# obstructions, and the netlists with and without supplies.
-write_db $::env(ECO_DB_OUT)
-foreach obstruction [$block getObstructions] {
-    odb::dbObstruction_destroy $obstruction
-}
-write_def $::env(ECO_DEF_OUT)
-set physical {}
-foreach lib [$db getLibs] {
-    foreach master [$lib getMasters] {
-        set type [$master getType]
-        set signals 0
-        foreach term [$master getMTerms] {
-            if {[$term getSigType] ni {POWER GROUND}} { incr signals }
-        }
-        if {$type in {COVER COVER_BUMP RING PAD_SPACER CORE_FEEDTHROUGH CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}
-                || [string match ENDCAP* $type]
-                || ($signals == 0 && [sta::find_liberty_cell [$master getName]] eq "")} {
-            lappend physical [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical $::env(ECO_VERILOG_OUT)
-write_verilog -include_pwr_gnd $::env(ECO_PG_VERILOG_OUT)
+eco_place $block $changed
+set touched [eco_touch $block $changed $touched]
+eco_route $block $touched
+eco_write $block $new_cells

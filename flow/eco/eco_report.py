@@ -129,7 +129,8 @@ def main():
     lines.append("")
     lines.append("Plan")
     for line in open(args.plan_report):
-        if line.startswith(("changed registers", "new cells", "attempt", "  changed", "  new ", "  scan:")):
+        if line.startswith(("changed registers", "new cells", "attempt", "  changed", "  new ", "  scan:",
+                            "  the changed", "  listed", "  not in")):
             lines.append("  " + line.rstrip())
     lines.append("")
     lines.append("Layout, release final DEF against the ECO's (fill cells apart)")
@@ -148,7 +149,7 @@ def main():
                  + (f" ({' '.join(clock_changed[:8])})" if clock_changed else ""))
     lines.append(f"  outline                {'unchanged' if eco_frame[0] == release_frame[0] else 'CHANGED'}")
     lines.append(f"  pins                   {'unchanged' if eco_frame[1] == release_frame[1] else 'CHANGED'}")
-    for pattern in ("FLW-0980", "FLW-0988", "FLW-0989"):
+    for pattern in ("FLW-0980", "FLW-0988", "FLW-0991", "FLW-0989"):
         for line in open(args.layout_log):
             if pattern in line:
                 lines.append("  " + line.strip())
