@@ -131,7 +131,10 @@ translated sample (the translated read pointer moves on by one) and sends
 slip +1 (``01``); at -4 or less it repeats one (the pointer moves back by
 one) and sends slip -1 (``11``). The threshold is 4 rather than 2 because
 samples become readable in pairs. The signed slip count goes into every
-measurement packet.
+measurement packet. A block takes at most one slip, so the translated ADC
+clock must stay within one sample in 64 of the direct one, at 63/64 to
+65/64 of its rate (1.56%). Beyond that the earlier stream gains a backlog
+of a sample or more in every block until its buffer overflows.
 
 Lost streams. A stream whose written sample count has not grown by 64 for
 640 core cycles is lost. While lost, its samples are broadcast as zero and
@@ -146,6 +149,54 @@ sequencer notes the core cycle at which the word holding each stream's
 last sample of the block became readable, takes five cycles off a word
 whose block-end sample is its first sample, and adds the translated time
 minus the direct time to a signed 32-bit sum.
+
+Arrival history. The sequencer keeps the arrival cycles of the last 16
+words of each stream and looks a block's two end words up three cycles
+after its start decision. A block is left out of the sum when 16 or more
+words of either stream have arrived after its end word by then. With both
+ADC clocks running within the limits above (each at most 10% fast against
+the core clock, at any slower rate, and within one slip a block of each
+other) at most 6 words can follow an end word:
+
+- Every slot busy keeps every engine gate on, so nothing but the data holds
+  a start back. Configuration writes open partition gates only, and a
+  write of SLOT_ENABLE that leaves every slot enabled changes no gate.
+- The next 32 words of a stream at most 10% fast take at least 290.9
+  cycles, less one cycle of synchronizer jitter, which is more than the
+  288 cycles of a block. A block therefore starts in the cycle in which the
+  later stream's word makes 64 readable samples (65 after an odd number of
+  slips), and that count is less than a quarter sample behind its ADC.
+  Only with the translated stream later and repeating a sample, and both
+  ADC clocks over 7.7% fast, can the 288 cycles decide instead, and then
+  the later stream holds at most one word more.
+- The earlier stream's count is up to 2.2 samples behind its ADC, because
+  words come in pairs and the synchronizer adds up to a cycle. A slip is
+  therefore certain once the true difference exceeds 6.2 samples, and the
+  difference drifts by at most one sample a block, so ``avail_t -
+  avail_d`` stays within 7 samples at a start (8 in the case above).
+- The earlier stream then holds at most 72 samples (75), at most 4 words
+  past its end word (5), and the translated stream at most 3, because its
+  drop moves its end word on. At most one more word arrives in the three
+  cycles before the lookup.
+
+The adc_clocks run drives the ADC clocks to the edges of these limits with
+every slot busy and configuration packets back to back, and holds the bound
+of 6 words. The largest holdback there is 3 words (direct) and 2 words
+(translated), and the difference of the readable counts stays within 6
+samples, so no block comes near the 16 words that are kept.
+
+Two cases outside these limits can leave blocks with both streams present
+out of the sum:
+
+- An ADC clock that stops for less than a block time, which the lost
+  detection does not notice, and restarts leaves the other stream up to
+  64 samples ahead, which slips take off at one sample a block. Its end
+  words stay 16 or more words back for up to 32 blocks.
+- An ADC clock that stops long enough for its stream to be lost leaves the
+  other stream with the samples that arrived while the starts waited, up to
+  640 cycles of them. The found stream is realigned to that count, and the
+  backlog drains at 32 cycles a block, so the first blocks in which both
+  streams are present again can be more than 16 words back.
 
 Block number. A 24-bit count of blocks started since the reset of the
 core, wrapping. Block 0 is the first block.

@@ -2037,6 +2037,8 @@ module ddt_tb;
   int     rate_packets = 0;
   int     rate_behind = 0;                          // packets built before their newest block's sum or slip
   int     rate_slips_up = 0;                        // blocks with a slip of +1
+  int     rate_diff_low = 0;                        // avail_t - avail_d at the decisions
+  int     rate_diff_high = 0;
   int     rate_slips_down = 0;
 
   always @(posedge clk_core)
@@ -2113,6 +2115,10 @@ module ddt_tb;
     avail_d = 2 * words_by(0, c) - 64 * n;
     avail_t = 2 * words_by(1, c) - first_t;
     slip = (avail_t - avail_d >= 4) ? 1 : ((avail_t - avail_d <= -4) ? -1 : 0);
+    if (avail_t - avail_d < rate_diff_low)
+      rate_diff_low = avail_t - avail_d;
+    if (avail_t - avail_d > rate_diff_high)
+      rate_diff_high = avail_t - avail_d;
     end_sample[0] = 64 * n + 63;
     end_sample[1] = first_t + slip + 63;
 
@@ -2221,6 +2227,8 @@ module ddt_tb;
     rate_behind = 0;
     rate_slips_up = 0;
     rate_slips_down = 0;
+    rate_diff_low = 0;
+    rate_diff_high = 0;
     foreach (rate_hold_max[i])
       rate_hold_max[i] = '{-1, -1};
     rate_phase = 0;
@@ -2249,8 +2257,8 @@ module ddt_tb;
       note($sformatf("adc_rates phase %0d (%s): largest holdback %0d words direct, %0d translated", k, names[k],
                      rate_hold_max[k][0], rate_hold_max[k][1]));
     end
-    note($sformatf("adc_rates: %0d blocks followed, %0d packets compared (%0d built before their block's sum or slip), %0d slips up, %0d down",
-                   rate_blocks, rate_packets, rate_behind, rate_slips_up, rate_slips_down));
+    note($sformatf("adc_rates: %0d blocks followed, %0d packets compared (%0d built before their block's sum or slip), %0d slips up, %0d down, count difference %0d to %0d",
+                   rate_blocks, rate_packets, rate_behind, rate_slips_up, rate_slips_down, rate_diff_low, rate_diff_high));
 
     // The phases must reach the holdback they are set up for, and slips must go both ways.
     if (rate_packets < 60)
