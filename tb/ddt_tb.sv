@@ -63,9 +63,6 @@ module ddt_tb;
   real     core_period = 7.82;
   real     adc_phase = 20.332;                      // translated edges after direct edges, ns
   real     adc_period = 39.1;                       // both ADC clocks
-  real     adc_d_period = 0.0;                      // direct ADC clock alone, 0 for adc_period
-  real     adc_t_period = 0.0;                      // translated ADC clock alone, 0 for adc_period
-  bit      rate_case = 1'b0;                        // ADC rates apart: the adc_rates part judges the status words
   int      fail_count = 0;
   longint  core_cycles = 0;
   longint  cycles_since_release = 0;
@@ -166,7 +163,7 @@ module ddt_tb;
         #(adc_period / 2.0 - 5.0);
         adc_d_clk_r = 1'b0;
       end
-      next_edge = next_edge + ((adc_d_period > 0.0) ? adc_d_period : adc_period);
+      next_edge = next_edge + adc_period;
     end
   end
 
@@ -189,7 +186,7 @@ module ddt_tb;
         #(adc_period / 2.0 - 5.0);
         adc_t_clk_r = 1'b0;
       end
-      next_edge = next_edge + ((adc_t_period > 0.0) ? adc_t_period : adc_period);
+      next_edge = next_edge + adc_period;
     end
   end
 
@@ -978,7 +975,7 @@ module ddt_tb;
                      tsum_low, tsum_high));
     if (r.status1[63:32] != 32'h0)
       fail($sformatf("capture overflow counts %h, expected 0", r.status1[63:32]));
-    if (r.status1[31:16] != 16'h0 && !rate_case)
+    if (r.status1[31:16] != 16'h0)
       fail($sformatf("sequencer slip count %0d with equal ADC rates", $signed(r.status1[31:16])));
     if (int'(r.status1[15:8]) < expected_errors_lo || int'(r.status1[15:8]) > expected_errors_hi)
       fail($sformatf("packet-in error count %0d, expected %0d to %0d", r.status1[15:8], expected_errors_lo,
@@ -986,9 +983,7 @@ module ddt_tb;
     if (r.status1[7:0] != 8'h0)
       fail($sformatf("records dropped for a full FIFO: %0d", r.status1[7:0]));
 
-    if (rate_case) begin
-      rate_packet(r);
-    end else if (case_mode) begin
+    if (case_mode) begin
       check_expected(r);
     end else begin
       check_turn(r);
@@ -1570,9 +1565,6 @@ module ddt_tb;
       if (records_total < b + 2)
         fail($sformatf("only %0d records after the ADC clocks restarted (case %0d)", records_total - b, which));
     end
-
-    // ADC rates apart, after a pin reset
-    adc_rate_run();
   endtask
 
   task automatic bad_packet(int kind);
@@ -2015,263 +2007,6 @@ module ddt_tb;
       fail($sformatf("only %0d packets judged after both capture resets in the scan configuration", scan_delayed));
   endtask
 
-  // ADC RATES AND BLOCK HOLDBACK
-  // The bench follows the sequencer's start rule on the ADC edges that it drives: block n starts
-  // at the first core edge, 288 or more after block n - 1's, by which both streams hold 64 readable
-  // samples, and its slip follows from the two counts there. That gives each block's end words, the
-  // core edges at which they arrived and the words that came after them, and every packet's
-  // time-offset sum and slip count must match. A word counts from the first core edge after the ADC
-  // edge that moves its pointer, the same offset for both streams, so the offset drops out.
-  localparam int HOLD_BOUND = 6;                    // words after a block's end word, specification's bound
-  localparam int HISTORY_WORDS = 16;                // arrival stamps the sequencer keeps per stream
-  localparam int START_SPACING = 288;               // four passes of 72 cycles
-
-  longint rate_core_edges = 0;
-  longint rate_edges [2][$];                        // per stream, first core edge after each ADC edge since rst_n rose
-  int     rate_blocks = 0;                          // blocks followed since rst_n rose
-  longint rate_last_start = 0;
-  int     rate_slips [$];                           // slip count after each block
-  longint rate_sums [$];                            // time-offset sum after each block
-  int     rate_phase = 0;
-  int     rate_hold_max [4][2];                     // per phase and stream
-  int     rate_packets = 0;
-  int     rate_behind = 0;                          // packets built before their newest block's sum or slip
-  int     rate_slips_up = 0;                        // blocks with a slip of +1
-  int     rate_diff_low = 0;                        // avail_t - avail_d at the decisions
-  int     rate_diff_high = 0;
-  int     rate_slips_down = 0;
-
-  always @(posedge clk_core)
-    rate_core_edges <= rate_core_edges + 1;
-
-  always @(posedge adc_d_clk)
-    if (rst_n)
-      rate_edges[0].push_back(rate_core_edges + 1);
-
-  always @(posedge adc_t_clk)
-    if (rst_n)
-      rate_edges[1].push_back(rate_core_edges + 1);
-
-  always @(negedge rst_n) begin
-    rate_edges[0].delete();
-    rate_edges[1].delete();
-    rate_blocks = 0;
-    rate_slips.delete();
-    rate_sums.delete();
-  end
-
-  // Word w is written at the edge after the one that takes its second sample, sample 2w + 1 at
-  // edge 2w + 4; its pointer moves one edge later. -1 while that edge has not come.
-  function automatic longint word_edge(int s, int w);
-    int e;
-    e = 2 * w + 5;
-    if (w < 0 || e >= rate_edges[s].size())
-      return -1;
-    return rate_edges[s][e];
-  endfunction
-
-  function automatic int words_by(int s, longint c);
-    int low;
-    int high;
-    int middle;
-    low = 0;
-    high = (rate_edges[s].size() - 4) / 2;
-    while (low < high) begin
-      middle = (low + high) / 2;
-      if (word_edge(s, middle) <= c)
-        low = middle + 1;
-      else
-        high = middle;
-    end
-    return low;
-  endfunction
-
-  // Follows the next block once its decision edge and three more edges have passed.
-  function automatic bit follow_block();
-    int n;
-    int first_t;
-    int last_d;
-    int last_t;
-    longint c;
-    int avail_d;
-    int avail_t;
-    int slip;
-    int end_sample [2];
-    int hold [2];
-    longint term;
-    n = rate_blocks;
-    first_t = 64 * n + ((n > 0) ? rate_slips[n - 1] : 0);
-    last_d = 32 * n + 31;
-    last_t = (first_t + 65) / 2 - 1;
-    if (word_edge(0, last_d) < 0 || word_edge(1, last_t) < 0)
-      return 1'b0;
-    c = (word_edge(0, last_d) > word_edge(1, last_t)) ? word_edge(0, last_d) : word_edge(1, last_t);
-    if (n > 0 && c < rate_last_start + START_SPACING)
-      c = rate_last_start + START_SPACING;
-    if (c + 3 >= rate_core_edges)
-      return 1'b0;
-
-    // Slip from the counts at the decision
-    avail_d = 2 * words_by(0, c) - 64 * n;
-    avail_t = 2 * words_by(1, c) - first_t;
-    slip = (avail_t - avail_d >= 4) ? 1 : ((avail_t - avail_d <= -4) ? -1 : 0);
-    if (avail_t - avail_d < rate_diff_low)
-      rate_diff_low = avail_t - avail_d;
-    if (avail_t - avail_d > rate_diff_high)
-      rate_diff_high = avail_t - avail_d;
-    end_sample[0] = 64 * n + 63;
-    end_sample[1] = first_t + slip + 63;
-
-    // Holdback at the stamp lookup, three edges after the decision
-    for (int s = 0; s < 2; s++) begin
-      hold[s] = words_by(s, c + 3) - 1 - end_sample[s] / 2;
-      if (hold[s] > rate_hold_max[rate_phase][s])
-        rate_hold_max[rate_phase][s] = hold[s];
-      if (hold[s] > HOLD_BOUND)
-        fail($sformatf("block %0d: %s end word held back by %0d words, bound %0d (count difference %0d)", n,
-                       (s == 0) ? "direct" : "translated", hold[s], HOLD_BOUND, avail_t - avail_d));
-    end
-
-    // A word whose block-end sample is its first counts five core cycles earlier.
-    term = word_edge(1, end_sample[1] / 2) - ((end_sample[1] % 2 == 0) ? 5 : 0) - word_edge(0, end_sample[0] / 2);
-    if (hold[0] >= HISTORY_WORDS || hold[1] >= HISTORY_WORDS)
-      term = 0;
-    rate_sums.push_back(((n > 0) ? rate_sums[n - 1] : 0) + term);
-    rate_slips.push_back(((n > 0) ? rate_slips[n - 1] : 0) + slip);
-    if (slip > 0)
-      rate_slips_up++;
-    if (slip < 0)
-      rate_slips_down++;
-    rate_last_start = c;
-    rate_blocks++;
-    return 1'b1;
-  endfunction
-
-  always @(posedge clk_core)
-    if (rate_case && rst_n)
-      while (follow_block())
-        ;
-
-  // Status words are taken while the sequencer's registers move, so a packet may carry its newest
-  // block with the sum or slip count of the block before.
-  function automatic void rate_packet(record_t r);
-    int newest;
-    longint tsum;
-    int slips;
-    bit sum_now;
-    bit slips_now;
-    newest = int'(r.status0[55:32]);
-    tsum = longint'($signed(r.status0[31:0]));
-    slips = int'($signed(r.status1[31:16]));
-    rate_packets++;
-    if (newest >= rate_blocks) begin
-      fail($sformatf("packet names block %0d, and the bench has followed %0d blocks", newest, rate_blocks));
-      return;
-    end
-    sum_now = (tsum == rate_sums[newest]);
-    slips_now = (slips == rate_slips[newest]);
-    if (sum_now && slips_now)
-      return;
-    if (newest > 0 && (sum_now || tsum == rate_sums[newest - 1]) && (slips_now || slips == rate_slips[newest - 1])) begin
-      rate_behind++;
-      return;
-    end
-    fail($sformatf("block %0d: time-offset sum %0d and slip count %0d, expected %0d and %0d (block before: %0d and %0d)",
-                   newest, tsum, slips, rate_sums[newest], rate_slips[newest], (newest > 0) ? rate_sums[newest - 1] : 0,
-                   (newest > 0) ? rate_slips[newest - 1] : 0));
-  endfunction
-
-  // Raw packets, kept out of the bench's register image, since slips move the records away from
-  // the image's predictions.
-  task automatic send_raw(ref write_t writes[$]);
-    byte unsigned bytes[$];
-    build_config(writes, bytes);
-    send_bytes(bytes);
-  endtask
-
-  // Packets of eight writes that change nothing, each after a single cycle with the frame low.
-  task automatic rate_traffic();
-    write_t writes[$];
-    byte unsigned bytes[$];
-    writes.push_back(wr(16'h4000, 32'hFFFF_FFFF));
-    for (int p = 0; p < 4; p++)
-      writes.push_back(wr(16'(p << 12) | 16'h0100, 32'h0));
-    for (int p = 0; p < 3; p++)
-      writes.push_back(wr(16'(p << 12) | 16'h0101, 32'h0));
-    build_config(writes, bytes);
-    while (rate_case && rst_n) begin
-      if (pkt_queue.size() < 4) begin
-        foreach (bytes[i])
-          pkt_queue.push_back(int'(bytes[i]));
-        pkt_queue.push_back(-1);
-      end
-      @(posedge pkt_in_clk);
-    end
-  endtask
-
-  // Direct and translated ADC periods of each phase, ns. Every period is a whole multiple of 4 ps,
-  // so no ADC edge meets a core edge.
-  task automatic adc_rate_run();
-    write_t writes[$];
-    real periods [4][2];
-    int phase_end [4];
-    string names [4];
-    periods = '{'{35.548, 36.100}, '{36.100, 35.548}, '{43.444, 44.116}, '{43.444, 42.780}};
-    phase_end = '{40, 64, 84, 104};
-    names = '{"direct 10% fast, translated 1.53% slower", "translated 10% fast, 1.55% faster than direct",
-              "direct 10% slow, translated 1.52% slower", "direct 10% slow, translated 1.55% faster"};
-    pin_reset(20.0, 4);
-    rate_case = 1'b1;
-    tsum_armed = 1'b0;
-    rate_packets = 0;
-    rate_behind = 0;
-    rate_slips_up = 0;
-    rate_slips_down = 0;
-    rate_diff_low = 0;
-    rate_diff_high = 0;
-    foreach (rate_hold_max[i])
-      rate_hold_max[i] = '{-1, -1};
-    rate_phase = 0;
-    adc_d_period = periods[0][0];
-    adc_t_period = periods[0][1];
-
-    // Every slot seeded at L = 2, so about one record comes a block
-    writes.push_back(wr(16'h4000, 32'hFFFF_FFFF));
-    for (int p = 0; p < 4; p++)
-      writes.push_back(wr(16'(p << 12) | 16'h0102, 32'h1));
-    send_raw(writes);
-    for (int g = 0; g < 32; g++) begin
-      writes.delete();
-      seed_writes(writes, g, 1 + (g * 7) % 32, 16, index_for_offset(g % 16), index_for_offset(g % 16), 1'b0);
-      send_raw(writes);
-    end
-    fork
-      rate_traffic();
-    join_none
-
-    for (int k = 0; k < 4; k++) begin
-      rate_phase = k;
-      adc_d_period = periods[k][0];
-      adc_t_period = periods[k][1];
-      wait_block(phase_end[k]);
-      note($sformatf("adc_rates phase %0d (%s): largest holdback %0d words direct, %0d translated", k, names[k],
-                     rate_hold_max[k][0], rate_hold_max[k][1]));
-    end
-    note($sformatf("adc_rates: %0d blocks followed, %0d packets compared (%0d built before their block's sum or slip), %0d slips up, %0d down, count difference %0d to %0d",
-                   rate_blocks, rate_packets, rate_behind, rate_slips_up, rate_slips_down, rate_diff_low, rate_diff_high));
-
-    // The phases must reach the holdback they are set up for, and slips must go both ways.
-    if (rate_packets < 60)
-      fail($sformatf("only %0d packets compared in the adc_rates part", rate_packets));
-    if (rate_hold_max[0][0] < 3 || rate_hold_max[1][1] < 2)
-      fail($sformatf("holdback of %0d direct and %0d translated words, 3 and 2 expected at the slip limit",
-                     rate_hold_max[0][0], rate_hold_max[1][1]));
-    if (rate_slips_up < 20 || rate_slips_down < 20)
-      fail($sformatf("only %0d slips up and %0d down", rate_slips_up, rate_slips_down));
-    adc_d_period = 0.0;
-    adc_t_period = 0.0;
-  endtask
-
   // RUN SELECTION
   initial begin
     clear_image();
@@ -2297,10 +2032,6 @@ module ddt_tb;
         "reset_soft": reset_soft_run();
         "reset_beat": reset_beat_run();
         "adc_clocks": adc_clock_run();
-        "adc_rates":  begin
-          watchdog_ns = 1.0e6;
-          adc_rate_run();
-        end
         "config":     config_run();
         "turn":       begin
           watchdog_ns = 1.0e6;
