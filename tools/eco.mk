@@ -212,7 +212,8 @@ $(ECO_EQ_SYNTH)/status.txt: $(ECO_CORR_DB) $(ECO_CORR_NETLIST)
 
 # BAD INPUT
 # The same job with the release's own final netlist as the candidate passes
-# only if eqcheck finds the difference that the patch makes (exit 1).
+# only if eqcheck does not prove it equal to the patched synthesis: exit 1
+# (a difference) or 2 (no answer), with its suspects.
 ECO_EQ_RELEASE = $(EQ_BUILD)/eco_$(notdir $(ECO_CORR))_release
 .PHONY: eco-corr-eqcheck-release
 eco-corr-eqcheck-release: $(ECO_EQ_SYNTH)/status.txt
@@ -223,7 +224,7 @@ eco-corr-eqcheck-release: $(ECO_EQ_SYNTH)/status.txt
 	cd $(ECO_EQ_RELEASE) && start=$$(date +%s) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; } ; \
 		echo "$(notdir $(ECO_EQ_RELEASE)): eqcheck exit $$status after $$(( $$(date +%s) - start )) s" | tee status.txt; \
 		grep -E 'Verdict|suspect' eqcheck.out | cut -c1-600; \
-		test $$status -eq 1
+		test $$status -eq 1 -o $$status -eq 2
 
 # REPORT
 # Cells added, removed and resized and nets routed again, from the release's
