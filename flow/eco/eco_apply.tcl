@@ -32,6 +32,7 @@ proc find_inst {block name} {
 }
 
 global_route -start_incremental
+set locked [eco_lock $block [dict create]]
 set release [eco_snapshot $block]
 
 # NEW NETS, CELLS AND PIN MOVES
@@ -158,11 +159,12 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 eco_repair $block $new_cells $touched
+eco_place
 set changed [eco_changed $block $release]
 foreach name $changed {
     dict set new_cells $name 1
 }
-eco_place $block $changed
 set touched [eco_touch $block $changed $touched]
+eco_unlock $block $locked
 eco_route $block $touched
 eco_write $block $new_cells

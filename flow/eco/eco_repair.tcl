@@ -24,6 +24,7 @@ estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 
+set locked [eco_lock $block $new_cells]
 set allowed [eco_touch $block [dict keys $new_cells] [dict create]]
 set before [eco_snapshot $block]
 set pins_before [eco_net_pins $block [dict keys $allowed]]
@@ -32,11 +33,11 @@ set hold [sta::worst_slack -min]
 utl::info FLW 992 "ECO repair round: worst setup slack $setup, hold slack $hold"
 if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN)} {
     eco_repair $block $new_cells $allowed
+    eco_place
     set changed [eco_changed $block $before]
     foreach name $changed {
         dict set new_cells $name 1
     }
-    eco_place $block $changed
     set touched [eco_touch $block $changed [dict create]]
     set pins_after [eco_net_pins $block [dict keys $pins_before]]
     dict for {name pins} $pins_before {
@@ -44,8 +45,11 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN)} {
             dict set touched $name 1
         }
     }
+    eco_unlock $block $locked
     eco_route $block $touched
 } else {
     utl::info FLW 993 "ECO repair round: nothing short of the margins"
+    eco_unlock $block $locked
+    filler_placement $::env(FILL_CELLS)
 }
 eco_write $block $new_cells

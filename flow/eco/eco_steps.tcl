@@ -25,8 +25,7 @@ proc eco_read_design {} {
 # TIMING REPAIR
 # Every cell that is not new and every net that the ECO left alone is marked
 # do-not-touch, so that sizing and buffering change only the new logic and
-# the nets that it reads; the marks are lifted again afterwards. Returns the
-# names and masters of the new cells before the repair.
+# the nets that it reads; the marks are lifted again afterwards.
 proc eco_repair {block new_cells touched} {
     set protected_insts {}
     set protected_nets {}
@@ -60,89 +59,35 @@ proc eco_repair {block new_cells touched} {
     }
 }
 
-# ROOM AND LEGAL PLACES
-# The rows are full of fill. Each new or resized cell takes the nearest run
-# of fill cells wide enough for it, in its own row or the next two either
-# side; the fill goes and the cell takes the run's start with the row's
-# orientation. Every other cell is locked while the placer checks the
-# result. Filler placement closes the gaps after routing.
-proc eco_place {block cells} {
-    set fill_masters $::env(FILL_CELLS)
-    set row_height 0
-    set row_orients [dict create]
-    foreach row [$block getRows] {
-        lassign [$row getOrigin] x y
-        dict set row_orients $y [$row getOrient]
-        set row_height [[$row getSite] getHeight]
-    }
-    set fill_rows [dict create]
+# ROOM AND LOCKS
+# The fill goes for the session and every cell that is not new is locked, so
+# that the repair and the placer move only new cells into the free sites.
+# Filler placement fills the gaps again after routing; its cells are named
+# by their place, so unchanged rows get the same fill back.
+proc eco_lock {block new_cells} {
+    remove_fillers
+    set locked {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $fill_masters} continue
-        lassign [$inst getLocation] x y
-        dict lappend fill_rows $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] [$inst getName]]
-    }
-    dict for {y row_cells} $fill_rows {
-        dict set fill_rows $y [lsort -integer -index 0 $row_cells]
-    }
-
-    set unfilled 0
-    foreach name [lsort $cells] {
-        set inst [$block findInst $name]
-        set width [[$inst getMaster] getWidth]
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set best {}
-        foreach row_y [dict keys $fill_rows] {
-            set row_distance [expr {abs($row_y + $row_height / 2 - $y)}]
-            if {$row_distance > 2.5 * $row_height} continue
-            set row_cells [dict get $fill_rows $row_y]
-            set count [llength $row_cells]
-            for {set first 0} {$first < $count} {incr first} {
-                set left [lindex $row_cells $first 0]
-                set right [lindex $row_cells $first 1]
-                set last $first
-                while {$right - $left < $width && $last + 1 < $count && [lindex $row_cells [expr {$last + 1}] 0] == $right} {
-                    incr last
-                    set right [lindex $row_cells $last 1]
-                }
-                if {$right - $left < $width} continue
-                set distance [expr {max($left - $x, 0, $x - $right) + $row_distance}]
-                if {$best eq "" || $distance < [lindex $best 0]} {
-                    set best [list $distance $row_y $first $last]
-                }
-            }
-        }
-        if {$best eq ""} {
-            utl::error FLW 990 "no room for $name"
-        }
-        lassign $best distance row_y first last
-        set row_cells [dict get $fill_rows $row_y]
-        set left [lindex $row_cells $first 0]
-        foreach cell [lrange $row_cells $first $last] {
-            odb::dbInst_destroy [$block findInst [lindex $cell 2]]
-            incr unfilled
-        }
-        dict set fill_rows $row_y [lreplace $row_cells $first $last]
-        $inst setOrient [dict get $row_orients $row_y]
-        $inst setLocation $left $row_y
-        $inst setPlacementStatus PLACED
-    }
-    utl::info FLW 991 "ECO: [llength $cells] cells placed, $unfilled fill cells taken out"
-
-    set statuses [dict create]
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells [$inst getName]] < 0} {
-            dict set statuses [$inst getName] PLACED
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
             $inst setPlacementStatus LOCKED
+            lappend locked [$inst getName]
         }
     }
+    return $locked
+}
+
+proc eco_unlock {block locked} {
+    foreach name $locked {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+proc eco_place {} {
     detailed_placement
     check_placement -verbose
-    dict for {name status} $statuses {
-        [$block findInst $name] setPlacementStatus $status
-    }
-    global_connect
 }
 
 # INCREMENTAL ROUTING
@@ -229,13 +174,14 @@ proc eco_write {block new_cells} {
     write_verilog -include_pwr_gnd $::env(ECO_PG_VERILOG_OUT)
 }
 
-# Cells whose name is new or whose master changed since the last snapshot.
+# Cells whose name is new, or whose master or place changed since the last
+# snapshot: the repair's own legalisation may move a cell that it sized.
 proc eco_changed {block snapshot} {
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        set master [[$inst getMaster] getName]
-        if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne $master} {
+        set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne $state} {
             lappend changed $name
         }
     }
@@ -258,7 +204,7 @@ proc eco_net_pins {block names} {
 proc eco_snapshot {block} {
     set snapshot [dict create]
     foreach inst [$block getInsts] {
-        dict set snapshot [$inst getName] [[$inst getMaster] getName]
+        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
     return $snapshot
 }
