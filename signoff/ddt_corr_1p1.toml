@@ -114,3 +114,18 @@ reason = "the scan chains are stitched in the layout, where the RTL ties scan_ou
 top = "ddt_tb"
 files = ["build/eco/src/rtl/ddt_chip.sv", "build/eco/src/rtl/ddt_capture.sv", "build/eco/src/rtl/ddt_sequencer.sv", "build/eco/src/rtl/ddt_pkt_rx.sv", "build/eco/src/rtl/ddt_crc16.sv", "build/eco/src/rtl/ddt_config.sv", "build/eco/src/rtl/ddt_meas.sv", "build/eco/src/rtl/ddt_pkt_tx.sv", "build/eco/src/rtl/ddt_clock_ctrl.sv", "build/eco/src/rtl/ddt_reset_ctrl.sv", "build/eco/src/rtl/ddt_sram_2p_512x16.sv", "build/eco/src/rtl/ddt_sram_1p_256x64.sv", "build/eco/src/rtl/ddt_clock_mux.sv", "build/eco/src/rtl/ddt_sync.sv", "build/eco/src/rtl/ddt_reset_sync.sv", "build/eco/src/rtl/ddt_pad_in.sv", "build/eco/src/rtl/ddt_pad_out.sv", "build/eco/src/rtl/ddt_pad_vdd.sv", "build/eco/src/rtl/ddt_pad_vss.sv", "build/eco/src/rtl/ddt_pad_iovdd.sv", "build/eco/src/rtl/ddt_pad_iovss.sv", "build/eco/src/tb/ddt_tb.sv"]
 plusargs = ["+test=loop_length"]
+
+# FAULTS
+# Release 1.0's two faults of the tracking unit, put back into release 1.1's
+# RTL by editing its patches: the bench's frequency and noise checks must
+# catch each.
+
+[[fault]]
+patch = "tests/faults/release_discriminator.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/release_noise_field.patch"
+build = "make eco-src"
+fails = "bench"
