@@ -275,14 +275,39 @@ first layout of the new outline.
 Weaknesses found later
 ----------------------
 
-- The translated noise field of the record has no shift and saturates
-  at 65535 for strong satellites, and the noise correlator picks up the
-  satellite's own Gold cross-correlation there.
-- The frequency loop's cross product changes sign at a data-bit edge
-  between lag intervals, so the loop steps the wrong way once a bit edge.
+- The translated noise field of the record had no shift and saturated
+  at 65535 for strong satellites (release 1.0). Release 1.1 keeps bits
+  23:8 of the translated noise sums and writes their power in a floating
+  field, exact below 2^14 and within 1/256 above, which cannot saturate
+  over the whole input range (specification, Translated noise power). The
+  noise correlator still picks up the satellite's own Gold
+  cross-correlation, at most 65/1023 of the prompt amplitude (23.9 dB
+  below the prompt power); that stays a limit of the field. The bench's
+  noise check fails on release 1.0's fields (release 1.1's sign-off plants
+  them as a fault).
+- The frequency loop's cross product changed sign at a data-bit edge
+  between lag intervals, so the loop stepped the wrong way once a bit edge
+  (release 1.0). Release 1.1 takes the cross product with the sign of the
+  dot product of the two peaks, so a bit edge leaves the step as it was;
+  the gain and pull-in range are derived in the specification (Frequency
+  loop). The bench's frequency run fails on release 1.0's discriminator
+  (planted as a fault in release 1.1's sign-off).
 - The sequencer keeps arrival times for the last 16 words of each stream;
-  when blocks are held back further, those blocks are left out of the
-  time-offset sum.
+  a block held back further is left out of the time-offset sum. Within the
+  ADC limits that the specification now states (each clock at most 10%
+  fast against the core, the two within 1/64 of each other) a block is
+  held back by at most 6 words (derivation in the specification, the
+  sequencer's section), and the adc_clocks run of release 1.1's bench
+  drives the four corners of those limits with every slot busy and
+  packets back to back and holds every block to that bound (3 words direct
+  and 2 translated seen). An ADC clock that stops and restarts still
+  leaves blocks out after the restart (up to 31 words held back in a
+  scratch sweep); the specification lists it as a limit.
+- Release 1.0's shift mode held scan_en at 1, so the scan enable's own
+  hold into the ADC-domain registers in the capture cycle was timed in no
+  mode; on the release layout it missed by up to 0.131 ns at the slow
+  corner (111 endpoints). Release 1.1's shift mode leaves scan_en free,
+  and a timing ECO of the top puts 15 delay cells on its repeater tree.
 - In the scan configuration the packet-out pad registers' assertion
   (packet-out frame longer than a packet) counted core edges as byte
   times, so it stopped a simulation after 15 bytes of a packet, and the
