@@ -310,7 +310,7 @@ index d58b164..25d97c2 100644
  
  
 diff --git a/tb/ddt_tb.sv b/tb/ddt_tb.sv
-index 47bb2cb..6a8dbd6 100644
+index 47bb2cb..8190bff 100644
 --- a/tb/ddt_tb.sv
 +++ b/tb/ddt_tb.sv
 @@ -63,6 +63,9 @@ module ddt_tb;
@@ -555,7 +555,7 @@ index 47bb2cb..6a8dbd6 100644
    endtask
  
    task automatic bad_packet(int kind);
-@@ -2007,6 +2154,255 @@ module ddt_tb;
+@@ -2007,6 +2154,263 @@ module ddt_tb;
        fail($sformatf("only %0d packets judged after both capture resets in the scan configuration", scan_delayed));
    endtask
  
@@ -581,6 +581,8 @@ index 47bb2cb..6a8dbd6 100644
 +  int     rate_packets = 0;
 +  int     rate_behind = 0;                          // packets built before their newest block's sum or slip
 +  int     rate_slips_up = 0;                        // blocks with a slip of +1
++  int     rate_diff_low = 0;                        // avail_t - avail_d at the decisions
++  int     rate_diff_high = 0;
 +  int     rate_slips_down = 0;
 +
 +  always @(posedge clk_core)
@@ -657,6 +659,10 @@ index 47bb2cb..6a8dbd6 100644
 +    avail_d = 2 * words_by(0, c) - 64 * n;
 +    avail_t = 2 * words_by(1, c) - first_t;
 +    slip = (avail_t - avail_d >= 4) ? 1 : ((avail_t - avail_d <= -4) ? -1 : 0);
++    if (avail_t - avail_d < rate_diff_low)
++      rate_diff_low = avail_t - avail_d;
++    if (avail_t - avail_d > rate_diff_high)
++      rate_diff_high = avail_t - avail_d;
 +    end_sample[0] = 64 * n + 63;
 +    end_sample[1] = first_t + slip + 63;
 +
@@ -765,6 +771,8 @@ index 47bb2cb..6a8dbd6 100644
 +    rate_behind = 0;
 +    rate_slips_up = 0;
 +    rate_slips_down = 0;
++    rate_diff_low = 0;
++    rate_diff_high = 0;
 +    foreach (rate_hold_max[i])
 +      rate_hold_max[i] = '{-1, -1};
 +    rate_phase = 0;
@@ -793,8 +801,8 @@ index 47bb2cb..6a8dbd6 100644
 +      note($sformatf("adc_rates phase %0d (%s): largest holdback %0d words direct, %0d translated", k, names[k],
 +                     rate_hold_max[k][0], rate_hold_max[k][1]));
 +    end
-+    note($sformatf("adc_rates: %0d blocks followed, %0d packets compared (%0d built before their block's sum or slip), %0d slips up, %0d down",
-+                   rate_blocks, rate_packets, rate_behind, rate_slips_up, rate_slips_down));
++    note($sformatf("adc_rates: %0d blocks followed, %0d packets compared (%0d built before their block's sum or slip), %0d slips up, %0d down, count difference %0d to %0d",
++                   rate_blocks, rate_packets, rate_behind, rate_slips_up, rate_slips_down, rate_diff_low, rate_diff_high));
 +
 +    // The phases must reach the holdback they are set up for, and slips must go both ways.
 +    if (rate_packets < 60)
@@ -811,7 +819,7 @@ index 47bb2cb..6a8dbd6 100644
    // RUN SELECTION
    initial begin
      clear_image();
-@@ -2014,13 +2410,14 @@ module ddt_tb;
+@@ -2014,13 +2418,14 @@ module ddt_tb;
        sets[g].delete();
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -828,7 +836,7 @@ index 47bb2cb..6a8dbd6 100644
        run_case();
      end else if (test_name == "scan_config") begin
        scan_config_run();
-@@ -2032,6 +2429,10 @@ module ddt_tb;
+@@ -2032,6 +2437,10 @@ module ddt_tb;
          "reset_soft": reset_soft_run();
          "reset_beat": reset_beat_run();
          "adc_clocks": adc_clock_run();
