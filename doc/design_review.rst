@@ -303,6 +303,14 @@ Weaknesses found later
   and 2 translated seen). An ADC clock that stops and restarts still
   leaves blocks out after the restart (up to 31 words held back in a
   scratch sweep); the specification lists it as a limit.
+- The direct noise power field still saturates at 65535 when DSHIFT is
+  set low for the signal: five records of the workload case (DSHIFT = 1)
+  read 65535 in release 1.1's bench. No check of the bench judges that
+  field, and release 1.1 leaves it as it was.
+- No committed case reaches the upper ranges of the translated noise
+  power's floating field (e > 0); a scratch case with inputs that follow
+  the noise code reached e = 1 to 3 with the RTL and the model agreeing,
+  but the bench does not hold it.
 - Release 1.0's shift mode held scan_en at 1, so the scan enable's own
   hold into the ADC-domain registers in the capture cycle was timed in no
   mode; on the release layout it missed by up to 0.131 ns at the slow
