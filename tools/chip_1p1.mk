@@ -44,8 +44,15 @@ chip-1p1: chip-final eco-corr-views
 
 chip-gds-1p1: chip-1p1
 
-CHIP_1P1_GDS_TOP = --def $(CHIP_1P1_FINAL)/ddt_chip.def --tech $(CHIP_BUILD)/final/klayout.lyt --top ddt_chip
+# The technology copy with whole LEF paths is written into the 1.1 folder,
+# since the release's own copy comes only from chip-gds, which release 1.1
+# does not need.
+CHIP_1P1_GDS_TOP = --def $(CHIP_1P1_FINAL)/ddt_chip.def --tech $(CHIP_1P1_FINAL)/klayout.lyt --top ddt_chip
 chip-gds-1p1-stream:
+	python3 -c 'import os, re, sys; text = open(sys.argv[1]).read(); \
+		whole = lambda match: "<lef-files>" + os.path.normpath(os.path.join(os.path.realpath(sys.argv[2]), match.group(1))) + "</lef-files>"; \
+		open(sys.argv[3], "w").write(re.sub("<lef-files>([^<]*)</lef-files>", whole, text))' \
+		$(CHIP_KLAYOUT_TECH) $(CHIP_RESULTS) $(CHIP_1P1_FINAL)/klayout.lyt
 	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/ddt_chip/merge_gds.py $(CHIP_1P1_GDS_TOP) --out $(CHIP_1P1_FINAL)/ddt_chip_merged.gds \
 		$(CHIP_STREAMS) > $(CHIP_1P1_FINAL)/merge.log 2>&1 || { tail -20 $(CHIP_1P1_FINAL)/merge.log; exit 1; }
 	$(KLAYOUT_SG13) -r $(SG13_SCRIPTS)/sealring.py -rd width=$(CHIP_DIE_HEIGHT) -rd height=$(CHIP_DIE_WIDTH) \

@@ -2,13 +2,22 @@
 # Both levels' views are taken from the databases that sign-off read and
 # go to HANDOFF, one folder a level, with MANIFEST.json beside them. Nothing
 # is built here, so a missing input fails. Logs and the sources lists that
-# the manifest reads go to HANDOFF/work.
+# the manifest reads go to HANDOFF/work. The defaults name release 1.0's
+# databases and sign-off runs; the Makefile's handoff-1p1 names those of
+# release 1.1.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_CORR_REPORT ?= $(HANDOFF_SIGNOFF)/ddt_corr/report.json
+HANDOFF_CHIP_REPORT ?= $(HANDOFF_SIGNOFF)/ddt_chip/report.json
 HANDOFF_CHIP_PARASITICS ?= $(HANDOFF_SIGNOFF)/ddt_chip/parasitics
 HANDOFF_CORR_DB ?= $(CORR_RESULTS)/6_final.odb
-HANDOFF_CHIP_DB ?= $(CHIP_BUILD)/final/ddt_chip.odb
+HANDOFF_CORR_FINAL ?= $(CORR_FINAL)
+HANDOFF_CORR_VIEWS ?= $(CORR_VIEWS)
+HANDOFF_CHIP_FINAL ?= $(CHIP_BUILD)/final
+HANDOFF_CHIP_DB ?= $(HANDOFF_CHIP_FINAL)/ddt_chip.odb
+HANDOFF_CHIP_SDC_func ?= $(PROJECT_ROOT)/constraints/ddt_chip_func.sdc
+HANDOFF_CHIP_SDC_shift ?= $(PROJECT_ROOT)/constraints/ddt_chip_shift.sdc
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 HANDOFF_WORK = $(HANDOFF)/work
@@ -52,13 +61,15 @@ define handoff_netlists
 	$(call handoff_record,$(1),$(1)_pg.v,written,final database with supplies,$(2) $(3))
 endef
 
-# The mode SDC files are the ones that the layout and sign-off read. The
-# functional one must still equal the copy that the flow took.
-# $(1) level, $(2) the flow's copy
-define handoff_constraints
-	cmp -s $(PROJECT_ROOT)/constraints/$(1)_func.sdc $(2) \
-		|| { echo "constraints/$(1)_func.sdc changed after the layout read it"; exit 1; }
-	$(foreach mode,$(HANDOFF_MODES),$(call handoff_copy,$(1),$(1)_$(mode).sdc,constraints,$(PROJECT_ROOT)/constraints/$(1)_$(mode).sdc))
+# The mode SDC files are the ones that the layout and sign-off read
+# (HANDOFF_CHIP_SDC_func and HANDOFF_CHIP_SDC_shift), each handed off under
+# its mode's name. The functional one must still equal the copy that the
+# flow took.
+# $(1) the flow's copy
+define handoff_chip_constraints
+	cmp -s $(HANDOFF_CHIP_SDC_func) $(1) \
+		|| { echo "$(call handoff_relative,$(HANDOFF_CHIP_SDC_func)) changed after the layout read it"; exit 1; }
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_copy,ddt_chip,ddt_chip_$(mode).sdc,constraints,$(HANDOFF_CHIP_SDC_$(mode))))
 endef
 
 .PHONY: handoff handoff-corr handoff-chip
@@ -75,7 +86,7 @@ endef
 # $(1) mode
 define handoff_corr_sdc
 	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
-		$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(CORR_TIMING_LIBS_$(corner))" HANDOFF_SPEF_$(corner)=$(CORR_FINAL)/ddt_corr_$(corner).spef) \
+		$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(CORR_TIMING_LIBS_$(corner))" HANDOFF_SPEF_$(corner)=$(HANDOFF_CORR_FINAL)/ddt_corr_$(corner).spef) \
 		HANDOFF_DB=$(HANDOFF_CORR_DB) HANDOFF_SDC=$(PROJECT_ROOT)/constraints/ddt_corr_$(1).sdc \
 		HANDOFF_SDC_OUT=$(HANDOFF)/ddt_corr/ddt_corr_$(1).sdc \
 		$(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS)/constraints.tcl > $(HANDOFF_WORK)/ddt_corr_$(1)_sdc.log 2>&1 \
@@ -90,7 +101,7 @@ define handoff_corr_sdc
 	! grep -v 'LPN-0068' $(HANDOFF_WORK)/ddt_corr_$(1)_sdc_alone.log | grep -n -i -E 'warning|error' \
 		|| { echo "ddt_corr_$(1).sdc does not read alone"; exit 1; }
 	grep '^worst slack' $(HANDOFF_WORK)/ddt_corr_$(1)_sdc_alone.log | sed 's/^/ddt_corr $(1) constraints alone, no extraction: /'
-	$(call handoff_record,ddt_corr,ddt_corr_$(1).sdc,written,mode constraints read on the final database with the extraction of each corner and written out,$(PROJECT_ROOT)/constraints/ddt_corr_$(1).sdc $(HANDOFF_CORR_DB) $(foreach corner,$(HANDOFF_CORNERS),$(CORR_FINAL)/ddt_corr_$(corner).spef))
+	$(call handoff_record,ddt_corr,ddt_corr_$(1).sdc,written,mode constraints read on the final database with the extraction of each corner and written out,$(PROJECT_ROOT)/constraints/ddt_corr_$(1).sdc $(HANDOFF_CORR_DB) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CORR_FINAL)/ddt_corr_$(corner).spef))
 
 endef
 
@@ -99,11 +110,11 @@ endef
 # built and signed off with; SPEF comes from its final stage.
 handoff-corr:
 	$(call handoff_start,ddt_corr)
-	$(call handoff_netlists,ddt_corr,$(HANDOFF_CORR_DB),$(CORR_FINAL)/ddt_corr.def)
-	$(call handoff_copy,ddt_corr,ddt_corr.gds,final stage merge of one definition per cell,$(CORR_FINAL)/ddt_corr.gds)
-	$(call handoff_copy,ddt_corr,ddt_corr.lef,partition views,$(CORR_VIEWS)/ddt_corr.lef)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,ddt_corr,ddt_corr_$(corner).lib,partition views,$(CORR_VIEWS)/ddt_corr_$(corner).lib))
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,ddt_corr,ddt_corr_$(corner).spef,final stage extraction,$(CORR_FINAL)/ddt_corr_$(corner).spef))
+	$(call handoff_netlists,ddt_corr,$(HANDOFF_CORR_DB),$(HANDOFF_CORR_FINAL)/ddt_corr.def)
+	$(call handoff_copy,ddt_corr,ddt_corr.gds,final stage merge of one definition per cell,$(HANDOFF_CORR_FINAL)/ddt_corr.gds)
+	$(call handoff_copy,ddt_corr,ddt_corr.lef,partition views,$(HANDOFF_CORR_VIEWS)/ddt_corr.lef)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,ddt_corr,ddt_corr_$(corner).lib,partition views,$(HANDOFF_CORR_VIEWS)/ddt_corr_$(corner).lib))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,ddt_corr,ddt_corr_$(corner).spef,final stage extraction,$(HANDOFF_CORR_FINAL)/ddt_corr_$(corner).spef))
 	cmp -s $(PROJECT_ROOT)/constraints/ddt_corr_func.sdc $(CORR_RESULTS)/1_2_yosys.sdc \
 		|| { echo "constraints/ddt_corr_func.sdc changed after the layout read it"; exit 1; }
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_corr_sdc,$(mode)))
@@ -119,25 +130,25 @@ define handoff_chip_model
 		$(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS)/timing_model.tcl > $(HANDOFF_WORK)/ddt_chip_$(1).log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/ddt_chip_$(1).log; exit 1; }
 	grep '^worst slack' $(HANDOFF_WORK)/ddt_chip_$(1).log | sed 's/^/ddt_chip $(1): /'
-	$(call handoff_record,ddt_chip,ddt_chip_$(1).lib,written,timing model of the final database,$(HANDOFF_CHIP_DB) $(CHIP_BUILD)/final/ddt_chip.def $(HANDOFF_CHIP_PARASITICS)/$(CELL_CORNER_$(1)).spef $(CHIP_SDC) $(CHIP_PARTITION_VIEWS)/ddt_corr_$(1).lib)
+	$(call handoff_record,ddt_chip,ddt_chip_$(1).lib,written,timing model of the final database,$(HANDOFF_CHIP_DB) $(HANDOFF_CHIP_FINAL)/ddt_chip.def $(HANDOFF_CHIP_PARASITICS)/$(CELL_CORNER_$(1)).spef $(HANDOFF_CHIP_SDC_func) $(CHIP_PARTITION_VIEWS)/ddt_corr_$(1).lib)
 
 endef
 
 handoff-chip:
 	$(call handoff_start,ddt_chip)
-	$(call handoff_netlists,ddt_chip,$(HANDOFF_CHIP_DB),$(CHIP_BUILD)/final/ddt_chip.def)
-	$(call handoff_copy,ddt_chip,ddt_chip.gds,final GDS with seal ring and fill,$(CHIP_BUILD)/final/ddt_chip.gds)
+	$(call handoff_netlists,ddt_chip,$(HANDOFF_CHIP_DB),$(HANDOFF_CHIP_FINAL)/ddt_chip.def)
+	$(call handoff_copy,ddt_chip,ddt_chip.gds,final GDS with seal ring and fill,$(HANDOFF_CHIP_FINAL)/ddt_chip.gds)
 	HANDOFF_DB=$(HANDOFF_CHIP_DB) HANDOFF_LEF_FILE=$(HANDOFF)/ddt_chip/ddt_chip.lef \
 		$(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS)/abstract.tcl > $(HANDOFF_WORK)/ddt_chip_lef.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/ddt_chip_lef.log; exit 1; }
-	$(call handoff_record,ddt_chip,ddt_chip.lef,written,abstract of the final database,$(HANDOFF_CHIP_DB) $(CHIP_BUILD)/final/ddt_chip.def)
-	grep -v '^ *set_driving_cell' $(CHIP_SDC) > $(HANDOFF_WORK)/ddt_chip_model.sdc
+	$(call handoff_record,ddt_chip,ddt_chip.lef,written,abstract of the final database,$(HANDOFF_CHIP_DB) $(HANDOFF_CHIP_FINAL)/ddt_chip.def)
+	grep -v '^ *set_driving_cell' $(HANDOFF_CHIP_SDC_func) > $(HANDOFF_WORK)/ddt_chip_model.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_chip_model,$(corner)))
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,ddt_chip,ddt_chip_$(corner).spef,sign-off extraction,$(HANDOFF_CHIP_PARASITICS)/$(CELL_CORNER_$(corner)).spef))
-	$(call handoff_constraints,ddt_chip,$(CHIP_RESULTS)/1_2_yosys.sdc)
+	$(call handoff_chip_constraints,$(CHIP_RESULTS)/1_2_yosys.sdc)
 
 # MANIFEST
 handoff: handoff-corr handoff-chip
 	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_manifest.py --root $(PROJECT_ROOT) --out $(HANDOFF) \
-		--level ddt_corr $(call handoff_relative,$(HANDOFF_SIGNOFF)/ddt_corr/report.json) \
-		--level ddt_chip $(call handoff_relative,$(HANDOFF_SIGNOFF)/ddt_chip/report.json)
+		--level ddt_corr $(call handoff_relative,$(HANDOFF_CORR_REPORT)) \
+		--level ddt_chip $(call handoff_relative,$(HANDOFF_CHIP_REPORT))
