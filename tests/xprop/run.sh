@@ -1,9 +1,11 @@
 #!/bin/bash
 # Four-state simulation of the chip RTL from an unknown start with the slot table empty.
-# RTL_REPLACE may name private copies of RTL files, which stand in for the files of the same name.
+# RTL_SOURCE may name another tree of the sources (designs/, rtl/ and this bench), such as release 1.1's
+# patched copy. RTL_REPLACE may name private copies of RTL files, which stand in for the files of the same name.
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
+source=$(cd "${RTL_SOURCE:-$root}" && pwd) || { echo "no source tree ${RTL_SOURCE:-}"; exit 1; }
 build=${BUILD_DIR:-$root/build/xprop}
 seed=${SEED:-1}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
@@ -12,8 +14,9 @@ mkdir -p "$build"
 # FILE LIST
 list=$build/files.f
 : > "$list"
-for file in $(python3 "$root/scripts/design_files.py" "$root/designs/ddt_chip.json"); do
-  path=$root/$file
+files=$(python3 "$root/scripts/design_files.py" "$source/designs/ddt_chip.json") || exit 1
+for file in $files; do
+  path=$source/$file
   for copy in ${RTL_REPLACE:-}; do
     if [ "$(basename "$copy")" = "$(basename "$file")" ]; then
       path=$(cd "$(dirname "$copy")" && pwd)/$(basename "$copy")
@@ -30,7 +33,7 @@ done
 echo "$kit/sg13g2_io/verilog/sg13g2_io.v" >> "$list"
 echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" >> "$list"
 echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" >> "$list"
-echo "$here/ddt_xprop_tb.sv" >> "$list"
+echo "$source/tests/xprop/ddt_xprop_tb.sv" >> "$list"
 
 # SIMULATION
 log=$build/xprop.log
