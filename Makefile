@@ -9,7 +9,7 @@ include tools/tools.mk
 LEVELS = ddt_corr ddt_chip
 SIGNOFF_OUT = build/signoff-ci
 
-.PHONY: all lint lint-engines cases model-test bench function xprop scan-sim early floorplan-check flow routed layout-ci ci signoff pad-table clean
+.PHONY: all lint lint-engines cases model-test bench function xprop scan-sim early floorplan-check flow routed layout-ci ci signoff-1.0 pad-table clean
 
 all: flow
 
@@ -112,15 +112,18 @@ measure_parasitics = $(foreach corner,slow typ fast,MEASURE_CORR_SPEF_$(corner)=
 	MEASURE_CHIP_SPEF_slow=$(PROJECT_ROOT)/$(1)/slow_1p08V_125C.spef MEASURE_CHIP_SPEF_typ=$(PROJECT_ROOT)/$(1)/typ_1p20V_25C.spef \
 	MEASURE_CHIP_SPEF_fast=$(PROJECT_ROOT)/$(1)/fast_1p32V_m40C.spef
 
-# The whole sign-off of both levels, the partition first, from a clean
-# checkout to GDS, with the project's own measurements and simulations.
-# SIGNOFF_FLAGS=--release gives the release bars.
+# RELEASE 1.0 SIGN-OFF
+# The whole sign-off of release 1.0 at both levels, the partition first, from
+# a clean checkout to GDS, with the project's own measurements and
+# simulations. SIGNOFF_FLAGS=--release gives the release bars. Its hand-off
+# views go to build/handoff-1.0 unless HANDOFF names a folder.
 SIGNOFF_FLAGS ?=
-signoff: model-test xprop chip-gds scan-sim floorplan-check
+signoff-1.0: HANDOFF = $(PROJECT_ROOT)/build/handoff-1.0
+signoff-1.0: model-test xprop chip-gds scan-sim floorplan-check
 	signoff lock
 	signoff run signoff/ddt_corr.toml $(SIGNOFF_FLAGS) --out build/signoff/ddt_corr
 	signoff run signoff/ddt_chip.toml $(SIGNOFF_FLAGS) --out build/signoff/ddt_chip
-	$(MAKE) measure eqcheck handoff $(call measure_parasitics,build/signoff/ddt_chip/parasitics)
+	$(MAKE) measure eqcheck handoff $(call measure_parasitics,build/signoff/ddt_chip/parasitics) HANDOFF=$(HANDOFF)
 
 # The pad table of the integration notes, from the top's final DEF. It reads
 # what is built and builds nothing, so a missing DEF fails.
@@ -138,6 +141,66 @@ eco-src:
 # The partition's functional ECO on the release database (make eco-corr).
 include tools/eco.mk
 include tools/chip_1p1.mk
+
+# RELEASE 1.1 SIGN-OFF
+# Release 1.0's databases as make builds them, the partition's functional ECO
+# (eco-corr) and the top's capture-cycle ECO on it (chip-1p1), then the
+# model's self-tests and the four-state simulation on the patched sources,
+# the scan shift simulation and the floorplan check on the ECO layouts, both
+# sign-off runs of release 1.1, the project's own measurements, the
+# equivalence checks and the hand-off views of the ECO databases.
+.PHONY: signoff model-test-1p1 xprop-1p1 scan-sim-1p1 floorplan-check-1p1 measure-1p1 eqcheck-1p1 handoff-1p1
+signoff: model-test-1p1 xprop-1p1 eco-corr chip-1p1 scan-sim-1p1 floorplan-check-1p1
+	signoff lock
+	signoff run signoff/ddt_corr_1p1.toml $(SIGNOFF_FLAGS) --out build/signoff/ddt_corr_1p1
+	signoff run signoff/ddt_chip_1p1.toml $(SIGNOFF_FLAGS) --out build/signoff/ddt_chip_1p1
+	$(MAKE) measure-1p1 eqcheck-1p1 handoff-1p1
+
+model-test-1p1: eco-src
+	cd $(ECO_SRC) && $(PYTHON) -m unittest model.test_model
+
+xprop-1p1: eco-src
+	BUILD_DIR=$(PROJECT_ROOT)/build/xprop_1p1 RTL_SOURCE=$(abspath $(ECO_SRC)) bash tests/xprop/run.sh
+
+scan-sim-1p1: chip-1p1
+	BUILD_DIR=$(PROJECT_ROOT)/build/scan_1p1 THREADS=$(THREADS) CHIP_NETLIST=$(CHIP_1P1_FINAL)/ddt_chip.v \
+		CORR_NETLIST=$(ECO_CORR_FINAL)/ddt_corr.v bash tests/scan/run.sh
+
+# Both ECOs keep the placement of every cell that they did not add, so the
+# placed DEFs are release 1.0's; the routed DEFs are the ECOs' final ones,
+# and the top's is read with the ECO partition's abstract.
+floorplan-check-1p1: chip-1p1
+	$(PYTHON) flow/check_floorplan.py --stage placed flow/ddt_corr/targets.json build/ddt_corr/ddt_corr_placed.def
+	$(PYTHON) flow/check_floorplan.py --stage routed flow/ddt_corr/targets.json build/eco/ddt_corr/final/ddt_corr.def
+	$(PYTHON) flow/check_floorplan.py --stage placed flow/ddt_chip/targets.json build/ddt_chip/ddt_chip_placed.def
+	PARTITION_LEF=$(ECO_CORR_VIEWS)/ddt_corr.lef \
+		$(PYTHON) flow/check_floorplan.py --stage routed flow/ddt_chip/targets.json build/ddt_chip/final_1p1/ddt_chip.def
+
+# Measurements on the ECO databases: the partition's extraction from its final
+# stage, the top's from its sign-off run.
+MEASURE_1P1 = MEASURE_BUILD=$(PROJECT_ROOT)/build/measure_1p1 \
+	MEASURE_CORR_DB=$(ECO_CORR_DB) MEASURE_CHIP_DB=$(CHIP_1P1_FINAL)/ddt_chip.odb MEASURE_CORR_VIEWS=$(ECO_CORR_VIEWS) \
+	$(foreach corner,slow typ fast,MEASURE_CORR_SPEF_$(corner)=$(ECO_CORR_FINAL)/ddt_corr_$(corner).spef) \
+	$(foreach corner,slow typ fast,MEASURE_CHIP_SPEF_$(corner)=$(PROJECT_ROOT)/build/signoff/ddt_chip_1p1/parasitics/$(CELL_CORNER_$(corner)).spef)
+measure-1p1:
+	$(MAKE) measure $(MEASURE_1P1)
+
+# The partition's ECO netlist against the patched RTL and its synthesis, and
+# the top's netlist against the patched RTL with the partition as a box.
+EQ_1P1_CHIP_RTL = $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) scripts/design_files.py designs/ddt_chip_1p1.json))
+eqcheck-1p1:
+	$(MAKE) $(ECO_EQ_RTL)/status.txt $(ECO_EQ_SYNTH)/status.txt
+	$(MAKE) eqcheck-chip EQ_CHIP=$(EQ_BUILD)/ddt_chip_1p1 EQ_CHIP_NETLIST=$(CHIP_1P1_FINAL)/ddt_chip.v \
+		EQ_CHIP_RTL="$(EQ_1P1_CHIP_RTL)"
+
+# Hand-off views of the ECO databases, with the manifest of both 1.1 runs.
+handoff-1p1:
+	$(MAKE) handoff HANDOFF_CORR_DB=$(ECO_CORR_DB) HANDOFF_CORR_FINAL=$(ECO_CORR_FINAL) HANDOFF_CORR_VIEWS=$(ECO_CORR_VIEWS) \
+		HANDOFF_CHIP_FINAL=$(CHIP_1P1_FINAL) CHIP_PARTITION_VIEWS=$(ECO_CORR_VIEWS) CHIP_PARTITION_STEP= \
+		HANDOFF_CHIP_SDC_shift=$(PROJECT_ROOT)/constraints/ddt_chip_shift_1p1.sdc \
+		HANDOFF_CHIP_PARASITICS=$(PROJECT_ROOT)/build/signoff/ddt_chip_1p1/parasitics \
+		HANDOFF_CORR_REPORT=$(PROJECT_ROOT)/build/signoff/ddt_corr_1p1/report.json \
+		HANDOFF_CHIP_REPORT=$(PROJECT_ROOT)/build/signoff/ddt_chip_1p1/report.json
 
 clean:
 	rm -rf build/ddt_corr build/ddt_chip build/xprop build/scan build/measure $(SIGNOFF_OUT)
