@@ -124,9 +124,10 @@ the repository, f96ef43 is the release commit.
 
 ## Hand-off views
 
-`make handoff` writes the hand-off views of both levels to build/handoff
-(`HANDOFF=DIR` names another folder), and `make signoff` ends with it. The
-views are taken from the final databases that the sign-off runs read, and
+`make handoff-1p1` writes the hand-off views of both levels of release
+1.1 to build/handoff (`HANDOFF=DIR` names another folder), and
+`make signoff` ends with it; `make handoff` writes those of release 1.0.
+The views are taken from the final databases that the sign-off runs read, and
 nothing is rebuilt. The target fails when a view cannot be made, when a
 database differs from the DEF that sign-off read, or when a source has
 changed since its sign-off run.
@@ -138,7 +139,7 @@ changed since its sign-off run.
 | Liberty, slow, typical and fast | partition views | one timing model of the functional mode per corner, with the sign-off extraction |
 | Netlist | ddt_corr.v, and ddt_corr_pg.v with supplies | ddt_chip.v, and ddt_chip_pg.v with supplies |
 | SPEF per corner | final stage | sign-off extraction |
-| SDC per mode | func and shift, written from the final database | func and shift, copied from constraints/ |
+| SDC per mode | func and shift, written from the final database | func and shift, copied from constraints/ (release 1.1 hands off ddt_chip_shift_1p1.sdc as its shift mode) |
 
 build/handoff/MANIFEST.json lists every view with its stage, its sources,
 its size, its sha256, the commit and the verdict of each level's sign-off
@@ -161,13 +162,20 @@ each level's placed DEF, the floorplan check on the placed and routed
 DEFs, sign-off's checks of the routed layouts (placement, macros, grid,
 routing, antenna, slack, constrained, sdc, exceptions, clocks) and the
 equivalence check of both final netlists; `.ci/run` on a clean clone of
-da4d068 passed in 30 minutes on seven cores. `make signoff` rebuilds every level to GDS from a
-clean checkout and runs the whole sign-off, the scan shift simulation, the
-floorplan check, the project's own measurements and the hand-off views;
-`make signoff SIGNOFF_FLAGS=--release` holds it to the release bars.
-`make clock-tables` writes doc/clock_tables.rst from the final layouts and
-a whole run's extraction, and `make pad-table` the pad table of the
-integration notes.
+da4d068 passed in 30 minutes on seven cores. `make clock-tables` writes
+doc/clock_tables.rst from the final layouts and a whole run's extraction,
+and `make pad-table` the pad table of the integration notes.
+
+`make signoff` signs off release 1.1 from a clean checkout. It builds
+release 1.0's databases, applies the partition's functional ECO and the
+top's capture-cycle ECO to them, and runs both sign-off configurations of
+release 1.1 with the model's self-tests and the four-state simulation on
+the patched sources (build/eco/src), the scan shift simulation and the
+floorplan check on the ECO layouts, the project's own measurements, the
+equivalence checks and the hand-off views (build/handoff).
+`make signoff-1.0` is release 1.0's own sign-off, with its hand-off views
+in build/handoff-1.0. `SIGNOFF_FLAGS=--release` holds either to the
+release bars, and `THREADS=N` pins the thread count.
 
 The project needs the machine's `signoff` command (the sign-off of record),
 the synthesis, layout, simulation and equivalence tools named in
