@@ -279,12 +279,14 @@ of VDD at the top.
 Hand-off views
 --------------
 
-``make signoff`` ends with ``make handoff``, which can also be run alone
-once both whole sign-off runs are in ``build/signoff``. It builds nothing:
-the views are copied or written from the databases that sign-off read, and
-a missing input fails. The views go to ``build/handoff``, one folder for
-each level, with ``MANIFEST.json`` beside them and the logs in
-``build/handoff/work``.
+``make signoff`` ends with ``make handoff-1p1``, which can also be run
+alone once both whole sign-off runs of release 1.1 are in
+``build/signoff`` (``ddt_corr_1p1`` and ``ddt_chip_1p1``). It builds
+nothing: the views are copied or written from the databases that sign-off
+read, and a missing input fails. The views go to ``build/handoff``, one
+folder for each level, with ``MANIFEST.json`` beside them and the logs in
+``build/handoff/work``. Release 1.0's views come from ``make handoff`` on
+its own runs, which ``make signoff-1.0`` writes to ``build/handoff-1.0``.
 
 .. list-table::
    :header-rows: 1
@@ -338,8 +340,8 @@ stage, kind, sources, size and SHA-256.
 Known limits
 ------------
 
-Release 1.0 is signed off: ``make signoff SIGNOFF_FLAGS=--release`` from
-a clean checkout gave SIGNOFF PASS at the partition (30 checks) and the
+Release 1.0 is signed off: ``make signoff SIGNOFF_FLAGS=--release`` (now
+``make signoff-1.0``) from a clean checkout gave SIGNOFF PASS at the partition (30 checks) and the
 top (31 checks), with power, static drop, drc, lvs, mutants and the record
 among them, on layouts equal to those of the whole runs 17 and 18 from
 which the figures here come (runs/release-1.0.rst). The die areas of both
