@@ -168,13 +168,15 @@ scan-sim-1p1: chip-1p1
 
 # Both ECOs keep the placement of every cell that they did not add, so the
 # placed DEFs are release 1.0's; the routed DEFs are the ECOs' final ones,
-# and the top's is read with the ECO partition's abstract.
+# and the top's is read with the ECO partition's abstract. The top's final
+# DEF has its port pins over the pad cells, not on the bond pads, so it is
+# judged by the final DEF's check.
 floorplan-check-1p1: chip-1p1
 	$(PYTHON) flow/check_floorplan.py --stage placed flow/ddt_corr/targets.json build/ddt_corr/ddt_corr_placed.def
 	$(PYTHON) flow/check_floorplan.py --stage routed flow/ddt_corr/targets.json build/eco/ddt_corr/final/ddt_corr.def
 	$(PYTHON) flow/check_floorplan.py --stage placed flow/ddt_chip/targets.json build/ddt_chip/ddt_chip_placed.def
 	PARTITION_LEF=$(ECO_CORR_VIEWS)/ddt_corr.lef \
-		$(PYTHON) flow/check_floorplan.py --stage routed flow/ddt_chip/targets.json build/ddt_chip/final_1p1/ddt_chip.def
+		$(PYTHON) flow/check_floorplan_1p1.py flow/ddt_chip/targets.json build/ddt_chip/final_1p1/ddt_chip.def
 
 # Measurements on the ECO databases: the partition's extraction from its final
 # stage, the top's from its sign-off run.
