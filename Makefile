@@ -206,3 +206,9 @@ handoff-1p1:
 
 clean:
 	rm -rf build/ddt_corr build/ddt_chip build/xprop build/scan build/measure $(SIGNOFF_OUT)
+
+# The partition ECO's [frozen] table, from its layout log and plan report.
+.PHONY: eco-frozen
+eco-frozen:
+	$(PYTHON) scripts/eco_frozen.py --log build/eco/ddt_corr/results/eco.log --plan build/eco/ddt_corr/work/plan.rpt \
+		--out signoff/ddt_corr_1p1.frozen.toml

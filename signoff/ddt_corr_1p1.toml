@@ -1,4 +1,4 @@
-include = "signoff/ddt_corr.limits.toml"
+include = ["signoff/ddt_corr.limits.toml", "signoff/ddt_corr_1p1.frozen.toml"]
 design = "designs/ddt_corr_1p1.json"
 
 [files]
@@ -14,10 +14,30 @@ gds = "build/eco/ddt_corr/final/ddt_corr.gds"
 # and the outline are frozen, and so are the clock tree and the placement of
 # every cell that the ECO did not change.
 
-[frozen]
-start = "build/ddt_corr/final/ddt_corr.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.1 is a functional ECO of the tracking unit's post-processing on release 1.0's routed partition"
+# The [frozen] table, with the new register and the cells that the sweep
+# removed as exceptions, is written from the ECO's log by make eco-frozen
+# (signoff/ddt_corr_1p1.frozen.toml).
+
+# The ECO's own targets. The patch rewrites the tracking unit's
+# post-processing sequence (238 registers and 43 store pins change), so its
+# cones come to about 4% of the partition's 45,000 cells. The bounds allow
+# 10% over the planned change and no more.
+
+[[goal]]
+figure = "cells_added"
+max = 2100
+
+[[goal]]
+figure = "cells_removed"
+max = 1900
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4400
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # MODES
 
