@@ -50,7 +50,8 @@ cases:
 model-test:
 	$(PYTHON) -m unittest model.test_model
 
-# FUNCTION: design, bench, coverage and mutants at both levels
+# FUNCTION: design, bench, coverage and mutants at both levels, and the
+# bench of release 1.1 (its patched copy) at both levels
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 bench:
 	signoff lock
@@ -61,6 +62,9 @@ function:
 	signoff lock
 	signoff run signoff/ddt_corr.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ddt_corr-function
 	signoff run signoff/ddt_chip.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ddt_chip-function
+	$(MAKE) eco-src
+	signoff run signoff/ddt_corr_1p1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ddt_corr_1p1-bench
+	signoff run signoff/ddt_chip_1p1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ddt_chip_1p1-bench
 
 xprop:
 	BUILD_DIR=$(PROJECT_ROOT)/build/xprop bash tests/xprop/run.sh
