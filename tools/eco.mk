@@ -164,13 +164,16 @@ $(ECO_CORR_GDS): $(ECO_CORR_SPEF)
 
 # The partition's LEF abstract and one timing model a corner, each in a
 # laypnr session of its own, as corr-views writes them.
+# corr-views replaces a view only where its content changed, so a stamp
+# marks the views as written for this database.
 eco-corr-views: eco-corr-final
-	$(ECO_THIS_MAKE) $(ECO_CORR_VIEWS)/ddt_corr_fast.lib
+	$(ECO_THIS_MAKE) $(ECO_CORR_VIEWS)/views.done
 
-$(ECO_CORR_VIEWS)/ddt_corr_fast.lib: $(ECO_CORR_GDS)
+$(ECO_CORR_VIEWS)/views.done: $(ECO_CORR_GDS)
 	$(call eco_start,views)
 	$(ECO_SUB_MAKE) corr-views CORR_VIEW_STEP= CORR_VIEWS=$(ECO_CORR_VIEWS) CORR_VIEW_DB=$(ECO_CORR_DB) \
 		CORR_FINAL=$(ECO_CORR_FINAL)
+	touch $@
 	$(call eco_stop,views)
 
 # TIMING BEFORE AND AFTER
