@@ -74,7 +74,8 @@ $(ECO_CORR_PLAN): $(ECO_CORR_NETLIST) $(ECO_CORR_START) $(PROJECT_ROOT)/flow/eco
 		|| { tail -20 $(ECO_CORR_WORK)/patched_dump.log; exit 1; }
 	python3 $(PROJECT_ROOT)/flow/eco/eco_cones.py --liberty $(SLOW_CELLS) \
 		--release $(ECO_CORR_WORK)/release.tsv --patched $(ECO_CORR_WORK)/patched.tsv \
-		--constant scan_en=0 --constant test_mode=0 $(if $(ECO_CORR_REGISTERS),--registers $(ECO_CORR_REGISTERS)) \
+		--constant scan_en=0 --constant test_mode=0 --inserted scan_out \
+		$(if $(ECO_CORR_REGISTERS),--registers $(ECO_CORR_REGISTERS)) \
 		--threads $(THREADS) --out $@.tmp --report $(ECO_CORR_WORK)/plan.rpt 2> $(ECO_CORR_WORK)/plan.log \
 		|| { cat $(ECO_CORR_WORK)/plan.log; exit 1; }
 	mv $@.tmp $@
