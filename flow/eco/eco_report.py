@@ -129,8 +129,8 @@ def main():
     lines.append("")
     lines.append("Plan")
     for line in open(args.plan_report):
-        if line.startswith(("changed registers", "new cells", "attempt", "  changed", "  new ", "  scan:",
-                            "  the changed", "  listed", "  not in")):
+        if line.startswith(("changed registers", "new cells", "changed memory", "attempt", "  changed", "  new ",
+                            "  scan:", "  the changed", "  listed", "  not in")):
             lines.append("  " + line.rstrip())
     lines.append("")
     lines.append("Layout, release final DEF against the ECO's (fill cells apart)")
