@@ -74,8 +74,9 @@ $(ECO_CORR_PLAN): $(ECO_CORR_NETLIST) $(ECO_CORR_START) $(PROJECT_ROOT)/flow/eco
 		|| { tail -20 $(ECO_CORR_WORK)/patched_dump.log; exit 1; }
 	python3 $(PROJECT_ROOT)/flow/eco/eco_cones.py --liberty $(SLOW_CELLS) \
 		--release $(ECO_CORR_WORK)/release.tsv --patched $(ECO_CORR_WORK)/patched.tsv \
-		--constant scan_en=0 --constant test_mode=0 $(if $(ECO_CORR_REGISTERS),--registers $(ECO_CORR_REGISTERS)) \
-		--out $@.tmp --report $(ECO_CORR_WORK)/plan.rpt 2> $(ECO_CORR_WORK)/plan.log \
+		--constant scan_en=0 --constant test_mode=0 --inserted scan_out \
+		$(if $(ECO_CORR_REGISTERS),--registers $(ECO_CORR_REGISTERS)) \
+		--threads $(THREADS) --out $@.tmp --report $(ECO_CORR_WORK)/plan.rpt 2> $(ECO_CORR_WORK)/plan.log \
 		|| { cat $(ECO_CORR_WORK)/plan.log; exit 1; }
 	mv $@.tmp $@
 	$(call eco_stop,plan)
@@ -164,13 +165,16 @@ $(ECO_CORR_GDS): $(ECO_CORR_SPEF)
 
 # The partition's LEF abstract and one timing model a corner, each in a
 # laypnr session of its own, as corr-views writes them.
+# corr-views replaces a view only where its content changed, so a stamp
+# marks the views as written for this database.
 eco-corr-views: eco-corr-final
-	$(ECO_THIS_MAKE) $(ECO_CORR_VIEWS)/ddt_corr_fast.lib
+	$(ECO_THIS_MAKE) $(ECO_CORR_VIEWS)/views.done
 
-$(ECO_CORR_VIEWS)/ddt_corr_fast.lib: $(ECO_CORR_GDS)
+$(ECO_CORR_VIEWS)/views.done: $(ECO_CORR_GDS)
 	$(call eco_start,views)
 	$(ECO_SUB_MAKE) corr-views CORR_VIEW_STEP= CORR_VIEWS=$(ECO_CORR_VIEWS) CORR_VIEW_DB=$(ECO_CORR_DB) \
 		CORR_FINAL=$(ECO_CORR_FINAL)
+	touch $@
 	$(call eco_stop,views)
 
 # TIMING BEFORE AND AFTER
