@@ -92,7 +92,7 @@ differed (A_ADDR and the enables), since the patch moves the store's
 address and data logic, so memory pins and outputs are compared too.
 
 ==========================================  ==================================
-ECO of the files of this record             figure
+ECO, scripts of 6d0a044                     figure
 ==========================================  ==================================
 changed registers / memory pins             238 / 43
 new registers                               1 (u_track.acc[38], the dot
@@ -104,6 +104,13 @@ equivalence with the patched RTL            EQUIVALENT (eqcheck, 23 s)
 equivalence with the patched synthesis      EQUIVALENT (eqcheck, 32 s)
 wall time                                   28 min planning, 68 s layout
 ==========================================  ==================================
+
+The planner has since been made faster (comparisons in chunks of the
+outputs' cones, several prover runs side by side; about 2 minutes in place
+of 28). A run of those scripts (2b86c1d) in another build gave 2,081 cells
+added, 1,703 removed, slow setup +0.054 ns and fast hold +0.076 ns, with
+both equivalence checks passing; the figures below are of 6d0a044's run,
+which the sign-off checks of this session read.
 
 Worst slack of the project's own timing sessions (flow/ddt_corr/timing.tcl,
 final-stage extraction), release -> ECO, in ns:
