@@ -117,3 +117,64 @@ eqcheck-corr-mutant: eqcheck-corr-inputs
 
 eqcheck-chip-mutant: eqcheck-chip-inputs
 	$(call EQ_MUTANT,$(EQ_CHIP),ddt_chip,$(EQ_CHIP_MUTANT))
+
+# SURVIVING MUTANTS OF THE CHIP'S BENCH
+# A mutant is one line of one RTL file, edited in a copy. Synthesis builds the
+# module from the copy, and eqcheck proves that netlist equal to the RTL of the
+# module as it stands. The same job then runs on a copy with a real change in
+# that line, which must differ (exit 1).
+EQ_MUTANTS = occupancy busy
+EQ_MUTANT_SOURCE ?= $(PROJECT_ROOT)
+EQ_MUTANT_BUILD = $(EQ_BUILD)/mutants
+EQ_LINE_EDIT = python3 -c 'import sys; source, old, new, out = sys.argv[1:]; text = open(source).read(); \
+	assert text.count(old) == 1, "not found once: " + old; open(out, "w").write(text.replace(old, new))'
+
+# Bit 0 of the capture buffer's occupancy stuck at 1 in its full compare
+EQ_MUT_occupancy_TOP = ddt_capture
+EQ_MUT_occupancy_FILE = rtl/ddt_capture.sv
+EQ_MUT_occupancy_DEPS = rtl/ddt_sync.sv rtl/ddt_sram_2p_512x16.sv
+EQ_MUT_occupancy_SRAMS = RM_IHPSG13_2P_512x16_c2_bm_bist
+EQ_MUT_occupancy_LINE = assign buffer_full = occupancy >= 10'd512;
+EQ_MUT_occupancy_EDIT = assign buffer_full = {occupancy[9:1], 1'b1} >= 10'd512;
+EQ_MUT_occupancy_BAD = assign buffer_full = {1'b1, occupancy[8:0]} >= 10'd512;
+
+# The drain_read term of an engine's busy output stuck at 0
+EQ_MUT_busy_TOP = ddt_engine
+EQ_MUT_busy_FILE = rtl/ddt_engine.sv
+EQ_MUT_busy_DEPS = rtl/ddt_pkg.sv rtl/ddt_nco.sv rtl/ddt_ca_gen.sv rtl/ddt_epl.sv rtl/ddt_lag_bank.sv \
+	rtl/ddt_sram_2p_256x32.sv
+EQ_MUT_busy_SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist
+EQ_MUT_busy_LINE = assign busy = in_valid | s1_valid | pass_end | rotate | s2_valid | pass_done | drain_read | drain_write | lag_end;
+EQ_MUT_busy_EDIT = assign busy = in_valid | s1_valid | pass_end | rotate | s2_valid | pass_done | 1'b0 | drain_write | lag_end;
+EQ_MUT_busy_BAD = assign busy = in_valid | s1_valid | pass_end | rotate | s2_valid | pass_done | drain_read | 1'b0 | lag_end;
+
+eq_mutant_libs = $(SLOW_CELLS) $(foreach name,$(EQ_MUT_$(1)_SRAMS),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+
+# $(1) mutant, $(2) folder, $(3) edited line, $(4) the exit that passes
+define EQ_MUTANT_PROOF
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	$(EQ_LINE_EDIT) $(EQ_MUTANT_SOURCE)/$(EQ_MUT_$(1)_FILE) "$(EQ_MUT_$(1)_LINE)" "$(3)" $(2)/in/$(notdir $(EQ_MUT_$(1)_FILE))
+	$(GATESYN) ref --top $(EQ_MUT_$(1)_TOP) $(addprefix --lib ,$(call eq_mutant_libs,$(1))) --threads $(EQ_THREADS) \
+		--findings $(2)/in/ref.findings -o $(2)/in/ref.v \
+		$(addprefix $(EQ_MUTANT_SOURCE)/,$(EQ_MUT_$(1)_DEPS) $(EQ_MUT_$(1)_FILE)) \
+		> $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	$(GATESYN) --top $(EQ_MUT_$(1)_TOP) $(addprefix --lib ,$(call eq_mutant_libs,$(1))) --lef $(TECH_LEF) \
+		--same-polarity --registers keep --threads $(EQ_THREADS) --stages $(2)/in/st -o $(2)/in/net.v \
+		$(addprefix $(EQ_MUTANT_SOURCE)/,$(EQ_MUT_$(1)_DEPS)) $(2)/in/$(notdir $(EQ_MUT_$(1)_FILE)) \
+		> $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	$(call EQ_JOB,mutant_$(1),$(call eq_mutant_libs,$(1)),$(2))
+	cd $(2) && start=$$(date +%s) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; } ; \
+		echo "$(notdir $(2)): eqcheck exit $$status after $$(( $$(date +%s) - start )) s" | tee status.txt; \
+		grep -E 'Verdict|diagnosis' eqcheck.out | cut -c1-600; \
+		test $$status -eq $(4)
+endef
+
+.PHONY: eqcheck-mutants $(foreach name,$(EQ_MUTANTS),eqcheck-mutant-$(name) eqcheck-mutant-$(name)-bad)
+eqcheck-mutants: $(foreach name,$(EQ_MUTANTS),eqcheck-mutant-$(name) eqcheck-mutant-$(name)-bad)
+
+$(foreach name,$(EQ_MUTANTS),eqcheck-mutant-$(name)): eqcheck-mutant-%:
+	$(call EQ_MUTANT_PROOF,$*,$(EQ_MUTANT_BUILD)/$*,$(EQ_MUT_$*_EDIT),0)
+
+$(foreach name,$(EQ_MUTANTS),eqcheck-mutant-$(name)-bad): eqcheck-mutant-%-bad:
+	$(call EQ_MUTANT_PROOF,$*,$(EQ_MUTANT_BUILD)/$*-bad,$(EQ_MUT_$*_BAD),1)
