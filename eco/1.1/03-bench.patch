@@ -310,7 +310,7 @@ index d58b164..25d97c2 100644
  
  
 diff --git a/tb/ddt_tb.sv b/tb/ddt_tb.sv
-index 47bb2cb..8190bff 100644
+index 47bb2cb..ad99673 100644
 --- a/tb/ddt_tb.sv
 +++ b/tb/ddt_tb.sv
 @@ -63,6 +63,9 @@ module ddt_tb;
@@ -555,7 +555,7 @@ index 47bb2cb..8190bff 100644
    endtask
  
    task automatic bad_packet(int kind);
-@@ -2007,6 +2154,263 @@ module ddt_tb;
+@@ -2007,6 +2154,348 @@ module ddt_tb;
        fail($sformatf("only %0d packets judged after both capture resets in the scan configuration", scan_delayed));
    endtask
  
@@ -816,10 +816,95 @@ index 47bb2cb..8190bff 100644
 +    adc_t_period = 0.0;
 +  endtask
 +
++  // SCAN CONFIGURATION: TRANSLATED CAPTURE RESET ALONE
++  // In this configuration a capture reset must leave the capture's pointers alone. A capture that
++  // lost them would take a wrong freed count, stop writing and hold back the blocks several hundred
++  // cycles after the reset, when the rounds above have already ended. That shows for a reset from
++  // about 3200 to 4700 cycles after the release, once the buffer has wrapped, and outside a band of
++  // some 60 cycles before each block start (a sweep of the write cycle on the release RTL). Two more
++  // rounds repeat the first round's stimulus. The first takes every packet start until two packets
++  // have started 1200 cycles or more after cycle 4190. The second writes SOFT_RESET = 0x2 at that
++  // cycle. The direct stream still paces the blocks, so each packet must start at the same cycle.
++  localparam int SCAN_ALONE_WRITE = 4190;
++  localparam int SCAN_ALONE_FOLLOW = 1200;
++  bit           scan_alone = 1'b0;
++  int           scan_alone_seen = 0;
++  longint       scan_alone_starts[$];
++
++  // scan_packet counts a packet at its frame's fall, while scan_start still holds its first byte.
++  always @(posedge clk_core) begin
++    if (scan_alone && scan_packets != scan_alone_seen) begin
++      scan_alone_starts.push_back(scan_start);
++      scan_alone_seen = scan_packets;
++    end
++  end
++
++  task automatic scan_alone_run();
++    write_t writes[$];
++    longint reference[$];
++    int     followed;
++    int     timeout;
++    // The first round's schedule belongs to the rounds above; emptied, it judges no packet here.
++    scan_reference.delete();
++    for (int round = 0; round < 2; round++) begin
++      scan_alone = 1'b0;
++      scan_pin_reset();
++      scan_alone_starts.delete();
++      scan_alone_seen = 0;
++      scan_alone = 1'b1;
++      writes.delete();
++      writes.push_back(wr(16'h4000, 32'h1111_1111));
++      scan_send(writes);
++      for (int g = 0; g < 32; g += 4) begin
++        writes.delete();
++        seed_writes(writes, g, 1 + g, 2, index_for_offset(g % 16), index_for_offset(g % 16), 1'b0);
++        scan_send(writes);
++      end
++
++      while (cycles_since_release < SCAN_ALONE_WRITE)
++        @(posedge clk_core);
++      if (round == 1) begin
++        writes.delete();
++        writes.push_back(wr(16'h4001, 32'h2));
++        scan_send(writes);
++      end
++
++      timeout = 40000;
++      while (timeout > 0) begin
++        followed = 0;
++        foreach (scan_alone_starts[i])
++          if (scan_alone_starts[i] >= SCAN_ALONE_WRITE + SCAN_ALONE_FOLLOW)
++            followed++;
++        if (round == 0 ? (followed >= 2) : (scan_alone_starts.size() >= reference.size()))
++          break;
++        @(posedge clk_core);
++        timeout--;
++      end
++      if (timeout == 0 && round == 0)
++        fail($sformatf("scan configuration: %0d packets, %0d of them from cycle %0d on", scan_alone_starts.size(),
++                       followed, SCAN_ALONE_WRITE + SCAN_ALONE_FOLLOW));
++      if (timeout == 0 && round == 1)
++        fail($sformatf("scan configuration: %0d packets after a translated capture reset, %0d without it",
++                       scan_alone_starts.size(), reference.size()));
++      if (round == 0) begin
++        reference = scan_alone_starts;
++      end else begin
++        foreach (reference[i])
++          if (i < scan_alone_starts.size() && scan_alone_starts[i] != reference[i])
++            fail($sformatf("scan configuration: packet %0d starts at cycle %0d with a translated capture reset, %0d without",
++                           i, scan_alone_starts[i], reference[i]));
++      end
++    end
++    scan_alone = 1'b0;
++    scan_pin_reset();
++    note($sformatf("scan configuration: %0d packets compared with a translated capture reset, the last %0d cycles later",
++                   reference.size(), reference.size() > 0 ? reference[reference.size() - 1] - SCAN_ALONE_WRITE : 0));
++  endtask
++
    // RUN SELECTION
    initial begin
      clear_image();
-@@ -2014,13 +2418,14 @@ module ddt_tb;
+@@ -2014,16 +2503,18 @@ module ddt_tb;
        sets[g].delete();
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -836,7 +921,11 @@ index 47bb2cb..8190bff 100644
        run_case();
      end else if (test_name == "scan_config") begin
        scan_config_run();
-@@ -2032,6 +2437,10 @@ module ddt_tb;
++      scan_alone_run();
+     end else begin
+       adc_phase = 20.332;
+       time_sum_window();
+@@ -2032,6 +2523,10 @@ module ddt_tb;
          "reset_soft": reset_soft_run();
          "reset_beat": reset_beat_run();
          "adc_clocks": adc_clock_run();
