@@ -27,6 +27,16 @@ release run (runs 19 and 20 in runs/README.rst) unless a row says
 otherwise; its layouts are the same as those of the whole runs 17 and 18
 (runs/outline.rst), whose figures it repeats.
 
+Release 1.1, an ECO of release 1.0, is in progress and not signed off
+(runs/release-1.1.rst): it mends the tracking unit's frequency loop at
+data-bit edges and the translated noise field's saturation as a
+functional ECO of the routed partition, times the scan capture cycle, and
+closes release 1.0's open sign-off items. Release 1.0's RTL, constraints
+and flow scripts stay as they were; release 1.1's RTL, model and bench
+changes are patches in eco/1.1. The figures of release 1.1 name the run
+and commit that made them. `make signoff-1.0` signs off release 1.0, and
+`make signoff` release 1.1.
+
 ## Targets and results
 
 | Target (specification) | Value | Measured | Source |
@@ -86,8 +96,41 @@ Closed:
   clock tables (doc/clock_tables.rst) and the integration notes
   (doc/integration.rst).
 
+Release 1.1, closed so far (runs/release-1.1.rst):
+
+- the frequency loop's discriminator takes the dot product's sign, and the
+  translated noise power is a floating field that cannot saturate, in the
+  model and the RTL (specification, Frequency loop and Translated noise
+  power); the bench's frequency run and noise checks fail on release
+  1.0's RTL and pass on release 1.1's, and release 1.1's partition
+  sign-off plants release 1.0's logic back as two faults that its bench
+  catches;
+- the sequencer's arrival history is bounded at 6 words within the ADC
+  limits that the specification now states, and the adc_clocks run drives
+  those limits with every slot busy and packets back to back; no top ECO
+  is needed for it;
+- the partition's functional ECO as a script on release 1.0's final
+  database (`make eco-corr`): 238 registers and 43 memory pins changed,
+  2,085 cells added and 1,701 removed, 0 moved, 0 router violations, setup
+  +0.098 ns and hold +0.078 ns in the project's own timing, and the ECO
+  netlist proved equal to the patched RTL and to its synthesis (scripts of
+  6d0a044);
+- the partition's function checks of release 1.1: bench, coverage 99.3% /
+  98.4%, mutants 26 of 30 and 15 of 20;
+- the scan capture cycle timed in release 1.1's shift mode, with a timing
+  ECO of the top (15 delay cells, run on release 1.0's partition views;
+  runs/capture-cycle.rst);
+- the own static-drop run feeds each rail at its own supply pads
+  (runs/pad-sources.rst);
+- chip mutant 15 caught by the scan configuration run, mutants 10 and 29
+  proved equal to the design, 27 of 30 and 17 of 20 (runs/mutants-1p1.rst);
+- the partition's views are replaced only when their content changes.
+
 Open:
 
+- release 1.1 is not signed off: its whole sign-off (`make signoff
+  SIGNOFF_FLAGS=--release`) has not run, the top has not been built or
+  checked on the ECO partition's views, and tag v1.1 is not made;
 - the top's drc leaves out the kit's extra rules, as a release does for a
   design of over 10,000 cells, and the release run leaves them out at the
   partition too; the partition's took them in a drc run on the same
@@ -99,10 +142,13 @@ Open:
   1.602% VSS on the release-1.0 databases (2.182% and 1.797% in all), and
   the top's VDD figure is 0.001 points over the top's 2% share
   (runs/pad-sources.rst);
-- weaknesses in doc/design_review.rst: the translated noise field
-  saturates on strong satellites, the frequency loop's cross product
-  changes sign at data-bit edges, the sequencer's 16-word arrival history,
-  and five north and south pad paths routed round the partitions.
+- weaknesses in doc/design_review.rst: the translated noise field's Gold
+  cross-correlation (a limit), the direct noise field's saturation at a
+  low DSHIFT, blocks left out after an ADC clock restarts, chip mutant 24
+  argued but not proved, and five north and south pad paths routed round
+  the partitions;
+- the bench's runs took 59 to 73 s on the loaded machine against the 40 s
+  aim; release 1.1's bench has not been timed on a quiet machine.
 
 ENGINES = 1 would bring the chip to about 111,600 cells, nearest the
 specification's estimate, but it serves 16 satellites; two engines are kept
@@ -112,7 +158,8 @@ for the 32 satellites and the goal of 32 reports a millisecond
 ## Release
 
 Release 1.0 is da4d068 as built and signed off by `make signoff
-SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone, 2 h 16 min in all
+SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone (the target is now
+`make signoff-1.0`), 2 h 16 min in all
 (partition 40 min, top 73 min). Both levels gave SIGNOFF PASS, every own
 script passed, and the run ended with the hand-off views and their
 manifest. runs/release-1.0.rst has the verdict lines, the figures beside
