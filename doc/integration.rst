@@ -380,14 +380,16 @@ Found by sign-off, our checks or review:
 
 Weaknesses of the design (Design review, Weaknesses found later):
 
-- The translated noise field of the record has no shift and saturates at
-  65535 for strong satellites, where the noise correlator also picks up
-  the satellite's own Gold cross-correlation.
-- The frequency loop's cross product changes sign at a data-bit edge
-  between lag intervals, so the loop steps the wrong way once at each bit
-  edge.
+- In release 1.0 the translated noise field of the record saturates at
+  65535 for strong satellites, and the frequency loop steps the wrong way
+  once at each data-bit edge. Release 1.1 mends both (a floating noise
+  power field, and the cross product taken with the dot product's sign);
+  the noise correlator's pick-up of the satellite's own Gold
+  cross-correlation, at most 23.9 dB below the prompt power, stays.
 - The sequencer keeps arrival times for the last 16 words of each stream.
-  Blocks held back further than that are left out of the time-offset sum.
+  Within the ADC limits of the specification no block is held back by
+  more than 6 words; after an ADC clock stops and restarts, blocks can be
+  held back further and are then left out of the time-offset sum.
 - In the scan configuration the packet-out pad registers' assertion counts
   core edges as byte times and stops a simulation after 15 bytes of a
   packet, so the scan configuration run checks neither CRC nor status words.
