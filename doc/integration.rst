@@ -375,8 +375,10 @@ Found by sign-off, our checks or review:
   points on 64 random runs of 20,000 cycles rather than a proof (run 17,
   ``u_track.u_mul``).
 - Four mutants of the top survive in run 18, the same four as in the third
-  pass (Third pass, Mutants). The reasons given there for them are
-  reasoning, not proofs.
+  pass (Third pass, Mutants). With release 1.1's scan configuration run
+  one of them (15) is caught, and two (10 and 29) are proved equal to the
+  design by the equivalence checker; mutant 24 rests on reasoning alone
+  (Release 1.1 mutants, in Runs).
 
 Weaknesses of the design (Design review, Weaknesses found later):
 
