@@ -153,8 +153,21 @@ top with release 1.0's partition views, sign-off's slack check then read
 111 hold misses at the slow corner, worst -0.131 ns; the capture-cycle
 timing ECO (``make chip-eco-1p1``) put 15 delay cells on the scan enable's
 repeater tree, and the check passed all 48 items (shift hold +0.058 ns,
-every mode's worst setup unchanged). With the partition's ECO views the
-stage runs again in ``make chip-1p1``.
+every mode's worst setup unchanged). The stage ran again on the
+partition's ECO views (``make chip-eco-1p1`` with those views, as ``make
+chip-1p1`` runs it), with the same outcome::
+
+    FAIL  slack        47 of 48 items passed, 54 s
+            fail hold/shift/slow_1p08V_125C: -0.13068 ns (at least 0), scan_en to u_cap_d.drop_gray[3]$_DFF_PN0_/SCE; 111 of 9627 endpoints miss, by 5.193 ns in all
+    eco plan: 0 delay cells made smaller, 11 delay cells added before 24 pins, 0 misses unresolved
+    PASS  slack        48 of 48 items passed, 69 s
+    eco plan: 0 delay cells made smaller, 4 delay cells added before 5 pins, 0 misses unresolved
+    PASS  slack        48 of 48 items passed, 75 s
+    round 3: nothing short of 0.05 ns; the layout of capture_eco/round2/layout is final
+
+15 delay cells in all, each on a filler's sites, and 30 nets routed again.
+The ECO partition's views move no path of the top: the misses before the
+ECO are those of release 1.0's views to the picosecond.
 
 Own static drop at each supply's own pads
 -----------------------------------------
