@@ -103,6 +103,14 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the chip reset pin, released through a reset synchronizer in each domain"
 
+# Release 1.1's shift mode leaves scan_en free, so the crossings are
+# searched in the scan configuration too, where every domain takes clk_core.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the chip reset pin in the scan configuration, released through each domain's reset synchronizer, which test_mode clocks from clk_core"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cap_d.wr_gray", "u_cap_d.rd_gray", "u_cap_d.drop_gray", "u_cap_t.wr_gray", "u_cap_t.rd_gray", "u_cap_t.drop_gray",
