@@ -169,6 +169,43 @@ chip-1p1`` runs it), with the same outcome::
 The ECO partition's views move no path of the top: the misses before the
 ECO are those of release 1.0's views to the picosecond.
 
+Sign-off checks of this session
+-------------------------------
+
+These are ``--only`` runs on the layouts above, not the whole sign-off.
+
+The partition (signoff/ddt_corr_1p1.toml, build/signoff/ddt_corr_1p1, with
+``--record``): lock, design, size, structure, equiv, rtl, crossings,
+frozen, placement, macros, grid, routing, antenna, corners, parasitics,
+slack (42 items), clocks, electrical, sdc, constrained, exceptions and lvs
+passed; among them::
+
+    PASS  frozen       7 of 7 items passed, 571 s
+            note: clock_tree: frozen.except allows 1 changes
+            note: placement: frozen.except allows 1701 changes
+    PASS  slack        42 of 42 items passed, 486 s
+    PASS  lvs          11 of 11 items passed, 1686 s
+
+Power, ir, gatesim and goals were still running when this record was
+written (Open). drc was not run.
+
+The top (signoff/ddt_chip_1p1.toml, build/signoff/ddt_chip_1p1), on
+build/ddt_chip/final_1p1 with the ECO partition's views: lock, design,
+size, structure, equiv, frozen (11 items), placement, macros, grid,
+routing, antenna, corners, parasitics, slack (48 items), clocks,
+electrical, sdc, constrained and exceptions passed, with setup +0.077 ns
+and hold +0.052 ns as in release 1.0. crossings failed once::
+
+    fail unlisted/shift: 8 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset_ctrl.u_sync_pkt_in.stage1 (clk_core)
+
+since the free scan enable now lets sign-off search the shift mode, where
+each domain's reset synchronizer takes clk_core. With the reset pin's
+entry for that mode it passed (build/so-t11-cross, 9 of 9).
+
+Release 1.1's bench at the chip (``--only lock,design,bench``,
+build/so-chip11-bench) passed; sign-off noted 55 s for the runs on the
+loaded machine.
+
 Own static drop at each supply's own pads
 -----------------------------------------
 
@@ -181,9 +218,17 @@ Open
 ----
 
 - The whole sign-off of release 1.1 (``make signoff
-  SIGNOFF_FLAGS=--release`` from a clean clone) has not run. The
-  partition's checks of this session are listed above and in the runs
-  table; the top's have not run on the ECO partition.
+  SIGNOFF_FLAGS=--release`` from a clean clone) has not run, nor the top's
+  drc, lvs, gatesim, power, ir and levels, the scan shift simulation on
+  the 1.1 netlists in make signoff's form, the own measurements on release
+  1.1, or the hand-off views of release 1.1. A trial of the scan shift
+  simulation, the floorplan check, the top's equivalence and the clock
+  measurements on an earlier ECO passed in a separate build; its flat
+  setup failed there at -2.005 ns, on the ECO before the repair of new
+  cells, and was not repeated.
+- The ECO scripts of this record (6d0a044) have since been changed for
+  speed (b712fe6); a run of the later scripts gave slightly different
+  counts (2,081 added, 1,703 removed) and has not been signed off.
 - drc of the top with the kit's extra rules has not run: a probe on release
   1.0's GDS waited for the partition's whole run and was stopped with it
   for time.
