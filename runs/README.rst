@@ -282,3 +282,27 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - 0 (router and drc)
      - 0.322
      - release-1.0
+   * - 21
+     - ddt_corr
+     - release 1.1 patches (ECO scripts of 6d0a044)
+     - functional ECO of run 19's final layout; sign-off --only (all but drc, bench, coverage, mutants, faults and the project checks), slack passing
+     - 53,442 + 2,085 - 1,701
+     - +0.098 (own timing)
+     - 0
+     - +0.078 (own timing, fast)
+     - --
+     - 0 (router)
+     - --
+     - release-1.1
+   * - 22
+     - ddt_chip
+     - release 1.1 patches, on run 21's views
+     - capture-cycle timing ECO of run 20's final layout (15 delay cells); sign-off --only (timing, layout, frozen, equiv, crossings)
+     - 16,301 + 15
+     - +0.077
+     - 0
+     - +0.052 fast func
+     - --
+     - 0 (router)
+     - 0.322
+     - release-1.1
