@@ -5,6 +5,8 @@ Release 1.0 is the whole sign-off of both levels with the release bars
 (``make signoff SIGNOFF_FLAGS=--release``), run once from a clean clone of
 da4d068, with the project's own scripts and the hand-off views. This
 record gives what changed before the run, the run itself, and the tag.
+Since release 1.1's work began, that target is ``make signoff-1.0``, and
+``make signoff`` signs off release 1.1.
 
 Before the run
 --------------
