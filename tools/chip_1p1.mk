@@ -38,9 +38,26 @@ CHIP_1P1_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) CHIP_PARTITION_VIEWS=$(
 	CHIP_PARTITION_GDS=$(ECO_CORR_GDS_1P1) CHIP_1P1_SIGNOFF=$(PROJECT_ROOT)/signoff/ddt_chip_1p1.toml
 
 .PHONY: chip-1p1 chip-gds-1p1 chip-gds-1p1-stream
+# Both steps run again only when the content of what they read has changed:
+# the release layout, the partition's ECO views and stream, the constraints,
+# the configuration that times each round, and the scripts and streams.
+CHIP_1P1_INPUTS = $(addprefix $(CHIP_BUILD)/final/ddt_chip.,odb def v) \
+	$(wildcard $(ECO_CORR_VIEWS_1P1)/ddt_corr.lef $(ECO_CORR_VIEWS_1P1)/ddt_corr_*.lib $(ECO_CORR_VIEWS_1P1)/ddt_corr_views.sdc) \
+	$(ECO_CORR_GDS_1P1) $(PROJECT_ROOT)/constraints/ddt_chip_func.sdc $(PROJECT_ROOT)/constraints/ddt_chip_shift_1p1.sdc \
+	$(PROJECT_ROOT)/signoff/ddt_chip_1p1.toml $(PROJECT_ROOT)/signoff/ddt_chip.limits.toml \
+	$(PROJECT_ROOT)/tools/chip_1p1.mk $(PROJECT_ROOT)/tools/eco_rounds_1p1.sh \
+	$(sort $(wildcard $(PROJECT_ROOT)/flow/ddt_chip/*.tcl $(PROJECT_ROOT)/flow/ddt_chip/*.py)) $(CHIP_STREAMS) $(CHIP_KLAYOUT_TECH)
+CHIP_1P1_STAMP = $(BUILD)/stamps/chip-1p1.sha256
+
 chip-1p1: chip-final eco-corr-views
-	$(CHIP_1P1_MAKE) chip-eco-1p1
-	$(CHIP_1P1_MAKE) chip-gds-1p1-stream
+	mkdir -p $(dir $(CHIP_1P1_STAMP))
+	sha256sum $(CHIP_1P1_INPUTS) > $(CHIP_1P1_STAMP).new
+	if cmp -s $(CHIP_1P1_STAMP).new $(CHIP_1P1_STAMP) && test -f $(CHIP_1P1_FINAL)/ddt_chip.gds; then \
+		rm -f $(CHIP_1P1_STAMP).new; echo "release 1.1 top: inputs unchanged, $(CHIP_1P1_FINAL) kept"; \
+	else \
+		rm -f $(CHIP_1P1_STAMP) && $(CHIP_1P1_MAKE) chip-eco-1p1 && $(CHIP_1P1_MAKE) chip-gds-1p1-stream \
+		&& mv -f $(CHIP_1P1_STAMP).new $(CHIP_1P1_STAMP); \
+	fi
 
 chip-gds-1p1: chip-1p1
 
