@@ -1,6 +1,11 @@
 include = "signoff/ddt_chip.limits.toml"
 design = "designs/ddt_chip_1p1.json"
 
+# Time-outs doubled, as at the partition, whose gate-level workload for the
+# power check took 38 minutes of its 40 with other runs beside it and timed
+# out in another such run; the top's runs share the machine the same way.
+patience = 2
+
 # stage names the layout's folder: each round of the capture-cycle ECO is
 # extracted from its own.
 [vars]

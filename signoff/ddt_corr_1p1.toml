@@ -1,6 +1,11 @@
 include = ["signoff/ddt_corr.limits.toml", "signoff/ddt_corr_1p1.frozen.toml"]
 design = "designs/ddt_corr_1p1.json"
 
+# Time-outs doubled: the gate-level workload of the power check on the
+# partition's 53,000-cell final netlist took 38 minutes of its 40 with
+# other runs beside it, and timed out in another such run.
+patience = 2
+
 [files]
 synth = "build/eco/ddt_corr/ddt_corr_synth.v"
 def = "build/eco/ddt_corr/final/ddt_corr.def"
@@ -21,8 +26,11 @@ gds = "build/eco/ddt_corr/final/ddt_corr.gds"
 # The ECO's own targets. The patch rewrites the tracking unit's
 # post-processing sequence (238 registers and 43 store pins change), so its
 # cones and their repair come to about 5% of the partition's 45,000 cells.
-# The bounds allow 10% over the ECO of release 1.1 (2,085 cells added, 1,701
-# removed, 4,410 nets routed again, in its own report) and no more.
+# The bounds allow about 10% over the ECO of release 1.1 (2,081 cells added,
+# 1,703 removed, 4,413 nets routed again, in its own report) and no more.
+# Sign-off's nets_rerouted also counts each net that the ECO removed: it read
+# 6,116 = 4,413 + 1,703 on that ECO, over the first bound of 4,850, which
+# had left the removed nets out. The bound is 10% over sign-off's count.
 
 [[goal]]
 figure = "cells_added"
@@ -34,7 +42,7 @@ max = 1900
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4850
+max = 6750
 
 [[goal]]
 figure = "cells_moved"
