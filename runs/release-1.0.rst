@@ -245,6 +245,34 @@ left out of the own figures (1.487% / 1.356% in all). Sign-off's ir
 check, with its own sources, passed at both levels. This is listed, not
 mended, in this release.
 
+Release 1.0 by its own target, after release 1.1's work
+-------------------------------------------------------
+
+On 2026-12-25 a fresh clone of 6537076 (release 1.1's work in progress,
+release 1.0's RTL, constraints and flow scripts as they were), with build/
+a new, empty link to a folder under /var/cache and an empty environment
+but PATH, PDK_ROOT, FLOW_HOME and an empty HOME, ran::
+
+    make signoff-1.0 SIGNOFF_FLAGS=--release THREADS=8
+
+It ended with exit 0 in 4 h 33 min, on a machine shared with release
+1.1's runs (a load of up to 19 on 15 cores)::
+
+    SIGNOFF PASS ddt_corr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ddt_chip: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    ddt_corr: 12 views, sign-off PASS, 4 sources unchanged since that run
+    ddt_chip: 12 views, sign-off PASS, 7 sources unchanged since that run
+
+with the scan shift simulation, the four-state simulation, the floorplan
+check, the clock and flat timing measurements, the own static drop and
+the equivalence checks passing. The lock check was not applicable there,
+since the clone stood outside the folder that holds the locked limits;
+one check fewer passed at each level than in the release run for that
+reason alone. The final DEFs have the SHA-256 of the release run's
+(partition 16ac5e10..., top f0306e29...), so make still rebuilds release
+1.0's layouts exactly. The bench noted 50 s for the partition's runs and
+57 s for the chip's on the loaded machine (25.9 s at the release run).
+
 Tag
 ---
 
