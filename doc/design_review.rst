@@ -316,6 +316,16 @@ Weaknesses found later
   mode; on the release layout it missed by up to 0.131 ns at the slow
   corner (111 endpoints). Release 1.1's shift mode leaves scan_en free,
   and a timing ECO of the top puts 15 delay cells on its repeater tree.
+- The top's own metal fill (flow/ddt_chip/fill.py) leaves fill shapes
+  closer than the kit's filler space (MxFil.b, 0.42 um): the top's drc
+  with the extra rules, run with the partitions checked inside, marked
+  100 such places outside the partitions on release 1.1's GDS. Not
+  mended; the release drc leaves these rules out above 10,000 cells.
+- The partition ECO's planner made its proofs in chunks and batches of
+  the thread count, and the plan followed it (1,856 new cells at 4
+  threads, 1,862 at 8), so a clean build at another thread count failed
+  the [frozen] table. Mended: chunks and batches are fixed, and 4 and 8
+  threads give the same plan.
 - In the scan configuration the packet-out pad registers' assertion
   (packet-out frame longer than a packet) counted core edges as byte
   times, so it stopped a simulation after 15 bytes of a packet, and the

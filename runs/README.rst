@@ -306,3 +306,27 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - 0 (router)
      - 0.322
      - release-1.1
+   * - 23
+     - ddt_corr
+     - release 1.1 patches (ECO scripts as at 6537076)
+     - functional ECO of run 19's final layout, current scripts; whole sign-off with --release in the working build: 31 checks passed, goals failed on the first nets_rerouted bound (6,116 counted, 4,850 allowed; the bound is now 6,750)
+     - 53,442 + 2,081 - 1,703
+     - +0.190
+     - 0
+     - +0.076
+     - --
+     - 0 (router and drc)
+     - --
+     - release-1.1
+   * - 24
+     - ddt_corr
+     - release 1.1 patches, clean clone of bbb7950
+     - release run (make signoff SIGNOFF_FLAGS=--release THREADS=8): release 1.0's databases, both ECOs, scan shift simulation and floorplan check passed; the partition's sign-off passed 30 checks and failed frozen (2 removed cells not in the table: the ECO's plan followed the thread count, 2,092 added and 1,705 removed at 8 threads); make stopped before the top
+     - 53,442 + 2,092 - 1,705
+     - +0.145
+     - 0
+     - +0.076
+     - --
+     - 0 (router and drc)
+     - --
+     - release-1.1

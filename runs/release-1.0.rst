@@ -125,8 +125,8 @@ Wall time
 =====================================================  ==================
 Part                                                   Wall time
 =====================================================  ==================
-model tests, four-state simulation, both flows to GDS,  about 21 minutes
-scan shift simulation, floorplan check
+model tests, four-state simulation, both flows to      about 21 minutes
+GDS, scan shift simulation, floorplan check
 partition sign-off (``--release``)                     40 min 0 s
 top sign-off (``--release``)                           72 min 58 s
 measurements, equivalence, hand-off views              about 2 minutes

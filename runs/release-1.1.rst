@@ -1,5 +1,5 @@
-Release 1.1 (in progress)
-=========================
+Release 1.1
+===========
 
 Release 1.1 is an ECO of release 1.0 (da4d068): two faults of the
 partition's tracking unit that a range station would see in its
@@ -8,9 +8,9 @@ items that release 1.0 left open. Release 1.0's RTL, constraints and flow
 scripts are unchanged, so make still rebuilds its databases, and
 ``make signoff-1.0`` signs it off. Release 1.1's RTL, model and bench
 changes stand as patches in eco/1.1, which ``make eco-src`` applies to a
-copy (build/eco/src). This record gives what was run in the first session
-of the ECO, on the files of the commit that carries it; release 1.1 is not
-signed off yet (Open, at the end).
+copy (build/eco/src). This record gives the cases, the ECOs, the runs in
+the working build that led to the release run, the release run itself
+and what is still open (at the end). Release 1.1 is not signed off: the release run below stopped at the partition's frozen check, and is to be run again.
 
 The faults and their cases
 --------------------------
@@ -92,25 +92,29 @@ differed (A_ADDR and the enables), since the patch moves the store's
 address and data logic, so memory pins and outputs are compared too.
 
 ==========================================  ==================================
-ECO, scripts of 6d0a044                     figure
+ECO (``make eco-corr`` at 6537076)          figure
 ==========================================  ==================================
 changed registers / memory pins             238 / 43
 new registers                               1 (u_track.acc[38], the dot
                                             product's sign; on a scan chain)
-cells added / removed / resized / moved     2,085 / 1,701 / 0 / 0
-nets routed again                           4,410
+cells added / removed / resized / moved     2,081 / 1,703 / 0 / 0
+nets routed again                           4,413 (2,081 new, 2,332 existing)
 router violations, antenna violations       0, 0
-equivalence with the patched RTL            EQUIVALENT (eqcheck, 23 s)
-equivalence with the patched synthesis      EQUIVALENT (eqcheck, 32 s)
-wall time                                   28 min planning, 68 s layout
+equivalence with the patched RTL            EQUIVALENT (eqcheck, 31 s)
+equivalence with the patched synthesis      EQUIVALENT (eqcheck, 40 s)
+wall time                                   18 s synthesis, 105 s planning,
+                                            35 s layout, 33 s GDS
 ==========================================  ==================================
 
-The planner has since been made faster (comparisons in chunks of the
-outputs' cones, several prover runs side by side; about 2 minutes in place
-of 28). A run of those scripts (2b86c1d) in another build gave 2,081 cells
-added, 1,703 removed, slow setup +0.054 ns and fast hold +0.076 ns, with
-both equivalence checks passing; the figures below are of 6d0a044's run,
-which the sign-off checks of this session read.
+The first ECO run (scripts of 6d0a044) planned in 28 minutes and gave
+2,085 cells added, 1,701 removed and 4,410 nets routed again. The planner
+was then made faster (comparisons in chunks of the outputs' cones, several
+prover runs side by side), which changes the order in which equal cones
+are found and so a few cells. The figures above are of a plan made at 4
+threads, which two builds gave alike; a plan at 8 threads differed (the
+release run, below) until the planner's chunks were fixed (20d48d4), after
+which 8 threads give the 4-thread plan file for file. The [frozen] table
+was written again from this run's log.
 
 Worst slack of the project's own timing sessions (flow/ddt_corr/timing.tcl,
 final-stage extraction), release -> ECO, in ns:
@@ -118,22 +122,25 @@ final-stage extraction), release -> ECO, in ns:
 ==============  =================  =================
 mode, corner    setup              hold
 ==============  =================  =================
-func, slow      0.396 -> 0.098     0.250 -> 0.250
-func, fast      1.416 -> 1.403     0.080 -> 0.078
-shift, slow     22.224 -> 22.217   0.306 -> 0.303
-shift, fast     22.506 -> 22.493   0.080 -> 0.078
+func, slow      0.396 -> 0.054     0.250 -> 0.250
+func, fast      1.416 -> 1.423     0.080 -> 0.076
+shift, slow     22.224 -> 22.228   0.306 -> 0.304
+shift, fast     22.506 -> 22.513   0.080 -> 0.077
 ==============  =================  =================
 
-The worst setup path after the ECO runs from the post-processing step
-counter through the new store-tag decode; before the repair of new cells
-it missed by 2.005 ns.
+The worst setup path after the ECO runs from an engine's sample ring into
+the tracking unit's store (its data pins, which the patch moves); before
+the repair of new cells the worst path, from the post-processing step
+counter through the new store-tag decode, missed by 2.005 ns. Sign-off's
+own extraction reads the partition at +0.190 ns setup and +0.076 ns hold
+(``--record`` run below).
 
 Release 1.1's partition configuration (signoff/ddt_corr_1p1.toml) holds the
 locked limits, a [frozen] table on release 1.0's final DEF that keeps
 ports, pins, pin order, outline, clock tree and placement, with the new
-register and the 1,701 swept cells as exceptions (written from the ECO's
+register and the 1,703 swept cells as exceptions (written from the ECO's
 log by ``make eco-frozen``), and the ECO's own bounds (cells added at most
-2,300, removed at most 1,900, moved 0, nets routed again at most 4,850).
+2,300, removed at most 1,900, moved 0, nets rerouted at most 6,750 as sign-off counts them, with the removed nets; the first bound, 4,850, is given below).
 
 Function of release 1.1 at the partition (``--only
 lock,design,bench,coverage,mutants``, build/so-corr11-func): bench 14 of 14
@@ -169,70 +176,159 @@ chip-1p1`` runs it), with the same outcome::
 The ECO partition's views move no path of the top: the misses before the
 ECO are those of release 1.0's views to the picosecond.
 
-Sign-off checks of this session
--------------------------------
+Sign-off runs in the working build
+----------------------------------
 
-These are ``--only`` runs on the layouts above, not the whole sign-off.
-
-The partition (signoff/ddt_corr_1p1.toml, build/signoff/ddt_corr_1p1, with
-``--record``): lock, design, size, structure, equiv, rtl, crossings,
-frozen, placement, macros, grid, routing, antenna, corners, parasitics,
-slack (42 items), clocks, electrical, sdc, constrained, exceptions and lvs
-passed; among them::
-
-    PASS  frozen       7 of 7 items passed, 571 s
-            note: clock_tree: frozen.except allows 1 changes
-            note: placement: frozen.except allows 1701 changes
-    PASS  slack        42 of 42 items passed, 486 s
-    PASS  lvs          11 of 11 items passed, 1686 s
-
-Power, ir, gatesim and goals were still running when this record was
-written (Open). drc was not run.
-
-The top (signoff/ddt_chip_1p1.toml, build/signoff/ddt_chip_1p1), on
-build/ddt_chip/final_1p1 with the ECO partition's views: lock, design,
-size, structure, equiv, frozen (11 items), placement, macros, grid,
-routing, antenna, corners, parasitics, slack (48 items), clocks,
-electrical, sdc, constrained and exceptions passed, with setup +0.077 ns
-and hold +0.052 ns as in release 1.0. crossings failed once::
+Earlier ``--only`` runs on the first ECO (scripts of 6d0a044) passed at
+the partition (frozen 7 of 7, slack 42 of 42, lvs and the logic checks)
+and at the top (19 checks, slack 48 of 48). The top's crossings check
+failed once there::
 
     fail unlisted/shift: 8 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset_ctrl.u_sync_pkt_in.stage1 (clk_core)
 
-since the free scan enable now lets sign-off search the shift mode, where
-each domain's reset synchronizer takes clk_core. With the reset pin's
-entry for that mode it passed (build/so-t11-cross, 9 of 9).
+since the free scan enable lets sign-off search the shift mode, where
+each domain's reset synchronizer takes clk_core; with the reset pin's entry
+for that mode it passed (9 of 9).
 
-Release 1.1's bench at the chip (``--only lock,design,bench``,
-build/so-chip11-bench) passed; sign-off noted 55 s for the runs on the
-loaded machine.
+On the current ECO (6537076 and later), in the working build:
+
+- ``--record`` runs of both levels (``--only
+  lock,design,bench,size,structure,placement,routing,power,timing``)
+  passed every check they ran and wrote release 1.1's rows of
+  runs/signoff.csv: partition setup +0.190 ns, hold +0.076 ns, 54.06 mW;
+  top setup +0.077 ns, hold +0.052 ns. The top's power check needs the
+  partition's whole run for the partitions' power; run with only the
+  partition's ``--only`` report, it counted the partitions at their
+  Liberty power alone (32.17 mW in all), so that figure was not kept, and
+  the top's power was recorded (248.42 mW) once the partition's whole run
+  below had its power check.
+- A whole ``--release`` run of the partition (build/signoff/ddt_corr_1p1)
+  was stopped once when its power check timed out: the gate-level
+  workload on the final netlist gave no verdict within 40 minutes on a
+  machine with a load of 19 on 15 cores; the ``--record`` run beside it
+  had taken 38 minutes for the same step. Both 1.1 configurations now set
+  patience = 2. The second whole run passed 31 checks (frozen, slack 42 of
+  42, lvs, drc, gatesim 22 of 22, mutants, power, ir, faults 2 of 2 and
+  record 16 of 16 among them) and failed one::
+
+      FAIL  goals        4 of 5 items passed, 0 s
+              fail nets_rerouted: 6116 (at most 4850)
+
+  Sign-off's count equals the ECO's own count of nets routed again
+  (4,413) plus the 1,703 nets that the ECO removed (the two lists were not
+  compared net by net); the first bound had been written from the ECO's
+  own count alone. The bound is now 6,750,
+  10% over sign-off's count, as the other two bounds are over theirs.
+
+The top's drc with the kit's extra rules
+----------------------------------------
+
+``signoff run signoff/ddt_chip_1p1.toml --only drc`` (no ``--release``, so
+with the extra rules; build/signoff/drc-extra-1p1 in the working build, on
+build/ddt_chip/final_1p1) ran while the partition's only whole run in that
+build had failed its goals check. Sign-off therefore checked inside the
+partitions, as it did on the first top drc of release 1.0. Its markers, by
+where they lie (markers of the bond pads against their I/O cells, Pad.fR,
+which sign-off notes and does not count, left out):
+
+=============================  ===============  =================
+rule                           in the four      outside the
+                               partitions       partitions
+=============================  ===============  =================
+M2.d, M3.d, M4.d (min. area)   1,227, 314, 64   0
+M2.a, M2.b, M4.a (main rules)  21, 50, 8        0
+M1Fil.b to M5Fil.b (fill       21, 224, 495,    2, 19, 36, 7, 36
+space, 0.42 um)                98, 143
+=============================  ===============  =================
+
+- Inside the partitions: at the first M2.d marker probed (partition 1, net
+  _11545_), the chip's GDS holds a 0.2 x 0.52 um Metal2 wire piece and the
+  Metal2 of its two vias, 0.1449 um2 together against the 0.144 of M2.d,
+  in the same cells as release 1.0's partition GDS; sign-off's flattened
+  copy of the layout (drc/checked.gds) has the wire piece without the
+  vias' Metal2 there. The main-rule markers inside the partitions were not
+  probed. The partition's own drc (main rules) passed at its level, and
+  release 1.0's partition passed the extra rules in a drc run of its own.
+  None of these was mended.
+- Outside the partitions: 100 fill-to-fill spacings under 0.42 um, in the
+  band and near the partitions' edges, such as two Metal2 fill shapes
+  0.38 um apart at (2299.3, 1989.5). The top's fill is the project's own
+  (flow/ddt_chip/fill.py), whose fill steps each keep the filler space
+  to the fill of the same polygon; which two shapes meet at each marker
+  was not traced. This is a fault of the top's fill, found here and not
+  mended: release 1.0's flow script is shared with release
+  1.0, whose layout stays as it was, and a release 1.1 fill of its own
+  would change the top's GDS after the release run had started.
+
+The same check with the partitions as black boxes, after the release
+run's partition sign-off passed, was to start in the release run's build; that run stopped at the partition (below), so the top's extra rules have not run with the partitions as black boxes.
 
 Own static drop at each supply's own pads
 -----------------------------------------
 
 runs/pad-sources.rst: with each rail fed at the bond pads of its own
-supply pads, the release layouts give a top drop of 2.001% on VDD and
-1.602% on VSS (1.305% and 1.161% before), 2.182% and 1.797% in all against
-3%, and a worst current density of 23.2% of the limit.
+supply pads, release 1.0's layouts give a top drop of 2.001% on VDD and
+1.602% on VSS (1.305% and 1.161% with the sources over any supply pad),
+2.182% and 1.797% in all against 3%. On release 1.1's layouts the release
+run's own measurement (make measure-1p1) gives a top drop of 1.967% on VDD and 1.584% on VSS, 2.149% and 1.811% in all, and a worst current density of 22.6% of the limit (TopMetal1, top); this is a run in the working build on the top's extraction of a --record run (build/measure_1p1), not the release run's, which stopped before it.
+
+The release run
+---------------
+
+A fresh clone of bbb7950, with build/ a new, empty link to a folder
+under /var/cache and an empty environment but PATH, PDK_ROOT, FLOW_HOME
+and an empty HOME, ran ``make signoff SIGNOFF_FLAGS=--release THREADS=8``.
+It built release 1.0's databases (the same final DEFs as release 1.0's,
+partition 16ac5e10..., top f0306e29...), ran the model's self-tests, the
+four-state simulation, the partition's ECO, the top's capture-cycle ECO
+(11 and then 4 delay cells, slack 48 of 48, as in the working build), the
+scan shift simulation through all eight chains and the floorplan check,
+all passing, and then the partition's sign-off::
+
+    FAIL  frozen       6 of 7 items passed, 632 s
+            fail placement: 2 changes: _33366_ (removed), _56166_ (removed)
+    SIGNOFF FAIL ddt_corr_1p1 (not signed off): 30 passed; failed: frozen; not applicable: lock, rebuilt, levels
+
+make stopped there after 2 h 26 min, before the top's sign-off, the
+measurements and the hand-off. The other 30 checks passed, among them
+slack (setup +0.145 ns, hold +0.076 ns), lvs, drc, gatesim 22 of 22,
+coverage 99.3% / 98.4%, mutants 86.7% / 75.0%, power, ir, goals (2,092
+added, 1,705 removed, 0 moved, 6,118 nets rerouted), faults 2 of 2 and
+record 16 of 16. The lock check was not applicable there, since the clone
+stood outside the folder that holds the locked limits.
+
+The cause: the ECO in the clean build added 2,092 cells and removed 1,705,
+where the working build's ECO, from which the [frozen] table was written,
+added 2,081 and removed 1,703. The patched synthesis and both netlist
+dumps were the same file for file; the plans differed (1,862 new cells
+against 1,856). The planner cut its proofs into chunks and batches by the
+thread count, and the counterexamples of each batch feed the simulation
+that matches nets for reuse, so the plan followed THREADS: the working
+build's plan had been made at 4 threads, the release run's at 8. Two
+plans at 4 threads with different hash seeds were the same file, and the
+planner with chunks and batches fixed at 4 (20d48d4) gives the 4-thread
+plan, the one that the [frozen] table and the recorded figures come from,
+at 8 threads too. The release run has to be made again on that commit.
+
 
 Open
 ----
 
-- The whole sign-off of release 1.1 (``make signoff
-  SIGNOFF_FLAGS=--release`` from a clean clone) has not run, nor the top's
-  drc, lvs, gatesim, power, ir and levels, the scan shift simulation on
-  the 1.1 netlists in make signoff's form, the own measurements on release
-  1.1, or the hand-off views of release 1.1. A trial of the scan shift
-  simulation, the floorplan check, the top's equivalence and the clock
-  measurements on an earlier ECO passed in a separate build; its flat
-  setup failed there at -2.005 ns, on the ECO before the repair of new
-  cells, and was not repeated.
-- The ECO scripts of this record (6d0a044) have since been changed for
-  speed (b712fe6); a run of the later scripts gave slightly different
-  counts (2,081 added, 1,703 removed) and has not been signed off.
-- drc of the top with the kit's extra rules has not run: a probe on release
-  1.0's GDS waited for the partition's whole run and was stopped with it
-  for time.
-- Bench time: sign-off notes 59 to 73 s for the partition's runs on the
-  loaded machine; release 1.0's 12 runs took 25.9 s unloaded. Not measured
-  unloaded for release 1.1.
-- Tag v1.1 is not made.
+- The whole sign-off of release 1.1 from a clean clone (``make signoff
+  SIGNOFF_FLAGS=--release THREADS=8``) has not passed: the run on bbb7950
+  stopped at the partition's frozen check (above), and has to run again
+  on 20d48d4 or later. The top's sign-off, the own measurements and the
+  hand-off views of release 1.1 have therefore not run in a release run;
+  the measurements and the scan shift simulation passed in the working
+  build. Tag v1.1 is not made.
+- The top's drc with the kit's extra rules has run only with the
+  partitions checked inside (above). Its 100 fill-space markers outside
+  the partitions are a fault of the top's own fill and are not mended.
+- Bench time: 61 s for the chip's runs of release 1.1 and 61 s for
+  release 1.0's, in the same hour on this machine (sign-off's bench check
+  at a load of about 5 on 15 cores), against the 40 s aim; release 1.0
+  measured 25.9 s at its release run. The extra runs of release 1.1 do not
+  show in the figure; the machine does.
+- The first bound on nets rerouted left out the removed nets that
+  sign-off counts; it was set again after the first whole run (above).
+

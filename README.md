@@ -12,56 +12,54 @@ partition `ddt_corr` serve eight satellites each.
 ![The chip's GDS with seal ring and fill: four partitions on either side of the band, inside the pad ring](doc/images/ddt_chip_gds.png)
 
 Release 1.0 is signed off (runs/release-1.0.rst): from a clean clone of
-da4d068, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at both
-levels with the release bars, the partition `ddt_corr` with 30 checks and
-the chip top `ddt_chip` with 31, each with its record check against
-runs/signoff.csv, and every own script passed; it ended with the hand-off
-views and their manifest. The release is tagged v1.0 on the commit that
-carries its record, whose design inputs equal da4d068's. Both die-area
-goals of the locked limits are met: the partition's die is 2,199,352 um2
-(at most 2,200,000) and the chip's 15,082,956 um2 (at most 15,100,000).
-The top's run takes each partition as a black box that the partition's
-own run has cleared. The RTL is frozen at 6137efd, with one assertion-only
-change since (ef6a4db). Each figure below names the run that made it: the
-release run (runs 19 and 20 in runs/README.rst) unless a row says
-otherwise; its layouts are the same as those of the whole runs 17 and 18
-(runs/outline.rst), whose figures it repeats.
+da4d068, `make signoff SIGNOFF_FLAGS=--release` (now `make signoff-1.0`)
+gave SIGNOFF PASS at both levels with the release bars, the partition
+`ddt_corr` with 30 checks and the chip top `ddt_chip` with 31, each with
+its record check against runs/signoff.csv, and every own script passed;
+it ended with the hand-off views and their manifest. The release is tagged
+v1.0 on the commit that carries its record, whose design inputs equal
+da4d068's. Both die-area goals of the locked limits are met: the
+partition's die is 2,199,352 um2 (at most 2,200,000) and the chip's
+15,082,956 um2 (at most 15,100,000). The top's run takes each partition as
+a black box that the partition's own run has cleared.
 
-Release 1.1, an ECO of release 1.0, is in progress and not signed off
-(runs/release-1.1.rst): it mends the tracking unit's frequency loop at
-data-bit edges and the translated noise field's saturation as a
-functional ECO of the routed partition, times the scan capture cycle, and
-closes release 1.0's open sign-off items. Release 1.0's RTL, constraints
-and flow scripts stay as they were; release 1.1's RTL, model and bench
-changes are patches in eco/1.1. The figures of release 1.1 name the run
-and commit that made them. `make signoff-1.0` signs off release 1.0, and
-`make signoff` release 1.1.
+Release 1.1 is an ECO of release 1.0 (runs/release-1.1.rst): it mends the
+tracking unit's frequency loop at data-bit edges and the translated noise
+field's saturation as a functional ECO of the routed partition, times the
+scan capture cycle with a timing ECO of the routed top, and closes release
+1.0's open sign-off items. Release 1.0's RTL, constraints and flow scripts
+stay as they were; release 1.1's RTL, model and bench changes are patches
+in eco/1.1. Release 1.1 is not signed off yet: its release run from a clean clone of bbb7950 stopped at the partition's frozen check, since the ECO's planner then depended on the thread count (mended in 20d48d4), and has to run again; its other partition checks passed.
+
+Each figure below names the run that made it (runs/README.rst): for
+release 1.0 its release run (runs 19 and 20) unless a row says otherwise,
+for release 1.1 the working build's runs of the ECO layouts of bbb7950 (run 23, the partition's whole sign-off there; the `--record` runs of both levels, whose figures runs/signoff.csv holds; and `make measure-1p1` on the top's extraction of a `--record` run), and the release run's partition checks where a row says so.
 
 ## Targets and results
 
-| Target (specification) | Value | Measured | Source |
-|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.820 ns | partition +0.476 ns, top +0.077 ns at sign-off; flat +0.077 ns (slow), +2.515 ns (fast) | release run: sign-off, and flow/measure (flat) |
-| Hold, 50 ps uncertainty | >= 0 | partition +0.080 ns; top +0.052 ns (func) and +0.089 ns (shift) at the fast corner; flat +0.194 ns (slow), +0.052 ns (fast) | release run: sign-off, and flow/measure (flat) |
-| Reports with 32 slots busy | at least 32 per ms | 32 per ms (bench run workload) | release run: bench |
-| Broadcast latency | at most 4 cycles | 3 cycles, held by assertions in every bench run | release run: bench (assertions in rtl/ddt_sequencer.sv, rtl/ddt_corr.sv) |
-| Satellites | 32 | 32 (ENGINES = 2) | release run: bench; runs/size-rework.rst |
-| Cells at synthesis (estimate 112,000) | -- | 4 x 43,172 + 11,858 | release run: size |
-| Utilization, partition | 64% | 62.0% at placement, 63.6% after routing | release run: floorplan check |
-| Utilization, top | 62% | 58.7% at placement, 61.7% after routing (band) | release run: floorplan check |
-| Plain channels | at most 40 um | centre 20.16, west 29.76, east 10.08, north and south 11.34 um | release run: floorplan check |
-| Core / die area (estimate 4.2 / 6.9 mm2) | -- | 10.0 / 15.1 mm2 | release run: goals (die), doc/chip_floorplan.rst |
-| Insertion delay, pad to every flop | at most 5.9 ns | 4.088 ns (slow) | release run: flow/measure |
-| Skew within a partition / across the core domain | 0.5 / 0.8 ns | 0.161 ns / 0.229 ns (slow) | release run: flow/measure |
-| Trunk arrival at the partition-entry gates | within 150 ps | 4 ps (slow), 3 ps (fast) | release run: flow/measure; doc/clock_tables.rst (runs 17 and 18, same layouts) |
-| Gate enables | one cycle | all 15 within one cycle at both corners | release run: flow/measure |
-| Static IR drop (1% partition, 2% top, 3% in all) | 3% | sign-off ir passes at both levels; own grid run at an activity of 0.1: top 1.305% VDD / 1.161% VSS, partition 0.182% / 0.195%, 1.487% / 1.356% in all | release run: ir, and flow/measure (own grid run) |
-| Current density | DC limits of the technology | 15.5% of the limit at worst (TopMetal2, VDD, top) | release run: flow/measure |
-| Line and branch coverage | 90% | chip 99.2% / 98.0%; partition 99.1% / 97.9% | release run: coverage |
-| Mutants (all / control) | 26 of 30 / 14 of 20 | chip 26 / 17, by the bench's own runs; partition 26 / 15 | release run: mutants |
-| Bench run time, all runs | under 40 s | 25.9 s for the 12 runs (top's run; 22.4 s in run 18) | release run: bench |
-| Routing | 0 violations | 0 at both levels; partition drc (with the kit's extra rules) and lvs pass; top lvs and drc pass | release run: routing, drc, lvs (partition's extra rules: a drc run on the same geometry, runs/release-1.0.rst) |
-| Power on the workload (typical corner) | -- | 248.2 mW for the chip, 54.0 mW a partition | release run: power |
+| Target (specification) | Value | Release 1.0 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.820 ns | partition +0.476 ns, top +0.077 ns at sign-off; flat +0.077 ns (slow), +2.515 ns (fast) | partition +0.190 ns, top +0.077 ns at sign-off; flat +0.054 ns (slow), +2.515 ns (fast) | sign-off slack, and flow/measure (flat) |
+| Hold, 50 ps uncertainty | >= 0 | partition +0.080 ns; top +0.052 ns (func) and +0.089 ns (shift) at the fast corner; flat +0.194 ns (slow), +0.052 ns (fast) | partition +0.076 ns; top +0.052 ns (func) and +0.089 ns (shift, scan_en free) at the fast corner; flat +0.182 ns (slow), +0.052 ns (fast) | sign-off slack, and flow/measure (flat) |
+| Reports with 32 slots busy | at least 32 per ms | 32 per ms (bench run workload) | 32 per ms | bench |
+| Broadcast latency | at most 4 cycles | 3 cycles, held by assertions in every bench run | the same | bench (assertions in rtl/ddt_sequencer.sv, rtl/ddt_corr.sv) |
+| Satellites | 32 | 32 (ENGINES = 2) | 32 | bench; runs/size-rework.rst |
+| Cells at synthesis (estimate 112,000) | -- | 4 x 43,172 + 11,858 | 4 x 43,171 + 11,858 (the partition's ECO: 2,081 cells added, 1,703 removed) | size; the ECO's report |
+| Utilization, partition | 64% | 62.0% at placement, 63.6% after routing | 62.0% at placement (release 1.0's), 63.8% after the ECO | floorplan check |
+| Utilization, top | 62% | 58.7% at placement, 61.7% after routing (band) | 58.7% at placement, 61.7% after the ECO (band) | floorplan check |
+| Plain channels | at most 40 um | centre 20.16, west 29.76, east 10.08, north and south 11.34 um | unchanged | floorplan check |
+| Core / die area (estimate 4.2 / 6.9 mm2) | -- | 10.0 / 15.1 mm2 | unchanged (outline frozen) | goals (die), doc/chip_floorplan.rst |
+| Insertion delay, pad to every flop | at most 5.9 ns | 4.088 ns (slow) | 4.104 ns (slow) | flow/measure |
+| Skew within a partition / across the core domain | 0.5 / 0.8 ns | 0.161 ns / 0.229 ns (slow) | 0.180 ns / 0.245 ns (slow) | flow/measure |
+| Trunk arrival at the partition-entry gates | within 150 ps | 4 ps (slow), 3 ps (fast) | 4 ps (slow), 3 ps (fast) | flow/measure |
+| Gate enables | one cycle | all 15 within one cycle at both corners | the same | flow/measure |
+| Static IR drop (1% partition, 2% top, 3% in all) | 3% | sign-off ir passes at both levels; own grid run at an activity of 0.1, fed over any supply pad: top 1.305% VDD / 1.161% VSS, partition 0.182% / 0.195%, 1.487% / 1.356% in all | sign-off ir passes at both levels; own grid run fed at each rail's own pads: top 1.967% VDD / 1.584% VSS, partition 0.182% / 0.228%, 2.149% / 1.811% in all | ir, and flow/measure (own grid run) |
+| Current density | DC limits of the technology | 15.5% of the limit at worst (TopMetal2, VDD, top) | 22.6% of the limit at worst (TopMetal1, top) | flow/measure |
+| Line and branch coverage | 90% | chip 99.2% / 98.0%; partition 99.1% / 97.9% | partition 99.3% / 98.4% (release run and run 23); chip not yet run on release 1.1 | coverage |
+| Mutants (all / control) | 26 of 30 / 14 of 20 | chip 26 / 17, by the bench's own runs; partition 26 / 15 | partition 26 / 15 (86.7% / 75.0%, release run and run 23); chip 27 / 17 by the bench's own runs (runs/mutants-1p1.rst), sign-off's check not yet run on release 1.1 | mutants |
+| Bench run time, all runs | under 40 s | 25.9 s for the 12 runs (top's run; 22.4 s in run 18) | 61 s for the chip's runs, and 61 s for release 1.0's runs in the same hour (this machine now); the partition's 14 runs 56 to 63 s | bench |
+| Routing | 0 violations | 0 at both levels; partition drc (with the kit's extra rules) and lvs pass; top lvs and drc pass | 0 at both levels; drc and lvs pass at both levels; partition drc and lvs pass (release run); top: with the kit's extra rules, run only with the partitions checked inside, 100 fill-space markers of the top's own fill (runs/release-1.1.rst) | routing, drc, lvs |
+| Power on the workload (typical corner) | -- | 248.2 mW for the chip, 54.0 mW a partition | 248.4 mW for the chip, 54.1 mW a partition | power |
 
 ## Status
 
@@ -96,7 +94,7 @@ Closed:
   clock tables (doc/clock_tables.rst) and the integration notes
   (doc/integration.rst).
 
-Release 1.1, closed so far (runs/release-1.1.rst):
+Release 1.1, closed (runs/release-1.1.rst):
 
 - the frequency loop's discriminator takes the dot product's sign, and the
   translated noise power is a floating field that cannot saturate, in the
@@ -111,44 +109,38 @@ Release 1.1, closed so far (runs/release-1.1.rst):
   is needed for it;
 - the partition's functional ECO as a script on release 1.0's final
   database (`make eco-corr`): 238 registers and 43 memory pins changed,
-  2,085 cells added and 1,701 removed, 0 moved, 0 router violations, setup
-  +0.098 ns and hold +0.078 ns in the project's own timing, and the ECO
-  netlist proved equal to the patched RTL and to its synthesis (scripts of
-  6d0a044);
-- the partition's function checks of release 1.1: bench, coverage 99.3% /
-  98.4%, mutants 26 of 30 and 15 of 20;
-- the scan capture cycle timed in release 1.1's shift mode, with a timing
-  ECO of the top (15 delay cells, run on release 1.0's partition views;
-  runs/capture-cycle.rst);
+  2,081 cells added and 1,703 removed, 0 resized or moved, 4,413 nets
+  routed again, 0 router violations, and the ECO netlist proved equal to
+  the patched RTL and to its synthesis; its own sign-off configuration
+  with a [frozen] table on release 1.0's final DEF and the ECO's bounds;
+- the scan capture cycle timed in release 1.1's shift mode (scan_en free),
+  with a timing ECO of the routed top (15 delay cells;
+  runs/capture-cycle.rst), on the partition's ECO views;
 - the own static-drop run feeds each rail at its own supply pads
   (runs/pad-sources.rst);
 - chip mutant 15 caught by the scan configuration run, mutants 10 and 29
-  proved equal to the design, 27 of 30 and 17 of 20 (runs/mutants-1p1.rst);
-- the partition's views are replaced only when their content changes.
+  proved equal to the design (runs/mutants-1p1.rst);
+- the partition's views, and the top's capture-cycle ECO and stream, are
+  made again only when the content of their inputs changes;
+- release 1.0 still builds and signs off by its own target: `make signoff-1.0 SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone of 6537076 gave SIGNOFF PASS at both levels with the same final DEFs (runs/release-1.0.rst).
 
 Open:
 
-- release 1.1 is not signed off: its whole sign-off (`make signoff
-  SIGNOFF_FLAGS=--release`) has not run, the top has not been built or
-  checked on the ECO partition's views, and tag v1.1 is not made;
-- the top's drc leaves out the kit's extra rules, as a release does for a
-  design of over 10,000 cells, and the release run leaves them out at the
-  partition too; the partition's took them in a drc run on the same
-  geometry (runs/release-1.0.rst), the top's have not been run on this
-  outline; the partition's density rules are not checked;
-- the own static-drop run of release 1.0 took its sources where the
-  grid's straps meet the pad ring over any supply pad (runs/release-1.0.rst);
-  fed at each rail's own bond pads, it puts the top at 2.001% VDD and
-  1.602% VSS on the release-1.0 databases (2.182% and 1.797% in all), and
-  the top's VDD figure is 0.001 points over the top's 2% share
-  (runs/pad-sources.rst);
+- release 1.1 is not signed off: the release run from a clean clone of bbb7950 stopped at the partition's frozen check (the ECO's plan followed the thread count; mended in 20d48d4) and has to run again; the top's sign-off, measurements and hand-off of release 1.1 have not run in a release run, and tag v1.1 is not made;
+- the top's drc with the kit's extra rules has run only with the partitions checked inside: its 100 fill-space markers outside the partitions are a fault of the top's own fill (flow/ddt_chip/fill.py), not mended; the markers inside the partitions were not resolved (runs/release-1.1.rst);
 - weaknesses in doc/design_review.rst: the translated noise field's Gold
   cross-correlation (a limit), the direct noise field's saturation at a
-  low DSHIFT, blocks left out after an ADC clock restarts, chip mutant 24
-  argued but not proved, and five north and south pad paths routed round
-  the partitions;
-- the bench's runs took 59 to 73 s on the loaded machine against the 40 s
-  aim; release 1.1's bench has not been timed on a quiet machine.
+  low DSHIFT, no committed case that reaches the floating field's
+  exponent above 0, blocks left out after an ADC clock restarts, chip
+  mutant 24 argued but not proved, and five north and south pad paths
+  routed round the partitions;
+- bench time: the runs take 61 s in all on this machine today for release
+  1.0's bench and for release 1.1's alike (sign-off's bench check, load
+  about 5 on 15 cores), against the 40 s aim; release 1.0 measured 25.9 s
+  at its release run;
+- the partition's density rules are not checked;
+- the GDS merge writes timestamps, so a GDS's SHA-256 does not repeat from
+  one build to the next.
 
 ENGINES = 1 would bring the chip to about 111,600 cells, nearest the
 specification's estimate, but it serves 16 satellites; two engines are kept
@@ -168,6 +160,12 @@ the earlier whole runs, the wall times and the SHA-256 of both GDS files
 the commit that carries that record; its design inputs (all but runs/,
 doc/ and this README) equal da4d068's. Where the tag does not travel with
 the repository, f96ef43 is the release commit.
+
+Release 1.1 has no release commit yet. Its release run, `make signoff
+SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone of bbb7950, stopped
+at the partition's frozen check after 2 h 26 min (run 24 in
+runs/README.rst; runs/release-1.1.rst gives the cause and the mend in
+20d48d4), and is to be run again.
 
 ## Hand-off views
 
