@@ -318,9 +318,9 @@ Weaknesses found later
   and a timing ECO of the top puts 15 delay cells on its repeater tree.
 - The top's own metal fill (flow/ddt_chip/fill.py) leaves fill shapes
   closer than the kit's filler space (MxFil.b, 0.42 um): the top's drc
-  with the extra rules, run with the partitions checked inside, marked
-  100 such places outside the partitions on release 1.1's GDS. Not
-  mended; the release drc leaves these rules out above 10,000 cells.
+  with the extra rules, the partitions as black boxes, marked 1,081 such
+  places on release 1.1's GDS, every other rule passing. Not mended; the
+  release drc leaves these rules out above 10,000 cells.
 - The partition ECO's planner made its proofs in chunks and batches of
   the thread count, and the plan followed it (1,856 new cells at 4
   threads, 1,862 at 8), so a clean build at another thread count failed

@@ -225,43 +225,35 @@ The top's drc with the kit's extra rules
 
 ``signoff run signoff/ddt_chip_1p1.toml --only drc`` (no ``--release``, so
 with the extra rules; build/signoff/drc-extra-1p1 in the working build, on
-build/ddt_chip/final_1p1) ran while the partition's only whole run in that
-build had failed its goals check. Sign-off therefore checked inside the
-partitions, as it did on the first top drc of release 1.0. Its markers, by
-where they lie (markers of the bond pads against their I/O cells, Pad.fR,
-which sign-off notes and does not count, left out):
+build/ddt_chip/final_1p1) ran for 2 h 24 min and failed on five rules::
 
-=============================  ===============  =================
-rule                           in the four      outside the
-                               partitions       partitions
-=============================  ===============  =================
-M2.d, M3.d, M4.d (min. area)   1,227, 314, 64   0
-M2.a, M2.b, M4.a (main rules)  21, 50, 8        0
-M1Fil.b to M5Fil.b (fill       21, 224, 495,    2, 19, 36, 7, 36
-space, 0.42 um)                98, 143
-=============================  ===============  =================
+    FAIL  drc          3 of 8 items passed, 8661 s
+            fail rule/M1Fil.b: 23 of 'Min. Metal1:filler space = 0.42' at (1497.86, 1487.31) in ddt_chip, ...
+            fail rule/M2Fil.b: 243 of 'Min. Metal2:filler space = 0.42' at (3441.02, 2610.64) in ddt_chip, ...
+            fail rule/M3Fil.b: 531 of 'Min. Metal3:filler space = 0.42' at (2806.36, 2960.94) in ddt_chip, ...
+            fail rule/M4Fil.b: 105 of 'Min. Metal4:filler space = 0.42' at (2216.49, 3075.39) in ddt_chip, ...
+            fail rule/M5Fil.b: 179 of 'Min. Metal5:filler space = 0.42' at (2198.68, 2677.36) in ddt_chip, ...
+            note: black boxes, not checked inside: ddt_corr (passed in build/signoff/ddt_corr_1p1/report.json)
 
-- Inside the partitions: at the first M2.d marker probed (partition 1, net
-  _11545_), the chip's GDS holds a 0.2 x 0.52 um Metal2 wire piece and the
-  Metal2 of its two vias, 0.1449 um2 together against the 0.144 of M2.d,
-  in the same cells as release 1.0's partition GDS; sign-off's flattened
-  copy of the layout (drc/checked.gds) has the wire piece without the
-  vias' Metal2 there. The main-rule markers inside the partitions were not
-  probed. The partition's own drc (main rules) passed at its level, and
-  release 1.0's partition passed the extra rules in a drc run of its own.
-  None of these was mended.
-- Outside the partitions: 100 fill-to-fill spacings under 0.42 um, in the
-  band and near the partitions' edges, such as two Metal2 fill shapes
-  0.38 um apart at (2299.3, 1989.5). The top's fill is the project's own
-  (flow/ddt_chip/fill.py), whose fill steps each keep the filler space
-  to the fill of the same polygon; which two shapes meet at each marker
-  was not traced. This is a fault of the top's fill, found here and not
-  mended: release 1.0's flow script is shared with release
-  1.0, whose layout stays as it was, and a release 1.1 fill of its own
-  would change the top's GDS after the release run had started.
-
-The same check with the partitions as black boxes, after the release
-run's partition sign-off passed, was to start in the release run's build; that run stopped at the partition (below), so the top's extra rules have not run with the partitions as black boxes.
+The partition was a black box (its whole run in that build had passed drc
+and lvs on the same GDS, though it failed its goals), and every other
+rule, the main rules among them, passed. All 1,081 markers are spacings
+under 0.42 um between metal fill shapes, 100 of them outside the
+partitions' outlines and the rest over the partitions, where the top's
+fill also goes between the partitions' own shapes. The fill is the
+project's own (flow/ddt_chip/fill.py), whose fill steps each keep the
+filler space to the fill of the same polygon; which two shapes meet at
+each marker was not traced. For example two Metal2 fill shapes lie 0.38 um
+apart at (2299.3, 1989.5). This is a fault of the top's fill, found here
+and not mended: the script is release 1.0's, whose layout stays as it
+was, and a fill of release 1.1's own would change the top's GDS, which
+the release run was already reading. The markers of other rules that the
+deck wrote inside the partitions' outlines (M2.d, M3.d, M4.d, M2.a, M2.b
+and M4.a, 1,684 in all) were not counted by sign-off, the partition being
+a black box; at the first M2.d marker probed, sign-off's flattened copy
+(drc/checked.gds) holds a 0.2 x 0.52 um Metal2 wire piece of the
+partition without the Metal2 of the two vias that the chip's GDS has on
+it, which together make 0.1449 um2 against the 0.144 of M2.d.
 
 Own static drop at each supply's own pads
 -----------------------------------------
@@ -321,9 +313,9 @@ Open
   hand-off views of release 1.1 have therefore not run in a release run;
   the measurements and the scan shift simulation passed in the working
   build. Tag v1.1 is not made.
-- The top's drc with the kit's extra rules has run only with the
-  partitions checked inside (above). Its 100 fill-space markers outside
-  the partitions are a fault of the top's own fill and are not mended.
+- The top's drc with the kit's extra rules fails on 1,081 fill-space
+  markers (MxFil.b) of the top's own fill (above): not mended. It ran in
+  the working build; the release run stopped before it.
 - Bench time: 61 s for the chip's runs of release 1.1 and 61 s for
   release 1.0's, in the same hour on this machine (sign-off's bench check
   at a load of about 5 on 15 cores), against the 40 s aim; release 1.0

@@ -58,7 +58,7 @@ for release 1.1 the working build's runs of the ECO layouts of bbb7950 (run 23, 
 | Line and branch coverage | 90% | chip 99.2% / 98.0%; partition 99.1% / 97.9% | partition 99.3% / 98.4% (release run and run 23); chip not yet run on release 1.1 | coverage |
 | Mutants (all / control) | 26 of 30 / 14 of 20 | chip 26 / 17, by the bench's own runs; partition 26 / 15 | partition 26 / 15 (86.7% / 75.0%, release run and run 23); chip 27 / 17 by the bench's own runs (runs/mutants-1p1.rst), sign-off's check not yet run on release 1.1 | mutants |
 | Bench run time, all runs | under 40 s | 25.9 s for the 12 runs (top's run; 22.4 s in run 18) | 61 s for the chip's runs, and 61 s for release 1.0's runs in the same hour (this machine now); the partition's 14 runs 56 to 63 s | bench |
-| Routing | 0 violations | 0 at both levels; partition drc (with the kit's extra rules) and lvs pass; top lvs and drc pass | 0 at both levels; drc and lvs pass at both levels; partition drc and lvs pass (release run); top: with the kit's extra rules, run only with the partitions checked inside, 100 fill-space markers of the top's own fill (runs/release-1.1.rst) | routing, drc, lvs |
+| Routing | 0 violations | 0 at both levels; partition drc (with the kit's extra rules) and lvs pass; top lvs and drc pass | 0 at both levels; partition drc and lvs pass (release run, run 23); top: lvs not yet run on release 1.1, drc with the kit's extra rules fails on 1,081 fill-space markers (MxFil.b) of the top's own fill, every other rule passes (working build; runs/release-1.1.rst) | routing, drc, lvs |
 | Power on the workload (typical corner) | -- | 248.2 mW for the chip, 54.0 mW a partition | 248.4 mW for the chip, 54.1 mW a partition | power |
 
 ## Status
@@ -127,7 +127,7 @@ Release 1.1, closed (runs/release-1.1.rst):
 Open:
 
 - release 1.1 is not signed off: the release run from a clean clone of bbb7950 stopped at the partition's frozen check (the ECO's plan followed the thread count; mended in 20d48d4) and has to run again; the top's sign-off, measurements and hand-off of release 1.1 have not run in a release run, and tag v1.1 is not made;
-- the top's drc with the kit's extra rules has run only with the partitions checked inside: its 100 fill-space markers outside the partitions are a fault of the top's own fill (flow/ddt_chip/fill.py), not mended; the markers inside the partitions were not resolved (runs/release-1.1.rst);
+- the top's drc with the kit's extra rules, with the partitions as black boxes, fails on 1,081 fill-space markers (MxFil.b, under 0.42 um between fill shapes) of the top's own fill (flow/ddt_chip/fill.py); every other rule passes; not mended (runs/release-1.1.rst);
 - weaknesses in doc/design_review.rst: the translated noise field's Gold
   cross-correlation (a limit), the direct noise field's saturation at a
   low DSHIFT, no committed case that reaches the floating field's
