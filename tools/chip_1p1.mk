@@ -79,8 +79,13 @@ chip-gds-1p1-stream:
 		$(CHIP_1P1_FINAL)/ddt_chip_sealed.gds > $(CHIP_1P1_FINAL)/filler.log 2>&1 \
 		|| { tail -20 $(CHIP_1P1_FINAL)/filler.log; exit 1; }
 	$(PYTHON_EXE) $(CHIP_FILL_SCRIPT) --threads $(THREADS) $(CHIP_1P1_FINAL)/ddt_chip_topfill.gds \
-		$(CHIP_1P1_FINAL)/ddt_chip.tmp.gds > $(CHIP_1P1_FINAL)/fill.log 2>&1 \
+		$(CHIP_1P1_FINAL)/ddt_chip.fill.gds > $(CHIP_1P1_FINAL)/fill.log 2>&1 \
 		|| { tail -20 $(CHIP_1P1_FINAL)/fill.log; exit 1; }
+	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/ddt_chip/fill_space.py --threads $(THREADS) $(CHIP_1P1_FINAL)/ddt_chip.fill.gds \
+		$(CHIP_1P1_FINAL)/ddt_chip.tmp.gds > $(CHIP_1P1_FINAL)/fill_space.log 2>&1 \
+		|| { tail -20 $(CHIP_1P1_FINAL)/fill_space.log; exit 1; }
+	tail -1 $(CHIP_1P1_FINAL)/fill_space.log
+	rm -f $(CHIP_1P1_FINAL)/ddt_chip.fill.gds
 	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/ddt_chip/check_cells.py $(CHIP_1P1_GDS_TOP) $(CHIP_1P1_FINAL)/ddt_chip.tmp.gds $(CHIP_STREAMS) \
 		> $(CHIP_1P1_FINAL)/check_cells.log 2>&1 || { tail -20 $(CHIP_1P1_FINAL)/check_cells.log; exit 1; }
 	tail -1 $(CHIP_1P1_FINAL)/check_cells.log
