@@ -319,8 +319,14 @@ Weaknesses found later
 - The top's own metal fill (flow/ddt_chip/fill.py) leaves fill shapes
   closer than the kit's filler space (MxFil.b, 0.42 um): the top's drc
   with the extra rules, the partitions as black boxes, marked 1,081 such
-  places on release 1.1's GDS, every other rule passing. Not mended; the
-  release drc leaves these rules out above 10,000 cells.
+  places on release 1.1's GDS, every other rule passing. The layout
+  reader's per-polygon fill starts the grid of each part of an uneven free
+  polygon at its own origin and keeps the pattern's space only within a
+  part. Mended for release 1.1: a step after the fill
+  (flow/ddt_chip/fill_space.py) removes one shape of each pair under the
+  space (901 shapes), and the same drc then passed. Release 1.0's GDS keeps
+  the fill as it was; the release drc leaves these rules out above 10,000
+  cells.
 - The partition ECO's planner made its proofs in chunks and batches of
   the thread count, and the plan followed it (1,856 new cells at 4
   threads, 1,862 at 8), so a clean build at another thread count failed

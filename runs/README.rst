@@ -330,3 +330,39 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - 0 (router and drc)
      - --
      - release-1.1
+   * - 25
+     - ddt_corr
+     - release 1.1 patches, clean clone of 8e43116
+     - release run started as a spare beside run 26, later set to the lowest priority: builds, both ECOs, scan shift simulation and floorplan check passed, frozen passed; gatesim failed on a time-out (the workload run from all ones had no verdict after 20 minutes, starved of processor time); stopped by hand, before the top
+     - 53,442 + 2,081 - 1,703
+     - --
+     - --
+     - --
+     - --
+     - 0 (drc)
+     - --
+     - release-1.1
+   * - 26
+     - ddt_corr
+     - release 1.1 patches, clean clone of a1c2a44
+     - release run (make signoff SIGNOFF_FLAGS=--release THREADS=8): whole sign-off with --release, SIGNOFF PASS (32 checks, lock among them)
+     - 53,442 + 2,081 - 1,703
+     - +0.190
+     - 0
+     - +0.076
+     - --
+     - 0 (router and drc)
+     - --
+     - release-1.1
+   * - 27
+     - ddt_chip
+     - release 1.1 patches, clean clone of a1c2a44
+     - the same release run: whole sign-off with --release, SIGNOFF PASS (32 checks), then the own measurements, equivalence checks and hand-off views of release 1.1
+     - 16,301 + 15
+     - +0.077
+     - 0
+     - +0.052 fast func, +0.089 fast shift
+     - --
+     - 0 (router and drc)
+     - 0.322
+     - release-1.1

@@ -10,7 +10,9 @@ scripts are unchanged, so make still rebuilds its databases, and
 changes stand as patches in eco/1.1, which ``make eco-src`` applies to a
 copy (build/eco/src). This record gives the cases, the ECOs, the runs in
 the working build that led to the release run, the release run itself
-and what is still open (at the end). Release 1.1 is not signed off: the release run below stopped at the partition's frozen check, and is to be run again.
+and what is still open (at the end). Release 1.1 is signed off: the
+release run from a clean clone of a1c2a44 gave SIGNOFF PASS at both
+levels with every own script passing (below).
 
 The faults and their cases
 --------------------------
@@ -225,7 +227,8 @@ The top's drc with the kit's extra rules
 
 ``signoff run signoff/ddt_chip_1p1.toml --only drc`` (no ``--release``, so
 with the extra rules; build/signoff/drc-extra-1p1 in the working build, on
-build/ddt_chip/final_1p1) ran for 2 h 24 min and failed on five rules::
+build/ddt_chip/final_1p1 of 8e43116) ran for 2 h 24 min and failed on five
+rules::
 
     FAIL  drc          3 of 8 items passed, 8661 s
             fail rule/M1Fil.b: 23 of 'Min. Metal1:filler space = 0.42' at (1497.86, 1487.31) in ddt_chip, ...
@@ -236,24 +239,64 @@ build/ddt_chip/final_1p1) ran for 2 h 24 min and failed on five rules::
             note: black boxes, not checked inside: ddt_corr (passed in build/signoff/ddt_corr_1p1/report.json)
 
 The partition was a black box (its whole run in that build had passed drc
-and lvs on the same GDS, though it failed its goals), and every other
-rule, the main rules among them, passed. All 1,081 markers are spacings
-under 0.42 um between metal fill shapes, 100 of them outside the
-partitions' outlines and the rest over the partitions, where the top's
-fill also goes between the partitions' own shapes. The fill is the
-project's own (flow/ddt_chip/fill.py), whose fill steps each keep the
-filler space to the fill of the same polygon; which two shapes meet at
-each marker was not traced. For example two Metal2 fill shapes lie 0.38 um
-apart at (2299.3, 1989.5). This is a fault of the top's fill, found here
-and not mended: the script is release 1.0's, whose layout stays as it
-was, and a fill of release 1.1's own would change the top's GDS, which
-the release run was already reading. The markers of other rules that the
-deck wrote inside the partitions' outlines (M2.d, M3.d, M4.d, M2.a, M2.b
-and M4.a, 1,684 in all) were not counted by sign-off, the partition being
-a black box; at the first M2.d marker probed, sign-off's flattened copy
-(drc/checked.gds) holds a 0.2 x 0.52 um Metal2 wire piece of the
-partition without the Metal2 of the two vias that the chip's GDS has on
-it, which together make 0.1449 um2 against the 0.144 of M2.d.
+and lvs on the same GDS), and every other rule, the main rules among them,
+passed. All 1,081 markers are spacings under 0.42 um between metal fill
+shapes of the top's own fill (flow/ddt_chip/fill.py), 100 of them outside
+the partitions' outlines and the rest over the partitions, where the top's
+fill also goes between the partitions' own shapes.
+
+The cause, traced at the first Metal1 marker: two 1 um fill squares of the
+last fill step, (1497.355, 1486.19) to (1498.355, 1487.19) and (1497.365,
+1487.435) to (1498.365, 1488.435), 0.245 um apart in a free space of
+1.09 x 2.48 um between a cell's Metal1 and two rails. Both come from one
+free polygon of ten corners (its left edge steps twice, by 55 and 10 nm,
+where the keep-outs of cells' Metal1 meet). Filled alone with the same call (the layout reader's fill
+of a region with the origin left to it), that polygon again gets the two
+squares 0.245 um apart: the reader splits an uneven polygon into parts and
+starts each part's grid at its own origin, and keeps the pattern's space
+only within a part. The fill's steps rely on that space, so every uneven
+free polygon could take two shapes too close. The tile edges are not the
+cause: the marker lies about 70 um from the nearest tile edge.
+
+The mend is a step of release 1.1's stream after the fill
+(flow/ddt_chip/fill_space.py, 888de3a, called from the 1.1 stream in
+a1c2a44): it finds every pair of Metal1 to Metal5 fill shapes under
+0.42 um and removes one of each pair (the smaller, or the later on a tie),
+until none is left; release 1.0's fill script and layout are unchanged.
+On the working build's 1.1 GDS it found 23, 243, 531, 105 and 179 pairs
+on Metal1 to Metal5, the counts of the drc above, and removed 23, 203,
+430, 92 and 153 shapes (901 in all; one removal can clear two pairs).
+Run again on its own output it finds none, and with no pass allowed it
+stops with exit 2 on the unmended GDS ("Metal1: 23 fill pairs under
+0.42 um after 0 passes"). ``make chip-1p1`` then made the 1.1 top again in
+the working build (the stamp saw the new script), and the same drc
+(build/signoff/drc-extra-1p1b) passed::
+
+    PASS  drc          3 of 3 items passed, 7303 s
+            note: black boxes, not checked inside: ddt_corr (passed in build/signoff/ddt_corr_1p1/report.json)
+            note: not counted: 1064 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+with 863 rules and density, and drc_violations = 0. The markers of other
+rules that the deck wrote inside the partitions' outlines in the first run
+(M2.d, M3.d, M4.d, M2.a, M2.b and M4.a, 1,684 in all) were not counted by
+sign-off, the partition being a black box; at the first M2.d marker probed,
+sign-off's flattened copy (drc/checked.gds) holds a 0.2 x 0.52 um Metal2
+wire piece of the partition without the Metal2 of the two vias that the
+chip's GDS has on it, which together make 0.1449 um2 against the 0.144 of
+M2.d.
+
+The partition's drc with the kit's extra rules
+----------------------------------------------
+
+The release drc of the partition leaves the extra rules out above 10,000
+cells, and the top takes the partition as a black box. ``signoff run
+signoff/ddt_corr_1p1.toml --only drc`` (no ``--release``; the working
+build's ECO partition of the same plan as the release run's,
+build/signoff/drc-extra-corr-1p1) ran 862 rules and passed::
+
+    PASS  drc          3 of 3 items passed, 4973 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
 
 Own static drop at each supply's own pads
 -----------------------------------------
@@ -261,13 +304,155 @@ Own static drop at each supply's own pads
 runs/pad-sources.rst: with each rail fed at the bond pads of its own
 supply pads, release 1.0's layouts give a top drop of 2.001% on VDD and
 1.602% on VSS (1.305% and 1.161% with the sources over any supply pad),
-2.182% and 1.797% in all against 3%. On release 1.1's layouts the release
-run's own measurement (make measure-1p1) gives a top drop of 1.967% on VDD and 1.584% on VSS, 2.149% and 1.811% in all, and a worst current density of 22.6% of the limit (TopMetal1, top); this is a run in the working build on the top's extraction of a --record run (build/measure_1p1), not the release run's, which stopped before it.
+2.182% and 1.797% in all against 3%. On release 1.1's layouts the own
+measurement (make measure-1p1) gives a top drop of 1.967% on VDD and 1.584% on VSS, 2.149% and 1.811% in all, and a worst current density of 22.6% of the limit (TopMetal1, top); first in the working build on the top's extraction of a --record run (build/measure_1p1), and the release run on a1c2a44 (below) gave the same figures.
 
 The release run
 ---------------
 
-A fresh clone of bbb7950, with build/ a new, empty link to a folder
+On 2026-12-25 a fresh clone of a1c2a44 (build/ a new, empty link to a
+folder under /var/cache; an empty environment but PATH, PDK_ROOT,
+FLOW_HOME and an empty HOME; the clone in the folder beside the locked
+limits, so that the lock check compares them) ran::
+
+    make signoff SIGNOFF_FLAGS=--release THREADS=8
+
+It ended with exit 0 after 4 h 17 min (11:52:50 to 16:09:50), on a
+machine shared with other runs (a load of up to 35 on 15 cores for the
+first two hours, about 3 at the end)::
+
+    SIGNOFF PASS ddt_corr_1p1: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS ddt_chip_1p1: 32 passed; not applicable: rebuilt, faults
+    ddt_corr: 12 views, sign-off PASS, 4 sources unchanged since that run
+    ddt_chip: 12 views, sign-off PASS, 7 sources unchanged since that run
+
+Wall times: release 1.0's databases, both ECOs, the model's self-tests,
+the four-state simulation, the scan shift simulation and the floorplan
+checks 52 min; the partition's sign-off 80 min (12:44 to 14:04); the
+top's 2 h 02 min (14:05 to 16:07; the drc finished last, 7,348 s after
+the start, its density rules having run from 14:47 to about 16:07); the
+measurements, the top's equivalence check and the hand-off about 2 min.
+The seconds after each check below count from the start of that level's
+sign-off, whose checks run side by side.
+
+The partition's checks, among them::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  bench        14 of 14 items passed, 233 s
+    PASS  frozen       7 of 7 items passed, 589 s
+            note: placement: frozen.except allows 1703 changes
+    PASS  slack        42 of 42 items passed, 668 s
+    PASS  lvs          11 of 11 items passed, 3297 s
+    PASS  drc          3 of 3 items passed, 3886 s
+    PASS  gatesim      22 of 22 items passed, 4117 s
+    PASS  mutants      2 of 2 items passed, 4274 s
+    PASS  power        3 of 3 items passed, 4347 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 237 s
+    PASS  record       16 of 16 items passed, 0 s
+
+and the top's::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  slack        48 of 48 items passed, 157 s
+    PASS  bench        18 of 18 items passed, 171 s
+    PASS  frozen       11 of 11 items passed, 234 s
+    PASS  gatesim      24 of 24 items passed, 396 s
+    PASS  power        6 of 6 items passed, 412 s
+    PASS  lvs          26 of 26 items passed, 2780 s
+    PASS  mutants      2 of 2 items passed, 2947 s
+    PASS  drc          3 of 3 items passed, 7348 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+
+Figures of the run (report.json of each level in the clone's build/signoff):
+
+=============================================  ======================  ======================
+Figure                                         ddt_corr_1p1            ddt_chip_1p1
+=============================================  ======================  ======================
+setup slack, slow, func (ns)                   +0.190                  +0.077
+hold slack, fast, func / shift (ns)            +0.076 / +0.077         +0.052 / +0.089
+cells added / removed (goals)                  2,081 / 1,703           15 / 0
+nets rerouted (sign-off's count)               6,116                   31
+coverage lines / branches (%)                  99.28 / 98.40           99.28 / 98.30
+mutants all / control                          26 of 30 / 15 of 20     27 of 30 / 17 of 20
+power on the workload, typical (mW)            54.06                   248.42
+sign-off ir drop (%)                           0.039                   1.34
+bench, the runs' time in all (s)               58                      52
+=============================================  ======================  ======================
+
+The chip's mutant figures are release 1.1's first by sign-off's own
+check: 27 of 30 caught (90%) and 17 of 20 control mutants (85%), with 4
+other control mutants proved equivalent. The record check compared the
+main figures with release 1.1's rows in runs/signoff.csv and passed.
+
+Own scripts, every one passing in the run::
+
+    XPROP 7688 checks of pkt_out_clk, pkt_out_frame, pkt_out_data[7:0], scan_out[7:0] and the partitions' busy and result ports over 24 blocks
+    XPROP PASS
+    SCAN 14102 shift cycles at 20.0 MHz, 512 bits compared a chain at least
+    SCAN PASS
+    PASSED: 0 checks failed        (floorplan check, four times: each level placed and routed)
+    corr_clock slow: PASS
+    corr_clock fast: PASS
+    chip_clock slow: PASS
+    chip_clock fast: PASS
+    flat slow: PASS
+    flat fast: PASS
+    rail drop over the levels (limit 3.0%)
+      VDD: ddt_chip 1.967% + ddt_corr 0.182% = 2.149%
+      VSS: ddt_chip 1.584% + ddt_corr 0.228% = 1.811%
+    eco_ddt_corr_rtl: eqcheck exit 0 after 23 s
+    eco_ddt_corr_synth: eqcheck exit 0 after 33 s
+    eco_ddt_corr_release: eqcheck exit 2 after 71 s   (release 1.0's netlist as the candidate: not proved equal, as required)
+    ddt_chip_1p1: eqcheck exit 0 after 2 s
+
+The scan shift simulation ran all eight chains (a top segment of 380
+flops and a partition chain of 5,276 or 5,277 flops each). The clock
+measurements give an insertion delay of 4.104 ns (slow; 1.760 ns fast),
+a skew of 0.180 ns within a partition and 0.245 ns across the core
+domain (slow), a trunk spread of 4 ps (slow) and 3 ps (fast), and the 15
+gate enables within a cycle at both corners. Flat timing with the ECO
+partition: setup +0.054 ns (slow) and +2.515 ns (fast), hold +0.182 ns
+(slow) and +0.052 ns (fast). The own static drop at each rail's own pads
+is 1.967% / 1.584% at the top and 2.149% / 1.811% in all, and the worst
+current density 22.6% of the limit (TopMetal1, top). These equal the
+working build's figures given above.
+
+GDS files
+~~~~~~~~~
+
+From build/handoff/MANIFEST.json of the run::
+
+    ddt_corr/ddt_corr.gds  913c1648f989f46ace4c240ef6ef303ba6011b21b1719baed62f075d646e95ad
+    ddt_chip/ddt_chip.gds  293c074979adc9af187195886a5a587c915677550557f4f298b4361ca0a3b003
+
+Both GDS files carry the date of their writing, so a rebuild gives other
+checksums. The manifest names the commit as
+a1c2a44ed1bc832d6cac902ed8e3883f96c74b06-dirty: the clone's tracked files
+were unchanged (git diff empty), and the mark came from the byte-code
+folders that Python wrote into flow/ during the run, which .gitignore now
+leaves out.
+
+The chip GDS of this run is the one with the fill-space step; its drc with
+the extra rules was run on the working build's GDS of the same commit
+(above), not on this file.
+
+Earlier attempts
+~~~~~~~~~~~~~~~~
+
+A spare release run on a fresh clone of 8e43116 (without the fill-space
+step) started 11 min earlier beside it. Its partition's frozen check
+passed, which showed the planner's mend at 8 threads in a clean build.
+It was then set to the lowest priority to leave the processors to the run
+above, and its partition's gatesim failed on a time-out (the workload run
+from all ones had no verdict after 20 minutes); it was stopped by hand
+(run 25).
+
+
+The first release run. A fresh clone of bbb7950, with build/ a new, empty link to a folder
 under /var/cache and an empty environment but PATH, PDK_ROOT, FLOW_HOME
 and an empty HOME, ran ``make signoff SIGNOFF_FLAGS=--release THREADS=8``.
 It built release 1.0's databases (the same final DEFs as release 1.0's,
@@ -306,21 +491,18 @@ at 8 threads too. The release run has to be made again on that commit.
 Open
 ----
 
-- The whole sign-off of release 1.1 from a clean clone (``make signoff
-  SIGNOFF_FLAGS=--release THREADS=8``) has not passed: the run on bbb7950
-  stopped at the partition's frozen check (above), and has to run again
-  on 20d48d4 or later. The top's sign-off, the own measurements and the
-  hand-off views of release 1.1 have therefore not run in a release run;
-  the measurements and the scan shift simulation passed in the working
-  build. Tag v1.1 is not made.
-- The top's drc with the kit's extra rules fails on 1,081 fill-space
-  markers (MxFil.b) of the top's own fill (above): not mended. It ran in
-  the working build; the release run stopped before it.
-- Bench time: 61 s for the chip's runs of release 1.1 and 61 s for
-  release 1.0's, in the same hour on this machine (sign-off's bench check
-  at a load of about 5 on 15 cores), against the 40 s aim; release 1.0
-  measured 25.9 s at its release run. The extra runs of release 1.1 do not
-  show in the figure; the machine does.
+- Bench time: the chip's runs took 52 s in all in the release run, and
+  46 s for release 1.1's bench and 47 s for release 1.0's unchanged bench
+  in the same quarter hour at a load of about 4 on 15 cores
+  (``--only bench``, build/signoff/bench-chip-1p1-quiet and
+  bench-chip-1p0-quiet in the working build), against the 40 s aim;
+  release 1.0 measured 25.9 s at its release run. The extra runs of
+  release 1.1 do not show in the figure; the machine does.
+- The partition's density rules are not checked (sign-off leaves them out
+  at the partition), and its extra rules ran only with ``--only drc`` in
+  the working build (above), since ``--release`` leaves them out above
+  10,000 cells.
+- The chip GDS of the release run was not itself checked with the extra
+  rules; the working build's GDS of the same commit was.
 - The first bound on nets rerouted left out the removed nets that
   sign-off counts; it was set again after the first whole run (above).
-

@@ -29,11 +29,15 @@ field's saturation as a functional ECO of the routed partition, times the
 scan capture cycle with a timing ECO of the routed top, and closes release
 1.0's open sign-off items. Release 1.0's RTL, constraints and flow scripts
 stay as they were; release 1.1's RTL, model and bench changes are patches
-in eco/1.1. Release 1.1 is not signed off yet: its release run from a clean clone of bbb7950 stopped at the partition's frozen check, since the ECO's planner then depended on the thread count (mended in 20d48d4), and has to run again; its other partition checks passed.
+in eco/1.1. Release 1.1 is signed off: from a clean clone of a1c2a44,
+`make signoff SIGNOFF_FLAGS=--release THREADS=8` gave SIGNOFF PASS for
+`ddt_corr_1p1` and `ddt_chip_1p1` (32 checks each, the lock among them),
+with every own script passing, and ended with release 1.1's hand-off
+views; it is tagged v1.1.
 
 Each figure below names the run that made it (runs/README.rst): for
 release 1.0 its release run (runs 19 and 20) unless a row says otherwise,
-for release 1.1 the working build's runs of the ECO layouts of bbb7950 (run 23, the partition's whole sign-off there; the `--record` runs of both levels, whose figures runs/signoff.csv holds; and `make measure-1p1` on the top's extraction of a `--record` run), and the release run's partition checks where a row says so.
+for release 1.1 its release run on a1c2a44 (runs 26 and 27) unless a row says otherwise; the working build's runs that a row names are runs of the same commit's scripts.
 
 ## Targets and results
 
@@ -55,10 +59,10 @@ for release 1.1 the working build's runs of the ECO layouts of bbb7950 (run 23, 
 | Gate enables | one cycle | all 15 within one cycle at both corners | the same | flow/measure |
 | Static IR drop (1% partition, 2% top, 3% in all) | 3% | sign-off ir passes at both levels; own grid run at an activity of 0.1, fed over any supply pad: top 1.305% VDD / 1.161% VSS, partition 0.182% / 0.195%, 1.487% / 1.356% in all | sign-off ir passes at both levels; own grid run fed at each rail's own pads: top 1.967% VDD / 1.584% VSS, partition 0.182% / 0.228%, 2.149% / 1.811% in all | ir, and flow/measure (own grid run) |
 | Current density | DC limits of the technology | 15.5% of the limit at worst (TopMetal2, VDD, top) | 22.6% of the limit at worst (TopMetal1, top) | flow/measure |
-| Line and branch coverage | 90% | chip 99.2% / 98.0%; partition 99.1% / 97.9% | partition 99.3% / 98.4% (release run and run 23); chip not yet run on release 1.1 | coverage |
-| Mutants (all / control) | 26 of 30 / 14 of 20 | chip 26 / 17, by the bench's own runs; partition 26 / 15 | partition 26 / 15 (86.7% / 75.0%, release run and run 23); chip 27 / 17 by the bench's own runs (runs/mutants-1p1.rst), sign-off's check not yet run on release 1.1 | mutants |
-| Bench run time, all runs | under 40 s | 25.9 s for the 12 runs (top's run; 22.4 s in run 18) | 61 s for the chip's runs, and 61 s for release 1.0's runs in the same hour (this machine now); the partition's 14 runs 56 to 63 s | bench |
-| Routing | 0 violations | 0 at both levels; partition drc (with the kit's extra rules) and lvs pass; top lvs and drc pass | 0 at both levels; partition drc and lvs pass (release run, run 23); top: lvs not yet run on release 1.1, drc with the kit's extra rules fails on 1,081 fill-space markers (MxFil.b) of the top's own fill, every other rule passes (working build; runs/release-1.1.rst) | routing, drc, lvs |
+| Line and branch coverage | 90% | chip 99.2% / 98.0%; partition 99.1% / 97.9% | chip 99.3% / 98.3%; partition 99.3% / 98.4% | coverage |
+| Mutants (all / control) | 26 of 30 / 14 of 20 | chip 26 / 17, by the bench's own runs; partition 26 / 15 | chip 27 / 17 (90% / 85%); partition 26 / 15 (86.7% / 75.0%); runs/mutants-1p1.rst for the chip's survivors | mutants |
+| Bench run time, all runs | under 40 s | 25.9 s for the 12 runs (top's run; 22.4 s in run 18) | 52 s for the chip's 12 runs and 58 s for the partition's 14 (release run, loaded machine); at a load of about 4, 46 s for the chip's runs and 47 s for release 1.0's unchanged bench (working build); not met | bench |
+| Routing | 0 violations | 0 at both levels; partition drc (with the kit's extra rules) and lvs pass; top lvs and drc pass | 0 at both levels; lvs and drc pass at both levels; drc with the kit's extra rules passes at both levels (working build, `--only drc`; the top with the fill-space step that removed 901 fill shapes under the filler space; runs/release-1.1.rst) | routing, drc, lvs |
 | Power on the workload (typical corner) | -- | 248.2 mW for the chip, 54.0 mW a partition | 248.4 mW for the chip, 54.1 mW a partition | power |
 
 ## Status
@@ -96,6 +100,15 @@ Closed:
 
 Release 1.1, closed (runs/release-1.1.rst):
 
+- the whole sign-off of release 1.1 with `--release` from a clean clone
+  of a1c2a44 (runs 26 and 27): SIGNOFF PASS for both configurations, with
+  the lock, frozen, goals, faults and record checks, the scan shift
+  simulation through all eight chains, the four-state simulation, the
+  floorplan check, insertion, skews, trunk spread, the 15 gate enables at
+  both corners, flat setup and hold at both corners with the ECO
+  partition, the static drop at each rail's own pads, current density and
+  the equivalence checks, ending with release 1.1's hand-off views and
+  their manifest; tagged v1.1;
 - the frequency loop's discriminator takes the dot product's sign, and the
   translated noise power is a floating field that cannot saturate, in the
   model and the RTL (specification, Frequency loop and Translated noise
@@ -113,9 +126,14 @@ Release 1.1, closed (runs/release-1.1.rst):
   routed again, 0 router violations, and the ECO netlist proved equal to
   the patched RTL and to its synthesis; its own sign-off configuration
   with a [frozen] table on release 1.0's final DEF and the ECO's bounds;
+  the ECO's plan no longer depends on the thread count;
 - the scan capture cycle timed in release 1.1's shift mode (scan_en free),
   with a timing ECO of the routed top (15 delay cells;
   runs/capture-cycle.rst), on the partition's ECO views;
+- the top's drc with the kit's extra rules: the top's own fill left 1,081
+  pairs of fill shapes under the filler space; release 1.1's stream
+  removes one shape of each (flow/ddt_chip/fill_space.py), and the drc
+  with the extra rules then passed at the top, as it did at the partition;
 - the own static-drop run feeds each rail at its own supply pads
   (runs/pad-sources.rst);
 - chip mutant 15 caught by the scan configuration run, mutants 10 and 29
@@ -126,19 +144,19 @@ Release 1.1, closed (runs/release-1.1.rst):
 
 Open:
 
-- release 1.1 is not signed off: the release run from a clean clone of bbb7950 stopped at the partition's frozen check (the ECO's plan followed the thread count; mended in 20d48d4) and has to run again; the top's sign-off, measurements and hand-off of release 1.1 have not run in a release run, and tag v1.1 is not made;
-- the top's drc with the kit's extra rules, with the partitions as black boxes, fails on 1,081 fill-space markers (MxFil.b, under 0.42 um between fill shapes) of the top's own fill (flow/ddt_chip/fill.py); every other rule passes; not mended (runs/release-1.1.rst);
 - weaknesses in doc/design_review.rst: the translated noise field's Gold
   cross-correlation (a limit), the direct noise field's saturation at a
   low DSHIFT, no committed case that reaches the floating field's
   exponent above 0, blocks left out after an ADC clock restarts, chip
   mutant 24 argued but not proved, and five north and south pad paths
   routed round the partitions;
-- bench time: the runs take 61 s in all on this machine today for release
-  1.0's bench and for release 1.1's alike (sign-off's bench check, load
-  about 5 on 15 cores), against the 40 s aim; release 1.0 measured 25.9 s
-  at its release run;
-- the partition's density rules are not checked;
+- bench time: 52 s for the chip's runs in release 1.1's release run, and
+  46 s for release 1.1's bench and 47 s for release 1.0's unchanged bench
+  at a load of about 4 on this machine, against the 40 s aim; release 1.0
+  measured 25.9 s at its release run;
+- the partition's density rules are not checked, and the extra drc rules
+  ran with `--only drc` in the working build, not in the release run,
+  which leaves them out above 10,000 cells;
 - the GDS merge writes timestamps, so a GDS's SHA-256 does not repeat from
   one build to the next.
 
@@ -161,11 +179,16 @@ the commit that carries that record; its design inputs (all but runs/,
 doc/ and this README) equal da4d068's. Where the tag does not travel with
 the repository, f96ef43 is the release commit.
 
-Release 1.1 has no release commit yet. Its release run, `make signoff
-SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone of bbb7950, stopped
-at the partition's frozen check after 2 h 26 min (run 24 in
-runs/README.rst; runs/release-1.1.rst gives the cause and the mend in
-20d48d4), and is to be run again.
+Release 1.1 is a1c2a44 as built and signed off by `make signoff
+SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone, 4 h 17 min in all
+(builds and ECOs 52 min, partition 80 min, top 2 h 02 min) on a shared
+machine (runs 26 and 27). Both levels gave SIGNOFF PASS, every own script
+passed, and the run ended with release 1.1's hand-off views and their
+manifest. runs/release-1.1.rst has the verdict lines, the figures, the
+wall times and the SHA-256 of both GDS files (partition 913c1648...,
+chip 293c0749...). The tag v1.1 marks the commit that carries that
+record; its design inputs (all but runs/, doc/, this README and
+.gitignore) equal a1c2a44's.
 
 ## Hand-off views
 
@@ -207,7 +230,7 @@ each level's placed DEF, the floorplan check on the placed and routed
 DEFs, sign-off's checks of the routed layouts (placement, macros, grid,
 routing, antenna, slack, constrained, sdc, exceptions, clocks) and the
 equivalence check of both final netlists; `.ci/run` on a clean clone of
-da4d068 passed in 30 minutes on seven cores. `make clock-tables` writes
+a1c2a44 passed in 42 minutes on a shared machine. `make clock-tables` writes
 doc/clock_tables.rst from the final layouts and a whole run's extraction,
 and `make pad-table` the pad table of the integration notes.
 
