@@ -488,6 +488,14 @@ plan, the one that the [frozen] table and the recorded figures come from,
 at 8 threads too. The release run has to be made again on that commit.
 
 
+Tag
+---
+
+v1.1 marks 2ba04c2, the commit that carries this record. Its design
+inputs, everything but runs/, doc/, the README and .gitignore, equal
+those of a1c2a44, which the release run built (``git diff --stat a1c2a44
+v1.1 -- . ':!runs' ':!doc' ':!README.md' ':!.gitignore'`` is empty).
+
 Open
 ----
 

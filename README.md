@@ -186,9 +186,10 @@ machine (runs 26 and 27). Both levels gave SIGNOFF PASS, every own script
 passed, and the run ended with release 1.1's hand-off views and their
 manifest. runs/release-1.1.rst has the verdict lines, the figures, the
 wall times and the SHA-256 of both GDS files (partition 913c1648...,
-chip 293c0749...). The tag v1.1 marks the commit that carries that
-record; its design inputs (all but runs/, doc/, this README and
-.gitignore) equal a1c2a44's.
+chip 293c0749...). The tag v1.1 marks 2ba04c2, the commit that carries
+that record; its design inputs (all but runs/, doc/, this README and
+.gitignore) equal a1c2a44's. Where the tag does not travel with the
+repository, 2ba04c2 is release 1.1's release commit.
 
 ## Hand-off views
 
