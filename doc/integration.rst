@@ -276,6 +276,25 @@ specification's utilization, Own measurements). The worst current density
 in that run is 15.5% of the DC limit of the technology LEF, on TopMetal2
 of VDD at the top.
 
+Release 1.1's layouts, from its release run (a clean clone of a1c2a44,
+runs 26 and 27; Release 1.1, in Runs): the chip draws 248.4 mW on the
+workload at the typical corner, each partition 54.06 mW and the pad cells
+5.5 mW within the chip figure. Its own grid run feeds each rail at the
+bond pads of that rail's own supply pads, so the pad ring's rail
+resistance is in the top's figure (Own static drop at each supply's own
+pads, in Runs).
+
+=========  =======  ===========================  ============================
+Level      Limit    Sign-off ir, VDD / VSS       Own grid run, VDD / VSS
+=========  =======  ===========================  ============================
+partition  1%       0.039% / 0.033%              0.182% / 0.228%
+top        2%       1.340% / 0.845%              1.967% / 1.584%
+in all     3%       1.379% / 0.878%              2.149% / 1.811%
+=========  =======  ===========================  ============================
+
+The worst current density in release 1.1's own run is 22.6% of the DC
+limit, on TopMetal1 at the top.
+
 Hand-off views
 --------------
 
