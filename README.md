@@ -231,7 +231,7 @@ each level's placed DEF, the floorplan check on the placed and routed
 DEFs, sign-off's checks of the routed layouts (placement, macros, grid,
 routing, antenna, slack, constrained, sdc, exceptions, clocks) and the
 equivalence check of both final netlists; `.ci/run` on a clean clone of
-a1c2a44 passed in 42 minutes on a shared machine. `make clock-tables` writes
+3a5eea7 passed in 27 minutes (a1c2a44 in 42 minutes on a loaded machine). `make clock-tables` writes
 doc/clock_tables.rst from the final layouts and a whole run's extraction,
 and `make pad-table` the pad table of the integration notes.
 
