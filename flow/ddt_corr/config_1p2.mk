@@ -1,0 +1,16 @@
+include $(PROJECT_ROOT)/flow/ddt_corr/config.mk
+
+# RELEASE 1.2
+# The partition is laid out anew at release 1.1's outline. Its pins are
+# release 1.1's, from a table of that release's final DEF
+# (flow/ddt_corr/pin_table.py), since the pin placer's own choice follows
+# the placement and would move them under the top's routing.
+export PIN_TABLE = $(PROJECT_ROOT)/flow/ddt_corr/pins_1p1.tsv
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/ddt_corr/pins_1p2.tcl
+
+# CLOCK TREE
+# In release 1.2's first layout the tree builder took inverters for the
+# tree: 5,883 clock cells and 10 to 15 levels, against release 1.1's 2,314
+# buffers, and 65.7% routed utilization. The tree keeps to buffers, as
+# release 1.1's does.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -no_inverters
