@@ -5,19 +5,26 @@ CORR_SRAMS ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
 CORR_SOURCE ?= $(PROJECT_ROOT)
 CORR_RTL ?= $(addprefix $(CORR_SOURCE)/,$(shell python3 $(CORR_SOURCE)/scripts/design_files.py $(CORR_SOURCE)/designs/ddt_corr.json))
 CLOCK_GATE ?= sg13g2_slgcp_1
+CLOCK_GATE_MAX_BITS ?=
 CORR_SDC ?= $(PROJECT_ROOT)/constraints/ddt_corr_func.sdc
-CORR_CONFIG = $(PROJECT_ROOT)/flow/ddt_corr/config.mk
+CORR_CONFIG ?= $(PROJECT_ROOT)/flow/ddt_corr/config.mk
+# Settings that every release shares are read from release 1.0's file, which
+# a later release's own file includes.
+CORR_BASE_CONFIG = $(PROJECT_ROOT)/flow/ddt_corr/config.mk
 CORR_BUILD ?= $(BUILD)/ddt_corr
 CORR_NETLIST = $(CORR_BUILD)/ddt_corr_synth.v
 CORR_ORFS = $(CORR_BUILD)/orfs
 CORR_RESULTS = $(CORR_ORFS)/results/ihp-sg13g2/ddt_corr/base
 
-$(CORR_NETLIST): $(CORR_RTL) $(CORR_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+# CORR_SYNTH_INPUTS names the file of a later release's own synthesis settings.
+CORR_SYNTH_INPUTS ?=
+$(CORR_NETLIST): $(CORR_RTL) $(CORR_SDC) $(PROJECT_ROOT)/tools/synth.tcl $(CORR_SYNTH_INPUTS)
 	mkdir -p $(CORR_BUILD)/synth
 	$(GATESYN) $(PROJECT_ROOT)/tools/synth.tcl -top ddt_corr -files "$(CORR_RTL)" \
 		-libs "$(SLOW_CELLS) $(foreach name,$(CORR_SRAMS),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)" \
 		-lef $(TECH_LEF) -sdc $(CORR_SDC) -out $@ -threads $(THREADS) -reports $(CORR_BUILD)/synth \
-		-clock_gate $(CLOCK_GATE) > $(CORR_BUILD)/synth/synth.log 2>&1 \
+		-clock_gate $(CLOCK_GATE) $(if $(CLOCK_GATE_MAX_BITS),-clock_gate_max_bits $(CLOCK_GATE_MAX_BITS)) \
+		> $(CORR_BUILD)/synth/synth.log 2>&1 \
 		|| { tail -40 $(CORR_BUILD)/synth/synth.log; rm -f $@; exit 1; }
 	tail -5 $(CORR_BUILD)/synth/synth.log
 
@@ -29,13 +36,15 @@ CORR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CORR_CONFIG) \
 	SYNTH_NETLIST_FILES=$(CORR_NETLIST) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	-o $(CORR_RESULTS)/1_2_yosys.v -o $(CORR_RESULTS)/1_2_yosys.sdc
 
-CORR_HOOKS = $(filter-out %/views.tcl %/abstract.tcl %/write_stage_def.tcl %/spef.tcl %/timing.tcl,$(wildcard $(PROJECT_ROOT)/flow/ddt_corr/*.tcl))
+CORR_HOOKS = $(filter-out %/views.tcl %/abstract.tcl %/write_stage_def.tcl %/spef.tcl %/timing.tcl %_1p2.tcl,$(wildcard $(PROJECT_ROOT)/flow/ddt_corr/*.tcl))
+# A later release's own settings name the files that they add to the flow.
+CORR_EXTRA_INPUTS ?=
 
 # The flow is redone when the content of its inputs changes, not their dates:
 # the stamp holds their checksums and is rewritten only when these differ.
 CORR_STAMP = $(CORR_BUILD)/flow_inputs.sha256
 
-$(CORR_STAMP): $(CORR_NETLIST) $(CORR_SDC) $(CORR_CONFIG) $(CORR_HOOKS)
+$(CORR_STAMP): $(CORR_NETLIST) $(CORR_SDC) $(CORR_CONFIG) $(CORR_HOOKS) $(CORR_EXTRA_INPUTS)
 	sha256sum $^ > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -108,8 +117,8 @@ corr-final: corr-route
 # every dropped version equals the kept one. It is redone when the content
 # of its inputs changes.
 CORR_GDS_SRAMS = $(LAG_STORE_SRAM) $(PARTITION_STORE_SRAM)
-LAG_STORE_SRAM = $(shell sed -n 's/^export LAG_STORE = //p' $(CORR_CONFIG))
-PARTITION_STORE_SRAM = $(shell sed -n 's/^export PARTITION_STORE = //p' $(CORR_CONFIG))
+LAG_STORE_SRAM = $(shell sed -n 's/^export LAG_STORE = //p' $(CORR_BASE_CONFIG))
+PARTITION_STORE_SRAM = $(shell sed -n 's/^export PARTITION_STORE = //p' $(CORR_BASE_CONFIG))
 CORR_STREAMS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(CORR_GDS_SRAMS),$(SRAM_DIR)/gds/$(name).gds)
 CORR_KLAYOUT_TECH = $(CORR_ORFS)/objects/ihp-sg13g2/ddt_corr/base/klayout.lyt
 CORR_GDS_TOP = --def $(CORR_FINAL)/ddt_corr.def --tech $(CORR_FINAL)/klayout.lyt --top ddt_corr

@@ -21,9 +21,9 @@ ECO_SUB_MAKE = $(MAKE) -f $(PROJECT_ROOT)/tools/tools.mk PROJECT_ROOT=$(PROJECT_
 ECO_THIS_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 ECO_CORR_RTL_LIST = $(addprefix $(abspath $(ECO_SRC))/,$(shell python3 $(PROJECT_ROOT)/scripts/design_files.py $(ECO_SRC)/designs/ddt_corr.json 2>/dev/null))
 ECO_CORR_LEFS = $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach name,$(CORR_SRAMS),$(SRAM_DIR)/lef/$(name).lef)
-ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' $(CORR_CONFIG))
-ECO_MIN_ROUTING_LAYER = $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' $(CORR_CONFIG))
-ECO_MAX_ROUTING_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(CORR_CONFIG))
+ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' $(CORR_BASE_CONFIG))
+ECO_MIN_ROUTING_LAYER = $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' $(CORR_BASE_CONFIG))
+ECO_MAX_ROUTING_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(CORR_BASE_CONFIG))
 ECO_LAYPNR = $(LAYPNR) -threads $(THREADS) -exit -no_init
 
 # Each step that runs writes its wall time to $(ECO_CORR_TIMES)/STEP.txt.

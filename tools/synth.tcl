@@ -1,8 +1,8 @@
 # Usage: gatesyn tools/synth.tcl -top NAME -files {..} -libs {..} -lef TECH.lef -sdc FILE -out NETLIST
-#        [-sdc_dir DIR] [-threads N] [-reports DIR] [-clock_gate CELL]
-set options [dict create -sdc_dir /opt/signoff -threads 4 -reports "" -clock_gate ""]
+#        [-sdc_dir DIR] [-threads N] [-reports DIR] [-clock_gate CELL] [-clock_gate_max_bits N]
+set options [dict create -sdc_dir /opt/signoff -threads 4 -reports "" -clock_gate "" -clock_gate_max_bits ""]
 foreach {key value} $argv {
-    if {$key ni {-top -files -libs -lef -sdc -sdc_dir -out -threads -reports -clock_gate}} {
+    if {$key ni {-top -files -libs -lef -sdc -sdc_dir -out -threads -reports -clock_gate -clock_gate_max_bits}} {
         error "synth.tcl: unknown option $key"
     }
     dict set options $key $value
@@ -36,8 +36,13 @@ set_design_rules -same_polarity
 # Register banks with a shared enable get a gate instead of a multiplexer a
 # bit. The gates' test enables are tied low here and wired to test_mode by
 # the layout's scan step.
+# A limit on the registers behind one gate lets the layout's tree fan out
+# behind the gate; without one, the gates stop at the cells' drive.
 set clock_gate [dict get $options -clock_gate]
-if {$clock_gate ne ""} {
+set clock_gate_max_bits [dict get $options -clock_gate_max_bits]
+if {$clock_gate ne "" && $clock_gate_max_bits ne ""} {
+    set_clock_gating -cells $clock_gate -min_bits 4 -max_bits $clock_gate_max_bits
+} elseif {$clock_gate ne ""} {
     set_clock_gating -cells $clock_gate -min_bits 4
 }
 
