@@ -50,8 +50,9 @@ cases:
 model-test:
 	$(PYTHON) -m unittest model.test_model
 
-# FUNCTION: design, bench, coverage and mutants at both levels, and the
-# bench of release 1.1 (its patched copy) at both levels
+# FUNCTION: design, bench, coverage and mutants at both levels, the bench of
+# release 1.1 (its patched copy) at both levels, and release 1.2's unit
+# benches and bench at both levels
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 bench:
 	signoff lock
@@ -65,6 +66,9 @@ function:
 	$(MAKE) eco-src
 	signoff run signoff/ddt_corr_1p1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ddt_corr_1p1-bench
 	signoff run signoff/ddt_chip_1p1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ddt_chip_1p1-bench
+	$(MAKE) eco12-src unit-1p2
+	signoff run signoff/ddt_corr_1p2.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ddt_corr_1p2-bench
+	signoff run signoff/ddt_chip_1p2.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ddt_chip_1p2-bench
 
 xprop:
 	BUILD_DIR=$(PROJECT_ROOT)/build/xprop bash tests/xprop/run.sh
@@ -94,7 +98,12 @@ routed: flow
 	signoff run signoff/ddt_corr.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/ddt_corr-routed
 	signoff run signoff/ddt_chip.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/ddt_chip-routed
 
-layout-ci: flow early floorplan-check routed eqcheck
+# Release 1.2's partition is laid out too, through detailed routing and its
+# final stage, and its placed and routed DEFs are judged by the floorplan
+# check.
+layout-ci: flow early floorplan-check routed eqcheck corr-1p2
+	$(PYTHON) flow/check_floorplan.py --stage placed flow/ddt_corr/targets.json $(CORR12_BUILD)/ddt_corr_placed.def
+	$(PYTHON) flow/check_floorplan.py --stage routed flow/ddt_corr/targets.json $(CORR12_BUILD)/ddt_corr_routed.def
 
 # The test command: what CI runs on every landing. The function checks and
 # the layout run side by side; the layout ends with the equivalence of both
@@ -145,6 +154,8 @@ eco-src:
 # The partition's functional ECO on the release database (make eco-corr).
 include tools/eco.mk
 include tools/chip_1p1.mk
+include tools/corr_1p2.mk
+include tools/chip_1p2.mk
 
 # RELEASE 1.1 SIGN-OFF
 # Release 1.0's databases as make builds them, the partition's functional ECO
@@ -152,13 +163,15 @@ include tools/chip_1p1.mk
 # model's self-tests and the four-state simulation on the patched sources,
 # the scan shift simulation and the floorplan check on the ECO layouts, both
 # sign-off runs of release 1.1, the project's own measurements, the
-# equivalence checks and the hand-off views of the ECO databases.
-.PHONY: signoff model-test-1p1 xprop-1p1 scan-sim-1p1 floorplan-check-1p1 measure-1p1 eqcheck-1p1 handoff-1p1
-signoff: model-test-1p1 xprop-1p1 eco-corr chip-1p1 scan-sim-1p1 floorplan-check-1p1
+# equivalence checks and the hand-off views of the ECO databases (into
+# build/handoff-1.1 unless HANDOFF names a folder).
+.PHONY: signoff-1.1 model-test-1p1 xprop-1p1 scan-sim-1p1 floorplan-check-1p1 measure-1p1 eqcheck-1p1 handoff-1p1
+signoff-1.1: HANDOFF = $(PROJECT_ROOT)/build/handoff-1.1
+signoff-1.1: model-test-1p1 xprop-1p1 eco-corr chip-1p1 scan-sim-1p1 floorplan-check-1p1
 	signoff lock
 	signoff run signoff/ddt_corr_1p1.toml $(SIGNOFF_FLAGS) --out build/signoff/ddt_corr_1p1
 	signoff run signoff/ddt_chip_1p1.toml $(SIGNOFF_FLAGS) --out build/signoff/ddt_chip_1p1
-	$(MAKE) measure-1p1 eqcheck-1p1 handoff-1p1
+	$(MAKE) measure-1p1 eqcheck-1p1 handoff-1p1 HANDOFF=$(HANDOFF)
 
 model-test-1p1: eco-src
 	cd $(ECO_SRC) && $(PYTHON) -m unittest model.test_model
@@ -207,6 +220,73 @@ handoff-1p1:
 		HANDOFF_CHIP_PARASITICS=$(PROJECT_ROOT)/build/signoff/ddt_chip_1p1/parasitics \
 		HANDOFF_CORR_REPORT=$(PROJECT_ROOT)/build/signoff/ddt_corr_1p1/report.json \
 		HANDOFF_CHIP_REPORT=$(PROJECT_ROOT)/build/signoff/ddt_chip_1p1/report.json
+
+# RELEASE 1.2 SIGN-OFF
+# Release 1.2's partition laid out anew from its patched sources (corr-1p2)
+# and release 1.1's top with its views (chip-1p2), then the model's
+# self-tests, the four-state simulation and the unit benches on the 1.2
+# sources, the scan shift simulation and the floorplan check on the 1.2
+# layouts, both sign-off runs of release 1.2, the project's own
+# measurements, the equivalence checks and the hand-off views.
+.PHONY: signoff model-test-1p2 xprop-1p2 unit-1p2 scan-sim-1p2 floorplan-check-1p2 measure-1p2 eqcheck-1p2 handoff-1p2
+signoff: model-test-1p2 xprop-1p2 unit-1p2 chip-1p2 scan-sim-1p2 floorplan-check-1p2
+	signoff lock
+	signoff run signoff/ddt_corr_1p2.toml $(SIGNOFF_FLAGS) --out build/signoff/ddt_corr_1p2
+	signoff run signoff/ddt_chip_1p2.toml $(SIGNOFF_FLAGS) --out build/signoff/ddt_chip_1p2
+	$(MAKE) measure-1p2 eqcheck-1p2 handoff-1p2
+
+model-test-1p2: eco12-src
+	cd $(ECO12_SRC) && $(PYTHON) -m unittest model.test_model
+
+xprop-1p2: eco12-src
+	BUILD_DIR=$(PROJECT_ROOT)/build/xprop_1p2 RTL_SOURCE=$(abspath $(ECO12_SRC)) bash tests/xprop/run.sh
+
+# Unit benches of release 1.2's sources: the translated noise field above its
+# exponent 0 against the model, with its planted faults.
+unit-1p2: eco12-src
+	RTL_DIR=$(abspath $(ECO12_SRC))/rtl MODEL_DIR=$(abspath $(ECO12_SRC))/model \
+		BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/noise_field sh tests/unit/noise_field/run.sh
+	RTL_DIR=$(abspath $(ECO12_SRC))/rtl MODEL_DIR=$(abspath $(ECO12_SRC))/model \
+		BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/noise_field_faults sh tests/unit/noise_field/faults.sh
+
+CORR12_DB = $(CORR12_BUILD)/orfs/results/ihp-sg13g2/ddt_corr/base/6_final.odb
+CORR12_FINAL = $(CORR12_BUILD)/final
+
+scan-sim-1p2: chip-1p2
+	BUILD_DIR=$(PROJECT_ROOT)/build/scan_1p2 THREADS=$(THREADS) CHIP_NETLIST=$(CHIP_1P2_FINAL)/ddt_chip.v \
+		CORR_NETLIST=$(CORR12_FINAL)/ddt_corr.v bash tests/scan/run.sh
+
+# The partition is judged on its own placed and routed DEFs; the top keeps
+# release 1.0's placement and is judged on its final DEF with the 1.2 abstract.
+floorplan-check-1p2: chip-1p2
+	$(PYTHON) flow/check_floorplan.py --stage placed flow/ddt_corr/targets.json $(CORR12_BUILD)/ddt_corr_placed.def
+	$(PYTHON) flow/check_floorplan.py --stage routed flow/ddt_corr/targets.json $(CORR12_BUILD)/ddt_corr_routed.def
+	$(PYTHON) flow/check_floorplan.py --stage placed flow/ddt_chip/targets.json build/ddt_chip/ddt_chip_placed.def
+	PARTITION_LEF=$(CORR12_VIEWS)/ddt_corr.lef \
+		$(PYTHON) flow/check_floorplan_1p1.py flow/ddt_chip/targets.json $(CHIP_1P2_FINAL)/ddt_chip.def
+
+MEASURE_1P2 = MEASURE_BUILD=$(PROJECT_ROOT)/build/measure_1p2 \
+	MEASURE_CORR_DB=$(CORR12_DB) MEASURE_CHIP_DB=$(CHIP_1P2_FINAL)/ddt_chip.odb MEASURE_CORR_VIEWS=$(CORR12_VIEWS) \
+	$(foreach corner,slow typ fast,MEASURE_CORR_SPEF_$(corner)=$(CORR12_FINAL)/ddt_corr_$(corner).spef) \
+	$(foreach corner,slow typ fast,MEASURE_CHIP_SPEF_$(corner)=$(PROJECT_ROOT)/build/signoff/ddt_chip_1p2/parasitics/$(CELL_CORNER_$(corner)).spef)
+measure-1p2:
+	$(MAKE) measure $(MEASURE_1P2)
+
+# The partition's netlist against release 1.2's RTL, and the top's against
+# release 1.2's RTL with the partition as a box.
+EQ_1P2_CHIP_RTL = $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) scripts/design_files.py designs/ddt_chip_1p2.json))
+eqcheck-1p2: eco12-src
+	$(CORR12_MAKE) eqcheck-corr EQ_CORR=$(EQ_BUILD)/ddt_corr_1p2
+	$(MAKE) eqcheck-chip EQ_CHIP=$(EQ_BUILD)/ddt_chip_1p2 EQ_CHIP_NETLIST=$(CHIP_1P2_FINAL)/ddt_chip.v \
+		EQ_CHIP_RTL="$(EQ_1P2_CHIP_RTL)"
+
+handoff-1p2:
+	$(MAKE) handoff HANDOFF_CORR_DB=$(CORR12_DB) HANDOFF_CORR_FINAL=$(CORR12_FINAL) HANDOFF_CORR_VIEWS=$(CORR12_VIEWS) \
+		HANDOFF_CHIP_FINAL=$(CHIP_1P2_FINAL) CHIP_PARTITION_VIEWS=$(CORR12_VIEWS) CHIP_PARTITION_STEP= \
+		HANDOFF_CHIP_SDC_shift=$(PROJECT_ROOT)/constraints/ddt_chip_shift_1p1.sdc \
+		HANDOFF_CHIP_PARASITICS=$(PROJECT_ROOT)/build/signoff/ddt_chip_1p2/parasitics \
+		HANDOFF_CORR_REPORT=$(PROJECT_ROOT)/build/signoff/ddt_corr_1p2/report.json \
+		HANDOFF_CHIP_REPORT=$(PROJECT_ROOT)/build/signoff/ddt_chip_1p2/report.json
 
 clean:
 	rm -rf build/ddt_corr build/ddt_chip build/xprop build/scan build/measure $(SIGNOFF_OUT)
