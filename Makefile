@@ -242,12 +242,19 @@ xprop-1p2: eco12-src
 	BUILD_DIR=$(PROJECT_ROOT)/build/xprop_1p2 RTL_SOURCE=$(abspath $(ECO12_SRC)) bash tests/xprop/run.sh
 
 # Unit benches of release 1.2's sources: the translated noise field above its
-# exponent 0 against the model, with its planted faults.
+# exponent 0 against the model, the engine and the partition in lock step
+# with release 1.1's, and the engine's own bench, each lock-step and noise
+# field bench with its planted faults.
 unit-1p2: eco12-src
 	RTL_DIR=$(abspath $(ECO12_SRC))/rtl MODEL_DIR=$(abspath $(ECO12_SRC))/model \
 		BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/noise_field sh tests/unit/noise_field/run.sh
 	RTL_DIR=$(abspath $(ECO12_SRC))/rtl MODEL_DIR=$(abspath $(ECO12_SRC))/model \
 		BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/noise_field_faults sh tests/unit/noise_field/faults.sh
+	RTL_1P1=$(abspath $(ECO_SRC))/rtl RTL_1P2=$(abspath $(ECO12_SRC))/rtl \
+		BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/lockstep sh tests/unit/lockstep/run.sh
+	RTL_1P1=$(abspath $(ECO_SRC))/rtl RTL_1P2=$(abspath $(ECO12_SRC))/rtl \
+		BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/lockstep_faults sh tests/unit/lockstep/faults.sh
+	BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/engine sh $(ECO12_SRC)/tests/unit/engine/run.sh
 
 CORR12_DB = $(CORR12_BUILD)/orfs/results/ihp-sg13g2/ddt_corr/base/6_final.odb
 CORR12_FINAL = $(CORR12_BUILD)/final
