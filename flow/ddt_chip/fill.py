@@ -103,10 +103,21 @@ def tiled(layout, top, inputs, regions, script, threads, near=None, outputs=('ou
         joins.append(f'var {name} = ({terms});')
     processor.queue(' '.join(joins) + ' ' + script)
     processor.execute('fill keep-outs')
-    # Kept in tile pieces, which the fill steps take one at a time.
+    # Kept in tile pieces, which the fill steps take one at a time. The
+    # threads hand the pieces back in the order that they finish, and the
+    # fill follows that order, so the pieces are sorted to make the stream
+    # repeat.
+    ordered = []
     for result in results:
-        result.merged_semantics = False
-    return results[0] if len(results) == 1 else results
+        pieces = sorted(result.each(), key=lambda polygon: (polygon.bbox().left, polygon.bbox().bottom,
+                                                            polygon.bbox().right, polygon.bbox().top,
+                                                            polygon.to_s()))
+        region = db.Region()
+        for polygon in pieces:
+            region.insert(polygon)
+        region.merged_semantics = False
+        ordered.append(region)
+    return ordered[0] if len(ordered) == 1 else ordered
 
 
 def main():
@@ -226,7 +237,10 @@ def main():
                     free.merged_semantics = False
         print(f'{name} done ({time.time() - start:.0f} s)', flush=True)
 
-    layout.write(arguments.output)
+    # The stream carries no dates, so that the same inputs give the same file.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.output, save_options)
     print(f'written {arguments.output} ({time.time() - start:.0f} s)')
 
 

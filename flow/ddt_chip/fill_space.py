@@ -1,14 +1,14 @@
 """Removes metal fill that lies closer than the kit's filler space to other fill.
 
-Release 1.1 step after the top's fill (fill.py, which stays as release 1.0
-ran it). The fill steps there place their squares and bars with the layout
-reader's per-polygon fill, which splits a free polygon of uneven outline into
-parts and starts each part's grid at its own origin; two fill shapes of one
-free polygon can then end up 0.2 to 0.4 um apart, under the kit's filler
-space (MxFil.b, 0.42 um). This step finds every pair of Metal1 to Metal5 fill
-shapes under that space and removes one shape of the pair (the smaller, or
-the later one on a tie), repeating until none is left. An array of fill that
-loses an element is written as single instances without it.
+Release 1.1 step after the top's fill (fill.py). The fill steps there place
+their squares and bars with the layout reader's per-polygon fill, which
+splits a free polygon of uneven outline into parts and starts each part's
+grid at its own origin; two fill shapes of one free polygon can then end up
+0.2 to 0.4 um apart, under the kit's filler space (MxFil.b, 0.42 um). This
+step finds every pair of Metal1 to Metal5 fill shapes under that space and
+removes one shape of the pair (the smaller, or on a tie the one with the
+lower corner), repeating until none is left. An array of fill that loses an
+element is written as single instances without it.
 
 Usage: fill_space.py INPUT.gds OUTPUT.gds [--threads N]
 """
@@ -178,15 +178,19 @@ def main():
                 fail(f'{name}: {len(pairs)} fill pairs under {MIN_SPACE} um after {PASSES} passes')
             removals = set()
             taken = set()
-            ordered = sorted(pairs, key=lambda pair: (pair.first.p1.x, pair.first.p1.y,
-                                                      pair.second.p1.x, pair.second.p1.y))
-            for pair in ordered:
+            # Pairs are taken by their boxes, and a tie in area goes to the
+            # box with the lower corner, so that the choice does not follow
+            # the order of the shapes in the stream.
+            keyed = set()
+            for pair in pairs:
                 first, second = owner(boxes, pair.first), owner(boxes, pair.second)
                 if first == second:
                     fail(f'{name}: a fill shape under the space to itself at {pair}')
+                keyed.add((min(first, second), max(first, second)))
+            for first, second in sorted(keyed):
                 if first in taken or second in taken:
                     continue
-                victim = first if area(first) < area(second) else second
+                victim = min((first, second), key=lambda key: (area(key), key))
                 taken.add(victim)
                 removals.add(((victim[0], victim[1]), boxes[victim]))
             layer_removed += remove(layout, top, removals)
@@ -195,7 +199,10 @@ def main():
         print(f'{name}: {layer_removed} fill shapes removed, none left under {MIN_SPACE} um '
               f'({time.time() - start:.0f} s)', flush=True)
         total += layer_removed
-    layout.write(arguments.output)
+    # The stream carries no dates, so that the same inputs give the same file.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.output, save_options)
     print(f'written {arguments.output}: {total} fill shapes removed ({time.time() - start:.0f} s)')
 
 

@@ -136,7 +136,10 @@ def main():
     if missing:
         fail(f'{len(missing)} cells without layout')
 
-    layout.write(args.out)
+    # The stream carries no dates, so that the same inputs give the same file.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
 
 
 if __name__ == '__main__':
