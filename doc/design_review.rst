@@ -272,6 +272,159 @@ first layout of the new outline.
      - Mended in both notes.
      - Reading against the final DEF.
 
+Release 1.2 power changes
+-------------------------
+
+Release 1.2 gates the clocks of registers that release 1.1 loaded in every
+cycle, and replaces the drain bank's shift register by a hold register and
+a head (runs/power-1p2.rst). The function must stay identical at every
+port, cycle for cycle. The changes were reviewed before they landed, from
+the requirements, the plan, the patches and the four units before and
+after them, and each case below was also run in probes that compare
+release 1.1 and release 1.2 in lock step on one random stimulus (40
+million engine cycles from random starts, 12 million in four states, and
+12 million at the partition with the tracking unit, without a mismatch).
+The probes became the lock-step unit bench (tests/unit/lockstep), which
+runs with release 1.2's unit benches. In the rows, L is the cycle in
+which a pass's last sample is in the engine's second stage and R = L + 2
+the rotation, which loads the drain hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 25 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Lag sums gated on a cycle whose result is used. The copies take the
+       last sample at the end of L and the sums at the end of L + 1, so
+       the load in R reads finished sums. Gating the sums on the sample's
+       own valid, a cycle early, would lose each pass's last sample.
+     - none
+     - None needed.
+     - Lock-step bench; its planted fault lag-sums-load-with-sample fails
+       on the lag-sum store's write data.
+   * - 2
+     - A pass's or interval's first sample meets a closed gate, so a sum
+       is not cleared. The first and fresh flags are registered from the
+       same sample valid that opens the gates.
+     - none
+     - None needed.
+     - Lock-step bench (drains that start an interval, interval ends);
+       engine unit bench.
+   * - 3
+     - Rotation in the cycle after the pass end. The NCOs' and correlators'
+       working positions take position 1 only through their adders, and
+       their gates open on the rotation too. Without a step or a rotation,
+       release 1.1's adders gave back the value held.
+     - none
+     - None needed.
+     - Lock-step bench; planted faults nco-holds-at-rotation and
+       epl-holds-at-rotation fail on ctx_e_i.
+   * - 4
+     - Slip, window move or held first sample changes the translated step.
+       The gate's enable is the same translated step that release 1.1's
+       adder took.
+     - none
+     - None needed.
+     - Lock-step bench (slips and lag updates with random moves).
+   * - 5
+     - Idle slot. The copies hold zero and the sums hold; the rotation
+       loads the hold register with the last active pass's sums, and the
+       head steps them onto the store's write data with the write off, as
+       release 1.1's bank shifted them out.
+     - none
+     - None needed. Loading the hold register only with a drain would
+       also stop it on idle rotations; the workload has every slot busy,
+       so its figure would not move.
+     - Lock-step bench (idle passes, write data compared in every cycle).
+   * - 6
+     - Slot turns active or idle by a PRN write, and restart and context
+       writes in the done position, also in R. The gated working positions
+       change only through their adders, and the write paths are release
+       1.1's.
+     - none
+     - None needed.
+     - Lock-step bench (PRN writes, context writes and restarts in R);
+       bench run reseed.
+   * - 7
+     - Back-to-back passes, with drain loads 72 to 80 cycles apart. The
+       head shows lag j in R + 1 + j and zero from R + 33, as release 1.1's
+       bank did.
+     - none
+     - None needed.
+     - Lock-step bench (passes 72 cycles apart); assertion a_drain_empty
+       (ddt_lag_bank), "drain hold loaded before it has drained".
+   * - 8
+     - Load before the head has drained, possible only after a pass of 18
+       samples or fewer, outside the broadcast protocol. Both releases give
+       wrong sums then, and both fire their drain assertion.
+     - none (illegal input)
+     - None needed; see row 13.
+     - Assertion a_drain_empty.
+   * - 9
+     - Asynchronous reset in mid-pass, after the last sample or in
+       mid-drain, and a two-state random start. Every new register is
+       reset to the value that matches release 1.1's empty bank.
+     - none
+     - None needed.
+     - Lock-step bench from random starts, with resets aimed at passes
+       and drains; bench runs reset_pin, reset_soft and reset_beat.
+   * - 10
+     - Unknown value from an uninitialised register in four-state
+       simulation.
+     - none
+     - None needed.
+     - Four-state simulation on release 1.2's sources (make xprop-1p2).
+       The probe's four-state run was not committed.
+   * - 11
+     - Engine gate closed between blocks while the head still steps after
+       an idle rotation. Both releases freeze alike, and the next load is
+       at least 66 cycles away when the gate opens again.
+     - none
+     - None needed.
+     - Lock-step bench (gate closings in the gaps between blocks).
+   * - 12
+     - Scan shift and capture with test_mode high, when every inferred gate
+       is open. The drain hold then reloads from the lag sums in every
+       cycle, which reaches only the store's write data, and the memories
+       are off in test mode.
+     - none
+     - None needed.
+     - Scan shift simulation through every chain (make scan-sim-1p2);
+       bench run scan_config on the RTL. Gate-level capture with
+       test_mode high: not covered.
+   * - 13
+     - No engine assertion checks that a pass has 64 samples; a_pass_gap
+       checks only that samples are contiguous, and the engine unit
+       bench's short-pass case failed without an assertion on both
+       releases.
+     - low
+     - A sample count from the pass's first sample, asserted at its last
+       (a_pass_length, ddt_engine, release 1.2's patch 03).
+     - Engine unit bench, case short, in release 1.2's unit benches.
+   * - 14
+     - The copies' zero load after the last sample is needed by no port:
+       a fault that keeps the last sample is seen only by the state.
+     - none
+     - None needed.
+     - Assertion a_copy_zero (ddt_lag_bank); lock-step bench's planted
+       fault copies-keep-last-sample.
+   * - 15
+     - Gate enables lose the insertion delay of the leaf trees behind the
+       gates.
+     - none found
+     - None.
+     - Sign-off's slack check of the partition (runs/release-1.2.rst).
+   * - 16
+     - Stale wording: the lag bank still named a drain bank.
+     - low
+     - Reworded in release 1.2's patch 03.
+     - Reading.
+
 Weaknesses found later
 ----------------------
 

@@ -1,0 +1,20 @@
+Release 1.2 patches
+===================
+
+Each patch applies with ``patch -p1``, in name order, to a copy of release
+1.1's sources (the release's sources with the patches of eco/1.1).
+``make eco12-src`` writes that copy to build/eco12/src and checks that its
+bench, model and cases equal release 1.1's.
+
+=========================  ==================================================
+Patch                      Change
+=========================  ==================================================
+01-lag-bank.patch          The lag sums load only on a sample, the sample
+                           copies only around samples, and the drain bank's
+                           shift register becomes a hold register loaded once
+                           a pass with a head that steps through it.
+02-working-position.patch  The NCOs' and correlators' working positions load
+                           only on a step or a rotation.
+03-pass-length.patch       An assertion that a pass has 64 samples, and the
+                           lag bank's wording.
+=========================  ==================================================
