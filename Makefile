@@ -229,7 +229,7 @@ handoff-1p1:
 # layouts, both sign-off runs of release 1.2, the project's own
 # measurements, the equivalence checks and the hand-off views.
 .PHONY: signoff model-test-1p2 xprop-1p2 unit-1p2 scan-sim-1p2 floorplan-check-1p2 measure-1p2 eqcheck-1p2 handoff-1p2
-signoff: model-test-1p2 xprop-1p2 unit-1p2 chip-1p2 scan-sim-1p2 floorplan-check-1p2
+signoff: model-test-1p2 xprop-1p2 unit-1p2 chip-1p2 chip-1p2-unchanged scan-sim-1p2 floorplan-check-1p2
 	signoff lock
 	signoff run signoff/ddt_corr_1p2.toml $(SIGNOFF_FLAGS) --out build/signoff/ddt_corr_1p2
 	signoff run signoff/ddt_chip_1p2.toml $(SIGNOFF_FLAGS) --out build/signoff/ddt_chip_1p2
@@ -257,6 +257,19 @@ unit-1p2: eco12-src
 	BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/engine sh $(ECO12_SRC)/tests/unit/engine/run.sh
 
 CORR12_DB = $(CORR12_BUILD)/orfs/results/ihp-sg13g2/ddt_corr/base/6_final.odb
+
+# Where the top's timing ECO changes nothing, release 1.2's top is release
+# 1.1's final layout byte for byte, and sign-off's frozen check refuses a
+# start equal to the final layout; this comparison stands in for it then.
+.PHONY: chip-1p2-unchanged
+chip-1p2-unchanged: chip-1p2
+	if test -s $(CHIP_1P2_FINAL)/eco_changes.tsv; then \
+		echo "release 1.2 top: the timing ECO changed the layout, which sign-off's frozen check judges"; \
+	else \
+		cmp $(CHIP_1P1_FINAL)/ddt_chip.def $(CHIP_1P2_FINAL)/ddt_chip.def \
+		&& cmp $(CHIP_1P1_FINAL)/ddt_chip.v $(CHIP_1P2_FINAL)/ddt_chip.v \
+		&& echo "release 1.2 top: no ECO change, DEF and netlist equal to release 1.1's final top"; \
+	fi
 CORR12_FINAL = $(CORR12_BUILD)/final
 
 scan-sim-1p2: chip-1p2

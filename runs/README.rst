@@ -366,3 +366,39 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - 0 (router and drc)
      - 0.322
      - release-1.1
+   * - 28
+     - ddt_corr
+     - release 1.2 patches 01 and 02, working tree after e7c8797
+     - first layout of release 1.2, release 1.1's synthesis settings: 2,068 enable gates, an inverter tree of 5,883 cells, the pin placer's own pins; sign-off's power check alone (--only power) read 46.176 mW; with release 1.1's pins, 65.7% routed utilization and +0.066 / +0.025 ns setup / hold at the layout's own timing
+     - 43,970
+     - +0.066
+     - 0
+     - +0.025
+     - --
+     - 0 (router)
+     - --
+     - power-1p2
+   * - 29
+     - ddt_corr
+     - release 1.2 patches 01 and 02, f9352ee to d73a204
+     - release 1.2's layout: up to 32 registers behind a gate (1,278 gates), a tree of 1,782 buffers, release 1.1's pins; 63.4% routed utilization; the same DEF at 4 and 8 threads
+     - 43,245
+     - +0.546
+     - 0
+     - +0.055
+     - --
+     - 0 (router)
+     - 1.106
+     - release-1.2
+   * - 30
+     - ddt_corr
+     - release 1.2 patches 01 and 02, d73a204 (working build)
+     - whole sign-off without --release: 31 checks passed, record failed (no row yet); power 41.076 mW (goal 45.9), frozen on release 1.1's pins and outline, faults 2/2, mutants 26/15
+     - 52,792
+     - +0.560
+     - 0
+     - +0.053
+     - --
+     - 0 (router and drc)
+     - 1.106
+     - release-1.2

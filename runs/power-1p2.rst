@@ -380,3 +380,124 @@ Not covered here:
 - Glitch power, which sign-off leaves out as well.
 - The chip's own run, which we did not break down. The chip figures above
   scale the partition by four.
+
+Release 1.2's changes
+---------------------
+
+The breakdown chose the changes. The drain bank and the lag sums are 64%
+of the registers' power and 40% of the tree's, so we took the drain bank
+loaded once a pass, and gated the lag sums, the sample copies and the
+working positions of the NCOs and correlators (eco/1.2). The multiplier
+and the configuration registers were left for later: their conditions are
+not proved by the bench, and the goal did not need them.
+
+Two layouts were judged before the sign-off run, both from a synthesis of
+release 1.2's RTL at release 1.1's outline (runs 28 and 29 of the runs
+table):
+
+- The first took the synthesis as release 1.1 had it. Every enable of the
+  new registers became its own gates of at most 8 registers, 2,068 gates
+  against 1,292, each with a tie cell, and the tree builder took inverters
+  for the tree (5,883 clock cells against 2,314). Sign-off's power check
+  read 46.176 mW, over the goal, with the clock network at 19.31 mW, above
+  release 1.1's 18.59 mW; the enable gates alone took 5.29 mW. The routed
+  utilization was 65.7% against the specification's 64%.
+- The second lets synthesis put up to 32 registers behind one gate, and
+  keeps the tree to buffers, with release 1.1's pins from a table of its
+  final DEF (tools/corr_1p2.mk, flow/ddt_corr/config_1p2.mk). It has 1,278
+  enable gates and 1,782 clock buffers, and a routed utilization of 63.4%.
+  Its whole sign-off run in the working build (run 30) read 41.076 mW.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+From flow/power/breakdown.py on release 1.1's release run and on release
+1.2's sign-off run in the working build (run 30), both at the typical
+corner on the workload:
+
+.. table:: Power by group (mW)
+
+   ===================  ========  =========  =======  ======  ========  =========  =======  ======  ======
+   Group                1.1 int.  1.1 sw.    1.1 lk.  1.1     1.2 int.  1.2 sw.    1.2 lk.  1.2     Change
+   ===================  ========  =========  =======  ======  ========  =========  =======  ======  ======
+   clock network        10.160    8.428      0.0015   18.590  8.288     6.151      0.0014   14.440  -4.150
+   registers            26.663    0.896      0.0074   27.567  17.753    0.840      0.0075   18.601  -8.966
+   combinational logic  1.972     3.552      0.0051   5.529   1.936     3.717      0.0049   5.657   +0.128
+   memories             2.371     0.006      0.0005   2.377   2.371     0.007      0.0005   2.378   +0.001
+   partition            41.165    12.883     0.0144   54.063  30.348    10.714     0.0144   41.076  -12.987
+   ===================  ========  =========  =======  ======  ========  =========  =======  ======  ======
+
+The memory figures rest on the kit's memory models at the typical corner;
+the memories did not change.
+
+.. table:: Power by unit, both engines, with each unit's share of the clock tree (mW)
+
+   ========================================  =======  =========  =======  =========  ======
+   Unit                                      1.1      1.1 tree   1.2      1.2 tree   Change
+   ========================================  =======  =========  =======  =========  ======
+   drain bank (hold and head in 1.2)         8.747    3.119      2.076    1.338      -8.452
+   lag sums                                  11.331   3.111      9.806    3.409      -1.227
+   early/prompt/late correlators             3.061    2.287      2.694    1.853      -0.801
+   translated-noise correlator               0.772    0.646      0.665    0.488      -0.265
+   four NCOs                                 2.706    1.771      2.501    1.234      -0.742
+   sample copies                             1.033    0.198      1.231    0.328      +0.328
+   context ring                              0.845    3.072      0.744    2.157      -1.016
+   tracking unit with its multiplier         1.813    2.909      1.763    2.173      -0.786
+   other units                               5.255    1.477      5.156    1.458      -0.118
+   ========================================  =======  =========  =======  =========  ======
+
+The units' figures without the tree sum to the registers, logic and
+memories; the tree columns sum to the clock network.
+
+Each change against its estimate from release 1.1's breakdown:
+
+.. table:: Savings (mW)
+
+   ==========================================  ===============  ========
+   Change                                      Estimate         Measured
+   ==========================================  ===============  ========
+   drain bank loaded once a pass               8.63 to 10.49    8.45
+   lag sums clocked only with a sample         1.42 to 2.53     1.23
+   correlator working positions                0.44 to 0.83     1.07
+   NCO working positions                       0.25 to 0.47     0.74
+   sample copies                               0.08 to 0.15     -0.33
+   up to 32 registers a gate (synthesis)       up to 1.65       1.80
+   ==========================================  ===============  ========
+
+The drain bank fell just short of its low estimate because its
+multiplexer was not counted; its hold register now takes 0.03 clock edges
+a cycle. The lag sums' tree share rose by 0.30 mW, since their gates now
+sit above their leaf buffers. The sample copies got no gate: synthesis
+keeps their four copies as they are, and their new enable multiplexer
+costs more than it saves. The synthesis limit is read from the context
+ring's and the tracking unit's tree shares, whose registers did not
+change. The correlators' and NCOs' measured savings include their share
+of the same tree change.
+
+Timing, cells and area
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Margins before and after (sign-off's figures)
+
+   ========================================  ==============  ==============
+   Figure                                    Release 1.1     Release 1.2
+   ========================================  ==============  ==============
+   setup slack, slow corner (ns)             +0.190          +0.560
+   hold slack, fast corner (ns)              +0.076          +0.053
+   cells at synthesis                        43,171          43,245
+   registers                                 10,554          10,616
+   placed cells                              53,820          52,792
+   cell area (um2)                           1,113,967       1,105,955
+   utilization, routed (floorplan check)     63.8%           63.4%
+   wire length (um)                          2,915,456       2,955,117
+   clock latency / skew (ns)                 1.766 / 0.177   1.794 / 0.152
+   port skew (ns)                            0.116           0.077
+   static drop, sign-off (%)                 0.039           0.032
+   ========================================  ==============  ==============
+
+The power work spent 0.023 ns of the fast corner's hold margin. Setup
+slack rose by 0.37 ns and utilization fell by 0.4 points; we did not trace
+either to one cause, since the partition was laid out anew.
+
+Not covered here: the chip's own power, which its sign-off run gives
+(runs/release-1.2.rst), and glitch power, which sign-off leaves out.
