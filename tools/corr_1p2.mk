@@ -23,9 +23,9 @@ CORR12_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) CORR_BUILD=$(CORR12_BUILD
 .PHONY: eco12-src corr-1p2-synth corr-1p2-place corr-1p2 corr-1p2-views corr-1p2-timing
 eco12-src: eco-src
 	ECO_PATCHES="eco/1.1 eco/1.2" bash scripts/eco_src.sh $(ECO12_SRC)
-	diff -r $(ECO_SRC)/tb $(ECO12_SRC)/tb
-	diff -r $(ECO_SRC)/model $(ECO12_SRC)/model
-	diff -r $(ECO_SRC)/tests/cases $(ECO12_SRC)/tests/cases
+	diff -r -x __pycache__ $(ECO_SRC)/tb $(ECO12_SRC)/tb
+	diff -r -x __pycache__ $(ECO_SRC)/model $(ECO12_SRC)/model
+	diff -r -x __pycache__ $(ECO_SRC)/tests/cases $(ECO12_SRC)/tests/cases
 
 corr-1p2-synth: eco12-src
 	$(CORR12_MAKE) corr-synth
