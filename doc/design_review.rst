@@ -463,7 +463,11 @@ Weaknesses found later
 - No committed case reaches the upper ranges of the translated noise
   power's floating field (e > 0); a scratch case with inputs that follow
   the noise code reached e = 1 to 3 with the RTL and the model agreeing,
-  but the bench does not hold it.
+  but the bench does not hold it. Release 1.2 adds a unit bench of the
+  tracking unit (tests/unit/noise_field) whose cases reach e = 1, 2 and 3
+  and both sides of each boundary, every record compared with the model;
+  it catches three planted exponent faults. The chip bench stays as
+  locked.
 - Release 1.0's shift mode held scan_en at 1, so the scan enable's own
   hold into the ADC-domain registers in the capture cycle was timed in no
   mode; on the release layout it missed by up to 0.131 ns at the slow
@@ -504,3 +508,15 @@ Weaknesses found later
   the west and east channels, 3.9 to 4.5 mm, rather than down the centre
   channel; the packet-in clock therefore takes another path than most of
   its data. Their timing is met in sign-off's slack check.
+- The chip's fill and fill-space steps depended on the order in which the
+  fill's tiling threads finished, and the GDS writers wrote the date, so
+  no chip GDS repeated and release 1.1's recorded chip GDS cannot be made
+  again (430 of 4,120,760 fill elements placed otherwise, 899 shapes
+  removed against 901). Mended for release 1.2: the writers write no
+  dates, the fill sorts its tile pieces, and fill space breaks ties by
+  the lower corner; the fill repeats at 1, 3 and 4 threads.
+- With the partition as a black box, the chip's drc drops 79 Metal2 and
+  Metal4 markers inside the four partitions without a note (release 1.1's
+  GDS); they do not appear when the partitions are drawn in, so we take
+  them for markers of the boxed view, not of the layout. The partition's
+  own drc passes.

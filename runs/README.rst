@@ -402,3 +402,39 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - 0 (router and drc)
      - 1.106
      - release-1.2
+   * - 31
+     - ddt_corr
+     - release 1.2, 3e2a127 (working build)
+     - ``--record --only`` on the checks that give the recorded figures (lock, design, bench, size, placement, routing, slack, constrained, exceptions, sdc, power): 14 figures written to runs/signoff.csv; power 41.0765 mW again
+     - 52,792
+     - +0.560
+     - 0
+     - +0.053
+     - --
+     - 0 (router)
+     - 1.106
+     - release-1.2
+   * - 32
+     - ddt_chip
+     - release 1.2, 3e2a127 (working build)
+     - whole sign-off without --release, on the 1.2 partition's views and report: 27 checks passed when recorded (power 196.46 mW with each partition at its own run's 41.08 mW, lvs, mutants 26/17, gatesim, ir), frozen stopped (start equal to the final layout, pending with a 'tool:' reason), drc still running
+     - 16,301 + 15 (release 1.1's top)
+     - +0.077
+     - 0
+     - +0.052 fast func, +0.087 fast shift
+     - --
+     - 0 (router); drc not ended
+     - 0.322
+     - release-1.2
+   * - 33
+     - ddt_chip
+     - release 1.2, 3e2a127 (working build)
+     - ``--record --only`` on the same checks: 15 figures written to runs/signoff.csv; power 196.459 mW (goal 216.0), each partition counted with its own run's 41.08 mW
+     - 16,301 + 15 (release 1.1's top)
+     - +0.077
+     - 0
+     - +0.052 fast func
+     - --
+     - 0 (router)
+     - 0.322
+     - release-1.2
