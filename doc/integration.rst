@@ -298,16 +298,14 @@ limit, on TopMetal1 at the top.
 Release 1.2's layouts, from the working build's sign-off runs (runs 30 and
 32; Release 1.2, in Runs): the chip draws 196.46 mW on the workload at
 the typical corner and each partition 41.08 mW. The own grid run is fed as
-for release 1.1. The top's layout is release 1.1's. The top's sign-off
-figures are read from its ir check's own logs, since the run had not
-ended when this was written.
+for release 1.1. The top's layout is release 1.1's.
 
 =========  =======  ===========================  ============================
 Level      Limit    Sign-off ir, VDD / VSS       Own grid run, VDD / VSS
 =========  =======  ===========================  ============================
 partition  1%       0.032% / 0.027%              0.177% / 0.180%
-top        2%       1.05% / 0.74%                1.899% / 1.541%
-in all     3%       1.08% / 0.77%                2.076% / 1.721%
+top        2%       1.046% / 0.735%              1.899% / 1.541%
+in all     3%       1.078% / 0.762%              2.076% / 1.721%
 =========  =======  ===========================  ============================
 
 The worst current density in release 1.2's own run is 21.3% of the DC

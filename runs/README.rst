@@ -417,13 +417,13 @@ leaves the memories out. A dash is a figure that the stage does not give.
    * - 32
      - ddt_chip
      - release 1.2, 3e2a127 (working build)
-     - whole sign-off without --release, on the 1.2 partition's views and report: 27 checks passed when recorded (power 196.46 mW with each partition at its own run's 41.08 mW, lvs, mutants 26/17, gatesim, ir), frozen stopped (start equal to the final layout, pending with a 'tool:' reason), drc still running
+     - whole sign-off without --release, on the 1.2 partition's views and report: 30 checks passed (power 196.46 mW with each partition at its own run's 41.08 mW, goals, drc with density, lvs, mutants 26/17, gatesim, ir, record); failed frozen (start equal to the final layout, pending with a 'tool:' reason) and levels (run 30's report FAIL for its missing record row)
      - 16,301 + 15 (release 1.1's top)
      - +0.077
      - 0
      - +0.052 fast func, +0.087 fast shift
      - --
-     - 0 (router); drc not ended
+     - 0 (router and drc)
      - 0.322
      - release-1.2
    * - 33

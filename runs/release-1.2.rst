@@ -121,15 +121,21 @@ partition with its 41.08 mW::
     PASS  lvs          26 of 26 items passed, 2654 s
     PASS  mutants      2 of 2 items passed, 2896 s
 
-When this record was written, 27 of its checks had passed (lock, size,
-design, structure, placement, antenna, crossings, grid, parasitics,
-electrical, equiv, corners, slack, bench, clocks, exceptions,
-constrained, sdc, coverage, macros, gatesim, rtl, routing, power, ir, lvs
-and mutants), frozen had stopped as below, and drc, with density over
-the whole die, was still running after an hour; its record check will
-fail for want of a row, which run 33 then wrote. The sign-off ir check's
-own logs read 1.05% (VDD) and 0.74% (VSS) at the top, against release
-1.1's 1.34% and 0.85%.
+    PASS  drc          3 of 3 items passed, 7329 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ddt_corr: build/signoff/ddt_corr_1p2/report.json says FAIL
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL ddt_chip_1p2 (not signed off): 30 passed; failed: frozen, levels; not applicable: rebuilt, faults
+
+It passed 30 checks: drc ran the kit's 863 rules and density on the chip
+GDS, with the partitions as boxes for the other rules, and passed; the
+goals (die area, reports a millisecond, power) and the record, whose row
+run 33 had written while this run went on, passed. Two failed. levels
+failed only because the partition's run 30 ended FAIL for its missing
+record row, which run 31 has since written. frozen stopped as below. The
+sign-off ir check read 1.046% (VDD) and 0.735% (VSS) at the top, against
+release 1.1's 1.34% and 0.85%.
 
 Its frozen check stopped at once: ``frozen.start is the final layout
 itself``. Release 1.2's top is release 1.1's final top byte for byte,
@@ -234,7 +240,8 @@ Open
   the tag v1.2.
 - ddt_chip_1p2:frozen, pending with a 'tool:' reason, so the chip's
   release verdict will be SIGNOFF OPEN, not PASS, while the top is
-  release 1.1's unchanged.
+  release 1.1's unchanged. The working build's whole runs of both levels
+  have not been repeated with the record rows in place.
 - The chip's drc with the partitions drawn in, pending with a 'tool:'
   reason, and not run on release 1.2's GDS.
 - The bench's runs took 53 s (chip) and 48 s (partition) in the working

@@ -181,9 +181,11 @@ Release 1.2, closed in the working build (runs/release-1.2.rst):
   record row written by `--record` (runs 30 and 31);
 - the top: release 1.1's routed layout, which the timing ECO rounds left
   unchanged with release 1.2's views; the top's whole run in the working
-  build passed 27 checks, among them power (196.46 mW, goal 216.0 mW),
-  slack, lvs, gatesim, coverage and mutants, and its drc was still running
-  when this was written (runs 32 and 33);
+  build passed 30 checks, among them power (196.46 mW, goal 216.0 mW),
+  goals, slack, drc with density, lvs, gatesim, coverage, mutants and
+  record; it failed frozen (pending, below) and levels, the latter only
+  because the partition's run had ended FAIL for its record row, since
+  written (runs 30 to 33);
 - the own scripts on the 1.2 layouts: four-state simulation, model tests,
   unit benches, floorplan check, scan shift simulation through all eight
   chains, clock measurements, flat timing, static drop at each rail's own
