@@ -182,6 +182,9 @@ Run on the working build, before patch 03:
 - ``make eqcheck-1p2``: the partition's netlist against release 1.2's RTL
   (exit 0 after 27 s) and the top's against its RTL with the partition as
   a box (exit 0 after 2 s).
+- ``make handoff-1p2``, after both whole runs: 12 views a level and the
+  manifest, which names both runs' verdicts (FAIL, for the reasons
+  above) and finds every signed-off source unchanged since its run.
 - ``make measure-1p2``, on the partition's final stage and the top's
   extraction from its sign-off run (run 32): insertion 4.100 ns (slow),
   skew 0.156 ns within a partition and 0.241 ns across the core domain,
