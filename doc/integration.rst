@@ -122,9 +122,9 @@ board sequence is:
 4. The first ADC sample written is the one on the pins at the third rising
    edge of its ADC clock after rst_n rises, as long as rst_n does not
    change within 2 ns of a rising edge of that clock.
-5. The first packet accepted is one whose first byte is taken at the
-   eighth rising edge of pkt_in_clk after rst_n rises, or later. An earlier
-   packet is discarded.
+5. A packet whose first byte is taken at the eighth rising edge of
+   pkt_in_clk after rst_n rises, or later, is accepted. An earlier packet
+   may be discarded whole, and is then not counted as an error.
 
 The soft resets of the SOFT_RESET register have lengths fixed by the
 hardware: 32 core cycles for each capture front end and 16 for the

@@ -46,6 +46,11 @@ clk_core. The ADC and packet-in inputs are then sampled on the rising edge
 of clk_core, and adc_d_clk, adc_t_clk and pkt_in_clk are not used. Every
 clock gate is open, the memories are disabled, and scan_en at 1 shifts
 the chains. With scan_en at 0 the logic takes its functional next state.
+A packet then comes in at a byte on every clk_core edge, faster than the
+core takes it (a cycle a byte and one more a write). Packets back to back
+are all taken when each is followed by at least as many idle cycles, with
+pkt_in_frame low, as it carries writes; with two fewer the packet-in FIFO
+overflows.
 pkt_out_clk still runs at clk_core / 4, but pkt_out_data and pkt_out_frame
 change on the rising edge of clk_core that raises pkt_out_clk, one core
 cycle earlier than in the functional mode, and then hold for four core
@@ -98,10 +103,11 @@ take effect in the order in which they stand in the packet, after its
 CRC byte has arrived. Two writes to one register in one packet leave the
 second value. Nothing is accepted from pkt_in while the packet-in domain
 or the core is in reset, and a packet cut by a reset is discarded. After
-rst_n rises, the first packet accepted is one whose first byte is taken at
-the eighth rising edge of pkt_in_clk or later: the release passes the
-packet-in synchronizer, and the core's ready flag crosses back through a
-second one. A packet that starts earlier is discarded.
+rst_n rises, a packet whose first byte is taken at the eighth rising edge
+of pkt_in_clk or later is accepted: the release passes the packet-in
+synchronizer, and the core's ready flag crosses back through a second one.
+An earlier packet may be discarded whole, and is then not counted as an
+error.
 
 Write addresses
 ---------------
@@ -169,7 +175,10 @@ Word    Name           Content
 ======  =============  ===============================================================
 
 All partition registers reset to 0 (L = 1, N = 1, loops off). Writes to
-other addresses are ignored.
+other addresses are ignored. A write to LOOP, GAIN_CARRIER or GAIN_CODE
+acts on every loop update that the tracking unit works out after the
+write, so an interval that ended shortly before it (up to the 8 blocks of
+a lag update) can take the new value.
 
 A committed seed set loads into the slot at the start of the slot's pass
 in the first block whose number b satisfies (b - START_BLOCK) mod 2^24 <
@@ -198,7 +207,10 @@ go to ddt_meas.
 Port                   Dir   Function
 =====================  ====  ==================================================
 clk                    in    partition clock, behind its regional gate
-rst_n                  in    reset, active low, synchronous to clk
+rst_n                  in    reset, active low, synchronous to clk; a write, or
+                             a pass whose first sample comes, in the first cycle
+                             with rst_n high is dropped, and transfers are taken
+                             from the second
 test_mode              in    scan configuration
 scan_en                in    scan shift
 scan_in[1:0]           in    scan chains
@@ -212,7 +224,10 @@ bc_slip[1:0]           in    with bc_first: 01 one translated sample dropped, 11
 bc_block[23:0]         in    with bc_first: block number
 bc_direct[7:0]         in    direct sample
 bc_translated[7:0]     in    translated sample
-eng_en[ENGINES-1:0]    in    engine clock enable, straight to the engine gates
+eng_en[ENGINES-1:0]    in    engine clock enable, straight to the engine gates;
+                             changes only between blocks, never while a pass
+                             is in the partition's broadcast registers or while
+                             rst_n is low
 busy                   out   a drain, the tracking unit or a record is not done
 cfg_valid              in    a register write
 cfg_addr[11:0]         in    word address

@@ -134,15 +134,20 @@ samples become readable in pairs. The signed slip count goes into every
 measurement packet. A block takes at most one slip, so the translated ADC
 clock must stay within one sample in 64 of the direct one, at 63/64 to
 65/64 of its rate (1.56%). Beyond that the earlier stream gains a backlog
-of a sample or more in every block until its buffer overflows.
+of a sample or more in every block until its buffer overflows. A window
+move waits for a block without a slip (Replica steps), so the delay-locked
+loop keeps the window centred only while the two clocks are less than 1/64
+apart.
 
-Lost streams. A stream whose written sample count has not grown by 64 for
-640 core cycles is lost. While lost, its samples are broadcast as zero and
+Lost streams. A stream is lost once 640 core cycles have passed since its
+written sample count last grew by 64. While lost, its samples are broadcast as zero and
 its read pointer follows its write pointer, so its buffer stays empty. It
 is found again once 64 samples have arrived since it was marked lost. At
 the first block after that, the sequencer moves its read pointer, without
 a slip, so that its ``avail`` equals the other stream's (or, with the other
-stream lost, to 64). A capture soft reset marks its stream lost.
+stream lost, to 64). Both counts are taken from one snapshot three cycles
+before the start decision, and that block is still paced as while the
+stream was lost. A capture soft reset marks its stream lost.
 
 Time offset. For every block in which neither stream is lost, the
 sequencer notes the core cycle at which the word holding each stream's
@@ -294,7 +299,8 @@ accumulates, and it makes no record. A seed load (interface note) sets the
 context: carrier phases and rates from the seeds, ``tca_delta`` =
 TCA_OFFSET, both code states, W, and zero for the slip count, the sums,
 ``h`` and the epoch counts. Its first direct and lag intervals begin with
-the pass in which it loads.
+the pass in which it loads. That pass takes no adjustment, not even the
+block's slip, and its slip count starts at 0.
 
 Tracking unit
 -------------
@@ -316,7 +322,10 @@ Direct loops, at each direct interval end with sums E, P, L (I and Q):
 - ``dco_rate = DCO_RATE seed + ((kc * dcode) >>> 4)``.
 
 Products are of an 18-bit signed operand and the 16-bit unsigned gain, and
-sums are 32-bit and wrap. With loops off (LOOP bit 16 at 0) no rate, ``tca_delta`` or window
+sums are 32-bit and wrap. The DCA_RATE and DCO_RATE seeds here, and
+TCA_OFFSET in the frequency loop, are the values of the slot's last seed
+load, not the registers as they stand, which the host may already have
+written for the next set. With loops off (LOOP bit 16 at 0) no rate, ``tca_delta`` or window
 changes, and ``freq`` and ``trim`` stay 0. After a restart ``freq``,
 ``trim``, the previous peak I and Q and the noncoherent count are 0.
 
@@ -343,10 +352,11 @@ After the adds, over the noncoherent powers ``P[0..31]``:
   is ``-cross`` when ``dot < 0`` and ``cross`` otherwise, the sign being
   applied after the shift and the saturation; ``trim += (kf * ferr) >>>
   4`` and ``tca_delta = TCA_OFFSET + trim``;
-- when the set has N intervals, the delay-locked loop sets a pending window
-  move a = +1 for ``k* < 16`` and a = -1 for ``k* > 16`` (the window moves
-  toward the peak, lag 16 being its centre), and the next interval starts a
-  new set.
+- when the set has N intervals, the delay-locked loop takes a window move
+  a = +1 for ``k* < 16``, a = -1 for ``k* > 16`` and none for ``k* = 16``
+  (the window moves toward the peak, lag 16 being its centre), and the
+  next interval starts a new set. The move becomes the slot's pending move
+  at block b + 8 and replaces one that still waits behind slips.
 
 Record powers: the direct prompt power ``PI16^2 + PQ16^2`` (saturating
 32 bits) and the direct noise power ``(DNI16^2 + DNQ16^2) >> 6`` (saturated
@@ -507,7 +517,9 @@ straight to the engine gates. The rules:
   in scan shift.
 
 A gate that turns on for a slot does so at least two cycles before the
-first pass that needs it.
+first pass that needs it. The sequencer changes eng_en only between blocks,
+never while a pass is in the partition's broadcast registers, and holds it
+on while the array is in reset.
 
 Resets
 ------
