@@ -17,4 +17,9 @@ Patch                      Change
                            only on a step or a rotation.
 03-pass-length.patch       An assertion that a pass has 64 samples, and the
                            lag bank's wording.
+08-status-words.patch      The sequencer loads the block number, pacing,
+                           slip count and time-offset sum of its status
+                           together, at the sum's last stage, and the
+                           measurement path takes word 1's slip count with
+                           word 0, so both status words belong to one block.
 =========================  ==================================================
