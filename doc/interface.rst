@@ -307,10 +307,11 @@ Word   Bits     Field
 0      58       translated stream lost
 0      57:56    0
 0      55:32    newest block number when the packet was built
-0      31:0     time-offset sum up to that block, signed core cycles
+0      31:0     time-offset sum up to and including that block, signed core
+                cycles
 1      63:48    direct capture overflow count, saturating
 1      47:32    translated capture overflow count, saturating
-1      31:16    slip count of the sequencer, signed
+1      31:16    slip count of the sequencer at that same block, signed
 1      15:8     packet-in error count, saturating
 1      7:0      records dropped for a full FIFO, saturating
 =====  =======  ================================================================
