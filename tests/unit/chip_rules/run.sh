@@ -1,0 +1,45 @@
+#!/bin/bash
+# Builds the whole chip in Verilator and runs the status-word cases at its pins.
+set -uo pipefail
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${BUILD_DIR:-$root/build/unit_chip_rules}
+rtl=${RTL_DIR:-$root/rtl}
+cases=${CASES:-slow fast slips}
+lib=$PDK_ROOT/ihp-sg13g2/libs.ref
+mkdir -p "$build"
+
+sources=("$rtl/ddt_pkg.sv")
+for file in "$rtl"/*.sv; do
+  [ "$(basename "$file")" = ddt_pkg.sv ] || sources+=("$file")
+done
+
+verilator --binary --timing --assert -j 2 --Mdir "$build/obj" \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
+  -DFUNCTIONAL --timescale 1ns/1ps --top-module tb_chip_rules \
+  "${sources[@]}" \
+  "$here/tb_chip_rules.sv" \
+  "$lib/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v" \
+  "$lib/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+  "$lib/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$lib/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+  "$lib/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+  "$lib/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+  "$lib/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$lib/sg13g2_io/verilog/sg13g2_io.v" \
+  "$lib/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+  "$lib/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+  > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; echo "build failed"; exit 1; }
+
+status=0
+for name in $cases; do
+  log=$build/$name.log
+  "$build/obj/Vtb_chip_rules" +case="$name" > "$log" 2>&1
+  rc=$?
+  grep -E "^(ERROR|PASS|FAIL)|checked|reach|took effect|first record" "$log"
+  if [ $rc -ne 0 ] || ! grep -q "^PASS $name$" "$log"; then
+    grep -q "^FAIL $name$" "$log" || echo "FAIL $name (no verdict, see $log)"
+    status=1
+  fi
+done
+exit $status

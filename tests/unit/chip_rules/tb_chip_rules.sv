@@ -1,0 +1,400 @@
+// Chip-level checks of the measurement packets' status words.
+`timescale 1ns/1ps
+module tb_chip_rules;
+  import ddt_pkg::*;
+
+  localparam int CORE_PS = 7820;
+
+  // RUN SELECTION
+  string run_case;
+  int    adc_period_ps;        // even, so that ADC edges (odd ps) never meet a core edge (even ps)
+  int    offset_cycles;        // translated edges this many core cycles after the direct ones
+  bit    insert_pairs;         // two extra translated samples in the middle of every even block
+  int    run_blocks;
+
+  logic       clk_core = 1'b0;
+  logic       adc_d_clk = 1'b0;
+  logic       adc_t_clk = 1'b0;
+  logic       pkt_in_clk = 1'b0;
+  logic       rst_n = 1'b0;
+  logic [7:0] adc_d_data = 8'h00;
+  logic [7:0] adc_t_data = 8'h00;
+  logic       pkt_in_frame = 1'b0;
+  logic [7:0] pkt_in_data = 8'h00;
+  wire  [7:0] scan_out;
+  wire        pkt_out_clk;
+  wire        pkt_out_frame;
+  wire  [7:0] pkt_out_data;
+
+  always #3.91 clk_core = ~clk_core;
+  always #10 pkt_in_clk = ~pkt_in_clk;
+
+  // PIN DRIVERS
+  wire       clk_core_pin = clk_core;
+  wire       rst_n_pin = rst_n;
+  wire       test_mode_pin = 1'b0;
+  wire       scan_en_pin = 1'b0;
+  wire [7:0] scan_in_pin = 8'd0;
+  wire       adc_d_clk_pin = adc_d_clk;
+  wire [7:0] adc_d_data_pin = adc_d_data;
+  wire       adc_t_clk_pin = adc_t_clk;
+  wire [7:0] adc_t_data_pin = adc_t_data;
+  wire       pkt_in_clk_pin = pkt_in_clk;
+  wire       pkt_in_frame_pin = pkt_in_frame;
+  wire [7:0] pkt_in_data_pin = pkt_in_data;
+
+  ddt_chip u_chip (
+    .clk_core      (clk_core_pin),
+    .rst_n         (rst_n_pin),
+    .test_mode     (test_mode_pin),
+    .scan_en       (scan_en_pin),
+    .scan_in       (scan_in_pin),
+    .scan_out      (scan_out),
+    .adc_d_clk     (adc_d_clk_pin),
+    .adc_d_data    (adc_d_data_pin),
+    .adc_t_clk     (adc_t_clk_pin),
+    .adc_t_data    (adc_t_data_pin),
+    .pkt_in_clk    (pkt_in_clk_pin),
+    .pkt_in_frame  (pkt_in_frame_pin),
+    .pkt_in_data   (pkt_in_data_pin),
+    .pkt_out_clk   (pkt_out_clk),
+    .pkt_out_frame (pkt_out_frame),
+    .pkt_out_data  (pkt_out_data)
+  );
+
+  int errors = 0;
+  int shown = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (shown < 12) begin
+      $display("ERROR %s", text);
+      shown++;
+    end
+  endfunction
+
+  // ADC CLOCKS
+  // Both clocks start after the reset, so sample k of either stream is its
+  // clock's edge k + 3 (integration notes, Reset). Without inserted pairs the
+  // translated edges follow the direct ones by a whole number of core
+  // cycles, and every block then adds exactly that number to the sum.
+  localparam int ADC_START_PS = 260001;
+  int direct_edges = 0;
+
+  task automatic adc_half(int ps);
+    #(ps * 1ps);
+  endtask
+
+  // The data change well after each edge.
+  always @(posedge adc_d_clk) adc_d_data <= #5 adc_d_data * 8'd5 + 8'd17;
+  always @(posedge adc_t_clk) adc_t_data <= #3 adc_t_data * 8'd13 + 8'd7;
+
+  initial begin : direct_clock
+    wait (run_blocks != 0);
+    #(ADC_START_PS * 1ps);
+    forever begin
+      adc_d_clk = 1'b1;
+      direct_edges++;
+      if (!insert_pairs) begin
+        adc_half(adc_period_ps / 2);
+        adc_d_clk = 1'b0;
+        adc_half(adc_period_ps / 2);
+      end else if (direct_edges >= 35 && (direct_edges - 35) % 128 == 0) begin
+        // Middle of an even block (sample 64b + 32 is edge 64b + 35): two
+        // more translated edges in this direct period.
+        adc_t_clk = 1'b1;
+        adc_half(adc_period_ps / 6);
+        adc_t_clk = 1'b0;
+        adc_half(adc_period_ps / 6);
+        adc_t_clk = 1'b1;
+        adc_half(adc_period_ps / 6);
+        adc_d_clk = 1'b0;
+        adc_t_clk = 1'b0;
+        adc_half(adc_period_ps / 6);
+        adc_t_clk = 1'b1;
+        adc_half(adc_period_ps / 6);
+        adc_t_clk = 1'b0;
+        adc_half(adc_period_ps / 6);
+      end else begin
+        adc_t_clk = 1'b1;
+        adc_half(adc_period_ps / 2);
+        adc_d_clk = 1'b0;
+        adc_t_clk = 1'b0;
+        adc_half(adc_period_ps / 2);
+      end
+    end
+  end
+
+  initial begin : translated_clock
+    wait (run_blocks != 0);
+    if (!insert_pairs) begin
+      #((ADC_START_PS + offset_cycles * CORE_PS) * 1ps);
+      forever begin
+        adc_t_clk = 1'b1;
+        adc_half(adc_period_ps / 2);
+        adc_t_clk = 1'b0;
+        adc_half(adc_period_ps / 2);
+      end
+    end
+  end
+
+  // PACKETS IN
+  function automatic logic [15:0] crc16(byte unsigned data[$]);
+    logic [15:0] crc = 16'hFFFF;
+    foreach (data[i]) begin
+      crc ^= {data[i], 8'h00};
+      repeat (8) begin
+        crc = crc[15] ? ((crc << 1) ^ 16'h1021) : (crc << 1);
+      end
+    end
+    return crc;
+  endfunction
+
+  typedef struct {
+    logic [15:0] addr;
+    logic [31:0] data;
+  } write_t;
+
+  task automatic send_packet(write_t writes[$]);
+    byte unsigned bytes[$];
+    logic [15:0] crc;
+    bytes.push_back(PKT_TYPE_CONFIG);
+    bytes.push_back(8'(6 * writes.size()));
+    foreach (writes[i]) begin
+      bytes.push_back(writes[i].addr[15:8]);
+      bytes.push_back(writes[i].addr[7:0]);
+      for (int k = 3; k >= 0; k--) begin
+        bytes.push_back(writes[i].data[8 * k +: 8]);
+      end
+    end
+    crc = crc16(bytes);
+    bytes.push_back(crc[15:8]);
+    bytes.push_back(crc[7:0]);
+    @(negedge pkt_in_clk);
+    foreach (bytes[i]) begin
+      pkt_in_frame = 1'b1;
+      pkt_in_data = bytes[i];
+      @(negedge pkt_in_clk);
+    end
+    pkt_in_frame = 1'b0;
+    repeat (3) @(negedge pkt_in_clk);
+  endtask
+
+  function automatic write_t slot_write(int partition, int slot, logic [3:0] index, logic [31:0] data);
+    write_t w;
+    w.addr = {2'b00, 2'(partition), 5'b0, 3'(slot), index};
+    w.data = data;
+    return w;
+  endfunction
+
+  function automatic write_t top_write(logic [11:0] index, logic [31:0] data);
+    write_t w;
+    w.addr = {TARGET_TOP, index};
+    w.data = data;
+    return w;
+  endfunction
+
+  // Code state word: chip index with G1 and G2 all ones.
+  function automatic logic [31:0] code_state(int chip);
+    return {2'b00, 10'h3FF, 10'h3FF, 10'(chip)};
+  endfunction
+
+  // PACKETS OUT
+  typedef struct {
+    bit          first;
+    int          partition;
+    int          slot;
+    int          prn;
+    int          record_block;
+    int          block;
+    int          pace;
+    int          lost;
+    int          sum;
+    int          slips;
+  } meas_t;
+
+  meas_t packets[$];
+  byte unsigned rx_bytes[$];
+
+  always @(posedge pkt_out_clk) begin
+    if (pkt_out_frame) begin
+      rx_bytes.push_back(pkt_out_data);
+    end else if (rx_bytes.size() != 0) begin
+      take_packet();
+      rx_bytes.delete();
+    end
+  end
+
+  task automatic take_packet();
+    logic [63:0] words[7];
+    byte unsigned body[$];
+    logic [15:0] crc;
+    meas_t m;
+    if (rx_bytes.size() != 60 || rx_bytes[0] != PKT_TYPE_MEAS || rx_bytes[1] != MEAS_PAYLOAD_BYTES) begin
+      fail($sformatf("measurement packet of %0d bytes, type %02x", rx_bytes.size(), rx_bytes[0]));
+      return;
+    end
+    for (int i = 0; i < 58; i++) begin
+      body.push_back(rx_bytes[i]);
+    end
+    crc = crc16(body);
+    if (crc != {rx_bytes[58], rx_bytes[59]}) begin
+      fail("measurement packet CRC");
+      return;
+    end
+    for (int w = 0; w < 7; w++) begin
+      for (int k = 0; k < 8; k++) begin
+        words[w] = {words[w][55:0], rx_bytes[2 + 8 * w + k]};
+      end
+    end
+    m.first = words[0][63];
+    m.slot = int'(words[0][62:60]);
+    m.prn = int'(words[0][59:54]);
+    m.record_block = int'(words[0][53:30]);
+    m.partition = int'(words[5][63:62]);
+    m.pace = int'(words[5][61:60]);
+    m.lost = int'(words[5][59:58]);
+    m.block = int'(words[5][55:32]);
+    m.sum = $signed(words[5][31:0]);
+    m.slips = int'($signed(words[6][31:16]));
+    packets.push_back(m);
+  endtask
+
+  // STATUS WORD RUNS
+  // Expected slip count after each block, from the inserted samples alone:
+  // the translated stream's readable count leads the direct one by exactly
+  // the inserted samples less the slips so far, and a start with a lead of
+  // 4 or more drops one sample (specification, Block timing).
+  int expected_slips[];
+
+  function automatic void plan_slips(int blocks);
+    int count = 0;
+    int lead;
+    expected_slips = new[blocks];
+    for (int b = 0; b < blocks; b++) begin
+      lead = (insert_pairs ? 2 * (b / 2 + 1) : 0) - count;
+      if (lead >= 4) begin
+        count++;
+      end else if (lead <= -4) begin
+        count--;
+      end
+      expected_slips[b] = count;
+    end
+  endfunction
+
+  // Slot 0 of every engine at 1023/1024 chip a sample: all eight lag
+  // intervals end every 16 blocks in the same block, and their records queue
+  // at the measurement path across the next block start.
+  task automatic configure_status();
+    write_t writes[$];
+    for (int p = 0; p < CORRS; p++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        writes = {};
+        writes.push_back(slot_write(p, 4 * e, SEED_PRN, 32'(2 * p + e + 1)));
+        writes.push_back(slot_write(p, 4 * e, SEED_DCO_RATE, 32'hFFC0_0000));
+        writes.push_back(slot_write(p, 4 * e, SEED_DCO_STATE, code_state(0)));
+        writes.push_back(slot_write(p, 4 * e, SEED_TCO_STATE, code_state(0)));
+        writes.push_back(slot_write(p, 4 * e, SEED_START_BLOCK, 32'd0));
+        writes.push_back(slot_write(p, 4 * e, SEED_COMMIT, 32'd1));
+        send_packet(writes);
+      end
+    end
+    writes = {};
+    writes.push_back(top_write(REG_SLOT_ENABLE, 32'h1111_1111));
+    send_packet(writes);
+  endtask
+
+  task automatic check_status();
+    int checked = 0;
+    int wrong_sum = 0;
+    int wrong_slips = 0;
+    int slip_blocks = 0;
+    longint expected_sum;
+    foreach (packets[i]) begin
+      meas_t m = packets[i];
+      if (m.block >= expected_slips.size()) begin
+        fail($sformatf("packet %0d names block %0d, past the blocks planned", i, m.block));
+        continue;
+      end
+      checked++;
+      expected_sum = longint'(offset_cycles) * (m.block + 1);
+      if (m.pace != PACE_DIRECT || m.lost != 0) begin
+        fail($sformatf("packet %0d block %0d: pacing %0d, lost %b with both streams running", i, m.block, m.pace, 2'(m.lost)));
+      end
+      // With slips the two end words of a block lie words apart, and their
+      // arrival cycles then depend on the capture's latency, which the
+      // documents do not give, so the sum is checked in the runs without.
+      if (!insert_pairs && longint'(m.sum) != expected_sum) begin
+        wrong_sum++;
+        fail($sformatf("packet %0d names block %0d with sum %0d, expected %0d (blocks 0 to %0d at %0d each)",
+                       i, m.block, m.sum, expected_sum, m.block, offset_cycles));
+      end
+      if (m.slips != expected_slips[m.block]) begin
+        wrong_slips++;
+        fail($sformatf("packet %0d names block %0d with slip count %0d, expected %0d (%0d after block %0d)",
+                       i, m.block, m.slips, expected_slips[m.block],
+                       (m.block > 0) ? expected_slips[m.block - 1] : 0, m.block - 1));
+      end
+      if (m.block > 0 && expected_slips[m.block] != expected_slips[m.block - 1]) begin
+        slip_blocks++;
+      end
+    end
+    $display("%0d packets checked, %0d name a block with a slip, %0d wrong sums, %0d wrong slip counts",
+             checked, slip_blocks, wrong_sum, wrong_slips);
+    if (checked < 60) begin
+      fail($sformatf("only %0d packets arrived", checked));
+    end
+    if (insert_pairs && expected_slips[run_blocks - 1] < run_blocks / 4) begin
+      fail("the plan has too few slips");
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("case=%s", run_case)) begin
+      run_case = "slow";
+    end
+    offset_cycles = 0;
+    insert_pairs = 1'b0;
+    case (run_case)
+      "slow": begin                   // 0.3% slow: blocks 320 or 321 cycles apart
+        adc_period_ps = 39218;
+        offset_cycles = 3;
+        run_blocks = 330;
+      end
+      "fast": begin                   // 10% fast
+        adc_period_ps = 35546;
+        offset_cycles = 2;
+        run_blocks = 330;
+      end
+      "slips": begin                  // translated 10% fast on average, 65/64 of the direct
+        adc_period_ps = 36108;
+        insert_pairs = 1'b1;
+        run_blocks = 330;
+      end
+      default: begin
+        $display("unknown case %s", run_case);
+        $finish;
+      end
+    endcase
+    plan_slips(run_blocks + 64);
+
+    #203.3;
+    rst_n = 1'b1;
+    repeat (12) @(posedge pkt_in_clk);
+
+    configure_status();
+    wait (direct_edges >= 64 * run_blocks);
+    repeat (1500) @(posedge clk_core);
+    check_status();
+
+    $display("%0d measurement packets, %0d errors", packets.size(), errors);
+    if (errors == 0) begin
+      $display("PASS %s", run_case);
+    end else begin
+      $display("FAIL %s", run_case);
+    end
+    $finish;
+  end
+
+endmodule
