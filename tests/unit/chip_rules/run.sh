@@ -1,11 +1,11 @@
 #!/bin/bash
-# Builds the whole chip in Verilator and runs the status-word cases at its pins.
+# Builds the whole chip in Verilator and runs the status-word and seed-load cases at its pins.
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_chip_rules}
 rtl=${RTL_DIR:-$root/rtl}
-cases=${CASES:-slow fast slips}
+cases=${CASES:-slow fast slips seed}
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 

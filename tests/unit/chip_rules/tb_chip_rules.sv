@@ -1,4 +1,4 @@
-// Chip-level checks of the measurement packets' status words.
+// Chip-level checks of the status words and of seed loads set up by packets.
 `timescale 1ns/1ps
 module tb_chip_rules;
   import ddt_pkg::*;
@@ -349,6 +349,134 @@ module tb_chip_rules;
     end
   endtask
 
+  // SEED LOAD RUN
+  // Time to the partition's port is taken from the pass start of slot 0
+  // there, which follows the block start by the fixed broadcast latency.
+  int block_seen = -1;
+  longint cycle = 0;
+  longint pass_cycle[int];
+
+  always @(posedge clk_core) begin
+    cycle++;
+    if (u_chip.u_corr0.bc_first && u_chip.u_corr0.bc_slot == 2'd0 && u_chip.u_corr0.bc_valid) begin
+      block_seen = int'(u_chip.u_corr0.bc_block);
+      pass_cycle[block_seen] = cycle;
+    end
+  end
+
+  longint write_cycle[logic [15:0]];
+  logic [31:0] enable_prev = '0;
+  longint enable_cycle = -1;
+
+  always @(posedge clk_core) begin
+    if (u_chip.u_corr0.cfg_valid) begin
+      write_cycle[{4'd0, u_chip.u_corr0.cfg_addr}] = cycle;
+    end
+    if (u_chip.u_seq.slot_enable != enable_prev) begin
+      enable_cycle = cycle;
+    end
+    enable_prev = u_chip.u_seq.slot_enable;
+  end
+
+  task automatic wait_block(int block);
+    while (block_seen < block) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Eight chips left before the epoch at a quarter chip a sample put it at
+  // sample 31 of the load pass, so the first lag interval ends, and the
+  // first record is named, in the block that loads.
+  function automatic void seed_writes(ref write_t writes[$], input int slot, input int prn);
+    writes.push_back(slot_write(0, slot, SEED_PRN, 32'(prn)));
+    writes.push_back(slot_write(0, slot, SEED_DCO_RATE, 32'h4000_0000));
+    writes.push_back(slot_write(0, slot, SEED_DCO_STATE, code_state(1015)));
+    writes.push_back(slot_write(0, slot, SEED_TCO_STATE, code_state(1015)));
+  endfunction
+
+  int commit_block;
+  int enable_block;
+
+  task automatic run_seed_loads();
+    write_t writes[$];
+    longint lead;
+    longint sent;
+
+    // Calibration of the delay from a packet's first byte to its last write
+    // at the partition, on a packet of the same length.
+    writes = {};
+    writes.push_back(top_write(REG_SLOT_ENABLE, 32'h0000_0001));
+    send_packet(writes);
+    writes = {};
+    writes.push_back(slot_write(0, 0, SEED_DCA_RATE, 32'd0));
+    writes.push_back(slot_write(0, 0, SEED_DCA_PHASE, 32'd0));
+    sent = cycle;
+    send_packet(writes);
+    repeat (40) @(posedge clk_core);
+    lead = write_cycle[{4'd0, 5'b0, 3'd0, SEED_DCA_PHASE}] - sent;
+    $display("a packet of two writes reaches the partition %0d cycles after its first byte", lead);
+
+    // START_BLOCK n + 1 and COMMIT in one packet, 100 cycles into block n
+    writes = {};
+    seed_writes(writes, 0, 5);
+    send_packet(writes);
+    commit_block = ((block_seen < 0) ? 0 : block_seen) + 4;
+    wait_block(commit_block);
+    repeat (100 - lead) @(posedge clk_core);
+    writes = {};
+    writes.push_back(slot_write(0, 0, SEED_START_BLOCK, 32'(commit_block + 1)));
+    writes.push_back(slot_write(0, 0, SEED_COMMIT, 32'd1));
+    send_packet(writes);
+    repeat (40) @(posedge clk_core);
+    lead = write_cycle[{4'd0, 5'b0, 3'd0, SEED_COMMIT}] - pass_cycle[commit_block];
+    $display("COMMIT for block %0d reached partition 0 %0d cycles after slot 0's pass of block %0d began",
+             commit_block + 1, lead, commit_block);
+    if (lead < 80 || lead > 150) begin
+      fail("COMMIT stimulus is not 100 cycles into the block");
+    end
+
+    // SLOT_ENABLE into engine 1, idle until then, early in block n
+    enable_block = commit_block + 6;
+    writes = {};
+    seed_writes(writes, 4, 7);
+    writes.push_back(slot_write(0, 4, SEED_START_BLOCK, 32'(enable_block + 1)));
+    writes.push_back(slot_write(0, 4, SEED_COMMIT, 32'd1));
+    send_packet(writes);
+    wait_block(enable_block);
+    if (u_chip.u_corr0.eng_en[1]) begin
+      fail("engine 1 of partition 0 runs before its slot is enabled");
+    end
+    repeat (70) @(posedge clk_core);
+    writes = {};
+    writes.push_back(top_write(REG_SLOT_ENABLE, 32'h0000_0011));
+    send_packet(writes);
+    repeat (40) @(posedge clk_core);
+    lead = enable_cycle - pass_cycle[enable_block];
+    $display("SLOT_ENABLE bit 4 for block %0d took effect %0d cycles after slot 0's pass of block %0d began",
+             enable_block + 1, lead, enable_block);
+    if (lead < 60 || lead > 200) begin
+      fail("SLOT_ENABLE stimulus is not early in the block");
+    end
+
+    wait_block(enable_block + 6);
+    repeat (2000) @(posedge clk_core);
+  endtask
+
+  function automatic void check_first_record(string name, int slot, int prn, int load_block);
+    foreach (packets[i]) begin
+      if (packets[i].partition == 0 && packets[i].slot == slot && packets[i].first) begin
+        if (packets[i].prn != prn || packets[i].record_block != load_block) begin
+          fail($sformatf("%s: first record of slot %0d has PRN %0d and names block %0d, expected PRN %0d, block %0d",
+                         name, slot, packets[i].prn, packets[i].record_block, prn, load_block));
+        end else begin
+          $display("%s: first record of slot %0d has PRN %0d and names block %0d", name, slot, prn, load_block);
+        end
+        return;
+      end
+    end
+    fail($sformatf("%s: no record from slot %0d", name, slot));
+  endfunction
+
   // MAIN
   initial begin
     if (!$value$plusargs("case=%s", run_case)) begin
@@ -372,6 +500,10 @@ module tb_chip_rules;
         insert_pairs = 1'b1;
         run_blocks = 330;
       end
+      "seed": begin                   // nominal
+        adc_period_ps = 39100;
+        run_blocks = 40;
+      end
       default: begin
         $display("unknown case %s", run_case);
         $finish;
@@ -383,10 +515,16 @@ module tb_chip_rules;
     rst_n = 1'b1;
     repeat (12) @(posedge pkt_in_clk);
 
-    configure_status();
-    wait (direct_edges >= 64 * run_blocks);
-    repeat (1500) @(posedge clk_core);
-    check_status();
+    if (run_case == "seed") begin
+      run_seed_loads();
+      check_first_record("START_BLOCK and COMMIT 100 cycles into the block before", 0, 5, commit_block + 1);
+      check_first_record("SLOT_ENABLE into a stopped engine in the block before", 4, 7, enable_block + 1);
+    end else begin
+      configure_status();
+      wait (direct_edges >= 64 * run_blocks);
+      repeat (1500) @(posedge clk_core);
+      check_status();
+    end
 
     $display("%0d measurement packets, %0d errors", packets.size(), errors);
     if (errors == 0) begin
