@@ -42,4 +42,18 @@ for name in $cases; do
     status=1
   fi
 done
+
+# PROBES
+# Against the figures of the block before, every packet must fail.
+for name in slow slips; do
+  log=$build/probe_$name.log
+  "$build/obj/Vtb_chip_rules" +case="$name" +probe_late > "$log" 2>&1
+  wrong=$(grep -o "[0-9]* wrong sums, [0-9]* wrong slip counts" "$log")
+  if grep -q "^FAIL $name$" "$log" && [ -n "$wrong" ] && [ "${wrong}" != "0 wrong sums, 0 wrong slip counts" ]; then
+    echo "probe $name: the check failed as it should ($wrong)"
+  else
+    echo "probe $name: the check did not fail, see $log"
+    status=1
+  fi
+done
 exit $status

@@ -310,13 +310,18 @@ module tb_chip_rules;
     int wrong_slips = 0;
     int slip_blocks = 0;
     longint expected_sum;
+    int probe_late;
+    // A probe: the expected figures are those of the block before, which
+    // every packet must then fail.
+    probe_late = $test$plusargs("probe_late") ? 1 : 0;
     foreach (packets[i]) begin
       meas_t m = packets[i];
-      if (m.block >= expected_slips.size()) begin
-        fail($sformatf("packet %0d names block %0d, past the blocks planned", i, m.block));
+      if (m.block >= expected_slips.size() || m.block < probe_late) begin
+        fail($sformatf("packet %0d names block %0d, outside the blocks planned", i, m.block));
         continue;
       end
       checked++;
+      m.block -= probe_late;
       expected_sum = longint'(offset_cycles) * (m.block + 1);
       if (m.pace != PACE_DIRECT || m.lost != 0) begin
         fail($sformatf("packet %0d block %0d: pacing %0d, lost %b with both streams running", i, m.block, m.pace, 2'(m.lost)));
