@@ -244,7 +244,8 @@ xprop-1p2: eco12-src
 # Unit benches of release 1.2's sources: the translated noise field above its
 # exponent 0 against the model, the engine and the partition in lock step
 # with release 1.1's, and the engine's own bench, each lock-step and noise
-# field bench with its planted faults.
+# field bench with its planted faults, and the partition's seed-load, record,
+# slot-number and reset rules at one to three engines.
 unit-1p2: eco12-src
 	RTL_DIR=$(abspath $(ECO12_SRC))/rtl MODEL_DIR=$(abspath $(ECO12_SRC))/model \
 		BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/noise_field sh tests/unit/noise_field/run.sh
@@ -255,6 +256,8 @@ unit-1p2: eco12-src
 	RTL_1P1=$(abspath $(ECO_SRC))/rtl RTL_1P2=$(abspath $(ECO12_SRC))/rtl \
 		BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/lockstep_faults sh tests/unit/lockstep/faults.sh
 	BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/engine sh $(ECO12_SRC)/tests/unit/engine/run.sh
+	RTL_DIR=$(abspath $(ECO12_SRC))/rtl MODEL_DIR=$(abspath $(ECO12_SRC))/model \
+		BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/partition_rules sh tests/unit/partition_rules/run.sh
 
 CORR12_DB = $(CORR12_BUILD)/orfs/results/ihp-sg13g2/ddt_corr/base/6_final.odb
 

@@ -1,0 +1,112 @@
+#!/bin/sh
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+rtl_dir=${RTL_DIR:-$root/build/eco12/src/rtl}
+model_dir=${MODEL_DIR:-$root/build/eco12/src/model}
+build=${BUILD_DIR:-$root/build/unit_partition_rules}
+cases=${CASES:-slot_number reset_release test_mode commit_running commit_distance replaced_set first_block engine_enable}
+sram=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+gate_cell=$root/tests/unit/track/sg13g2_slgcp_1.sv
+
+for dir in "$rtl_dir" "$model_dir"; do
+  if [ ! -d "$dir" ]; then
+    echo "FAIL: no $dir (make eco12-src writes the patched sources)"
+    exit 1
+  fi
+done
+mkdir -p "$build"
+
+cat > "$build/sim.vlt" <<VLT
+\`verilator_config
+lint_off -file "*/RM_IHPSG13_*"
+VLT
+
+# BUILD, ONE PARTITION A SIZE
+# The partition is built at one, two and three engines from a copy of the
+# package with ENGINES changed.
+macros=""
+for macro in RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+             RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist; do
+  macros="$macros $sram/$macro.v"
+done
+units=""
+for unit in clock_gate sram_2p_256x32 sram_1p_256x32 sram_1p_512x32 sram_1p_1024x32 ca_gen nco epl lag_bank engine \
+            track_mul track corr; do
+  units="$units $rtl_dir/ddt_$unit.sv"
+done
+
+build_engines() {
+  engines=$1
+  dir=$build/engines$engines
+  mkdir -p "$dir"
+  sed "s/localparam int ENGINES = [0-9]*;/localparam int ENGINES = $engines;/" "$rtl_dir/ddt_pkg.sv" > "$dir/ddt_pkg.sv"
+  grep -q "localparam int ENGINES = $engines;" "$dir/ddt_pkg.sv" || { echo "FAIL: ENGINES not set in the package copy"; return 1; }
+  verilator --binary --timing --assert -j 2 --threads 1 -DFUNCTIONAL --x-assign unique --x-initial unique \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-TICKCOUNT \
+    "$build/sim.vlt" "$dir/ddt_pkg.sv" $units $macros "$gate_cell" "$here/tb_partition_rules.sv" \
+    --top-module tb_partition_rules -Mdir "$dir/obj" -o tb -CFLAGS -O0 > "$dir/build.log" 2>&1 \
+    || { grep '%Error' "$dir/build.log" | head -20; echo "FAIL: bench build at ENGINES = $engines"; return 1; }
+}
+
+# RUN
+# A run passes when the bench prints its PASS line and exits 0; a fired
+# assertion stops it with a non-zero status.
+status=0
+run_case() {
+  name=$1
+  engines=$2
+  seed=$3
+  shift 3
+  log=$build/engines$engines/$name-seed$seed$(echo "$*" | tr -d ' +=').log
+  "$build/engines$engines/obj/tb" +case=$name +seed=$seed +verilator+seed+$seed +verilator+rand+reset+2 "$@" > "$log" 2>&1
+  rc=$?
+  if [ $rc -eq 0 ] && grep -q '^PASS' "$log"; then
+    grep '^PASS' "$log"
+  else
+    grep -e '^ERROR' -e 'Assertion failed' -e '%Error' "$log" | head -8
+    echo "FAIL: $name, engines $engines, seed $seed $*, exit status $rc, see $log"
+    status=1
+  fi
+}
+
+for engines in 1 2 3; do
+  build_engines $engines || exit 1
+done
+
+for name in $cases; do
+  case $name in
+    slot_number)
+      for engines in 1 2 3; do run_case slot_number $engines 1; done ;;
+    reset_release)
+      for engines in 1 2 3; do
+        run_case reset_release $engines 1
+        run_case reset_release $engines 2 +test_mode
+      done ;;
+    test_mode)
+      for engines in 1 2 3; do
+        for seed in 1 2 3; do run_case test_mode $engines $seed +test_mode; done
+      done ;;
+    commit_running)
+      for engines in 1 2 3; do run_case commit_running $engines 1; done ;;
+    commit_distance|replaced_set|first_block|engine_enable)
+      run_case $name 2 1
+      run_case $name 3 2 ;;
+    record_rates)
+      for engines in 2 3; do
+        vectors=$build/engines$engines/rates.hex
+        ${PYTHON:-python3} -B "$here/rates.py" --model "$model_dir" --engines $engines --out "$vectors" \
+          || { echo "FAIL: record_rates vectors at ENGINES = $engines"; status=1; continue; }
+        run_case record_rates $engines 1 +vectors="$vectors"
+      done ;;
+    *)
+      echo "FAIL: unknown case $name"
+      status=1 ;;
+  esac
+done
+
+if [ $status -ne 0 ]; then
+  echo "FAIL: partition rules"
+  exit 1
+fi
+echo "PASS: partition rules"

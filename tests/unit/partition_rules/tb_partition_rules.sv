@@ -1,0 +1,799 @@
+// Partition testbench of the seed-load, record, slot-number and reset rules, checked at the ports alone.
+`timescale 1ns / 1ps
+
+module tb_partition_rules;
+  import ddt_pkg::*;
+
+  localparam int BLOCK_PASSES = 4;
+  localparam int BLOCK_LENGTH = BLOCK_PASSES * PASS_CYCLES;   // blocks back to back
+  localparam int RESET_CYCLES = 16;                           // array reset length
+  localparam bit [31:0] NOMINAL_CODE_RATE = 32'h0A3D_70A4;    // 2^32 / 25, rounded
+
+  // CLOCK AND PORTS
+  logic clk = 1'b0;
+
+  always #4 clk = ~clk;
+
+  logic               rst_n = 1'b0;
+  logic               test_mode = 1'b0;
+  logic               bc_valid = 1'b0;
+  logic [1:0]         bc_slot = 2'd0;
+  logic               bc_first = 1'b0;
+  logic               bc_last = 1'b0;
+  logic [1:0]         bc_slip = 2'd0;
+  logic [23:0]        bc_block = 24'd0;
+  logic [7:0]         bc_direct = 8'd0;
+  logic [7:0]         bc_translated = 8'd0;
+  logic [ENGINES-1:0] eng_en = '1;
+  logic               busy;
+  logic               cfg_valid = 1'b0;
+  logic [11:0]        cfg_addr = 12'd0;
+  logic [31:0]        cfg_data = 32'd0;
+  logic               res_valid;
+  logic [63:0]        res_data;
+  logic               res_first;
+  logic               res_last;
+  logic               res_ready = 1'b0;
+  logic [1:0]         scan_out;
+
+  ddt_corr u_corr (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (1'b0),
+    .scan_in       (2'b00),
+    .scan_out      (scan_out),
+    .bc_valid      (bc_valid),
+    .bc_slot       (bc_slot),
+    .bc_first      (bc_first),
+    .bc_last       (bc_last),
+    .bc_slip       (bc_slip),
+    .bc_block      (bc_block),
+    .bc_direct     (bc_direct),
+    .bc_translated (bc_translated),
+    .eng_en        (eng_en),
+    .busy          (busy),
+    .cfg_valid     (cfg_valid),
+    .cfg_addr      (cfg_addr),
+    .cfg_data      (cfg_data),
+    .res_valid     (res_valid),
+    .res_data      (res_data),
+    .res_first     (res_first),
+    .res_last      (res_last),
+    .res_ready     (res_ready)
+  );
+
+  // CHECK COUNTS
+  longint unsigned cycle = 0;
+  int errors = 0;
+  int case_errors = 0;
+
+  task automatic fail(string text);
+    errors++;
+    case_errors++;
+    if (case_errors <= 120) $display("ERROR cycle %0d: %s", cycle, text);
+  endtask
+
+  // PLAN
+  // Passes, writes and eng_en changes are planned in absolute cycles before a
+  // scenario runs, and the driver below plays them.
+
+  longint unsigned pass_start[$];
+  bit [23:0]       pass_block[$];
+  bit [1:0]        pass_slot[$];
+  int              pass_next = 0;
+  int              extra_gap[int];      // idle cycles added before a block, by block number
+
+  bit [11:0]       write_addr[longint unsigned];
+  bit [31:0]       write_data[longint unsigned];
+  bit [ENGINES-1:0] enable_plan[longint unsigned];
+
+  bit [7:0]        sample_direct[$];    // one block's 64 samples each, by block index
+  bit [7:0]        sample_translated[$];
+  bit              random_samples = 1'b1;
+
+  function automatic void clear_plan();
+    pass_start.delete();
+    pass_block.delete();
+    pass_slot.delete();
+    pass_next = 0;
+    extra_gap.delete();
+    write_addr.delete();
+    write_data.delete();
+    enable_plan.delete();
+  endfunction
+
+  // Blocks back to back from the first pass at start, passes 72 cycles apart.
+  function automatic void plan_blocks(bit [23:0] first_block, int blocks, longint unsigned start);
+    longint unsigned at;
+    at = start;
+    for (int k = 0; k < blocks; k++) begin
+      bit [23:0] number;
+      number = first_block + 24'(k);
+      if (extra_gap.exists(int'(number))) at += longint'(extra_gap[int'(number)]);
+      for (int s = 0; s < BLOCK_PASSES; s++) begin
+        pass_start.push_back(at);
+        pass_block.push_back(number);
+        pass_slot.push_back(2'(s));
+        at += PASS_CYCLES;
+      end
+    end
+  endfunction
+
+  function automatic longint unsigned pass_at(bit [23:0] block, int engine_slot);
+    foreach (pass_start[i]) begin
+      if (pass_block[i] == block && pass_slot[i] == 2'(engine_slot)) return pass_start[i];
+    end
+    $fatal(1, "no pass of block %0d slot %0d in the plan", block, engine_slot);
+    return 0;
+  endfunction
+
+  function automatic longint unsigned plan_end();
+    return pass_start[pass_start.size() - 1] + PASS_CYCLES;
+  endfunction
+
+  function automatic void write_at(longint unsigned at, bit [11:0] addr, bit [31:0] data);
+    while (write_addr.exists(at)) at++;
+    write_addr[at] = addr;
+    write_data[at] = data;
+  endfunction
+
+  function automatic void write_exact(longint unsigned at, bit [11:0] addr, bit [31:0] data);
+    if (write_addr.exists(at)) $fatal(1, "two writes planned for cycle %0d", at);
+    write_addr[at] = addr;
+    write_data[at] = data;
+  endfunction
+
+  // SEED SETS
+  typedef struct {
+    bit [5:0]  prn;
+    bit [31:0] dca_rate;
+    bit [31:0] dca_phase;
+    bit [31:0] dco_rate;
+    bit [31:0] dco_frac;
+    bit [31:0] dco_state;
+    bit [31:0] tca_offset;
+    bit [31:0] tca_phase;
+    bit [31:0] tco_frac;
+    bit [31:0] tco_state;
+    bit [15:0] window;
+    bit [23:0] start;
+  } seeds_t;
+
+  function automatic bit [11:0] slot_address(int slot, bit [3:0] index);
+    return 12'((slot << 4) | int'(index));
+  endfunction
+
+  // The translated code starts a few chips before its epoch, so that the
+  // first lag interval ends within a few blocks of the load.
+  function automatic seeds_t quick_seeds(bit [5:0] prn, bit [23:0] start);
+    seeds_t seeds;
+    seeds.prn        = prn;
+    seeds.dca_rate   = $urandom % 32'h0010_0000;
+    seeds.dca_phase  = $urandom;
+    seeds.dco_rate   = NOMINAL_CODE_RATE + ($urandom % 32'h0000_4000) - 32'h0000_2000;
+    seeds.dco_frac   = $urandom;
+    seeds.dco_state  = {2'($urandom), 10'($urandom) | 10'd1, 10'h3FF, 10'($urandom % 1023)};
+    seeds.tca_offset = $urandom % 32'h0004_0000;
+    seeds.tca_phase  = $urandom;
+    seeds.tco_frac   = $urandom;
+    seeds.tco_state  = {2'b00, 10'($urandom) | 10'd1, 10'h3FF, 10'(1008 + $urandom % 15)};
+    seeds.window     = 16'($urandom % 64) - 16'd8;
+    seeds.start      = start;
+    return seeds;
+  endfunction
+
+  // The registers of a set, spacing cycles apart from at, and no COMMIT.
+  function automatic longint unsigned write_seeds(int slot, seeds_t seeds, longint unsigned at, int spacing = 2);
+    bit [31:0] values[12];
+    values = '{32'(seeds.prn), seeds.dca_rate, seeds.dca_phase, seeds.dco_rate, seeds.dco_frac, seeds.dco_state,
+               seeds.tca_offset, seeds.tca_phase, seeds.tco_frac, seeds.tco_state, 32'(seeds.window), 32'(seeds.start)};
+    for (int index = 0; index < 12; index++) begin
+      write_at(at, slot_address(slot, 4'(index)), values[index]);
+      at += longint'(spacing);
+    end
+    return at;
+  endfunction
+
+  function automatic void commit_exact(int slot, longint unsigned at);
+    write_exact(at, slot_address(slot, SEED_COMMIT), 32'd0);
+  endfunction
+
+  // First block b at or after from with (b - start) mod 2^24 < 2^23.
+  function automatic bit [23:0] load_block(bit [23:0] start, bit [23:0] from);
+    bit [23:0] difference;
+    difference = from - start;
+    return difference[23] ? start : from;
+  endfunction
+
+  // EXPECTED FIRST RECORD
+  // With loops off and no slips each pass moves both code replicas by 64
+  // steps of the code rate, so the interval end and the code phases follow
+  // from the seeds alone.
+  typedef struct {
+    bit [23:0] block;
+    bit [31:0] direct_code;
+    bit [31:0] translated_code;
+  } first_t;
+
+  function automatic bit [31:0] code_after(bit [31:0] state, bit [31:0] frac, bit [31:0] rate, int passes);
+    longint unsigned total;
+    int unsigned     index;
+    total = longint'(frac) + longint'(passes) * 64 * longint'(rate);
+    index = (int'(state[9:0]) + int'(total >> 32)) % 1023;
+    return {10'(index), total[31:10]};
+  endfunction
+
+  function automatic first_t first_record(seeds_t seeds, bit [23:0] loaded);
+    first_t expect_first;
+    int     passes;
+    passes = 1;
+    while (((longint'(seeds.tco_frac) + longint'(passes) * 64 * longint'(seeds.dco_rate)) >> 32)
+           < longint'(1023 - int'(seeds.tco_state[9:0]))) begin
+      passes++;
+    end
+    expect_first.block = loaded + 24'(passes - 1);
+    expect_first.direct_code = code_after(seeds.dco_state, seeds.dco_frac, seeds.dco_rate, passes);
+    expect_first.translated_code = code_after(seeds.tco_state, seeds.tco_frac, seeds.dco_rate, passes);
+    return expect_first;
+  endfunction
+
+  // RECORDS AT THE PORT
+  typedef struct {
+    bit [63:0]       beat[5];
+    longint unsigned at;
+  } record_t;
+
+  record_t records[$];
+  bit [63:0] beats_in[5];
+  int        beat_count = 0;
+  int        after_last = 2;
+  int        protocol_errors = 0;
+  bit        granting = 1'b0;
+  int        grant_wait = 0;
+
+  function automatic bit       rec_first(record_t r); return r.beat[0][63]; endfunction
+  function automatic bit [5:0] rec_prn(record_t r); return r.beat[0][59:54]; endfunction
+  function automatic bit [23:0] rec_block(record_t r); return r.beat[0][53:30]; endfunction
+  function automatic bit [2:0] rec_slot(record_t r); return r.beat[0][62:60]; endfunction
+
+  // A beat moves when res_valid is high and res_ready was high the cycle before.
+  task automatic watch_results();
+    bit moved;
+    moved = res_valid && res_ready;
+    if (!rst_n) begin
+      beat_count = 0;
+      granting = 1'b0;
+      res_ready = 1'b0;
+      return;
+    end
+
+    if (res_valid && after_last < 2) begin
+      protocol_errors++;
+      fail("res_valid within two cycles after res_last");
+    end
+    if (beat_count > 0 && !res_valid) begin
+      protocol_errors++;
+      fail($sformatf("beat %0d of a record missing", beat_count));
+      beat_count = 0;
+    end
+    if (moved) begin
+      if (res_first != (beat_count == 0) || res_last != (beat_count == 4)) begin
+        protocol_errors++;
+        fail($sformatf("beat %0d has res_first %0b res_last %0b", beat_count, res_first, res_last));
+      end
+      beats_in[beat_count] = res_data;
+      beat_count++;
+      if (beat_count == 5) begin
+        record_t r;
+        r.beat = beats_in;
+        r.at = cycle;
+        records.push_back(r);
+        beat_count = 0;
+        after_last = 0;
+        granting = 1'b0;
+      end
+    end else if (after_last < 2) begin
+      after_last++;
+    end
+
+    // GRANT, AS THE MEASUREMENT PATH GIVES IT
+    if (!granting && res_valid && res_first && beat_count == 0) begin
+      if (grant_wait == 0) grant_wait = 1 + $urandom % 4;
+      grant_wait--;
+      if (grant_wait == 0) granting = 1'b1;
+    end
+    res_ready = granting;
+  endtask
+
+  // DRIVER
+  bit [7:0] block_direct[64];
+  bit [7:0] block_translated[64];
+
+  always @(negedge clk) begin
+    cycle++;
+    watch_results();
+
+    bc_valid = 1'b0;
+    bc_first = 1'b0;
+    bc_last = 1'b0;
+    bc_direct = 8'($urandom);
+    bc_translated = 8'($urandom);
+    while (pass_next < pass_start.size() && cycle >= pass_start[pass_next] + BLOCK_SAMPLES) pass_next++;
+    if (pass_next < pass_start.size() && cycle >= pass_start[pass_next]) begin
+      int n;
+      n = int'(cycle - pass_start[pass_next]);
+      bc_valid = 1'b1;
+      bc_first = n == 0;
+      bc_last = n == BLOCK_SAMPLES - 1;
+      bc_slot = pass_slot[pass_next];
+      bc_block = pass_block[pass_next];
+      if (n == 0 && pass_slot[pass_next] == 2'd0) begin
+        for (int k = 0; k < 64; k++) begin
+          block_direct[k] = 8'($urandom);
+          block_translated[k] = 8'($urandom);
+        end
+        if (!random_samples) begin
+          int index;
+          index = pass_next / BLOCK_PASSES;
+          for (int k = 0; k < 64; k++) begin
+            block_direct[k] = sample_direct[64 * index + k];
+            block_translated[k] = sample_translated[64 * index + k];
+          end
+        end
+      end
+      bc_direct = block_direct[n];
+      bc_translated = block_translated[n];
+    end
+
+    cfg_valid = 1'b0;
+    if (write_addr.exists(cycle)) begin
+      cfg_valid = 1'b1;
+      cfg_addr = write_addr[cycle];
+      cfg_data = write_data[cycle];
+    end
+
+    if (enable_plan.exists(cycle)) eng_en = enable_plan[cycle];
+  end
+
+  task automatic run_until(longint unsigned at);
+    while (cycle < at) @(negedge clk);
+  endtask
+
+  // Partition reset with the broadcast stopped; every engine enabled again.
+  task automatic quiet_reset();
+    clear_plan();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    eng_en = '1;
+    rst_n = 1'b1;
+    records.delete();
+    repeat (4) @(negedge clk);
+  endtask
+
+  // SEED LOAD CHECK
+  // The slot's first record after the load has the first flag, the block
+  // and code phases of the seeds advanced from the load block, the seeds'
+  // PRN, window and rates, and no slips.
+  function automatic int find_record(bit [5:0] prn, longint unsigned after);
+    foreach (records[i]) begin
+      if (records[i].at > after && rec_prn(records[i]) == prn) return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic check_load(string name, int slot, seeds_t seeds, bit [23:0] loaded, longint unsigned after);
+    int i;
+    i = find_record(seeds.prn, after);
+    if (i < 0) begin
+      fail($sformatf("%s: slot %0d PRN %0d sent no record (should have loaded at block %0d, record of block %0d)",
+                     name, slot, seeds.prn, loaded, first_record(seeds, loaded).block));
+      return;
+    end
+    check_record(name, slot, seeds, loaded, records[i]);
+  endtask
+
+  task automatic check_record(string name, int slot, seeds_t seeds, bit [23:0] loaded, record_t r);
+    first_t expect_first;
+    expect_first = first_record(seeds, loaded);
+    if (!rec_first(r) || rec_prn(r) != seeds.prn || rec_block(r) != expect_first.block
+        || r.beat[1] != {expect_first.direct_code, expect_first.translated_code}
+        || r.beat[0][29:14] != seeds.window || r.beat[2] != {seeds.dca_rate, seeds.dca_rate + seeds.tca_offset}
+        || r.beat[4][63:32] != 32'd0 || (ENGINES < 3 && rec_slot(r) != 3'(slot))) begin
+      fail($sformatf("%s: slot %0d PRN %0d first record: block %0d first %0b codes %08h %08h window %0d rates %08h %08h slips %0d slot %0d",
+                     name, slot, rec_prn(r), rec_block(r), rec_first(r), r.beat[1][63:32], r.beat[1][31:0],
+                     $signed(r.beat[0][29:14]), r.beat[2][63:32], r.beat[2][31:0], $signed(r.beat[4][63:48]), rec_slot(r)));
+      fail($sformatf("%s: slot %0d PRN %0d should be: loaded at block %0d, record of block %0d first 1 codes %08h %08h window %0d rates %08h %08h slips 0",
+                     name, slot, seeds.prn, loaded, expect_first.block, expect_first.direct_code,
+                     expect_first.translated_code, $signed(seeds.window), seeds.dca_rate, seeds.dca_rate + seeds.tca_offset));
+    end
+  endtask
+
+  task automatic check_no_record(string name, bit [5:0] prn, longint unsigned after);
+    int i;
+    i = find_record(prn, after);
+    if (i >= 0) begin
+      fail($sformatf("%s: a record with PRN %0d (block %0d, first %0b) from a set that should not have loaded",
+                     name, prn, rec_block(records[i]), rec_first(records[i])));
+    end
+  endtask
+
+  function automatic string slot_state(int running);
+    if (running != 0) return "running";
+    return "idle";
+  endfunction
+
+  // CASE: COMMIT DISTANCE
+  // Slot s (idle, or running on an earlier set) has its registers written
+  // early and its COMMIT d cycles before its bc_first of block start, for d
+  // on both sides of the end of its pass in block start - 1 (at 224).
+  int commit_distances[] = '{1, 2, 3, 5, 8, 20, 64, 71, 72, 73, 100, 150, 200, 222, 223, 224, 225, 226, 260, 300, 500};
+
+  task automatic case_commit_distance();
+    int scenario = 0;
+    foreach (commit_distances[i]) begin
+      for (int running = 0; running < 2; running++) begin
+        int        slot;
+        bit [23:0] first_block;
+        bit [23:0] start;
+        seeds_t    old_set;
+        seeds_t    seeds;
+        longint unsigned at;
+        longint unsigned commit;
+        string     name;
+        scenario++;
+        slot = scenario % SLOTS;
+        first_block = 24'(1000 + 37 * scenario);
+        start = first_block + 24'(6 + running * 4);
+        name = $sformatf("COMMIT %0d cycles before slot %0d's pass of block %0d, %s slot", commit_distances[i], slot, start,
+                         slot_state(running));
+        quiet_reset();
+        at = cycle + 10;
+        plan_blocks(first_block, 16 + running * 4, at + 600);
+        if (running) begin
+          old_set = quick_seeds(6'(20 + scenario % 10), first_block + 1);
+          at = write_seeds(slot, old_set, at);
+          commit_exact(slot, at);
+        end
+        seeds = quick_seeds(6'(1 + scenario % 19), start);
+        commit = pass_at(start, slot % 4) - longint'(commit_distances[i]);
+        void'(write_seeds(slot, seeds, pass_at(start, slot % 4) - 700));
+        commit_exact(slot, commit);
+        run_until(plan_end() + 1000);
+        check_load(name, slot, seeds, start, commit);
+      end
+    end
+  endtask
+
+  // CASE: REPLACED SET
+  // A set pending for block start is replaced, after the slot's pass of
+  // start - 1 and before its pass of start, by one for start + 2. The old
+  // set's translated epoch falls in its load pass, so a load at start would
+  // send a record of block start.
+  int replace_distances[] = '{2, 30, 100, 200, 210};
+
+  task automatic case_replaced_set();
+    int scenario = 0;
+    foreach (replace_distances[i]) begin
+      for (int running = 0; running < 2; running++) begin
+        int        slot;
+        bit [23:0] first_block;
+        bit [23:0] start;
+        seeds_t    old_set;
+        seeds_t    replaced;
+        seeds_t    seeds;
+        longint unsigned at;
+        longint unsigned commit;
+        string     name;
+        scenario++;
+        slot = (3 * scenario + 2) % SLOTS;
+        first_block = 24'(2000 + 41 * scenario);
+        start = first_block + 24'(6 + running * 4);
+        name = $sformatf("set for block %0d replaced %0d cycles before slot %0d's pass, %s slot", start,
+                         replace_distances[i], slot, slot_state(running));
+        quiet_reset();
+        at = cycle + 10;
+        plan_blocks(first_block, 18 + running * 4, at + 600);
+        if (running) begin
+          old_set = quick_seeds(6'd30, first_block + 1);
+          at = write_seeds(slot, old_set, at);
+          commit_exact(slot, at);
+          at += 2;
+        end
+        replaced = quick_seeds(6'd4, start);
+        replaced.tco_state[9:0] = 10'd1022;
+        replaced.tco_frac = 32'd0;
+        at = write_seeds(slot, replaced, pass_at(first_block + 24'd2, slot % 4) + 10);
+        commit_exact(slot, at);
+
+        // every write of the new set after the slot's pass of block start - 1
+        seeds = quick_seeds(6'd9, start + 24'd2);
+        commit = pass_at(start, slot % 4) - longint'(replace_distances[i]);
+        void'(write_seeds(slot, seeds, commit - 12, 1));
+        commit_exact(slot, commit);
+        run_until(plan_end() + 1000);
+        check_no_record(name, 6'd4, 0);
+        check_load(name, slot, seeds, start + 24'd2, commit);
+      end
+    end
+  endtask
+
+  // CASE: SETS BEFORE THE FIRST BLOCK
+  // Sets committed before the first pass, with start blocks in the past,
+  // at and after the first block, across the 2^23 boundary and across the
+  // wrap of the block number.
+  task automatic case_first_block();
+    bit [23:0] firsts[] = '{24'd5000, 24'hFFFFFE, 24'd3};
+    foreach (firsts[f]) begin
+      bit [23:0] first_block;
+      bit [23:0] starts[SLOTS];
+      bit        due[SLOTS];
+      seeds_t    seeds[SLOTS];
+      longint unsigned at;
+      first_block = firsts[f];
+      quiet_reset();
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        bit [23:0] offsets[8] = '{-24'd10, 24'd0, -24'h7FFFFF, 24'd1, 24'd3, -24'd1, -24'h800000, -24'h7FFFFE};
+        starts[slot] = first_block + offsets[slot % 8];
+        due[slot] = (slot % 8) != 6;
+      end
+      at = cycle + 10;
+      plan_blocks(first_block, 14, at + 60 * SLOTS);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        seeds[slot] = quick_seeds(6'(1 + slot), starts[slot]);
+        at = write_seeds(slot, seeds[slot], at);
+        commit_exact(slot, at);
+        at += 2;
+      end
+      run_until(plan_end() + 1000);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        string name;
+        name = $sformatf("first block %0d, slot %0d start block %0d", first_block, slot, starts[slot]);
+        if (due[slot]) check_load(name, slot, seeds[slot], load_block(starts[slot], first_block), 0);
+        else check_no_record(name, seeds[slot].prn, 0);
+      end
+    end
+  endtask
+
+  // CASE: ENGINE CLOCK RISES BEFORE THE LOAD
+  // The last engine starts disabled with its slots idle. One of its slots has
+  // a set pending for block start, and eng_en rises in the gap before block
+  // start - k, lengthened for some runs, from 6 cycles on before the slot's
+  // pass. eng_en changes neither during a pass in the broadcast registers nor
+  // within two cycles of the next first sample.
+  task automatic case_engine_enable();
+    int scenario = 0;
+    for (int engine_slot = 0; engine_slot < 4; engine_slot++) begin
+      for (int k = 0; k < 3; k++) begin
+        for (int variant = 0; variant < 3; variant++) begin
+          int        slot;
+          int        gap;
+          int        lead;
+          bit [23:0] first_block;
+          bit [23:0] start;
+          seeds_t    seeds;
+          longint unsigned at;
+          longint unsigned rise;
+          longint unsigned gap_start;
+          string     name;
+          scenario++;
+          slot = 4 * (ENGINES - 1) + engine_slot;
+          first_block = 24'(3000 + 29 * scenario);
+          start = first_block + 24'(6);
+          gap = variant == 0 ? 0 : (variant == 1 ? 40 : 300);
+          quiet_reset();
+          eng_en[ENGINES - 1] = 1'b0;
+          at = cycle + 10;
+          extra_gap[int'(start - 24'(k))] = gap;
+          plan_blocks(first_block, 16, at + 600);
+          seeds = quick_seeds(6'(1 + scenario % 32), start);
+          at = write_seeds(slot, seeds, at);
+          commit_exact(slot, at);
+
+          // gap before block start - k: from the end of slot 3's samples to the next first sample
+          gap_start = pass_at(start - 24'(k), 0) - longint'(PASS_CYCLES - BLOCK_SAMPLES + gap);
+          lead = 6 + int'($urandom % (gap + 1));
+          rise = pass_at(start - 24'(k), 0) - longint'(lead);
+          if (rise < gap_start + 2) $fatal(1, "eng_en planned while a pass is in the broadcast registers");
+          begin
+            bit [ENGINES-1:0] enabled;
+            enabled = '1;
+            enable_plan[rise] = enabled;
+          end
+          name = $sformatf("eng_en rises %0d cycles before slot %0d's pass of block %0d (load block)",
+                           int'(pass_at(start, engine_slot) - rise), slot, start);
+          run_until(plan_end() + 1000);
+          check_load(name, slot, seeds, start, 0);
+        end
+      end
+    end
+  endtask
+
+  // CASE: SLOT NUMBERS
+  // Every slot takes the same set, so its records differ only in the slot.
+  task automatic case_slot_number();
+    seeds_t    seeds;
+    longint unsigned at;
+    bit [23:0] first_block;
+    bit [63:0] seen[int];
+    first_block = 24'd700;
+    quiet_reset();
+    at = cycle + 10;
+    plan_blocks(first_block, 12, at + 60 * SLOTS);
+    seeds = quick_seeds(6'd17, first_block + 24'd1);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      at = write_seeds(slot, seeds, at);
+      commit_exact(slot, at);
+      at += 2;
+    end
+    run_until(plan_end() + 1000);
+    if (records.size() != SLOTS) fail($sformatf("%0d records where %0d slots were loaded", records.size(), SLOTS));
+    foreach (records[i]) begin
+      for (int j = 0; j < i; j++) begin
+        if (records[i].beat == records[j].beat) begin
+          fail($sformatf("records %0d and %0d are equal in every beat (beat 0 %016h, local slot field %0d)", j, i,
+                         records[i].beat[0], rec_slot(records[i])));
+        end
+      end
+    end
+    foreach (records[i]) begin
+      for (int b = 1; b < 5; b++) begin
+        if (records[i].beat[b] != records[0].beat[b]) fail($sformatf("record %0d beat %0d differs from record 0's", i, b));
+      end
+    end
+    foreach (records[i]) begin
+      check_record($sformatf("record %0d of %0d slots", i, SLOTS), ENGINES < 3 ? int'(rec_slot(records[i])) : 0, seeds,
+                   first_block + 24'd1, records[i]);
+    end
+    if (ENGINES < 3) begin
+      bit [SLOTS-1:0] named;
+      named = '0;
+      foreach (records[i]) named[rec_slot(records[i])] = 1'b1;
+      if (named != '1) fail($sformatf("the records name the slots %b, not every slot", named));
+    end
+  endtask
+
+  // CASE: RESET RELEASE DURING A PASS
+  // rst_n is low for 16 cycles and rises in a chosen cycle of a pass (0 is
+  // the cycle in which bc_first is on the port) while the broadcast goes on.
+  // Every slot is then seeded, and the loads and records must be exact.
+  int release_offsets[] = '{0, 0, 0, 0, 1, 2, 3, -1, -2, 63, 64, 65, 30};
+
+  task automatic case_reset_release();
+    bit [23:0] first_block;
+    longint unsigned at;
+    for (int run = 0; run < release_offsets.size(); run++) begin
+      int engine_slot;
+      longint unsigned release_at;
+      seeds_t seeds[SLOTS];
+      engine_slot = run % 4;
+      first_block = 24'(400 + 50 * run);
+      quiet_reset();
+      at = cycle + 10;
+      plan_blocks(first_block, 16, at + 30 * SLOTS);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        seeds_t running_set;
+        running_set = quick_seeds(6'(1 + slot), first_block + 24'd1);
+        at = write_seeds(slot, running_set, at);
+        commit_exact(slot, at);
+        at += 2;
+      end
+      release_at = pass_at(first_block + 24'd4, engine_slot) + longint'(release_offsets[run]);
+      run_until(release_at - RESET_CYCLES - 1);
+      rst_n = 1'b0;
+      run_until(release_at - 1);
+      rst_n = 1'b1;
+      run_until(release_at);
+      if (!bc_first && release_offsets[run] == 0) fail("reset release not in a bc_first cycle");
+      at = cycle + 4;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        seeds[slot] = quick_seeds(6'(20 + slot), first_block + 24'd7);
+        at = write_seeds(slot, seeds[slot], at);
+        commit_exact(slot, at);
+        at += 2;
+      end
+      run_until(plan_end() + 1000);
+      if (!test_mode) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          check_load($sformatf("reset released at cycle %0d of slot %0d's pass", release_offsets[run], engine_slot),
+                     slot, seeds[slot], first_block + 24'd7, release_at);
+        end
+      end
+    end
+  endtask
+
+  // Loops on with random gains, L = 1 and N = 1.
+  function automatic longint unsigned write_loop_registers(longint unsigned at);
+    write_at(at, REG_GAIN_CARRIER, $urandom);
+    write_at(at + 2, REG_GAIN_CODE, $urandom);
+    write_at(at + 4, REG_LOOP, {15'd0, 1'b1, 2'd0, 4'($urandom % 4), 6'd0, 4'd0});
+    return at + 6;
+  endfunction
+
+  // CASE: COMMITS WHILE PASSES RUN
+  // Loops on, and every slot's set written and committed while blocks run
+  // back to back, with start blocks from the past to a few blocks ahead.
+  // The case checks that no assertion fires and that every set loads.
+  task automatic case_commit_running();
+    for (int run = 0; run < 4; run++) begin
+      bit [23:0] first_block;
+      longint unsigned at;
+      seeds_t seeds[SLOTS];
+      first_block = 24'(9000 + 100 * run);
+      quiet_reset();
+      at = cycle + 10;
+      plan_blocks(first_block, 24, at + 20);
+      at = write_loop_registers(at);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        seeds[slot] = quick_seeds(6'(1 + slot), first_block + 24'(int'($urandom % 6)) - 24'd1);
+        at = write_seeds(slot, seeds[slot], at, 1 + run);
+        commit_exact(slot, at);
+        at += longint'(1 + run);
+      end
+      run_until(plan_end() + 1000);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        int i;
+        i = find_record(seeds[slot].prn, 0);
+        if (i < 0) fail($sformatf("run %0d: slot %0d PRN %0d sent no record", run, slot, seeds[slot].prn));
+      end
+    end
+  endtask
+
+  // CASE: SCAN CONFIGURATION WITH FUNCTIONAL CLOCKS
+  // test_mode is high from power-up and scan_en low. Every slot is seeded
+  // and committed, and 60 blocks of passes follow. The memories are off,
+  // so records carry whatever the idle store gives and only their handshake
+  // is checked.
+  task automatic case_test_mode();
+    bit [23:0] first_block;
+    longint unsigned at;
+    first_block = 24'($urandom);
+    quiet_reset();
+    at = cycle + 10;
+    plan_blocks(first_block, 60, at + 60 * SLOTS);
+    at = write_loop_registers(at);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      seeds_t seeds;
+      seeds = quick_seeds(6'(1 + slot), first_block + 24'd1);
+      at = write_seeds(slot, seeds, at);
+      commit_exact(slot, at);
+      at += 2;
+    end
+    run_until(plan_end() + 1000);
+    $display("test mode: %0d records", records.size());
+  endtask
+
+  // MAIN
+  string case_name;
+  int    seed;
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_name)) $fatal(1, "no +case=");
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    if ($test$plusargs("test_mode")) test_mode = 1'b1;
+
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+
+    case (case_name)
+      "commit_distance": case_commit_distance();
+      "replaced_set":    case_replaced_set();
+      "first_block":     case_first_block();
+      "engine_enable":   case_engine_enable();
+      "slot_number":     case_slot_number();
+      "reset_release":   case_reset_release();
+      "test_mode":       case_test_mode();
+      "commit_running":  case_commit_running();
+      default:           $fatal(1, "unknown case %s", case_name);
+    endcase
+
+    if (protocol_errors != 0) $display("result handshake: %0d errors", protocol_errors);
+    if (errors == 0) $display("PASS: %s, engines %0d, test_mode %0b, seed %0d", case_name, ENGINES, test_mode, seed);
+    else $display("FAIL: %s, engines %0d, test_mode %0b, seed %0d, %0d errors", case_name, ENGINES, test_mode, seed, errors);
+    $finish;
+  end
+
+endmodule
