@@ -5,7 +5,7 @@ root=$(cd "$here/../../.." && pwd)
 rtl_dir=${RTL_DIR:-$root/build/eco12/src/rtl}
 model_dir=${MODEL_DIR:-$root/build/eco12/src/model}
 build=${BUILD_DIR:-$root/build/unit_partition_rules}
-cases=${CASES:-slot_number reset_release test_mode commit_running commit_distance replaced_set first_block engine_enable}
+cases=${CASES:-slot_number reset_release test_mode commit_running commit_distance replaced_set first_block engine_enable record_rates}
 sram=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 gate_cell=$root/tests/unit/track/sg13g2_slgcp_1.sv
 
@@ -57,15 +57,16 @@ run_case() {
   name=$1
   engines=$2
   seed=$3
-  shift 3
-  log=$build/engines$engines/$name-seed$seed$(echo "$*" | tr -d ' +=').log
+  mode=$4
+  shift 4
+  log=$build/engines$engines/$name-$mode-seed$seed.log
   "$build/engines$engines/obj/tb" +case=$name +seed=$seed +verilator+seed+$seed +verilator+rand+reset+2 "$@" > "$log" 2>&1
   rc=$?
   if [ $rc -eq 0 ] && grep -q '^PASS' "$log"; then
     grep '^PASS' "$log"
   else
     grep -e '^ERROR' -e 'Assertion failed' -e '%Error' "$log" | head -8
-    echo "FAIL: $name, engines $engines, seed $seed $*, exit status $rc, see $log"
+    echo "FAIL: $name, engines $engines, seed $seed, $mode, exit status $rc, see $log"
     status=1
   fi
 }
@@ -77,27 +78,27 @@ done
 for name in $cases; do
   case $name in
     slot_number)
-      for engines in 1 2 3; do run_case slot_number $engines 1; done ;;
+      for engines in 1 2 3; do run_case slot_number $engines 1 func; done ;;
     reset_release)
       for engines in 1 2 3; do
-        run_case reset_release $engines 1
-        run_case reset_release $engines 2 +test_mode
+        run_case reset_release $engines 1 func
+        run_case reset_release $engines 2 scan +test_mode
       done ;;
     test_mode)
       for engines in 1 2 3; do
-        for seed in 1 2 3; do run_case test_mode $engines $seed +test_mode; done
+        for seed in 1 2 3; do run_case test_mode $engines $seed scan +test_mode; done
       done ;;
     commit_running)
-      for engines in 1 2 3; do run_case commit_running $engines 1; done ;;
+      for engines in 1 2 3; do run_case commit_running $engines 1 func; done ;;
     commit_distance|replaced_set|first_block|engine_enable)
-      run_case $name 2 1
-      run_case $name 3 2 ;;
+      run_case $name 2 1 func
+      run_case $name 3 2 func ;;
     record_rates)
       for engines in 2 3; do
         vectors=$build/engines$engines/rates.hex
         ${PYTHON:-python3} -B "$here/rates.py" --model "$model_dir" --engines $engines --out "$vectors" \
           || { echo "FAIL: record_rates vectors at ENGINES = $engines"; status=1; continue; }
-        run_case record_rates $engines 1 +vectors="$vectors"
+        run_case record_rates $engines 1 func +vectors="$vectors"
       done ;;
     *)
       echo "FAIL: unknown case $name"

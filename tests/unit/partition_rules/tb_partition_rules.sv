@@ -255,7 +255,7 @@ module tb_partition_rules;
   function automatic bit       rec_first(record_t r); return r.beat[0][63]; endfunction
   function automatic bit [5:0] rec_prn(record_t r); return r.beat[0][59:54]; endfunction
   function automatic bit [23:0] rec_block(record_t r); return r.beat[0][53:30]; endfunction
-  function automatic bit [2:0] rec_slot(record_t r); return r.beat[0][62:60]; endfunction
+  function automatic bit [3:0] rec_slot(record_t r); return {r.beat[4][32], r.beat[0][62:60]}; endfunction
 
   // A beat moves when res_valid is high and res_ready was high the cycle before.
   task automatic watch_results();
@@ -400,7 +400,7 @@ module tb_partition_rules;
     if (!rec_first(r) || rec_prn(r) != seeds.prn || rec_block(r) != expect_first.block
         || r.beat[1] != {expect_first.direct_code, expect_first.translated_code}
         || r.beat[0][29:14] != seeds.window || r.beat[2] != {seeds.dca_rate, seeds.dca_rate + seeds.tca_offset}
-        || r.beat[4][63:32] != 32'd0 || (ENGINES < 3 && rec_slot(r) != 3'(slot))) begin
+        || r.beat[4][63:33] != 31'd0 || rec_slot(r) != 4'(slot)) begin
       fail($sformatf("%s: slot %0d PRN %0d first record: block %0d first %0b codes %08h %08h window %0d rates %08h %08h slips %0d slot %0d",
                      name, slot, rec_prn(r), rec_block(r), rec_first(r), r.beat[1][63:32], r.beat[1][31:0],
                      $signed(r.beat[0][29:14]), r.beat[2][63:32], r.beat[2][31:0], $signed(r.beat[4][63:48]), rec_slot(r)));
@@ -639,17 +639,19 @@ module tb_partition_rules;
     end
     foreach (records[i]) begin
       for (int b = 1; b < 5; b++) begin
-        if (records[i].beat[b] != records[0].beat[b]) fail($sformatf("record %0d beat %0d differs from record 0's", i, b));
+        bit [63:0] mask;
+        mask = b == 4 ? ~64'h1_0000_0000 : '1;
+        if ((records[i].beat[b] & mask) != (records[0].beat[b] & mask)) fail($sformatf("record %0d beat %0d differs from record 0's", i, b));
       end
     end
-    foreach (records[i]) begin
-      check_record($sformatf("record %0d of %0d slots", i, SLOTS), ENGINES < 3 ? int'(rec_slot(records[i])) : 0, seeds,
-                   first_block + 24'd1, records[i]);
-    end
-    if (ENGINES < 3) begin
+    begin
       bit [SLOTS-1:0] named;
       named = '0;
-      foreach (records[i]) named[rec_slot(records[i])] = 1'b1;
+      foreach (records[i]) begin
+        if (rec_slot(records[i]) < 4'(SLOTS)) named[rec_slot(records[i])] = 1'b1;
+        check_record($sformatf("record %0d of %0d slots", i, SLOTS), int'(rec_slot(records[i])), seeds,
+                     first_block + 24'd1, records[i]);
+      end
       if (named != '1) fail($sformatf("the records name the slots %b, not every slot", named));
     end
   endtask
@@ -740,6 +742,103 @@ module tb_partition_rules;
     end
   endtask
 
+  // CASE: RECORD RATES
+  // Every slot has one code rate and code phase, loops are on with L = 1 and
+  // N = 1, and the samples are random. The reference model gives every
+  // record, and each record at the port must equal its own in all five
+  // beats; beat 2 is counted apart.
+  task automatic case_record_rates();
+    string     path;
+    int        file;
+    bit [63:0] value;
+    int        slots;
+    int        blocks;
+    bit [23:0] first_block;
+    int        write_count;
+    int        record_count;
+    record_t   expected[$];
+    bit [11:0] addresses[$];
+    bit [31:0] values[$];
+    longint unsigned at;
+    int        rate_misses = 0;
+    int        other_misses = 0;
+    int        missing = 0;
+    bit        matched[int];
+
+    if (!$value$plusargs("vectors=%s", path)) $fatal(1, "no +vectors=");
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "cannot open %s", path);
+    void'($fscanf(file, "%h", value)); slots = int'(value);
+    void'($fscanf(file, "%h", value)); blocks = int'(value);
+    void'($fscanf(file, "%h", value)); first_block = 24'(value);
+    void'($fscanf(file, "%h", value)); write_count = int'(value);
+    void'($fscanf(file, "%h", value)); record_count = int'(value);
+    if (slots != SLOTS) $fatal(1, "vectors for %0d slots, partition of %0d", slots, SLOTS);
+    for (int i = 0; i < write_count; i++) begin
+      void'($fscanf(file, "%h", value));
+      addresses.push_back(value[43:32]);
+      values.push_back(value[31:0]);
+    end
+    sample_direct.delete();
+    sample_translated.delete();
+    for (int i = 0; i < 64 * blocks; i++) begin
+      void'($fscanf(file, "%h", value));
+      sample_direct.push_back(value[15:8]);
+      sample_translated.push_back(value[7:0]);
+    end
+    for (int i = 0; i < record_count; i++) begin
+      record_t r;
+      for (int b = 0; b < 5; b++) begin
+        if ($fscanf(file, "%h", value) != 1) $fatal(1, "vector file ends early");
+        r.beat[b] = value;
+      end
+      expected.push_back(r);
+    end
+    $fclose(file);
+
+    quiet_reset();
+    random_samples = 1'b0;
+    at = cycle + 10;
+    plan_blocks(first_block, blocks, at + 2 * write_count + 20);
+    foreach (addresses[i]) write_at(at + 2 * i, addresses[i], values[i]);
+    run_until(plan_end() + 2000);
+
+    foreach (expected[i]) begin
+      int found;
+      found = -1;
+      foreach (records[j]) begin
+        if (!matched.exists(j) && rec_prn(records[j]) == rec_prn(expected[i]) && rec_block(records[j]) == rec_block(expected[i])) begin
+          found = j;
+          break;
+        end
+      end
+      if (found < 0) begin
+        missing++;
+        fail($sformatf("no record of PRN %0d block %0d", rec_prn(expected[i]), rec_block(expected[i])));
+        continue;
+      end
+      matched[found] = 1'b1;
+      if (records[found].beat[2] != expected[i].beat[2]) begin
+        rate_misses++;
+        fail($sformatf("slot %0d PRN %0d block %0d beat 2: rates %08h %08h, model after the update %08h %08h",
+                       rec_slot(records[found]), rec_prn(expected[i]), rec_block(expected[i]),
+                       records[found].beat[2][63:32], records[found].beat[2][31:0],
+                       expected[i].beat[2][63:32], expected[i].beat[2][31:0]));
+      end
+      for (int b = 0; b < 5; b++) begin
+        if (b != 2 && records[found].beat[b] != expected[i].beat[b]) begin
+          other_misses++;
+          fail($sformatf("slot %0d PRN %0d block %0d beat %0d: %016h, model %016h", rec_slot(records[found]),
+                         rec_prn(expected[i]), rec_block(expected[i]), b, records[found].beat[b], expected[i].beat[b]));
+        end
+      end
+    end
+    if (records.size() != expected.size()) fail($sformatf("%0d records at the port, %0d from the model", records.size(), expected.size()));
+    $display("record rates: %0d records from the model, %0d at the port, %0d missing, %0d with stale or wrong rates, %0d other beats wrong",
+             expected.size(), records.size(), missing, rate_misses, other_misses);
+    random_samples = 1'b1;
+  endtask
+
   // CASE: SCAN CONFIGURATION WITH FUNCTIONAL CLOCKS
   // test_mode is high from power-up and scan_en low. Every slot is seeded
   // and committed, and 60 blocks of passes follow. The memories are off,
@@ -787,6 +886,7 @@ module tb_partition_rules;
       "reset_release":   case_reset_release();
       "test_mode":       case_test_mode();
       "commit_running":  case_commit_running();
+      "record_rates":    case_record_rates();
       default:           $fatal(1, "unknown case %s", case_name);
     endcase
 
