@@ -17,4 +17,7 @@ Patch                      Change
                            only on a step or a rotation.
 03-pass-length.patch       An assertion that a pass has 64 samples, and the
                            lag bank's wording.
+05-record-rates.patch      A record copy waits for the direct update of its
+                           own pass from the carrier rates on, so beat 2
+                           carries the rates after that update.
 =========================  ==================================================
