@@ -20,4 +20,7 @@ Patch                      Change
 05-record-rates.patch      A record copy waits for the direct update of its
                            own pass from the carrier rates on, so beat 2
                            carries the rates after that update.
+06-slot-number.patch       The record carries bit 3 of the local slot in
+                           beat 4 bit 32, so every slot at ENGINES = 3 is
+                           named.
 =========================  ==================================================
