@@ -23,4 +23,7 @@ Patch                      Change
 06-slot-number.patch       The record carries bit 3 of the local slot in
                            beat 4 bit 32, so every slot at ENGINES = 3 is
                            named.
+07-assertions.patch        The first-sample check ignores a first sample
+                           taken in reset, and the lag update checks stand
+                           down while test_mode is high.
 =========================  ==================================================
