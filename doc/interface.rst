@@ -135,8 +135,10 @@ it after it has written PRN 0 to the slot.
 Partition registers
 -------------------
 
-Each partition has 8 slot seed sets and 3 loop registers. Slot registers
-stand at word address {5'b0, slot[2:0], index[3:0]}.
+Each partition has a seed set for each of its 4 x ENGINES local slots and 3
+loop registers. Local slot 4e + s is slot s of engine e. Slot registers
+stand at word address {4'b0, slot[3:0], index[3:0]}, for slots 0 to 3 at
+ENGINES = 1, 0 to 7 at ENGINES = 2 and 0 to 11 at ENGINES = 3.
 
 =======  ============  ==============================================================
 Index    Name          Content
@@ -252,7 +254,7 @@ lag interval.
 Beat  Bits      Field
 ====  ========  ======================================================================
 0     63        first record after a restart
-0     62:60     local slot
+0     62:60     local slot, bits 2:0
 0     59:54     PRN
 0     53:30     block in which the lag interval ended
 0     29:14     window offset W, signed samples
@@ -267,7 +269,8 @@ Beat  Bits      Field
 3     31:16     translated noise power of the interval, exponent and mantissa
 3     15:0      direct noise power of the latest direct interval, saturated to 16 bits
 4     63:48     slips applied to the slot since its restart, signed
-4     47:32     0
+4     47:33     0
+4     32        local slot, bit 3 (0 below ENGINES = 3)
 4     31:0      direct prompt power of the latest direct interval
 ====  ========  ======================================================================
 
