@@ -1,6 +1,6 @@
 --- a/rtl/ddt_track.sv
 +++ b/rtl/ddt_track.sv
-@@ -1229,12 +1229,13 @@ module ddt_track
+@@ -1394,11 +1394,12 @@ module ddt_track
      end
    end
  
@@ -9,11 +9,10 @@
 +  // From the carrier rates on, a copy takes fields that the direct update of
 +  // the same pass writes (both rates, prompt and noise powers), so it waits
 +  // for that update.
-   logic b_st_en;
    logic b_adv;
  
 -  assign b_wait     = (b_job == B_COPY) && (b_step >= 5'd6) && dir_busy[b_e];
 +  assign b_wait     = (b_job == B_COPY) && (b_step >= 5'd2) && dir_busy[b_e];
-   assign b_st_en    = !((b_job == B_LOAD) && (b_step == 5'd17 || b_step == 5'd18));
-   assign b_adv      = (b_job != B_IDLE) && !b_wait && (!b_st_en || (!cfg_store && !a_st_en));
-   assign b_issue    = b_adv && b_st_en;
+   assign b_adv      = (b_job != B_IDLE) && !b_wait && !cfg_store && !a_st_en;
+   assign b_issue    = b_adv;
+   assign b_rd_index = b_step[3:0];

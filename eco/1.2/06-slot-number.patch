@@ -1,6 +1,6 @@
 --- a/rtl/ddt_track.sv
 +++ b/rtl/ddt_track.sv
-@@ -1545,12 +1545,18 @@ module ddt_track
+@@ -1682,12 +1682,18 @@ module ddt_track
    // RESULT PORT
    assign beat_next = beat + 3'd1;
  
@@ -20,7 +20,7 @@
      endcase
    end
  
-@@ -1568,7 +1574,7 @@ module ddt_track
+@@ -1705,7 +1711,7 @@ module ddt_track
            if (sl_complete) begin
              res_valid <= 1'b1;
              res_first <= 1'b1;

@@ -1,6 +1,6 @@
 --- a/rtl/ddt_corr.sv
 +++ b/rtl/ddt_corr.sv
-@@ -224,9 +224,10 @@ module ddt_corr
+@@ -230,9 +230,10 @@ module ddt_corr
      );
  
      // A first sample at the port loads the engine's input register at the second edge when the
@@ -15,9 +15,9 @@
          $rose(g_engine[e].u_engine.in_first) |-> $past(bc_first, 2))
 --- a/rtl/ddt_engine.sv
 +++ b/rtl/ddt_engine.sv
-@@ -826,10 +826,14 @@ module ddt_engine
-   a_write_field: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) wr_valid |-> wr_field <= 4'd10)
-     else $error("context write of field %0d, which does not exist", wr_field);
+@@ -833,10 +833,14 @@ module ddt_engine
+   a_load_start: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) load |-> prep)
+     else $error("seed load outside the first cycle of a pass");
  
 -  a_update_in_time: assert property (@(posedge clk) disable iff (!rst_n || !reset_done) upd_valid |-> !reached(update_slot_block, upd_block))
 +  // With test_mode high the memories are off, so a lag update carries whatever

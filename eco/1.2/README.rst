@@ -17,6 +17,11 @@ Patch                      Change
                            only on a step or a rotation.
 03-pass-length.patch       An assertion that a pass has 64 samples, and the
                            lag bank's wording.
+04-seed-load.patch         A seed set loads at the first sample of the
+                           slot's pass, decided against that pass's block
+                           with the registers as they then stand, from a
+                           staging register that each engine's next slot
+                           has in the tracking unit.
 05-record-rates.patch      A record copy waits for the direct update of its
                            own pass from the carrier rates on, so beat 2
                            carries the rates after that update.
