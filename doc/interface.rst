@@ -185,6 +185,21 @@ the pending set. A loop update never writes a seed register. A COMMIT
 while a set is pending keeps it pending with the values now in the
 registers.
 
+The start of the pass is the cycle of its bc_first at the port: a COMMIT or
+register write on the port in that cycle or earlier takes part in the
+load, a later one in the next block's. The set loads only if eng_en of the
+slot's engine is high in the cycle after bc_first, and otherwise it stays
+pending for the slot's next pass. The partition reads a set ahead of the
+pass while it is pending or written since the slot's last load, so two
+cases load one block late:
+
+- a set that was neither when the pass before it in the broadcast
+  started, and whose first register write or COMMIT reaches the port less
+  than 13 cycles before bc_first (with no other use of the partition's
+  store, more otherwise);
+- after a partition reset, a set for a first pass that is not slot 0's,
+  committed before any sample of that pass has reached the port.
+
 The sequencer opens a gated partition's clock for every write to it, so
 no write is lost. Writes that arrive while the correlator array is in
 reset are discarded.

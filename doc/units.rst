@@ -37,6 +37,7 @@ lag_end                 out   one-cycle pulse, later than pass_done and before t
                               written; the bank has flipped
 ctx_slot[1:0]           out   slot of the latest pass
 ctx_block[23:0]         out   block of that pass
+ctx_prn[5:0]            out   PRN
 ctx_e_i ... ctx_n_q     out   E, P, L and direct noise sums, 24 bits each
 ctx_tn_i, ctx_tn_q      out   translated noise sums, 24 bits
 ctx_bank                out   bank that holds the finished lag sums
@@ -45,17 +46,20 @@ ctx_slips[15:0]         out   slip count since restart
 ctx_dcode[31:0]         out   direct code phase, record format
 ctx_tcode[31:0]         out   translated code phase, record format
 ctx_dca_rate[31:0]      out   direct carrier rate in use
+ctx_dco_rate[31:0]      out   code rate in use
 ctx_tca_rate[31:0]      out   translated carrier rate in use (dca_rate + tca_delta)
 wr_valid                in    write one field of slot ctx_slot's context
-wr_field[3:0]           in    field, numbered as the seed registers 0 to 10 (0 PRN,
-                              1 DCA_RATE, 2 DCA_PHASE, 3 DCO_RATE, 4 DCO_FRAC,
-                              5 DCO_STATE, 6 tca_delta, 7 TCA_PHASE, 8 TCO_FRAC,
-                              9 TCO_STATE, 10 W)
+wr_field[3:0]           in    field, numbered as the seed registers: 1 DCA_RATE or
+                              3 DCO_RATE
 wr_data[31:0]           in    the field's value, in the seed register's format
-restart                 in    slot ctx_slot restarts at the start of its next pass: sums,
-                              h, epoch counts and slip count go to 0, its next lag
-                              interval clears its bank, and a pending lag update is
-                              dropped
+load                    in    with the first sample of a pass at the engine's input
+                              register: the slot restarts from seed in this pass. Sums,
+                              h, epoch counts and slip count go to 0, its lag interval
+                              clears its bank, and a pending lag update and window move
+                              are dropped
+seed                    in    seed set: PRN, DCA_RATE, DCA_PHASE, DCO_RATE, DCO_FRAC,
+                              DCO_STATE, TCA_OFFSET (tca_delta), TCA_PHASE, TCO_FRAC,
+                              TCO_STATE and W, in the seed registers' formats
 upd_valid, upd_slot     in    lag update for a later block: tca_delta and a window move
 upd_tca_delta[31:0]           (01 a = +1, 11 a = -1, 00 none) that first act in the
 upd_move[1:0]                 slot's pass of block upd_block; any slot, any time
@@ -71,19 +75,30 @@ The four slot contexts rotate through fixed register positions, so the
 working slot's context needs no multiplexer: the slot in its pass sits in
 the working position, and at each pass end the contexts move on by one.
 The slot whose pass ended last sits in a fixed position until the next
-pass_done, and that is the only context that ctx_* show and wr_* and
-restart change. Both engines of a partition see the same broadcast, so
+pass_done, and that is the only context that ctx_* show and wr_*
+change. Both engines of a partition see the same broadcast, so
 their pass_done pulses come together. The tracking unit does every ctx
-read, every wr_* write and restart for a pass between its pass_done and the
-next (at least 72 cycles), and an engine assertion fails otherwise.
+read and every wr_* write for a pass between its pass_done and the next
+(at least 72 cycles), and an engine assertion fails otherwise.
 
-Seed loads. The tracking unit keeps the seed sets. When the pass that just
-ended for slot s was in block b, and slot s has a pending set whose start
-block is b + 1 or earlier (by the modular rule), the tracking unit writes
-the set's fields 0 to 10 with wr_* (tca_delta takes TCA_OFFSET) and pulses
-restart in that window. This is the load of the interface note, at the
-start of slot s's pass in block b + 1. A slot whose set loads in this way
-gets no direct update and no record for the pass that just ended.
+Seed loads. The tracking unit keeps the seed sets in the store and, for
+each engine, a staging register with the set of the engine's slot in the
+next pass. The staging register is read from the store while that set is
+pending or has been written since the slot's last load, and every later
+write to the set goes into it as well. The load decision is taken when the
+first sample of slot s's pass reaches the tracking unit: the set loads if
+it is pending, the pass's block reaches its start block by the modular
+rule, the engine's eng_en is high and the staging register is complete.
+The tracking unit then raises load and drives seed with the engine's
+first sample, drops the slot's lag scan, lag update and unsent record, and
+writes the slot's loop state to the store in the window after the pass.
+The decision includes a COMMIT or register write that is in the cycle
+before it in the tracking unit (on the port with the pass's bc_first).
+
+The staging register needs up to 11 store reads after the set's first
+write or COMMIT, and after a partition reset the next pass is taken to be
+slot 0's until a sample of a pass has been seen. The two cases that this
+makes load one block late are in the interface note (Partition registers).
 
 Direct updates. At dir_end the tracking unit computes the new DCA_RATE and
 DCO_RATE and writes fields 1 and 3 in the same window, so they act from
@@ -98,8 +113,9 @@ holds the noncoherent powers (32 words a slot); above them each slot has 32
 words for its seed set, its loop state (freq, trim, dco base, previous peak
 I and Q, noncoherent count, the direct prompt and noise powers of the latest
 direct interval) and the copy of its record fields taken at lag_end. In
-flip-flops the tracking unit keeps only each slot's pending flag and start
-block, one record being sent, and its working registers.
+flip-flops the tracking unit keeps each slot's pending flag and start
+block, each engine's staging register, one record being sent, and its
+working registers.
 
 Inside the top
 --------------
