@@ -141,8 +141,10 @@ it after it has written PRN 0 to the slot.
 Partition registers
 -------------------
 
-Each partition has 8 slot seed sets and 3 loop registers. Slot registers
-stand at word address {5'b0, slot[2:0], index[3:0]}.
+Each partition has a seed set for each of its 4 x ENGINES local slots and 3
+loop registers. Local slot 4e + s is slot s of engine e. Slot registers
+stand at word address {4'b0, slot[3:0], index[3:0]}, for slots 0 to 3 at
+ENGINES = 1, 0 to 7 at ENGINES = 2 and 0 to 11 at ENGINES = 3.
 
 =======  ============  ==============================================================
 Index    Name          Content
@@ -191,6 +193,21 @@ flag. Seed registers written after COMMIT and before the load are part of
 the pending set. A loop update never writes a seed register. A COMMIT
 while a set is pending keeps it pending with the values now in the
 registers.
+
+The start of the pass is the cycle of its bc_first at the port: a COMMIT or
+register write on the port in that cycle or earlier takes part in the
+load, a later one in the next block's. The set loads only if eng_en of the
+slot's engine is high in the cycle after bc_first, and otherwise it stays
+pending for the slot's next pass. The partition reads a set ahead of the
+pass while it is pending or written since the slot's last load, so two
+cases load one block late:
+
+- a set that was neither when the pass before it in the broadcast
+  started, and whose first register write or COMMIT reaches the port less
+  than 13 cycles before bc_first (with no other use of the partition's
+  store, more otherwise);
+- after a partition reset, a set for a first pass that is not slot 0's,
+  committed before any sample of that pass has reached the port.
 
 The sequencer opens a gated partition's clock for every write to it, so
 no write is lost. Writes that arrive while the correlator array is in
@@ -267,7 +284,7 @@ lag interval.
 Beat  Bits      Field
 ====  ========  ======================================================================
 0     63        first record after a restart
-0     62:60     local slot
+0     62:60     local slot, bits 2:0
 0     59:54     PRN
 0     53:30     block in which the lag interval ended
 0     29:14     window offset W, signed samples
@@ -282,7 +299,8 @@ Beat  Bits      Field
 3     31:16     translated noise power of the interval, exponent and mantissa
 3     15:0      direct noise power of the latest direct interval, saturated to 16 bits
 4     63:48     slips applied to the slot since its restart, signed
-4     47:32     0
+4     47:33     0
+4     32        local slot, bit 3 (0 below ENGINES = 3)
 4     31:0      direct prompt power of the latest direct interval
 ====  ========  ======================================================================
 

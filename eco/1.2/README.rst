@@ -17,6 +17,20 @@ Patch                      Change
                            only on a step or a rotation.
 03-pass-length.patch       An assertion that a pass has 64 samples, and the
                            lag bank's wording.
+04-seed-load.patch         A seed set loads at the first sample of the
+                           slot's pass, decided against that pass's block
+                           with the registers as they then stand, from a
+                           staging register that each engine's next slot
+                           has in the tracking unit.
+05-record-rates.patch      A record copy waits for the direct update of its
+                           own pass from the carrier rates on, so beat 2
+                           carries the rates after that update.
+06-slot-number.patch       The record carries bit 3 of the local slot in
+                           beat 4 bit 32, so every slot at ENGINES = 3 is
+                           named.
+07-assertions.patch        The first-sample check ignores a first sample
+                           taken in reset, and the lag update checks stand
+                           down while test_mode is high.
 08-status-words.patch      The sequencer loads the block number, pacing,
                            slip count and time-offset sum of its status
                            together, at the sum's last stage, and the
