@@ -5,9 +5,10 @@ root=$(cd "$here/../../.." && pwd)
 rtl_dir=${RTL_DIR:-$root/build/eco12/src/rtl}
 model_dir=${MODEL_DIR:-$root/build/eco12/src/model}
 build=${BUILD_DIR:-$root/build/unit_partition_rules}
-cases=${CASES:-slot_number reset_release test_mode commit_running commit_distance replaced_set first_block engine_enable record_rates}
+cases=${CASES:-write_rate slot_number reset_release test_mode commit_running commit_distance replaced_set first_block engine_enable record_rates}
 sram=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 gate_cell=$root/tests/unit/track/sg13g2_slgcp_1.sv
+lib=${PDK_ROOT}/ihp-sg13g2/libs.ref
 
 for dir in "$rtl_dir" "$model_dir"; do
   if [ ! -d "$dir" ]; then
@@ -88,8 +89,70 @@ for name in $cases; do
       for engines in 1 2 3; do
         for seed in 1 2 3; do run_case test_mode $engines $seed scan +test_mode; done
       done ;;
+    write_rate)
+      # The whole chip, packets as dense as the packet port takes them, and
+      # every burst at partition 0 held to the rule of the commit_running case.
+      dir=$build/write_rate
+      mkdir -p "$dir"
+      chip_sources="$rtl_dir/ddt_pkg.sv $(ls "$rtl_dir"/*.sv | grep -v '/ddt_pkg.sv$')"
+      kit=""
+      for model in sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                   sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                   sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                   sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v sg13g2_io/verilog/sg13g2_io.v \
+                   sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v; do
+        kit="$kit $lib/$model"
+      done
+      if ! verilator --binary --timing --assert -j 2 --threads 1 -DFUNCTIONAL --timescale 1ns/1ps \
+             -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
+             $chip_sources "$here/tb_write_rate.sv" $kit --top-module tb_write_rate -Mdir "$dir/obj" -o tb > "$dir/build.log" 2>&1; then
+        grep '%Error' "$dir/build.log" | head -20
+        echo "FAIL: write_rate bench build"
+        status=1
+        continue
+      fi
+      for mode in func scan; do
+        flag=""
+        [ $mode = scan ] && flag=+test_mode
+        log=$dir/$mode.log
+        "$dir/obj/tb" +verilator+seed+1 $flag > "$log" 2>&1
+        rc=$?
+        grep -e '^  burst of 8' -e '^ERROR' "$log" | head -8
+        if [ $rc -eq 0 ] && grep -q '^PASS' "$log"; then
+          echo "PASS: write_rate, $(grep "writes sent" "$log" | sed "s/^ *//")"
+        else
+          echo "FAIL: write_rate, $mode, exit status $rc, see $log"
+          status=1
+        fi
+      done
+      # Probe: one idle cycle more than the rule must fail in the scan
+      # configuration, where the packet path reaches the rule exactly.
+      log=$dir/probe_rule.log
+      "$dir/obj/tb" +verilator+seed+1 +test_mode +rule_extra=1 > "$log" 2>&1
+      if grep -q '^FAIL write rate' "$log"; then
+        echo "probe write_rate: a rule one cycle longer failed as it should"
+      else
+        echo "FAIL: probe write_rate, a rule one cycle longer did not fail, see $log"
+        status=1
+      fi ;;
     commit_running)
-      for engines in 1 2 3; do run_case commit_running $engines 1 func; done ;;
+      for engines in 1 2 3; do
+        for seed in 1 2 3; do run_case commit_running $engines $seed func; done
+      done
+      # Probe outside the verdict: writes back to back on every cycle, which
+      # the packet path never gives, show where the partition's limit lies.
+      for engines in 1 2 3; do
+        log=$build/engines$engines/commit_running-back_to_back.log
+        "$build/engines$engines/obj/tb" +case=commit_running +seed=1 +verilator+seed+1 +verilator+rand+reset+2 \
+          +burst=1 +idle=0 > "$log" 2>&1
+        rc=$?
+        if [ $rc -eq 0 ] && grep -q '^PASS' "$log"; then
+          result="passed"
+        else
+          result="failed: $(grep -m1 -o 'engine [0-9]: [^"]*' "$log" || grep -m1 '^ERROR' "$log")"
+        fi
+        echo "probe commit_running back to back, engines $engines (not in the verdict, outside the interface rule): $result"
+      done ;;
     commit_distance|replaced_set|first_block|engine_enable)
       run_case $name 2 1 func
       run_case $name 3 2 func ;;

@@ -713,11 +713,74 @@ module tb_partition_rules;
     return at + 6;
   endfunction
 
+  // WRITE STREAM
+  // Writes queued here leave in bursts on consecutive cycles. The packet path
+  // issues one packet's writes together, at most 8, and then parses the next
+  // packet of m writes for 6m + 4 cycles, so a burst of m follows at least
+  // 6m + 4 cycles without a write.
+  bit [11:0] stream_addr[$];
+  bit [31:0] stream_data[$];
+
+  function automatic void queue_write(bit [11:0] addr, bit [31:0] data);
+    stream_addr.push_back(addr);
+    stream_data.push_back(data);
+  endfunction
+
+  // Bursts of at most burst writes (of exactly burst unless random_size),
+  // each after 6m + 4 idle cycles and up to slack more; fixed_idle >= 0
+  // gives every burst that many idle cycles instead.
+  function automatic longint unsigned play_stream(longint unsigned at, int burst, bit random_size, int slack,
+                                                  int fixed_idle = -1);
+    int next = 0;
+    while (next < stream_addr.size()) begin
+      int size;
+      int idle;
+      size = random_size ? 1 + int'($urandom % burst) : burst;
+      if (size > stream_addr.size() - next) size = stream_addr.size() - next;
+      idle = fixed_idle >= 0 ? fixed_idle : 6 * size + 4;
+      if (slack > 0) idle += int'($urandom % (slack + 1));
+      if (next > 0) at += longint'(idle);
+      for (int k = 0; k < size; k++) begin
+        write_exact(at, stream_addr[next], stream_data[next]);
+        next++;
+        at++;
+      end
+    end
+    stream_addr.delete();
+    stream_data.delete();
+    return at;
+  endfunction
+
+  function automatic void queue_loop_registers();
+    queue_write(REG_GAIN_CARRIER, $urandom);
+    queue_write(REG_GAIN_CODE, $urandom);
+    queue_write(REG_LOOP, {15'd0, 1'b1, 2'd0, 4'($urandom % 4), 6'd0, 4'd0});
+  endfunction
+
+  function automatic void queue_seeds(int slot, seeds_t seeds);
+    bit [31:0] values[12];
+    values = '{32'(seeds.prn), seeds.dca_rate, seeds.dca_phase, seeds.dco_rate, seeds.dco_frac, seeds.dco_state,
+               seeds.tca_offset, seeds.tca_phase, seeds.tco_frac, seeds.tco_state, 32'(seeds.window), 32'(seeds.start)};
+    for (int index = 0; index < 12; index++) queue_write(slot_address(slot, 4'(index)), values[index]);
+    queue_write(slot_address(slot, SEED_COMMIT), 32'd0);
+  endfunction
+
   // CASE: COMMITS WHILE PASSES RUN
   // Loops on, and every slot's set written and committed while blocks run
   // back to back, with start blocks from the past to a few blocks ahead.
-  // The case checks that no assertion fires and that every set loads.
+  // Run 0 sends the writes at the densest rate of the packet path, bursts of
+  // 8 with 52 cycles between them, and runs 1 to 3 in random sparser bursts.
+  // +burst=B with +idle=K sends every run in bursts of B with K cycles
+  // between them instead, to find the partition's own limit. The case checks
+  // that no assertion fires and that every set loads.
   task automatic case_commit_running();
+    int  probe_burst;
+    int  probe_idle;
+    bit  probe;
+    probe = $value$plusargs("burst=%d", probe_burst);
+    if (!$value$plusargs("idle=%d", probe_idle)) probe_idle = 0;
+    if (probe) $display("commit running: bursts of %0d writes, %0d cycles apart", probe_burst, probe_idle);
+
     for (int run = 0; run < 4; run++) begin
       bit [23:0] first_block;
       longint unsigned at;
@@ -726,13 +789,18 @@ module tb_partition_rules;
       quiet_reset();
       at = cycle + 10;
       plan_blocks(first_block, 24, at + 20);
-      at = write_loop_registers(at);
+      queue_loop_registers();
       for (int slot = 0; slot < SLOTS; slot++) begin
         seeds[slot] = quick_seeds(6'(1 + slot), first_block + 24'(int'($urandom % 6)) - 24'd1);
-        at = write_seeds(slot, seeds[slot], at, 1 + run);
-        commit_exact(slot, at);
-        at += longint'(1 + run);
+        queue_seeds(slot, seeds[slot]);
       end
+
+      // Start anywhere in the first block
+      at += longint'($urandom % BLOCK_LENGTH);
+      if (probe) void'(play_stream(at, probe_burst, 1'b0, 0, probe_idle));
+      else if (run == 0) void'(play_stream(at, CONFIG_MAX_WRITES, 1'b0, 0));
+      else void'(play_stream(at, CONFIG_MAX_WRITES, 1'b1, 40 * run));
+
       run_until(plan_end() + 1000);
       for (int slot = 0; slot < SLOTS; slot++) begin
         int i;
