@@ -229,7 +229,11 @@ eng_en[ENGINES-1:0]    in    engine clock enable, straight to the engine gates;
                              is in the partition's broadcast registers or while
                              rst_n is low
 busy                   out   a drain, the tracking unit or a record is not done
-cfg_valid              in    a register write
+cfg_valid              in    a register write, in runs of at most 8 on
+                             consecutive cycles; a run of m writes follows at
+                             least 6m + 4 cycles without one, the rate that
+                             ddt_config can deliver and that the partition
+                             takes at ENGINES = 1 to 3
 cfg_addr[11:0]         in    word address
 cfg_data[31:0]         in    data
 res_valid              out   a record beat is on res_data
