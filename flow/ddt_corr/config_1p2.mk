@@ -14,3 +14,9 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/ddt_corr/pins_1p2.tcl
 # buffers, and 65.7% routed utilization. The tree keeps to buffers, as
 # release 1.1's does.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -no_inverters
+
+# SCAN INPUT BUFFERS
+# Sign-off asks for a buffer or pad at every port; the scan inputs get theirs
+# after the tree (flow/ddt_corr/cts_1p2.tcl), ahead of release 1.0's timing
+# repair.
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/ddt_corr/cts_1p2.tcl
