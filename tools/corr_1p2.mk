@@ -9,7 +9,7 @@ CORR12_BUILD = $(BUILD)/ddt_corr_1p2
 CORR12_RTL = $(addprefix $(abspath $(ECO12_SRC))/,$(shell python3 $(PROJECT_ROOT)/scripts/design_files.py $(ECO12_SRC)/designs/ddt_corr.json 2>/dev/null))
 CORR12_CONFIG = $(PROJECT_ROOT)/flow/ddt_corr/config_1p2.mk
 CORR12_INPUTS = $(PROJECT_ROOT)/flow/ddt_corr/config.mk $(PROJECT_ROOT)/flow/ddt_corr/pins_1p1.tsv \
-	$(PROJECT_ROOT)/flow/ddt_corr/pins_1p2.tcl
+	$(PROJECT_ROOT)/flow/ddt_corr/pins_1p2.tcl $(PROJECT_ROOT)/flow/ddt_corr/cts_1p2.tcl
 # Synthesis puts up to 32 registers behind one clock gate, where the cells'
 # drive alone stops at 8. Without the limit release 1.2's enables took 2,068
 # gates, each with a tie cell, against release 1.1's 1,292, and the routed
