@@ -241,21 +241,30 @@ model-test-1p2: eco12-src
 xprop-1p2: eco12-src
 	BUILD_DIR=$(PROJECT_ROOT)/build/xprop_1p2 RTL_SOURCE=$(abspath $(ECO12_SRC)) bash tests/xprop/run.sh
 
+# Release 1.1's sources with only the power patches of release 1.2 (01 to
+# 03), in a copy of their own. Patches 04 to 08 change function on purpose,
+# so the lock-step bench compares this copy, not release 1.2's, with release
+# 1.1.
+ECO12P_SRC = build/eco12p/src
+ECO12P_PATCHES = eco/1.2/01-lag-bank.patch eco/1.2/02-working-position.patch eco/1.2/03-pass-length.patch
+.PHONY: eco12p-src
+eco12p-src: eco-src
+	ECO_PATCHES="eco/1.1 $(ECO12P_PATCHES)" bash scripts/eco_src.sh $(ECO12P_SRC)
+
 # Unit benches of release 1.2's sources: the translated noise field above its
-# exponent 0 against the model, the engine and the partition in lock step
-# with release 1.1's, and the engine's own bench, each lock-step and noise
-# field bench with its planted faults, and the chip's status words at its
-# pins.
-# field bench with its planted faults, and the partition's seed-load, record,
-# slot-number and reset rules at one to three engines.
-unit-1p2: eco12-src
+# exponent 0 against the model, the engine's own bench, the power patches
+# alone (the copy above) in lock step with release 1.1 at the engine and the
+# partition, each lock-step and noise field bench with its planted faults,
+# the chip's status words at its pins, and the partition's seed-load,
+# record, slot-number and reset rules at one to three engines.
+unit-1p2: eco12-src eco12p-src
 	RTL_DIR=$(abspath $(ECO12_SRC))/rtl MODEL_DIR=$(abspath $(ECO12_SRC))/model \
 		BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/noise_field sh tests/unit/noise_field/run.sh
 	RTL_DIR=$(abspath $(ECO12_SRC))/rtl MODEL_DIR=$(abspath $(ECO12_SRC))/model \
 		BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/noise_field_faults sh tests/unit/noise_field/faults.sh
-	RTL_1P1=$(abspath $(ECO_SRC))/rtl RTL_1P2=$(abspath $(ECO12_SRC))/rtl \
+	RTL_1P1=$(abspath $(ECO_SRC))/rtl RTL_1P2=$(abspath $(ECO12P_SRC))/rtl \
 		BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/lockstep sh tests/unit/lockstep/run.sh
-	RTL_1P1=$(abspath $(ECO_SRC))/rtl RTL_1P2=$(abspath $(ECO12_SRC))/rtl \
+	RTL_1P1=$(abspath $(ECO_SRC))/rtl RTL_1P2=$(abspath $(ECO12P_SRC))/rtl \
 		BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/lockstep_faults sh tests/unit/lockstep/faults.sh
 	BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/engine sh $(ECO12_SRC)/tests/unit/engine/run.sh
 	RTL_DIR=$(abspath $(ECO12_SRC))/rtl BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/chip_rules \

@@ -2,21 +2,22 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-rtl_1p2=${RTL_1P2:-$root/build/eco12/src/rtl}
+rtl_1p2=${RTL_1P2:-$root/build/eco12p/src/rtl}
 build=${BUILD_DIR:-$root/build/unit_lockstep_faults}
 faults=${FAULTS:-$here/faults/*.patch}
 missed=0
 
 if [ ! -d "$rtl_1p2" ]; then
-  echo "FAIL: no $rtl_1p2 (make eco12-src writes the patched sources)"
+  echo "FAIL: no $rtl_1p2 (make eco12p-src writes the patched sources)"
   exit 1
 fi
 mkdir -p "$build"
 
-# PLANTED FAULTS IN RELEASE 1.2
-# Each patch goes into a scratch copy of release 1.2's RTL, and the lock-step
-# bench must stop on a mismatch or an assertion. A failed build or a coverage
-# shortfall does not count as caught.
+# PLANTED FAULTS IN THE POWER PATCHES
+# Each patch goes into a scratch copy of release 1.1's RTL with release 1.2's
+# power patches 01 to 03, and the lock-step bench must stop on a mismatch or
+# an assertion. A failed build or a coverage shortfall does not count as
+# caught.
 #
 # One candidate fault is left out because it is equivalent at every
 # port: the lag bank's sample_valid taken from s1_valid instead of run_sample.
@@ -24,7 +25,7 @@ mkdir -p "$build"
 # sample, so the sums add zero in that pass whichever signal loads them.
 #
 # Two faults change no port in two-state simulation and are caught only by
-# release 1.2's own assertions: copies-keep-last-sample by a_copy_zero and
+# the power patches' own assertions: copies-keep-last-sample by a_copy_zero and
 # drain-lag-not-reset by a_drain_empty. The second fires only in a run whose
 # random start value of drain_lag lies above LAGS + 1, so it rests on the
 # seeds.

@@ -3,7 +3,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl_1p1=${RTL_1P1:-$root/build/eco/src/rtl}
-rtl_1p2=${RTL_1P2:-$root/build/eco12/src/rtl}
+rtl_1p2=${RTL_1P2:-$root/build/eco12p/src/rtl}
 build=${BUILD_DIR:-$root/build/unit_lockstep}
 seeds=${SEEDS:-1 2 3 4}
 engine_cycles=${ENGINE_CYCLES:-300000}
@@ -13,10 +13,13 @@ gate_cell=$root/tests/unit/track/sg13g2_slgcp_1.sv
 
 for dir in "$rtl_1p1" "$rtl_1p2"; do
   if [ ! -d "$dir" ]; then
-    echo "FAIL: no $dir (make eco-src and make eco12-src write the patched sources)"
+    echo "FAIL: no $dir (make eco-src and make eco12p-src write the patched sources)"
     exit 1
   fi
 done
+# Release 1.2's patches 04 to 08 change function on purpose, so the bench
+# takes release 1.1 with only the power patches 01 to 03 as its "1p2" side.
+echo "lock step: release 1.1 ($rtl_1p1) against release 1.1 with release 1.2's power patches 01 to 03 ($rtl_1p2)"
 rm -rf "$build/rtl_1p1" "$build/engine" "$build/corr"
 mkdir -p "$build/rtl_1p1" "$build/engine" "$build/corr"
 
@@ -90,4 +93,4 @@ done
 if [ $status -ne 0 ]; then
   exit 1
 fi
-echo "PASS: release 1.2 runs in lock step with release 1.1"
+echo "PASS: release 1.2's power patches 01 to 03 run in lock step with release 1.1"

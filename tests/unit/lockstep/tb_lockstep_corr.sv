@@ -1,4 +1,4 @@
-// Lock-step testbench of release 1.2's correlator partition against release 1.1's on one random legal stimulus.
+// Lock-step testbench of the correlator partition with release 1.2's power patches against release 1.1's on one random legal stimulus.
 `timescale 1ns / 1ps
 
 module tb_lockstep_corr;
@@ -80,7 +80,7 @@ module tb_lockstep_corr;
   task automatic mismatch(string name, logic [1023:0] value_1p2, logic [1023:0] value_1p1);
     mismatches++;
     if (mismatches <= 10) begin
-      $display("MISMATCH %s cycle %0d: release 1.2 %0h, release 1.1 %0h", name, cycle, value_1p2, value_1p1);
+      $display("MISMATCH %s cycle %0d: power patches %0h, release 1.1 %0h", name, cycle, value_1p2, value_1p1);
     end
   endtask
 
@@ -383,7 +383,7 @@ module tb_lockstep_corr;
         compare();
         compared++;
         if (mismatches != 0) begin
-          $display("FAIL: seed %0d, release 1.2 differs from release 1.1 at cycle %0d", seed, cycle);
+          $display("FAIL: seed %0d, the power patches differ from release 1.1 at cycle %0d", seed, cycle);
           $fatal(1, "lock-step mismatch");
         end
       end
