@@ -2,7 +2,7 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-rtl_dir=${RTL_DIR:-$root/build/eco/src/rtl}
+rtl_dir=${RTL_DIR:-$root/build/eco12/src/rtl}
 build=${BUILD_DIR:-$root/build/unit_noise_field_faults}
 missed=0
 mkdir -p "$build"

@@ -61,6 +61,7 @@ module tb_noise_field;
   logic [ENGINES-1:0]        lag_end;
   logic [ENGINES-1:0][1:0]   ctx_slot;
   logic [ENGINES-1:0][23:0]  ctx_block;
+  logic [ENGINES-1:0][5:0]   ctx_prn;
   logic [ENGINES-1:0][23:0]  ctx_e_i;
   logic [ENGINES-1:0][23:0]  ctx_e_q;
   logic [ENGINES-1:0][23:0]  ctx_p_i;
@@ -77,11 +78,13 @@ module tb_noise_field;
   logic [ENGINES-1:0][31:0]  ctx_dcode;
   logic [ENGINES-1:0][31:0]  ctx_tcode;
   logic [ENGINES-1:0][31:0]  ctx_dca_rate;
+  logic [ENGINES-1:0][31:0]  ctx_dco_rate;
   logic [ENGINES-1:0][31:0]  ctx_tca_rate;
   logic [ENGINES-1:0]        wr_valid;
   logic [ENGINES-1:0][3:0]   wr_field;
   logic [ENGINES-1:0][31:0]  wr_data;
-  logic [ENGINES-1:0]        restart;
+  logic [ENGINES-1:0]        load;
+  seed_t [ENGINES-1:0]       seed;
   logic [ENGINES-1:0]        upd_valid;
   logic [1:0]                upd_slot;
   logic [31:0]               upd_tca_delta;
@@ -113,6 +116,7 @@ module tb_noise_field;
       .lag_end       (lag_end[e]),
       .ctx_slot      (ctx_slot[e]),
       .ctx_block     (ctx_block[e]),
+      .ctx_prn       (ctx_prn[e]),
       .ctx_e_i       (ctx_e_i[e]),
       .ctx_e_q       (ctx_e_q[e]),
       .ctx_p_i       (ctx_p_i[e]),
@@ -129,11 +133,13 @@ module tb_noise_field;
       .ctx_dcode     (ctx_dcode[e]),
       .ctx_tcode     (ctx_tcode[e]),
       .ctx_dca_rate  (ctx_dca_rate[e]),
+      .ctx_dco_rate  (ctx_dco_rate[e]),
       .ctx_tca_rate  (ctx_tca_rate[e]),
       .wr_valid      (wr_valid[e]),
       .wr_field      (wr_field[e]),
       .wr_data       (wr_data[e]),
-      .restart       (restart[e]),
+      .load          (load[e]),
+      .seed          (seed[e]),
       .upd_valid     (upd_valid[e]),
       .upd_slot      (upd_slot),
       .upd_tca_delta (upd_tca_delta),
@@ -167,6 +173,7 @@ module tb_noise_field;
     .lag_end       (lag_end),
     .ctx_slot      (ctx_slot),
     .ctx_block     (ctx_block),
+    .ctx_prn       (ctx_prn),
     .ctx_e_i       (ctx_e_i),
     .ctx_e_q       (ctx_e_q),
     .ctx_p_i       (ctx_p_i),
@@ -183,11 +190,14 @@ module tb_noise_field;
     .ctx_dcode     (ctx_dcode),
     .ctx_tcode     (ctx_tcode),
     .ctx_dca_rate  (ctx_dca_rate),
+    .ctx_dco_rate  (ctx_dco_rate),
     .ctx_tca_rate  (ctx_tca_rate),
     .wr_valid      (wr_valid),
     .wr_field      (wr_field),
     .wr_data       (wr_data),
-    .restart       (restart),
+    .eng_en        ({ENGINES{1'b1}}),
+    .load          (load),
+    .seed          (seed),
     .upd_valid     (upd_valid),
     .upd_slot      (upd_slot),
     .upd_tca_delta (upd_tca_delta),
@@ -197,8 +207,10 @@ module tb_noise_field;
     .trk_rd_en     (trk_rd_en),
     .trk_rd_addr   (trk_rd_addr),
     .trk_rd_data   (trk_rd_data),
+    .pass_valid    (bcq_valid),
     .pass_start    (bcq_valid & bcq_first),
     .pass_slot     (bcq_slot),
+    .pass_block    (bcq_block),
     .pass_end      (bcq_valid & bcq_last),
     .res_ready     (1'b1),
     .res_valid     (res_valid),
@@ -461,6 +473,12 @@ module tb_noise_field;
     wait_start(0, start_block + 1);
     for (int g = 0; g < SLOTS; g++) begin
       check(load_count[g / 4][g % 4] == 1, $sformatf("slot %0d loaded %0d times", g, load_count[g / 4][g % 4]));
+      check(load_block[g / 4][g % 4] == 24'(start_block),
+            $sformatf("slot %0d loaded in block %0d, start block %0d", g, load_block[g / 4][g % 4], start_block));
+      for (int i = 0; i < 11; i++) begin
+        check(load_seed[g / 4][g % 4][i] == seeds[g][i],
+              $sformatf("slot %0d seed field %0d loaded as %h, written %h", g, i, load_seed[g / 4][g % 4][i], seeds[g][i]));
+      end
     end
 
     for (int k = 0; k < n_cases; k++) begin
@@ -479,7 +497,7 @@ module tb_noise_field;
     end
 
     check(received == n_cases, $sformatf("%0d records received for %0d lag interval ends", received, n_cases));
-    check(window_errors == 0, "context writes inside their windows");
+    check(window_errors == 0, "direct loop writes inside their windows, seed loads at a first sample");
     check(grant_errors == 0, "lag reads inside the grant");
     for (int e = 1; e < 4; e++) begin
       check(per_exponent[e] > 0, $sformatf("no case with exponent %0d", e));
