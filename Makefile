@@ -256,7 +256,10 @@ eco12p-src: eco-src
 # alone (the copy above) in lock step with release 1.1 at the engine and the
 # partition, each lock-step and noise field bench with its planted faults,
 # the chip's status words at its pins, and the partition's seed-load,
-# record, slot-number and reset rules at one to three engines.
+# record, slot-number and reset rules at one to three engines. The engine's
+# bench runs from release 1.2's copy so that it builds that copy's RTL; no
+# patch touches tests/unit/engine, so the copy holds the bench as it stands
+# here, with the engine's load and seed ports of release 1.2.
 unit-1p2: eco12-src eco12p-src
 	RTL_DIR=$(abspath $(ECO12_SRC))/rtl MODEL_DIR=$(abspath $(ECO12_SRC))/model \
 		BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/noise_field sh tests/unit/noise_field/run.sh

@@ -24,7 +24,8 @@ verilator --binary --timing --assert -j 2 -DFUNCTIONAL \
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$root/tests/unit/engine/tb_engine.sv" \
-  --top-module tb_engine -Mdir "$build/obj" -o tb > "$build/build.log" 2>&1
+  --top-module tb_engine -Mdir "$build/obj" -o tb > "$build/build.log" 2>&1 \
+  || { grep '%Error' "$build/build.log" | head -20; echo "FAIL: engine bench build"; exit 1; }
 
 "$build/obj/tb" > "$build/run.log" 2>&1 || { tail -20 "$build/run.log"; echo "FAIL: engine unit test"; exit 1; }
 grep -q '^PASS' "$build/run.log" || { echo "FAIL: no PASS line"; exit 1; }
@@ -32,7 +33,9 @@ grep coverage "$build/run.log"
 
 # Port A's two assertions fail in the same cycle, so the second needs an error limit of 2.
 status=0
-for case in "grant 1 two requesters" "grant 2 without trk_grant" "window 1 before the first pass_done" "field 1 does not exist" "late 1 after its pass started" "far 1 more than 9 blocks ahead" "order 1 out of slot order" "short 1 not 64 samples"; do
+for case in "grant 1 two requesters" "grant 2 without trk_grant" "window 1 before the first pass_done" \
+            "field 1 which the direct loop does not write" "load 1 seed load outside the first cycle of a pass" \
+            "late 1 after its pass started" "far 1 more than 9 blocks ahead" "order 1 out of slot order" "short 1 not 64 samples"; do
   set -- $case
   name=$1
   limit=$2

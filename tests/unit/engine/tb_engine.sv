@@ -1,5 +1,6 @@
 // Unit testbench of the correlator engine against a sample-level reference model.
 module tb_engine;
+  import ddt_pkg::*;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -23,6 +24,7 @@ module tb_engine;
   logic        lag_end;
   logic [1:0]  ctx_slot;
   logic [23:0] ctx_block;
+  logic [5:0]  ctx_prn;
   logic [23:0] ctx_e_i;
   logic [23:0] ctx_e_q;
   logic [23:0] ctx_p_i;
@@ -39,11 +41,13 @@ module tb_engine;
   logic [31:0] ctx_dcode;
   logic [31:0] ctx_tcode;
   logic [31:0] ctx_dca_rate;
+  logic [31:0] ctx_dco_rate;
   logic [31:0] ctx_tca_rate;
   logic        wr_valid = 1'b0;
   logic [3:0]  wr_field = 4'd0;
   logic [31:0] wr_data = 32'd0;
-  logic        restart = 1'b0;
+  logic        load = 1'b0;
+  seed_t       seed = '0;
   logic        upd_valid = 1'b0;
   logic [1:0]  upd_slot = 2'd0;
   logic [31:0] upd_tca_delta = 32'd0;
@@ -391,7 +395,7 @@ module tb_engine;
       m_thit[s] = 1'b0;
     end
     if (m_restart[s]) begin
-      // The fields came by context writes; the restart clears the rest.
+      // The seed set was taken at the pass start; the load clears the rest.
       cov_load++;
       if (m_upd_pend[s] && s == drop_slot && m_upd_block[s] == drop_block) cov_dropped++;
       m_restart[s] = 1'b0;
@@ -511,24 +515,28 @@ module tb_engine;
   // CONTEXT OUTPUTS
   typedef struct {
     bit [23:0] sums[10];
+    bit [5:0]  prn;
     bit        bank;
     bit [15:0] window;
     bit [15:0] slips;
     bit [31:0] dcode;
     bit [31:0] tcode;
     bit [31:0] dca_rate;
+    bit [31:0] dco_rate;
     bit [31:0] tca_rate;
   } view_t;
 
   function automatic view_t view_now();
     view_t v;
     v.sums = '{ctx_e_i, ctx_e_q, ctx_p_i, ctx_p_q, ctx_l_i, ctx_l_q, ctx_n_i, ctx_n_q, ctx_tn_i, ctx_tn_q};
+    v.prn = ctx_prn;
     v.bank = ctx_bank;
     v.window = ctx_window;
     v.slips = ctx_slips;
     v.dcode = ctx_dcode;
     v.tcode = ctx_tcode;
     v.dca_rate = ctx_dca_rate;
+    v.dco_rate = ctx_dco_rate;
     v.tca_rate = ctx_tca_rate;
     return v;
   endfunction
@@ -537,8 +545,8 @@ module tb_engine;
     for (int f = 0; f < 10; f++) begin
       if (a.sums[f] != b.sums[f]) return 1'b0;
     end
-    return a.bank == b.bank && a.window == b.window && a.slips == b.slips && a.dcode == b.dcode &&
-           a.tcode == b.tcode && a.dca_rate == b.dca_rate && a.tca_rate == b.tca_rate;
+    return a.prn == b.prn && a.bank == b.bank && a.window == b.window && a.slips == b.slips && a.dcode == b.dcode &&
+           a.tcode == b.tcode && a.dca_rate == b.dca_rate && a.dco_rate == b.dco_rate && a.tca_rate == b.tca_rate;
   endfunction
 
   // The bank flips at lag_end, after the pass_done of the pass that ended the lag interval.
@@ -558,7 +566,9 @@ module tb_engine;
     if (v.tcode != tcode) fail($sformatf("%s: slot %0d tcode %h, expected %h", when, s, v.tcode, tcode));
     if (v.window != m_window[s]) fail($sformatf("%s: slot %0d window %0d, expected %0d", when, s, $signed(v.window), $signed(m_window[s])));
     if (v.slips != m_slips[s]) fail($sformatf("%s: slot %0d slips %0d, expected %0d", when, s, $signed(v.slips), $signed(m_slips[s])));
+    if (v.prn != m_prn[s]) fail($sformatf("%s: slot %0d prn %0d, expected %0d", when, s, v.prn, m_prn[s]));
     if (v.dca_rate != m_dca_rate[s]) fail($sformatf("%s: slot %0d dca rate %h, expected %h", when, s, v.dca_rate, m_dca_rate[s]));
+    if (v.dco_rate != m_dco_rate[s]) fail($sformatf("%s: slot %0d dco rate %h, expected %h", when, s, v.dco_rate, m_dco_rate[s]));
     if (v.tca_rate != m_dca_rate[s] + m_tca_delta[s]) fail($sformatf("%s: slot %0d tca rate %h", when, s, v.tca_rate));
     if (ctx_block != m_block[s]) fail($sformatf("%s: slot %0d block %0d, expected %0d", when, s, ctx_block, m_block[s]));
     if (exp_lag[s] == 0 && v.bank != ~m_bank[s]) fail($sformatf("%s: slot %0d finished bank %0d", when, s, v.bank));
@@ -567,7 +577,7 @@ module tb_engine;
   // BENCH TRACKING UNIT
   typedef struct {
     longint    when;
-    int        kind;                           // 0 field write, 1 restart, 2 lag update
+    int        kind;                           // 0 field write, 2 lag update
     int        slot;
     int        field;
     bit [31:0] data;
@@ -586,7 +596,6 @@ module tb_engine;
   int        pipe_addr[3];
   bit        pipe_valid[3];
   bit        forced_slip[bit [23:0]];
-  bit        loading[4];
   view_t     snap[4];
   bit        snap_valid[4];
   view_t     last_view;
@@ -596,6 +605,13 @@ module tb_engine;
   int        drop_slot = -1;
   bit [23:0] drop_block;
   string     bad_case = "";
+  seed_t     seed_next;
+
+  // The slot loads at its next pass, one block on, so its lag interval gets
+  // no update, as the tracking unit drops it.
+  function automatic bit load_next(int s, bit [23:0] b);
+    return sd_pending[s] && reached(b + 24'd1, sd_start[s]);
+  endfunction
 
   task automatic queue_bank_reads(int s, bit bank);
     bit [7:0] addr;
@@ -635,16 +651,27 @@ module tb_engine;
     end
   endtask
 
+  // A seed load comes with the first sample of the slot's first pass that
+  // reaches its start block.
   task automatic seed_load(int s);
-    int        fields[$];
-    bit [31:0] values[$];
-    fields = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10};
+    bit [31:0] values[11];
     values = '{32'(sd_prn[s]), sd_dca_rate[s], sd_dca_phase[s], sd_dco_rate[s], sd_dco_frac[s], sd_dco_state[s],
                sd_tca_offset[s], sd_tca_phase[s], sd_tco_frac[s], sd_tco_state[s], 32'(sd_window[s])};
-    schedule_writes(s, fields, values);
-    add_action(done_cycle + (($urandom_range(0, 2) == 0) ? 71 : $urandom_range(0, 71)), 1, s, 0, 32'd0);
+    for (int f = 0; f < 11; f++) model_write(s, f, values[f]);
+    seed_next.prn = sd_prn[s];
+    seed_next.dca_rate = sd_dca_rate[s];
+    seed_next.dca_phase = sd_dca_phase[s];
+    seed_next.dco_rate = sd_dco_rate[s];
+    seed_next.dco_frac = sd_dco_frac[s];
+    seed_next.dco_state = sd_dco_state[s];
+    seed_next.tca_offset = sd_tca_offset[s];
+    seed_next.tca_phase = sd_tca_phase[s];
+    seed_next.tco_frac = sd_tco_frac[s];
+    seed_next.tco_state = sd_tco_state[s][30:0];
+    seed_next.window = sd_window[s];
+    m_restart[s] = 1'b1;
     sd_pending[s] = 1'b0;
-    loading[s] = 1'b1;
+    snap_valid[s] = 1'b0;
   endtask
 
   task automatic direct_update(int s);
@@ -681,10 +708,11 @@ module tb_engine;
     endcase
     if (a.move != 2'b00 && $urandom_range(0, 2) == 0) forced_slip[a.block] = 1'b1;
 
-    // A restart before the update is due must drop it.
-    if (lag_updates == 6 && !sd_pending[s]) begin
+    // A seed load must drop the slot's lag update, one due after the load
+    // and one due in the pass that loads.
+    if ((lag_updates == 6 || lag_updates == 10) && !sd_pending[s]) begin
       a.when = cycle + 1;
-      a.block = b + 24'd8;
+      a.block = b + ((lag_updates == 6) ? 24'd8 : 24'd2);
       a.data = m_tca_delta[s] + 32'h00100000;
       a.move = 2'b01;
       drop_slot = s;
@@ -702,7 +730,7 @@ module tb_engine;
     cycle++;
     trk_rd_en = 1'b0;
     wr_valid = 1'b0;
-    restart = 1'b0;
+    load = 1'b0;
     upd_valid = 1'b0;
 
     if (pass_done) begin
@@ -715,7 +743,6 @@ module tb_engine;
       done_cycle = cycle;
       s = int'(ctx_slot);
       window_slot = s;
-      loading[s] = 1'b0;
       if (pass_slots.size() == 0) fail("pass_done without a pass");
       else begin
         expected = pass_slots.pop_front();
@@ -744,8 +771,6 @@ module tb_engine;
       if (bad_case == "field" && ctx_block == 24'd3 && s == 2) begin
         wr_valid = 1'b1;
         wr_field = 4'd12;
-      end else if (sd_pending[s] && reached(ctx_block + 24'd1, sd_start[s])) begin
-        seed_load(s);
       end else if (dir_end) begin
         direct_update(s);
       end
@@ -760,7 +785,7 @@ module tb_engine;
       else exp_lag[s]--;
       check_context(s, "lag_end");
       queue_bank_reads(s, ~m_bank[s]);
-      if (!loading[s]) lag_update(s, ctx_block);
+      if (!load_next(s, ctx_block)) lag_update(s, ctx_block);
     end
 
     if (pipe_valid[2]) begin
@@ -795,11 +820,6 @@ module tb_engine;
             wr_field = 4'(actions[n].field);
             wr_data = actions[n].data;
             model_write(actions[n].slot, actions[n].field, actions[n].data);
-            wrote = 1'b1;
-          end
-          1: begin
-            restart = 1'b1;
-            m_restart[actions[n].slot] = 1'b1;
             wrote = 1'b1;
           end
           default: begin
@@ -842,11 +862,21 @@ module tb_engine;
   bit [7:0] blk_translated[64];
 
   task automatic drive_pass(int s, bit [23:0] b, bit [1:0] slip, int length, int gap);
+    bit loads;
     tick();
+    loads = sd_pending[s] && reached(b, sd_start[s]);
+    if (loads) seed_load(s);
     model_pass(s, b, slip, blk_direct, blk_translated);
     pass_slots.push_back(s);
     for (int n = 0; n < length; n++) begin
       if (n > 0) tick();
+      if (loads && n == 1) begin
+        load = 1'b1;
+        seed = seed_next;
+      end
+      if (bad_case == "load" && b == 24'd3 && s == 1 && n == 30) begin
+        load = 1'b1;
+      end
       bc_valid = 1'b1;
       bc_slot = 2'(s);
       bc_first = n == 0;
@@ -942,7 +972,6 @@ module tb_engine;
       m_bank[s] = 1'b0;
       m_restart[s] = 1'b0;
       snap_valid[s] = 1'b0;
-      loading[s] = 1'b0;
     end
 
     // Slot 0 ends intervals about every 32 blocks, slot 1 every 80; slot 2 never, and saturates.
@@ -999,12 +1028,12 @@ module tb_engine;
              cov_load, cov_slip_up, cov_slip_down, cov_move_up, cov_move_down, cov_move_wait, cov_sat_pos, cov_sat_neg, cov_updates);
     $display("coverage: clearing drains %0d, adding drains %0d, dir_end %0d, lag_end %0d, both at once %0d, context checks %0d, words %0d",
              cov_clear, cov_add, cov_dir_end, cov_lag_end, cov_same_end, cov_ctx, cov_words);
-    $display("coverage: idle rotations checked %0d, writes in the rotation cycle %0d, lag updates in a rotation cycle %0d, dropped by a restart %0d",
+    $display("coverage: idle rotations checked %0d, writes in the rotation cycle %0d, lag updates in a rotation cycle %0d, dropped by a load %0d",
              cov_rotation, cov_edge_write, cov_edge_update, cov_dropped);
     if (bad_case == "") begin
       if (cov_load < 8 || cov_slip_up == 0 || cov_slip_down == 0 || cov_move_up == 0 || cov_move_down == 0 || cov_move_wait == 0) fail("a case was not reached");
       if (cov_sat_pos == 0 || cov_sat_neg == 0 || cov_clear == 0 || cov_add == 0 || cov_dir_end < 5 || cov_lag_end < 5 || cov_same_end == 0) fail("a case was not reached");
-      if (cov_rotation < 20 || cov_edge_write < 5 || cov_updates < 5 || cov_edge_update < 2 || cov_dropped != 1) fail("a case was not reached");
+      if (cov_rotation < 20 || cov_edge_write < 5 || cov_updates < 5 || cov_edge_update < 2 || cov_dropped != 2) fail("a case was not reached");
     end
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
     $display("PASS");
