@@ -285,7 +285,9 @@ release 1.1 and release 1.2 in lock step on one random stimulus (40
 million engine cycles from random starts, 12 million in four states, and
 12 million at the partition with the tracking unit, without a mismatch).
 The probes became the lock-step unit bench (tests/unit/lockstep), which
-runs with release 1.2's unit benches. In the rows, L is the cycle in
+runs with release 1.2's unit benches. Patches 04 to 08 change function on
+purpose, so the bench takes release 1.1 with the power patches 01 to 03
+alone (``make eco12p-src``) as its second side. In the rows, L is the cycle in
 which a pass's last sample is in the engine's second stage and R = L + 2
 the rotation, which loads the drain hold.
 

@@ -169,8 +169,9 @@ Release 1.2, closed in the working build (runs/release-1.2.rst):
   for bit;
 - the review of the changes (doc/design_review.rst, Release 1.2 power
   changes): no fault; a pass-length assertion added;
-- the lock-step unit bench of release 1.2's engine and partition against
-  release 1.1's (tests/unit/lockstep), with seven planted faults, the
+- the lock-step unit bench of the engine and partition with release 1.2's
+  power patches (01 to 03) against release 1.1's (tests/unit/lockstep),
+  with seven planted faults, the
   translated noise field's unit bench at exponents 0 to 3 against the
   model with three planted faults (tests/unit/noise_field), and the
   engine's own unit bench, in `make unit-1p2`;
