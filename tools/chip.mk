@@ -8,6 +8,7 @@ CORR_ONLY_RTL := $(filter-out $(CHIP_SHARED_RTL),$(shell python3 $(PROJECT_ROOT)
 CHIP_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(filter-out $(CORR_ONLY_RTL),$(CHIP_ALL_RTL)))
 CHIP_SRAMS ?= RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 CHIP_SDC ?= $(PROJECT_ROOT)/constraints/ddt_chip_func.sdc
+CHIP_SHIFT_SDC ?= $(PROJECT_ROOT)/constraints/ddt_chip_shift.sdc
 CHIP_CONFIG = $(PROJECT_ROOT)/flow/ddt_chip/config.mk
 CHIP_BUILD = $(BUILD)/ddt_chip
 CHIP_NETLIST = $(CHIP_BUILD)/ddt_chip_synth.v
@@ -123,8 +124,8 @@ CHIP_MODE_HOLD = SLOW_LIBS="$(CHIP_LIBS_slow)" FAST_LIBS="$(CHIP_LIBS_fast)" PLA
 	$(LAYPNR) -threads $(THREADS) -exit -no_init $(PROJECT_ROOT)/flow/ddt_chip/mode_hold.tcl
 
 $(CHIP_RESULTS)/4_cts_hold.log: $(CHIP_RESULTS)/4_1_cts.odb $(PROJECT_ROOT)/flow/ddt_chip/mode_hold.tcl \
-		$(PROJECT_ROOT)/constraints/ddt_chip_shift.sdc $(CHIP_SDC)
-	HOLD_CORNERS="slow fast" HOLD_SDC=$(PROJECT_ROOT)/constraints/ddt_chip_shift.sdc HOLD_DB_IN=$< \
+		$(CHIP_SHIFT_SDC) $(CHIP_SDC)
+	HOLD_CORNERS="slow fast" HOLD_SDC=$(CHIP_SHIFT_SDC) HOLD_DB_IN=$< \
 		HOLD_DB_OUT=$(CHIP_RESULTS)/4_2_shift_hold.odb $(CHIP_MODE_HOLD) > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	HOLD_CORNERS=fast HOLD_SDC=$(CHIP_SDC) HOLD_DB_IN=$(CHIP_RESULTS)/4_2_shift_hold.odb \
 		HOLD_DB_OUT=$(CHIP_RESULTS)/4_3_func_fast_hold.odb $(CHIP_MODE_HOLD) >> $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
@@ -146,15 +147,18 @@ chip-route: chip-cts
 	STAGE_DB=$(CHIP_RESULTS)/5_route.odb STAGE_DEF=$(CHIP_BUILD)/ddt_chip_routed.def $(CHIP_WRITE_DEF)
 
 # The final stage extracts, reports and writes the netlist and DEF of the
-# routed top before the timing ECO (build/ddt_chip/preeco); the ECO below
-# writes the netlist, DEF and database that sign-off reads (build/ddt_chip/final).
+# routed top before the timing ECO (preeco); the ECO below writes the
+# netlist, DEF and database that sign-off reads (final).
 CHIP_PRE_ECO = $(CHIP_BUILD)/preeco
-chip-final: chip-route
+.PHONY: chip-preeco
+chip-preeco: chip-route
 	$(CHIP_FLOW) final
 	mkdir -p $(CHIP_PRE_ECO)
 	cp $(CHIP_RESULTS)/6_final.def $(CHIP_PRE_ECO)/ddt_chip.def
 	cp $(CHIP_RESULTS)/6_final.v $(CHIP_PRE_ECO)/ddt_chip.v
 	cp $(CHIP_RESULTS)/6_final.odb $(CHIP_PRE_ECO)/ddt_chip.odb
+
+chip-final: chip-preeco
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) chip-eco
 
 # The chip's GDS is streamed from the final DEF (after the timing ECO) with
@@ -220,19 +224,24 @@ chip-gds-check:
 # cells before pins short of hold; flow/ddt_chip/eco_apply.tcl changes the
 # layout and routes the touched nets again, with an empty router DRC report.
 # The first round that finds nothing short of the target gives the final
-# netlist, DEF and database (build/ddt_chip/final).
+# netlist, DEF and database (final). CHIP_ECO_SIGNOFF names the
+# configuration that extracts each round, whose [files] def must follow the
+# variable stage below CHIP_BUILD.
 CHIP_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 	$(foreach name,$(CHIP_SRAMS),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib) $(CHIP_PARTITION_VIEWS)/ddt_corr_typ.lib
 CHIP_ECO = $(CHIP_BUILD)/eco
 CHIP_ECO_TARGET ?= 0.05
 CHIP_ECO_ROUNDS ?= 4
+CHIP_ECO_SIGNOFF ?= $(PROJECT_ROOT)/signoff/ddt_chip.toml
 CHIP_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' $(CHIP_CONFIG))
 CHIP_MIN_ROUTING_LAYER = $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' $(CHIP_CONFIG))
 CHIP_MAX_ROUTING_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(CHIP_CONFIG))
 
 .PHONY: chip-eco
 chip-eco:
-	ECO_FOLDER=$(CHIP_ECO) ECO_ROUNDS=$(CHIP_ECO_ROUNDS) ECO_TARGET=$(CHIP_ECO_TARGET) ECO_MODES="func shift" \
+	ECO_FOLDER=$(CHIP_ECO) ECO_BUILD=$(CHIP_BUILD) ECO_SIGNOFF=$(CHIP_ECO_SIGNOFF) \
+		ECO_ROUNDS=$(CHIP_ECO_ROUNDS) ECO_TARGET=$(CHIP_ECO_TARGET) \
+		ECO_MODES="func shift" ECO_SDC_func=$(CHIP_SDC) ECO_SDC_shift=$(CHIP_SHIFT_SDC) \
 		ECO_CORNERS="slow typ fast" ECO_SPEF_slow=slow_1p08V_125C ECO_SPEF_typ=typ_1p20V_25C ECO_SPEF_fast=fast_1p32V_m40C \
 		ECO_LIBS_slow="$(CHIP_LIBS_slow)" ECO_LIBS_typ="$(CHIP_LIBS_typ)" ECO_LIBS_fast="$(CHIP_LIBS_fast)" \
 		PROJECT_ROOT=$(PROJECT_ROOT) LAYPNR=$(LAYPNR) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -3,9 +3,13 @@
 # settings in the environment. Each round has sign-off extract the layout it
 # starts from, times every mode and corner on that extraction, plans, and
 # applies the plan; a round that finds nothing short of the target ends the
-# ECO, and its layout becomes the final one.
+# ECO, and its layout becomes the final one. Stages are folders below
+# ECO_BUILD (build/ddt_chip unless named), and ECO_SIGNOFF's [files] def must
+# follow its variable stage there.
 set -uo pipefail
 eco=$ECO_FOLDER
+top=${ECO_BUILD:-$PROJECT_ROOT/build/ddt_chip}
+configuration=${ECO_SIGNOFF:-$PROJECT_ROOT/signoff/ddt_chip.toml}
 rm -rf "$eco"
 mkdir -p "$eco"
 stage=preeco
@@ -17,8 +21,7 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   # EXTRACTION
   # The slack check fails while paths are short, so its verdict is not read
   # here; its extraction is.
-  signoff run "$PROJECT_ROOT/signoff/ddt_chip.toml" -D stage="$stage" --only slack --out "$work/signoff" \
-    > "$work/signoff.log" 2>&1
+  signoff run "$configuration" -D stage="$stage" --only slack --out "$work/signoff" > "$work/signoff.log" 2>&1
   for corner in $ECO_CORNERS; do
     spef=$work/signoff/parasitics/$(eval echo \$ECO_SPEF_$corner).spef
     test -s "$spef" || { tail -20 "$work/signoff.log"; echo "round $round: no extraction $spef"; exit 1; }
@@ -26,12 +29,12 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   grep -E '^(PASS|FAIL) +slack|^ +fail' "$work/signoff.log"
 
   # PROBES
-  db=$PROJECT_ROOT/build/ddt_chip/$stage/ddt_chip.odb
+  db=$top/$stage/ddt_chip.odb
   probes=""
   for mode in $ECO_MODES; do
     for corner in $ECO_CORNERS; do
       ECO_CORNER=$corner ECO_MODE=$mode ECO_LIBS="$(eval echo \$ECO_LIBS_$corner)" ECO_DB_IN=$db \
-        ECO_SDC=$PROJECT_ROOT/constraints/ddt_chip_$mode.sdc \
+        ECO_SDC=$(eval echo \${ECO_SDC_$mode:-$PROJECT_ROOT/constraints/ddt_chip_$mode.sdc}) \
         ECO_SPEF=$work/signoff/parasitics/$(eval echo \$ECO_SPEF_$corner).spef ECO_TARGET=$ECO_TARGET \
         ECO_OUT=$work/probes/${mode}_$corner.tsv \
         $LAYPNR -threads "$THREADS" -exit -no_init "$PROJECT_ROOT/flow/ddt_chip/eco_probe.tcl" \
@@ -51,9 +54,9 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
       exit 1
     fi
     echo "round $round: nothing short of $ECO_TARGET ns; the layout of $stage is final"
-    mkdir -p "$PROJECT_ROOT/build/ddt_chip/final"
+    mkdir -p "$top/final"
     for view in def v odb; do
-      cp "$PROJECT_ROOT/build/ddt_chip/$stage/ddt_chip.$view" "$PROJECT_ROOT/build/ddt_chip/final/"
+      cp "$top/$stage/ddt_chip.$view" "$top/final/"
     done
     exit 0
   fi
@@ -67,7 +70,7 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   test -f "$work/eco_drc.rpt" && test ! -s "$work/eco_drc.rpt" \
     || { echo "round $round: router DRC violations after the ECO, $work/eco_drc.rpt"; exit 1; }
   grep -E '^(swap|insert) ' "$work/apply.log"
-  stage=eco/round$round/layout
+  stage=${work#$top/}/layout
 done
 echo "still short of $ECO_TARGET ns after $ECO_ROUNDS rounds"
 exit 1

@@ -21,7 +21,8 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   # EXTRACTION
   # The slack check fails while paths are short, so its verdict is not read
   # here; its extraction is.
-  signoff run "$ECO_SIGNOFF" -D stage="$stage" --only slack --out "$work/signoff" > "$work/signoff.log" 2>&1
+  signoff run "$ECO_SIGNOFF" -D stage="$stage" ${ECO_SIGNOFF_DEFINES:-} --only slack --out "$work/signoff" \
+    > "$work/signoff.log" 2>&1
   for corner in $ECO_CORNERS; do
     spef=$work/signoff/parasitics/$(eval echo \$ECO_SPEF_$corner).spef
     test -s "$spef" || { tail -20 "$work/signoff.log"; echo "round $round: no extraction $spef"; exit 1; }

@@ -135,13 +135,15 @@ measure-ir: measure-corr-ir
 	$(MEASURE_CHECK_GRID) --report $(MEASURE_BUILD)/ir_chip.rpt $(MEASURE_BUILD)/grid_chip $(MEASURE_BUILD)/grid_corr
 
 # CLOCK TABLES
-# doc/clock_tables.rst from the final layouts: trunk arrival at every clock
-# gate and the slack of every gate enable, at the slow and the fast corner,
-# each in a session of its own. The top's extraction is that of the sign-off
-# run named by CLOCK_TABLES_SIGNOFF, which must have read the top's DEF as it
-# stands, and the partition's is that of its final stage. CLOCK_TABLES_RUN
-# names the runs in the file's source note.
-#   make clock-tables CLOCK_TABLES_SIGNOFF=build/signoff/ddt_chip CLOCK_TABLES_RUN='run 16'
+# The tables from the final layouts: trunk arrival at every clock gate and
+# the slack of every gate enable, at the slow and the fast corner, each in a
+# session of its own. The top's extraction is that of the sign-off run named
+# by CLOCK_TABLES_SIGNOFF, which must have read the top's DEF as it stands,
+# and the partition's is that of its final stage. The defaults name release
+# 1.0's layouts and runs; the Makefile's clock-tables-1p2 names release
+# 1.2's. CLOCK_TABLES_RUN names the runs in the file's source note, and
+# CLOCK_TABLES_COMMAND the command that it names as the writer.
+#   make clock-tables-write CLOCK_TABLES_SIGNOFF=build/signoff/ddt_chip CLOCK_TABLES_RUN='run 16'
 CLOCK_TABLES_DOC ?= $(PROJECT_ROOT)/doc/clock_tables.rst
 CLOCK_TABLES_SIGNOFF ?= $(BUILD)/signoff/ddt_chip
 CLOCK_TABLES_CORR_SIGNOFF ?= $(BUILD)/signoff/ddt_corr
@@ -149,15 +151,16 @@ CLOCK_TABLES_CHIP_DEF ?= $(CHIP_BUILD)/final/ddt_chip.def
 CLOCK_TABLES_CORR_DEF ?= $(CORR_BUILD)/final/ddt_corr.def
 CLOCK_TABLES_ENABLE_REGISTERS ?= u_seq.gate_en_* u_seq.eng_en*
 CLOCK_TABLES_RUN ?=
+CLOCK_TABLES_COMMAND ?= make clock-tables
 CLOCK_TABLES_TIMING = $(foreach corner,slow fast,$(MEASURE_BUILD)/clock_tables_$(corner).tsv)
 
-clock-tables: MEASURE_CHIP_SPEF_slow = $(CLOCK_TABLES_SIGNOFF)/parasitics/slow_1p08V_125C.spef
-clock-tables: MEASURE_CHIP_SPEF_fast = $(CLOCK_TABLES_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
-clock-tables: MEASURE_CORR_SPEF_slow = $(CORR_FINAL)/ddt_corr_slow.spef
-clock-tables: MEASURE_CORR_SPEF_fast = $(CORR_FINAL)/ddt_corr_fast.spef
+clock-tables-write: MEASURE_CHIP_SPEF_slow = $(CLOCK_TABLES_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+clock-tables-write: MEASURE_CHIP_SPEF_fast = $(CLOCK_TABLES_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+clock-tables-write: MEASURE_CORR_SPEF_slow = $(CORR_FINAL)/ddt_corr_slow.spef
+clock-tables-write: MEASURE_CORR_SPEF_fast = $(CORR_FINAL)/ddt_corr_fast.spef
 
-.PHONY: clock-tables
-clock-tables: measure-netlists
+.PHONY: clock-tables-write
+clock-tables-write: measure-netlists
 	rm -f $(CLOCK_TABLES_TIMING)
 	@$(call measure_corners,clock_tables,clock_tables.tcl,measure_flat,measure_chip_libs,MEASURE_SDC=$(CHIP_SDC) \
 		$(MEASURE_CHIP_GATES) $(MEASURE_TARGETS) CLOCK_TABLES_ENABLE_REGISTERS='$(CLOCK_TABLES_ENABLE_REGISTERS)')
@@ -175,4 +178,4 @@ clock-tables: measure-netlists
 		--top-places $(MEASURE_BUILD)/clock_places_top.tsv --partition-places $(MEASURE_BUILD)/clock_places_partition.tsv \
 		--signoff $(CLOCK_TABLES_SIGNOFF) --layout-def $(CLOCK_TABLES_CHIP_DEF) \
 		--partition-signoff $(CLOCK_TABLES_CORR_SIGNOFF) --partition-def $(CLOCK_TABLES_CORR_DEF) \
-		--run "$(CLOCK_TABLES_RUN)" --project $(PROJECT_ROOT) --output $(CLOCK_TABLES_DOC)
+		--run "$(CLOCK_TABLES_RUN)" --command "$(CLOCK_TABLES_COMMAND)" --project $(PROJECT_ROOT) --output $(CLOCK_TABLES_DOC)
