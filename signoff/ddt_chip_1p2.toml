@@ -6,15 +6,16 @@ design = "designs/ddt_chip_1p2.json"
 # out in another such run; the top's runs share the machine the same way.
 patience = 2
 
-# stage names the layout's folder: each round of the timing ECO is
-# extracted from its own.
+# stage names the layout's folder below top: each round of the timing ECO
+# is extracted from its own.
 [vars]
-stage = "final_1p2"
+top = "build/ddt_chip_1p2"
+stage = "final"
 
 [files]
-synth = "build/ddt_chip/ddt_chip_synth.v"
-def = "build/ddt_chip/$stage/ddt_chip.def"
-gds = "build/ddt_chip/final_1p2/ddt_chip.gds"
+synth = "build/ddt_chip_1p2/ddt_chip_synth.v"
+def = "$top/$stage/ddt_chip.def"
+gds = "build/ddt_chip_1p2/final/ddt_chip.gds"
 
 # POWER
 # Release 1.2 lowers the partitions' power by 15% at the same function; the
@@ -25,18 +26,14 @@ gds = "build/ddt_chip/final_1p2/ddt_chip.gds"
 figure = "power_mw"
 max = 216.0
 
-# ECO
-# Release 1.2 keeps release 1.1's routed top and takes release 1.2's partition,
-# at release 1.1's outline and pins. A timing ECO adds delay cells on filler
-# sites only where the new partition views call for them, and routes only the
-# nets that it touched; the top metals, which carry the grid and the pad
-# wiring, are not touched.
+# OUTLINE AND PINS
+# Release 1.2 lays the top out anew from its own synthesis, with release
+# 1.0's pad ring and outline, which release 1.1 kept.
 
 [frozen]
-start = "build/ddt_chip/final_1p1/ddt_chip.def"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.2 keeps release 1.1's routed top, with hold delay cells only where release 1.2's partition views call for them"
+start = "build/ddt_chip/final/ddt_chip.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 lays the top out anew inside the outline and pad ring of releases 1.0 and 1.1, which the package and the board connect to"
 
 # PLATFORM
 # The kit's views with the pad cells and the bond pads, which the pad ring

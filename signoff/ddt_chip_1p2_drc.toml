@@ -9,16 +9,19 @@ design = "designs/ddt_chip_$release.json"
 # build/signoff without a report and then takes the partition as a black box
 # again, so this configuration must run from a build that lacks that run.
 
-# release names the chip's final layout folder and design, corr the
-# partition's build (build/eco/ddt_corr for release 1.1).
+# release names the design, chip the top's build, layout its final layout
+# folder and corr the partition's build (for release 1.1: build/ddt_chip,
+# build/ddt_chip/final_1p1 and build/eco/ddt_corr).
 [vars]
 release = "1p2"
+chip = "build/ddt_chip_1p2"
+layout = "build/ddt_chip_1p2/final"
 corr = "build/ddt_corr_1p2"
 
 [files]
-synth = "build/ddt_chip/ddt_chip_synth.v"
-def = "build/ddt_chip/final_$release/ddt_chip.def"
-gds = "build/ddt_chip/final_$release/ddt_chip.gds"
+synth = "$chip/ddt_chip_synth.v"
+def = "$layout/ddt_chip.def"
+gds = "$layout/ddt_chip.gds"
 
 # PLATFORM
 

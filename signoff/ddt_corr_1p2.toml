@@ -20,13 +20,13 @@ max = 45.9
 
 # OUTLINE AND PINS
 # The partition is laid out anew from the synthesis of release 1.2's RTL, at
-# release 1.1's outline and with its pins, so that the top's abstract of the
-# partition and the top's routing stay valid.
+# release 1.1's outline and with its pins. Release 1.1's partition ECO kept
+# release 1.0's, so the frozen check starts from release 1.0's final DEF.
 
 [frozen]
-start = "build/eco/ddt_corr/final/ddt_corr.def"
+start = "build/ddt_corr/final/ddt_corr.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 lays the partition out anew inside release 1.1's outline and pins, which the top's routed layout connects to"
+reason = "release 1.2 lays the partition out anew inside the outline and pins of releases 1.0 and 1.1, which the top's abstract of the partition carries"
 
 # MODES
 
