@@ -50,25 +50,30 @@ cases:
 model-test:
 	$(PYTHON) -m unittest model.test_model
 
-# FUNCTION: design, bench, coverage and mutants at both levels, the bench of
+# FUNCTION
+# Release 1.0's bench at both levels (make bench), and what CI runs: design,
+# bench, coverage and mutants at both levels of release 1.2, the bench of
 # release 1.1 (its patched copy) at both levels, and release 1.2's unit
-# benches and bench at both levels
+# benches. Release 1.0's own function checks are make function-1.0.
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 bench:
 	signoff lock
 	signoff run signoff/ddt_corr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ddt_corr-bench
 	signoff run signoff/ddt_chip.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ddt_chip-bench
 
-function:
+.PHONY: function-1.0
+function-1.0:
 	signoff lock
 	signoff run signoff/ddt_corr.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ddt_corr-function
 	signoff run signoff/ddt_chip.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ddt_chip-function
-	$(MAKE) eco-src
+
+function:
+	signoff lock
+	$(MAKE) eco12-src unit-1p2
+	signoff run signoff/ddt_corr_1p2.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ddt_corr_1p2-function
+	signoff run signoff/ddt_chip_1p2.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ddt_chip_1p2-function
 	signoff run signoff/ddt_corr_1p1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ddt_corr_1p1-bench
 	signoff run signoff/ddt_chip_1p1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ddt_chip_1p1-bench
-	$(MAKE) eco12-src unit-1p2
-	signoff run signoff/ddt_corr_1p2.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ddt_corr_1p2-bench
-	signoff run signoff/ddt_chip_1p2.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ddt_chip_1p2-bench
 
 xprop:
 	BUILD_DIR=$(PROJECT_ROOT)/build/xprop bash tests/xprop/run.sh
@@ -98,19 +103,18 @@ routed: flow
 	signoff run signoff/ddt_corr.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/ddt_corr-routed
 	signoff run signoff/ddt_chip.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/ddt_chip-routed
 
-# Release 1.2's partition is laid out too, through detailed routing and its
-# final stage, and its placed and routed DEFs are judged by the floorplan
-# check.
-layout-ci: flow early floorplan-check routed eqcheck corr-1p2
-	$(PYTHON) flow/check_floorplan.py --stage placed flow/ddt_corr/targets.json $(CORR12_BUILD)/ddt_corr_placed.def
-	$(PYTHON) flow/check_floorplan.py --stage routed flow/ddt_corr/targets.json $(CORR12_BUILD)/ddt_corr_routed.def
+# CI lays out release 1.2, the delivered release, at both levels through
+# detailed routing, the final stage and the top's timing ECO, and judges its
+# layouts with release 1.2's configurations: the early checks on the placed
+# DEFs, the floorplan check on the placed and routed DEFs, the routed checks,
+# and the equivalence of both final netlists with release 1.2's RTL.
+layout-ci: corr-1p2 chip-1p2-final early-1p2 floorplan-check-1p2 routed-1p2 eqcheck-1p2
 
 # The test command: what CI runs on every landing. The function checks and
-# the layout run side by side; the layout ends with the equivalence of both
-# levels' last netlists with the RTL.
+# the layout run side by side.
 # The two run as separate make calls, since the flow's own make does not
 # take parallel jobs.
-ci: model-test xprop
+ci: model-test-1p2 xprop-1p2
 	mkdir -p build
 	$(MAKE) function > build/ci-function.log 2>&1 & function_job=$$!; \
 	$(MAKE) layout-ci; layout_status=$$?; \
@@ -222,18 +226,23 @@ handoff-1p1:
 		HANDOFF_CHIP_REPORT=$(PROJECT_ROOT)/build/signoff/ddt_chip_1p1/report.json
 
 # RELEASE 1.2 SIGN-OFF
-# Release 1.2's partition laid out anew from its patched sources (corr-1p2)
-# and release 1.1's top with its views (chip-1p2), then the model's
-# self-tests, the four-state simulation and the unit benches on the 1.2
-# sources, the scan shift simulation and the floorplan check on the 1.2
-# layouts, both sign-off runs of release 1.2, the project's own
-# measurements, the equivalence checks and the hand-off views.
+# Release 1.0's layouts, whose final DEFs are the starts of both frozen
+# checks (flow), release 1.2's partition and top laid out anew from the
+# patched sources (corr-1p2, chip-1p2), then the model's self-tests, the
+# four-state simulation and the unit benches on the 1.2 sources, the scan
+# shift simulation and the floorplan check on the 1.2 layouts, both sign-off
+# runs of release 1.2, the project's own measurements, the equivalence
+# checks, the hand-off views and the clock tables (into build/handoff unless
+# HANDOFF names a folder).
 .PHONY: signoff model-test-1p2 xprop-1p2 unit-1p2 scan-sim-1p2 floorplan-check-1p2 measure-1p2 eqcheck-1p2 handoff-1p2
-signoff: model-test-1p2 xprop-1p2 unit-1p2 chip-1p2 chip-1p2-unchanged scan-sim-1p2 floorplan-check-1p2
+.PHONY: early-1p2 routed-1p2 clock-tables-1p2 clock-tables
+signoff: HANDOFF = $(PROJECT_ROOT)/build/handoff
+signoff: model-test-1p2 xprop-1p2 unit-1p2 flow corr-1p2 chip-1p2 scan-sim-1p2 floorplan-check-1p2
 	signoff lock
 	signoff run signoff/ddt_corr_1p2.toml $(SIGNOFF_FLAGS) --out build/signoff/ddt_corr_1p2
 	signoff run signoff/ddt_chip_1p2.toml $(SIGNOFF_FLAGS) --out build/signoff/ddt_chip_1p2
-	$(MAKE) measure-1p2 eqcheck-1p2 handoff-1p2
+	$(MAKE) measure-1p2 eqcheck-1p2 handoff-1p2 HANDOFF=$(HANDOFF)
+	$(MAKE) clock-tables-1p2 CLOCK_TABLES_DOC=$(HANDOFF)/clock_tables.rst CLOCK_TABLES_COMMAND='make signoff'
 
 model-test-1p2: eco12-src
 	cd $(ECO12_SRC) && $(PYTHON) -m unittest model.test_model
@@ -257,36 +266,46 @@ unit-1p2: eco12-src
 	BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/engine sh $(ECO12_SRC)/tests/unit/engine/run.sh
 
 CORR12_DB = $(CORR12_BUILD)/orfs/results/ihp-sg13g2/ddt_corr/base/6_final.odb
+CORR12_FINAL = $(CORR12_BUILD)/final
 
-# Where the top's timing ECO changes nothing, release 1.2's top is release
-# 1.1's final layout byte for byte, and sign-off's frozen check refuses a
-# start equal to the final layout; this comparison stands in for it then.
+# Release 1.2's partition on release 1.1's top (chip-1p2-on-1p1): where the
+# top's timing ECO changes nothing, that top is release 1.1's final layout
+# byte for byte, and this comparison stood in for sign-off's frozen check,
+# which refuses a start equal to the final layout.
 .PHONY: chip-1p2-unchanged
-chip-1p2-unchanged: chip-1p2
+chip-1p2-unchanged: chip-1p2-on-1p1
 	if test -s $(CHIP_1P2_FINAL)/eco_changes.tsv; then \
-		echo "release 1.2 top: the timing ECO changed the layout, which sign-off's frozen check judges"; \
+		echo "release 1.2 partition on release 1.1's top: the timing ECO changed the layout"; \
 	else \
 		cmp $(CHIP_1P1_FINAL)/ddt_chip.def $(CHIP_1P2_FINAL)/ddt_chip.def \
 		&& cmp $(CHIP_1P1_FINAL)/ddt_chip.v $(CHIP_1P2_FINAL)/ddt_chip.v \
-		&& echo "release 1.2 top: no ECO change, DEF and netlist equal to release 1.1's final top"; \
+		&& echo "release 1.2 partition on release 1.1's top: no ECO change, DEF and netlist equal to release 1.1's final top"; \
 	fi
-CORR12_FINAL = $(CORR12_BUILD)/final
 
-scan-sim-1p2: chip-1p2
-	BUILD_DIR=$(PROJECT_ROOT)/build/scan_1p2 THREADS=$(THREADS) CHIP_NETLIST=$(CHIP_1P2_FINAL)/ddt_chip.v \
-		CORR_NETLIST=$(CORR12_FINAL)/ddt_corr.v bash tests/scan/run.sh
+scan-sim-1p2: chip-1p2-final
+	BUILD_DIR=$(PROJECT_ROOT)/build/scan_1p2 THREADS=$(THREADS) CHIP_NETLIST=$(CHIP12_FINAL)/ddt_chip.v \
+		CORR_NETLIST=$(CORR12_FINAL)/ddt_corr.v CORR_LEF=$(CORR12_VIEWS)/ddt_corr.lef bash tests/scan/run.sh
 
-# The partition is judged on its own placed and routed DEFs; the top keeps
-# release 1.0's placement and is judged on its final DEF with the 1.2 abstract.
-floorplan-check-1p2: chip-1p2
+# Both levels are judged on their own placed and routed DEFs; the top's
+# DEFs are read with release 1.2's partition abstract.
+floorplan-check-1p2: chip-1p2-final
 	$(PYTHON) flow/check_floorplan.py --stage placed flow/ddt_corr/targets.json $(CORR12_BUILD)/ddt_corr_placed.def
 	$(PYTHON) flow/check_floorplan.py --stage routed flow/ddt_corr/targets.json $(CORR12_BUILD)/ddt_corr_routed.def
-	$(PYTHON) flow/check_floorplan.py --stage placed flow/ddt_chip/targets.json build/ddt_chip/ddt_chip_placed.def
 	PARTITION_LEF=$(CORR12_VIEWS)/ddt_corr.lef \
-		$(PYTHON) flow/check_floorplan_1p1.py flow/ddt_chip/targets.json $(CHIP_1P2_FINAL)/ddt_chip.def
+		$(PYTHON) flow/check_floorplan.py --stage placed flow/ddt_chip/targets.json $(CHIP12_BUILD)/ddt_chip_placed.def
+	PARTITION_LEF=$(CORR12_VIEWS)/ddt_corr.lef \
+		$(PYTHON) flow/check_floorplan.py --stage routed flow/ddt_chip/targets.json $(CHIP12_BUILD)/ddt_chip_routed.def
+
+early-1p2: chip-1p2-final
+	signoff run signoff/ddt_corr_1p2.toml --early $(CORR12_BUILD)/ddt_corr_placed.def --out $(SIGNOFF_OUT)/ddt_corr_1p2-early
+	signoff run signoff/ddt_chip_1p2.toml --early $(CHIP12_BUILD)/ddt_chip_placed.def --out $(SIGNOFF_OUT)/ddt_chip_1p2-early
+
+routed-1p2: chip-1p2-final
+	signoff run signoff/ddt_corr_1p2.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/ddt_corr_1p2-routed
+	signoff run signoff/ddt_chip_1p2.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/ddt_chip_1p2-routed
 
 MEASURE_1P2 = MEASURE_BUILD=$(PROJECT_ROOT)/build/measure_1p2 \
-	MEASURE_CORR_DB=$(CORR12_DB) MEASURE_CHIP_DB=$(CHIP_1P2_FINAL)/ddt_chip.odb MEASURE_CORR_VIEWS=$(CORR12_VIEWS) \
+	MEASURE_CORR_DB=$(CORR12_DB) MEASURE_CHIP_DB=$(CHIP12_FINAL)/ddt_chip.odb MEASURE_CORR_VIEWS=$(CORR12_VIEWS) \
 	$(foreach corner,slow typ fast,MEASURE_CORR_SPEF_$(corner)=$(CORR12_FINAL)/ddt_corr_$(corner).spef) \
 	$(foreach corner,slow typ fast,MEASURE_CHIP_SPEF_$(corner)=$(PROJECT_ROOT)/build/signoff/ddt_chip_1p2/parasitics/$(CELL_CORNER_$(corner)).spef)
 measure-1p2:
@@ -297,16 +316,31 @@ measure-1p2:
 EQ_1P2_CHIP_RTL = $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) scripts/design_files.py designs/ddt_chip_1p2.json))
 eqcheck-1p2: eco12-src
 	$(CORR12_MAKE) eqcheck-corr EQ_CORR=$(EQ_BUILD)/ddt_corr_1p2
-	$(MAKE) eqcheck-chip EQ_CHIP=$(EQ_BUILD)/ddt_chip_1p2 EQ_CHIP_NETLIST=$(CHIP_1P2_FINAL)/ddt_chip.v \
+	$(MAKE) eqcheck-chip EQ_CHIP=$(EQ_BUILD)/ddt_chip_1p2 EQ_CHIP_NETLIST=$(CHIP12_FINAL)/ddt_chip.v \
 		EQ_CHIP_RTL="$(EQ_1P2_CHIP_RTL)"
 
 handoff-1p2:
 	$(MAKE) handoff HANDOFF_CORR_DB=$(CORR12_DB) HANDOFF_CORR_FINAL=$(CORR12_FINAL) HANDOFF_CORR_VIEWS=$(CORR12_VIEWS) \
-		HANDOFF_CHIP_FINAL=$(CHIP_1P2_FINAL) CHIP_PARTITION_VIEWS=$(CORR12_VIEWS) CHIP_PARTITION_STEP= \
-		HANDOFF_CHIP_SDC_shift=$(PROJECT_ROOT)/constraints/ddt_chip_shift_1p1.sdc \
+		CHIP_BUILD=$(CHIP12_BUILD) HANDOFF_CHIP_FINAL=$(CHIP12_FINAL) CHIP_PARTITION_VIEWS=$(CORR12_VIEWS) CHIP_PARTITION_STEP= \
+		HANDOFF_CHIP_SDC_shift=$(CHIP12_SHIFT_SDC) \
 		HANDOFF_CHIP_PARASITICS=$(PROJECT_ROOT)/build/signoff/ddt_chip_1p2/parasitics \
 		HANDOFF_CORR_REPORT=$(PROJECT_ROOT)/build/signoff/ddt_corr_1p2/report.json \
 		HANDOFF_CHIP_REPORT=$(PROJECT_ROOT)/build/signoff/ddt_chip_1p2/report.json
+
+# CLOCK TABLES
+# Release 1.2's tables from both levels' final databases, the partition's
+# final-stage extraction and the top's sign-off extraction, with both
+# sign-off runs of release 1.2 named in the source section. make signoff
+# writes them into the hand-off folder, and make clock-tables into
+# doc/clock_tables.rst; both read what is built and build nothing.
+clock-tables-1p2:
+	$(MAKE) clock-tables-write MEASURE_BUILD=$(PROJECT_ROOT)/build/measure_1p2 \
+		CORR_BUILD=$(CORR12_BUILD) CHIP_BUILD=$(CHIP12_BUILD) \
+		CLOCK_TABLES_SIGNOFF=$(PROJECT_ROOT)/build/signoff/ddt_chip_1p2 \
+		CLOCK_TABLES_CORR_SIGNOFF=$(PROJECT_ROOT)/build/signoff/ddt_corr_1p2
+
+clock-tables:
+	$(MAKE) clock-tables-1p2 CLOCK_TABLES_DOC=$(PROJECT_ROOT)/doc/clock_tables.rst
 
 clean:
 	rm -rf build/ddt_corr build/ddt_chip build/xprop build/scan build/measure $(SIGNOFF_OUT)
