@@ -333,11 +333,14 @@ handoff-1p2:
 # sign-off runs of release 1.2 named in the source section. make signoff
 # writes them into the hand-off folder, and make clock-tables into
 # doc/clock_tables.rst; both read what is built and build nothing.
+# CLOCK_TABLES_1P2_CHIP and CLOCK_TABLES_1P2_CORR may name other sign-off
+# runs of the same layouts, such as runs of the routed checks alone.
+CLOCK_TABLES_1P2_CHIP ?= $(PROJECT_ROOT)/build/signoff/ddt_chip_1p2
+CLOCK_TABLES_1P2_CORR ?= $(PROJECT_ROOT)/build/signoff/ddt_corr_1p2
 clock-tables-1p2:
 	$(MAKE) clock-tables-write MEASURE_BUILD=$(PROJECT_ROOT)/build/measure_1p2 \
 		CORR_BUILD=$(CORR12_BUILD) CHIP_BUILD=$(CHIP12_BUILD) \
-		CLOCK_TABLES_SIGNOFF=$(PROJECT_ROOT)/build/signoff/ddt_chip_1p2 \
-		CLOCK_TABLES_CORR_SIGNOFF=$(PROJECT_ROOT)/build/signoff/ddt_corr_1p2
+		CLOCK_TABLES_SIGNOFF=$(abspath $(CLOCK_TABLES_1P2_CHIP)) CLOCK_TABLES_CORR_SIGNOFF=$(abspath $(CLOCK_TABLES_1P2_CORR))
 
 clock-tables:
 	$(MAKE) clock-tables-1p2 CLOCK_TABLES_DOC=$(PROJECT_ROOT)/doc/clock_tables.rst
