@@ -304,32 +304,37 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the reference model's self-tests and the four-state simulation,
-then side by side `signoff run --only lock,design,bench,coverage,mutants`
-at both levels with the bench runs of releases 1.1 and 1.2 and release
-1.2's unit benches, and the layout flow at full size through detailed
-routing, the final stage and the top's timing ECO, with `signoff run
---early` on each level's placed DEF, the floorplan check on the placed and
-routed DEFs, sign-off's checks of the routed layouts (placement, macros,
-grid, routing, antenna, slack, constrained, sdc, exceptions, clocks), the
-equivalence check of both final netlists, and release 1.2's partition
-through detailed routing and its final stage with the floorplan check;
-`.ci/run` on a clean clone of 7197618 passed in 48 minutes on a loaded
-machine (3a5eea7, before release 1.2, in 27 minutes). `make clock-tables` writes
-doc/clock_tables.rst from the final layouts and a whole run's extraction,
-and `make pad-table` the pad table of the integration notes.
+It runs on release 1.2, the delivered release. The model's self-tests and
+the four-state simulation run on the 1.2 sources first. Then, side by
+side, the function side runs `signoff run --only
+lock,design,bench,coverage,mutants` on both 1.2 configurations with
+release 1.2's unit benches and release 1.1's bench runs, and the layout
+side lays out release 1.2's partition and top at full size through
+detailed routing, the final stage and the top's timing ECO. It runs
+`signoff run --early` on each level's placed DEF, the floorplan check on
+the placed and routed DEFs, sign-off's checks of the routed layouts
+(placement, macros, grid, routing, antenna, slack, constrained, sdc,
+exceptions, clocks) with the 1.2 configurations, and the equivalence
+check of both final netlists with release 1.2's RTL. Release 1.0's
+layouts are no longer built in CI. `make pad-table` writes the pad table
+of the integration notes.
 
 `make signoff` signs off release 1.2 from a clean checkout. It builds
-release 1.0's databases and release 1.1's ECOs on them, lays out release
-1.2's partition from its patched sources (build/eco12/src), times release
-1.1's top with the new partition's views, and runs both sign-off
-configurations of release 1.2 with the model's self-tests, the four-state
-simulation and the unit benches on the 1.2 sources, the comparison of the
-top with release 1.1's, the scan shift simulation and the floorplan check
-on the 1.2 layouts, the project's own measurements, the equivalence checks
-and the hand-off views (build/handoff). `make signoff-1.1` is release
-1.1's own sign-off, with its hand-off views in build/handoff-1.1, and
-`make signoff-1.0` release 1.0's, in build/handoff-1.0.
+release 1.0's layouts, whose final DEFs are the starts of both frozen
+checks, lays out release 1.2's partition and top anew from the patched
+sources (build/eco12/src) into build/ddt_corr_1p2 and build/ddt_chip_1p2,
+and runs both sign-off configurations of release 1.2 with the model's
+self-tests, the four-state simulation and the unit benches on the 1.2
+sources, the scan shift simulation and the floorplan check on the 1.2
+layouts, the project's own measurements, the equivalence checks, the
+hand-off views and the clock tables (build/handoff, with
+clock_tables.rst). `make clock-tables` writes the same tables into
+doc/clock_tables.rst, from the built layouts and sign-off runs. `make
+signoff-1.1` is release 1.1's own sign-off, with its hand-off views in
+build/handoff-1.1, and `make signoff-1.0` release 1.0's, in
+build/handoff-1.0. Release 1.2's earlier top, release 1.1's routed top with
+a timing ECO for the 1.2 partition, is still built by `make
+chip-1p2-on-1p1`, outside sign-off and CI.
 `SIGNOFF_FLAGS=--release` holds each to the release bars, and
 `THREADS=N` pins the thread count.
 
