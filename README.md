@@ -316,8 +316,11 @@ the placed and routed DEFs, sign-off's checks of the routed layouts
 (placement, macros, grid, routing, antenna, slack, constrained, sdc,
 exceptions, clocks) with the 1.2 configurations, and the equivalence
 check of both final netlists with release 1.2's RTL. Release 1.0's
-layouts are no longer built in CI. `make pad-table` writes the pad table
-of the integration notes.
+layouts are no longer built in CI. `make ci THREADS=4` on a clean clone
+of 914805e, pinned to four cores of a machine that other runs loaded,
+passed in 47 minutes: the function side took 46 (the partition's mutants
+18 and the top's 21), the layout side 19. `make pad-table` writes the pad
+table of the integration notes.
 
 `make signoff` signs off release 1.2 from a clean checkout. It builds
 release 1.0's layouts, whose final DEFs are the starts of both frozen
