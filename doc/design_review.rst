@@ -427,6 +427,101 @@ the rotation, which loads the drain hold.
      - Reworded in release 1.2's patch 03.
      - Reading.
 
+Release 1.2 mends
+-----------------
+
+Faults found at the chip's pins and the partition's ports of release 1.2,
+each against the interface note and the specification, are mended by
+patches 04 to 08 in eco/1.2 and laid out in one new layout of both levels.
+Each failing case became a unit bench case that fails on the RTL before
+its patch and passes after it (tests/unit/partition_rules at one to three
+engines, tests/unit/chip_rules at the pins); both run in release 1.2's
+unit benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 25 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A seed set committed after the slot's pass of block START_BLOCK - 1
+       loads a block late, a set replaced after that pass still loads, an
+       engine whose clock returns in the block before, or a first block
+       with no pass before it, loads late, and the oldest past
+       START_BLOCK never loads. The load was decided one cycle after the
+       pass before ended. A late set starts both replicas 64 samples off,
+       beyond the lag window.
+     - serious
+     - The decision is taken at the pass's first sample against that
+       pass's block, with the registers as they then stand; each engine's
+       next seed set waits in a staging register in the tracking unit
+       (04-seed-load.patch).
+     - Partition rules cases commit_distance, replaced_set, first_block
+       and engine_enable; chip rules case seed (packet 100 cycles into
+       the block, and a SLOT_ENABLE bit into a stopped engine).
+   * - 2
+     - A record's beat 2 carries the carrier rates from before its own
+       pass's loop update (1 to 3% of records, slots late in the tracking
+       unit's order). The record copy waited for the engine's direct
+       update only from its sixth step.
+     - serious
+     - The copy waits from the rates on (05-record-rates.patch).
+     - Partition rules case record_rates, every record against the model
+       at two and three engines (29 of 200 records stale before).
+   * - 3
+     - A status word pair names a block with the time-offset sum, or the
+       slip count, of the block before. The sequencer showed the block a
+       cycle after its start, the slip count a cycle later and the sum
+       five cycles later, and the measurement path took word 1 a cycle
+       after word 0.
+     - moderate
+     - The sequencer loads the block, pacing, slip count and sum together
+       at the sum's last stage, and word 1's slip count is held with word
+       0 (08-status-words.patch).
+     - Chip rules cases fast, slow and slips (20 of 160 packets wrong
+       before), with probes that fail on the block before.
+   * - 4
+     - At ENGINES = 3 the record names slots 8 to 11 as 0 to 3.
+     - moderate
+     - Bit 3 of the local slot goes in beat 4 bit 32, and the interface
+       note gives the slot field and the register address for one to
+       three engines (06-slot-number.patch).
+     - Partition rules case slot_number at one to three engines.
+   * - 5
+     - Three assertions stop a simulation on allowed input: the
+       first-sample check when rst_n rises in the cycle of bc_first, and
+       the lag update checks in the scan configuration, whose store is off.
+     - low
+     - The first-sample check skips a sample taken in reset, and the lag
+       update checks stand down while test_mode is high
+       (07-assertions.patch).
+     - Partition rules cases reset_release (both modes) and test_mode, at
+       one to three engines.
+   * - 6
+     - At ENGINES = 3, configuration writes back to back for some 60
+       cycles hold the store from the seed loads, and the tracking unit's
+       window deadline assertion fires. The chip cannot deliver that: its
+       packet path gives runs of at most 8 writes, each run of m after at
+       least 6m + 4 cycles without one.
+     - low
+     - The interface note states that rate for cfg_valid; the partition
+       meets it at one to three engines.
+     - Partition rules cases write_rate (the chip's densest pattern
+       measured) and commit_running at that pattern; a back-to-back probe
+       shows the partition's own limit, outside the verdict.
+   * - 7
+     - The hand-off's clock tables came from release 1.0's layouts, and
+       CI judged release 1.0's layouts and netlists.
+     - moderate
+     - ``make signoff`` writes the tables from the delivered layouts and
+       their sign-off extraction, and CI lays out, checks and proves
+       release 1.2's partition and top.
+     - ``make signoff``, ``make ci``.
+
 Weaknesses found later
 ----------------------
 

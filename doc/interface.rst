@@ -188,8 +188,8 @@ in the first block whose number b satisfies (b - START_BLOCK) mod 2^24 <
 loads in an idle slot too. The load is a restart: the slot's context
 takes the seeds, the coherent banks and the noncoherent sums start
 afresh, loop updates still in flight for the slot are dropped, a record
-not yet sent for it is dropped, and its first new record has the first
-flag. Seed registers written after COMMIT and before the load are part of
+for it whose first beat is not yet on the result port is dropped, and its
+first new record has the first flag. Seed registers written after COMMIT and before the load are part of
 the pending set. A loop update never writes a seed register. A COMMIT
 while a set is pending keeps it pending with the values now in the
 registers.
@@ -340,10 +340,11 @@ Word   Bits     Field
 =====  =======  ================================================================
 0      63:62    partition that sent the record
 0      61:60    pacing stream of the newest block: 0 direct, 1 translated, 2 timer
-0      59       direct stream lost
-0      58       translated stream lost
+0      59       direct stream lost, as the sequencer holds it when the packet is built
+0      58       translated stream lost, likewise
 0      57:56    0
-0      55:32    newest block number when the packet was built
+0      55:32    newest block whose sum was complete when the packet was built
+                (6 cycles after the block starts)
 0      31:0     time-offset sum up to and including that block, signed core
                 cycles
 1      63:48    direct capture overflow count, saturating
@@ -403,13 +404,14 @@ Where requests meet
 =============================================  =============================================================
 Requests                                       Outcome
 =============================================  =============================================================
-a loop update and a seed load for one slot     the load wins: the slot gets no direct update for its last
-                                               pass, a pending lag update is dropped, and no later update
-                                               computed before the load reaches it
-a COMMIT and a load in the same cycle          the set stays pending with the registers' new values and
-                                               loads at the slot's next pass that meets its start block
-a seed load and the slot's interval end        the load is a restart: the ended interval gives no record
-                                               and the new interval starts with the load's pass
+a loop update and a seed load for one slot     the load wins: a lag update still pending is dropped, and
+                                               no update computed before the load reaches the new set
+a COMMIT on the port in the cycle after the    the set stays pending with the registers' new values and
+bc_first of a pass that loads the slot         loads at the slot's next pass that meets its start block
+a seed load and the slot's interval end in     the load is a restart: the ended interval's record is sent
+the pass before                                if its first beat is on the port when the load's pass
+                                               starts, and dropped otherwise; the new interval starts
+                                               with the load's pass
 two writes in one packet                       they take effect in packet order; to one register, the
                                                second value stays
 a write to a gated partition                   the partition's gate opens 3 cycles ahead; the write is

@@ -35,5 +35,6 @@ Patch                      Change
                            slip count and time-offset sum of its status
                            together, at the sum's last stage, and the
                            measurement path takes word 1's slip count with
-                           word 0, so both status words belong to one block.
+                           word 0, so the block number, pacing, sum and slip
+                           count of a packet belong to one block.
 =========================  ==================================================
