@@ -83,6 +83,7 @@ module tb_partition_rules;
   bit [1:0]        pass_slot[$];
   int              pass_next = 0;
   int              extra_gap[int];      // idle cycles added before a block, by block number
+  bit [1:0]        slip_plan[int];      // bc_slip of a block, by block number
 
   bit [11:0]       write_addr[longint unsigned];
   bit [31:0]       write_data[longint unsigned];
@@ -98,6 +99,7 @@ module tb_partition_rules;
     pass_slot.delete();
     pass_next = 0;
     extra_gap.delete();
+    slip_plan.delete();
     write_addr.delete();
     write_data.delete();
     enable_plan.delete();
@@ -328,6 +330,7 @@ module tb_partition_rules;
       bc_last = n == BLOCK_SAMPLES - 1;
       bc_slot = pass_slot[pass_next];
       bc_block = pass_block[pass_next];
+      bc_slip = slip_plan.exists(int'(pass_block[pass_next])) ? slip_plan[int'(pass_block[pass_next])] : 2'b00;
       if (n == 0 && pass_slot[pass_next] == 2'd0) begin
         for (int k = 0; k < 64; k++) begin
           block_direct[k] = 8'($urandom);
@@ -931,6 +934,261 @@ module tb_partition_rules;
     $display("test mode: %0d records", records.size());
   endtask
 
+  function automatic int count_first(bit [5:0] prn, longint unsigned after);
+    int n = 0;
+    foreach (records[i]) if (records[i].at > after && rec_prn(records[i]) == prn && rec_first(records[i])) n++;
+    return n;
+  endfunction
+
+  // CASE: WRITES AROUND THE PASS START
+  // One register write o cycles from the slot's bc_first of block start (0 is
+  // the same cycle). A write at o <= 0 takes part in that pass's load, a
+  // later one in the next block's. Kinds:
+  //   0  the COMMIT, registers written long before
+  //   1  START_BLOCK = start, the set pending for start + 100
+  //   2  START_BLOCK = start + 3, the set pending for start
+  //   3  DCA_RATE at o - 1 and WINDOW at o, the set pending for start
+  //   4  a second COMMIT, the set pending for start; after the load it makes
+  //      the set pending again, and it loads once more at start + 1
+  int edge_offsets[] = '{-3, -2, -1, 0, 1, 2, 3};
+
+  task automatic case_pass_edge();
+    int scenario = 0;
+    for (int kind = 0; kind < 5; kind++) begin
+      foreach (edge_offsets[i]) begin
+        for (int running = 0; running < 2; running++) begin
+          int        slot;
+          int        o;
+          bit [23:0] first_block;
+          bit [23:0] start;
+          bit [23:0] expect_block;
+          seeds_t    old_set;
+          seeds_t    seeds;
+          longint unsigned at;
+          longint unsigned port;
+          string     name;
+          scenario++;
+          o = edge_offsets[i];
+          slot = (scenario * 5) % SLOTS;
+          first_block = 24'(5000 + 37 * scenario);
+          start = first_block + 24'(10);
+          quiet_reset();
+          at = cycle + 10;
+          plan_blocks(first_block, 22, at + 600);
+          if (running) begin
+            old_set = quick_seeds(6'(20 + scenario % 10), first_block + 1);
+            at = write_seeds(slot, old_set, at);
+            commit_exact(slot, at);
+          end
+          seeds = quick_seeds(6'(1 + scenario % 19), start);
+          port = pass_at(start, slot % 4) + longint'(o);
+          expect_block = start;
+          case (kind)
+            0: begin
+              void'(write_seeds(slot, seeds, pass_at(start, slot % 4) - 700));
+              commit_exact(slot, port);
+              if (o > 0) expect_block = start + 1;
+            end
+            1: begin
+              seeds_t early;
+              early = seeds;
+              early.start = start + 24'd100;
+              at = write_seeds(slot, early, pass_at(start, slot % 4) - 700);
+              commit_exact(slot, at);
+              write_exact(port, slot_address(slot, SEED_START_BLOCK), 32'(start));
+              if (o > 0) expect_block = start + 1;
+            end
+            2: begin
+              at = write_seeds(slot, seeds, pass_at(start, slot % 4) - 700);
+              commit_exact(slot, at);
+              write_exact(port, slot_address(slot, SEED_START_BLOCK), 32'(start + 24'd3));
+              if (o <= 0) expect_block = start + 3;
+            end
+            3: begin
+              seeds_t late;
+              at = write_seeds(slot, seeds, pass_at(start, slot % 4) - 700);
+              commit_exact(slot, at);
+              late = seeds;
+              late.dca_rate = seeds.dca_rate ^ 32'h0005_5555;
+              late.window = seeds.window + 16'd7;
+              write_exact(port - 1, slot_address(slot, SEED_DCA_RATE), late.dca_rate);
+              write_exact(port, slot_address(slot, SEED_WINDOW), 32'(late.window));
+              if (o - 1 <= 0) seeds.dca_rate = late.dca_rate;
+              if (o <= 0) seeds.window = late.window;
+            end
+            default: begin
+              at = write_seeds(slot, seeds, pass_at(start, slot % 4) - 700);
+              commit_exact(slot, at);
+              commit_exact(slot, port);
+              if (o > 0) expect_block = start + 1;
+            end
+          endcase
+          name = $sformatf("kind %0d offset %0d slot %0d (%s) start %0d", kind, o, slot, slot_state(running), start);
+          run_until(plan_end() + 1000);
+          if (kind == 4 && o > 0) begin
+            int last;
+            last = -1;
+            foreach (records[j]) if (rec_prn(records[j]) == seeds.prn && rec_first(records[j])) last = j;
+            if (last < 0) fail($sformatf("%s: no record", name));
+            else check_record(name, slot, seeds, expect_block, records[last]);
+            if (count_first(seeds.prn, 0) > 2) fail($sformatf("%s: %0d first records", name, count_first(seeds.prn, 0)));
+          end else check_load(name, slot, seeds, expect_block, 0);
+          if (!(kind == 4 && o > 0) && count_first(seeds.prn, 0) != 1)
+            fail($sformatf("%s: %0d first records of PRN %0d", name, count_first(seeds.prn, 0), seeds.prn));
+        end
+      end
+    end
+  endtask
+
+  // CASE: RELOAD WITH A LAG UPDATE IN FLIGHT
+  // Loops on with zero gains, L = 1 and N = 1, so every lag interval makes an
+  // update of the old set's TCA_OFFSET and a window move. The new set loads
+  // k blocks after the old set's interval end, and an update that survives
+  // the load shows in the new set's first record.
+  task automatic case_reload_update();
+    int scenario = 0;
+    for (int k = 0; k <= 10; k++) begin
+      for (int rep = 0; rep < 2; rep++) begin
+        int        slot;
+        bit [23:0] first_block;
+        bit [23:0] old_end;
+        bit [23:0] start;
+        seeds_t    old_set;
+        seeds_t    seeds;
+        longint unsigned at;
+        string     name;
+        scenario++;
+        slot = (scenario * 3) % SLOTS;
+        first_block = 24'(8000 + 53 * scenario);
+        quiet_reset();
+        at = cycle + 10;
+        write_at(at, REG_GAIN_CARRIER, 32'd0);
+        write_at(at + 2, REG_GAIN_CODE, 32'd0);
+        write_at(at + 4, REG_LOOP, 32'h0001_0000);
+        at += 6;
+        old_set = quick_seeds(6'(20 + scenario % 10), first_block + 1);
+        old_set.tca_offset = 32'h0123_4567;
+        old_set.tco_state[9:0] = 10'd1008;
+        old_set.tco_frac = 32'd0;
+        old_end = first_record(old_set, first_block + 1).block;
+        start = old_end + 24'(k);
+        plan_blocks(first_block, 30, at + 600);
+        at = write_seeds(slot, old_set, at);
+        commit_exact(slot, at);
+        seeds = quick_seeds(6'(1 + scenario % 19), start);
+        seeds.tco_state[9:0] = 10'(1008 + rep * 6);
+        void'(write_seeds(slot, seeds, pass_at(first_block + 2, slot % 4) + 100));
+        commit_exact(slot, pass_at(first_block + 2, slot % 4) + 140);
+        name = $sformatf("reload %0d blocks after the old interval end (block %0d), slot %0d", k, old_end, slot);
+        run_until(plan_end() + 1000);
+        check_load(name, slot, seeds, start, 0);
+        if (k == 0) check_no_record(name, old_set.prn, 0);
+      end
+    end
+  endtask
+
+  // CASE: SLIP AT THE LOAD
+  // The load pass takes no adjustment, so a slip in the load block, or in the
+  // block before, leaves the first record as without one.
+  task automatic case_slip_load();
+    int scenario = 0;
+    for (int where = -1; where <= 0; where++) begin
+      for (int sign = 0; sign < 2; sign++) begin
+        for (int running = 0; running < 2; running++) begin
+          int        slot;
+          bit [23:0] first_block;
+          bit [23:0] start;
+          seeds_t    old_set;
+          seeds_t    seeds;
+          longint unsigned at;
+          string     name;
+          scenario++;
+          slot = (scenario * 7) % SLOTS;
+          first_block = 24'(12000 + 31 * scenario);
+          start = first_block + 24'd8;
+          quiet_reset();
+          at = cycle + 10;
+          slip_plan[int'(start) + where] = sign ? 2'b11 : 2'b01;
+          plan_blocks(first_block, 18, at + 600);
+          if (running) begin
+            old_set = quick_seeds(6'(20 + scenario % 10), first_block + 1);
+            at = write_seeds(slot, old_set, at);
+            commit_exact(slot, at);
+          end
+          seeds = quick_seeds(6'(1 + scenario % 19), start);
+          at = write_seeds(slot, seeds, pass_at(start, slot % 4) - 700);
+          commit_exact(slot, at);
+          name = $sformatf("slip %s in block start%0d, slot %0d (%s)", sign ? "-1" : "+1", where, slot, slot_state(running));
+          run_until(plan_end() + 1000);
+          check_load(name, slot, seeds, start, 0);
+        end
+      end
+    end
+  endtask
+
+  // CASE: COMMIT ALONE
+  // A running set is reloaded by a COMMIT alone, d cycles before the slot's
+  // bc_first, so its staging register must be read whole. Below 13 cycles it
+  // loads a block late (interface note, Partition registers). The rule holds
+  // for a partition with no other slot running; with every slot running the
+  // load block is only printed, since the rule gives no figure there.
+  int only_distances[] = '{1, 5, 10, 12, 13, 14, 15, 16, 18, 20, 24, 30, 40, 60, 71, 72, 80};
+
+  task automatic case_commit_only();
+    int scenario = 0;
+    foreach (only_distances[i]) begin
+      for (int busy_partition = 0; busy_partition < 2; busy_partition++) begin
+        int        slot;
+        bit [23:0] first_block;
+        bit [23:0] start;
+        seeds_t    seeds;
+        longint unsigned at;
+        longint unsigned commit;
+        int        r;
+        scenario++;
+        slot = (scenario * 5) % SLOTS;
+        first_block = 24'(20000 + 37 * scenario);
+        start = first_block + 24'd12;
+        quiet_reset();
+        at = cycle + 10;
+        plan_blocks(first_block, 22, at + 60 * SLOTS);
+        seeds = quick_seeds(6'(1 + scenario % 19), first_block + 1);
+        at = write_seeds(slot, seeds, at);
+        commit_exact(slot, at);
+        at += 2;
+        if (busy_partition) begin
+          for (int other = 0; other < SLOTS; other++) begin
+            if (other != slot) begin
+              at = write_seeds(other, quick_seeds(6'(33 - SLOTS + other), first_block + 1), at);
+              commit_exact(other, at);
+              at += 2;
+            end
+          end
+        end
+        commit = pass_at(start, slot % 4) - longint'(only_distances[i]);
+        commit_exact(slot, commit);
+        run_until(plan_end() + 1000);
+        r = find_record(seeds.prn, commit);
+        if (r < 0) fail($sformatf("COMMIT alone %0d cycles before slot %0d's pass: no record", only_distances[i], slot));
+        else begin
+          first_t f;
+          int late;
+          late = -1;
+          for (int b = 0; b < 3; b++) begin
+            f = first_record(seeds, start + 24'(b));
+            if (f.block == rec_block(records[r]) && records[r].beat[1] == {f.direct_code, f.translated_code}) late = b;
+          end
+          $display("commit only %0d cycles ahead, %s partition, slot %0d: loaded %0d blocks after that pass",
+                   only_distances[i], busy_partition ? "busy" : "quiet", slot, late);
+          if (!busy_partition && late != (only_distances[i] < 13 ? 1 : 0))
+            fail($sformatf("COMMIT alone %0d cycles before slot %0d's pass of block %0d loaded %0d blocks after it",
+                           only_distances[i], slot, start, late));
+        end
+      end
+    end
+  endtask
+
+
   // MAIN
   string case_name;
   int    seed;
@@ -955,6 +1213,10 @@ module tb_partition_rules;
       "test_mode":       case_test_mode();
       "commit_running":  case_commit_running();
       "record_rates":    case_record_rates();
+      "pass_edge":       case_pass_edge();
+      "reload_update":   case_reload_update();
+      "slip_load":       case_slip_load();
+      "commit_only":     case_commit_only();
       default:           $fatal(1, "unknown case %s", case_name);
     endcase
 
