@@ -2,14 +2,10 @@
 # The top is laid out anew from release 1.2's sources with release 1.0's
 # flow (pad ring, floorplan, placement, tree, hold of each mode, routing,
 # final stage, timing ECO rounds) in a folder of its own, on release 1.2's
-# partition views and stream. The hold step repairs scan shift with release
-# 1.0's shift constraints (scan_en held at 1), and the ECO rounds time release
-# 1.1's, whose scan_en is free for the scan capture cycle. With release 1.1's
-# in the hold step, the repair put 4.9 ns of delay cells on the scan_en trunk
-# for the partitions' shift hold, and the functional bound of one core period
-# from scan_en into the capture and packet-in registers then missed by
-# 0.43 ns, which no ECO change resolves. The chip's GDS is streamed as
-# release 1.1's is, with the fill's spacing step. The netlist, DEF, database and GDS
+# partition views and stream. Release 1.1's shift constraints, whose scan_en
+# is free for the scan capture cycle, stand in for release 1.0's in the hold
+# step and in the ECO rounds, and the chip's GDS is streamed as release
+# 1.1's is, with the fill's spacing step. The netlist, DEF, database and GDS
 # that sign-off reads are in build/ddt_chip_1p2/final.
 CORR12_VIEWS = $(CORR12_BUILD)/views
 CORR12_GDS = $(CORR12_BUILD)/final/ddt_corr.gds
@@ -21,7 +17,7 @@ design_files_12 = $(shell python3 $(PROJECT_ROOT)/scripts/design_files.py $(ECO1
 CHIP12_RTL = $(addprefix $(abspath $(ECO12_SRC))/,$(filter-out $(filter-out $(CHIP_SHARED_RTL),$(call design_files_12,ddt_corr)),$(call design_files_12,ddt_chip)))
 CHIP12_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) CHIP_BUILD=$(CHIP12_BUILD) CHIP_RTL="$(CHIP12_RTL)" \
 	CHIP_PARTITION_VIEWS=$(CORR12_VIEWS) CHIP_PARTITION_STEP= CHIP_PARTITION_GDS=$(CORR12_GDS) \
-	CHIP_ECO_SIGNOFF=$(CHIP12_SIGNOFF)
+	CHIP_SHIFT_SDC=$(CHIP12_SHIFT_SDC) CHIP_ECO_SIGNOFF=$(CHIP12_SIGNOFF)
 
 .PHONY: chip-1p2-synth chip-1p2-place chip-1p2-route chip-1p2-final chip-1p2 chip-1p2-eco chip-1p2-stream
 chip-1p2-synth: eco12-src corr-1p2-views
@@ -51,7 +47,7 @@ chip-1p2: chip-1p2-final
 CHIP12_SCRIPTS = $(PROJECT_ROOT)/tools/chip.mk $(PROJECT_ROOT)/tools/chip_1p1.mk $(PROJECT_ROOT)/tools/chip_1p2.mk \
 	$(sort $(wildcard $(PROJECT_ROOT)/flow/ddt_chip/*.tcl $(PROJECT_ROOT)/flow/ddt_chip/*.py))
 CHIP12_ECO_INPUTS = $(addprefix $(CHIP_PRE_ECO)/ddt_chip.,odb def v) \
-	$(CHIP_PARTITION_LEF) $(CHIP_PARTITION_LIBS) $(CHIP_SDC) $(CHIP12_SHIFT_SDC) \
+	$(CHIP_PARTITION_LEF) $(CHIP_PARTITION_LIBS) $(CHIP_SDC) $(CHIP_SHIFT_SDC) \
 	$(CHIP_ECO_SIGNOFF) $(PROJECT_ROOT)/signoff/ddt_chip.limits.toml $(PROJECT_ROOT)/tools/eco_rounds.sh $(CHIP12_SCRIPTS)
 CHIP12_STREAM_INPUTS = $(addprefix $(CHIP_BUILD)/final/ddt_chip.,odb def v) $(CHIP_STREAMS) $(CHIP_KLAYOUT_TECH) $(CHIP12_SCRIPTS)
 
