@@ -323,7 +323,7 @@ routed-1p2: chip-1p2-final
 	signoff run signoff/ddt_corr_1p2.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/ddt_corr_1p2-routed
 	signoff run signoff/ddt_chip_1p2.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/ddt_chip_1p2-routed
 
-MEASURE_1P2 = MEASURE_BUILD=$(PROJECT_ROOT)/build/measure_1p2 \
+MEASURE_1P2 = MEASURE_BUILD=$(PROJECT_ROOT)/build/measure_1p2 CHIP_SDC=$(CHIP12_SDC) \
 	MEASURE_CORR_DB=$(CORR12_DB) MEASURE_CHIP_DB=$(CHIP12_FINAL)/ddt_chip.odb MEASURE_CORR_VIEWS=$(CORR12_VIEWS) \
 	$(foreach corner,slow typ fast,MEASURE_CORR_SPEF_$(corner)=$(CORR12_FINAL)/ddt_corr_$(corner).spef) \
 	$(foreach corner,slow typ fast,MEASURE_CHIP_SPEF_$(corner)=$(PROJECT_ROOT)/build/signoff/ddt_chip_1p2/parasitics/$(CELL_CORNER_$(corner)).spef)
@@ -341,7 +341,7 @@ eqcheck-1p2: eco12-src
 handoff-1p2:
 	$(MAKE) handoff HANDOFF_CORR_DB=$(CORR12_DB) HANDOFF_CORR_FINAL=$(CORR12_FINAL) HANDOFF_CORR_VIEWS=$(CORR12_VIEWS) \
 		CHIP_BUILD=$(CHIP12_BUILD) HANDOFF_CHIP_FINAL=$(CHIP12_FINAL) CHIP_PARTITION_VIEWS=$(CORR12_VIEWS) CHIP_PARTITION_STEP= \
-		HANDOFF_CHIP_SDC_shift=$(CHIP12_SHIFT_SDC) \
+		HANDOFF_CHIP_SDC_func=$(CHIP12_SDC) HANDOFF_CHIP_SDC_shift=$(CHIP12_SHIFT_SDC) \
 		HANDOFF_CHIP_PARASITICS=$(PROJECT_ROOT)/build/signoff/ddt_chip_1p2/parasitics \
 		HANDOFF_CORR_REPORT=$(PROJECT_ROOT)/build/signoff/ddt_corr_1p2/report.json \
 		HANDOFF_CHIP_REPORT=$(PROJECT_ROOT)/build/signoff/ddt_chip_1p2/report.json
@@ -357,7 +357,7 @@ handoff-1p2:
 CLOCK_TABLES_1P2_CHIP ?= $(PROJECT_ROOT)/build/signoff/ddt_chip_1p2
 CLOCK_TABLES_1P2_CORR ?= $(PROJECT_ROOT)/build/signoff/ddt_corr_1p2
 clock-tables-1p2:
-	$(MAKE) clock-tables-write MEASURE_BUILD=$(PROJECT_ROOT)/build/measure_1p2 \
+	$(MAKE) clock-tables-write MEASURE_BUILD=$(PROJECT_ROOT)/build/measure_1p2 CHIP_SDC=$(CHIP12_SDC) \
 		CORR_BUILD=$(CORR12_BUILD) CHIP_BUILD=$(CHIP12_BUILD) \
 		CLOCK_TABLES_SIGNOFF=$(abspath $(CLOCK_TABLES_1P2_CHIP)) CLOCK_TABLES_CORR_SIGNOFF=$(abspath $(CLOCK_TABLES_1P2_CORR))
 

@@ -84,12 +84,15 @@ tracker: specification, Clocks and modes).
 =====  ===================================  =========  ========  =========================================
 Mode   Constraints                          test_mode  scan_en   Clocks
 =====  ===================================  =========  ========  =========================================
-func   constraints/ddt_chip_func.sdc        0 (case)   free      all six at their periods
+func   constraints/ddt_chip_func_1p2.sdc    0 (case)   0 (case)  all six at their periods
 shift  constraints/ddt_chip_shift_1p1.sdc   1 (case)   free      clk_core at 20 MHz through the core pad
 =====  ===================================  =========  ========  =========================================
 
-The shift mode times the shift and the capture cycle together. Release 1.0
-held scan_en at 1 in it (constraints/ddt_chip_shift.sdc). The pad
+The shift mode times the shift and the capture cycle together, so it times
+every path of scan_en, and the functional mode holds scan_en at 0 as the
+board does. Releases 1.0 and 1.1 left scan_en free in the functional mode
+(constraints/ddt_chip_func.sdc), and release 1.0 held it at 1 in the shift
+mode (constraints/ddt_chip_shift.sdc). The pad
 registers' data paths were timed there all the same, since the kit's scan
 flop checks D whatever its scan enable, but the paths of scan_en itself,
 which changes before and after each capture edge, were timed in no mode.

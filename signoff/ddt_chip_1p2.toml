@@ -66,7 +66,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ddt_chip_func.sdc"]
+sdc = ["constraints/ddt_chip_func_1p2.sdc"]
 
 [[mode]]
 name = "shift"
@@ -144,12 +144,9 @@ reason = "packet-in FIFO words, read in the core domain only after the write poi
 # PORTS
 # Budgets of the ports that the specification leaves to the design, as the
 # constraints give them. Test ports are driven and strobed by the tester on
-# the core clock at the pads.
-
-[[timing.port]]
-name = "scan_en"
-modes = ["func"]
-input_ns = [0.2, 1.0]
+# the core clock at the pads. scan_en is held at 0 in the functional mode,
+# as the board holds it, and is timed in the shift mode, which takes the
+# capture cycle.
 
 [[timing.port]]
 name = "scan_in*"
