@@ -4,8 +4,9 @@
 # final stage, timing ECO rounds) in a folder of its own, on release 1.2's
 # partition views and stream. Release 1.1's shift constraints, whose scan_en
 # is free for the scan capture cycle, stand in for release 1.0's in the hold
-# step and in the ECO rounds, and the chip's GDS is streamed as release
-# 1.1's is, with the fill's spacing step. The netlist, DEF, database and GDS
+# step and in the ECO rounds, and the functional constraints hold scan_en at
+# 0 (constraints/ddt_chip_func_1p2.sdc). The chip's GDS is streamed as
+# release 1.1's is, with the fill's spacing step. The netlist, DEF, database and GDS
 # that sign-off reads are in build/ddt_chip_1p2/final.
 CORR12_VIEWS = $(CORR12_BUILD)/views
 CORR12_GDS = $(CORR12_BUILD)/final/ddt_corr.gds
@@ -13,11 +14,12 @@ CHIP12_BUILD = $(BUILD)/ddt_chip_1p2
 CHIP12_FINAL = $(CHIP12_BUILD)/final
 CHIP12_SIGNOFF = $(PROJECT_ROOT)/signoff/ddt_chip_1p2.toml
 CHIP12_SHIFT_SDC = $(PROJECT_ROOT)/constraints/ddt_chip_shift_1p1.sdc
+CHIP12_SDC = $(PROJECT_ROOT)/constraints/ddt_chip_func_1p2.sdc
 design_files_12 = $(shell python3 $(PROJECT_ROOT)/scripts/design_files.py $(ECO12_SRC)/designs/$(1).json 2>/dev/null)
 CHIP12_RTL = $(addprefix $(abspath $(ECO12_SRC))/,$(filter-out $(filter-out $(CHIP_SHARED_RTL),$(call design_files_12,ddt_corr)),$(call design_files_12,ddt_chip)))
 CHIP12_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) CHIP_BUILD=$(CHIP12_BUILD) CHIP_RTL="$(CHIP12_RTL)" \
 	CHIP_PARTITION_VIEWS=$(CORR12_VIEWS) CHIP_PARTITION_STEP= CHIP_PARTITION_GDS=$(CORR12_GDS) \
-	CHIP_SHIFT_SDC=$(CHIP12_SHIFT_SDC) CHIP_ECO_SIGNOFF=$(CHIP12_SIGNOFF)
+	CHIP_SHIFT_SDC=$(CHIP12_SHIFT_SDC) CHIP_SDC=$(CHIP12_SDC) CHIP_ECO_SIGNOFF=$(CHIP12_SIGNOFF)
 
 .PHONY: chip-1p2-synth chip-1p2-place chip-1p2-route chip-1p2-final chip-1p2 chip-1p2-eco chip-1p2-stream
 chip-1p2-synth: eco12-src corr-1p2-views
