@@ -617,3 +617,26 @@ Weaknesses found later
   GDS); they do not appear when the partitions are drawn in, so we take
   them for markers of the boxed view, not of the layout. The partition's
   own drc passes.
+- Release 1.2's seed loads read a set into the staging register from the
+  store after its first write or COMMIT, so a set that was neither
+  pending nor written when the pass before it started loads a block late
+  when its first write or COMMIT reaches the port less than 13 cycles
+  before bc_first (measured with every slot running, loops off). With lag
+  scans using the store the figure is larger, and no bound for it has
+  been measured or derived; the interface note says so without a number.
+  After a partition reset, a set for a first pass that is not slot 0's
+  also loads a block late.
+- The partition bench's back-to-back probe fires the tracking unit's
+  window deadline at ENGINES = 3 once configuration writes run beyond the
+  interface rule (a run of 32 writes 16 cycles apart failed once in 26
+  seeds, runs of 48 and 64 passed in a few). The rule rests on sampled
+  seeds at one to three engines, not on an analysis of the store's
+  schedule.
+- Status word 0's lost bits are the sequencer's at the packet's build,
+  while its block, pacing and sum are loaded together six cycles after
+  the block starts; in those cycles a packet can name the block before a
+  found stream's realignment with the stream no longer lost. The
+  interface note gives both.
+- Release 1.2's partition is at 66.1% routed utilization against the
+  specification's 64% (signoff/pending), from the seed-load staging
+  registers inside the fixed outline.

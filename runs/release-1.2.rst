@@ -1,17 +1,17 @@
 Release 1.2
 ===========
 
-Release 1.2 is release 1.1's function at less power: the correlator
-partition is laid out anew from RTL whose registers load only when their
-value is used, at release 1.1's outline and pins, and the top keeps
-release 1.1's routed layout with the new partition's views. Releases 1.0
-and 1.1 stay as they were and keep their own sign-off targets
-(``make signoff-1.0``, ``make signoff-1.1``); ``make signoff`` is now
-release 1.2's. The bench, model and cases are release 1.1's, locked, and
-run unchanged. This record gives the changes, the layouts that were
-judged, the sign-off runs in the working build, the checks of the older
-releases' rebuilds, and what is open. The release run from a clean clone
-has not been made yet (Open, at the end).
+Release 1.2 is release 1.1's function at less power, with the mends of
+patches 04 to 08. This record covers its power changes (patches 01 to 03):
+the correlator partition laid out anew from RTL whose registers load only
+when their value is used, at release 1.1's outline and pins, with release
+1.1's routed top and the new partition's views, and the working build's
+runs 28 to 33 of that layout. Those layouts were superseded when the
+mends laid out both levels anew (runs/mends-1p2.rst, runs 34 on), which
+also holds what is open. Releases 1.0 and 1.1 stay as they were and keep
+their own sign-off targets (``make signoff-1.0``, ``make signoff-1.1``);
+``make signoff`` is release 1.2's. The bench, model and cases are release
+1.1's, locked, and run unchanged.
 
 Changes
 -------
@@ -232,33 +232,29 @@ from their runs' thread timing and cannot be made again; from now on the
 chip GDS repeats. scripts/gds_digest.py gives a stream's sha256 with its
 dates zeroed.
 
-Open
-----
+Open at that layout
+-------------------
 
-- The release run from a clean clone (``make signoff
-  SIGNOFF_FLAGS=--release THREADS=8``), with patch 03, its hand-off views
-  and its record; the kit's extra drc rules on that run's GDS of both
-  levels, with ``--only drc`` and an --out of its own beside it; the
-  rebuild of releases 1.0 and 1.1 inside it compared with their records;
-  the tag v1.2.
-- ddt_chip_1p2:frozen, pending with a 'tool:' reason, so the chip's
-  release verdict will be SIGNOFF OPEN, not PASS, while the top is
-  release 1.1's unchanged. The working build's whole runs of both levels
-  have not been repeated with the record rows in place.
+These items stood when the mends replaced the layouts above; what is
+still open is in runs/mends-1p2.rst.
+
+- The release run from a clean clone, with its hand-off views, record and
+  tag.
+- ddt_chip_1p2:frozen, pending with a 'tool:' reason while the top was
+  release 1.1's unchanged; the new top gives the check a layout to judge.
 - The chip's drc with the partitions drawn in, pending with a 'tool:'
-  reason, and not run on release 1.2's GDS.
-- The bench's runs took 53 s (chip) and 48 s (partition) in the working
-  build, against the 40 s aim.
-- tests/unit/track does not build any more (its lint, its engine stand-in
-  and its release 1.0 reference); no make target runs it.
-- The sample copies got no clock gate (synthesis keeps the four copies as
-  they are), and their enable costs 0.33 mW; the multiplier and the
-  configuration registers were not gated (runs/power-1p2.rst).
+  reason.
+- The bench's runs took 53 s (chip) and 48 s (partition), against the
+  40 s aim.
+- tests/unit/track does not build any more.
+- The sample copies, the multiplier and the configuration registers were
+  not gated (runs/power-1p2.rst).
 
 Layout picture
 --------------
 
-doc/images/ddt_corr_1p2_gds.png shows release 1.2's partition GDS, written
+doc/images/ddt_corr_1p2_gds.png showed that layout's partition GDS; it now
+shows the mended partition's (runs/mends-1p2.rst), written
 by ``$PYTHON_EXE flow/picture_gds.py build/ddt_corr_1p2/final/ddt_corr.gds
 $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.lyp doc/images/ddt_corr_1p2_gds.png
 1000``.

@@ -1,0 +1,147 @@
+Release 1.2 mends
+=================
+
+Faults were found in release 1.2 at the chip's pins and the partition's
+ports, each against the interface note and the specification. They are
+mended in RTL patches 04 to 08 of eco/1.2, and both levels are laid out
+anew from the mended sources in one layout each. This record gives the
+causes, the tests that show each fault, the layouts, the sign-off runs
+from run 34 on, and what is open. The design review's table (Release 1.2
+mends) lists each case with its patch and the test that covers it.
+
+Faults and causes
+-----------------
+
+- Seed loads (04). The load decision was taken one cycle after the
+  engine's pass_done of the slot's pass in block b - 1, and lane B then
+  read the set from the store and wrote it into the slot's context. A
+  COMMIT after that pass waited a block, a set replaced after it had
+  already been read, an engine whose clock was off in block b - 1 or a
+  first block gave no decision before block b, and the oldest past
+  START_BLOCK was judged against the block before the first one seen. The
+  decision is now taken at the first sample of the slot's pass, against
+  that pass's block, from a staging register that holds the next pass's
+  seed set for each engine: it is read from the store while the set is
+  pending or written since the slot's last load, and later writes go into
+  it directly. The engine takes the set with the pass's first sample.
+- Record rates (05). Lane B's record copy took the carrier rates at its
+  steps 2 and 3, but waited for the engine's pending direct update only
+  from step 6, so a copy that overtook its own pass's direct job carried
+  the rates from before the update. The copy now waits from step 2.
+- Status words (08). The sequencer showed the new block a cycle after its
+  start register, the slip count a cycle later and the time-offset sum
+  five cycles after the block, and the measurement path took status word
+  1 a cycle after word 0. The block number, pacing, slip count and sum are
+  now loaded together at the sum's last stage, and word 1's slip count is
+  held with word 0.
+- Slot number (06). At ENGINES = 3 the record wrote 3'(slot), dropping
+  bit 3. Bit 3 now goes in beat 4 bit 32, and the slot registers stand at
+  {4'b0, slot[3:0], index[3:0]}.
+- Assertions (07). a_first_in took a first sample on the port while the
+  partition's reset register still held the array in reset, and the lag
+  update checks read block numbers from the idle store in the scan
+  configuration. The first now skips a sample taken in reset, and the
+  others stand down while test_mode is high.
+
+Tests
+-----
+
+Two unit benches were written from the documents for the faults, each
+case failing on release 1.2 before the mends and passing after them.
+tests/unit/partition_rules drives the partition at ENGINES = 1 to 3, and
+tests/unit/chip_rules the chip at its pins. Before the mends they printed,
+among others::
+
+    COMMIT 8 cycles before slot 1's pass of block 1339, idle slot ... first record: block 1345
+    start block 4990 ... first record: block 5004
+    start block 8393609: ... sent no record
+    record rates: 200 records ..., 29 with stale or wrong rates
+    records 0 and 6 are equal in every beat (... local slot field 0)
+    a_first_in: engine 0: a first sample at the port did not reach the engine two cycles later
+    a_update_range: lag update of slot 0 for block 9891801 is more than 9 blocks ahead
+    ERROR packet 74 names block 164 with sum 328, expected 330 (blocks 0 to 164 at 2 each)
+    ERROR START_BLOCK and COMMIT 100 cycles into the block before: first record of slot 0 has PRN 5 and names block 6, expected PRN 5, block 5
+
+With the mends every case passed. A review of the mends worked further
+cases (a COMMIT, a START_BLOCK write and seed writes in the cycles around
+the pass's start, a reload with a lag update in flight, a slip in the
+loading block, a reload by COMMIT alone) and found no fault; four of them
+are now cases of the partition bench, each seen to fail on a copy of the
+RTL with its rule broken.
+
+The partition bench at ENGINES = 3 also showed the tracking unit's window
+deadline assertion firing when configuration writes come back to back for
+about 60 cycles, with and without the mends. The chip cannot deliver that:
+its packet path gives runs of at most 8 writes, each run of m after at
+least 6m + 4 cycles without a write (measured at the chip in both modes).
+The interface note now states that rate, the bench drives writes at it,
+and a probe outside the verdict shows the partition's own limit.
+
+The engine's new load ports broke three earlier unit benches: the
+noise-field bench and the engine bench now drive the load, and the
+lock-step bench compares release 1.1 with the power patches 01 to 03
+alone, since 04 to 08 change function on purpose.
+
+Partition layout
+----------------
+
+The partition is laid out anew from the mended sources with release
+1.2's settings. Sign-off's present version also asks for a buffer or pad
+at every digital port, and the first whole run of the mended layout
+failed electrical on scan_in[0] and scan_in[1], which the stitch joined
+straight to the first flop of each chain; global placement removes any
+buffer made before it, so the buffers go in after the tree
+(flow/ddt_corr/cts_1p2.tcl).
+
+======================================  ==================  ==================
+Figure                                  Release 1.2 before  Mended
+======================================  ==================  ==================
+synthesized cells                       43,245              44,582
+registers                               10,616              11,283
+routed cell area (um2)                  1,105,404           1,164,427
+routed utilization (floorplan check)    63.4%               66.1%
+power on the workload (sign-off)        41.08 mW            43.76 mW
+setup slack, slow (sign-off)            +0.560 ns           +0.275 ns
+hold slack, fast (sign-off)             +0.053 ns           +0.038 ns
+======================================  ==================  ==================
+
+The staging registers (618 of the 667 new registers) and their
+multiplexers take 2.7 points of utilization inside the outline that the
+die-area goal fixes, so the partition misses the specification's 64% and
+stands in signoff/pending with its figure. Two trial layouts did not
+bring it down: a clock-gate limit of 64 bits gave the same netlist, since
+every gated bank is smaller, and synthesis at high effort gave 0.3% less
+cell area at synthesis and 0.3% more after routing, with the estimated
+setup margin down from 0.14 to 0.009 ns. Power rose by 2.7 mW and stays
+within the goal of 45.9 mW.
+
+Top layout
+----------
+
+The top is laid out anew from the mended sources with release 1.0's flow
+and release 1.1's shift constraints, on the mended partition's views
+(tools/chip_1p2.mk). Its first layouts missed the functional bound of one
+core period from scan_en into the capture and packet-in registers: the
+functional hold repair of scan_en into the core registers put 4.9 ns of
+delay cells on the shared scan-enable trunk.
+
+========================================================  ===========================================
+Layout                                                    Worst functional setup, slow
+========================================================  ===========================================
+patches 01 to 03, shift constraints of release 1.1        +0.131 ns
+mended, release 1.1's shift constraints in the hold step  -0.433 ns, 63 endpoints, no ECO change
+mended, release 1.0's shift constraints in the hold step  -0.578 ns, 410 endpoints, no ECO change
+mended, a scan-enable tree of their own for those         -1.830 ns at the partitions' scan_en,
+registers (not kept)                                      and -0.495 ns of shift hold
+mended, scan_en held at 0 in the functional mode          +0.198 ns
+========================================================  ===========================================
+
+scan_en changes only in the scan configuration, whose capture cycle
+release 1.1's shift mode times with scan_en free, and the integration
+notes ask the board to hold it at 0 in the functional mode. Release 1.2's
+functional constraints (constraints/ddt_chip_func_1p2.sdc) take it so, and
+its functional port budget goes. The ECO rounds then ended in their second
+round with nothing short of 0.05 ns: setup +0.198 ns (functional, slow),
+hold +0.054 ns (functional, fast) and +0.066 ns (shift, slow), with two
+delay cells added by the first round. The floorplan check passed every
+check: 61.3% of the top region routed, channels as release 1.0's.
