@@ -10,9 +10,15 @@ module tb_partition_rules;
   localparam bit [31:0] NOMINAL_CODE_RATE = 32'h0A3D_70A4;    // 2^32 / 25, rounded
 
   // CLOCK AND PORTS
-  logic clk = 1'b0;
+  logic    clk = 1'b0;
+  realtime half_period = 4.0;
 
-  always #4 clk = ~clk;
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) half_period = period / 2.0;
+  end
+
+  always #(half_period) clk = ~clk;
 
   logic               rst_n = 1'b0;
   logic               test_mode = 1'b0;
@@ -36,7 +42,7 @@ module tb_partition_rules;
   logic               res_ready = 1'b0;
   logic [1:0]         scan_out;
 
-  ddt_corr u_corr (
+  ddt_corr dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
@@ -218,25 +224,30 @@ module tb_partition_rules;
     bit [31:0] translated_code;
   } first_t;
 
-  function automatic bit [31:0] code_after(bit [31:0] state, bit [31:0] frac, bit [31:0] rate, int passes);
+  function automatic bit [31:0] code_after(bit [31:0] state, bit [31:0] frac, bit [31:0] rate, int passes, int extra = 0);
     longint unsigned total;
     int unsigned     index;
-    total = longint'(frac) + longint'(passes) * 64 * longint'(rate);
+    total = longint'(frac) + (longint'(passes) * 64 + longint'(extra)) * longint'(rate);
     index = (int'(state[9:0]) + int'(total >> 32)) % 1023;
     return {10'(index), total[31:10]};
   endfunction
 
-  function automatic first_t first_record(seeds_t seeds, bit [23:0] loaded);
+  // A slip of +1 or -1 in the slot's pass slip_pass (1 is the load pass, which
+  // takes none) gives the translated replica one step more or one fewer.
+  function automatic first_t first_record(seeds_t seeds, bit [23:0] loaded, int slip = 0, int slip_pass = 0);
     first_t expect_first;
     int     passes;
+    int     extra;
     passes = 1;
-    while (((longint'(seeds.tco_frac) + longint'(passes) * 64 * longint'(seeds.dco_rate)) >> 32)
+    extra = 0;
+    while (((longint'(seeds.tco_frac) + (longint'(passes) * 64 + longint'(extra)) * longint'(seeds.dco_rate)) >> 32)
            < longint'(1023 - int'(seeds.tco_state[9:0]))) begin
       passes++;
+      if (passes == slip_pass) extra = slip;
     end
     expect_first.block = loaded + 24'(passes - 1);
     expect_first.direct_code = code_after(seeds.dco_state, seeds.dco_frac, seeds.dco_rate, passes);
-    expect_first.translated_code = code_after(seeds.tco_state, seeds.tco_frac, seeds.dco_rate, passes);
+    expect_first.translated_code = code_after(seeds.tco_state, seeds.tco_frac, seeds.dco_rate, passes, extra);
     return expect_first;
   endfunction
 
@@ -312,8 +323,18 @@ module tb_partition_rules;
   bit [7:0] block_direct[64];
   bit [7:0] block_translated[64];
 
+  // Every case ends on its own plan, so the watchdog only stops a bench that
+  // loops; +watchdog_cycles changes its limit.
+  longint unsigned watchdog_cycles = 64'd50_000_000;
+
+  initial void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
+
   always @(negedge clk) begin
     cycle++;
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL: watchdog at cycle %0d", cycle);
+      $fatal(1, "watchdog");
+    end
     watch_results();
 
     bc_valid = 1'b0;
@@ -397,19 +418,22 @@ module tb_partition_rules;
     check_record(name, slot, seeds, loaded, records[i]);
   endtask
 
-  task automatic check_record(string name, int slot, seeds_t seeds, bit [23:0] loaded, record_t r);
-    first_t expect_first;
-    expect_first = first_record(seeds, loaded);
+  task automatic check_record(string name, int slot, seeds_t seeds, bit [23:0] loaded, record_t r, int slip = 0,
+                              int slip_pass = 0);
+    first_t    expect_first;
+    bit [15:0] window;
+    expect_first = first_record(seeds, loaded, slip, slip_pass);
+    window = seeds.window - 16'(slip);
     if (!rec_first(r) || rec_prn(r) != seeds.prn || rec_block(r) != expect_first.block
         || r.beat[1] != {expect_first.direct_code, expect_first.translated_code}
-        || r.beat[0][29:14] != seeds.window || r.beat[2] != {seeds.dca_rate, seeds.dca_rate + seeds.tca_offset}
-        || r.beat[4][63:33] != 31'd0 || rec_slot(r) != 4'(slot)) begin
+        || r.beat[0][29:14] != window || r.beat[2] != {seeds.dca_rate, seeds.dca_rate + seeds.tca_offset}
+        || r.beat[4][63:48] != 16'(slip) || r.beat[4][47:33] != 15'd0 || rec_slot(r) != 4'(slot)) begin
       fail($sformatf("%s: slot %0d PRN %0d first record: block %0d first %0b codes %08h %08h window %0d rates %08h %08h slips %0d slot %0d",
                      name, slot, rec_prn(r), rec_block(r), rec_first(r), r.beat[1][63:32], r.beat[1][31:0],
                      $signed(r.beat[0][29:14]), r.beat[2][63:32], r.beat[2][31:0], $signed(r.beat[4][63:48]), rec_slot(r)));
-      fail($sformatf("%s: slot %0d PRN %0d should be: loaded at block %0d, record of block %0d first 1 codes %08h %08h window %0d rates %08h %08h slips 0",
+      fail($sformatf("%s: slot %0d PRN %0d should be: loaded at block %0d, record of block %0d first 1 codes %08h %08h window %0d rates %08h %08h slips %0d",
                      name, slot, seeds.prn, loaded, expect_first.block, expect_first.direct_code,
-                     expect_first.translated_code, $signed(seeds.window), seeds.dca_rate, seeds.dca_rate + seeds.tca_offset));
+                     expect_first.translated_code, $signed(window), seeds.dca_rate, seeds.dca_rate + seeds.tca_offset, slip));
     end
   endtask
 
@@ -1189,6 +1213,139 @@ module tb_partition_rules;
   endtask
 
 
+  // CASE: SLIP COUNT
+  // Every slot loads at block start, and a slip of +1 or -1 follows in block
+  // start + 1 or start + 2, before the first lag interval ends. The first
+  // record carries the slip in its count, the window and the translated code.
+  task automatic case_slip_count();
+    int scenario = 0;
+    for (int sign = 0; sign < 2; sign++) begin
+      for (int slip_pass = 2; slip_pass <= 3; slip_pass++) begin
+        int        slip;
+        bit [23:0] first_block;
+        bit [23:0] start;
+        seeds_t    seeds[SLOTS];
+        longint unsigned at;
+        scenario++;
+        slip = sign ? -1 : 1;
+        first_block = 24'(14000 + 61 * scenario);
+        start = first_block + 24'd4;
+        quiet_reset();
+        at = cycle + 10;
+        slip_plan[int'(start) + slip_pass - 1] = sign ? 2'b11 : 2'b01;
+        plan_blocks(first_block, 18, at + 60 * SLOTS);
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          seeds[slot] = quick_seeds(6'(1 + slot), start);
+          seeds[slot].tco_state[9:0] = 10'(1004 + $urandom % 4);
+          if (first_record(seeds[slot], start, slip, slip_pass).block < start + 24'(slip_pass))
+            $fatal(1, "slot %0d: the interval ends before the slip", slot);
+          at = write_seeds(slot, seeds[slot], at);
+          commit_exact(slot, at);
+          at += 2;
+        end
+        run_until(plan_end() + 1000);
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          int    i;
+          string name;
+          name = $sformatf("slip %0d in block %0d, slot %0d loaded at block %0d", slip, start + 24'(slip_pass - 1), slot, start);
+          i = find_record(seeds[slot].prn, 0);
+          if (i < 0) fail($sformatf("%s: no record", name));
+          else check_record(name, slot, seeds[slot], start, records[i], slip, slip_pass);
+        end
+      end
+    end
+  endtask
+
+  // CASE: START BLOCKS ACROSS A POWER OF TWO
+  // Slot s waits for block first + 2 + s, and 2^k lies between the starts
+  // of slots p - 1 and p, so neighbouring start blocks differ in bit k and
+  // the bits above. The sets are written in slot order and in reverse, so
+  // that a write to one slot's start block that reached another would be
+  // seen as a load at the wrong block.
+  int start_bits[] = '{10, 17};
+
+  task automatic case_start_order();
+    foreach (start_bits[b]) begin
+      for (int p = 1; p < SLOTS; p++) begin
+        for (int reverse = 0; reverse < 2; reverse++) begin
+          bit [23:0] first_block;
+          seeds_t    seeds[SLOTS];
+          longint unsigned at;
+          first_block = 24'((1 << start_bits[b]) - 2 - p);
+          quiet_reset();
+          at = cycle + 10;
+          plan_blocks(first_block, SLOTS + 10, at + 60 * SLOTS);
+          for (int k = 0; k < SLOTS; k++) begin
+            int slot;
+            slot = reverse ? SLOTS - 1 - k : k;
+            seeds[slot] = quick_seeds(6'(1 + slot), first_block + 24'(2 + slot));
+            at = write_seeds(slot, seeds[slot], at);
+            commit_exact(slot, at);
+            at += 2;
+          end
+          run_until(plan_end() + 1000);
+          for (int slot = 0; slot < SLOTS; slot++) begin
+            check_load($sformatf("start blocks across 2^%0d between slots %0d and %0d, %s order, slot %0d",
+                                 start_bits[b], p - 1, p, reverse ? "reverse" : "slot", slot),
+                       slot, seeds[slot], seeds[slot].start, 0);
+          end
+        end
+      end
+    end
+  endtask
+
+
+  // CASE: SCAN ORDER
+  // Slots whose lag intervals have ended wait for the tracking unit's scan,
+  // which takes the lowest slot unless one has waited four blocks, and each
+  // record leaves when its scan ends. Slots 0 and 4 end in the same window,
+  // after the reset has left every slot idle for more than four blocks, so
+  // slot 0's record must leave first. In the second run slot 1 ends two
+  // blocks before them.
+  task automatic case_scan_order();
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [23:0] first_block;
+      bit [23:0] start;
+      seeds_t    seeds[SLOTS];
+      bit        loaded[SLOTS];
+      int        expected[$];
+      int        seen[$];
+      longint unsigned at;
+      string     order;
+      first_block = 24'(30000 + 97 * variant);
+      start = first_block + 24'd6;
+      quiet_reset();
+      at = cycle + 10;
+      plan_blocks(first_block, 20, at + 60 * SLOTS);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        loaded[slot] = slot == 0 || slot == 4 || (variant == 1 && slot == 1);
+        seeds[slot] = quick_seeds(6'(1 + slot), start);
+        seeds[slot].dco_rate = NOMINAL_CODE_RATE;
+        seeds[slot].tco_state[9:0] = slot == 1 ? 10'd1015 : 10'd1010;
+        seeds[slot].tco_frac = 32'd0;
+        if (loaded[slot]) begin
+          at = write_seeds(slot, seeds[slot], at);
+          commit_exact(slot, at);
+          at += 2;
+        end
+      end
+      if (first_record(seeds[1], start).block + 24'd2 != first_record(seeds[0], start).block)
+        $fatal(1, "slot 1 does not end two blocks before slot 0");
+      run_until(plan_end() + 1000);
+
+      order = "";
+      foreach (records[i]) begin
+        seen.push_back(int'(rec_slot(records[i])));
+        order = {order, $sformatf(" %0d", rec_slot(records[i]))};
+      end
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (loaded[slot]) check_load($sformatf("scan order run %0d", variant), slot, seeds[slot], start, 0);
+      end
+      expected = variant == 0 ? '{0, 4} : '{1, 0, 4};
+      if (seen != expected) fail($sformatf("scan order run %0d: records of slots%s, not in the scan order", variant, order));
+    end
+  endtask
+
   // MAIN
   string case_name;
   int    seed;
@@ -1217,12 +1374,20 @@ module tb_partition_rules;
       "reload_update":   case_reload_update();
       "slip_load":       case_slip_load();
       "commit_only":     case_commit_only();
+      "slip_count":      case_slip_count();
+      "start_order":     case_start_order();
+      "scan_order":      case_scan_order();
       default:           $fatal(1, "unknown case %s", case_name);
     endcase
 
     if (protocol_errors != 0) $display("result handshake: %0d errors", protocol_errors);
-    if (errors == 0) $display("PASS: %s, engines %0d, test_mode %0b, seed %0d", case_name, ENGINES, test_mode, seed);
-    else $display("FAIL: %s, engines %0d, test_mode %0b, seed %0d, %0d errors", case_name, ENGINES, test_mode, seed, errors);
+    if (errors == 0) begin
+      $display("PASS: %s, engines %0d, test_mode %0b, seed %0d", case_name, ENGINES, test_mode, seed);
+      $display("BENCH PASS");
+    end else begin
+      $display("FAIL: %s, engines %0d, test_mode %0b, seed %0d, %0d errors", case_name, ENGINES, test_mode, seed, errors);
+      $display("BENCH FAIL");
+    end
     $finish;
   end
 
