@@ -104,6 +104,11 @@ Direct updates. At dir_end the tracking unit computes the new DCA_RATE and
 DCO_RATE and writes fields 1 and 3 in the same window, so they act from
 block b + 1.
 
+Lag scans. Each lag interval end queues the slot's scan of its lag sums,
+and the record follows its scan. Of the waiting scans, one that has waited
+four pass starts of its slot goes first, and otherwise the lowest slot, so
+records of one block leave in slot order.
+
 ddt_track holds the loop registers, takes the configuration writes,
 arbitrates the two engines' events, reads the lag sums through trk_rd,
 owns the partition's single-port store, runs the loops on one shared

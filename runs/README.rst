@@ -438,3 +438,39 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - 0 (router)
      - 0.322
      - release-1.2
+   * - 34
+     - ddt_corr
+     - release 1.2 mended, patches 01 to 08, layout inputs of 4a2636f (working build)
+     - ``--record --only`` on the checks that give the recorded figures (bench, placement, exceptions, slack, power, size, constrained, routing): 14 figures; power 43.76 mW (goal 45.9)
+     - 54,943
+     - +0.275
+     - 0
+     - +0.038
+     - --
+     - 0 (router)
+     - 1.164
+     - mends-1p2
+   * - 35
+     - ddt_corr
+     - the same
+     - whole sign-off without --release: 30 checks passed (frozen on release 1.0's pins and outline, electrical with the scan-input buffers, gatesim 22/22, drc with the kit's extra rules, lvs, power, ir, faults 2/2, goals, record 16/16); failed mutants, 25 of 30 by the locked chip bench (control 18 of 20)
+     - 54,943
+     - +0.275
+     - 0
+     - +0.038
+     - --
+     - 0 (router and drc)
+     - 1.164
+     - mends-1p2
+   * - 36
+     - ddt_chip
+     - the same
+     - ``--record --only`` on the same checks: 15 figures; power 207.02 mW (goal 216.0), each partition counted with run 35's 43.76 mW
+     - 16,023
+     - +0.198
+     - 0
+     - +0.054 fast func
+     - --
+     - 0 (router)
+     - 0.318
+     - mends-1p2

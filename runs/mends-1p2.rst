@@ -145,3 +145,65 @@ round with nothing short of 0.05 ns: setup +0.198 ns (functional, slow),
 hold +0.054 ns (functional, fast) and +0.066 ns (shift, slow), with two
 delay cells added by the first round. The floorplan check passed every
 check: 61.3% of the top region routed, channels as release 1.0's.
+
+Sign-off runs in the working build
+----------------------------------
+
+Both levels were signed off in a clone of the repository whose layouts
+came from 4a2636f's layout inputs; the commits after it change records,
+tests and sign-off configurations. The clone has no lock folder beside it,
+so its runs give lock as N/A; ``signoff lock`` on the repository itself
+passed. Each level's recorded figures were written first by ``--record``
+with the checks that give them (runs 34 and 36), so that the whole runs'
+record checks compare with this layout.
+
+The partition's whole run (run 35) passed 30 checks and failed mutants::
+
+    PASS  frozen       4 of 4 items passed, 190 s
+    PASS  electrical   19 of 19 items passed, 382 s
+    PASS  slack        42 of 42 items passed, 389 s
+    PASS  gatesim      22 of 22 items passed, 3039 s
+    PASS  drc          3 of 3 items passed, 3258 s
+    FAIL  mutants      1 of 2 items passed, 3417 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 3 set aside)
+    PASS  power        3 of 3 items passed, 3782 s
+    PASS  faults       2 of 2 items passed, 123 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL ddt_corr_1p2 (not signed off): 30 passed; failed: mutants; not applicable: lock, rebuilt, levels
+
+The mended RTL gives a new draw, and the locked chip bench, through which
+the partition is tested, catches 25 of 30 (control 18 of 20). The
+survivors lie in the new seed-load logic (the scan age, the staging
+state, a start block register's write) and in the slip input register.
+The partition rules bench now also runs as an extra bench of the
+partition with three cases written for them (slip count, start order,
+scan order); with it the check passed, 28 of 30 and 19 of 20 (survivors
+15, 28 and control 90). An extra bench does not count at a release, where
+the locked bench alone binds.
+
+The top's whole run (run 37) read run 35's report for the partitions'
+power and boxes, and passed 29 checks::
+
+    PASS  frozen       4 of 4 items passed, 121 s
+    PASS  slack        48 of 48 items passed, 97 s
+    PASS  crossings    9 of 9 items passed, 106 s
+    PASS  power        6 of 6 items passed, 386 s
+    PASS  gatesim      24 of 24 items passed, 430 s
+    PASS  ir           2 of 2 items passed, 691 s
+    PASS  lvs          26 of 26 items passed, 1178 s
+    FAIL  mutants      1 of 2 items passed, 2541 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 3940 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ddt_corr: build/signoff/ddt_corr_1p2/report.json says FAIL
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL ddt_chip_1p2 (not signed off): 29 passed; failed: mutants, levels; not applicable: lock, rebuilt, faults
+
+Its frozen check now judges a new layout against release 1.0's ports,
+pins, pin order and outline, and passed; the earlier 'tool:' row of it is
+gone. levels failed only on run 35's mutants. The chip's mutants, 25 of 30
+(control 15 of 20), survive in the capture occupancy, an engine gate's
+reset term, a synchronizer stage without reset, the tracking unit's
+wr_valid without reset and the engine's busy term; no extra bench of the
+chip catches them yet, and the miss stands in signoff/pending.
