@@ -474,3 +474,27 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - 0 (router)
      - 0.318
      - mends-1p2
+   * - 37
+     - ddt_chip
+     - the same
+     - whole sign-off without --release, on run 35's report: 29 checks passed (frozen on release 1.0's ports, pins and outline, slack, crossings, power, gatesim 24/24, ir, lvs 26/26, drc with density, goals, record 17/17); failed mutants, 25 of 30 (control 15 of 20), and levels (run 35 FAIL)
+     - 16,023
+     - +0.198
+     - 0
+     - +0.054 fast func, +0.066 slow shift
+     - --
+     - 0 (router and drc)
+     - 0.318
+     - mends-1p2
+   * - 38
+     - ddt_corr
+     - the same, with the partition rules bench as an extra bench (02b8175's configuration)
+     - whole sign-off without --release into a folder of its own: 26 checks had passed (drc with the kit's extra rules, lvs, slack, power, ir among them) when the session ended with gatesim, mutants, faults and record still running; no verdict. The mutants check with the extra bench passed alone: 28 of 30, control 19 of 20
+     - 54,943
+     - +0.275
+     - 0
+     - +0.038
+     - --
+     - 0 (router and drc)
+     - 1.164
+     - mends-1p2

@@ -207,3 +207,53 @@ gone. levels failed only on run 35's mutants. The chip's mutants, 25 of 30
 reset term, a synchronizer stage without reset, the tracking unit's
 wr_valid without reset and the engine's busy term; no extra bench of the
 chip catches them yet, and the miss stands in signoff/pending.
+
+The partition's second whole run with the extra bench (run 38) went to a
+folder of its own, so that the top's run kept reading run 35's report. It
+had passed 26 checks, among them drc with the kit's extra rules, lvs,
+slack, power and ir, when the session ended with gatesim, mutants, faults
+and record still running, so it gave no verdict, and the top's levels
+check has not read a passing partition run.
+
+Own scripts
+-----------
+
+Run on the same layouts in the working build, all passing: ``make
+model-test-1p2 xprop-1p2 unit-1p2`` (13 tests; XPROP PASS, 7,688 checks;
+every unit bench and planted fault), ``make scan-sim-1p2`` (8 chains,
+14,893 shift cycles), ``make floorplan-check-1p2`` (the partition's
+utilization a listed miss; the top at 59.1% placed and 61.3% routed),
+``make eqcheck-1p2`` (both netlists EQUIVALENT), and ``make measure-1p2``
+on run 37's extraction: insertion 4.032 ns (slow), skew 0.209 ns within a
+partition and 0.264 ns across the core domain, trunk spread 4 ps at both
+corners, all 15 gate enables within a cycle, flat setup +0.197 ns (slow)
+and +2.418 ns (fast) and hold +0.207 ns (slow) and +0.041 ns (fast),
+static drop at each rail's own pads 1.668% / 1.456% at the top and
+0.161% / 0.167% in the partition, 1.829% / 1.623% in all, and the worst
+current density 17.3% of the limit (TopMetal1, top). ``make
+clock-tables`` wrote doc/clock_tables.rst from runs 35 and 37.
+
+The chip's drc with the partitions drawn in (signoff/ddt_chip_1p2_drc.toml)
+was run again with sign-off 1.6d on the new GDS: its back deck marked
+metal1_pin_Offgrid 2,048 times in the kit memory's own GDS, as on release
+1.1's, with recommended-rule markers at the pad ring (Pad.fR_M2 and
+others), and its front deck was killed (exit -9) while three other
+sign-off runs and CI filled the machine. The row stays pending.
+
+CI
+--
+
+``.ci/run`` on a clean clone of f6bc7c5 passed in 84 minutes on four
+cores beside three sign-off runs, with the partition's mutants through the
+extra bench and the top's open as pending. An earlier clean clone of
+eb56c4c failed on the partition's mutants, before the extra bench.
+
+Open
+----
+
+- No whole run of either level passes yet: run 38 gave no verdict, and
+  the top's mutants (25 of 30) are pending.
+- The partition's utilization, 66.1% against 64%, pending.
+- At a release the mutants of the design's own bench alone count, 25 of
+  30 at each level, below the bar.
+- The release run and the tag v1.2.

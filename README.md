@@ -9,7 +9,7 @@ the differential delay and the Doppler of each satellite. The chip top
 packet port and the measurement path; four copies of the hardened correlator
 partition `ddt_corr` serve eight satellites each.
 
-![The chip's GDS with seal ring and fill: four partitions on either side of the band, inside the pad ring](doc/images/ddt_chip_gds.png)
+![Release 1.2's chip GDS with seal ring and fill: four partitions on either side of the band, inside the pad ring](doc/images/ddt_chip_1p2_gds.png)
 
 Release 1.0 is signed off (runs/release-1.0.rst): from a clean clone of
 da4d068, `make signoff SIGNOFF_FLAGS=--release` (now `make signoff-1.0`)
@@ -36,49 +36,56 @@ with every own script passing, and ended with release 1.1's hand-off
 views; it is tagged v1.1.
 
 Release 1.2 lowers the partition's power at release 1.1's function,
-outline and pins (runs/release-1.2.rst, runs/power-1p2.rst). Its RTL
-changes are patches in eco/1.2: the lag sums, sample copies and the NCOs'
-and correlators' working positions load only when their value is used,
-and the drain bank becomes a hold register read through a multiplexer.
-The partition is laid out anew from their synthesis, and the top keeps
-release 1.1's routed layout with the new partition. In the working build
-the partition's sign-off power is 41.08 mW against release 1.1's 54.06 mW
-(goal 45.9 mW), and the chip's 196.5 mW against 248.4 mW (goal 216.0 mW).
-Release 1.2 is not released yet: its release run from a clean clone is
-still to be made.
+outline and pins (runs/release-1.2.rst, runs/power-1p2.rst), and mends
+faults found at the chip's pins and the partition's ports: seed sets load
+at the start of their start block's pass with the registers as they then
+stand, a record carries the carrier rates after its own pass's loop
+update, the status words of a packet belong to one block, the record
+names every slot at three engines, and three assertions hold on all
+allowed input (runs/mends-1p2.rst). Its RTL changes are patches 01 to 08
+in eco/1.2. Both levels are laid out anew from the mended sources: the
+partition at release 1.1's outline and pins, the top with release 1.0's
+flow on the new partition. In the working build the partition's sign-off
+power is 43.76 mW against release 1.1's 54.06 mW (goal 45.9 mW), and the
+chip's 207.0 mW against 248.4 mW (goal 216.0 mW). The partition's routed
+utilization is 66.1%, above the specification's 64%, because the seed
+loads keep each engine's next seed set in a staging register; the miss
+is pending. Release 1.2 is not released yet: its release run from a
+clean clone is still to be made.
 
 Each figure below names the run that made it (runs/README.rst): for
 release 1.0 its release run (runs 19 and 20) unless a row says otherwise,
-for release 1.1 its release run on a1c2a44 (runs 26 and 27) unless a row says otherwise, for
-release 1.2 the working build's runs 30 to 33 and its own scripts on the
-same layouts (commit d73a204's design with patches 01 and 02; patch 03 adds
-an assertion only); the working build's runs that a row names are runs of the same commit's scripts.
+for release 1.1 its release run on a1c2a44 (runs 26 and 27) unless a row
+says otherwise, and for release 1.2 the working build's runs 34 to 38 of
+the layouts built from 4a2636f and its own scripts on the same layouts;
+the commits after 4a2636f change records, tests and sign-off
+configurations, not the layouts.
 
 ## Targets and results
 
-| Target (specification) | Value | Release 1.0 | Release 1.1 | Release 1.2 (working build) | Source |
+| Target (specification) | Value | Release 1.0 | Release 1.1 | Release 1.2 (working build, mended) | Source |
 |---|---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.820 ns | partition +0.476 ns, top +0.077 ns at sign-off; flat +0.077 ns (slow), +2.515 ns (fast) | partition +0.190 ns, top +0.077 ns at sign-off; flat +0.054 ns (slow), +2.515 ns (fast) | partition +0.560 ns, top +0.077 ns at sign-off; flat +0.077 ns (slow), +2.515 ns (fast) | sign-off slack, and flow/measure (flat) |
-| Hold, 50 ps uncertainty | >= 0 | partition +0.080 ns; top +0.052 ns (func) and +0.089 ns (shift) at the fast corner; flat +0.194 ns (slow), +0.052 ns (fast) | partition +0.076 ns; top +0.052 ns (func) and +0.089 ns (shift, scan_en free) at the fast corner; flat +0.182 ns (slow), +0.052 ns (fast) | partition +0.053 ns (func) and +0.087 ns (shift) at the fast corner; top +0.052 ns (func) and +0.087 ns (shift) at the fast corner; flat +0.182 ns (slow), +0.052 ns (fast) | sign-off slack, and flow/measure (flat) |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.820 ns | partition +0.476 ns, top +0.077 ns at sign-off; flat +0.077 ns (slow), +2.515 ns (fast) | partition +0.190 ns, top +0.077 ns at sign-off; flat +0.054 ns (slow), +2.515 ns (fast) | partition +0.275 ns, top +0.198 ns at sign-off; flat +0.197 ns (slow), +2.418 ns (fast) | sign-off slack, and flow/measure (flat) |
+| Hold, 50 ps uncertainty | >= 0 | partition +0.080 ns; top +0.052 ns (func) and +0.089 ns (shift) at the fast corner; flat +0.194 ns (slow), +0.052 ns (fast) | partition +0.076 ns; top +0.052 ns (func) and +0.089 ns (shift, scan_en free) at the fast corner; flat +0.182 ns (slow), +0.052 ns (fast) | partition +0.038 ns; top +0.054 ns (func, fast) and +0.066 ns (shift, slow); flat +0.207 ns (slow), +0.041 ns (fast) | sign-off slack, and flow/measure (flat) |
 | Reports with 32 slots busy | at least 32 per ms | 32 per ms (bench run workload) | 32 per ms | 32 per ms | bench |
 | Broadcast latency | at most 4 cycles | 3 cycles, held by assertions in every bench run | the same | the same | bench (assertions in rtl/ddt_sequencer.sv, rtl/ddt_corr.sv) |
 | Satellites | 32 | 32 (ENGINES = 2) | 32 | 32 | bench; runs/size-rework.rst |
-| Cells at synthesis (estimate 112,000) | -- | 4 x 43,172 + 11,858 | 4 x 43,171 + 11,858 (the partition's ECO: 2,081 cells added, 1,703 removed) | 4 x 43,245 + 11,858 | size; the ECO's report |
-| Utilization, partition | 64% | 62.0% at placement, 63.6% after routing | 62.0% at placement (release 1.0's), 63.8% after the ECO | 63.3% at placement, 63.4% after routing (laid out anew) | floorplan check |
-| Utilization, top | 62% | 58.7% at placement, 61.7% after routing (band) | 58.7% at placement, 61.7% after the ECO (band) | release 1.1's top, unchanged | floorplan check |
+| Cells at synthesis (estimate 112,000) | -- | 4 x 43,172 + 11,858 | 4 x 43,171 + 11,858 (the partition's ECO: 2,081 cells added, 1,703 removed) | 4 x 44,582 + 12,065 | size; the ECO's report |
+| Utilization, partition | 64% | 62.0% at placement, 63.6% after routing | 62.0% at placement (release 1.0's), 63.8% after the ECO | 64.5% at placement, 66.1% after routing: missed, pending (seed-load staging registers) | floorplan check |
+| Utilization, top | 62% | 58.7% at placement, 61.7% after routing (band) | 58.7% at placement, 61.7% after the ECO (band) | 59.1% at placement, 61.3% after routing (band; laid out anew) | floorplan check |
 | Plain channels | at most 40 um | centre 20.16, west 29.76, east 10.08, north and south 11.34 um | unchanged | unchanged | floorplan check |
 | Core / die area (estimate 4.2 / 6.9 mm2) | -- | 10.0 / 15.1 mm2 | unchanged (outline frozen) | unchanged (outline and pins kept) | goals (die), doc/chip_floorplan.rst |
-| Insertion delay, pad to every flop | at most 5.9 ns | 4.088 ns (slow) | 4.104 ns (slow) | 4.100 ns (slow) | flow/measure |
-| Skew within a partition / across the core domain | 0.5 / 0.8 ns | 0.161 ns / 0.229 ns (slow) | 0.180 ns / 0.245 ns (slow) | 0.156 ns / 0.241 ns (slow) | flow/measure |
-| Trunk arrival at the partition-entry gates | within 150 ps | 4 ps (slow), 3 ps (fast) | 4 ps (slow), 3 ps (fast) | 4 ps (slow), 3 ps (fast) | flow/measure |
+| Insertion delay, pad to every flop | at most 5.9 ns | 4.088 ns (slow) | 4.104 ns (slow) | 4.032 ns (slow) | flow/measure |
+| Skew within a partition / across the core domain | 0.5 / 0.8 ns | 0.161 ns / 0.229 ns (slow) | 0.180 ns / 0.245 ns (slow) | 0.209 ns / 0.264 ns (slow) | flow/measure |
+| Trunk arrival at the partition-entry gates | within 150 ps | 4 ps (slow), 3 ps (fast) | 4 ps (slow), 3 ps (fast) | 4 ps (slow), 4 ps (fast) | flow/measure |
 | Gate enables | one cycle | all 15 within one cycle at both corners | the same | all 15 within one cycle at both corners | flow/measure |
-| Static IR drop (1% partition, 2% top, 3% in all) | 3% | sign-off ir passes at both levels; own grid run at an activity of 0.1, fed over any supply pad: top 1.305% VDD / 1.161% VSS, partition 0.182% / 0.195%, 1.487% / 1.356% in all | sign-off ir passes at both levels; own grid run fed at each rail's own pads: top 1.967% VDD / 1.584% VSS, partition 0.182% / 0.228%, 2.149% / 1.811% in all | sign-off ir passes at both levels; own grid run fed at each rail's own pads: top 1.899% VDD / 1.541% VSS, partition 0.177% / 0.180%, 2.076% / 1.721% in all | ir, and flow/measure (own grid run) |
-| Current density | DC limits of the technology | 15.5% of the limit at worst (TopMetal2, VDD, top) | 22.6% of the limit at worst (TopMetal1, top) | 21.3% of the limit at worst (TopMetal1, top) | flow/measure |
-| Line and branch coverage | 90% | chip 99.2% / 98.0%; partition 99.1% / 97.9% | chip 99.3% / 98.3%; partition 99.3% / 98.4% | chip 99.3% / 98.3%; partition 99.3% / 98.4% | coverage |
-| Mutants (all / control) | 26 of 30 / 14 of 20 | chip 26 / 17, by the bench's own runs; partition 26 / 15 | chip 27 / 17 (90% / 85%); partition 26 / 15 (86.7% / 75.0%); runs/mutants-1p1.rst for the chip's survivors | chip 26 / 17 (86.7% / 85.0%), no survivor in the changed units; partition 26 / 15 (86.7% / 75.0%), no survivor in the changed units | mutants |
-| Bench run time, all runs | under 40 s | 25.9 s for the 12 runs (top's run; 22.4 s in run 18) | 52 s for the chip's 12 runs and 58 s for the partition's 14 (release run, loaded machine); at a load of about 4, 46 s for the chip's runs and 47 s for release 1.0's unchanged bench (working build); not met | 53 s for the chip's runs and 48 s for the partition's (working build, loaded machine); not met | bench |
-| Routing | 0 violations | 0 at both levels; partition drc (with the kit's extra rules) and lvs pass; top lvs and drc pass | 0 at both levels; lvs and drc pass at both levels; drc with the kit's extra rules passes at both levels (working build, `--only drc`; the top with the fill-space step that removed 901 fill shapes under the filler space; runs/release-1.1.rst) | 0 at both levels; lvs and drc pass at both levels, the partition's with the kit's extra rules (working build) | routing, drc, lvs |
-| Power on the workload (typical corner) | -- | 248.2 mW for the chip, 54.0 mW a partition | 248.4 mW for the chip, 54.1 mW a partition | 196.5 mW for the chip (goal 216.0), 41.1 mW a partition (goal 45.9) | power |
+| Static IR drop (1% partition, 2% top, 3% in all) | 3% | sign-off ir passes at both levels; own grid run at an activity of 0.1, fed over any supply pad: top 1.305% VDD / 1.161% VSS, partition 0.182% / 0.195%, 1.487% / 1.356% in all | sign-off ir passes at both levels; own grid run fed at each rail's own pads: top 1.967% VDD / 1.584% VSS, partition 0.182% / 0.228%, 2.149% / 1.811% in all | sign-off ir passes at both levels; own grid run fed at each rail's own pads: top 1.668% VDD / 1.456% VSS, partition 0.161% / 0.167%, 1.829% / 1.623% in all | ir, and flow/measure (own grid run) |
+| Current density | DC limits of the technology | 15.5% of the limit at worst (TopMetal2, VDD, top) | 22.6% of the limit at worst (TopMetal1, top) | 17.3% of the limit at worst (TopMetal1, top) | flow/measure |
+| Line and branch coverage | 90% | chip 99.2% / 98.0%; partition 99.1% / 97.9% | chip 99.3% / 98.3%; partition 99.3% / 98.4% | chip 99.2% / 98.3%; partition 99.1% / 98.4% | coverage |
+| Mutants (all / control) | 26 of 30 / 14 of 20 | chip 26 / 17, by the bench's own runs; partition 26 / 15 | chip 27 / 17 (90% / 85%); partition 26 / 15 (86.7% / 75.0%); runs/mutants-1p1.rst for the chip's survivors | chip 25 / 15 (83.3% / 75.0%): missed, pending; partition 25 / 18 by the locked chip bench, 28 / 19 (93.3% / 95.0%) with the partition rules bench as an extra bench, which does not count at a release | mutants |
+| Bench run time, all runs | under 40 s | 25.9 s for the 12 runs (top's run; 22.4 s in run 18) | 52 s for the chip's 12 runs and 58 s for the partition's 14 (release run, loaded machine); at a load of about 4, 46 s for the chip's runs and 47 s for release 1.0's unchanged bench (working build); not met | 20.4 s for the chip's 18 runs and 21.3 s for the partition's 14 (sign-off's rtl_simulation_s, the runs' simulation without their build; working build) | bench |
+| Routing | 0 violations | 0 at both levels; partition drc (with the kit's extra rules) and lvs pass; top lvs and drc pass | 0 at both levels; lvs and drc pass at both levels; drc with the kit's extra rules passes at both levels (working build, `--only drc`; the top with the fill-space step that removed 901 fill shapes under the filler space; runs/release-1.1.rst) | 0 at both levels; lvs and drc pass at both levels, the partition's with the kit's extra rules and the top's with density (working build) | routing, drc, lvs |
+| Power on the workload (typical corner) | -- | 248.2 mW for the chip, 54.0 mW a partition | 248.4 mW for the chip, 54.1 mW a partition | 207.0 mW for the chip (goal 216.0), 43.76 mW a partition (goal 45.9) | power |
 
 ## Status
 
@@ -157,84 +164,97 @@ Release 1.1, closed (runs/release-1.1.rst):
   made again only when the content of their inputs changes;
 - release 1.0 still builds and signs off by its own target: `make signoff-1.0 SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone of 6537076 gave SIGNOFF PASS at both levels with the same final DEFs (runs/release-1.0.rst).
 
-Release 1.2, closed in the working build (runs/release-1.2.rst):
+Release 1.2, closed in the working build (runs/release-1.2.rst for the
+power changes, runs/mends-1p2.rst for the mends):
 
 - the power breakdown of release 1.1's partition by group, unit and clock
   tree share, by an own script that reproduces sign-off's power_mw
-  (flow/power/breakdown.py, runs/power-1p2.rst), and the same breakdown
-  of release 1.2's partition with each change's saving;
+  (flow/power/breakdown.py, runs/power-1p2.rst);
 - release 1.2's RTL as patches in eco/1.2 on a copy of release 1.1's
   sources (`make eco12-src`), with the locked bench, model and cases
-  unchanged: the bench passes at both levels with records compared bit
-  for bit;
-- the review of the changes (doc/design_review.rst, Release 1.2 power
-  changes): no fault; a pass-length assertion added;
-- the lock-step unit bench of the engine and partition with release 1.2's
-  power patches (01 to 03) against release 1.1's (tests/unit/lockstep),
-  with seven planted faults, the
-  translated noise field's unit bench at exponents 0 to 3 against the
-  model with three planted faults (tests/unit/noise_field), and the
-  engine's own unit bench, in `make unit-1p2`;
-- the partition laid out anew at release 1.1's outline and pins: the
-  partition's whole sign-off passed 31 checks, among them power
-  (41.08 mW, goal 45.9 mW), frozen (ports, pins, pin order, outline),
-  faults, gatesim, mutants, drc with the kit's extra rules, and lvs; its
-  record row written by `--record` (runs 30 and 31);
-- the top: release 1.1's routed layout, which the timing ECO rounds left
-  unchanged with release 1.2's views; the top's whole run in the working
-  build passed 30 checks, among them power (196.46 mW, goal 216.0 mW),
-  goals, slack, drc with density, lvs, gatesim, coverage, mutants and
-  record; it failed frozen (pending, below) and levels, the latter only
-  because the partition's run had ended FAIL for its record row, since
-  written (runs 30 to 33);
-- the own scripts on the 1.2 layouts: four-state simulation, model tests,
-  unit benches, floorplan check, scan shift simulation through all eight
-  chains, clock measurements, flat timing, static drop at each rail's own
-  pads, current density, and the equivalence of both 1.2 netlists with
-  the 1.2 RTL;
-- GDS streams repeat byte for byte: no write dates, the fill's tile
-  pieces sorted and fill-space ties broken by the lower corner;
-  scripts/gds_digest.py gives a stream's digest with its dates zeroed;
-- releases 1.0 and 1.1 rebuilt: their final DEFs equal the records, and
-  their partitions' GDS equal the release runs' but for the dates; their
-  chip GDS files came from the thread timing of their runs' fill and
-  cannot be made again.
+  unchanged: the power changes (01 to 03), and the mends of seed loads at
+  their start block (04), record rates after their own pass's update
+  (05), the local slot at three engines (06), three assertions that
+  stopped simulations on allowed input (07) and status words of one block
+  (08);
+- the review of the power changes and of the mends (doc/design_review.rst,
+  Release 1.2 power changes and Release 1.2 mends), and the interface note
+  and specification brought to what the design does;
+- release 1.2's unit benches (`make unit-1p2`): the partition rules bench
+  at one to three engines (seed loads, record rates, slot numbers, resets,
+  test mode, the configuration write rate, writes around a pass start),
+  the chip rules bench at the pins (status words, seed loads by packet),
+  each case seen to fail before its mend; the lock-step bench of the power
+  patches against release 1.1, the noise-field bench and the engine bench,
+  each with its planted faults;
+- both levels laid out anew from the mended sources: the partition at
+  release 1.1's outline and pins, with a buffer on each scan input; the
+  top with release 1.0's flow, release 1.1's shift constraints and release
+  1.2's functional constraints, which hold scan_en at 0;
+- sign-off of both levels in the working build (runs 34 to 38): the
+  partition's whole run passed 30 checks, among them frozen (release
+  1.0's ports, pins and outline), electrical, slack, gatesim, drc with the
+  kit's extra rules, lvs, power (43.76 mW, goal 45.9 mW), ir, faults and
+  record, and failed mutants (25 of 30 by the locked chip bench); with the
+  partition rules bench as an extra bench, the partition's mutants check passed in a run of its own (28 of 30, control 19 of 20), and its second whole run with that bench (run 38) had passed 26 checks, drc, lvs, slack, power and ir among them, with gatesim, mutants, faults and record still running when the session ended, so it has no verdict; the top's whole run
+  passed 29 checks, among them frozen, slack, crossings, power (207.0 mW,
+  goal 216.0 mW), gatesim, ir, lvs, drc with density, goals and record,
+  and failed mutants (pending, below) and levels, which read the
+  partition's failed run;
+- the own scripts on the 1.2 layouts: model tests, four-state simulation,
+  unit benches, floorplan check (the partition's utilization listed below),
+  scan shift simulation through all eight chains, clock measurements,
+  flat timing, static drop at each rail's own pads, current density and the
+  equivalence of both 1.2 netlists with the 1.2 RTL;
+- clock tables of the delivered layouts, written by `make signoff`
+  (doc/clock_tables.rst), and CI on release 1.2's layouts and
+  configurations;
+- GDS streams repeat byte for byte; releases 1.0 and 1.1 still build, their
+  final DEFs equal to their records (runs/release-1.2.rst).
 
 Open:
 
 - release 1.2's release run from a clean clone (`make signoff
-  SIGNOFF_FLAGS=--release THREADS=8`), its hand-off views, the kit's
-  extra drc rules on that run's GDS of both levels, the rebuild of
-  releases 1.0 and 1.1 inside it compared with their records, its record
-  and the tag v1.2;
-- ddt_chip_1p2:frozen is pending with a 'tool:' reason: sign-off's
-  frozen check stops with "frozen.start is the final layout itself",
-  since release 1.2's top is release 1.1's final layout byte for byte;
-  `make chip-1p2-unchanged` compares both DEFs and netlists instead, so a
-  release run of the chip gives SIGNOFF OPEN, not PASS;
-- density over the partitions: the chip's density rules read the whole
-  die with the partitions drawn in, and found no marker in release 1.1's
-  runs; the chip's other rules with the partitions drawn in
-  (signoff/ddt_chip_1p2_drc.toml) are pending with a 'tool:' reason:
-  sign-off finds the partition's passing run and boxes it again, and
-  without that run it does not box the kit memory inside the partition,
-  whose own GDS has off-grid Metal1 pins (2,048 markers on release 1.1's
-  GDS, every other rule passing); the configuration has not been run on
-  release 1.2's GDS;
-- weaknesses in doc/design_review.rst: the translated noise field's Gold
+  SIGNOFF_FLAGS=--release THREADS=8`), its hand-off views, record and the
+  tag v1.2; the release bars count the mutants of the design's own bench
+  alone, on which both levels catch 25 of 30 (below);
+- the hand-off views of the mended layouts (`make handoff-1p2`) were not
+  written in the working build;
+- no whole run of either level passes yet: the top's fails its mutants
+  (below), and its levels check read the partition's run that failed
+  mutants before the extra bench;
+- the partition's utilization, 66.1% routed against the specification's
+  64% (pending, check_floorplan/ddt_corr/utilization): the seed-load
+  staging registers take 2.7 points inside the outline that the die-area
+  goal fixes; a 64-bit clock-gate limit and synthesis at high effort did
+  not bring it down;
+- the chip's mutants, 25 of 30 caught by its benches against the bar of
+  26 (pending, ddt_chip_1p2:mutants:all), with the survivors listed in
+  signoff/pending; the partition's 25 of 30 by the locked chip bench rise
+  above the bar with the partition rules bench as an extra bench, which
+  does not count at a release;
+- the chip's drc with the partitions drawn in (signoff/ddt_chip_1p2_drc.toml)
+  stays pending with its 'tool:' reason: run again with sign-off 1.6d on
+  release 1.2's GDS, its back deck marked metal1_pin_Offgrid 2,048 times
+  in the kit memory's own GDS as before, with recommended-rule markers of
+  the pad ring (Pad.fR_*), and its front deck was killed (exit -9) while
+  other sign-off runs filled the machine; the chip's density rules and
+  its whole-run drc with the partitions boxed pass;
+- weaknesses in doc/design_review.rst: the seed load's latency with the
+  store busy has no stated bound, a set for a first pass that is not slot
+  0's after a partition reset loads a block late, the configuration write
+  rate rests on sampled seeds, and status word 0's lost bits are live; and
+  from earlier releases the translated noise field's Gold
   cross-correlation (a limit), the direct noise field's saturation at a
-  low DSHIFT, blocks left out after an ADC clock restarts, chip mutant 24
-  argued but not proved, and five north and south pad paths routed round
-  the partitions; the floating field's exponents above 0 are now reached
-  by a unit bench, not by the chip bench, which stays as locked;
+  low DSHIFT, blocks left out after an ADC clock restarts, and five north
+  and south pad paths routed round the partitions;
 - tests/unit/track (the tracking unit's first unit bench) no longer
-  builds: its lint stops on a warning of the simulator's present version,
-  its engine stand-in lacks a port that the partition's assertions read,
-  and its reference is release 1.0's; no make target runs it;
-- bench time: 53 s for the chip's runs and 48 s for the partition's in
-  release 1.2's working-build runs, 52 s for the chip's runs in release
-  1.1's release run, against the 40 s aim; release 1.0 measured 25.9 s at
-  its release run.
+  builds, and no make target runs it;
+- the scripts that no release 1.2 layout needs stay in the tree outside
+  `make signoff` and CI: release 1.1's partition ECO and top timing ECO
+  run in `make signoff-1.1` (its release run was made at a1c2a44), and
+  release 1.2's earlier top, release 1.1's top with a timing ECO
+  (`make chip-1p2-on-1p1`, `make chip-1p2-unchanged`), ran at dd54292.
 
 ENGINES = 1 would bring the chip to about 111,600 cells, nearest the
 specification's estimate, but it serves 16 satellites; two engines are kept
@@ -269,7 +289,9 @@ that record; its design inputs (all but runs/, doc/, this README and
 repository, 2ba04c2 is release 1.1's release commit.
 
 Release 1.2 has no release run yet; `make signoff SIGNOFF_FLAGS=--release
-THREADS=8` from a clean clone is the next step (Status, Open).
+THREADS=8` from a clean clone is the next step (Status, Open). Its bars
+count the mutants of the design's own bench alone, which catches 25 of 30
+at each level, so that run would not pass as the design stands.
 
 ## Hand-off views
 
@@ -290,7 +312,7 @@ changed since its sign-off run.
 | Liberty, slow, typical and fast | partition views | one timing model of the functional mode per corner, with the sign-off extraction |
 | Netlist | ddt_corr.v, and ddt_corr_pg.v with supplies | ddt_chip.v, and ddt_chip_pg.v with supplies |
 | SPEF per corner | final stage | sign-off extraction |
-| SDC per mode | func and shift, written from the final database | func and shift, copied from constraints/ (release 1.1 hands off ddt_chip_shift_1p1.sdc as its shift mode) |
+| SDC per mode | func and shift, written from the final database | func and shift, copied from constraints/ (release 1.1 hands off ddt_chip_shift_1p1.sdc as its shift mode, and release 1.2 ddt_chip_func_1p2.sdc and ddt_chip_shift_1p1.sdc) |
 
 build/handoff/MANIFEST.json lists every view with its stage, its sources,
 its size, its sha256, the commit and the verdict of each level's sign-off
@@ -320,7 +342,10 @@ check of both final netlists with release 1.2's RTL. Release 1.0's
 layouts are no longer built in CI. `make ci THREADS=4` on a clean clone
 of 914805e, pinned to four cores of a machine that other runs loaded,
 passed in 47 minutes: the function side took 46 (the partition's mutants
-18 and the top's 21), the layout side 19. `make pad-table` writes the pad
+18 and the top's 21), the layout side 19. `.ci/run` on a clean clone of f6bc7c5
+passed in 84 minutes, on four cores beside three sign-off runs: the
+partition's mutants at 28 of 30 through the extra bench, the top's at 25
+of 30 as the pending row lists (SIGNOFF PARTIAL, open: mutants). `make pad-table` writes the pad
 table of the integration notes.
 
 `make signoff` signs off release 1.2 from a clean checkout. It builds
