@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--blocks", type=int, default=400)
+    parser.add_argument("--code-rate", type=lambda text: int(text, 0), default=FAST_CODE_RATE)
     args = parser.parse_args()
 
     model = load_model(args.model)
@@ -57,7 +58,7 @@ def main():
             prn,
             rng.randint(-0x8000, 0x8000) & 0xFFFFFFFF,
             rng.getrandbits(32),
-            FAST_CODE_RATE,
+            args.code_rate,
             0x4000_0000,
             ca.state_word(prn, EPOCH_CHIPS),
             rng.randint(-0x4000, 0x4000) & 0xFFFFFFFF,
@@ -96,7 +97,7 @@ def main():
             beats[4] |= (slot >> 3) << 32
             for beat in beats:
                 out.write(f"{beat:016X}\n")
-    print(f"record_rates vectors: {slots} slots, {args.blocks} blocks, {len(records)} records")
+    print(f"vectors: {slots} slots, {args.blocks} blocks, code rate {args.code_rate:08X}, {len(records)} records")
 
 
 if __name__ == "__main__":

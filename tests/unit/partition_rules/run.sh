@@ -5,7 +5,7 @@ root=$(cd "$here/../../.." && pwd)
 rtl_dir=${RTL_DIR:-$root/build/eco12/src/rtl}
 model_dir=${MODEL_DIR:-$root/build/eco12/src/model}
 build=${BUILD_DIR:-$root/build/unit_partition_rules}
-cases=${CASES:-write_rate slot_number reset_release test_mode commit_running commit_distance replaced_set first_block engine_enable record_rates pass_edge reload_update slip_load commit_only slip_count start_order scan_order}
+cases=${CASES:-write_rate slot_number reset_release test_mode commit_running commit_distance replaced_set first_block engine_enable record_rates pass_edge reload_update slip_load commit_only slip_count start_order scan_order dense_load reset_load write_load write_dense commit_lead}
 sram=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 gate_cell=$root/tests/unit/track/sg13g2_slgcp_1.sv
 lib=${PDK_ROOT}/ihp-sg13g2/libs.ref
@@ -166,6 +166,25 @@ for name in $cases; do
         ${PYTHON:-python3} -B "$here/rates.py" --model "$model_dir" --engines $engines --out "$vectors" \
           || { echo "FAIL: record_rates vectors at ENGINES = $engines"; status=1; continue; }
         run_case record_rates $engines 1 func +vectors="$vectors"
+      done ;;
+    dense_load|reset_load)
+      for engines in 1 2 3; do run_case $name $engines $engines func; done ;;
+    write_dense|commit_lead)
+      # A second run with assertions off counts the records past a fired one.
+      # commit_lead takes +lead=N (COMMIT_LEAD here), 60 cycles by default.
+      for engines in 1 2 3; do
+        run_case $name $engines $engines func +lead=${COMMIT_LEAD:-60}
+        run_case $name $engines $engines assertions_off +lead=${COMMIT_LEAD:-60} +assertions_off
+      done ;;
+    write_load)
+      # About 0.97 chips a sample, so the interval ends move through the pass.
+      for engines in 1 2 3; do
+        vectors=$build/engines$engines/write_load.hex
+        ${PYTHON:-python3} -B "$here/rates.py" --model "$model_dir" --engines $engines --blocks 200 \
+          --code-rate 0xF851EB85 --seed 2 --out "$vectors" \
+          || { echo "FAIL: write_load vectors at ENGINES = $engines"; status=1; continue; }
+        run_case write_load $engines 1 func +vectors="$vectors"
+        run_case write_load $engines 1 assertions_off +vectors="$vectors" +assertions_off
       done ;;
     *)
       echo "FAIL: unknown case $name"

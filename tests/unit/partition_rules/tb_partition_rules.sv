@@ -89,6 +89,7 @@ module tb_partition_rules;
   bit [1:0]        pass_slot[$];
   int              pass_next = 0;
   int              extra_gap[int];      // idle cycles added before a block, by block number
+  int              pass_gap[int];       // idle cycles added before a pass, by 4 x block + engine slot
   bit [1:0]        slip_plan[int];      // bc_slip of a block, by block number
 
   bit [11:0]       write_addr[longint unsigned];
@@ -105,6 +106,7 @@ module tb_partition_rules;
     pass_slot.delete();
     pass_next = 0;
     extra_gap.delete();
+    pass_gap.delete();
     slip_plan.delete();
     write_addr.delete();
     write_data.delete();
@@ -120,6 +122,7 @@ module tb_partition_rules;
       number = first_block + 24'(k);
       if (extra_gap.exists(int'(number))) at += longint'(extra_gap[int'(number)]);
       for (int s = 0; s < BLOCK_PASSES; s++) begin
+        if (pass_gap.exists(4 * int'(number) + s)) at += longint'(pass_gap[4 * int'(number) + s]);
         pass_start.push_back(at);
         pass_block.push_back(number);
         pass_slot.push_back(2'(s));
@@ -343,13 +346,19 @@ module tb_partition_rules;
     bc_direct = 8'($urandom);
     bc_translated = 8'($urandom);
     while (pass_next < pass_start.size() && cycle >= pass_start[pass_next] + BLOCK_SAMPLES) pass_next++;
+
+    // Between passes bc_slot names the next pass, as the sequencer drives it.
+    // Past the plan it names the slot after the last one, and 0 once the plan
+    // is cleared.
+    if (pass_next < pass_start.size()) bc_slot = pass_slot[pass_next];
+    else if (pass_start.size() > 0) bc_slot = pass_slot[pass_start.size() - 1] + 2'd1;
+    else bc_slot = 2'd0;
     if (pass_next < pass_start.size() && cycle >= pass_start[pass_next]) begin
       int n;
       n = int'(cycle - pass_start[pass_next]);
       bc_valid = 1'b1;
       bc_first = n == 0;
       bc_last = n == BLOCK_SAMPLES - 1;
-      bc_slot = pass_slot[pass_next];
       bc_block = pass_block[pass_next];
       bc_slip = slip_plan.exists(int'(pass_block[pass_next])) ? slip_plan[int'(pass_block[pass_next])] : 2'b00;
       if (n == 0 && pass_slot[pass_next] == 2'd0) begin
@@ -792,6 +801,97 @@ module tb_partition_rules;
     queue_write(slot_address(slot, SEED_COMMIT), 32'd0);
   endfunction
 
+  // WRITE RULE AND UNCOMMITTED WRITES
+  // Runs of 8 seed-register writes without COMMIT are laid between the
+  // writes already planned wherever the port's write rule allows. A slot
+  // with a set still to load gets its registers' planned values back, so
+  // that no set changes, and a slot past its load gets random values, which
+  // must change nothing since nothing commits them. The values are kept for
+  // two blocks past the load, so that a late load still takes its own set
+  // and shows as late.
+  localparam int RUN_IDLE = 6 * CONFIG_MAX_WRITES + 4;
+  localparam bit [23:0] PROTECT_BLOCKS = 24'd2;
+  localparam int FINISH_CYCLES = 3000;
+
+  longint unsigned protect_until[SLOTS];
+  longint unsigned quiet_from[SLOTS];     // the stream leaves a slot alone from quiet_from to quiet_until
+  longint unsigned quiet_until[SLOTS];
+  longint unsigned reset_floor = 0;     // planned writes before this cycle were cleared by a reset
+  int              stream_writes = 0;
+
+  function automatic int run_length(longint unsigned at);
+    int m = 0;
+    while (write_addr.exists(at + longint'(m))) m++;
+    return m;
+  endfunction
+
+  function automatic bit run_fits(longint unsigned at);
+    longint unsigned stop;
+    if (at <= longint'(RUN_IDLE)) return 1'b0;
+    for (longint unsigned k = at - longint'(RUN_IDLE); k < at + longint'(CONFIG_MAX_WRITES); k++) begin
+      if (write_addr.exists(k)) return 1'b0;
+    end
+    stop = at + longint'(CONFIG_MAX_WRITES);
+    for (longint unsigned k = stop; k < stop + longint'(RUN_IDLE); k++) begin
+      if (write_addr.exists(k)) return k - stop >= longint'(6 * run_length(k) + 4);
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit [31:0] planned_value(bit [11:0] addr, longint unsigned at);
+    for (longint unsigned k = at; k > reset_floor; k--) begin
+      if (write_addr.exists(k - 1) && write_addr[k - 1] == addr) return write_data[k - 1];
+    end
+    return 32'd0;
+  endfunction
+
+  function automatic void fill_stream(longint unsigned from, longint unsigned stop);
+    longint unsigned at;
+    at = from;
+    while (at + longint'(CONFIG_MAX_WRITES) <= stop) begin
+      if (!run_fits(at)) begin
+        at++;
+        continue;
+      end
+      for (int k = 0; k < CONFIG_MAX_WRITES; k++) begin
+        int        slot;
+        bit [11:0] addr;
+        longint unsigned now;
+        now = at + longint'(k);
+        do slot = int'($urandom % SLOTS);
+        while (now >= quiet_from[slot] && now < quiet_until[slot]);
+        addr = slot_address(slot, 4'($urandom % 12));
+        write_exact(now, addr, now < protect_until[slot] ? planned_value(addr, now) : $urandom);
+      end
+      stream_writes += CONFIG_MAX_WRITES;
+      at += longint'(CONFIG_MAX_WRITES + RUN_IDLE);
+    end
+  endfunction
+
+  // The bench stops on a plan that breaks the rule: runs of at most 8, and
+  // a run of m after at least 6m + 4 cycles without a write.
+  function automatic void check_write_rule();
+    longint unsigned k;
+    longint unsigned starts[$];
+    int              lengths[$];
+    if (write_addr.first(k)) begin
+      do begin
+        if (starts.size() > 0 && k == starts[starts.size() - 1] + longint'(lengths[lengths.size() - 1]))
+          lengths[lengths.size() - 1]++;
+        else begin
+          starts.push_back(k);
+          lengths.push_back(1);
+        end
+      end while (write_addr.next(k));
+    end
+    for (int i = 0; i < starts.size(); i++) begin
+      if (lengths[i] > CONFIG_MAX_WRITES) $fatal(1, "planned run of %0d writes at cycle %0d", lengths[i], starts[i]);
+      if (i > 0 && starts[i] - (starts[i - 1] + longint'(lengths[i - 1])) < longint'(6 * lengths[i] + 4))
+        $fatal(1, "planned run of %0d writes at cycle %0d after %0d idle cycles", lengths[i], starts[i],
+               starts[i] - (starts[i - 1] + longint'(lengths[i - 1])));
+    end
+  endfunction
+
   // CASE: COMMITS WHILE PASSES RUN
   // Loops on, and every slot's set written and committed while blocks run
   // back to back, with start blocks from the past to a few blocks ahead.
@@ -841,8 +941,11 @@ module tb_partition_rules;
   // Every slot has one code rate and code phase, loops are on with L = 1 and
   // N = 1, and the samples are random. The reference model gives every
   // record, and each record at the port must equal its own in all five
-  // beats; beat 2 is counted apart.
-  task automatic case_record_rates();
+  // beats; beat 2 is counted apart. With the write stream (write_load) the
+  // setup follows the port's write rule, and from the first block on
+  // seed-register writes without COMMIT come in runs of 8 at the rule's rate,
+  // which change no record.
+  task automatic case_record_rates(bit stream = 1'b0);
     string     path;
     int        file;
     bit [63:0] value;
@@ -894,9 +997,29 @@ module tb_partition_rules;
     quiet_reset();
     random_samples = 1'b0;
     at = cycle + 10;
-    plan_blocks(first_block, blocks, at + 2 * write_count + 20);
-    foreach (addresses[i]) write_at(at + 2 * i, addresses[i], values[i]);
-    run_until(plan_end() + 2000);
+    if (stream) begin
+      foreach (addresses[i]) queue_write(addresses[i], values[i]);
+      at = play_stream(at, CONFIG_MAX_WRITES, 1'b0, 0);
+      plan_blocks(first_block, blocks, at + RUN_IDLE);
+      foreach (protect_until[slot]) begin
+        protect_until[slot] = 0;
+        quiet_from[slot] = 0;
+        quiet_until[slot] = 0;
+      end
+      foreach (addresses[i]) begin
+        if (addresses[i][11:8] == 4'd0 && addresses[i][3:0] == SEED_START_BLOCK) begin
+          int slot;
+          slot = int'(addresses[i][7:4]);
+          protect_until[slot] = pass_at(load_block(24'(values[i]), first_block) + PROTECT_BLOCKS, slot % 4) + 1;
+        end
+      end
+      fill_stream(pass_at(first_block, 0), plan_end());
+      check_write_rule();
+    end else begin
+      plan_blocks(first_block, blocks, at + 2 * write_count + 20);
+      foreach (addresses[i]) write_at(at + 2 * i, addresses[i], values[i]);
+    end
+    run_until(plan_end() + (stream ? FINISH_CYCLES : 2000));
 
     foreach (expected[i]) begin
       int found;
@@ -929,8 +1052,9 @@ module tb_partition_rules;
       end
     end
     if (records.size() != expected.size()) fail($sformatf("%0d records at the port, %0d from the model", records.size(), expected.size()));
-    $display("record rates: %0d records from the model, %0d at the port, %0d missing, %0d with stale or wrong rates, %0d other beats wrong",
-             expected.size(), records.size(), missing, rate_misses, other_misses);
+    $display("%s: %0d records from the model, %0d at the port, %0d missing, %0d with stale or wrong rates, %0d other beats wrong%s",
+             stream ? "write load" : "record rates", expected.size(), records.size(), missing, rate_misses, other_misses,
+             stream ? $sformatf(", %0d stream writes", stream_writes) : "");
     random_samples = 1'b1;
   endtask
 
@@ -1346,15 +1470,340 @@ module tb_partition_rules;
     end
   endtask
 
+  // RECORDS OF A SET WITH LOOPS OFF
+  // With loops off and no slips every translated epoch ends a lag interval
+  // (L = 1), and its record carries the seeds' rates and window, no slips,
+  // and both code phases advanced from the load.
+  localparam bit [31:0] FAST_CODE_RATE = 32'hF851_EB85;   // 0.97 chips a sample, an epoch every 16.5 blocks
+
+  int records_due = 0;
+  int records_received = 0;
+
+  function automatic void interval_ends(seeds_t seeds, bit [23:0] loaded, bit [23:0] last, ref first_t ends[$]);
+    longint step;
+    step = 64 * longint'(seeds.dco_rate);
+    ends.delete();
+    for (int epoch = 1; epoch < 10000; epoch++) begin
+      longint target;
+      longint passes;
+      first_t e;
+      target = ((longint'(epoch) * 1023 - longint'(seeds.tco_state[9:0])) <<< 32) - longint'(seeds.tco_frac);
+      passes = target <= 0 ? 1 : (target + step - 1) / step;
+      if (passes - 1 > longint'(last - loaded)) break;
+      e.block = loaded + 24'(passes - 1);
+      e.direct_code = code_after(seeds.dco_state, seeds.dco_frac, seeds.dco_rate, int'(passes));
+      e.translated_code = code_after(seeds.tco_state, seeds.tco_frac, seeds.dco_rate, int'(passes));
+      ends.push_back(e);
+    end
+  endfunction
+
+  // The slot's records after cycle after are those of its interval ends from
+  // block loaded to block last, in order, the first with the first flag.
+  // Ends in the tail blocks after last may have a record or not. A ranged
+  // check takes only the records of blocks from loaded to below - 1.
+  task automatic check_set_records(string name, int slot, seeds_t seeds, bit [23:0] loaded, bit [23:0] last,
+                                   longint unsigned after, int tail = 0, bit ranged = 1'b0, bit [23:0] below = 24'd0);
+    first_t ends[$];
+    int     seen[$];
+    bit     matched[int];
+    int     due;
+    int     received;
+    bit     wrong_load;
+    interval_ends(seeds, loaded, last + 24'(tail), ends);
+    foreach (records[i]) begin
+      if (records[i].at > after && rec_prn(records[i]) == seeds.prn && rec_slot(records[i]) == 4'(slot)
+          && (!ranged || rec_block(records[i]) - loaded < below - loaded)) seen.push_back(i);
+    end
+    due = 0;
+    foreach (ends[j]) if (ends[j].block - loaded <= last - loaded) due++;
+    received = 0;
+
+    // The first record names the load block. After a load at the wrong block
+    // the records are only counted.
+    wrong_load = seen.size() > 0 && ends.size() > 0 && rec_block(records[seen[0]]) != ends[0].block;
+    if (wrong_load) begin
+      string where;
+      where = "at no block from loaded - 2 to loaded + 3";
+      for (int d = -2; d <= 3; d++) begin
+        if (first_record(seeds, loaded + 24'(d)).block == rec_block(records[seen[0]]))
+          where = $sformatf("at block %0d, %0d after its start block", loaded + 24'(d), d);
+      end
+      fail($sformatf("%s: slot %0d PRN %0d loaded %s, should load at block %0d; first record of block %0d, first flag %0b",
+                     name, slot, seeds.prn, where, loaded, rec_block(records[seen[0]]), rec_first(records[seen[0]])));
+    end
+
+    foreach (ends[j]) begin
+      int found;
+      found = -1;
+      foreach (seen[k]) if (!matched.exists(k) && rec_block(records[seen[k]]) == ends[j].block) begin
+        found = k;
+        break;
+      end
+      if (found < 0) begin
+        if (ends[j].block - loaded <= last - loaded && !wrong_load)
+          fail($sformatf("%s: slot %0d PRN %0d sent no record of block %0d (interval end %0d)", name, slot, seeds.prn,
+                         ends[j].block, j));
+        continue;
+      end
+      matched[found] = 1'b1;
+      if (ends[j].block - loaded <= last - loaded) received++;
+      if (!wrong_load) begin
+        record_t r;
+        r = records[seen[found]];
+        if (rec_first(r) != (j == 0) || r.beat[1] != {ends[j].direct_code, ends[j].translated_code}
+            || r.beat[0][29:14] != seeds.window || r.beat[2] != {seeds.dca_rate, seeds.dca_rate + seeds.tca_offset}
+            || r.beat[4][63:33] != 31'd0) begin
+          fail($sformatf("%s: slot %0d PRN %0d record of block %0d: first %0b codes %08h %08h window %0d rates %08h %08h slips %0d",
+                         name, slot, seeds.prn, rec_block(r), rec_first(r), r.beat[1][63:32], r.beat[1][31:0],
+                         $signed(r.beat[0][29:14]), r.beat[2][63:32], r.beat[2][31:0], $signed(r.beat[4][63:48])));
+          fail($sformatf("%s: slot %0d PRN %0d should be: first %0b codes %08h %08h window %0d rates %08h %08h slips 0",
+                         name, slot, seeds.prn, j == 0, ends[j].direct_code, ends[j].translated_code, $signed(seeds.window),
+                         seeds.dca_rate, seeds.dca_rate + seeds.tca_offset));
+        end
+      end
+    end
+    foreach (seen[k]) begin
+      if (!matched.exists(k) && !wrong_load) fail($sformatf("%s: slot %0d PRN %0d sent a record of block %0d (first %0b) with no interval end there",
+                                             name, slot, seeds.prn, rec_block(records[seen[k]]), rec_first(records[seen[k]])));
+      if (k > 0 && rec_block(records[seen[k]]) - rec_block(records[seen[k - 1]]) > 24'h7FFFFF)
+        fail($sformatf("%s: slot %0d PRN %0d record of block %0d after one of block %0d", name, slot, seeds.prn,
+                       rec_block(records[seen[k]]), rec_block(records[seen[k - 1]])));
+    end
+    records_due += due;
+    records_received += received;
+  endtask
+
+  function automatic void report_records(string name);
+    $display("%s: %0d records due, %0d received, %0d missing, %0d stream writes", name, records_due, records_received,
+             records_due - records_received, stream_writes);
+  endfunction
+
+  // Loops off, L = 1, N = 1, random gains and direct shift.
+  function automatic void queue_loops_off();
+    queue_write(REG_GAIN_CARRIER, $urandom);
+    queue_write(REG_GAIN_CODE, $urandom);
+    queue_write(REG_LOOP, {15'd0, 1'b0, 2'd0, 4'($urandom % 4), 6'd0, 4'd0});
+  endfunction
+
+  // Both codes at one chip and fraction, fewer than one pass of chips
+  // before their epochs, so that the first direct and translated epochs
+  // fall in the load pass.
+  function automatic seeds_t dense_seeds(bit [5:0] prn, bit [23:0] start, bit [9:0] chip, bit [31:0] fraction);
+    seeds_t seeds;
+    seeds = quick_seeds(prn, start);
+    seeds.dco_rate = FAST_CODE_RATE;
+    seeds.dco_state[9:0] = chip;
+    seeds.tco_state[9:0] = chip;
+    seeds.dco_frac = fraction;
+    seeds.tco_frac = fraction;
+    if (first_record(seeds, start).block != start) $fatal(1, "chip %0d: the first epoch misses the load pass", chip);
+    return seeds;
+  endfunction
+
+  function automatic bit [9:0] dense_chip();
+    return 10'(962 + $urandom % 61);
+  endfunction
+
+  // DENSE LOADS
+  // Every slot's set is written and committed under the write rule before
+  // the first pass, for block start, with one code state in every slot.
+  // Blocks run back to back from start - 2.
+  seeds_t dense_sets[SLOTS];
+
+  function automatic void plan_dense(bit [23:0] start, int blocks, longint unsigned at);
+    bit [9:0]  chip;
+    bit [31:0] fraction;
+    chip = dense_chip();
+    fraction = $urandom;
+    queue_loops_off();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      dense_sets[slot] = dense_seeds(6'(1 + slot), start, chip, fraction);
+      queue_seeds(slot, dense_sets[slot]);
+    end
+    at = play_stream(at, CONFIG_MAX_WRITES, 1'b0, 0);
+    plan_blocks(start - 24'd2, blocks, at + longint'(RUN_IDLE));
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      protect_until[slot] = pass_at(start + PROTECT_BLOCKS, slot % 4) + 1;
+      quiet_from[slot] = 0;
+      quiet_until[slot] = 0;
+    end
+  endfunction
+
+  localparam int DENSE_BLOCKS = 36;
+
+  // CASE: SEED LOADS AT THE LEAST PASS SPACING (dense_load), WITH THE WRITE STREAM (write_dense)
+  // Every slot loads at its start block, where its first lag interval ends,
+  // and every later interval end gives its record.
+  task automatic case_dense_load(bit stream);
+    bit [23:0] starts[3] = '{24'd40000, 24'h00FFFF, 24'h10000};
+    foreach (starts[run]) begin
+      bit [23:0] start;
+      start = starts[run];
+      quiet_reset();
+      plan_dense(start, DENSE_BLOCKS, cycle + 10);
+      if (stream) fill_stream(pass_at(start - 24'd2, 0), plan_end());
+      check_write_rule();
+      run_until(plan_end() + FINISH_CYCLES);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        check_set_records($sformatf("%s run %0d, start block %0d", stream ? "write_dense" : "dense_load", run, start),
+                          slot, dense_sets[slot], start, start + 24'(DENSE_BLOCKS - 3), 0);
+      end
+    end
+    report_records(stream ? "write dense" : "dense load");
+  endtask
+
+  // CASE: COMMIT LEAD UNDER LOAD
+  // The loads and the write stream of write_dense. One slot a run is left
+  // alone by the stream from its load on, and a COMMIT alone comes exactly
+  // lead cycles before its bc_first of block next, where every slot's
+  // second lag interval ends (+lead=N, 60 by default). The set, neither
+  // pending nor written since its load, must restart at that pass, and the
+  // records before it stop at next - 1.
+  task automatic case_commit_lead();
+    int lead;
+    if (!$value$plusargs("lead=%d", lead)) lead = 60;
+    $display("commit lead: COMMIT alone %0d cycles before bc_first", lead);
+    for (int target = 0; target < SLOTS; target++) begin
+      bit [23:0] start;
+      bit [23:0] next;
+      bit [23:0] last;
+      first_t    ends[$];
+      string     name;
+      start = 24'(50000 + 500 * target);
+      last = start + 24'(DENSE_BLOCKS + 4 - 3);
+      quiet_reset();
+      plan_dense(start, DENSE_BLOCKS + 4, cycle + 10);
+      interval_ends(dense_sets[target], start, last, ends);
+      next = ends[1].block;
+      commit_exact(target, pass_at(next, target % 4) - longint'(lead));
+      quiet_from[target] = pass_at(start, target % 4);
+      quiet_until[target] = pass_at(next + PROTECT_BLOCKS, target % 4) + 1;
+      fill_stream(pass_at(start - 24'd2, 0), plan_end());
+      check_write_rule();
+      run_until(plan_end() + FINISH_CYCLES);
+
+      name = $sformatf("commit_lead %0d, slot %0d restarts at block %0d", lead, target, next);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot == target) check_set_records(name, slot, dense_sets[slot], start, next - 24'd2, 0, 1, 1'b1, next);
+        else check_set_records(name, slot, dense_sets[slot], start, last, 0);
+      end
+      check_set_records(name, target, dense_sets[target], next, last, 0, 0, 1'b1, next + 24'h40_0000);
+    end
+    report_records("commit lead");
+  endtask
+
+  // CASE: SEED LOAD AFTER A PARTITION RESET
+  // Every slot runs when an array reset (16 cycles) ends between slot 0's
+  // and slot 1's passes of block n. Slot 1 of every engine then gets a set
+  // for block n under the write rule, its last COMMIT lead cycles before
+  // slot 1's bc_first of n, the gap before that pass being lengthened to
+  // fit. The sets must load at n, and nothing of the old sets may follow
+  // the reset.
+  int reset_after[] = '{1, 30, 1, 8};     // cycles from slot 0's last sample to the first with rst_n high
+  int reset_lead[] = '{60, 60, 100, 200};
+
+  function automatic int stream_cycles(int writes);
+    int cycles = 0;
+    int left;
+    left = writes;
+    while (left > 0) begin
+      int size;
+      size = left > CONFIG_MAX_WRITES ? CONFIG_MAX_WRITES : left;
+      if (cycles > 0) cycles += 6 * size + 4;
+      cycles += size;
+      left -= size;
+    end
+    return cycles;
+  endfunction
+
+  task automatic case_reset_load();
+    foreach (reset_after[run]) begin
+      bit [23:0] first_block;
+      bit [23:0] n;
+      bit [23:0] last;
+      seeds_t    fresh[ENGINES];
+      longint unsigned at;
+      longint unsigned plan_at;
+      longint unsigned release_at;
+      longint unsigned writes_at;
+      longint unsigned pass_zero;
+      longint unsigned pass_one;
+      bit [9:0]  chip;
+      bit [31:0] fraction;
+      string     name;
+      first_block = 24'(60000 + 300 * run);
+      n = first_block + 24'd6;
+      last = first_block + 24'd29;
+      quiet_reset();
+
+      // old sets in every slot, loaded at first_block + 1
+      chip = dense_chip();
+      fraction = $urandom;
+      queue_loops_off();
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        dense_sets[slot] = dense_seeds(6'(1 + slot), first_block + 24'd1, chip, fraction);
+        queue_seeds(slot, dense_sets[slot]);
+      end
+      plan_at = play_stream(cycle + 10, CONFIG_MAX_WRITES, 1'b0, 0) + longint'(RUN_IDLE);
+
+      // the gap before slot 1's pass of n takes the writes and the lead
+      plan_blocks(first_block, 30, plan_at);
+      pass_zero = pass_at(n, 0);
+      release_at = pass_zero + longint'(BLOCK_SAMPLES - 1 + reset_after[run]);
+      writes_at = release_at + 4;
+      pass_one = writes_at + longint'(stream_cycles(13 * ENGINES) - 1 + reset_lead[run]);
+      pass_start.delete();
+      pass_block.delete();
+      pass_slot.delete();
+      pass_gap[4 * int'(n) + 1] = int'(pass_one - pass_zero) - PASS_CYCLES;
+      plan_blocks(first_block, 30, plan_at);
+      if (pass_at(n, 1) != pass_one) $fatal(1, "slot 1's pass of block %0d not where planned", n);
+
+      chip = dense_chip();
+      fraction = $urandom;
+      for (int e = 0; e < ENGINES; e++) begin
+        fresh[e] = dense_seeds(6'(20 + e), n, chip, fraction);
+        queue_seeds(4 * e + 1, fresh[e]);
+      end
+      at = play_stream(writes_at, CONFIG_MAX_WRITES, 1'b0, 0);
+      if (at - 1 != pass_one - longint'(reset_lead[run])) $fatal(1, "last COMMIT at %0d, not %0d cycles before the pass",
+                                                              at - 1, reset_lead[run]);
+      check_write_rule();
+
+      run_until(release_at - RESET_CYCLES - 1);
+      rst_n = 1'b0;
+      run_until(release_at - 1);
+      rst_n = 1'b1;
+      run_until(plan_end() + FINISH_CYCLES);
+
+      name = $sformatf("reset_load run %0d, release %0d cycles after slot 0's pass of block %0d, COMMIT %0d ahead",
+                       run, reset_after[run], n, reset_lead[run]);
+      for (int e = 0; e < ENGINES; e++) check_set_records(name, 4 * e + 1, fresh[e], n, last, release_at);
+      for (int slot = 0; slot < SLOTS; slot++) check_no_record(name, dense_sets[slot].prn, release_at);
+    end
+    report_records("reset load");
+  endtask
+
   // MAIN
   string case_name;
   int    seed;
+  bit    assertions_off;
+  string run_note = "";
 
   initial begin
     if (!$value$plusargs("case=%s", case_name)) $fatal(1, "no +case=");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     if ($test$plusargs("test_mode")) test_mode = 1'b1;
+
+    // Assertions off, so that a run goes on past a fired one and its records
+    // can be counted.
+    assertions_off = $test$plusargs("assertions_off");
+    if (assertions_off) begin
+      run_note = ", assertions off";
+      $assertoff;
+      $display("assertions off");
+    end
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -1377,15 +1826,21 @@ module tb_partition_rules;
       "slip_count":      case_slip_count();
       "start_order":     case_start_order();
       "scan_order":      case_scan_order();
+      "dense_load":      case_dense_load(1'b0);
+      "write_dense":     case_dense_load(1'b1);
+      "commit_lead":     case_commit_lead();
+      "reset_load":      case_reset_load();
+      "write_load":      case_record_rates(1'b1);
       default:           $fatal(1, "unknown case %s", case_name);
     endcase
 
     if (protocol_errors != 0) $display("result handshake: %0d errors", protocol_errors);
     if (errors == 0) begin
-      $display("PASS: %s, engines %0d, test_mode %0b, seed %0d", case_name, ENGINES, test_mode, seed);
+      $display("PASS: %s, engines %0d, test_mode %0b, seed %0d%s", case_name, ENGINES, test_mode, seed, run_note);
       $display("BENCH PASS");
     end else begin
-      $display("FAIL: %s, engines %0d, test_mode %0b, seed %0d, %0d errors", case_name, ENGINES, test_mode, seed, errors);
+      $display("FAIL: %s, engines %0d, test_mode %0b, seed %0d%s, %0d errors", case_name, ENGINES, test_mode, seed, run_note,
+               errors);
       $display("BENCH FAIL");
     end
     $finish;
