@@ -264,11 +264,12 @@ eco12p-src: eco-src
 # exponent 0 against the model, the engine's own bench, the power patches
 # alone (the copy above) in lock step with release 1.1 at the engine and the
 # partition, each lock-step and noise field bench with its planted faults,
-# the chip's status words at its pins, and the partition's seed-load,
-# record, slot-number and reset rules at one to three engines. The engine's
-# bench runs from release 1.2's copy so that it builds that copy's RTL; no
-# patch touches tests/unit/engine, so the copy holds the bench as it stands
-# here, with the engine's load and seed ports of release 1.2.
+# the chip's status words and stopped engines at its pins, and the
+# partition's seed-load, record, slot-number and reset rules at one to three
+# engines. The engine's bench runs from release 1.2's copy so that it builds
+# that copy's RTL; no patch touches tests/unit/engine, so the copy holds the
+# bench as it stands here, with the engine's load and seed ports of release
+# 1.2.
 unit-1p2: eco12-src eco12p-src
 	RTL_DIR=$(abspath $(ECO12_SRC))/rtl MODEL_DIR=$(abspath $(ECO12_SRC))/model \
 		BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/noise_field sh tests/unit/noise_field/run.sh
@@ -281,6 +282,8 @@ unit-1p2: eco12-src eco12p-src
 	BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/engine sh $(ECO12_SRC)/tests/unit/engine/run.sh
 	RTL_DIR=$(abspath $(ECO12_SRC))/rtl BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/chip_rules \
 		bash tests/unit/chip_rules/run.sh
+	RTL_DIR=$(abspath $(ECO12_SRC))/rtl BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/chip_gating \
+		THREADS=$(THREADS) bash tests/unit/chip_gating/run.sh
 	RTL_DIR=$(abspath $(ECO12_SRC))/rtl MODEL_DIR=$(abspath $(ECO12_SRC))/model \
 		BUILD_DIR=$(PROJECT_ROOT)/build/unit_1p2/partition_rules sh tests/unit/partition_rules/run.sh
 

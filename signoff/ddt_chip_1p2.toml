@@ -214,3 +214,13 @@ reason = "the packet-out pads drive the board's 10 pF, which the specification s
 top = "ddt_tb"
 files = ["build/eco12/src/tb/ddt_tb.sv"]
 plusargs = ["+test=frequency"]
+
+# The chip gating bench, at the pins. An engine whose slots are all disabled
+# stops for 40 blocks and then goes on, once for each engine of every
+# partition; a gate left open shows as records while stopped and as
+# interval ends that did not move.
+
+[[extra_bench]]
+top = "tb_chip_gating"
+files = ["tests/unit/chip_gating/tb_chip_gating.sv"]
+plusargs = ["+case=engine_stop +engine=0", "+case=engine_stop +engine=1"]

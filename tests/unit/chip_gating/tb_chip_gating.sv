@@ -1,0 +1,388 @@
+// Chip-level checks of stopped engines, at the pins alone.
+`timescale 1ns/1ps
+module tb_chip_gating;
+  import ddt_pkg::*;
+
+  // RUN SELECTION
+  string run_case;
+  int    stop_engine;          // engine whose slots are disabled in the stop case
+
+  logic       clk_core = 1'b0;
+  logic       adc_d_clk = 1'b0;
+  logic       adc_t_clk = 1'b0;
+  logic       pkt_in_clk = 1'b0;
+  logic       rst_n = 1'b1;
+  logic [7:0] adc_d_data = 8'h00;
+  logic [7:0] adc_t_data = 8'h00;
+  logic       pkt_in_frame = 1'b0;
+  logic [7:0] pkt_in_data = 8'h00;
+  wire  [7:0] scan_out;
+  wire        pkt_out_clk;
+  wire        pkt_out_frame;
+  wire  [7:0] pkt_out_data;
+
+  always #3.91 clk_core = ~clk_core;
+  always #10 pkt_in_clk = ~pkt_in_clk;
+
+  ddt_chip dut (
+    .clk_core      (clk_core),
+    .rst_n         (rst_n),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out),
+    .adc_d_clk     (adc_d_clk),
+    .adc_d_data    (adc_d_data),
+    .adc_t_clk     (adc_t_clk),
+    .adc_t_data    (adc_t_data),
+    .pkt_in_clk    (pkt_in_clk),
+    .pkt_in_frame  (pkt_in_frame),
+    .pkt_in_data   (pkt_in_data),
+    .pkt_out_clk   (pkt_out_clk),
+    .pkt_out_frame (pkt_out_frame),
+    .pkt_out_data  (pkt_out_data)
+  );
+
+  int errors = 0;
+  int shown = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (shown < 12) begin
+      $display("ERROR %s", text);
+      shown++;
+    end
+  endfunction
+
+  // WATCHDOG
+  initial begin
+    #5ms;
+    $display("ERROR watchdog: the run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // ADC CLOCKS
+  // Both clocks start after the reset, so sample k of either stream is its
+  // clock's edge k + 3 (interface note, Samples), and block k holds the
+  // direct samples 64k to 64k + 63.
+  localparam int ADC_START_PS = 260001;
+  localparam int ADC_PERIOD_PS = 39100;   // even, so that ADC edges (odd ps) never meet a core edge (even ps)
+  int direct_edges = 0;
+  bit adc_run = 1'b0;
+
+  always @(posedge adc_d_clk) adc_d_data <= #5 adc_d_data * 8'd5 + 8'd17;
+  always @(posedge adc_t_clk) adc_t_data <= #3 adc_t_data * 8'd13 + 8'd7;
+
+  initial begin : direct_clock
+    wait (adc_run);
+    #(ADC_START_PS * 1ps);
+    forever begin
+      adc_d_clk = 1'b1;
+      direct_edges++;
+      #((ADC_PERIOD_PS / 2) * 1ps);
+      adc_d_clk = 1'b0;
+      #((ADC_PERIOD_PS / 2) * 1ps);
+    end
+  end
+
+  initial begin : translated_clock
+    wait (adc_run);
+    #((ADC_START_PS + 2 * 7820) * 1ps);
+    forever begin
+      adc_t_clk = 1'b1;
+      #((ADC_PERIOD_PS / 2) * 1ps);
+      adc_t_clk = 1'b0;
+      #((ADC_PERIOD_PS / 2) * 1ps);
+    end
+  end
+
+  // Block of the newest direct sample
+  function automatic int direct_block();
+    return (direct_edges < 3) ? -1 : (direct_edges - 3) / 64;
+  endfunction
+
+  task automatic wait_direct_block(int block);
+    while (direct_block() < block) begin
+      @(posedge adc_d_clk);
+    end
+  endtask
+
+  // PACKETS IN
+  function automatic logic [15:0] crc16(byte unsigned data[$]);
+    logic [15:0] crc = 16'hFFFF;
+    foreach (data[i]) begin
+      crc ^= {data[i], 8'h00};
+      repeat (8) begin
+        crc = crc[15] ? ((crc << 1) ^ 16'h1021) : (crc << 1);
+      end
+    end
+    return crc;
+  endfunction
+
+  typedef struct {
+    logic [15:0] addr;
+    logic [31:0] data;
+  } write_t;
+
+  task automatic send_packet(write_t writes[$]);
+    byte unsigned bytes[$];
+    logic [15:0] crc;
+    bytes.push_back(PKT_TYPE_CONFIG);
+    bytes.push_back(8'(6 * writes.size()));
+    foreach (writes[i]) begin
+      bytes.push_back(writes[i].addr[15:8]);
+      bytes.push_back(writes[i].addr[7:0]);
+      for (int k = 3; k >= 0; k--) begin
+        bytes.push_back(writes[i].data[8 * k +: 8]);
+      end
+    end
+    crc = crc16(bytes);
+    bytes.push_back(crc[15:8]);
+    bytes.push_back(crc[7:0]);
+    @(negedge pkt_in_clk);
+    foreach (bytes[i]) begin
+      pkt_in_frame = 1'b1;
+      pkt_in_data = bytes[i];
+      @(negedge pkt_in_clk);
+    end
+    pkt_in_frame = 1'b0;
+    repeat (3) @(negedge pkt_in_clk);
+  endtask
+
+  function automatic write_t slot_write(int partition, int slot, logic [3:0] index, logic [31:0] data);
+    write_t w;
+    w.addr = {2'b00, 2'(partition), 4'b0, 4'(slot), index};
+    w.data = data;
+    return w;
+  endfunction
+
+  function automatic write_t top_write(logic [11:0] index, logic [31:0] data);
+    write_t w;
+    w.addr = {TARGET_TOP, index};
+    w.data = data;
+    return w;
+  endfunction
+
+  // Code state word: chip index with G1 and G2 all ones.
+  function automatic logic [31:0] code_state(int chip);
+    return {2'b00, 10'h3FF, 10'h3FF, 10'(chip)};
+  endfunction
+
+  task automatic write_slot_enable(logic [31:0] value);
+    write_t writes[$];
+    writes.push_back(top_write(REG_SLOT_ENABLE, value));
+    send_packet(writes);
+  endtask
+
+  // PACKETS OUT
+  typedef struct {
+    bit          first;
+    int          partition;
+    int          slot;
+    int          prn;
+    int          record_block;
+  } meas_t;
+
+  meas_t packets[$];
+  byte unsigned rx_bytes[$];
+
+  always @(posedge pkt_out_clk) begin
+    if (pkt_out_frame) begin
+      rx_bytes.push_back(pkt_out_data);
+    end else if (rx_bytes.size() != 0) begin
+      take_packet();
+      rx_bytes.delete();
+    end
+  end
+
+  task automatic take_packet();
+    logic [63:0] words[7];
+    byte unsigned body[$];
+    logic [15:0] crc;
+    meas_t m;
+    if (rx_bytes.size() != 60 || rx_bytes[0] != PKT_TYPE_MEAS || rx_bytes[1] != MEAS_PAYLOAD_BYTES) begin
+      fail($sformatf("measurement packet of %0d bytes, type %02x", rx_bytes.size(), rx_bytes[0]));
+      return;
+    end
+    for (int i = 0; i < 58; i++) begin
+      body.push_back(rx_bytes[i]);
+    end
+    crc = crc16(body);
+    if (crc != {rx_bytes[58], rx_bytes[59]}) begin
+      fail("measurement packet CRC");
+      return;
+    end
+    for (int w = 0; w < 7; w++) begin
+      for (int k = 0; k < 8; k++) begin
+        words[w] = {words[w][55:0], rx_bytes[2 + 8 * w + k]};
+      end
+    end
+    m.first = words[0][63];
+    m.slot = int'({words[4][32], words[0][62:60]});
+    m.prn = int'(words[0][59:54]);
+    m.record_block = int'(words[0][53:30]);
+    m.partition = int'(words[5][63:62]);
+    packets.push_back(m);
+  endtask
+
+  // STOPPED ENGINE RUN
+  // Slot 0 of every engine at 1023/1024 chip a sample ends a lag interval
+  // every 16 blocks exactly. SLOT_ENABLE only gates clocks (interface note,
+  // Top registers): once every slot of an engine is disabled its clock stops
+  // between blocks, so the slot makes no record and its code stands still,
+  // although its PRN is still set. When the bit is set again the slot goes
+  // on from where it stopped, so its interval ends move by the number of
+  // blocks that the engine missed. The stop is 40 blocks, which moves them
+  // by 8 blocks within the 16, to tell a stopped code from a running one.
+  localparam int INTERVAL_BLOCKS = 16;
+  localparam int STOP_BLOCK = 24;
+  localparam int STOP_BLOCKS = 40;
+  localparam int RESUME_BLOCKS = 56;
+  localparam int SETTLE_BLOCKS = 2;   // the write's block, and the gate closing between blocks
+
+  function automatic int global_slot(int partition, int engine);
+    return 8 * partition + 4 * engine;
+  endfunction
+
+  function automatic logic [31:0] enable_bits(bit engine0, bit engine1);
+    logic [31:0] bits = '0;
+    for (int p = 0; p < CORRS; p++) begin
+      bits[global_slot(p, 0)] = engine0;
+      bits[global_slot(p, 1)] = engine1;
+    end
+    return bits;
+  endfunction
+
+  task automatic configure_slots();
+    write_t writes[$];
+    for (int p = 0; p < CORRS; p++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        writes = {};
+        writes.push_back(slot_write(p, 4 * e, SEED_PRN, 32'(2 * p + e + 1)));
+        writes.push_back(slot_write(p, 4 * e, SEED_DCO_RATE, 32'hFFC0_0000));
+        writes.push_back(slot_write(p, 4 * e, SEED_DCO_STATE, code_state(0)));
+        writes.push_back(slot_write(p, 4 * e, SEED_TCO_STATE, code_state(0)));
+        writes.push_back(slot_write(p, 4 * e, SEED_START_BLOCK, 32'd0));
+        writes.push_back(slot_write(p, 4 * e, SEED_COMMIT, 32'd1));
+        send_packet(writes);
+      end
+    end
+    write_slot_enable(enable_bits(1'b1, 1'b1));
+  endtask
+
+  function automatic int phase_of(int block, int first_block);
+    return (block - first_block) % INTERVAL_BLOCKS;
+  endfunction
+
+  task automatic run_engine_stop();
+    int resume_block;
+    int blocks[CORRS][ENGINES][$];
+    int first_block;
+    int engine;
+    int running;
+    int late;
+    int shift;
+    string list;
+
+    configure_slots();
+    wait_direct_block(STOP_BLOCK);
+    write_slot_enable(stop_engine == 0 ? enable_bits(1'b0, 1'b1) : enable_bits(1'b1, 1'b0));
+    resume_block = STOP_BLOCK + STOP_BLOCKS;
+    wait_direct_block(resume_block);
+    write_slot_enable(enable_bits(1'b1, 1'b1));
+    wait_direct_block(resume_block + RESUME_BLOCKS);
+    repeat (3000) @(posedge clk_core);
+
+    foreach (packets[i]) begin
+      meas_t m = packets[i];
+      engine = m.slot / 4;
+      if (m.slot % 4 != 0 || engine >= ENGINES || m.prn != 2 * m.partition + engine + 1) begin
+        fail($sformatf("record from partition %0d slot %0d with PRN %0d, which no seed set", m.partition, m.slot, m.prn));
+      end else if (m.first != (blocks[m.partition][engine].size() == 0)) begin
+        fail($sformatf("partition %0d engine %0d: record of block %0d has the first flag at %0b",
+                       m.partition, engine, m.record_block, m.first));
+      end else begin
+        blocks[m.partition][engine].push_back(m.record_block);
+      end
+    end
+
+    for (int p = 0; p < CORRS; p++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        list = "";
+        foreach (blocks[p][e][i]) begin
+          list = $sformatf("%s %0d", list, blocks[p][e][i]);
+        end
+        $display("partition %0d engine %0d: records of blocks%s", p, e, list);
+        if (blocks[p][e].size() == 0 || blocks[p][e][0] >= STOP_BLOCK) begin
+          fail($sformatf("partition %0d engine %0d: no record before block %0d", p, e, STOP_BLOCK));
+          continue;
+        end
+        first_block = blocks[p][e][0];
+        running = 0;
+        late = 0;
+        foreach (blocks[p][e][i]) begin
+          int block = blocks[p][e][i];
+          if (e != stop_engine || block <= STOP_BLOCK + SETTLE_BLOCKS) begin
+            running++;
+            if (phase_of(block, first_block) != 0) begin
+              fail($sformatf("partition %0d engine %0d: record of block %0d is not a whole number of intervals after block %0d",
+                             p, e, block, first_block));
+            end
+          end else if (block <= resume_block + SETTLE_BLOCKS) begin
+            fail($sformatf("partition %0d engine %0d: record of block %0d while every slot of the engine is disabled (blocks %0d to %0d)",
+                           p, e, block, STOP_BLOCK + 1, resume_block));
+          end else begin
+            late++;
+            shift = phase_of(block, first_block);
+            if (shift < STOP_BLOCKS % INTERVAL_BLOCKS - SETTLE_BLOCKS || shift > STOP_BLOCKS % INTERVAL_BLOCKS + SETTLE_BLOCKS) begin
+              fail($sformatf("partition %0d engine %0d: record of block %0d after the restart is %0d blocks off the intervals before the stop, expected %0d +- %0d for a stop of %0d blocks",
+                             p, e, block, shift, STOP_BLOCKS % INTERVAL_BLOCKS, SETTLE_BLOCKS, STOP_BLOCKS));
+            end
+          end
+        end
+        if (e != stop_engine && running < (resume_block + RESUME_BLOCKS - first_block) / INTERVAL_BLOCKS - 1) begin
+          fail($sformatf("partition %0d engine %0d: the running engine made only %0d records", p, e, running));
+        end
+        if (e == stop_engine && late < 2) begin
+          fail($sformatf("partition %0d engine %0d: %0d records after SLOT_ENABLE was set again", p, e, late));
+        end
+      end
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("case=%s", run_case)) begin
+      run_case = "engine_stop";
+    end
+    if (!$value$plusargs("engine=%d", stop_engine)) begin
+      stop_engine = 0;
+    end
+
+    // The reset falls after time 0 so that every domain sees its edge,
+    // with clk_core running for the whole reset (interface note, Resets).
+    #20;
+    rst_n = 1'b0;
+    #183.3;
+    rst_n = 1'b1;
+    adc_run = 1'b1;
+    repeat (12) @(posedge pkt_in_clk);
+
+    case (run_case)
+      "engine_stop": run_engine_stop();
+      default: fail($sformatf("unknown case %s", run_case));
+    endcase
+
+    $display("%0d measurement packets, %0d errors", packets.size(), errors);
+    if (errors == 0) begin
+      $display("PASS %s", run_case);
+      $display("BENCH PASS");
+    end else begin
+      $display("FAIL %s", run_case);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
