@@ -37,4 +37,10 @@ Patch                      Change
                            measurement path takes word 1's slip count with
                            word 0, so the block number, pacing, sum and slip
                            count of a packet belong to one block.
+09-seed-staging.patch      Between passes the sequencer's bc_slot names the
+                           next pass, and the staging register follows it, so
+                           a partition out of reset stages the right slot. At
+                           ENGINES = 3 the seed sets move to a memory of
+                           their own (256x32), which takes the configuration
+                           writes and staging reads off the store.
 =========================  ==================================================
