@@ -304,7 +304,7 @@ module tb_noise_field;
           bc_valid      = (i < 64);
           bc_first      = (i == 0);
           bc_last       = (i == 63);
-          bc_slot       = 2'(s);
+          bc_slot       = (i < 64) ? 2'(s) : 2'(s + 1);
           bc_block      = 24'(cur_block);
           bc_direct     = 8'($urandom);
           bc_translated = 8'($urandom);
@@ -317,7 +317,7 @@ module tb_noise_field;
       end
       for (int i = 0; i < 32; i++) begin
         @(negedge clk);
-        bc_valid = 0; bc_first = 0; bc_last = 0;
+        bc_valid = 0; bc_first = 0; bc_last = 0; bc_slot = 0;
       end
       cur_block++;
     end

@@ -171,10 +171,13 @@ for name in $cases; do
       for engines in 1 2 3; do run_case $name $engines $engines func; done ;;
     write_dense|commit_lead)
       # A second run with assertions off counts the records past a fired one.
-      # commit_lead takes +lead=N (COMMIT_LEAD here), 60 cycles by default.
+      # commit_lead takes +lead=N (COMMIT_LEAD here), by default the interface
+      # note's lead: 60 cycles, 50 at three engines.
       for engines in 1 2 3; do
-        run_case $name $engines $engines func +lead=${COMMIT_LEAD:-60}
-        run_case $name $engines $engines assertions_off +lead=${COMMIT_LEAD:-60} +assertions_off
+        lead=60
+        if [ $engines = 3 ]; then lead=50; fi
+        run_case $name $engines $engines func +lead=${COMMIT_LEAD:-$lead}
+        run_case $name $engines $engines assertions_off +lead=${COMMIT_LEAD:-$lead} +assertions_off
       done ;;
     write_load)
       # About 0.97 chips a sample, so the interval ends move through the pass.
