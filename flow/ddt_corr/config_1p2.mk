@@ -8,6 +8,12 @@ include $(PROJECT_ROOT)/flow/ddt_corr/config.mk
 export PIN_TABLE = $(PROJECT_ROOT)/flow/ddt_corr/pins_1p1.tsv
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/ddt_corr/pins_1p2.tcl
 
+# SCAN SWAP
+# Release 1.0's swap stays as it is, since release 1.1's layout starts from
+# that release's database. Release 1.2 also removes the tie cells that the
+# swap leaves without a load.
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/ddt_corr/scan_swap_1p2.tcl
+
 # CLOCK TREE
 # In release 1.2's first layout the tree builder took inverters for the
 # tree: 5,883 clock cells and 10 to 15 levels, against release 1.1's 2,314
