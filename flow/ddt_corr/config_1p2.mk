@@ -14,12 +14,21 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/ddt_corr/pins_1p2.tcl
 # swap leaves without a load.
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/ddt_corr/scan_swap_1p2.tcl
 
+# PLACEMENT
+# After global placement the clock gates of each enable are joined into one,
+# and test_mode and the reset get trees by location.
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/ddt_corr/fanout_1p2.tcl
+
 # CLOCK TREE
 # In release 1.2's first layout the tree builder took inverters for the
 # tree: 5,883 clock cells and 10 to 15 levels, against release 1.1's 2,314
 # buffers, and 65.7% routed utilization. The tree keeps to buffers, as
 # release 1.1's does.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -no_inverters
+# With one gate to an enable the trees behind the gates differ in depth, and
+# the tree builder, left free, spent up to 0.6 ns of skew for timing. Its
+# bound (CTS_SKEW_ARGS) is an option of the layout tool's own and comes with
+# the tool's settings (tools/corr_1p2.mk).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -no_inverters $(CTS_SKEW_ARGS)
 
 # SCAN INPUT BUFFERS
 # Sign-off asks for a buffer or pad at every port; the scan inputs get theirs
