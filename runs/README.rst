@@ -498,3 +498,39 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - 0 (router and drc)
      - 1.164
      - mends-1p2
+   * - 39
+     - ddt_corr
+     - release 1.2 (ec9eb81's sources)
+     - whole flow from synthesis and the flow's own timing, with the unloaded tie cells of the clock gates' test enables removed: 63.6% placed, 65.6% routed
+     - 54,130
+     - +0.322
+     - 0
+     - +0.068
+     - --
+     - 0 (router)
+     - 1.154
+     - utilization-1p2
+   * - 40
+     - ddt_corr
+     - the same
+     - whole flow from synthesis and the flow's own timing, with one clock gate to an enable and trees by location for the reset and test_mode: 61.9% placed, 63.6% routed; not signed off
+     - 51,943
+     - +0.346
+     - 0
+     - +0.051
+     - --
+     - 0 (router)
+     - 1.110
+     - utilization-1p2
+   * - 41
+     - ddt_corr
+     - the same
+     - sign-off of run 40's layout with CI's routed checks and then electrical, each --only into a folder of its own: 11 checks passed (placement, macros, grid, routing, antenna, slack, constrained, sdc, exceptions, clocks, electrical); not signed off
+     - 51,943
+     - +0.441
+     - 0
+     - +0.050
+     - --
+     - 0 (router)
+     - 1.110
+     - utilization-1p2

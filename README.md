@@ -48,10 +48,11 @@ partition at release 1.1's outline and pins, the top with release 1.0's
 flow on the new partition. In the working build the partition's sign-off
 power is 43.76 mW against release 1.1's 54.06 mW (goal 45.9 mW), and the
 chip's 207.0 mW against 248.4 mW (goal 216.0 mW). The partition's routed
-utilization is 66.1%, above the specification's 64%, because the seed
-loads keep each engine's next seed set in a staging register; the miss
-is pending. Release 1.2 is not released yet: its release run from a
-clean clone is still to be made.
+utilization was 66.1% in those runs, above the specification's 64%. With
+one clock gate to an enable and the unloaded tie cells removed it is 63.6%
+(run 40, runs/utilization-1p2.rst), in a layout not yet signed off.
+Release 1.2 is not released yet: its release run from a clean clone is
+still to be made.
 
 Each figure below names the run that made it (runs/README.rst): for
 release 1.0 its release run (runs 19 and 20) unless a row says otherwise,
@@ -71,7 +72,7 @@ configurations, not the layouts.
 | Broadcast latency | at most 4 cycles | 3 cycles, held by assertions in every bench run | the same | the same | bench (assertions in rtl/ddt_sequencer.sv, rtl/ddt_corr.sv) |
 | Satellites | 32 | 32 (ENGINES = 2) | 32 | 32 | bench; runs/size-rework.rst |
 | Cells at synthesis (estimate 112,000) | -- | 4 x 43,172 + 11,858 | 4 x 43,171 + 11,858 (the partition's ECO: 2,081 cells added, 1,703 removed) | 4 x 44,582 + 12,065 | size; the ECO's report |
-| Utilization, partition | 64% | 62.0% at placement, 63.6% after routing | 62.0% at placement (release 1.0's), 63.8% after the ECO | 64.5% at placement, 66.1% after routing: missed, pending (seed-load staging registers) | floorplan check |
+| Utilization, partition | 64% | 62.0% at placement, 63.6% after routing | 62.0% at placement (release 1.0's), 63.8% after the ECO | 61.9% at placement, 63.6% after routing (run 40, not yet signed off; the layout of runs 34 to 38 64.5% and 66.1%) | floorplan check |
 | Utilization, top | 62% | 58.7% at placement, 61.7% after routing (band) | 58.7% at placement, 61.7% after the ECO (band) | 59.1% at placement, 61.3% after routing (band; laid out anew) | floorplan check |
 | Plain channels | at most 40 um | centre 20.16, west 29.76, east 10.08, north and south 11.34 um | unchanged | unchanged | floorplan check |
 | Core / die area (estimate 4.2 / 6.9 mm2) | -- | 10.0 / 15.1 mm2 | unchanged (outline frozen) | unchanged (outline and pins kept) | goals (die), doc/chip_floorplan.rst |
@@ -223,11 +224,11 @@ Open:
 - no whole run of either level passes yet: the top's fails its mutants
   (below), and its levels check read the partition's run that failed
   mutants before the extra bench;
-- the partition's utilization, 66.1% routed against the specification's
-  64% (pending, check_floorplan/ddt_corr/utilization): the seed-load
-  staging registers take 2.7 points inside the outline that the die-area
-  goal fixes; a 64-bit clock-gate limit and synthesis at high effort did
-  not bring it down;
+- the partition's layout at 63.6% routed utilization (run 40) has passed
+  only CI's routed checks and electrical of sign-off (run 41, setup
+  +0.441 ns, hold +0.050 ns), and the top has not been laid out on its
+  views; its clock arrives 0.32 to 0.36 ns later than in the layout of
+  runs 34 to 38;
 - the chip's mutants, 25 of 30 caught by its benches against the bar of
   26 (pending, ddt_chip_1p2:mutants:all), with the survivors listed in
   signoff/pending; the partition's 25 of 30 by the locked chip bench rise
