@@ -198,16 +198,22 @@ The start of the pass is the cycle of its bc_first at the port: a COMMIT or
 register write on the port in that cycle or earlier takes part in the
 load, a later one in the next block's. The set loads only if eng_en of the
 slot's engine is high in the cycle after bc_first, and otherwise it stays
-pending for the slot's next pass. The partition reads a set ahead of the
-pass while it is pending or written since the slot's last load, so two
-cases load one block late:
+pending for the slot's next pass.
 
-- a set that was neither when the pass before it in the broadcast
-  started, and whose first register write or COMMIT reaches the port less
-  than 13 cycles before bc_first (with no other use of the partition's
-  store, more otherwise);
-- after a partition reset, a set for a first pass that is not slot 0's,
-  committed before any sample of that pass has reached the port.
+The partition reads a set ahead of the pass, from the start of the pass
+before it in the broadcast or from the set's first register write or
+COMMIT after the slot's last load if that is later. The reads take up to
+11 cycles an engine on the partition's store, after configuration writes
+and the windows of the pass before (at ENGINES = 3 on a memory of their
+own, after configuration writes alone). A set whose first register write
+or COMMIT since the slot's last load reaches the port at least 60 cycles
+before bc_first (50 at ENGINES = 3) loads at that pass under every load
+of the partition, and a later one can load in the next block's. At
+ENGINES = 2 there is one exception: when the windows of the pass before
+both carry a direct and a lag epoch (up to 34 store cycles) and
+configuration writes come at the full rate (16 in 72 cycles), the 22 reads
+can miss bc_first however early the set was committed, and it loads in
+the next block's.
 
 The sequencer opens a gated partition's clock for every write to it, so
 no write is lost. Writes that arrive while the correlator array is in
@@ -233,7 +239,8 @@ scan_en                in    scan shift
 scan_in[1:0]           in    scan chains
 scan_out[1:0]          out   scan chains
 bc_valid               in    a sample is on bc_direct and bc_translated
-bc_slot[1:0]           in    engine slot of the pass
+bc_slot[1:0]           in    engine slot of the pass; between passes, of the
+                             next pass
 bc_first               in    first sample of a pass
 bc_last                in    last sample of a pass
 bc_slip[1:0]           in    with bc_first: 01 one translated sample dropped, 11 one
@@ -262,7 +269,9 @@ res_ready              in    grant for one whole record
 
 Broadcast. A pass is 64 cycles with bc_valid high, bc_first on the first
 and bc_last on the last. bc_slot, bc_slip and bc_block hold for the whole
-pass. Passes are at least 72 cycles apart, start to start. A block is four
+pass. From the cycle after a pass's last sample to the next pass, bc_slot
+gives the slot of the next pass, and it is 0 after a reset, so a partition
+that leaves reset between two passes knows which slot comes next. Passes are at least 72 cycles apart, start to start. A block is four
 passes, slots 0 to 3 in order, and every pass of a block carries the same
 bc_block and bc_slip.
 

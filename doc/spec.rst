@@ -66,8 +66,12 @@ The partition store holds the noncoherent lag powers (256 words at ENGINES
 flip-flops these would take about 6,500 bits a partition, several times the
 macro's area with their multiplexers. The store is
 RM_IHPSG13_1P_256x32_c2_bm_bist at ENGINES = 1 and
-RM_IHPSG13_1P_1024x32_c2_bm_bist at ENGINES = 3. A_DLY and B_DLY are tied high, and
-memories are disabled while test_mode is 1.
+RM_IHPSG13_1P_1024x32_c2_bm_bist at ENGINES = 3. At ENGINES = 3 the seed
+sets have a memory of their own, RM_IHPSG13_1P_256x32_c2_bm_bist, because
+in a pass in which all twelve slots load, the windows of the pass before
+take about 60 of the store's 72 cycles and the staging reads another 33.
+A_DLY and B_DLY are tied high, and memories are disabled while test_mode
+is 1.
 
 Clocks and modes
 ----------------

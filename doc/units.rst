@@ -95,10 +95,23 @@ writes the slot's loop state to the store in the window after the pass.
 The decision includes a COMMIT or register write that is in the cycle
 before it in the tracking unit (on the port with the pass's bc_first).
 
-The staging register needs up to 11 store reads after the set's first
-write or COMMIT, and after a partition reset the next pass is taken to be
-slot 0's until a sample of a pass has been seen. The two cases that this
-makes load one block late are in the interface note (Partition registers).
+The staging register follows the broadcast: a sample of slot s's pass
+makes s + 1 the next, and between passes it is the slot that bc_slot names.
+It needs up to 11 reads an engine. At ENGINES = 1 and 2 they take the store
+after configuration writes and the window jobs; at ENGINES = 3 the seed
+sets stand in a memory of their own, which only configuration writes and
+staging reads use. The leads that this gives are in the interface note
+(Partition registers).
+
+Windows. In the window after a pass the tracking unit first reads the slot
+state of the engines that did not load, then writes the loop state of
+those that did (dca rate, state word, dco rate and trim; the prompt and
+noise powers and the previous peak of a loaded slot read as 0 until they
+are written). A direct update takes the engines in turn once their slot
+state is in, and a loaded slot's update takes its rates from the engine's
+context. A record copy goes first to an engine whose direct update is
+done, and writes the fields that the update leaves alone before it waits
+for the update.
 
 Direct updates. At dir_end the tracking unit computes the new DCA_RATE and
 DCO_RATE and writes fields 1 and 3 in the same window, so they act from
@@ -113,7 +126,8 @@ ddt_track holds the loop registers, takes the configuration writes,
 arbitrates the two engines' events, reads the lag sums through trk_rd,
 owns the partition's single-port store, runs the loops on one shared
 multiplier, and sends the records. The store is RM_IHPSG13_1P_512x32 at
-ENGINES = 2 (256x32 at ENGINES = 1, 1024x32 at ENGINES = 3). Its lower part
+ENGINES = 2 (256x32 at ENGINES = 1, 1024x32 at ENGINES = 3, where the
+seed sets stand in a 256x32 of their own). Its lower part
 holds the noncoherent powers (32 words a slot); above them each slot has 32
 words for its seed set, its loop state (freq, trim, dco base, previous peak
 I and Q, noncoherent count, the direct prompt and noise powers of the latest
