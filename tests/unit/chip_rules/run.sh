@@ -1,11 +1,11 @@
 #!/bin/bash
-# Builds the whole chip in Verilator and runs the status-word and seed-load cases at its pins.
+# Builds the whole chip in Verilator and runs the status-word, seed-load and partition-reset cases at its pins.
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_chip_rules}
 rtl=${RTL_DIR:-$root/rtl}
-cases=${CASES:-slow fast slips seed}
+cases=${CASES:-slow fast slips seed partition_reset_load}
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
@@ -36,7 +36,7 @@ for name in $cases; do
   log=$build/$name.log
   "$build/obj/Vtb_chip_rules" +case="$name" > "$log" 2>&1
   rc=$?
-  grep -E "^(ERROR|PASS|FAIL)|checked|reach|took effect|first record" "$log"
+  grep -E "^(ERROR|PASS|FAIL)|checked|reach|took effect|first record|array reset ends|released|name block|gaps named" "$log"
   if [ $rc -ne 0 ] || ! grep -q "^PASS $name$" "$log"; then
     grep -q "^FAIL $name$" "$log" || echo "FAIL $name (no verdict, see $log)"
     status=1
@@ -56,4 +56,14 @@ for name in slow slips; do
     status=1
   fi
 done
+# Without the array reset the old sets go on, and their records must fail.
+log=$build/probe_no_reset.log
+"$build/obj/Vtb_chip_rules" +case=partition_reset_load +probe_no_reset > "$log" 2>&1
+old=$(grep -o "^[0-9]* records of the old sets" "$log" | grep -o "^[0-9]*")
+if grep -q "^FAIL partition_reset_load$" "$log" && [ -n "$old" ] && [ "$old" -gt 0 ]; then
+  echo "probe no_reset: the check failed as it should ($old records of the old sets after the reset's block)"
+else
+  echo "probe no_reset: the check did not fail, see $log"
+  status=1
+fi
 exit $status

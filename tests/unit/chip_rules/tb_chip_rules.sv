@@ -64,6 +64,7 @@ module tb_chip_rules;
 
   int errors = 0;
   int shown = 0;
+  longint cycle = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -155,6 +156,8 @@ module tb_chip_rules;
     logic [31:0] data;
   } write_t;
 
+  longint packet_start;
+
   task automatic send_packet(write_t writes[$]);
     byte unsigned bytes[$];
     logic [15:0] crc;
@@ -171,6 +174,7 @@ module tb_chip_rules;
     bytes.push_back(crc[15:8]);
     bytes.push_back(crc[7:0]);
     @(negedge pkt_in_clk);
+    packet_start = cycle;
     foreach (bytes[i]) begin
       pkt_in_frame = 1'b1;
       pkt_in_data = bytes[i];
@@ -358,8 +362,50 @@ module tb_chip_rules;
   // Time to the partition's port is taken from the pass start of slot 0
   // there, which follows the block start by the fixed broadcast latency.
   int block_seen = -1;
-  longint cycle = 0;
   longint pass_cycle[int];
+
+  // PARTITION 0 RESET AND SLOT RULE
+  // Between passes bc_slot must name the slot of the next pass, 0 after a
+  // reset, which is checked at partition 0's port before every pass.
+  bit         check_rule = 1'b0;
+  int         rule_passes = 0;
+  int         rule_wrong = 0;
+  bit         gap_seen = 1'b0;
+  bit         gap_mixed = 1'b0;
+  logic [1:0] gap_slot;
+  logic       array_rst_prev = 1'b0;
+  longint     fall_cycle = -1;
+  longint     rise_cycle = -1;       // first cycle with rst_n high
+  longint     slot_one_cycle[int];
+
+  function void watch_partition();
+    if (!u_chip.u_corr0.rst_n && array_rst_prev) fall_cycle = cycle;
+    if (u_chip.u_corr0.rst_n && !array_rst_prev) rise_cycle = cycle;
+    array_rst_prev = u_chip.u_corr0.rst_n;
+
+    if (u_chip.u_corr0.bc_valid && u_chip.u_corr0.bc_first && u_chip.u_corr0.bc_slot == 2'd1) begin
+      slot_one_cycle[int'(u_chip.u_corr0.bc_block)] = cycle;
+    end
+
+    if (!u_chip.u_corr0.bc_valid) begin
+      if (gap_seen && u_chip.u_corr0.bc_slot != gap_slot) gap_mixed = 1'b1;
+      gap_seen = 1'b1;
+      gap_slot = u_chip.u_corr0.bc_slot;
+    end else if (u_chip.u_corr0.bc_first) begin
+      if (gap_seen && check_rule) begin
+        rule_passes++;
+        if (gap_mixed || gap_slot != u_chip.u_corr0.bc_slot) begin
+          rule_wrong++;
+          if (rule_wrong <= 3) begin
+            $display("ERROR bc_slot was %0d at the end of the gap before the pass of slot %0d in block %0d (changed within the gap: %0d)",
+                     gap_slot, u_chip.u_corr0.bc_slot, u_chip.u_corr0.bc_block, gap_mixed);
+          end
+        end
+      end
+      gap_seen = 1'b0;
+      gap_mixed = 1'b0;
+    end
+  endfunction
 
   always @(posedge clk_core) begin
     cycle++;
@@ -367,6 +413,7 @@ module tb_chip_rules;
       block_seen = int'(u_chip.u_corr0.bc_block);
       pass_cycle[block_seen] = cycle;
     end
+    watch_partition();
   end
 
   longint write_cycle[logic [15:0]];
@@ -482,6 +529,210 @@ module tb_chip_rules;
     fail($sformatf("%s: no record from slot %0d", name, slot));
   endfunction
 
+  // PARTITION RESET RUN
+  // Every slot of partition 0 runs when an array reset ends between slot 0's
+  // and slot 1's passes of block reset_block. The array reset is the only
+  // soft reset that reaches a partition, and it resets all four, but only
+  // partition 0 has slots. The passes of a block are 72 cycles apart, so the
+  // 26 writes of the new sets cannot come between those two passes, and the
+  // sets are for block reset_block + 2, with their last COMMIT about
+  // COMMIT_LEAD cycles ahead of slot 1's pass.
+  localparam int RELEASE_AIM = 65;   // first cycle with rst_n high, from slot 0's bc_first
+  localparam int COMMIT_LEAD = 75;
+  localparam int NEW_PRN = 20;
+
+  int old_block;
+  int reset_block;
+  int load_block;
+
+  function automatic void full_set(ref write_t writes[$], input int slot, input int prn,
+                                   input logic [31:0] code_rate, input int chip, input int start);
+    writes.push_back(slot_write(0, slot, SEED_PRN, 32'(prn)));
+    writes.push_back(slot_write(0, slot, SEED_DCA_RATE, 32'(prn) << 12));
+    writes.push_back(slot_write(0, slot, SEED_DCA_PHASE, 32'(prn) << 24));
+    writes.push_back(slot_write(0, slot, SEED_DCO_RATE, code_rate));
+    writes.push_back(slot_write(0, slot, SEED_DCO_FRAC, 32'd0));
+    writes.push_back(slot_write(0, slot, SEED_DCO_STATE, code_state(chip)));
+    writes.push_back(slot_write(0, slot, SEED_TCA_OFFSET, -(32'(prn) << 10)));
+    writes.push_back(slot_write(0, slot, SEED_TCA_PHASE, 32'(prn) << 20));
+    writes.push_back(slot_write(0, slot, SEED_TCO_FRAC, 32'd0));
+    writes.push_back(slot_write(0, slot, SEED_TCO_STATE, code_state(chip)));
+    writes.push_back(slot_write(0, slot, SEED_WINDOW, 32'd0));
+    writes.push_back(slot_write(0, slot, SEED_START_BLOCK, 32'(start)));
+  endfunction
+
+  task automatic send_writes(write_t writes[$]);
+    write_t chunk[$];
+    foreach (writes[i]) begin
+      chunk.push_back(writes[i]);
+      if (chunk.size() == 8 || i == writes.size() - 1) begin
+        send_packet(chunk);
+        chunk = {};
+      end
+    end
+  endtask
+
+  // Waits for the pkt_in_clk falling edge ahead of the one at which a
+  // packet's first byte should go out.
+  task automatic wait_packet_start(longint target);
+    while (cycle + 2 < target) @(negedge pkt_in_clk);
+  endtask
+
+  task automatic run_partition_reset();
+    write_t writes[$];
+    write_t fresh[$];
+    longint reset_delay;
+    longint write_delay;
+    longint block_cycles;
+    longint target;
+    longint lead;
+    int     slot;
+
+    // Calibration: an array reset, then a packet of two writes
+    writes = {};
+    writes.push_back(top_write(REG_SOFT_RESET, 32'h4));
+    send_packet(writes);
+    repeat (60) @(posedge clk_core);
+    reset_delay = rise_cycle - packet_start;
+    $display("an array reset ends %0d cycles after its packet's first byte, after %0d cycles low",
+             reset_delay, rise_cycle - fall_cycle);
+    writes = {};
+    writes.push_back(slot_write(0, 1, SEED_DCA_RATE, 32'd0));
+    writes.push_back(slot_write(0, 5, SEED_DCA_RATE, 32'd0));
+    send_packet(writes);
+    repeat (40) @(posedge clk_core);
+    write_delay = write_cycle[{4'd0, 5'b0, 3'd5, SEED_DCA_RATE}] - packet_start;
+    $display("a packet of two writes reaches the partition %0d cycles after its first byte", write_delay);
+
+    // Old sets at 1023/1024 chip a sample, a code period being 16 blocks.
+    // Slot s starts 8 + 128s chips before the epoch, so its lag intervals
+    // end in blocks old_block + 2s + 16j.
+    writes = {};
+    writes.push_back(top_write(REG_SLOT_ENABLE, 32'h0000_00FF));
+    send_packet(writes);
+    old_block = ((block_seen < 0) ? 0 : block_seen) + 10;
+    writes = {};
+    for (slot = 0; slot < SLOTS; slot++) begin
+      full_set(writes, slot, slot + 1, 32'hFFC0_0000, 1015 - 128 * slot, old_block);
+      writes.push_back(slot_write(0, slot, SEED_COMMIT, 32'd1));
+    end
+    send_writes(writes);
+    if (block_seen >= old_block) begin
+      fail($sformatf("the old sets were written by block %0d, after their start block %0d", block_seen, old_block));
+    end
+
+    // Array reset placed from the spacing of the two blocks before
+    reset_block = old_block + 20;
+    load_block = reset_block + 2;
+    wait_block(reset_block - 1);
+    block_cycles = pass_cycle[reset_block - 1] - pass_cycle[reset_block - 2];
+    wait_packet_start(pass_cycle[reset_block - 1] + block_cycles + RELEASE_AIM - reset_delay);
+    writes = {};
+    writes.push_back(top_write(REG_SOFT_RESET, $test$plusargs("probe_no_reset") ? 32'h0 : 32'h4));
+    send_packet(writes);
+
+    // New sets for slot 1 of every engine, the COMMITs in a packet of their own
+    fresh = {};
+    for (int e = 0; e < ENGINES; e++) begin
+      full_set(fresh, 4 * e + 1, NEW_PRN + e, 32'h4000_0000, 1015, load_block);
+    end
+    send_writes(fresh);
+    while (!slot_one_cycle.exists(reset_block)) @(posedge clk_core);
+    target = slot_one_cycle[reset_block] + 2 * block_cycles - COMMIT_LEAD - write_delay;
+    if (cycle + 2 >= target) begin
+      fail($sformatf("the new sets' registers are written too late for block %0d", load_block));
+    end
+    wait_packet_start(target);
+    writes = {};
+    for (int e = 0; e < ENGINES; e++) begin
+      writes.push_back(slot_write(0, 4 * e + 1, SEED_COMMIT, 32'd1));
+      fresh.push_back(writes[e]);
+    end
+    send_packet(writes);
+
+    // Stimulus as placed
+    $display("partition 0 released %0d cycles after slot 0's first sample of block %0d, %0d before slot 1's",
+             rise_cycle - pass_cycle[reset_block], reset_block, slot_one_cycle[reset_block] - rise_cycle);
+    if (rise_cycle <= pass_cycle[reset_block] + 63 || rise_cycle >= slot_one_cycle[reset_block]) begin
+      fail($sformatf("the array reset does not end between slot 0's and slot 1's passes of block %0d", reset_block));
+    end
+    if (rise_cycle - fall_cycle < 16) begin
+      fail($sformatf("the array reset lasted %0d cycles", rise_cycle - fall_cycle));
+    end
+    wait_block(load_block);
+    repeat (80) @(posedge clk_core);
+    foreach (fresh[i]) begin
+      if (write_cycle[{4'd0, fresh[i].addr[11:0]}] <= rise_cycle) begin
+        fail($sformatf("write to %03x reached the partition before its reset ended", fresh[i].addr[11:0]));
+      end
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      lead = slot_one_cycle[load_block] - write_cycle[{4'd0, 5'b0, 3'(4 * e + 1), SEED_COMMIT}];
+      $display("COMMIT of engine %0d's slot 1 reached partition 0 %0d cycles before slot 1's pass of block %0d",
+               e, lead, load_block);
+      if (lead < 60 || lead > 100) begin
+        fail("COMMIT stimulus is not 60 to 100 cycles ahead of the pass");
+      end
+    end
+
+    // Every old slot would have ended a lag interval since the reset.
+    wait_block(reset_block + 17);
+    repeat (2000) @(posedge clk_core);
+  endtask
+
+  function automatic void check_partition_reset();
+    int old_records[SLOTS];
+    int old_after = 0;
+    int others = 0;
+    bit new_seen[ENGINES];
+    foreach (packets[i]) begin
+      meas_t m = packets[i];
+      int    engine = m.slot / 4;
+      if (m.partition != 0) begin
+        others++;
+        fail($sformatf("record of partition %0d, which has no slots", m.partition));
+      end else if (m.record_block < reset_block) begin
+        if (m.prn == m.slot + 1) begin
+          old_records[m.slot]++;
+        end else begin
+          others++;
+          fail($sformatf("record of slot %0d with PRN %0d names block %0d, before the reset", m.slot, m.prn, m.record_block));
+        end
+      end else if (m.slot % 4 == 1 && m.prn == NEW_PRN + engine && m.record_block >= load_block) begin
+        if (!new_seen[engine]) begin
+          new_seen[engine] = 1'b1;
+          if (!m.first || m.record_block != load_block) begin
+            fail($sformatf("first record of slot %0d after the reset names block %0d with the first flag %0d, expected block %0d and 1",
+                           m.slot, m.record_block, m.first, load_block));
+          end else begin
+            $display("after the reset: first record of slot %0d has PRN %0d, the first flag, and names block %0d",
+                     m.slot, m.prn, m.record_block);
+          end
+        end
+      end else begin
+        if (m.prn == m.slot + 1) old_after++;
+        else others++;
+        fail($sformatf("record of slot %0d with PRN %0d names block %0d, after the reset in block %0d",
+                       m.slot, m.prn, m.record_block, reset_block));
+      end
+    end
+    $display("%0d records of the old sets name block %0d or later, %0d other records out of place",
+             old_after, reset_block, others);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      check_first_record("old set", slot, slot + 1, old_block + 2 * slot);
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!new_seen[e]) fail($sformatf("no record of the new set in slot %0d", 4 * e + 1));
+    end
+    $display("bc_slot checked before %0d passes, %0d gaps named another slot", rule_passes, rule_wrong);
+    if (rule_wrong > 0) begin
+      fail($sformatf("bc_slot did not name the next pass in %0d gaps", rule_wrong));
+    end
+    if (rule_passes < 4 * (reset_block + 10)) begin
+      fail($sformatf("bc_slot checked before only %0d passes", rule_passes));
+    end
+  endfunction
+
   // MAIN
   initial begin
     if (!$value$plusargs("case=%s", run_case)) begin
@@ -509,6 +760,11 @@ module tb_chip_rules;
         adc_period_ps = 39100;
         run_blocks = 40;
       end
+      "partition_reset_load": begin   // nominal
+        adc_period_ps = 39100;
+        run_blocks = 60;
+        check_rule = 1'b1;
+      end
       default: begin
         $display("unknown case %s", run_case);
         $finish;
@@ -520,7 +776,10 @@ module tb_chip_rules;
     rst_n = 1'b1;
     repeat (12) @(posedge pkt_in_clk);
 
-    if (run_case == "seed") begin
+    if (run_case == "partition_reset_load") begin
+      run_partition_reset();
+      check_partition_reset();
+    end else if (run_case == "seed") begin
       run_seed_loads();
       check_first_record("START_BLOCK and COMMIT 100 cycles into the block before", 0, 5, commit_block + 1);
       check_first_record("SLOT_ENABLE into a stopped engine in the block before", 4, 7, enable_block + 1);
