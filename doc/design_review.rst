@@ -521,6 +521,52 @@ unit benches.
        their sign-off extraction, and CI lays out, checks and proves
        release 1.2's partition and top.
      - ``make signoff``, ``make ci``.
+   * - 8
+     - At ENGINES = 3, twelve slots committed ahead and loading in one
+       block at the least pass spacing load four of them a block late:
+       the windows of the pass before take about 60 of the store's 72
+       cycles, and the staging reads come last.
+     - serious
+     - At ENGINES = 3 the seed sets stand in a 256x32 of their own, which
+       only configuration writes and staging reads use
+       (09-seed-staging.patch).
+     - Partition rules cases dense_load and write_dense at one to three
+       engines.
+   * - 9
+     - After a partition reset that ends between two passes, a set for a
+       first pass that is not slot 0's loads a block late: the staging
+       register took slot 0 until a sample was seen.
+     - serious
+     - Between passes bc_slot names the next pass's slot, and the staging
+       register follows it (09-seed-staging.patch, the sequencer and the
+       tracking unit).
+     - Partition rules case reset_load at one to three engines; chip
+       rules case partition_reset_load, which also holds the sequencer to
+       the rule before every pass.
+   * - 10
+     - At ENGINES = 3, with every slot's direct and lag epochs in one pass
+       and configuration writes at the stated rate, the lag and window
+       deadlines are missed: configuration writes held lane A, staging
+       reads of written sets held the scans, and a record copy waited in
+       lane B for a direct update while another engine's copy could go.
+     - serious
+     - The seed bank takes configuration writes and staging reads off the
+       store at ENGINES = 3; in every configuration the window reads slot
+       state before it writes a loaded slot's loop state, a copy goes to
+       an engine whose update is done and writes the fields that the
+       update leaves alone first, a load clears three loop-state words by
+       flags, and a loaded slot's direct update takes its rates from the
+       engine's context (09-seed-staging.patch).
+     - Partition rules cases write_load, write_dense and commit_lead at
+       one to three engines.
+   * - 11
+     - The partition's routed utilization rose to 66.1% with the staging
+       registers of patch 04, against the specification's 64%.
+     - moderate
+     - Tie cells left without a load by the scan swap are removed, the
+       clock gates of one enable are joined, and the reset and test_mode
+       get trees by location (release 1.2's partition hooks).
+     - The floorplan check in CI: 64.0% routed (1,118,204 um2 of cells).
 
 Weaknesses found later
 ----------------------
@@ -617,26 +663,24 @@ Weaknesses found later
   GDS); they do not appear when the partitions are drawn in, so we take
   them for markers of the boxed view, not of the layout. The partition's
   own drc passes.
-- Release 1.2's seed loads read a set into the staging register from the
-  store after its first write or COMMIT, so a set that was neither
-  pending nor written when the pass before it started loads a block late
-  when its first write or COMMIT reaches the port less than 13 cycles
-  before bc_first (measured with every slot running, loops off). With lag
-  scans using the store the figure is larger, and no bound for it has
-  been measured or derived; the interface note says so without a number.
-  After a partition reset, a set for a first pass that is not slot 0's
-  also loads a block late.
-- The partition bench's back-to-back probe fires the tracking unit's
-  window deadline at ENGINES = 3 once configuration writes run beyond the
-  interface rule (a run of 32 writes 16 cycles apart failed once in 26
-  seeds, runs of 48 and 64 passed in a few). The rule rests on sampled
-  seeds at one to three engines, not on an analysis of the store's
-  schedule.
+- At ENGINES = 2 the staging reads share the store with the windows of the
+  pass before. When both engines' windows carry a direct and a lag epoch
+  and configuration writes come at the full rate (16 in 72 cycles), the 22
+  reads can miss the pass however early the set was committed, and it
+  loads a block late. The partition rules bench's heaviest span left one
+  idle store cycle (15 writes, 34 window cycles, 21 staging reads); the
+  interface note states the exception. At one and three engines the note
+  gives leads of 60 and 50 cycles, derived from the store's schedule and
+  the write rule; the bench's COMMIT-alone sweep loaded on time from 20
+  (one engine) and 16 cycles (two and three).
+- The interface note's configuration write rate rests on simulation, not
+  on an analysis of the store's schedule under every pattern: the cases
+  write_load, write_dense and commit_lead drive it against the heaviest
+  tracking load at one to three engines, and the back-to-back probe
+  (writes in every cycle, beyond the rule) passed at one to three engines
+  in the run of patch 09.
 - Status word 0's lost bits are the sequencer's at the packet's build,
   while its block, pacing and sum are loaded together six cycles after
   the block starts; in those cycles a packet can name the block before a
   found stream's realignment with the stream no longer lost. The
   interface note gives both.
-- Release 1.2's partition is at 66.1% routed utilization against the
-  specification's 64% (signoff/pending), from the seed-load staging
-  registers inside the fixed outline.
