@@ -218,9 +218,14 @@ plusargs = ["+test=frequency"]
 # The chip gating bench, at the pins. An engine whose slots are all disabled
 # stops for 40 blocks and then goes on, once for each engine of every
 # partition; a gate left open shows as records while stopped and as
-# interval ends that did not move.
+# interval ends that did not move. In load_beside every partition takes the
+# same sets, slot 1 of each engine loads beside running slots, and
+# partitions 0 and 1 then take seed writes that are never committed; the
+# records must carry their sets' rates, the first flag and zero direct
+# powers after the load, no restart of the running slots, and be equal in
+# every partition.
 
 [[extra_bench]]
 top = "tb_chip_gating"
 files = ["tests/unit/chip_gating/tb_chip_gating.sv"]
-plusargs = ["+case=engine_stop +engine=0", "+case=engine_stop +engine=1"]
+plusargs = ["+case=engine_stop +engine=0", "+case=engine_stop +engine=1", "+case=load_beside"]

@@ -1,11 +1,11 @@
 #!/bin/bash
-# Builds the whole chip in Verilator and runs the stopped-engine cases at its pins.
+# Builds the whole chip in Verilator and runs the stopped-engine and seed-load cases at its pins.
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_chip_gating}
 rtl=${RTL_DIR:-$root/rtl}
-runs=${RUNS:-"case=engine_stop,engine=0 case=engine_stop,engine=1"}
+runs=${RUNS:-"case=engine_stop,engine=0 case=engine_stop,engine=1 case=load_beside"}
 threads=${THREADS:-2}
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
@@ -43,7 +43,7 @@ for run in $runs; do
     done
     "$build/obj/Vtb_chip_gating" "${args[@]}" +verilator+rand+reset+$start +verilator+seed+1 > "$log" 2>&1
     rc=$?
-    grep -E "^(ERROR|PASS|FAIL)|records of blocks|overflow" "$log"
+    grep -E "^(ERROR|PASS|FAIL)|records of blocks|overflow|first record|differ from|writes to" "$log"
     if [ $rc -ne 0 ] || ! grep -q "^BENCH PASS$" "$log"; then
       echo "FAIL $run from start $start (see $log)"
       status=1

@@ -1,4 +1,4 @@
-// Chip-level checks of stopped engines, at the pins alone.
+// Chip-level checks of stopped engines and of seed loads beside running slots, at the pins alone.
 `timescale 1ns/1ps
 module tb_chip_gating;
   import ddt_pkg::*;
@@ -182,6 +182,8 @@ module tb_chip_gating;
     int          slot;
     int          prn;
     int          record_block;
+    logic [63:0] beat[5];
+    logic [63:0] status[2];
   } meas_t;
 
   meas_t packets[$];
@@ -223,6 +225,11 @@ module tb_chip_gating;
     m.prn = int'(words[0][59:54]);
     m.record_block = int'(words[0][53:30]);
     m.partition = int'(words[5][63:62]);
+    for (int b = 0; b < 5; b++) begin
+      m.beat[b] = words[b];
+    end
+    m.status[0] = words[5];
+    m.status[1] = words[6];
     packets.push_back(m);
   endtask
 
@@ -351,6 +358,216 @@ module tb_chip_gating;
     end
   endtask
 
+  // LOADS BESIDE RUNNING SLOTS
+  // Every partition gets the same sets, so its records must equal partition
+  // 0's beat for beat. Slots 0 and 2 of each engine run from block
+  // RUN_BLOCK at 1023/1024 chip a sample, with their direct and lag
+  // intervals ending every 16 blocks, in engine 0 from RUN_BLOCK on and in
+  // engine 1 half a period later, so that no record is dropped. Slot 1 of each engine is committed in
+  // block COMMIT_BLOCK for block LOAD_BLOCK, at a quarter chip a sample with
+  // its translated code 8 chips before the epoch and its direct code a whole
+  // period from it, so the first lag interval ends in the pass that loads
+  // and no direct interval ends for 64 blocks. That first record must have
+  // the first flag and zero direct powers (units note, Windows), while the
+  // engine's slot 0 has shown direct powers. The COMMIT of slot 1 must not
+  // restart slot 0. With loops off every record carries the rates of its
+  // set. After the loads, partition 0 takes seed writes to slot 1 and
+  // partition 1 to its idle slot 7, in full packets and never committed,
+  // which must change none of their records.
+  localparam int RUN_BLOCK = 16;
+  localparam int HALF_BLOCKS = 8;
+  localparam int COMMIT_BLOCK = 30;
+  localparam int LOAD_BLOCK = 44;
+  localparam int FLOOD_BLOCK = 46;
+  localparam int END_BLOCK = 96;
+
+  function automatic logic [31:0] carrier_rate(int slot);
+    return 32'h0123_4000 + 32'(slot) * 32'h0011_0100;
+  endfunction
+
+  function automatic logic [31:0] translated_offset(int slot);
+    return 32'h0000_2345 - 32'(slot) * 32'h0000_0210;
+  endfunction
+
+  function automatic void set_writes(ref write_t writes[$], input int partition, input int slot, input int prn,
+                                     input logic [31:0] code_rate, input int direct_chip, input int translated_chip,
+                                     input int start);
+    writes.push_back(slot_write(partition, slot, SEED_PRN, 32'(prn)));
+    writes.push_back(slot_write(partition, slot, SEED_DCA_RATE, carrier_rate(slot)));
+    writes.push_back(slot_write(partition, slot, SEED_DCO_RATE, code_rate));
+    writes.push_back(slot_write(partition, slot, SEED_DCO_STATE, code_state(direct_chip)));
+    writes.push_back(slot_write(partition, slot, SEED_TCA_OFFSET, translated_offset(slot)));
+    writes.push_back(slot_write(partition, slot, SEED_TCO_STATE, code_state(translated_chip)));
+    writes.push_back(slot_write(partition, slot, SEED_START_BLOCK, 32'(start)));
+    writes.push_back(slot_write(partition, slot, SEED_COMMIT, 32'd1));
+  endfunction
+
+  function automatic logic [31:0] load_enable_bits();
+    logic [31:0] bits = '0;
+    for (int p = 0; p < CORRS; p++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int s = 0; s < 3; s++) begin
+          bits[global_slot(p, e) + s] = 1'b1;
+        end
+      end
+    end
+    return bits;
+  endfunction
+
+  task automatic run_load_beside();
+    write_t writes[$];
+    int     flood_writes = 0;
+
+    write_slot_enable(load_enable_bits());
+    for (int p = 0; p < CORRS; p++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int s = 0; s < 4; s++) begin
+          if (s % 2 == 1) continue;
+          writes = {};
+          set_writes(writes, p, 4 * e + s, 4 * e + s + 1, 32'hFFC0_0000, 1015 - 512 * e, 1015 - 512 * e, RUN_BLOCK);
+          send_packet(writes);
+        end
+      end
+    end
+    if (direct_block() >= RUN_BLOCK) begin
+      fail($sformatf("the running sets were written by block %0d, after their start block %0d", direct_block(), RUN_BLOCK));
+    end
+
+    wait_direct_block(COMMIT_BLOCK);
+    for (int p = 0; p < CORRS; p++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        writes = {};
+        set_writes(writes, p, 4 * e + 1, 4 * e + 2, 32'h4000_0000, 0, 1015, LOAD_BLOCK);
+        send_packet(writes);
+      end
+    end
+    if (direct_block() >= LOAD_BLOCK - 1) begin
+      fail($sformatf("the new sets were written by block %0d, too late for block %0d", direct_block(), LOAD_BLOCK));
+    end
+
+    // Full packets in turn to partitions 0 and 1
+    wait_direct_block(FLOOD_BLOCK);
+    while (direct_block() < END_BLOCK) begin
+      writes = {};
+      for (int i = 0; i < 8; i++) begin
+        writes.push_back(slot_write(flood_writes / 8 % 2, (flood_writes / 8 % 2 == 0) ? 1 : 7, 4'(flood_writes % 11),
+                                    32'h5A5A_0000 + 32'(flood_writes)));
+        flood_writes++;
+      end
+      send_packet(writes);
+    end
+    $display("%0d writes to slot 1 of partition 0 and slot 7 of partition 1 in blocks %0d to %0d",
+             flood_writes, FLOOD_BLOCK, END_BLOCK);
+    repeat (3000) @(posedge clk_core);
+  endtask
+
+  function automatic string beats_text(meas_t m);
+    return $sformatf("%016x %016x %016x %016x %016x", m.beat[0], m.beat[1], m.beat[2], m.beat[3], m.beat[4]);
+  endfunction
+
+  function automatic void check_load_beside();
+    meas_t own[CORRS][$];
+    int    running[CORRS][SLOTS];
+    bit    powers_seen[CORRS][ENGINES];
+    bit    loaded_seen[CORRS][ENGINES];
+    int    engine;
+    int    prn;
+    int    differing;
+
+    foreach (packets[i]) begin
+      meas_t m = packets[i];
+      logic [31:0] dca;
+      engine = m.slot / 4;
+      own[m.partition].push_back(m);
+      if (m.status[1][15:0] != 0) begin
+        fail($sformatf("packet with %0d packet-in errors and %0d records dropped", m.status[1][15:8], m.status[1][7:0]));
+      end
+      if (engine >= ENGINES) begin
+        fail($sformatf("record from partition %0d slot %0d, which has no set", m.partition, m.slot));
+        continue;
+      end
+      prn = m.slot + 1;
+      if (m.prn != prn) begin
+        fail($sformatf("partition %0d slot %0d: record of block %0d has PRN %0d, expected %0d",
+                       m.partition, m.slot, m.record_block, m.prn, prn));
+      end
+
+      // Rates of the set, with loops off
+      dca = carrier_rate(m.slot);
+      if (m.beat[2] != {dca, dca + translated_offset(m.slot)}) begin
+        fail($sformatf("partition %0d slot %0d: record of block %0d has rates %08x %08x, expected %08x %08x",
+                       m.partition, m.slot, m.record_block, m.beat[2][63:32], m.beat[2][31:0],
+                       dca, dca + translated_offset(m.slot)));
+      end
+
+      if (m.slot % 4 == 0 || m.slot % 4 == 2) begin
+        // Running slot: one restart, then whole intervals
+        if (m.first != (running[m.partition][m.slot] == 0)) begin
+          fail($sformatf("partition %0d slot %0d: record of block %0d has the first flag at %0b",
+                         m.partition, m.slot, m.record_block, m.first));
+        end
+        if (m.record_block < RUN_BLOCK || (m.record_block - RUN_BLOCK - HALF_BLOCKS * engine) % INTERVAL_BLOCKS != 0) begin
+          fail($sformatf("partition %0d slot %0d: record of block %0d is not a whole number of intervals after block %0d",
+                         m.partition, m.slot, m.record_block, RUN_BLOCK + HALF_BLOCKS * engine));
+        end
+        if (m.slot % 4 == 0 && m.record_block < LOAD_BLOCK && (m.beat[3][15:0] != 0 || m.beat[4][31:0] != 0)) begin
+          powers_seen[m.partition][engine] = 1'b1;
+        end
+        running[m.partition][m.slot]++;
+      end else if (m.slot % 4 == 3) begin
+        fail($sformatf("record from partition %0d slot %0d, which has no set", m.partition, m.slot));
+      end else if (!loaded_seen[m.partition][engine]) begin
+        // First record of the loaded slot
+        loaded_seen[m.partition][engine] = 1'b1;
+        if (!m.first || m.record_block != LOAD_BLOCK || m.beat[3][15:0] != 0 || m.beat[4][31:0] != 0) begin
+          fail($sformatf("partition %0d slot %0d: first record names block %0d with the first flag %0b, direct noise power %0d and prompt power %0d, expected block %0d, 1, 0 and 0",
+                         m.partition, m.slot, m.record_block, m.first, m.beat[3][15:0], m.beat[4][31:0], LOAD_BLOCK));
+        end else begin
+          $display("partition %0d slot %0d: first record names block %0d with the first flag and zero direct powers",
+                   m.partition, m.slot, m.record_block);
+        end
+      end else begin
+        fail($sformatf("partition %0d slot %0d: second record, of block %0d, before its next interval end",
+                       m.partition, m.slot, m.record_block));
+      end
+    end
+
+    for (int p = 0; p < CORRS; p++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int s = 0; s < 4; s++) begin
+          if (s % 2 == 0 && running[p][4 * e + s] < (END_BLOCK - RUN_BLOCK) / INTERVAL_BLOCKS - 1) begin
+            fail($sformatf("partition %0d slot %0d: only %0d records", p, 4 * e + s, running[p][4 * e + s]));
+          end
+        end
+        if (!powers_seen[p][e]) begin
+          fail($sformatf("partition %0d slot %0d: no direct powers before block %0d, so the loaded slot's zeros show nothing",
+                         p, 4 * e, LOAD_BLOCK));
+        end
+        if (!loaded_seen[p][e]) begin
+          fail($sformatf("partition %0d slot %0d: no record", p, 4 * e + 1));
+        end
+      end
+    end
+
+    // Partitions beat for beat, in the order of each partition's records
+    for (int p = 1; p < CORRS; p++) begin
+      differing = 0;
+      if (own[p].size() != own[0].size()) begin
+        fail($sformatf("partition %0d sent %0d records, partition 0 %0d", p, own[p].size(), own[0].size()));
+      end
+      for (int i = 0; i < own[p].size() && i < own[0].size(); i++) begin
+        if (beats_text(own[p][i]) != beats_text(own[0][i])) begin
+          differing++;
+          if (differing <= 2) begin
+            fail($sformatf("record %0d of partition %0d differs from partition 0's:\n  %s\n  %s",
+                           i, p, beats_text(own[p][i]), beats_text(own[0][i])));
+          end
+        end
+      end
+      $display("partition %0d: %0d records, %0d differ from partition 0's", p, own[p].size(), differing);
+    end
+  endfunction
+
   // MAIN
   initial begin
     if (!$value$plusargs("case=%s", run_case)) begin
@@ -371,6 +588,10 @@ module tb_chip_gating;
 
     case (run_case)
       "engine_stop": run_engine_stop();
+      "load_beside": begin
+        run_load_beside();
+        check_load_beside();
+      end
       default: fail($sformatf("unknown case %s", run_case));
     endcase
 
