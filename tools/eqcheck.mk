@@ -123,7 +123,7 @@ eqcheck-chip-mutant: eqcheck-chip-inputs
 # module from the copy, and eqcheck proves that netlist equal to the RTL of the
 # module as it stands. The same job then runs on a copy with a real change in
 # that line, which must differ (exit 1).
-EQ_MUTANTS = occupancy busy
+EQ_MUTANTS = occupancy busy wr_valid
 EQ_MUTANT_SOURCE ?= $(PROJECT_ROOT)
 EQ_MUTANT_BUILD = $(EQ_BUILD)/mutants
 EQ_LINE_EDIT = python3 -c 'import sys; source, old, new, out = sys.argv[1:]; text = open(source).read(); \
@@ -148,20 +148,35 @@ EQ_MUT_busy_LINE = assign busy = in_valid | s1_valid | pass_end | rotate | s2_va
 EQ_MUT_busy_EDIT = assign busy = in_valid | s1_valid | pass_end | rotate | s2_valid | pass_done | 1'b0 | drain_write | lag_end;
 EQ_MUT_busy_BAD = assign busy = in_valid | s1_valid | pass_end | rotate | s2_valid | pass_done | drain_read | 1'b0 | lag_end;
 
+# The tracking unit's direct-loop write strobe as a plain flip-flop with no
+# reset, which takes more than one line. The unit stands behind the
+# partition's reset register, and the strobe counts only out of reset, as
+# at the engines.
+EQ_MUT_wr_valid_TOP = ddt_track_reset
+EQ_MUT_wr_valid_FILE = rtl/ddt_track.sv
+EQ_MUT_wr_valid_DEPS = rtl/ddt_pkg.sv rtl/ddt_track_mul.sv rtl/ddt_sram_1p_1024x32.sv rtl/ddt_sram_1p_512x32.sv \
+	rtl/ddt_sram_1p_256x32.sv
+EQ_MUT_wr_valid_HARNESS = $(PROJECT_ROOT)/tools/eqcheck/track_reset.sv
+EQ_MUT_wr_valid_SRAMS = RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+EQ_MUT_wr_valid_LINE = wr_valid   <= '0;
+EQ_MUT_wr_valid_EDIT = $(PROJECT_ROOT)/tools/eqcheck/mutant_wr_valid.patch
+EQ_MUT_wr_valid_BAD = wr_valid   <= '1;
+
 eq_mutant_libs = $(SLOW_CELLS) $(foreach name,$(EQ_MUT_$(1)_SRAMS),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
 
-# $(1) mutant, $(2) folder, $(3) edited line, $(4) the exit that passes
+# $(1) mutant, $(2) folder, $(3) edited line or a patch, $(4) the exit that passes
 define EQ_MUTANT_PROOF
 	rm -rf $(2)
 	mkdir -p $(2)/in
-	$(EQ_LINE_EDIT) $(EQ_MUTANT_SOURCE)/$(EQ_MUT_$(1)_FILE) "$(EQ_MUT_$(1)_LINE)" "$(3)" $(2)/in/$(notdir $(EQ_MUT_$(1)_FILE))
+	$(if $(filter %.patch,$(3)),patch -s -o $(2)/in/$(notdir $(EQ_MUT_$(1)_FILE)) $(EQ_MUTANT_SOURCE)/$(EQ_MUT_$(1)_FILE) $(3),\
+		$(EQ_LINE_EDIT) $(EQ_MUTANT_SOURCE)/$(EQ_MUT_$(1)_FILE) "$(EQ_MUT_$(1)_LINE)" "$(3)" $(2)/in/$(notdir $(EQ_MUT_$(1)_FILE)))
 	$(GATESYN) ref --top $(EQ_MUT_$(1)_TOP) $(addprefix --lib ,$(call eq_mutant_libs,$(1))) --threads $(EQ_THREADS) \
 		--findings $(2)/in/ref.findings -o $(2)/in/ref.v \
-		$(addprefix $(EQ_MUTANT_SOURCE)/,$(EQ_MUT_$(1)_DEPS) $(EQ_MUT_$(1)_FILE)) \
+		$(addprefix $(EQ_MUTANT_SOURCE)/,$(EQ_MUT_$(1)_DEPS) $(EQ_MUT_$(1)_FILE)) $(EQ_MUT_$(1)_HARNESS) \
 		> $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
 	$(GATESYN) --top $(EQ_MUT_$(1)_TOP) $(addprefix --lib ,$(call eq_mutant_libs,$(1))) --lef $(TECH_LEF) \
 		--same-polarity --registers keep --threads $(EQ_THREADS) --stages $(2)/in/st -o $(2)/in/net.v \
-		$(addprefix $(EQ_MUTANT_SOURCE)/,$(EQ_MUT_$(1)_DEPS)) $(2)/in/$(notdir $(EQ_MUT_$(1)_FILE)) \
+		$(addprefix $(EQ_MUTANT_SOURCE)/,$(EQ_MUT_$(1)_DEPS)) $(2)/in/$(notdir $(EQ_MUT_$(1)_FILE)) $(EQ_MUT_$(1)_HARNESS) \
 		> $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	$(call EQ_JOB,mutant_$(1),$(call eq_mutant_libs,$(1)),$(2))
 	cd $(2) && start=$$(date +%s) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; } ; \
