@@ -14,11 +14,16 @@ Mutant  Change                                            Outcome
         u_corr1's engine 0 (the gate always open)         (engine_stop, engine 0)
 24      u_cap_d.u_drop_sync.stage1 never reset            equivalent within the interface note's
                                                           reset rules, not proved
-28      u_corr3.u_track.wr_valid never reset              equivalent within the same rules, not
-                                                          proved
+28      u_corr3.u_track.wr_valid never reset              equivalent from a reset behind the
+                                                          partition's reset register, proved
+                                                          for ddt_track
 30      the drain_read term of u_corr3's engine 0 busy    equivalent from a reset, proved for
         stuck at 0                                        ddt_engine
 ======  ================================================  =========================================
+
+The five survivors of the 20 in control logic (94, 99, 103, 107 and 109,
+all in the tracking unit) are caught by the gating bench's load_beside run
+(Control survivors in the tracking unit, below).
 
 Chip gating bench
 -----------------
@@ -62,21 +67,113 @@ mutant 30                pass                          pass
 A run takes 0.5 to 0.8 s (324 us simulated). Building the chip and running
 both runs from both starts takes about 22 s on two threads.
 
+Control survivors in the tracking unit
+--------------------------------------
+
+The five control survivors all sit in ddt_track, each in one partition's
+instance:
+
+======  ==========================================================  ===========
+Mutant  Change                                                      Instance
+======  ==========================================================  ===========
+94      the send-read condition stuck at 1 for buf_tca, so any      u_corr0
+        store read data in a cycle with read index 4 overwrites
+        the translated carrier rate of the record being sent
+99      the seed-write condition stuck at 1 for pend, so a COMMIT   u_corr3
+        to one slot sets the pending flag of every slot of the
+        partition
+103     a_pop stuck at 1, so lane A never keeps a lag word that     u_corr1
+        arrives while it is stalled by a seed register write
+107     the load-window condition stuck at 0 for pre_dn, so the     u_corr0
+        window of a pass that loaded keeps the direct noise power
+        of the engine's previous window
+109     load_pass[1] inverted for pre_first, so the window of a     u_corr0
+        pass that loaded a set in engine 1 keeps the first flag of
+        the engine's previous window
+======  ==========================================================  ===========
+
+None of them shows in the chip bench or in engine_stop, because there a
+single slot per engine runs, no set loads beside a running slot, and no
+record field but the head is checked. We added a run, load_beside, to the
+chip gating bench. It drives the chip at its pins only:
+
+- every partition gets the same sets, so its records must equal partition
+  0's beat for beat;
+- slots 0 and 2 of each engine run at 1023/1024 chip a sample from block
+  16 (engine 1 half a code period later, so that no record is dropped),
+  and their direct and lag intervals end every 16 blocks;
+- in block 30 slot 1 of each engine is committed for block 44, at a
+  quarter chip a sample, with the translated code 8 chips before its epoch
+  and the direct code a whole period from it, so its first lag interval
+  ends in the pass that loads and no direct interval ends in the run;
+- from block 46 to 96, partition 0 takes seed writes to slot 1 and
+  partition 1 to its idle slot 7, in full packets of 8 and never
+  committed (896 writes).
+
+Each record is checked against the documents:
+
+- the rates of its set, with loops off: DCA_RATE and DCA_RATE plus
+  TCA_OFFSET (specification, Translated path);
+- for a running slot, the first flag on its first record only and records
+  a whole number of intervals after its start (interface note, Seed
+  loads: a slot loads only when committed);
+- for slot 1, a first record that names block 44, with the first flag and
+  zero direct noise and prompt powers, since no direct interval has ended
+  since the restart (units note, Windows);
+- no packet-in errors and no dropped records in any packet;
+- every partition's records equal to partition 0's.
+
+The run also fails unless slot 0 of each engine has sent direct powers
+before block 44, without which the zeros of slot 1 would show nothing.
+
+Each mutant was applied by hand to its instance in a scratch copy of
+build/eco12/src/rtl, where a plusarg selects it by instance path, and
+load_beside ran from an all-zeros and an all-ones start:
+
+======  ==========================  ==================================================================
+Mutant  load_beside (both starts)   First messages
+======  ==========================  ==================================================================
+none    pass                        24 records a partition, 0 differ from partition 0's
+94      fail                        partition 0 slot 4: record of block 56 has rates 01674400
+                                    5a5a00b4, expected 01674400 01675f05 (the staging read of
+                                    slot 1's DCO_FRAC landed in the held record)
+99      fail                        partition 3 slot 0: record of block 33 has the first flag at 1,
+                                    and is not a whole number of intervals after block 16
+103     fail                        record 14 of partition 1 differs from partition 0's (fine
+                                    delay 0xef against 0 in beat 0)
+107     fail                        partition 0 slot 1: first record names block 44 with direct
+                                    noise power 15153, expected 0 (slot 5: 4145)
+109     fail                        partition 0 slot 5: first record names block 44 with the first
+                                    flag 0
+======  ==========================  ==================================================================
+
+Mutant 103 fails on one record only. A probe in the scratch copy counted
+4 lag words that waited in lane A's queue in the whole run, and in one of
+them the engine's port had moved on to a drain read before the word was
+taken. Such a word needs a burst of seed writes to stall lane A across a
+pass end, which only back-to-back packets to one partition give, so the
+catch rests on that one event and on the run's fixed timing. The run
+takes 0.4 s (265 us simulated), and building the chip and running all
+three runs of the bench from both starts takes 29 s on two threads.
+
 Mutants 11, 24, 28 and 30
 -------------------------
 
 No test at the pins can reach these. Mutants 11 and 30 were proved equal
-to the RTL of their module on release 1.2's copy with ``make -f
+to the RTL of their module on release 1.2's copy, and 28 later in the
+same way (below), with ``make -f
 tools/tools.mk eqcheck-mutant-occupancy eqcheck-mutant-occupancy-bad
 eqcheck-mutant-busy eqcheck-mutant-busy-bad
 EQ_MUTANT_SOURCE=$PWD/build/eco12/src``:
 
-================================  ==========================  ===========  ============
-Mutant                            Module, assumption          Proof        Bad input
-================================  ==========================  ===========  ============
-11 (occupancy bit 0 at 1)         ddt_capture, any start      equal, 1 s   differs, 1 s
-30 (busy without drain_read)      ddt_engine, from a reset    equal, 27 s  differs, 30 s
-================================  ==========================  ===========  ============
+================================  ==========================  ============  ============
+Mutant                            Module, assumption          Proof         Bad input
+================================  ==========================  ============  ============
+11 (occupancy bit 0 at 1)         ddt_capture, any start      equal, 1 s    differs, 1 s
+30 (busy without drain_read)      ddt_engine, from a reset    equal, 27 s   differs, 30 s
+28 (wr_valid without reset)       ddt_track_reset, from a     equal, 390 s  differs, 26 s
+                                  reset, test_mode at 0
+================================  ==========================  ============  ============
 
 - 11: a compare against 512 on a 10-bit count reads bit 9 alone.
 - 30: drain_read rises with pass_end, rotate follows and raises
@@ -98,8 +195,42 @@ Mutant                            Module, assumption          Proof        Bad i
 
 Mutants 24 and 28 differ only after a reset that no clock edge sees, which
 the interface note's minimum for rst_n (4 clk_core cycles, clk_core
-running) and the fixed soft reset lengths rule out. No proof was run for
-them.
+running) and the fixed soft reset lengths rule out.
+
+Mutant 28 is now proved. Its change takes three lines, so
+``eqcheck-mutant-wr_valid`` applies a patch (tools/eqcheck) that makes
+wr_valid a plain flip-flop loading dir_wr, as sign-off's mutant does. Two
+plainer jobs did not give a proof:
+
+=====================================  ==============================  =================
+Job (mode reset, one tick of rst_n)    Result                          Time
+=====================================  ==============================  =================
+ddt_track alone                        differs at wr_valid's clear     63 s, one thread
+ddt_corr, scan_en and test_mode at 0   no answer, budget used up       851 s, one thread
+ddt_track behind the reset register    equal                           390 s, three
+=====================================  ==============================  =================
+
+Alone, the unit can take a reset at any later tick, and the golden's
+wr_valid then falls at once while the mutant's holds until the next
+edge. A constant rst_n after the reset is refused (``rst_n in both
+constants and reset would never leave reset``). The partition holds the
+answer (its reset register asserts at once and releases at an edge, and
+the engines read wr_valid only out of that reset), but eqcheck found no
+relation between the registers of the whole partition within its budget.
+The last job puts ddt_track behind a copy of the partition's reset
+register and masks wr_valid with it, as the engines' own reset does
+(tools/eqcheck/track_reset.sv). It proved the mutant equal from a reset
+with test_mode at 0, and the same job with the reset value of wr_valid at
+1 (``-bad``) differed at wr_valid (exit 1, 26 s). The commands were ``make
+-f tools/tools.mk eqcheck-mutant-wr_valid eqcheck-mutant-wr_valid-bad
+EQ_THREADS=3 EQ_BUDGET_S=540 EQ_MUTANT_SOURCE=$PWD/build/eco12/src``.
+
+No proof was run for 24. ddt_capture alone would show the difference
+after a reset of its core side while the ADC side runs, which the reset
+controller never gives: the pin reset clears both sides at once, and a
+capture soft reset asserts the ADC side a cycle before the core side and
+releases it after. A proof would take the reset controller and the
+capture together, on the core and ADC clocks.
 
 Result
 ------
@@ -115,26 +246,45 @@ the top, on release 1.2's copy (three cores, 1646 s)::
 
 Mutant 12 was caught by tb_chip_gating's run case=engine_stop,engine=0,
 and the survivors are 11, 24, 28 and 30. The only failing item was the
-pending row, which this change removes; the check was not run again
-after that. It ran on the bench before its unused packet fields were taken
-out, and the run script then gave the same outcomes on the unmutated RTL
-and on all five copies.
+pending row, which that change removed. It ran on the bench before its
+unused packet fields were taken out, and the run script then gave the
+same outcomes on the unmutated RTL and on all five copies.
 
-=======================  =====================  ======================
-Mutants of the top       Chip bench alone       With the gating bench
-=======================  =====================  ======================
-all (bar 26 of 30)       25                     26
-control (bar 14 of 20)   15                     15
-=======================  =====================  ======================
+With load_beside added to the gating bench's runs under [[extra_bench]],
+after ``make eco12-src`` (three cores, 1206 s, 20 min 9 s wall)::
+
+    signoff run signoff/ddt_chip_1p2.toml --only mutants -j 3 --out /var/cache/ddt-h6/so_mut
+    PASS  mutants      2 of 2 items passed, 1206 s
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+            note: control: 75.0% by the design's own bench alone, which is what binds at a release
+    all      86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+    control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+mutants.csv gives tb_chip_gating.case=load_beside as the catching run of
+94, 99, 103, 107 and 109, and tb_chip_gating.case=engine_stop,engine=0
+for 12. The survivors of the 30 are again 11, 24, 28 and 30, of which 11,
+28 and 30 are proved equal by the project's own equivalence targets and
+24 is argued only.
+
+=======================  =====================  =============  ================
+Mutants of the top       Chip bench alone       engine_stop    and load_beside
+=======================  =====================  =============  ================
+all (bar 26 of 30)       25                     26             26
+control (bar 14 of 20)   15                     15             20
+=======================  =====================  =============  ================
 
 Open
 ----
 
 - At a release the mutants of the design's own bench alone count, 25 of
-  30; the chip bench is locked.
-- Mutants 24 and 28 have an argument, not a proof.
-- The control survivors 94, 98, 103, 107 and 108 (all in ddt_track) were
-  not looked at here; control passes with 15 of 20.
+  30 and 15 of 20; the chip bench is locked.
+- Mutant 24 has an argument, not a proof. The proof of 28 rests on the
+  harness's model of the partition: that the engines ignore wr_valid
+  while reset_n is low, which their asynchronous reset gives, was read
+  from the RTL and not proved.
+- Mutant 103 is caught by one record of one run. A change in the write
+  stream or the block timing can lose that catch without any fault in the
+  design.
 - The interface note does not say what a slot does when SLOT_ENABLE is
   cleared while its PRN is still set; the bench takes "only gates clocks"
   to mean that the slot stops where it is and goes on from there. Nor do
