@@ -92,10 +92,14 @@ Mutant  Change                                                      Instance
         the engine's previous window
 ======  ==========================================================  ===========
 
-None of them shows in the chip bench or in engine_stop, because there a
-single slot per engine runs, no set loads beside a running slot, and no
-record field but the head is checked. We added a run, load_beside, to the
-chip gating bench. It drives the chip at its pins only:
+None of them was caught by the chip bench or by engine_stop. In
+engine_stop a single slot per engine runs, no set loads beside a running
+slot, and no record field but the head is checked. The chip rules bench's
+seed and partition_reset_load cases do catch 109 in the scratch copy
+described below (a first record without the first flag), but that bench
+reads signals inside the chip and cannot be listed as an extra bench. We
+added a run, load_beside, to the chip gating bench. It drives the chip at
+its pins only:
 
 - every partition gets the same sets, so its records must equal partition
   0's beat for beat;
