@@ -127,11 +127,15 @@ plusargs = ["+test=loop_length"]
 # The partition rules bench, at the partition's own ports. Mutants of the
 # slip input register, the start block registers and the scan age survived
 # the chip bench; its slip count, start order and scan order cases catch them.
+# For release 1.2 its load powers case catches the noise flag of a reloaded
+# slot, and its scan age case a scan age that counts more than the slot's own
+# pass starts.
 
 [[extra_bench]]
 top = "tb_partition_rules"
 files = ["tests/unit/partition_rules/tb_partition_rules.sv"]
-plusargs = ["+case=slip_count +seed=1", "+case=start_order +seed=1", "+case=scan_order +seed=1"]
+plusargs = ["+case=slip_count +seed=1", "+case=start_order +seed=1", "+case=scan_order +seed=1",
+            "+case=load_powers +seed=2", "+case=scan_age +seed=2"]
 
 # FAULTS
 # Release 1.0's two faults of the tracking unit, put back into release 1.1's

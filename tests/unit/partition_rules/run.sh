@@ -5,7 +5,7 @@ root=$(cd "$here/../../.." && pwd)
 rtl_dir=${RTL_DIR:-$root/build/eco12/src/rtl}
 model_dir=${MODEL_DIR:-$root/build/eco12/src/model}
 build=${BUILD_DIR:-$root/build/unit_partition_rules}
-cases=${CASES:-write_rate slot_number reset_release test_mode commit_running commit_distance replaced_set first_block engine_enable record_rates pass_edge reload_update slip_load commit_only slip_count start_order scan_order dense_load reset_load write_load write_dense commit_lead}
+cases=${CASES:-write_rate slot_number reset_release test_mode commit_running commit_distance replaced_set first_block engine_enable record_rates pass_edge reload_update slip_load commit_only slip_count start_order scan_order dense_load reset_load write_load write_dense commit_lead load_powers scan_age}
 sram=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 gate_cell=$root/tests/unit/track/sg13g2_slgcp_1.sv
 lib=${PDK_ROOT}/ihp-sg13g2/libs.ref
@@ -156,7 +156,7 @@ for name in $cases; do
     commit_distance|replaced_set|first_block|engine_enable)
       run_case $name 2 1 func
       run_case $name 3 2 func ;;
-    pass_edge|reload_update|slip_load|commit_only|slip_count|start_order)
+    pass_edge|reload_update|slip_load|commit_only|slip_count|start_order|load_powers|scan_age)
       for engines in 1 2 3; do run_case $name $engines $engines func; done ;;
     scan_order)
       for engines in 2 3; do run_case scan_order $engines 1 func; done ;;

@@ -427,12 +427,31 @@ module tb_partition_rules;
     check_record(name, slot, seeds, loaded, records[i]);
   endtask
 
+  // Passes from the load pass (1) to the one with the slot's first direct
+  // epoch, at L = 1.
+  function automatic int first_direct_pass(seeds_t seeds);
+    int passes;
+    passes = 1;
+    while (((longint'(seeds.dco_frac) + longint'(passes) * 64 * longint'(seeds.dco_rate)) >> 32)
+           < longint'(1023 - int'(seeds.dco_state[9:0]))) passes++;
+    return passes;
+  endfunction
+
   task automatic check_record(string name, int slot, seeds_t seeds, bit [23:0] loaded, record_t r, int slip = 0,
                               int slip_pass = 0);
     first_t    expect_first;
     bit [15:0] window;
     expect_first = first_record(seeds, loaded, slip, slip_pass);
     window = seeds.window - 16'(slip);
+
+    // A record ahead of the first direct interval end carries the prompt and
+    // noise powers of a loaded slot, which read as 0 until written.
+    if (expect_first.block - loaded < 24'(first_direct_pass(seeds) - 1)
+        && (r.beat[3][15:0] != 16'd0 || r.beat[4][31:0] != 32'd0)) begin
+      fail($sformatf("%s: slot %0d PRN %0d first record of block %0d, before the first direct epoch (block %0d), has direct noise power %0d and prompt power %0d, not 0",
+                     name, slot, rec_prn(r), rec_block(r), loaded + 24'(first_direct_pass(seeds) - 1), r.beat[3][15:0],
+                     r.beat[4][31:0]));
+    end
     if (!rec_first(r) || rec_prn(r) != seeds.prn || rec_block(r) != expect_first.block
         || r.beat[1] != {expect_first.direct_code, expect_first.translated_code}
         || r.beat[0][29:14] != window || r.beat[2] != {seeds.dca_rate, seeds.dca_rate + seeds.tca_offset}
@@ -1631,6 +1650,121 @@ module tb_partition_rules;
 
   localparam int DENSE_BLOCKS = 36;
 
+  // CASE: SCAN AGE
+  // Every slot but 0 ends its lag interval in block end, and slot 0 one block
+  // later, while most of their scans still wait. The broadcast then stops for
+  // a while after the pass of slot 1, so the scans go on with no pass starts.
+  // None has waited four pass starts of its own slot, so slot 0 is the lowest
+  // and goes next. When
+  // it queues at most two scans can be ahead of it that have not yet sent
+  // their records: one in progress, and one done whose record is still to
+  // leave. The queue is at the latest at the end of the next pass, when the
+  // window of slot 0's pass is over.
+  localparam int SCAN_GAP = 3000;   // idle cycles before the pass of slot 2 in block end + 1
+
+  task automatic case_scan_age();
+    bit [23:0] first_block;
+    bit [23:0] start;
+    bit [23:0] last_end;
+    seeds_t    seeds[SLOTS];
+    longint unsigned at;
+    longint unsigned queued_by;
+    int        sent_before;
+    int        position;
+    string     order;
+    first_block = 24'd33000;
+    start = first_block + 24'd6;
+    quiet_reset();
+    at = cycle + 10;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      seeds[slot] = quick_seeds(6'(1 + slot), start);
+      seeds[slot].dco_rate = NOMINAL_CODE_RATE;
+      seeds[slot].tco_state[9:0] = slot == 0 ? 10'd1010 : 10'd1011;
+      seeds[slot].tco_frac = 32'd0;
+    end
+    last_end = first_record(seeds[1], start).block;
+    if (first_record(seeds[0], start).block != last_end + 24'd1) $fatal(1, "slot 0 does not end one block after the others");
+    pass_gap[4 * (int'(last_end) + 1) + 2] = SCAN_GAP;
+    plan_blocks(first_block, 20, at + 60 * SLOTS);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      at = write_seeds(slot, seeds[slot], at);
+      commit_exact(slot, at);
+      at += 2;
+    end
+    run_until(plan_end() + 1000);
+
+    for (int slot = 0; slot < SLOTS; slot++) check_load("scan age", slot, seeds[slot], start, 0);
+    queued_by = pass_at(last_end + 24'd1, 1) + PASS_CYCLES;
+    sent_before = 0;
+    position = -1;
+    order = "";
+    foreach (records[i]) begin
+      order = {order, $sformatf(" %0d", rec_slot(records[i]))};
+      if (records[i].at <= queued_by) sent_before++;
+      if (rec_slot(records[i]) == 4'd0 && position < 0) position = i;
+    end
+    if (records.size() != SLOTS) fail($sformatf("scan age: %0d records, expected %0d", records.size(), SLOTS));
+    if (position < 0 || position > sent_before + 2)
+      fail($sformatf("scan age: records of slots%s, slot 0 at position %0d with %0d records sent before it queued, so it did not go next",
+                     order, position, sent_before));
+    $display("scan age: records of slots%s, %0d sent before slot 0 queued", order, sent_before);
+  endtask
+
+  // CASE: POWERS OF A RELOADED SLOT
+  // A set runs in slot s until its first record carries the prompt and noise
+  // powers of a direct interval. A second set then loads into the slot, with
+  // its first lag interval end long before its first direct epoch, so its
+  // first record must carry both powers as 0 and not those of the first set.
+  task automatic case_load_powers();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      bit [23:0] first_block;
+      bit [23:0] start;
+      bit [23:0] reload;
+      seeds_t    old_set;
+      seeds_t    seeds;
+      longint unsigned at;
+      string     name;
+      int        i;
+      first_block = 24'(21000 + 53 * slot);
+      start = first_block + 24'd2;
+      quiet_reset();
+      at = cycle + 10;
+      plan_blocks(first_block, 24, at + 600);
+
+      // direct epoch in the fourth pass, translated epoch three passes later
+      old_set = quick_seeds(6'(11 + slot), start);
+      old_set.dco_rate = NOMINAL_CODE_RATE;
+      old_set.dco_frac = 32'd0;
+      old_set.dco_state[9:0] = 10'd1014;
+      old_set.tco_frac = 32'd0;
+      old_set.tco_state[9:0] = 10'd1006;
+      if (first_direct_pass(old_set) >= first_record(old_set, start).block - start + 1)
+        $fatal(1, "slot %0d: the first set's record comes before its direct epoch", slot);
+      at = write_seeds(slot, old_set, at);
+      commit_exact(slot, at);
+
+      reload = first_record(old_set, start).block + 24'd3;
+      seeds = quick_seeds(6'(31 - slot), reload);
+      seeds.dco_frac = 32'd0;
+      seeds.dco_state[9:0] = 10'd100;
+      seeds.tco_frac = 32'd0;
+      seeds.tco_state[9:0] = 10'd1016;
+      at = write_seeds(slot, seeds, pass_at(reload - 24'd1, slot % 4) + PASS_CYCLES);
+      commit_exact(slot, at);
+      run_until(plan_end() + 1000);
+
+      name = $sformatf("slot %0d reloaded at block %0d", slot, reload);
+      i = find_record(old_set.prn, 0);
+      if (i < 0) begin
+        fail($sformatf("%s: the first set (PRN %0d) sent no record", name, old_set.prn));
+      end else if (records[i].beat[3][15:0] == 16'd0 || records[i].beat[4][31:0] == 32'd0) begin
+        fail($sformatf("%s: the first set's record after its direct epoch has noise power %0d and prompt power %0d, so the reload shows nothing",
+                       name, records[i].beat[3][15:0], records[i].beat[4][31:0]));
+      end
+      check_load(name, slot, seeds, reload, 0);
+    end
+  endtask
+
   // CASE: SEED LOADS AT THE LEAST PASS SPACING (dense_load), WITH THE WRITE STREAM (write_dense)
   // Every slot loads at its start block, where its first lag interval ends,
   // and every later interval end gives its record.
@@ -1831,6 +1965,8 @@ module tb_partition_rules;
       "commit_lead":     case_commit_lead();
       "reset_load":      case_reset_load();
       "write_load":      case_record_rates(1'b1);
+      "load_powers":     case_load_powers();
+      "scan_age":        case_scan_age();
       default:           $fatal(1, "unknown case %s", case_name);
     endcase
 
