@@ -128,8 +128,8 @@ plusargs = ["+test=loop_length"]
 # slip input register, the start block registers and the scan age survived
 # the chip bench; its slip count, start order and scan order cases catch them.
 # For release 1.2 its load powers case catches the noise flag of a reloaded
-# slot, and its scan age case a scan age that counts more than the slot's own
-# pass starts.
+# slot. Its scan age case checks the order of waiting scans, but does not
+# catch the surviving scan age mutant, which ages one slot alone.
 
 [[extra_bench]]
 top = "tb_partition_rules"

@@ -1651,15 +1651,14 @@ module tb_partition_rules;
   localparam int DENSE_BLOCKS = 36;
 
   // CASE: SCAN AGE
-  // Every slot but 0 ends its lag interval in block end, and slot 0 one block
-  // later, while most of their scans still wait. The broadcast then stops for
-  // a while after the pass of slot 1, so the scans go on with no pass starts.
-  // None has waited four pass starts of its own slot, so slot 0 is the lowest
-  // and goes next. When
-  // it queues at most two scans can be ahead of it that have not yet sent
-  // their records: one in progress, and one done whose record is still to
-  // leave. The queue is at the latest at the end of the next pass, when the
-  // window of slot 0's pass is over.
+  // Every slot but 0 ends its lag interval in block last_end, and slot 0 one
+  // block later, while most of their scans still wait. The broadcast then
+  // stops for a while after the pass of slot 1, so the scans go on with no
+  // pass starts. None has waited four pass starts of its own slot, so slot 0
+  // is the lowest and goes next. When it queues, at most two scans can be
+  // ahead of it that have not yet sent their records: one in progress, and
+  // one done whose record is still to leave. The queue is at the latest at
+  // the end of the next pass, when the window of slot 0's pass is over.
   localparam int SCAN_GAP = 3000;   // idle cycles before the pass of slot 2 in block end + 1
 
   task automatic case_scan_age();
@@ -1732,7 +1731,7 @@ module tb_partition_rules;
       plan_blocks(first_block, 24, at + 600);
 
       // direct epoch in the fourth pass, translated epoch three passes later
-      old_set = quick_seeds(6'(11 + slot), start);
+      old_set = quick_seeds(6'(1 + slot), start);
       old_set.dco_rate = NOMINAL_CODE_RATE;
       old_set.dco_frac = 32'd0;
       old_set.dco_state[9:0] = 10'd1014;
@@ -1744,7 +1743,7 @@ module tb_partition_rules;
       commit_exact(slot, at);
 
       reload = first_record(old_set, start).block + 24'd3;
-      seeds = quick_seeds(6'(31 - slot), reload);
+      seeds = quick_seeds(6'(20 + slot), reload);
       seeds.dco_frac = 32'd0;
       seeds.dco_state[9:0] = 10'd100;
       seeds.tco_frac = 32'd0;
