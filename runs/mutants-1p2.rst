@@ -141,3 +141,171 @@ Open
   the documents give the block in which a gate closes after its slots are
   disabled ("until its partition's busy is low"), so the bench allows two
   blocks either way.
+
+Mutants of the partition for release 1.2
+========================================
+
+The partition's mutants check on release 1.2's RTL (default draw) passed
+its bars with six survivors, all in ddt_track: 15, 26, 28 and 34 of the
+30, and 90 and 94 of the 20 in control logic. Line numbers are those of
+build/eco12/src/rtl/ddt_track.sv.
+
+======  ================================================  =========================================
+Mutant  Change                                            Outcome
+======  ================================================  =========================================
+15      ``pass_start`` stuck at 1 in the age count of     not caught: scan_age catches the change
+        one slot's waiting scan (line 1895)               made for every slot, not this one
+26      bit 21 of the constant upper half of the record   cannot be seen at the ports
+        copy's noise word, ``{16'd0, pre_dn}``, set
+        (line 1603, default item of the copy steps)
+28      ``b_e`` stuck at 1 in pre_busy (line 1496)        not seen at the ports, not proved
+34      the store offset that marks the direct noise      caught by load_powers and scan_age
+        word of a loaded slot, OFF_DN, with bit 2         (the check names scan_age)
+        inverted (line 511)
+90      the step 5 match of the post sequence stuck at    seen only on an exact coincidence of
+        1 for div_zero (line 1432)                        powers, no test
+94      ``pre_done[0]`` stuck at 1 in the clear of        equivalent within the interface note's
+        ``w_pre[0]`` (line 301)                           pass spacing, not proved
+======  ================================================  =========================================
+
+Mutant 26 names line 1603 in the check's list, but the changed pin is the
+default input of the copy's data multiplexer, and bits 31:16 of that input
+are the constant zeros of the noise word.
+
+New cases
+---------
+
+Two cases of tests/unit/partition_rules/tb_partition_rules.sv are added to
+run.sh and to the partition's extra bench, and the first record check of
+every case is tightened.
+
+- First record check: a loaded slot's prompt and noise powers read as 0
+  until written (unit note, Windows), so a first record whose lag interval
+  ends in an earlier pass than the slot's first direct epoch must carry 0
+  in beat 3 bits 15:0 and beat 4 bits 31:0.
+- load_powers: in each slot a set runs until its first record carries the
+  powers of a direct interval (checked to be non-zero), and a second set
+  then loads into the slot with its first lag epoch about 360 blocks ahead
+  of its first direct epoch. Mutant 34 never marks the noise word, so the
+  second set's record carries the first set's noise power.
+- scan_age: every slot but 0 ends its lag interval in one block and slot 0
+  in the next, and the broadcast then stops for 3,000 cycles after the
+  pass of slot 1. No waiting scan has seen four pass starts of its own slot,
+  so slot 0 must go next (unit note, Lag scans). When it queues, at most
+  two scans whose records have not left can be ahead of it.
+
+Each mutant was applied by hand to a copy of build/eco12/src/rtl outside
+the repository, and the bench was built from each copy at ENGINES = 2. The
+runs below start from all ones with assertions off, as the check runs the
+mutants, with the seeds of the extra bench entries:
+
+==============================  =====================  ==============================
+RTL                             load_powers, seed 2    scan_age, seed 2
+==============================  =====================  ==============================
+release 1.2, unmutated          pass                   pass (order 4 0 1 2 3 5 6 7)
+mutant 34                       fail (8 errors)        fail (8 errors)
+mutant 15, every slot           pass                   fail (order 4 1 2 5 6 0 3 7)
+mutant 15 as the check draws    pass                   pass (order 4 1 0 2 3 5 6 7)
+==============================  =====================  ==============================
+
+With mutant 34 the reloaded slot 0 shows, for example::
+
+    ERROR cycle 8550: slot 0 reloaded at block 21011: slot 0 PRN 20 first record of block 21013, before the first direct epoch (block 21371), has direct noise power 885 and prompt power 0, not 0
+
+Mutant 15 was first applied by hand to the age count of every slot
+(``1'b1 && pass_slot == ...``). That copy counts every cycle in which the
+pass slot is the slot's own, the waiting scans of slots 2 and 6 age during
+the stop and go first, and scan_age fails::
+
+    ERROR cycle 10278: scan age: records of slots 4 1 2 5 6 0 3 7, slot 0 at position 5 with 0 records sent before it queued, so it did not go next
+
+The check's mutant changes the expression of one slot alone. Its scan_age
+run (the check's own build, repeated with ``+signoff_mutant=15``) sends
+slot 1 ahead of slot 0 and nothing else, so slot 0 is third, inside the
+case's allowance of two scans ahead of it, and the run passes. With
+assertions on, the every-slot copy also stops nearly every case on the
+tracking unit's lag deadline assertion, which the check does not
+simulate. From
+the all-ones start of the store, the tightened first record check also
+fails with mutant 34 in 12 of the 18 earlier cases that were run
+(slip_count, start_order and scan_order among them).
+
+Survivors without a test
+------------------------
+
+To see what the other four change at the ports, a copy of the bench wrote
+busy, res_valid, res_first, res_last and res_data in every cycle. Every
+case of the bench but write_rate, record_rates, write_load and test_mode
+ran at seed 1 on each mutant and on the unmutated RTL. The traces of
+mutants 26, 28, 90 and 94 were the same as the unmutated RTL's in every
+cycle, 2.39 million cycles over 20 cases.
+
+- 26: the record sender keeps bits 15:0 of the noise word alone
+  (``buf_dn <= st_rdata[15:0]``), and no other read reaches that word,
+  so the changed bit is stored and never read.
+- 28: for engine 0 the lost term is covered by ``w_pre[0]`` and
+  ``w_load[0]``, which stay high until the job that it names is done. For
+  engine 1 the mutant adds engine 0's slot state read and seed load to
+  pre_busy[1], which can only hold back engine 1's direct update by a few
+  cycles inside the window. A probe in which engine 0 loads in the pass
+  of engine 1's direct epoch, in four slot pairs, gave the same traces.
+  The documents give no cycle for the direct update or for busy, so no
+  test at the ports can tell.
+- 90: div_zero is loaded again in every step of the post sequence, so in
+  step 21 it holds ``2*P[k*] - tmp_a - tmp_b == 0`` with tmp_a holding the
+  denominator and tmp_b the translated noise word. Because k* is the first
+  largest power, the denominator is never 0 for k* in 1 to 30, so the
+  mutant differs only where ``P[k*-1] + P[k*+1]`` equals the translated
+  noise word and the fine delay is not 0 anyway. No test was written for
+  that coincidence.
+- 94: ``w_pre[0]`` falls one cycle after it rises, but in that cycle lane B
+  is idle and takes engine 0's slot state read at once, since every window
+  job ends before the next pass_done (unit note, Windows) and no record copy
+  can start before the drain ends. The lane B job term of pre_busy then
+  stands in for ``w_pre[0]``. It differs only for passes closer than 72
+  cycles, which the interface note rules out. No proof was run: at the
+  tracking unit's ports pass_done is free, and so is the pass spacing.
+- 15: the check's mutant ages slot 1 in every cycle in which the pass slot
+  is 1, so slot 1 goes first as soon as it waits, while the unit note lets
+  it go first only after four pass starts of slot 1. A test must show slot
+  1 overtaking a lower slot that was certainly waiting, which the port
+  gives only through the record order. scan_age does not separate that
+  from a scan already started, so no run of the bench catches it yet.
+
+Result
+------
+
+The mutants check alone, with load_powers and scan_age added to the
+partition's extra bench, on release 1.2's copy (three cores, 906 s)::
+
+    signoff run signoff/ddt_corr_1p2.toml --only mutants -j 3 --out /var/cache/ddt-h5/so_mut
+    PASS  mutants      2 of 2 items passed, 906 s
+
+========================  ==================  ==================
+Mutants of the partition  Before              With the two cases
+========================  ==================  ==================
+all (bar 26 of 30)        26                  27
+control (bar 14 of 20)    18                  18
+========================  ==================  ==================
+
+Both counts include the extra benches. The design's own bench alone
+catches 76.7% of all and 90.0% of control, as the check notes. Mutant 34
+was caught by tb_partition_rules case=scan_age,seed=2, through the
+tightened first record check. The survivors are 15, 26, 28, 90 and 94.
+
+Open
+----
+
+- Mutant 15 survives. A case that makes slot 1's scan wait, with slot 0
+  queued behind a scan whose record has certainly not been sent, is still
+  to be written.
+- Mutants 28 and 94 have an argument and cycle-equal port traces, not a
+  proof. Mutant 90 has neither a test nor a proof.
+- The two new cases ran on the mutant copies at ENGINES = 2 only, and on
+  the unmutated RTL at ENGINES = 1, 2 and 3 one run each. run.sh lists them
+  at all three sizes and was not run in full here.
+- After the check ran, load_powers' PRNs were changed, because at
+  ENGINES = 3 slot 10's two sets had the same PRN and the case failed on
+  the unmutated RTL. The changed case was run again by hand on the
+  unmutated RTL and on mutant 34 (fails with 8 errors, as above), but the
+  check was not run again.
