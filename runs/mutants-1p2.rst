@@ -221,7 +221,8 @@ the stop and go first, and scan_age fails::
 
 The check's mutant changes the expression of one slot alone. Its scan_age
 run (the check's own build, repeated with ``+signoff_mutant=15``) sends
-slot 1 ahead of slot 0 and nothing else, so slot 0 is third, inside the
+slot 1 ahead of slot 0 and nothing else (a copy changed for slot 1 alone
+gives the same order), so slot 0 is third, inside the
 case's allowance of two scans ahead of it, and the run passes. With
 assertions on, the every-slot copy also stops nearly every case on the
 tracking unit's lag deadline assertion, which the check does not
