@@ -39,28 +39,26 @@ Release 1.2 lowers the partition's power at release 1.1's function,
 outline and pins (runs/release-1.2.rst, runs/power-1p2.rst), and mends
 faults found at the chip's pins and the partition's ports: seed sets load
 at the start of their start block's pass with the registers as they then
-stand, a record carries the carrier rates after its own pass's loop
-update, the status words of a packet belong to one block, the record
-names every slot at three engines, and three assertions hold on all
-allowed input (runs/mends-1p2.rst). Its RTL changes are patches 01 to 08
-in eco/1.2. Both levels are laid out anew from the mended sources: the
-partition at release 1.1's outline and pins, the top with release 1.0's
-flow on the new partition. In the working build the partition's sign-off
-power is 43.76 mW against release 1.1's 54.06 mW (goal 45.9 mW), and the
-chip's 207.0 mW against 248.4 mW (goal 216.0 mW). The partition's routed
-utilization was 66.1% in those runs, above the specification's 64%. With
-one clock gate to an enable and the unloaded tie cells removed it is 63.6%
-(run 40, runs/utilization-1p2.rst), in a layout not yet signed off.
-Release 1.2 is not released yet: its release run from a clean clone is
-still to be made.
+stand, at one to three engines, at the least pass spacing and after a
+partition reset; a record carries the carrier rates after its own pass's
+loop update; the status words of a packet belong to one block; the record
+names every slot at three engines; three assertions hold on all allowed
+input; and the tracking unit meets its deadlines under configuration
+writes at the stated rate (runs/mends-1p2.rst, runs/seed-staging-1p2.rst).
+Its RTL changes are patches 01 to 09 in eco/1.2. Both levels are laid out
+anew from the mended sources: the partition at release 1.1's outline and
+pins with release 1.2's own hooks (runs/utilization-1p2.rst), the top with
+release 1.0's flow on the new partition. Release 1.2 is not released yet:
+its release run from a clean clone is still to be made, and at a release
+the mutant bars count the design's own bench alone (Open, below).
 
 Each figure below names the run that made it (runs/README.rst): for
 release 1.0 its release run (runs 19 and 20) unless a row says otherwise,
 for release 1.1 its release run on a1c2a44 (runs 26 and 27) unless a row
-says otherwise, and for release 1.2 the working build's runs 34 to 38 of
-the layouts built from 4a2636f and its own scripts on the same layouts;
-the commits after 4a2636f change records, tests and sign-off
-configurations, not the layouts.
+says otherwise, and for release 1.2 the working build's runs 42 to 51 of
+the layouts built from d4ef5f7 and its own scripts on the same
+layouts; the commits after d4ef5f7 change records, tests and
+sign-off configurations, not the layouts.
 
 ## Targets and results
 
