@@ -9,14 +9,15 @@ CHIP_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(filter-out $(CORR_ONLY_RTL),$(CHIP_AL
 CHIP_SRAMS ?= RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 CHIP_SDC ?= $(PROJECT_ROOT)/constraints/ddt_chip_func.sdc
 CHIP_SHIFT_SDC ?= $(PROJECT_ROOT)/constraints/ddt_chip_shift.sdc
-CHIP_CONFIG = $(PROJECT_ROOT)/flow/ddt_chip/config.mk
+CHIP_BASE_CONFIG = $(PROJECT_ROOT)/flow/ddt_chip/config.mk
+CHIP_CONFIG ?= $(CHIP_BASE_CONFIG)
 CHIP_BUILD = $(BUILD)/ddt_chip
 CHIP_NETLIST = $(CHIP_BUILD)/ddt_chip_synth.v
 CHIP_ORFS = $(CHIP_BUILD)/orfs
 CHIP_RESULTS = $(CHIP_ORFS)/results/ihp-sg13g2/ddt_chip/base
 IO_SLOW_CELLS = $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-CHIP_DIE_WIDTH = $(word 3,$(shell sed -n 's/^export DIE_AREA = //p' $(CHIP_CONFIG)))
-CHIP_DIE_HEIGHT = $(word 4,$(shell sed -n 's/^export DIE_AREA = //p' $(CHIP_CONFIG)))
+CHIP_DIE_WIDTH = $(word 3,$(shell sed -n 's/^export DIE_AREA = //p' $(CHIP_BASE_CONFIG)))
+CHIP_DIE_HEIGHT = $(word 4,$(shell sed -n 's/^export DIE_AREA = //p' $(CHIP_BASE_CONFIG)))
 
 # Partition views: those that the partition's flow writes (corr-views), or,
 # with CHIP_PARTITION=standin, a stand-in made from its placed DEF alone,
@@ -85,7 +86,7 @@ CHIP_HOOKS = $(filter-out %/eco_probe.tcl %/eco_apply.tcl %/write_def.tcl,$(wild
 # the stamp holds their checksums and is rewritten only when these differ.
 CHIP_STAMP = $(CHIP_BUILD)/flow_inputs.sha256
 
-$(CHIP_STAMP): $(CHIP_NETLIST) $(CHIP_SDC) $(CHIP_CONFIG) $(CHIP_HOOKS) $(CHIP_PARTITION_LEF) $(CHIP_PARTITION_LIBS)
+$(CHIP_STAMP): $(CHIP_NETLIST) $(CHIP_SDC) $(sort $(CHIP_CONFIG) $(CHIP_BASE_CONFIG)) $(CHIP_HOOKS) $(CHIP_PARTITION_LEF) $(CHIP_PARTITION_LIBS)
 	sha256sum $^ > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -233,9 +234,9 @@ CHIP_ECO = $(CHIP_BUILD)/eco
 CHIP_ECO_TARGET ?= 0.05
 CHIP_ECO_ROUNDS ?= 4
 CHIP_ECO_SIGNOFF ?= $(PROJECT_ROOT)/signoff/ddt_chip.toml
-CHIP_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' $(CHIP_CONFIG))
-CHIP_MIN_ROUTING_LAYER = $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' $(CHIP_CONFIG))
-CHIP_MAX_ROUTING_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(CHIP_CONFIG))
+CHIP_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' $(CHIP_BASE_CONFIG))
+CHIP_MIN_ROUTING_LAYER = $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' $(CHIP_BASE_CONFIG))
+CHIP_MAX_ROUTING_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(CHIP_BASE_CONFIG))
 
 .PHONY: chip-eco
 chip-eco:

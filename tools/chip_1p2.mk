@@ -19,7 +19,8 @@ design_files_12 = $(shell python3 $(PROJECT_ROOT)/scripts/design_files.py $(ECO1
 CHIP12_RTL = $(addprefix $(abspath $(ECO12_SRC))/,$(filter-out $(filter-out $(CHIP_SHARED_RTL),$(call design_files_12,ddt_corr)),$(call design_files_12,ddt_chip)))
 CHIP12_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) CHIP_BUILD=$(CHIP12_BUILD) CHIP_RTL="$(CHIP12_RTL)" \
 	CHIP_PARTITION_VIEWS=$(CORR12_VIEWS) CHIP_PARTITION_STEP= CHIP_PARTITION_GDS=$(CORR12_GDS) \
-	CHIP_SHIFT_SDC=$(CHIP12_SHIFT_SDC) CHIP_SDC=$(CHIP12_SDC) CHIP_ECO_SIGNOFF=$(CHIP12_SIGNOFF)
+	CHIP_SHIFT_SDC=$(CHIP12_SHIFT_SDC) CHIP_SDC=$(CHIP12_SDC) CHIP_ECO_SIGNOFF=$(CHIP12_SIGNOFF) \
+	CHIP_CONFIG=$(PROJECT_ROOT)/flow/ddt_chip/config_1p2.mk
 
 .PHONY: chip-1p2-synth chip-1p2-place chip-1p2-route chip-1p2-final chip-1p2 chip-1p2-eco chip-1p2-stream
 chip-1p2-synth: eco12-src corr-1p2-views
