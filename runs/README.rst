@@ -534,3 +534,135 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - 0 (router)
      - 1.110
      - utilization-1p2
+   * - 42
+     - ddt_corr
+     - release 1.2 with patch 09 (d4ef5f7)
+     - whole flow from synthesis with release 1.2's partition hooks (tie removal, joined clock gates, reset and test_mode trees) and views: 62.5% placed, 64.0% routed
+     - 44,965
+     - +0.384 (flow)
+     - 0
+     - --
+     - --
+     - 0 (router)
+     - 1.118
+     - seed-staging-1p2
+   * - 43
+     - ddt_chip
+     - the same
+     - whole flow on run 42's views, timing ECO: round 1 added one delay cell (shift hold -0.017 ns at pkt_in_data[0]), round 2 found nothing short of 0.05 ns; stream with seal ring and fill: 59.3% placed, 61.6% routed (band)
+     - 12,085
+     - --
+     - --
+     - --
+     - --
+     - 0 (router)
+     - --
+     - seed-staging-1p2
+   * - 44
+     - ddt_corr
+     - the same
+     - whole sign-off of run 42 without --record: every check up to goals passed (drc, lvs, slack, power, ir, gatesim, mutants, coverage among them); the run was stopped by mistake during faults, so faults, record and levels have no verdict
+     - 44,965
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - seed-staging-1p2
+   * - 45
+     - ddt_corr
+     - 092167e's sources
+     - --only mutants with the extra benches of 881990e: PASS, 26 of 30, control 18 of 20; survivors 15, 26, 28, 34 and control 90, 94
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants-1p2
+   * - 46
+     - ddt_chip
+     - the same
+     - --only mutants with the chip gating bench's engine_stop runs: PASS, 26 of 30, control 15 of 20; survivors 11, 24, 28, 30 and control 94, 99, 103, 107, 109
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants-1p2
+   * - 49
+     - ddt_chip
+     - the same sources
+     - --only mutants with the load_beside run added: PASS, 26 of 30, control 20 of 20; survivors 11, 28 and 30 proved equal to the design, 24 argued
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants-1p2
+   * - 50
+     - ddt_corr
+     - the same sources
+     - --only mutants with the load_powers and scan_age runs added: PASS, 27 of 30, control 18 of 20; survivors 15, 26, 28 and control 90, 94
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants-1p2
+   * - 47
+     - ddt_corr
+     - run 42's layout (d4ef5f7)
+     - whole sign-off with --record: 30 checks passed, among them drc, lvs, slack, power (37.69 mW), ir, gatesim, mutants and coverage; faults failed because the noise-field fault no longer applied under patch 09 (its build failed, no catch), mended in 5093916; figures written to runs/signoff.csv
+     - 44,962
+     - +0.368
+     - 0
+     - +0.043
+     - --
+     - 0 (router and drc)
+     - 1.118
+     - seed-staging-1p2
+   * - 48
+     - ddt_chip
+     - run 43's layout (d4ef5f7)
+     - whole sign-off with --record, stopped after corners when the own clock measurement found a core-domain skew of 0.965 ns; every check that had run passed
+     - 12,085
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - seed-staging-1p2
+   * - 51
+     - ddt_chip
+     - run 43's GDS
+     - drc with the partitions drawn in (the 'tool:' row, signoff/ddt_chip_1p2_drc.toml): both decks ran to the end in 52 min; every rule passed but metal1_pin_Offgrid, 2,048 markers in the kit memory's own GDS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2,048 (tool row)
+     - --
+     - seed-staging-1p2
+   * - 53
+     - ddt_chip
+     - 3633cea (partition of run 42)
+     - whole flow with ten delay cells ahead of the top's tap and region gates, timing ECO: round 1 fixed a shift hold miss and a setup miss of 6 ps, round 2 nothing short of 0.05 ns; 59.3% placed, 61.6% routed (band); core-domain skew 0.659 ns, insertion 4.751 ns (own measurement)
+     - 12,085
+     - +0.091
+     - 0
+     - +0.065
+     - --
+     - 0 (router)
+     - --
+     - seed-staging-1p2

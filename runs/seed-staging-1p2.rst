@@ -102,3 +102,26 @@ to read and the write rule's 14 and 13 writes in the span.
 
 Not run: the chip's own bench on a dense load at three engines (the chip
 is built at two); the E = 3 seed bank is in no layout.
+
+Layout and sign-off
+-------------------
+
+Both levels were laid out anew: the partition from d4ef5f7 (run 42,
+64.0% routed) and the top from 3633cea (run 53). The top of run 43, with
+release 1.0's seven delay cells ahead of its own tree, left a core-domain
+skew of 0.965 ns at the slow corner (own clock measurement)::
+
+    u_corr0      11309    4.521    4.752    0.231
+    top           2740    3.788    4.027    0.239
+    MISS: core-domain skew 0.965 ns over 0.8 ns
+
+The partition's joined clock gates (runs/utilization-1p2.rst) clock its
+registers about 0.7 ns later at the chip's pins. Ten delay cells in
+release 1.2's own top settings (flow/ddt_chip/config_1p2.mk) move the
+top's registers to 4.092 to 4.331 ns, a skew of 0.659 ns; twelve left a
+setup miss of 2 ps from scan_in[5] that the timing ECO cannot mend.
+
+The partition's whole run 47 failed faults alone: release 1.0's noise-field
+fault no longer applied under patch 09, which moves the line it plants
+into, so its build failed, which sign-off counts as no catch. The fault
+patch now plants the same field in patch 09's copy step too.
