@@ -666,3 +666,15 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - 0 (router)
      - --
      - seed-staging-1p2
+   * - 52
+     - ddt_corr
+     - run 42's layout, with 5093916's fault patch
+     - whole sign-off: SIGNOFF PASS, 32 checks (faults 2 of 2, record 16 of 16 against run 47's figures, mutants 27 of 30 and control 18 of 20 with the extra benches, 23 of 30 by the chip bench alone)
+     - 44,962
+     - +0.368
+     - 0
+     - +0.043
+     - --
+     - 0 (router and drc)
+     - 1.118
+     - seed-staging-1p2
