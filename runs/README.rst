@@ -678,3 +678,27 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - 0 (router and drc)
      - 1.118
      - seed-staging-1p2
+   * - 54
+     - ddt_chip
+     - run 53's layout (3633cea)
+     - whole sign-off with --record: 30 checks passed (frozen, crossings, slack, power 182.85 mW, gatesim, ir, lvs, drc, mutants 26 of 30 and control 20 of 20, coverage, goals); levels failed, reading run 47's failed partition report; figures written to runs/signoff.csv
+     - 12,054
+     - +0.091
+     - 0
+     - +0.065
+     - --
+     - 0 (router and drc)
+     - 0.321
+     - seed-staging-1p2
+   * - 55
+     - ddt_chip
+     - the same
+     - levels alone, with run 52's passing partition report in the folder that levels reads: PASS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - seed-staging-1p2

@@ -125,3 +125,12 @@ The partition's whole run 47 failed faults alone: release 1.0's noise-field
 fault no longer applied under patch 09, which moves the line it plants
 into, so its build failed, which sign-off counts as no catch. The fault
 patch now plants the same field in patch 09's copy step too.
+
+The partition's whole run 52 then gave SIGNOFF PASS (32 checks; setup
++0.368 ns, hold +0.043 ns, 37.69 mW). The top's whole run 54 on run 53's
+layout passed 30 checks (setup +0.091 ns, hold +0.065 ns, 182.85 mW) and
+failed levels alone, which read run 47's report; levels alone then passed
+against run 52 (run 55). The own clock measurement on runs 42 and 53
+gives an insertion of 4.751 ns and skews of 0.231 ns in a partition and
+0.659 ns across the core domain; flat timing +0.091 ns setup (slow) and
++0.049 ns hold (fast).

@@ -154,3 +154,7 @@ Open
 - The scan chains of run 40 were checked by the floorplan check alone; the
   scan shift simulation (``make scan-sim-1p2``) needs the top and was not
   run.
+
+With patch 09's RTL (d4ef5f7, run 42) the partition routes at 64.0%
+(63.955% in sign-off's placement figure: 1,118,204 um2 of cells), 62.5%
+placed, and run 52 signs it off.

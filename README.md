@@ -55,36 +55,37 @@ the mutant bars count the design's own bench alone (Open, below).
 Each figure below names the run that made it (runs/README.rst): for
 release 1.0 its release run (runs 19 and 20) unless a row says otherwise,
 for release 1.1 its release run on a1c2a44 (runs 26 and 27) unless a row
-says otherwise, and for release 1.2 the working build's runs 42 to 51 of
-the layouts built from d4ef5f7 and its own scripts on the same
-layouts; the commits after d4ef5f7 change records, tests and
-sign-off configurations, not the layouts.
+says otherwise, and for release 1.2 the working build's runs 42 to 55:
+the partition laid out from d4ef5f7 and the top from 3633cea, whose
+partition inputs equal d4ef5f7's, and its own scripts on those layouts;
+the commits after 3633cea change records, tests and sign-off
+configurations, not the layouts.
 
 ## Targets and results
 
 | Target (specification) | Value | Release 1.0 | Release 1.1 | Release 1.2 (working build, mended) | Source |
 |---|---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.820 ns | partition +0.476 ns, top +0.077 ns at sign-off; flat +0.077 ns (slow), +2.515 ns (fast) | partition +0.190 ns, top +0.077 ns at sign-off; flat +0.054 ns (slow), +2.515 ns (fast) | partition +0.275 ns, top +0.198 ns at sign-off; flat +0.197 ns (slow), +2.418 ns (fast) | sign-off slack, and flow/measure (flat) |
-| Hold, 50 ps uncertainty | >= 0 | partition +0.080 ns; top +0.052 ns (func) and +0.089 ns (shift) at the fast corner; flat +0.194 ns (slow), +0.052 ns (fast) | partition +0.076 ns; top +0.052 ns (func) and +0.089 ns (shift, scan_en free) at the fast corner; flat +0.182 ns (slow), +0.052 ns (fast) | partition +0.038 ns; top +0.054 ns (func, fast) and +0.066 ns (shift, slow); flat +0.207 ns (slow), +0.041 ns (fast) | sign-off slack, and flow/measure (flat) |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.820 ns | partition +0.476 ns, top +0.077 ns at sign-off; flat +0.077 ns (slow), +2.515 ns (fast) | partition +0.190 ns, top +0.077 ns at sign-off; flat +0.054 ns (slow), +2.515 ns (fast) | partition +0.368 ns, top +0.091 ns at sign-off; flat +0.091 ns (slow) | sign-off slack, and flow/measure (flat) |
+| Hold, 50 ps uncertainty | >= 0 | partition +0.080 ns; top +0.052 ns (func) and +0.089 ns (shift) at the fast corner; flat +0.194 ns (slow), +0.052 ns (fast) | partition +0.076 ns; top +0.052 ns (func) and +0.089 ns (shift, scan_en free) at the fast corner; flat +0.182 ns (slow), +0.052 ns (fast) | partition +0.043 ns; top +0.065 ns (func, fast) and +0.098 ns (shift, fast); flat +0.197 ns (slow), +0.049 ns (fast) | sign-off slack, and flow/measure (flat) |
 | Reports with 32 slots busy | at least 32 per ms | 32 per ms (bench run workload) | 32 per ms | 32 per ms | bench |
 | Broadcast latency | at most 4 cycles | 3 cycles, held by assertions in every bench run | the same | the same | bench (assertions in rtl/ddt_sequencer.sv, rtl/ddt_corr.sv) |
 | Satellites | 32 | 32 (ENGINES = 2) | 32 | 32 | bench; runs/size-rework.rst |
-| Cells at synthesis (estimate 112,000) | -- | 4 x 43,172 + 11,858 | 4 x 43,171 + 11,858 (the partition's ECO: 2,081 cells added, 1,703 removed) | 4 x 44,582 + 12,065 | size; the ECO's report |
-| Utilization, partition | 64% | 62.0% at placement, 63.6% after routing | 62.0% at placement (release 1.0's), 63.8% after the ECO | 61.9% at placement, 63.6% after routing (run 40, not yet signed off; the layout of runs 34 to 38 64.5% and 66.1%) | floorplan check |
-| Utilization, top | 62% | 58.7% at placement, 61.7% after routing (band) | 58.7% at placement, 61.7% after the ECO (band) | 59.1% at placement, 61.3% after routing (band; laid out anew) | floorplan check |
+| Cells at synthesis (estimate 112,000) | -- | 4 x 43,172 + 11,858 | 4 x 43,171 + 11,858 (the partition's ECO: 2,081 cells added, 1,703 removed) | 4 x 44,962 + 12,054 | size; the ECO's report |
+| Utilization, partition | 64% | 62.0% at placement, 63.6% after routing | 62.0% at placement (release 1.0's), 63.8% after the ECO | 62.5% at placement, 64.0% (63.96%) after routing | floorplan check |
+| Utilization, top | 62% | 58.7% at placement, 61.7% after routing (band) | 58.7% at placement, 61.7% after the ECO (band) | 59.3% at placement, 61.6% after routing (band; laid out anew) | floorplan check |
 | Plain channels | at most 40 um | centre 20.16, west 29.76, east 10.08, north and south 11.34 um | unchanged | unchanged | floorplan check |
 | Core / die area (estimate 4.2 / 6.9 mm2) | -- | 10.0 / 15.1 mm2 | unchanged (outline frozen) | unchanged (outline and pins kept) | goals (die), doc/chip_floorplan.rst |
-| Insertion delay, pad to every flop | at most 5.9 ns | 4.088 ns (slow) | 4.104 ns (slow) | 4.032 ns (slow) | flow/measure |
-| Skew within a partition / across the core domain | 0.5 / 0.8 ns | 0.161 ns / 0.229 ns (slow) | 0.180 ns / 0.245 ns (slow) | 0.209 ns / 0.264 ns (slow) | flow/measure |
-| Trunk arrival at the partition-entry gates | within 150 ps | 4 ps (slow), 3 ps (fast) | 4 ps (slow), 3 ps (fast) | 4 ps (slow), 4 ps (fast) | flow/measure |
+| Insertion delay, pad to every flop | at most 5.9 ns | 4.088 ns (slow) | 4.104 ns (slow) | 4.751 ns (slow) | flow/measure |
+| Skew within a partition / across the core domain | 0.5 / 0.8 ns | 0.161 ns / 0.229 ns (slow) | 0.180 ns / 0.245 ns (slow) | 0.231 ns / 0.659 ns (slow) | flow/measure |
+| Trunk arrival at the partition-entry gates | within 150 ps | 4 ps (slow), 3 ps (fast) | 4 ps (slow), 3 ps (fast) | 11 ps (slow), 8 ps (fast) | flow/measure |
 | Gate enables | one cycle | all 15 within one cycle at both corners | the same | all 15 within one cycle at both corners | flow/measure |
-| Static IR drop (1% partition, 2% top, 3% in all) | 3% | sign-off ir passes at both levels; own grid run at an activity of 0.1, fed over any supply pad: top 1.305% VDD / 1.161% VSS, partition 0.182% / 0.195%, 1.487% / 1.356% in all | sign-off ir passes at both levels; own grid run fed at each rail's own pads: top 1.967% VDD / 1.584% VSS, partition 0.182% / 0.228%, 2.149% / 1.811% in all | sign-off ir passes at both levels; own grid run fed at each rail's own pads: top 1.668% VDD / 1.456% VSS, partition 0.161% / 0.167%, 1.829% / 1.623% in all | ir, and flow/measure (own grid run) |
-| Current density | DC limits of the technology | 15.5% of the limit at worst (TopMetal2, VDD, top) | 22.6% of the limit at worst (TopMetal1, top) | 17.3% of the limit at worst (TopMetal1, top) | flow/measure |
-| Line and branch coverage | 90% | chip 99.2% / 98.0%; partition 99.1% / 97.9% | chip 99.3% / 98.3%; partition 99.3% / 98.4% | chip 99.2% / 98.3%; partition 99.1% / 98.4% | coverage |
-| Mutants (all / control) | 26 of 30 / 14 of 20 | chip 26 / 17, by the bench's own runs; partition 26 / 15 | chip 27 / 17 (90% / 85%); partition 26 / 15 (86.7% / 75.0%); runs/mutants-1p1.rst for the chip's survivors | chip 25 / 15 (83.3% / 75.0%): missed, pending; partition 25 / 18 by the locked chip bench, 28 / 19 (93.3% / 95.0%) with the partition rules bench as an extra bench, which does not count at a release | mutants |
-| Bench run time, all runs | under 40 s | 25.9 s for the 12 runs (top's run; 22.4 s in run 18) | 52 s for the chip's 12 runs and 58 s for the partition's 14 (release run, loaded machine); at a load of about 4, 46 s for the chip's runs and 47 s for release 1.0's unchanged bench (working build); not met | 20.4 s for the chip's 18 runs and 21.3 s for the partition's 14 (sign-off's rtl_simulation_s, the runs' simulation without their build; working build) | bench |
-| Routing | 0 violations | 0 at both levels; partition drc (with the kit's extra rules) and lvs pass; top lvs and drc pass | 0 at both levels; lvs and drc pass at both levels; drc with the kit's extra rules passes at both levels (working build, `--only drc`; the top with the fill-space step that removed 901 fill shapes under the filler space; runs/release-1.1.rst) | 0 at both levels; lvs and drc pass at both levels, the partition's with the kit's extra rules and the top's with density (working build) | routing, drc, lvs |
-| Power on the workload (typical corner) | -- | 248.2 mW for the chip, 54.0 mW a partition | 248.4 mW for the chip, 54.1 mW a partition | 207.0 mW for the chip (goal 216.0), 43.76 mW a partition (goal 45.9) | power |
+| Static IR drop (1% partition, 2% top, 3% in all) | 3% | sign-off ir passes at both levels; own grid run at an activity of 0.1, fed over any supply pad: top 1.305% VDD / 1.161% VSS, partition 0.182% / 0.195%, 1.487% / 1.356% in all | sign-off ir passes at both levels; own grid run fed at each rail's own pads: top 1.967% VDD / 1.584% VSS, partition 0.182% / 0.228%, 2.149% / 1.811% in all | partition's sign-off ir passes; own grid run fed at each rail's own pads: top 1.824% VDD / 1.688% VSS, partition 0.203% / 0.221%, 2.027% / 1.909% in all | ir, and flow/measure (own grid run) |
+| Current density | DC limits of the technology | 15.5% of the limit at worst (TopMetal2, VDD, top) | 22.6% of the limit at worst (TopMetal1, top) | 18.4% of the limit at worst (TopMetal1, top) | flow/measure |
+| Line and branch coverage | 90% | chip 99.2% / 98.0%; partition 99.1% / 97.9% | chip 99.3% / 98.3%; partition 99.3% / 98.4% | partition 99.1% / 98.4%; chip 99.5% / 98.7% | coverage |
+| Mutants (all / control) | 26 of 30 / 14 of 20 | chip 26 / 17, by the bench's own runs; partition 26 / 15 | chip 27 / 17 (90% / 85%); partition 26 / 15 (86.7% / 75.0%); runs/mutants-1p1.rst for the chip's survivors | chip 26 / 20 with the chip gating bench (25 / 15 by the locked bench alone); partition 27 / 18 with the partition rules bench (23 / 18 by the chip bench alone); extra benches do not count at a release | mutants |
+| Bench run time, all runs | under 40 s | 25.9 s for the 12 runs (top's run; 22.4 s in run 18) | 52 s for the chip's 12 runs and 58 s for the partition's 14 (release run, loaded machine); at a load of about 4, 46 s for the chip's runs and 47 s for release 1.0's unchanged bench (working build); not met | 23.6 s for the partition's 14 runs (sign-off's rtl_simulation_s), 23.9 s for the chip's 18 (working build) | bench |
+| Routing | 0 violations | 0 at both levels; partition drc (with the kit's extra rules) and lvs pass; top lvs and drc pass | 0 at both levels; lvs and drc pass at both levels; drc with the kit's extra rules passes at both levels (working build, `--only drc`; the top with the fill-space step that removed 901 fill shapes under the filler space; runs/release-1.1.rst) | 0 at both levels; the partition's drc with the kit's extra rules and lvs pass; the top's lvs and drc with density pass | routing, drc, lvs |
+| Power on the workload (typical corner) | -- | 248.2 mW for the chip, 54.0 mW a partition | 248.4 mW for the chip, 54.1 mW a partition | 182.85 mW for the chip (goal 216.0), 37.69 mW a partition (goal 45.9) | power |
 
 ## Status
 
@@ -164,7 +165,8 @@ Release 1.1, closed (runs/release-1.1.rst):
 - release 1.0 still builds and signs off by its own target: `make signoff-1.0 SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone of 6537076 gave SIGNOFF PASS at both levels with the same final DEFs (runs/release-1.0.rst).
 
 Release 1.2, closed in the working build (runs/release-1.2.rst for the
-power changes, runs/mends-1p2.rst for the mends):
+power changes, runs/mends-1p2.rst and runs/seed-staging-1p2.rst for the
+mends, runs/utilization-1p2.rst, runs/mutants-1p2.rst):
 
 - the power breakdown of release 1.1's partition by group, unit and clock
   tree share, by an own script that reproduces sign-off's power_mw
@@ -174,75 +176,81 @@ power changes, runs/mends-1p2.rst for the mends):
   unchanged: the power changes (01 to 03), and the mends of seed loads at
   their start block (04), record rates after their own pass's update
   (05), the local slot at three engines (06), three assertions that
-  stopped simulations on allowed input (07) and status words of one block
-  (08);
+  stopped simulations on allowed input (07), status words of one block
+  (08), and the seed staging and window schedule (09: bc_slot names the
+  next pass between passes, a seed bank of its own at three engines, and
+  a shorter window for loading passes);
 - the review of the power changes and of the mends (doc/design_review.rst,
   Release 1.2 power changes and Release 1.2 mends), and the interface note
-  and specification brought to what the design does;
+  and specification brought to what the design does, with the seed-load
+  leads (60 cycles, 50 at three engines) and the one exception at two
+  engines;
 - release 1.2's unit benches (`make unit-1p2`): the partition rules bench
-  at one to three engines (seed loads, record rates, slot numbers, resets,
-  test mode, the configuration write rate, writes around a pass start),
-  the chip rules bench at the pins (status words, seed loads by packet),
-  each case seen to fail before its mend; the lock-step bench of the power
-  patches against release 1.1, the noise-field bench and the engine bench,
-  each with its planted faults;
-- both levels laid out anew from the mended sources: the partition at
-  release 1.1's outline and pins, with a buffer on each scan input; the
-  top with release 1.0's flow, release 1.1's shift constraints and release
-  1.2's functional constraints, which hold scan_en at 0;
-- sign-off of both levels in the working build (runs 34 to 38): the
-  partition's whole run passed 30 checks, among them frozen (release
-  1.0's ports, pins and outline), electrical, slack, gatesim, drc with the
-  kit's extra rules, lvs, power (43.76 mW, goal 45.9 mW), ir, faults and
-  record, and failed mutants (25 of 30 by the locked chip bench); with the
-  partition rules bench as an extra bench, the partition's mutants check passed in a run of its own (28 of 30, control 19 of 20), and its second whole run with that bench (run 38) had passed 26 checks, drc, lvs, slack, power and ir among them, with gatesim, mutants, faults and record still running when the session ended, so it has no verdict; the top's whole run
-  passed 29 checks, among them frozen, slack, crossings, power (207.0 mW,
-  goal 216.0 mW), gatesim, ir, lvs, drc with density, goals and record,
-  and failed mutants (pending, below) and levels, which read the
-  partition's failed run;
-- the own scripts on the 1.2 layouts: model tests, four-state simulation,
-  unit benches, floorplan check (the partition's utilization listed below),
-  scan shift simulation through all eight chains, clock measurements,
-  flat timing, static drop at each rail's own pads, current density and the
-  equivalence of both 1.2 netlists with the 1.2 RTL;
-- clock tables of the delivered layouts, written by `make signoff`
-  (doc/clock_tables.rst), and CI on release 1.2's layouts and
-  configurations;
+  at one to three engines (seed loads at the least pass spacing, after a
+  partition reset and under configuration writes at the stated rate, the
+  COMMIT lead, record rates, slot numbers, resets, test mode, the write
+  rate, writes around a pass start, powers after a load, scan order), the
+  chip rules bench at the pins (status words, seed loads by packet, a set
+  loaded after an array reset, with the sequencer's bc_slot rule checked
+  before every pass), the chip gating bench (stopped engines, a load beside
+  running slots), each case seen to fail before its mend or on its
+  mutant; the lock-step bench of the power patches against release 1.1,
+  the noise-field bench and the engine bench, each with its planted
+  faults;
+- the partition's utilization: unloaded tie cells removed, the clock gates
+  of each enable joined, the reset and test_mode given trees by location,
+  in release 1.2's own hooks; 62.5% placed and 64.0% routed (run 42);
+- both levels laid out anew: the partition from d4ef5f7 at release 1.1's
+  outline and pins (run 42), the top from 3633cea with release 1.0's
+  flow, release 1.1's shift constraints, release 1.2's functional
+  constraints and three more delay cells ahead of its own tree (run 53;
+  with the partition's joined clock gates the top of run 43 left a
+  core-domain skew of 0.965 ns, now 0.659 ns);
+- sign-off of both levels in the working build: the partition's whole run
+  52 gave SIGNOFF PASS (32 checks, among them frozen, drc with the kit's
+  extra rules, lvs, slack, power 37.69 mW against a goal of 45.9 mW, ir,
+  gatesim, mutants, faults and record against run 47's figures); the
+  top's whole run 54 passed 30 checks (frozen, crossings, slack, power
+  182.85 mW against 216.0 mW, gatesim, ir, lvs, drc with density,
+  mutants, goals among them) and failed levels alone, which read run 47's
+  failed report; run 55, levels alone, then passed against run 52;
+- mutants with the extra benches (runs 49 and 50): the chip 26 of 30 and
+  control 20 of 20, its survivors 11, 28 and 30 proved equal to the
+  design and 24 argued; the partition 27 of 30 and control 18 of 20, its
+  survivors 15, 26, 28, 90 and 94 explained in runs/mutants-1p2.rst;
+- the own scripts on these layouts: model tests, four-state simulation,
+  unit benches, floorplan check, scan shift simulation through all eight
+  chains and the equivalence of both 1.2 netlists with the 1.2 RTL;
+  clock measurements (insertion 4.751 ns, skews 0.231 and 0.659 ns, trunk
+  spread 11 ps, the 15 gate enables), flat timing (+0.091 ns setup at the
+  slow corner, +0.049 ns hold at the fast), the static drop at each
+  rail's own pads (2.027% VDD, 1.909% VSS in all) and current density
+  (18.4%) on the layouts of runs 42 and 53;
 - GDS streams repeat byte for byte; releases 1.0 and 1.1 still build, their
   final DEFs equal to their records (runs/release-1.2.rst).
 
 Open:
 
 - release 1.2's release run from a clean clone (`make signoff
-  SIGNOFF_FLAGS=--release THREADS=8`), its hand-off views, record and the
-  tag v1.2; the release bars count the mutants of the design's own bench
-  alone, on which both levels catch 25 of 30 (below);
-- the hand-off views of the mended layouts (`make handoff-1p2`) were not
-  written in the working build;
-- no whole run of either level passes yet: the top's fails its mutants
-  (below), and its levels check read the partition's run that failed
-  mutants before the extra bench;
-- the partition's layout at 63.6% routed utilization (run 40) has passed
-  only CI's routed checks and electrical of sign-off (run 41, setup
-  +0.441 ns, hold +0.050 ns), and the top has not been laid out on its
-  views; its clock arrives 0.32 to 0.36 ns later than in the layout of
-  runs 34 to 38;
-- the chip's mutants, 25 of 30 caught by its benches against the bar of
-  26 (pending, ddt_chip_1p2:mutants:all), with the survivors listed in
-  signoff/pending; the partition's 25 of 30 by the locked chip bench rise
-  above the bar with the partition rules bench as an extra bench, which
-  does not count at a release;
+  SIGNOFF_FLAGS=--release THREADS=8`), its hand-off views (`make
+  handoff-1p2`, not written in the working build), record and the tag
+  v1.2. At a release the mutant bars count the design's own bench alone,
+  which catches 25 of 30 at the chip and 23 of 30 at the partition; the
+  chip bench is locked, and the runs that catch the rest (the chip gating
+  bench's engine_stop and load_beside) have to be taken into it by its
+  holder;
+- no single whole run of the top passes yet: run 54 failed levels alone,
+  and levels passed in run 55 on its own;
 - the chip's drc with the partitions drawn in (signoff/ddt_chip_1p2_drc.toml)
-  stays pending with its 'tool:' reason: run again with sign-off 1.6d on
-  release 1.2's GDS, its back deck marked metal1_pin_Offgrid 2,048 times
-  in the kit memory's own GDS as before, with recommended-rule markers of
-  the pad ring (Pad.fR_*), and its front deck was killed (exit -9) while
-  other sign-off runs filled the machine; the chip's density rules and
-  its whole-run drc with the partitions boxed pass;
-- weaknesses in doc/design_review.rst: the seed load's latency with the
-  store busy has no stated bound, a set for a first pass that is not slot
-  0's after a partition reset loads a block late, the configuration write
-  rate rests on sampled seeds, and status word 0's lost bits are live; and
+  stays pending with its 'tool:' reason. Run again with sign-off 1.6d on
+  release 1.2's GDS of run 43, both decks ran to the end (run 51): every
+  rule passed but metal1_pin_Offgrid, with 2,048 markers in the kit
+  memory's own GDS inside the partitions; the chip's density rules and its
+  whole-run drc with the partitions boxed pass;
+- weaknesses in doc/design_review.rst: at two engines a set can load a
+  block late when both windows of the pass before carry a direct and a lag
+  epoch and configuration writes come at the full rate; the configuration
+  write rate rests on simulation; status word 0's lost bits are live; and
   from earlier releases the translated noise field's Gold
   cross-correlation (a limit), the direct noise field's saturation at a
   low DSHIFT, blocks left out after an ADC clock restarts, and five north
@@ -251,9 +259,11 @@ Open:
   builds, and no make target runs it;
 - the scripts that no release 1.2 layout needs stay in the tree outside
   `make signoff` and CI: release 1.1's partition ECO and top timing ECO
-  run in `make signoff-1.1` (its release run was made at a1c2a44), and
+  run in `make signoff-1.1` (its release run was made at a1c2a44);
   release 1.2's earlier top, release 1.1's top with a timing ECO
-  (`make chip-1p2-on-1p1`, `make chip-1p2-unchanged`), ran at dd54292.
+  (`make chip-1p2-on-1p1`, `make chip-1p2-unchanged`), ran at dd54292;
+  and the partition layout of runs 34 to 38, before release 1.2's own
+  partition hooks and patch 09, builds at ec9eb81.
 
 ENGINES = 1 would bring the chip to about 111,600 cells, nearest the
 specification's estimate, but it serves 16 satellites; two engines are kept
