@@ -4,7 +4,9 @@ Release 1.2 patches
 Each patch applies with ``patch -p1``, in name order, to a copy of release
 1.1's sources (the release's sources with the patches of eco/1.1).
 ``make eco12-src`` writes that copy to build/eco12/src and checks that its
-bench, model and cases equal release 1.1's.
+model and cases equal release 1.1's, and its bench release 1.1's with the
+bench patch alone. The bench patch is the locked chip bench's own and
+comes after the RTL patches.
 
 =========================  ==================================================
 Patch                      Change
@@ -43,4 +45,10 @@ Patch                      Change
                            ENGINES = 3 the seed sets move to a memory of
                            their own (256x32), which takes the configuration
                            writes and staging reads off the store.
+bench-gating.patch         The chip bench's config run ends with a gating
+                           part (``+test=gating`` runs it alone): engines
+                           stopped by SLOT_ENABLE and started again, then a
+                           slot loading beside running slots while seed
+                           writes that are never committed go to two
+                           partitions.
 =========================  ==================================================
