@@ -1,8 +1,9 @@
 # RELEASE 1.2 PARTITION
 # Release 1.2's sources are release 1.1's with the patches of eco/1.2 after
 # those of eco/1.1, in a copy of their own, so that release 1.1's
-# configurations still read release 1.1's. Its bench, model and cases must
-# equal release 1.1's. The partition is laid out anew from a synthesis of
+# configurations still read release 1.1's. Its model and cases must equal
+# release 1.1's, and its bench release 1.1's with the bench patch of eco/1.2
+# alone. The partition is laid out anew from a synthesis of
 # the copy with release 1.0's recipe, floorplan and pins, in its own folder.
 ECO12_SRC = $(BUILD)/eco12/src
 CORR12_BUILD = $(BUILD)/ddt_corr_1p2
@@ -32,7 +33,9 @@ CORR12_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) CORR_BUILD=$(CORR12_BUILD
 .PHONY: eco12-src corr-1p2-synth corr-1p2-place corr-1p2 corr-1p2-views corr-1p2-timing
 eco12-src: eco-src
 	ECO_PATCHES="eco/1.1 eco/1.2" bash scripts/eco_src.sh $(ECO12_SRC)
-	diff -r -x __pycache__ $(ECO_SRC)/tb $(ECO12_SRC)/tb
+	rm -rf $(BUILD)/eco12/bench && mkdir -p $(BUILD)/eco12/bench && cp -r $(ECO_SRC)/tb $(BUILD)/eco12/bench/
+	patch -s -p1 -d $(BUILD)/eco12/bench --no-backup-if-mismatch < eco/1.2/bench-gating.patch
+	diff -r -x __pycache__ $(BUILD)/eco12/bench/tb $(ECO12_SRC)/tb
 	diff -r -x __pycache__ $(ECO_SRC)/model $(ECO12_SRC)/model
 	diff -r -x __pycache__ $(ECO_SRC)/tests/cases $(ECO12_SRC)/tests/cases
 
