@@ -1,11 +1,11 @@
 #!/bin/bash
-# Builds the whole chip in Verilator and runs the status-word, seed-load and partition-reset cases at its pins.
+# Builds the whole chip in Verilator and runs the status-word, seed-load, partition-reset and capture-reset cases at its pins.
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_chip_rules}
 rtl=${RTL_DIR:-$root/rtl}
-cases=${CASES:-slow fast slips seed partition_reset_load}
+cases=${CASES:-slow fast slips seed partition_reset_load capture_reset_moments capture_reset_scan}
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
@@ -36,7 +36,7 @@ for name in $cases; do
   log=$build/$name.log
   "$build/obj/Vtb_chip_rules" +case="$name" > "$log" 2>&1
   rc=$?
-  grep -E "^(ERROR|PASS|FAIL)|checked|reach|took effect|first record|array reset ends|released|name block|gaps named" "$log"
+  grep -E "^(ERROR|PASS|FAIL)|%Error|checked|reach|took effect|first record|array reset ends|released|name block|gaps named|capture resets|judged while lost|against the aimed|aimed at the edge|pulse starts [0-9]* cycles" "$log"
   if [ $rc -ne 0 ] || ! grep -q "^PASS $name$" "$log"; then
     grep -q "^FAIL $name$" "$log" || echo "FAIL $name (no verdict, see $log)"
     status=1
@@ -64,6 +64,16 @@ if grep -q "^FAIL partition_reset_load$" "$log" && [ -n "$old" ] && [ "$old" -gt
   echo "probe no_reset: the check failed as it should ($old records of the old sets after the reset's block)"
 else
   echo "probe no_reset: the check did not fail, see $log"
+  status=1
+fi
+# With the two streams' lost flags swapped, a direct capture reset must fail the zero check.
+log=$build/probe_swap_lost.log
+"$build/obj/Vtb_chip_rules" +case=capture_reset_moments +probe_swap_lost > "$log" 2>&1
+wrong=$(grep -o "[0-9]* of them not zero" "$log" | grep -o "^[0-9]*")
+if grep -q "^FAIL capture_reset_moments$" "$log" && [ -n "$wrong" ] && [ "$wrong" -gt 0 ]; then
+  echo "probe swap_lost: the check failed as it should ($wrong samples not zero while lost)"
+else
+  echo "probe swap_lost: the check did not fail, see $log"
   status=1
 fi
 exit $status

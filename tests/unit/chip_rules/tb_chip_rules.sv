@@ -17,6 +17,7 @@ module tb_chip_rules;
   logic       adc_t_clk = 1'b0;
   logic       pkt_in_clk = 1'b0;
   logic       rst_n = 1'b0;
+  logic       test_mode = 1'b0;
   logic [7:0] adc_d_data = 8'h00;
   logic [7:0] adc_t_data = 8'h00;
   logic       pkt_in_frame = 1'b0;
@@ -32,7 +33,7 @@ module tb_chip_rules;
   // PIN DRIVERS
   wire       clk_core_pin = clk_core;
   wire       rst_n_pin = rst_n;
-  wire       test_mode_pin = 1'b0;
+  wire       test_mode_pin = test_mode;
   wire       scan_en_pin = 1'b0;
   wire [7:0] scan_in_pin = 8'd0;
   wire       adc_d_clk_pin = adc_d_clk;
@@ -158,8 +159,7 @@ module tb_chip_rules;
 
   longint packet_start;
 
-  task automatic send_packet(write_t writes[$]);
-    byte unsigned bytes[$];
+  function automatic void config_bytes(write_t writes[$], ref byte unsigned bytes[$]);
     logic [15:0] crc;
     bytes.push_back(PKT_TYPE_CONFIG);
     bytes.push_back(8'(6 * writes.size()));
@@ -173,6 +173,11 @@ module tb_chip_rules;
     crc = crc16(bytes);
     bytes.push_back(crc[15:8]);
     bytes.push_back(crc[7:0]);
+  endfunction
+
+  task automatic send_packet(write_t writes[$]);
+    byte unsigned bytes[$];
+    config_bytes(writes, bytes);
     @(negedge pkt_in_clk);
     packet_start = cycle;
     foreach (bytes[i]) begin
@@ -182,6 +187,24 @@ module tb_chip_rules;
     end
     pkt_in_frame = 1'b0;
     repeat (3) @(negedge pkt_in_clk);
+  endtask
+
+  // In the scan configuration the packet-in registers take clk_core, so a
+  // byte goes in on every core edge, changed 2 ns after it.
+  task automatic scan_send_packet(write_t writes[$]);
+    byte unsigned bytes[$];
+    config_bytes(writes, bytes);
+    foreach (bytes[i]) begin
+      @(posedge clk_core);
+      #2;
+      if (i == 0) packet_start = cycle;
+      pkt_in_frame = 1'b1;
+      pkt_in_data = bytes[i];
+    end
+    @(posedge clk_core);
+    #2;
+    pkt_in_frame = 1'b0;
+    repeat (2 * writes.size() + 4) @(posedge clk_core);
   endtask
 
   function automatic write_t slot_write(int partition, int slot, logic [3:0] index, logic [31:0] data);
@@ -414,6 +437,7 @@ module tb_chip_rules;
       pass_cycle[block_seen] = cycle;
     end
     watch_partition();
+    watch_moments();
   end
 
   longint write_cycle[logic [15:0]];
@@ -733,6 +757,366 @@ module tb_chip_rules;
     end
   endfunction
 
+  // CAPTURE RESET MOMENTS
+  // SOFT_RESET writes are aimed at the first read of a pass. A reset meets
+  // that read when the edge that issues it is also the first edge of the
+  // capture reset pulse, and those resets are counted. Lost streams are
+  // judged at partition 0's port, which a read's sample reaches three cycles
+  // after the seq_lost that goes with its issue.
+  localparam int LOST_LEAD = 3;
+  localparam int TIMER_CYCLES = 320;
+  localparam int FOUND_LIMIT = 4000;
+
+  bit         moments_on = 1'b0;
+  bit         scan_on = 1'b0;
+  logic [1:0] trial_streams = 2'b00;
+  logic [1:0] pulse_prev = 2'b00;
+  logic [1:0] pulse_streams = 2'b00;
+  logic [1:0] lost_prev = 2'b00;
+  logic [1:0] lost_lead[LOST_LEAD];
+  longint     pulse_cycle = -1;        // first cycle of the latest pulse
+  longint     pass_read_cycle = -1;    // latest first read of a block's first pass
+  longint     aim_cycle = -1;
+  int         aim_pass = 0;
+  longint     lost_rise[2] = '{-1, -1};
+  bit         other_lost = 1'b0;
+  longint     block_start_port = -1;   // pass 0 at the port, latest and the one before
+  longint     block_start_before = -1;
+  logic [1:0] block_start_lost = 2'b00;
+  int         resets_seen = 0;
+  int         resets_met = 0;
+  int         met_pass[4] = '{0, 0, 0, 0};
+  int         offsets[int];            // pulse start less the aimed cycle
+  longint     reset_delay = 40;        // packet's first byte to the pulse, measured at every reset
+
+  bit         have_sample[2] = '{1'b0, 1'b0};
+  bit         cleared[2] = '{1'b0, 1'b0};
+  logic [7:0] last_sample[2];
+  int         zero_checked[2] = '{0, 0};
+  int         lost_wrong = 0;
+  bit         swap_lost = 1'b0;
+  int         live_seen[2] = '{0, 0};
+  int         live_nonzero[2] = '{0, 0};
+  int         live_followed[2] = '{0, 0};
+
+  function automatic logic [7:0] next_sample(int stream, logic [7:0] value);
+    return (stream == 0) ? value * 8'd5 + 8'd17 : value * 8'd13 + 8'd7;
+  endfunction
+
+  // While lost, a stream is broadcast as zero. Otherwise every sample of a
+  // pass after its first follows the pin sequence, except in the scan
+  // configuration, where the memories are off and the port shows what the
+  // macro last read.
+  //
+  // The reset also clears the capture's read register, which can zero the
+  // port a cycle or two before the lost mark arrives there. In those cycles
+  // a sample may be zero or still live, but never live again after a zero.
+  function automatic void judge_sample(int stream, logic [7:0] value, logic first, logic lost, logic settling);
+    string name = (stream == 0) ? "direct" : "translated";
+    if (lost || (settling && value == 8'd0)) begin
+      zero_checked[stream]++;
+      if (value != 8'd0) begin
+        lost_wrong++;
+        fail($sformatf("%s sample %02x at partition 0 in cycle %0d while the stream is lost", name, value, cycle));
+      end
+      have_sample[stream] = 1'b0;
+      cleared[stream] = settling;
+      return;
+    end
+    if (cleared[stream]) begin
+      fail($sformatf("%s sample %02x at partition 0 in cycle %0d after the reset had zeroed the stream", name, value, cycle));
+    end
+    live_seen[stream]++;
+    if (value != 8'd0) begin
+      live_nonzero[stream]++;
+    end
+    if (!scan_on && !first && have_sample[stream]) begin
+      if (value != next_sample(stream, last_sample[stream])) begin
+        fail($sformatf("%s sample %02x at partition 0 in cycle %0d after %02x, expected %02x",
+                       name, value, cycle, last_sample[stream], next_sample(stream, last_sample[stream])));
+      end else begin
+        live_followed[stream]++;
+      end
+    end
+    have_sample[stream] = 1'b1;
+    last_sample[stream] = value;
+  endfunction
+
+  function void watch_moments();
+    logic [1:0] pulse;
+    logic [1:0] lost;
+    logic [1:0] lost_port;
+    logic [1:0] settling;
+    if (!moments_on) return;
+    pulse = u_chip.u_seq.cap_reset;
+    lost = u_chip.u_seq.seq_lost;
+
+    // Pulse starts
+    if ((pulse & ~pulse_prev) != 2'b00) begin
+      pulse_cycle = cycle;
+      pulse_streams = pulse & ~pulse_prev;
+      resets_seen++;
+      if (cycle == aim_cycle) begin
+        $display("capture reset %0d (streams %b) starts in cycle %0d, aimed at the edge that issues pass %0d's first read",
+                 resets_seen, pulse_streams, cycle, aim_pass);
+      end
+    end
+    pulse_prev = pulse;
+
+    // First reads
+    if (u_chip.u_seq.rd_first) begin
+      if (u_chip.u_seq.iss_slot == 2'd0) begin
+        pass_read_cycle = cycle;
+      end
+      if (pulse_cycle == cycle - 1) begin
+        resets_met++;
+        met_pass[u_chip.u_seq.iss_slot]++;
+        $display("reset %0d (streams %b) met the first read of pass %0d in cycle %0d",
+                 resets_seen, pulse_streams, u_chip.u_seq.iss_slot, cycle);
+      end
+    end
+
+    // Lost marks
+    for (int s = 0; s < 2; s++) begin
+      if (lost[s] && !lost_prev[s]) lost_rise[s] = cycle;
+    end
+    lost_prev = lost;
+    if ((lost & ~trial_streams) != 2'b00) other_lost = 1'b1;
+
+    // Partition port
+    lost_port = swap_lost ? {lost_lead[LOST_LEAD - 1][0], lost_lead[LOST_LEAD - 1][1]} : lost_lead[LOST_LEAD - 1];
+    for (int k = LOST_LEAD - 1; k > 0; k--) begin
+      lost_lead[k] = lost_lead[k - 1];
+    end
+    lost_lead[0] = lost;
+    if (u_chip.u_corr0.bc_valid) begin
+      if (u_chip.u_corr0.bc_first && u_chip.u_corr0.bc_slot == 2'd0) begin
+        block_start_before = block_start_port;
+        block_start_port = cycle;
+        block_start_lost = lost_port;
+      end
+      settling = (cycle > pulse_cycle && cycle <= pulse_cycle + LOST_LEAD) ? pulse_streams : 2'b00;
+      judge_sample(0, u_chip.u_corr0.bc_direct, u_chip.u_corr0.bc_first, lost_port[0], settling[0]);
+      judge_sample(1, u_chip.u_corr0.bc_translated, u_chip.u_corr0.bc_first, lost_port[1], settling[1]);
+    end
+  endfunction
+
+  task automatic next_cycle();
+    @(posedge clk_core);
+    #1;
+  endtask
+
+  task automatic wait_found(logic [1:0] streams, output bit found);
+    int limit = FOUND_LIMIT;
+    while ((u_chip.u_seq.seq_lost & streams) != 2'b00 && limit > 0) begin
+      next_cycle();
+      limit--;
+    end
+    found = (u_chip.u_seq.seq_lost & streams) == 2'b00;
+  endtask
+
+  // One write of SOFT_RESET, aimed shift cycles after the cycle that issues
+  // the first read of the given pass in the next block.
+  task automatic reset_trial(logic [3:0] value, int pass, int shift);
+    write_t     writes[$];
+    logic [1:0] streams = value[1:0];
+    int         other = streams[0] ? 1 : 0;
+    longint     mark;
+    longint     hazard;
+    longint     start;
+    longint     spacing;
+    int         limit;
+    int         zeros[2];
+    int         followed_other;
+    int         seen[2];
+    int         followed[2];
+    bit         found;
+
+    wait_found(2'b11, found);
+    if (!found) begin
+      fail("a stream is still lost before the next reset");
+      return;
+    end
+    mark = pass_read_cycle;
+    limit = 2 * TIMER_CYCLES;
+    while (pass_read_cycle == mark && limit > 0) begin
+      next_cycle();
+      limit--;
+    end
+    if (pass_read_cycle == mark) begin
+      fail("no block starts before the next reset");
+      return;
+    end
+    hazard = pass_read_cycle + PASS_CYCLES * pass - 1;
+    aim_cycle = hazard;
+    aim_pass = pass;
+    trial_streams = streams;
+    other_lost = 1'b0;
+    writes.push_back(top_write(REG_SOFT_RESET, 32'(value)));
+    if (scan_on) begin
+      while (cycle + 1 + reset_delay < hazard + shift) next_cycle();
+      scan_send_packet(writes);
+    end else begin
+      while (cycle + 3 + reset_delay < hazard + shift) @(negedge pkt_in_clk);
+      send_packet(writes);
+    end
+    limit = 200;
+    while (pulse_cycle < packet_start && limit > 0) begin
+      next_cycle();
+      limit--;
+    end
+    if (pulse_cycle < packet_start) begin
+      fail($sformatf("no capture reset pulse after the SOFT_RESET write of %0x", value));
+      return;
+    end
+    start = pulse_cycle;
+    reset_delay = start - packet_start;
+    offsets[int'(start - hazard)]++;
+    if (pulse_streams != streams) begin
+      fail($sformatf("SOFT_RESET %0x started capture resets %b", value, pulse_streams));
+    end
+    for (int s = 0; s < 2; s++) begin
+      zeros[s] = zero_checked[s];
+    end
+    followed_other = live_followed[other];
+
+    // Marked lost at once
+    repeat (3) next_cycle();
+    for (int s = 0; s < 2; s++) begin
+      if (streams[s] && (lost_rise[s] < start || lost_rise[s] > start + 2)) begin
+        fail($sformatf("stream %0d not marked lost within two cycles of its reset pulse in cycle %0d", s, start));
+      end
+    end
+
+    // With both lost the next block waits for the timer.
+    if (streams == 2'b11) begin
+      limit = 2 * TIMER_CYCLES;
+      while (block_start_port <= start && limit > 0) begin
+        next_cycle();
+        limit--;
+      end
+      spacing = block_start_port - block_start_before;
+      if (spacing != TIMER_CYCLES) begin
+        fail($sformatf("the first block after both capture resets in cycle %0d starts %0d cycles after the one before",
+                       start, spacing));
+      end
+      if (scan_on && block_start_lost != 2'b00) begin
+        fail($sformatf("streams %b still lost at the block after the reset in cycle %0d", block_start_lost, start));
+      end
+    end
+
+    // Found again
+    wait_found(streams, found);
+    if (!found) begin
+      fail($sformatf("streams %b not found again within %0d cycles of the reset in cycle %0d", streams, FOUND_LIMIT, start));
+      return;
+    end
+    for (int s = 0; s < 2; s++) begin
+      if (streams[s] && zero_checked[s] == zeros[s]) begin
+        fail($sformatf("no sample of stream %0d judged while lost after the reset in cycle %0d", s, start));
+      end
+    end
+    if (streams != 2'b11) begin
+      if (other_lost) begin
+        fail($sformatf("stream %0d lost during the reset of the other in cycle %0d", other, start));
+      end
+      if (live_followed[other] - followed_other < BLOCK_SAMPLES - 1) begin
+        fail($sformatf("stream %0d ran only %0d samples while the other was lost", other, live_followed[other] - followed_other));
+      end
+    end
+
+    // A whole pass live again
+    for (int s = 0; s < 2; s++) begin
+      seen[s] = live_seen[s];
+      followed[s] = live_followed[s];
+    end
+    limit = 2 * TIMER_CYCLES;
+    while (limit > 0 && ((streams[0] && live_seen[0] - seen[0] < BLOCK_SAMPLES)
+                         || (streams[1] && live_seen[1] - seen[1] < BLOCK_SAMPLES))) begin
+      next_cycle();
+      limit--;
+    end
+    for (int s = 0; s < 2; s++) begin
+      if (streams[s] && (live_seen[s] - seen[s] < BLOCK_SAMPLES
+                         || (!scan_on && live_followed[s] - followed[s] < BLOCK_SAMPLES - 1))) begin
+        fail($sformatf("stream %0d has no whole live pass after it was found again (reset in cycle %0d)", s, start));
+      end
+    end
+  endtask
+
+  task automatic reset_sweep(logic [3:0] value, int shifts[$]);
+    foreach (shifts[i]) begin
+      for (int pass = 1; pass < 4; pass++) begin
+        reset_trial(value, pass, shifts[i]);
+      end
+    end
+  endtask
+
+  task automatic run_reset_moments();
+    moments_on = 1'b1;
+    wait_block(2);
+
+    // A probe: with the lost flags of the two streams swapped at the port,
+    // one direct reset must fail the zero check.
+    if ($test$plusargs("probe_swap_lost")) begin
+      swap_lost = 1'b1;
+      reset_trial(4'h1, 1, -20);
+      return;
+    end
+
+    reset_sweep(4'h1, '{-2, -1, 0, 1});
+    reset_sweep(4'h2, '{-2, -1, 0, 1});
+    reset_sweep(4'h3, '{-2, -1, 0, 1});
+  endtask
+
+  // The macros are off in the scan configuration and hold their last read,
+  // so the chip first runs a few blocks in the functional mode. Otherwise
+  // the port would show zero throughout and the lost checks could not fail.
+  task automatic run_reset_scan();
+    int nonzero[2];
+    wait_block(2);
+    next_cycle();
+    rst_n = 1'b0;
+    repeat (8) next_cycle();
+    test_mode = 1'b1;
+    block_seen = -1;
+    rst_n = 1'b1;
+    wait_block(2);
+    moments_on = 1'b1;
+    scan_on = 1'b1;
+    reset_delay = 21;
+    for (int s = 0; s < 2; s++) begin
+      nonzero[s] = live_nonzero[s];
+    end
+    reset_sweep(4'hF, '{-2, -1, 0, 1, 2});
+    for (int s = 0; s < 2; s++) begin
+      if (live_nonzero[s] == nonzero[s]) begin
+        fail($sformatf("stream %0d shows only zero at partition 0 in the scan configuration", s));
+      end
+    end
+  endtask
+
+  function automatic void check_reset_moments();
+    string spread = "";
+    int    keys[$];
+    foreach (offsets[k]) begin
+      keys.push_back(k);
+    end
+    keys.sort();
+    foreach (keys[i]) begin
+      spread = {spread, $sformatf(" %0d:%0d", keys[i], offsets[keys[i]])};
+    end
+    $display("a capture reset pulse starts %0d cycles after its packet's first byte", reset_delay);
+    $display("pulse starts against the aimed first-read cycle (offset:count):%s", spread);
+    $display("%0d capture resets, %0d met the first read of a pass (passes 0 to 3: %0d %0d %0d %0d)",
+             resets_seen, resets_met, met_pass[0], met_pass[1], met_pass[2], met_pass[3]);
+    $display("samples judged while lost: %0d direct, %0d translated, %0d of them not zero; live samples that followed their stream: %0d direct, %0d translated",
+             zero_checked[0], zero_checked[1], lost_wrong, live_followed[0], live_followed[1]);
+    if (resets_met == 0) begin
+      fail("no capture reset met the first read of a pass");
+    end
+  endfunction
+
   // MAIN
   initial begin
     if (!$value$plusargs("case=%s", run_case)) begin
@@ -765,6 +1149,16 @@ module tb_chip_rules;
         run_blocks = 60;
         check_rule = 1'b1;
       end
+      "capture_reset_moments": begin  // nominal
+        adc_period_ps = 39100;
+        offset_cycles = 2;
+        run_blocks = 1;
+      end
+      "capture_reset_scan": begin     // nominal, then the scan configuration
+        adc_period_ps = 39100;
+        offset_cycles = 2;
+        run_blocks = 1;
+      end
       default: begin
         $display("unknown case %s", run_case);
         $finish;
@@ -776,7 +1170,13 @@ module tb_chip_rules;
     rst_n = 1'b1;
     repeat (12) @(posedge pkt_in_clk);
 
-    if (run_case == "partition_reset_load") begin
+    if (run_case == "capture_reset_moments") begin
+      run_reset_moments();
+      check_reset_moments();
+    end else if (run_case == "capture_reset_scan") begin
+      run_reset_scan();
+      check_reset_moments();
+    end else if (run_case == "partition_reset_load") begin
       run_partition_reset();
       check_partition_reset();
     end else if (run_case == "seed") begin
