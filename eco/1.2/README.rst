@@ -45,6 +45,11 @@ Patch                      Change
                            ENGINES = 3 the seed sets move to a memory of
                            their own (256x32), which takes the configuration
                            writes and staging reads off the store.
+11-first-read-check.patch  The sequencer's check that a pass reads from its
+                           block's start leaves out a stream whose capture
+                           reset was high in the cycle before, since that
+                           reset clears the start at the edge that issues
+                           the read.
 bench-gating.patch         The chip bench's config run ends with a gating
                            part (``+test=gating`` runs it alone): engines
                            stopped by SLOT_ENABLE and started again, then a
