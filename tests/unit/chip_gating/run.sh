@@ -1,5 +1,5 @@
 #!/bin/bash
-# Builds the whole chip in Verilator and runs the stopped-engine and seed-load cases at its pins.
+# Builds the whole chip in Verilator and runs the bench's cases at its pins.
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -10,12 +10,21 @@ threads=${THREADS:-2}
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
+# A partition netlist, such as the mutants check's, replaces ddt_corr.sv.
+netlist=${CORR_NETLIST:-}
 sources=("$rtl/ddt_pkg.sv")
 for file in "$rtl"/*.sv; do
-  [ "$(basename "$file")" = ddt_pkg.sv ] || sources+=("$file")
+  case "$(basename "$file")" in
+    ddt_pkg.sv) ;;
+    ddt_corr.sv) [ -n "$netlist" ] || sources+=("$file") ;;
+    *) sources+=("$file") ;;
+  esac
 done
+[ -z "$netlist" ] || sources+=("$netlist")
 
-verilator --binary --timing --assert -j "$threads" --Mdir "$build/obj" \
+# The mutants check builds without --assert, as VERILATOR_FLAGS="" does.
+flags=${VERILATOR_FLAGS---assert}
+verilator --binary --timing $flags -j "$threads" --Mdir "$build/obj" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
   -DFUNCTIONAL --timescale 1ns/1ps --top-module tb_chip_gating \
   "${sources[@]}" \
@@ -41,7 +50,8 @@ for run in $runs; do
     for arg in ${run//,/ }; do
       args+=("+$arg")
     done
-    "$build/obj/Vtb_chip_gating" "${args[@]}" +verilator+rand+reset+$start +verilator+seed+1 > "$log" 2>&1
+    # RUN_ARGS adds plusargs to every run, such as +signoff_mutant=N with that netlist.
+    "$build/obj/Vtb_chip_gating" "${args[@]}" ${RUN_ARGS:-} +verilator+rand+reset+$start +verilator+seed+1 > "$log" 2>&1
     rc=$?
     grep -E "^(ERROR|PASS|FAIL)|records of blocks|overflow|first record|differ from|writes to" "$log"
     if [ $rc -ne 0 ] || ! grep -q "^BENCH PASS$" "$log"; then
