@@ -568,6 +568,165 @@ module tb_chip_gating;
     end
   endfunction
 
+  // CODE STATES FOR A CHOSEN EPOCH
+  // At 1023/2048 chip a sample a pass moves a code by 31.97 chips. A code
+  // 1007 - 32 d chips into its period has its epoch in the middle of the pass
+  // d blocks after the load, for d up to 31.
+  localparam logic [31:0] HALF_RATE = 32'h7FE0_0000;
+
+  function automatic logic [31:0] half_state(int blocks);
+    return code_state(1007 - 32 * blocks);
+  endfunction
+
+  // Writes in packets of up to 8, in order
+  task automatic send_writes(write_t writes[$]);
+    write_t packet[$];
+    foreach (writes[i]) begin
+      packet.push_back(writes[i]);
+      if (packet.size() == 8 || i == writes.size() - 1) begin
+        send_packet(packet);
+        packet = {};
+      end
+    end
+  endtask
+
+  // SCAN ORDER
+  // Of the waiting lag scans the lowest slot goes first, unless one has
+  // waited four pass starts of its own slot (units note, Lag scans). Take two
+  // slots x < y whose lag intervals end in one block, x in the same pass as y
+  // or an earlier one. Their scans queue together or x's first, and x has seen
+  // at least as many pass starts of its own slot as y of its own, so x's
+  // record must leave first. In each round every slot loads at one block and
+  // ends its first lag interval where the partition's pattern puts it:
+  //
+  //   round 0  partition 0  every slot in block b (the load block + 4)
+  //            partition 1  slots 1 to 7 in b, slot 0 in b + 1
+  //            partition 2  engine 1 in b, engine 0 in b + 1
+  //            partition 3  engine 0 in b, engine 1 in b + 1
+  //   round 1  partition 0  slots s and s + 4 in block b + s
+  //            partition 1  every slot but 4 in b, slot 4 in b + 1
+  //            partition 2  even slots in b, odd slots in b + 1
+  //            partition 3  odd slots in b, even slots in b + 1
+  localparam int SCAN_ROUNDS = 2;
+  localparam int SCAN_WRITE_BLOCKS = 12;   // the writes of a round take about 9 blocks
+  localparam int SCAN_ROUND_BLOCKS = 26;   // room for 32 packets, which leave at 1.3 a block
+  localparam int SCAN_DIRECT = 13;         // direct interval end, away from the lag ends
+
+  function automatic int scan_lag(int round, int partition, int slot);
+    int later = 0;
+    case ({round[0], partition[1:0]})
+      3'd1: later = (slot == 0);
+      3'd2: later = (slot < 4);
+      3'd3: later = (slot >= 4);
+      3'd4: later = slot % 4;
+      3'd5: later = (slot == 4);
+      3'd6: later = slot % 2;
+      3'd7: later = 1 - slot % 2;
+      default: later = 0;
+    endcase
+    return 4 + later;
+  endfunction
+
+  function automatic int scan_prn(int round, int partition, int slot);
+    return 1 + (8 * (partition + round) + slot) % 32;
+  endfunction
+
+  int scan_start[SCAN_ROUNDS];
+
+  task automatic run_scan_order();
+    write_t writes[$];
+    write_slot_enable(32'hFFFF_FFFF);
+    for (int p = 0; p < CORRS; p++) begin
+      writes = {};
+      for (int s = 0; s < SLOTS; s++) writes.push_back(slot_write(p, s, SEED_DCO_RATE, HALF_RATE));
+      send_writes(writes);
+    end
+
+    for (int round = 0; round < SCAN_ROUNDS; round++) begin
+      int load = direct_block() + SCAN_WRITE_BLOCKS;
+      scan_start[round] = load;
+      for (int p = 0; p < CORRS; p++) begin
+        writes = {};
+        for (int s = 0; s < SLOTS; s++) begin
+          writes.push_back(slot_write(p, s, SEED_PRN, 32'(scan_prn(round, p, s))));
+          writes.push_back(slot_write(p, s, SEED_DCO_STATE, half_state(SCAN_DIRECT)));
+          writes.push_back(slot_write(p, s, SEED_TCO_STATE, half_state(scan_lag(round, p, s))));
+          writes.push_back(slot_write(p, s, SEED_START_BLOCK, 32'(load)));
+          writes.push_back(slot_write(p, s, SEED_COMMIT, 32'd1));
+        end
+        send_writes(writes);
+      end
+      if (direct_block() >= load - 1) begin
+        fail($sformatf("round %0d: the sets were written by block %0d, too late for block %0d", round, direct_block(), load));
+      end
+      wait_direct_block(load + SCAN_ROUND_BLOCKS - SCAN_WRITE_BLOCKS);
+    end
+    wait_direct_block(scan_start[SCAN_ROUNDS - 1] + SCAN_ROUND_BLOCKS);
+    repeat (2000) @(posedge clk_core);
+  endtask
+
+  function automatic void check_scan_order();
+    meas_t own[$];
+    int    round_of[$];
+    int    count = 0;
+
+    // Records of the sets, one per slot and round
+    foreach (packets[i]) begin
+      meas_t m = packets[i];
+      int    round = -1;
+      int    expected;
+      if (m.status[1][15:0] != 0) begin
+        fail($sformatf("packet with %0d packet-in errors and %0d records dropped", m.status[1][15:8], m.status[1][7:0]));
+      end
+      for (int r = 0; r < SCAN_ROUNDS; r++) begin
+        if (m.slot < SLOTS && m.prn == scan_prn(r, m.partition, m.slot) && m.record_block >= scan_start[r]
+            && m.record_block < scan_start[r] + SCAN_ROUND_BLOCKS) round = r;
+      end
+      for (int j = 0; j < i; j++) begin
+        if (round >= 0 && round_of[j] == round && packets[j].partition == m.partition && packets[j].slot == m.slot) begin
+          fail($sformatf("round %0d partition %0d slot %0d: a second record, of block %0d", round, m.partition, m.slot, m.record_block));
+          round = -2;
+        end
+      end
+      round_of.push_back(round);
+      if (round == -1) begin
+        fail($sformatf("partition %0d slot %0d: record of block %0d with PRN %0d, from no set of the rounds",
+                       m.partition, m.slot, m.record_block, m.prn));
+      end
+      if (round < 0) continue;
+      expected = scan_start[round] + scan_lag(round, m.partition, m.slot);
+      if (!m.first || m.record_block != expected) begin
+        fail($sformatf("round %0d partition %0d slot %0d: record of block %0d with the first flag %0b, expected block %0d with the flag",
+                       round, m.partition, m.slot, m.record_block, m.first, expected));
+      end
+      count++;
+    end
+    if (count != SCAN_ROUNDS * CORRS * SLOTS) begin
+      fail($sformatf("%0d records of the rounds, expected %0d", count, SCAN_ROUNDS * CORRS * SLOTS));
+    end
+
+    // Slot order within a block, in the order of leaving
+    for (int round = 0; round < SCAN_ROUNDS; round++) begin
+      for (int p = 0; p < CORRS; p++) begin
+        string order = "";
+        own = {};
+        foreach (packets[i]) begin
+          if (round_of[i] == round && packets[i].partition == p) own.push_back(packets[i]);
+        end
+        foreach (own[j]) begin
+          order = {order, $sformatf(" %0d", own[j].slot)};
+          for (int i = 0; i < j; i++) begin
+            if (own[i].record_block == own[j].record_block && own[j].slot < own[i].slot && own[j].slot % 4 <= own[i].slot % 4) begin
+              fail($sformatf("round %0d partition %0d: record of slot %0d left before slot %0d's, both of block %0d",
+                             round, p, own[i].slot, own[j].slot, own[j].record_block));
+            end
+          end
+        end
+        $display("round %0d partition %0d: records of slots%s", round, p, order);
+      end
+    end
+  endfunction
+
   // MAIN
   initial begin
     if (!$value$plusargs("case=%s", run_case)) begin
@@ -591,6 +750,10 @@ module tb_chip_gating;
       "load_beside": begin
         run_load_beside();
         check_load_beside();
+      end
+      "scan_order": begin
+        run_scan_order();
+        check_scan_order();
       end
       default: fail($sformatf("unknown case %s", run_case));
     endcase
