@@ -727,6 +727,176 @@ module tb_chip_gating;
     end
   endfunction
 
+  // START BLOCKS OVER ALL 24 BITS
+  // A committed set loads at the first block b with (b - START_BLOCK) mod 2^24
+  // < 2^23, at START_BLOCK or, if that is past, at once (interface note,
+  // Partition registers). Partition p tests bits 4g + p in bit group g, and in
+  // each round sets every slot's START_BLOCK, for bit k, to one of:
+  //   at      L, a few blocks ahead, with bit k clear where that costs at most 8 blocks
+  //   ahead   L + 2^k, which the round waits for when it is within 40 blocks
+  //   behind  L - 2^k
+  // L + 2^23 and L - 2^23 are one value, 2^23 behind. Three rounds a bit: at
+  // and ahead by the parity of slot + k, the same swapped with the slots
+  // written in reverse, then at and behind. So every slot's START_BLOCK has
+  // bit k both set and clear, and differs in bit k from the slots written
+  // next to it. A set that the rule leaves pending takes the next round's PRN
+  // and START_BLOCK without a COMMIT. Each slot runs a quarter chip a sample
+  // with its translated code 8 chips before its epoch, so it sends a record
+  // of the block in which it loads, with the first flag, and the next one 64
+  // blocks later. A load at once may fall in any block from the one before
+  // the writes to the first block that all the round's writes precede.
+  localparam int BIT_GROUPS = 6;
+  localparam int START_SETTLE = 8;    // the writes of a round take about 6 blocks
+  localparam int START_HORIZON = 40;  // a load further ahead is not waited for
+
+  typedef struct {
+    int partition;
+    int slot;
+    int prn;
+    int low;
+    int high;
+    int round;
+  } load_t;
+
+  load_t start_loads[$];
+  bit    start_pending[CORRS][SLOTS];
+
+  function automatic bit start_due(int block, logic [23:0] start);
+    logic [23:0] distance = 24'(block) - start;
+    return !distance[23];
+  endfunction
+
+  task automatic run_start_bits();
+    write_t writes[$];
+    int     round = 0;
+
+    write_slot_enable(32'hFFFF_FFFF);
+    for (int p = 0; p < CORRS; p++) begin
+      writes = {};
+      for (int s = 0; s < SLOTS; s++) begin
+        writes.push_back(slot_write(p, s, SEED_DCO_RATE, 32'h4000_0000));
+        writes.push_back(slot_write(p, s, SEED_DCO_STATE, code_state(0)));
+        writes.push_back(slot_write(p, s, SEED_TCO_STATE, code_state(1015)));
+      end
+      send_writes(writes);
+    end
+
+    for (int group = 0; group < BIT_GROUPS; group++) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        int          first = direct_block();
+        int          settle = first + START_SETTLE;
+        int          last = settle;
+        logic [23:0] start[CORRS][SLOTS];
+
+        for (int p = 0; p < CORRS; p++) begin
+          int bit_number = 4 * group + p;
+          int at = first + START_SETTLE + 1;
+          while (at[bit_number] && at < first + START_SETTLE + 9) at++;
+          writes = {};
+          for (int k = 0; k < SLOTS; k++) begin
+            int slot = (variant == 1) ? SLOTS - 1 - k : k;
+            bit even = (slot + bit_number) % 2 == 0;
+            int prn = 1 + (8 * round + slot + p) % 32;
+            load_t expected;
+            if (variant == 1 ? !even : even) start[p][slot] = 24'(at);
+            else if (variant == 2) start[p][slot] = 24'(at) - (24'd1 << bit_number);
+            else start[p][slot] = 24'(at) + (24'd1 << bit_number);
+
+            // The rule, from the block before the writes
+            expected = '{partition: p, slot: slot, prn: prn, low: -1, high: -1, round: round};
+            for (int b = first - 1; b <= settle + START_HORIZON; b++) begin
+              if (start_due(b, start[p][slot])) begin
+                expected.low = b;
+                expected.high = (b < settle) ? settle : b;
+                break;
+              end
+            end
+
+            writes.push_back(slot_write(p, slot, SEED_PRN, 32'(prn)));
+            writes.push_back(slot_write(p, slot, SEED_START_BLOCK, {8'd0, start[p][slot]}));
+            if (!start_pending[p][slot]) writes.push_back(slot_write(p, slot, SEED_COMMIT, 32'd1));
+            start_pending[p][slot] = expected.low < 0;
+            if (expected.low >= 0) begin
+              start_loads.push_back(expected);
+              if (expected.high > last) last = expected.high;
+            end
+          end
+          send_writes(writes);
+        end
+        if (direct_block() >= settle - 1) begin
+          fail($sformatf("round %0d: the writes ended in block %0d, too late for block %0d", round, direct_block(), settle));
+        end
+
+        // The round's loads, and room in the measurement FIFO
+        wait_direct_block(last + 2);
+        while (packets.size() + 4 < start_loads.size()) @(posedge pkt_out_clk);
+        round++;
+      end
+    end
+    while (packets.size() < start_loads.size() && direct_block() < start_loads[$].high + 20) @(posedge pkt_out_clk);
+    repeat (2000) @(posedge clk_core);
+  endtask
+
+  function automatic void check_start_bits();
+    int taken = 0;
+    int running_prn[CORRS][SLOTS];
+    int running_block[CORRS][SLOTS];
+    int next[CORRS][SLOTS];
+    int exact = 0;
+
+    foreach (packets[i]) begin
+      meas_t m = packets[i];
+      load_t due;
+      int    index = -1;
+      if (m.status[1][15:0] != 0) begin
+        fail($sformatf("packet with %0d packet-in errors and %0d records dropped", m.status[1][15:8], m.status[1][7:0]));
+      end
+      if (m.slot >= SLOTS) begin
+        fail($sformatf("record from partition %0d slot %0d", m.partition, m.slot));
+        continue;
+      end
+      if (!m.first) begin
+        // Later lag interval of the set that loaded last
+        if (m.prn != running_prn[m.partition][m.slot] || (m.record_block - running_block[m.partition][m.slot]) % 64 != 0) begin
+          fail($sformatf("partition %0d slot %0d: record of block %0d, PRN %0d without the first flag, not 64 blocks on from the load of PRN %0d at block %0d",
+                         m.partition, m.slot, m.record_block, m.prn, running_prn[m.partition][m.slot], running_block[m.partition][m.slot]));
+        end
+        continue;
+      end
+
+      // Next expected load of the slot
+      for (int j = 0; j < start_loads.size() && index < 0; j++) begin
+        if (start_loads[j].partition == m.partition && start_loads[j].slot == m.slot && j >= next[m.partition][m.slot]) index = j;
+      end
+      if (index < 0) begin
+        fail($sformatf("partition %0d slot %0d: load at block %0d with PRN %0d, which the rule does not give",
+                       m.partition, m.slot, m.record_block, m.prn));
+        continue;
+      end
+      due = start_loads[index];
+      next[m.partition][m.slot] = index + 1;
+      if (m.prn != due.prn || m.record_block < due.low || m.record_block > due.high) begin
+        fail($sformatf("round %0d partition %0d slot %0d: load of PRN %0d at block %0d, expected PRN %0d in blocks %0d to %0d (bit %0d)",
+                       due.round, m.partition, m.slot, m.prn, m.record_block, due.prn, due.low, due.high,
+                       4 * (due.round / 3) + m.partition));
+      end
+      running_prn[m.partition][m.slot] = m.prn;
+      running_block[m.partition][m.slot] = m.record_block;
+      taken++;
+    end
+
+    foreach (start_loads[j]) begin
+      if (j >= next[start_loads[j].partition][start_loads[j].slot]) begin
+        fail($sformatf("round %0d partition %0d slot %0d: no load of PRN %0d in blocks %0d to %0d (bit %0d)",
+                       start_loads[j].round, start_loads[j].partition, start_loads[j].slot, start_loads[j].prn,
+                       start_loads[j].low, start_loads[j].high, 4 * (start_loads[j].round / 3) + start_loads[j].partition));
+      end
+      if (start_loads[j].low == start_loads[j].high) exact++;
+    end
+    $display("%0d loads in %0d rounds, %0d of them in one block the rule gives, %0d taken", start_loads.size(),
+             3 * BIT_GROUPS, exact, taken);
+  endfunction
+
   // MAIN
   initial begin
     if (!$value$plusargs("case=%s", run_case)) begin
@@ -754,6 +924,10 @@ module tb_chip_gating;
       "scan_order": begin
         run_scan_order();
         check_scan_order();
+      end
+      "start_bits": begin
+        run_start_bits();
+        check_start_bits();
       end
       default: fail($sformatf("unknown case %s", run_case));
     endcase
