@@ -5,7 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_chip_gating}
 rtl=${RTL_DIR:-$root/rtl}
-runs=${RUNS:-"case=engine_stop,engine=0 case=engine_stop,engine=1 case=load_beside case=scan_order case=start_bits"}
+runs=${RUNS:-"case=engine_stop,engine=0 case=engine_stop,engine=1 case=load_beside case=scan_order case=start_bits case=slip_count"}
 threads=${THREADS:-2}
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
@@ -53,7 +53,7 @@ for run in $runs; do
     # RUN_ARGS adds plusargs to every run, such as +signoff_mutant=N with that netlist.
     "$build/obj/Vtb_chip_gating" "${args[@]}" ${RUN_ARGS:-} +verilator+rand+reset+$start +verilator+seed+1 > "$log" 2>&1
     rc=$?
-    grep -E "^(ERROR|PASS|FAIL)|records of blocks|overflow|first record|differ from|writes to|records of slots|loads in" "$log"
+    grep -E "^(ERROR|PASS|FAIL)|records of blocks|overflow|first record|differ from|writes to|records of slots|loads in|records checked" "$log"
     if [ $rc -ne 0 ] || ! grep -q "^BENCH PASS$" "$log"; then
       echo "FAIL $run from start $start (see $log)"
       status=1

@@ -70,6 +70,7 @@ module tb_chip_gating;
   localparam int ADC_PERIOD_PS = 39100;   // even, so that ADC edges (odd ps) never meet a core edge (even ps)
   int direct_edges = 0;
   bit adc_run = 1'b0;
+  int translated_period_ps = ADC_PERIOD_PS;   // a multiple of 4 ps, for the same reason
 
   always @(posedge adc_d_clk) adc_d_data <= #5 adc_d_data * 8'd5 + 8'd17;
   always @(posedge adc_t_clk) adc_t_data <= #3 adc_t_data * 8'd13 + 8'd7;
@@ -91,9 +92,9 @@ module tb_chip_gating;
     #((ADC_START_PS + 2 * 7820) * 1ps);
     forever begin
       adc_t_clk = 1'b1;
-      #((ADC_PERIOD_PS / 2) * 1ps);
+      #((translated_period_ps / 2) * 1ps);
       adc_t_clk = 1'b0;
-      #((ADC_PERIOD_PS / 2) * 1ps);
+      #((translated_period_ps / 2) * 1ps);
     end
   end
 
@@ -569,10 +570,16 @@ module tb_chip_gating;
   endfunction
 
   // CODE STATES FOR A CHOSEN EPOCH
-  // At 1023/2048 chip a sample a pass moves a code by 31.97 chips. A code
-  // 1007 - 32 d chips into its period has its epoch in the middle of the pass
-  // d blocks after the load, for d up to 31.
+  // At 1023/1024 chip a sample a pass moves a code by 63.94 chips, and at
+  // 1023/2048 by 31.97. A code 991 - 64 d chips into its period at the first
+  // rate, or 1007 - 32 d at the second, has its epoch in the middle of the
+  // pass d blocks after the load, for d up to 15 or 31.
+  localparam logic [31:0] FULL_RATE = 32'hFFC0_0000;
   localparam logic [31:0] HALF_RATE = 32'h7FE0_0000;
+
+  function automatic logic [31:0] full_state(int blocks);
+    return code_state(991 - 64 * blocks);
+  endfunction
 
   function automatic logic [31:0] half_state(int blocks);
     return code_state(1007 - 32 * blocks);
@@ -589,6 +596,10 @@ module tb_chip_gating;
       end
     end
   endtask
+
+  function automatic int newest_block(meas_t m);
+    return int'(m.status[0][55:32]);
+  endfunction
 
   // SCAN ORDER
   // Of the waiting lag scans the lowest slot goes first, unless one has
@@ -897,6 +908,183 @@ module tb_chip_gating;
              3 * BIT_GROUPS, exact, taken);
   endfunction
 
+  // SLIP COUNTS
+  // The sequencer drops a translated sample (slip +1) or repeats one (slip -1)
+  // at a block start when the translated stream is 4 samples ahead or behind,
+  // a block takes at most one slip, and every packet carries the sequencer's
+  // signed count at its newest block (specification, Block timing; interface
+  // note, Packets out). A record's slip field counts the slips of the slot's
+  // passes since its restart, and the load pass takes none (specification,
+  // Slot states), so it must equal the sequencer's count at the record's
+  // block less its count at the load block. With loops off W moves only by
+  // slips, and counts them negative. The translated ADC runs 0.32% fast until
+  // block SLIP_TURN and then 1.0% slow, inside the 1.56% that slips can take
+  // up, so the count rises by one every 5 blocks and then falls by one every
+  // 1.5 blocks. Two slots of each partition, one in each engine, run at one
+  // code period every 16 blocks, their lag intervals 2 blocks apart so that
+  // packets come often; engine 0's slots load again at block SLIP_RELOAD,
+  // after the turn. Between two packets the count moves one
+  // way only, so the packets give each block's count within the range of the
+  // two around it.
+  localparam int SLIP_LOAD = 8;
+  localparam int SLIP_TURN = 60;
+  localparam int SLIP_RELOAD = 72;
+  localparam int SLIP_END = 136;
+  localparam int SLIP_GAP = 4;          // blocks between two packets that bound a count
+
+  function automatic int slip_slot(int partition, int engine);
+    return engine == 0 ? partition : 4 + (partition + 1) % 4;
+  endfunction
+
+  function automatic int slip_prn(int partition, int engine, int load);
+    return 1 + 2 * partition + engine + 8 * load;
+  endfunction
+
+  function automatic logic [15:0] slip_window(int partition, int engine);
+    return 16'(3 * partition + engine) - 16'd5;
+  endfunction
+
+  task automatic slip_sets(int engines, int load, int start);
+    write_t writes[$];
+    for (int p = 0; p < CORRS; p++) begin
+      writes = {};
+      for (int e = 0; e < engines; e++) begin
+        int slot = slip_slot(p, e);
+        writes.push_back(slot_write(p, slot, SEED_PRN, 32'(slip_prn(p, e, load))));
+        writes.push_back(slot_write(p, slot, SEED_DCO_RATE, FULL_RATE));
+        writes.push_back(slot_write(p, slot, SEED_TCO_STATE, full_state(2 * (2 * p + e))));
+        writes.push_back(slot_write(p, slot, SEED_WINDOW, {16'd0, slip_window(p, e)}));
+        writes.push_back(slot_write(p, slot, SEED_START_BLOCK, 32'(start)));
+        writes.push_back(slot_write(p, slot, SEED_COMMIT, 32'd1));
+      end
+      send_writes(writes);
+    end
+  endtask
+
+  task automatic run_slip_count();
+    write_t writes[$];
+    logic [31:0] enable = '0;
+    for (int p = 0; p < CORRS; p++) begin
+      for (int e = 0; e < ENGINES; e++) enable[8 * p + slip_slot(p, e)] = 1'b1;
+    end
+    translated_period_ps = ADC_PERIOD_PS - 124;
+    write_slot_enable(enable);
+    slip_sets(ENGINES, 0, SLIP_LOAD);
+    if (direct_block() >= SLIP_LOAD - 1) begin
+      fail($sformatf("the sets were written by block %0d, too late for block %0d", direct_block(), SLIP_LOAD));
+    end
+    wait_direct_block(SLIP_TURN);
+    translated_period_ps = ADC_PERIOD_PS + 396;
+    slip_sets(1, 1, SLIP_RELOAD);   // engine 0 alone
+    if (direct_block() >= SLIP_RELOAD - 1) begin
+      fail($sformatf("the new sets were written by block %0d, too late for block %0d", direct_block(), SLIP_RELOAD));
+    end
+    wait_direct_block(SLIP_END);
+    repeat (3000) @(posedge clk_core);
+  endtask
+
+  function automatic void check_slip_count();
+    int known_block[$];
+    int known_count[$];
+    int loads[CORRS][ENGINES];
+    int load_block[CORRS][ENGINES];
+    int most = 0;
+    int least = 0;
+    int checked = 0;
+
+    // Counts at the newest blocks of the packets, and 0 before block 0
+    known_block.push_back(-1);
+    known_count.push_back(0);
+    foreach (packets[i]) begin
+      int block = newest_block(packets[i]);
+      int count = int'($signed(packets[i].status[1][31:16]));
+      int at = known_block.size();
+      for (int j = 0; j < known_block.size(); j++) begin
+        if (known_block[j] == block && known_count[j] != count) begin
+          fail($sformatf("two packets give block %0d slip counts %0d and %0d", block, known_count[j], count));
+        end
+        if (known_block[j] > block && at == known_block.size()) at = j;
+      end
+      known_block.insert(at, block);
+      known_count.insert(at, count);
+    end
+
+    foreach (packets[i]) begin
+      meas_t m = packets[i];
+      int    engine = (m.slot == slip_slot(m.partition, 0)) ? 0 : (m.slot == slip_slot(m.partition, 1)) ? 1 : -1;
+      int    slips = int'($signed(m.beat[4][63:48]));
+      int    window = int'($signed(m.beat[0][29:14]));
+      int    low[2];
+      int    high[2];
+      int    blocks[2];
+      if (m.status[1][15:0] != 0) begin
+        fail($sformatf("packet with %0d packet-in errors and %0d records dropped", m.status[1][15:8], m.status[1][7:0]));
+      end
+      if (engine < 0 || m.slot >= SLOTS) begin
+        fail($sformatf("record from partition %0d slot %0d, which has no set", m.partition, m.slot));
+        continue;
+      end
+
+      // The set that sent it
+      if (m.prn == slip_prn(m.partition, engine, 1) && engine == 0) begin
+        if (m.first && loads[m.partition][engine] == 1) begin
+          loads[m.partition][engine] = 2;
+          load_block[m.partition][engine] = SLIP_RELOAD;
+        end
+      end else if (m.prn == slip_prn(m.partition, engine, 0) && m.first && loads[m.partition][engine] == 0) begin
+        loads[m.partition][engine] = 1;
+        load_block[m.partition][engine] = SLIP_LOAD;
+      end
+      if (m.prn != slip_prn(m.partition, engine, loads[m.partition][engine] - 1)
+          || m.first != (m.record_block - load_block[m.partition][engine] < 16)) begin
+        fail($sformatf("partition %0d slot %0d: record of block %0d with PRN %0d and the first flag %0b, from no set or out of turn",
+                       m.partition, m.slot, m.record_block, m.prn, m.first));
+        continue;
+      end
+
+      // The sequencer's count at the load block and at the record's block,
+      // for records that later packets follow
+      if (m.record_block > SLIP_END) continue;
+      blocks[0] = load_block[m.partition][engine];
+      blocks[1] = m.record_block;
+      for (int k = 0; k < 2; k++) begin
+        int j = 0;
+        while (j < known_block.size() - 1 && known_block[j + 1] <= blocks[k]) j++;
+        if (j == known_block.size() - 1 || known_block[j + 1] - known_block[j] > SLIP_GAP) begin
+          fail($sformatf("partition %0d slot %0d: no two packets within %0d blocks around block %0d",
+                         m.partition, m.slot, SLIP_GAP, blocks[k]));
+          low[k] = -32768;
+          high[k] = 32767;
+        end else begin
+          low[k] = (known_count[j] < known_count[j + 1]) ? known_count[j] : known_count[j + 1];
+          high[k] = (known_count[j] < known_count[j + 1]) ? known_count[j + 1] : known_count[j];
+        end
+      end
+      if (slips < low[1] - high[0] || slips > high[1] - low[0]) begin
+        fail($sformatf("partition %0d slot %0d: record of block %0d counts %0d slips since the load at block %0d, where the sequencer's counts give %0d to %0d",
+                       m.partition, m.slot, m.record_block, slips, blocks[0], low[1] - high[0], high[1] - low[0]));
+      end
+      if (window != int'($signed(slip_window(m.partition, engine))) - slips) begin
+        fail($sformatf("partition %0d slot %0d: record of block %0d has W %0d with %0d slips, expected %0d",
+                       m.partition, m.slot, m.record_block, window, slips, int'($signed(slip_window(m.partition, engine))) - slips));
+      end
+      if (slips > most) most = slips;
+      if (slips < least) least = slips;
+      checked++;
+    end
+
+    for (int p = 0; p < CORRS; p++) begin
+      if (loads[p][0] != 2 || loads[p][1] != 1) begin
+        fail($sformatf("partition %0d: %0d and %0d loads seen in engines 0 and 1, expected 2 and 1", p, loads[p][0], loads[p][1]));
+      end
+    end
+    if (most < 2 || least > -2) begin
+      fail($sformatf("slip counts of the records span only %0d to %0d, so both signs were not tested", least, most));
+    end
+    $display("%0d records checked, slip counts from %0d to %0d, sequencer count %0d at block %0d", checked, least, most,
+             known_count[known_count.size() - 1], known_block[known_block.size() - 1]);
+  endfunction
+
   // MAIN
   initial begin
     if (!$value$plusargs("case=%s", run_case)) begin
@@ -928,6 +1116,10 @@ module tb_chip_gating;
       "start_bits": begin
         run_start_bits();
         check_start_bits();
+      end
+      "slip_count": begin
+        run_slip_count();
+        check_slip_count();
       end
       default: fail($sformatf("unknown case %s", run_case));
     endcase
