@@ -5,7 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_chip_gating}
 rtl=${RTL_DIR:-$root/rtl}
-runs=${RUNS:-"case=engine_stop,engine=0 case=engine_stop,engine=1 case=load_beside case=scan_order case=start_bits case=slip_count"}
+runs=${RUNS:-"case=engine_stop,engine=0 case=engine_stop,engine=1 case=load_beside case=scan_order case=start_bits case=slip_count case=reload_powers"}
 threads=${THREADS:-2}
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"

@@ -1085,6 +1085,102 @@ module tb_chip_gating;
              known_count[known_count.size() - 1], known_block[known_block.size() - 1]);
   endfunction
 
+  // POWERS OF A RELOADED SLOT
+  // A load clears the slot's direct prompt and noise powers, which read as 0
+  // until the slot's first direct interval ends (units note, Windows). Four
+  // slots of each partition, two in each engine and every local slot in two
+  // partitions, load a first set at block RELOAD_FIRST. Its direct interval
+  // ends 3 blocks later and its lag interval 4 to 7 blocks later, so that its
+  // first record carries the powers of that direct interval. A second set loads at block RELOAD_SECOND, before the first
+  // set's next interval ends, with its lag interval ending in the pass that
+  // loads and its direct interval 10 blocks later. Its first record must
+  // carry the first flag and zero direct powers, not the first set's.
+  localparam int RELOAD_FIRST = 16;
+  localparam int RELOAD_SECOND = 34;
+
+  function automatic bit reload_slot(int partition, int slot);
+    return slot % 4 == partition || slot % 4 == (partition + 1) % 4;
+  endfunction
+
+  function automatic int reload_prn(int partition, int slot, int set);
+    return 1 + (8 * partition + slot + 16 * set) % 32;
+  endfunction
+
+  task automatic reload_sets(int set, int start);
+    write_t writes[$];
+    for (int p = 0; p < CORRS; p++) begin
+      writes = {};
+      for (int s = 0; s < SLOTS; s++) begin
+        if (!reload_slot(p, s)) continue;
+        writes.push_back(slot_write(p, s, SEED_PRN, 32'(reload_prn(p, s, set))));
+        writes.push_back(slot_write(p, s, SEED_DCO_RATE, FULL_RATE));
+        writes.push_back(slot_write(p, s, SEED_DCO_STATE, full_state(set == 0 ? 3 : 10)));
+        writes.push_back(slot_write(p, s, SEED_TCO_STATE, full_state(s % 4 + (set == 0 ? 4 : 0))));
+        writes.push_back(slot_write(p, s, SEED_START_BLOCK, 32'(start)));
+        writes.push_back(slot_write(p, s, SEED_COMMIT, 32'd1));
+      end
+      send_writes(writes);
+    end
+    if (direct_block() >= start - 1) begin
+      fail($sformatf("set %0d was written by block %0d, too late for block %0d", set, direct_block(), start));
+    end
+  endtask
+
+  task automatic run_reload_powers();
+    write_slot_enable(32'hFFFF_FFFF);
+    reload_sets(0, RELOAD_FIRST);
+    wait_direct_block(RELOAD_FIRST + 8);
+    reload_sets(1, RELOAD_SECOND);
+    wait_direct_block(RELOAD_SECOND + 8);
+    while (packets.size() < CORRS * SLOTS && direct_block() < RELOAD_SECOND + 40) @(posedge pkt_out_clk);
+    repeat (2000) @(posedge clk_core);
+  endtask
+
+  function automatic void check_reload_powers();
+    int seen[CORRS][SLOTS];
+    foreach (packets[i]) begin
+      meas_t       m = packets[i];
+      logic [15:0] noise = m.beat[3][15:0];
+      logic [31:0] prompt = m.beat[4][31:0];
+      if (m.status[1][15:0] != 0) begin
+        fail($sformatf("packet with %0d packet-in errors and %0d records dropped", m.status[1][15:8], m.status[1][7:0]));
+      end
+      if (m.slot < SLOTS && seen[m.partition][m.slot] == 2 && !m.first && m.prn == reload_prn(m.partition, m.slot, 1)
+          && m.record_block == RELOAD_SECOND + m.slot % 4 + 16) begin
+        continue;
+      end
+      if (m.slot >= SLOTS || !reload_slot(m.partition, m.slot) || seen[m.partition][m.slot] >= 2) begin
+        fail($sformatf("partition %0d slot %0d: record of block %0d, PRN %0d, from no set or after both sets' first records",
+                       m.partition, m.slot, m.record_block, m.prn));
+        continue;
+      end
+      if (seen[m.partition][m.slot] == 0) begin
+        // First set, after its direct interval
+        int block = RELOAD_FIRST + 4 + m.slot % 4;
+        if (!m.first || m.prn != reload_prn(m.partition, m.slot, 0) || m.record_block != block) begin
+          fail($sformatf("partition %0d slot %0d: record of block %0d, PRN %0d, first flag %0b, expected the first set's first record, of block %0d",
+                         m.partition, m.slot, m.record_block, m.prn, m.first, block));
+        end else if (noise == 0 || prompt == 0) begin
+          fail($sformatf("partition %0d slot %0d: the first set's record has direct noise power %0d and prompt power %0d, so the reload shows nothing",
+                         m.partition, m.slot, noise, prompt));
+        end
+      end else begin
+        // Second set, before its first direct interval ends
+        int block = RELOAD_SECOND + m.slot % 4;
+        if (!m.first || m.prn != reload_prn(m.partition, m.slot, 1) || m.record_block != block || noise != 0 || prompt != 0) begin
+          fail($sformatf("partition %0d slot %0d: record of block %0d, PRN %0d, first flag %0b, direct noise power %0d, prompt power %0d; expected the second set's first record, of block %0d, with the flag and both powers 0",
+                         m.partition, m.slot, m.record_block, m.prn, m.first, noise, prompt, block));
+        end
+      end
+      seen[m.partition][m.slot]++;
+    end
+    for (int p = 0; p < CORRS; p++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (reload_slot(p, s) && seen[p][s] != 2) fail($sformatf("partition %0d slot %0d: %0d records, expected 2", p, s, seen[p][s]));
+      end
+    end
+  endfunction
+
   // MAIN
   initial begin
     if (!$value$plusargs("case=%s", run_case)) begin
@@ -1120,6 +1216,10 @@ module tb_chip_gating;
       "slip_count": begin
         run_slip_count();
         check_slip_count();
+      end
+      "reload_powers": begin
+        run_reload_powers();
+        check_reload_powers();
       end
       default: fail($sformatf("unknown case %s", run_case));
     endcase
