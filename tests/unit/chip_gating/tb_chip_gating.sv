@@ -70,6 +70,7 @@ module tb_chip_gating;
   localparam int ADC_PERIOD_PS = 39100;   // even, so that ADC edges (odd ps) never meet a core edge (even ps)
   int direct_edges = 0;
   bit adc_run = 1'b0;
+  int translated_period_ps = ADC_PERIOD_PS;   // a multiple of 4 ps, for the same reason
 
   always @(posedge adc_d_clk) adc_d_data <= #5 adc_d_data * 8'd5 + 8'd17;
   always @(posedge adc_t_clk) adc_t_data <= #3 adc_t_data * 8'd13 + 8'd7;
@@ -91,9 +92,9 @@ module tb_chip_gating;
     #((ADC_START_PS + 2 * 7820) * 1ps);
     forever begin
       adc_t_clk = 1'b1;
-      #((ADC_PERIOD_PS / 2) * 1ps);
+      #((translated_period_ps / 2) * 1ps);
       adc_t_clk = 1'b0;
-      #((ADC_PERIOD_PS / 2) * 1ps);
+      #((translated_period_ps / 2) * 1ps);
     end
   end
 
@@ -568,6 +569,618 @@ module tb_chip_gating;
     end
   endfunction
 
+  // CODE STATES FOR A CHOSEN EPOCH
+  // At 1023/1024 chip a sample a pass moves a code by 63.94 chips, and at
+  // 1023/2048 by 31.97. A code 991 - 64 d chips into its period at the first
+  // rate, or 1007 - 32 d at the second, has its epoch in the middle of the
+  // pass d blocks after the load, for d up to 15 or 31.
+  localparam logic [31:0] FULL_RATE = 32'hFFC0_0000;
+  localparam logic [31:0] HALF_RATE = 32'h7FE0_0000;
+
+  function automatic logic [31:0] full_state(int blocks);
+    return code_state(991 - 64 * blocks);
+  endfunction
+
+  function automatic logic [31:0] half_state(int blocks);
+    return code_state(1007 - 32 * blocks);
+  endfunction
+
+  // Writes in packets of up to 8, in order
+  task automatic send_writes(write_t writes[$]);
+    write_t packet[$];
+    foreach (writes[i]) begin
+      packet.push_back(writes[i]);
+      if (packet.size() == 8 || i == writes.size() - 1) begin
+        send_packet(packet);
+        packet = {};
+      end
+    end
+  endtask
+
+  function automatic int newest_block(meas_t m);
+    return int'(m.status[0][55:32]);
+  endfunction
+
+  // SCAN ORDER
+  // Of the waiting lag scans the lowest slot goes first, unless one has
+  // waited four pass starts of its own slot (units note, Lag scans). Take two
+  // slots x < y whose lag intervals end in one block, x in the same pass as y
+  // or an earlier one. Their scans queue together or x's first, and x has seen
+  // at least as many pass starts of its own slot as y of its own, so x's
+  // record must leave first. In each round every slot loads at one block and
+  // ends its first lag interval where the partition's pattern puts it:
+  //
+  //   round 0  partition 0  every slot in block b (the load block + 4)
+  //            partition 1  slots 1 to 7 in b, slot 0 in b + 1
+  //            partition 2  engine 1 in b, engine 0 in b + 1
+  //            partition 3  engine 0 in b, engine 1 in b + 1
+  //   round 1  partition 0  slots s and s + 4 in block b + s
+  //            partition 1  every slot but 4 in b, slot 4 in b + 1
+  //            partition 2  even slots in b, odd slots in b + 1
+  //            partition 3  odd slots in b, even slots in b + 1
+  localparam int SCAN_ROUNDS = 2;
+  localparam int SCAN_WRITE_BLOCKS = 12;   // the writes of a round take about 9 blocks
+  localparam int SCAN_ROUND_BLOCKS = 26;   // room for 32 packets, which leave at 1.3 a block
+  localparam int SCAN_DIRECT = 13;         // direct interval end, away from the lag ends
+
+  function automatic int scan_lag(int round, int partition, int slot);
+    int later = 0;
+    case ({round[0], partition[1:0]})
+      3'd1: later = (slot == 0);
+      3'd2: later = (slot < 4);
+      3'd3: later = (slot >= 4);
+      3'd4: later = slot % 4;
+      3'd5: later = (slot == 4);
+      3'd6: later = slot % 2;
+      3'd7: later = 1 - slot % 2;
+      default: later = 0;
+    endcase
+    return 4 + later;
+  endfunction
+
+  function automatic int scan_prn(int round, int partition, int slot);
+    return 1 + (8 * (partition + round) + slot) % 32;
+  endfunction
+
+  int scan_start[SCAN_ROUNDS];
+
+  task automatic run_scan_order();
+    write_t writes[$];
+    write_slot_enable(32'hFFFF_FFFF);
+    for (int p = 0; p < CORRS; p++) begin
+      writes = {};
+      for (int s = 0; s < SLOTS; s++) writes.push_back(slot_write(p, s, SEED_DCO_RATE, HALF_RATE));
+      send_writes(writes);
+    end
+
+    for (int round = 0; round < SCAN_ROUNDS; round++) begin
+      int load = direct_block() + SCAN_WRITE_BLOCKS;
+      scan_start[round] = load;
+      for (int p = 0; p < CORRS; p++) begin
+        writes = {};
+        for (int s = 0; s < SLOTS; s++) begin
+          writes.push_back(slot_write(p, s, SEED_PRN, 32'(scan_prn(round, p, s))));
+          writes.push_back(slot_write(p, s, SEED_DCO_STATE, half_state(SCAN_DIRECT)));
+          writes.push_back(slot_write(p, s, SEED_TCO_STATE, half_state(scan_lag(round, p, s))));
+          writes.push_back(slot_write(p, s, SEED_START_BLOCK, 32'(load)));
+          writes.push_back(slot_write(p, s, SEED_COMMIT, 32'd1));
+        end
+        send_writes(writes);
+      end
+      if (direct_block() >= load - 1) begin
+        fail($sformatf("round %0d: the sets were written by block %0d, too late for block %0d", round, direct_block(), load));
+      end
+      wait_direct_block(load + SCAN_ROUND_BLOCKS - SCAN_WRITE_BLOCKS);
+    end
+    wait_direct_block(scan_start[SCAN_ROUNDS - 1] + SCAN_ROUND_BLOCKS);
+    repeat (2000) @(posedge clk_core);
+  endtask
+
+  function automatic void check_scan_order();
+    meas_t own[$];
+    int    round_of[$];
+    int    count = 0;
+
+    // Records of the sets, one per slot and round
+    foreach (packets[i]) begin
+      meas_t m = packets[i];
+      int    round = -1;
+      int    expected;
+      if (m.status[1][15:0] != 0) begin
+        fail($sformatf("packet with %0d packet-in errors and %0d records dropped", m.status[1][15:8], m.status[1][7:0]));
+      end
+      for (int r = 0; r < SCAN_ROUNDS; r++) begin
+        if (m.slot < SLOTS && m.prn == scan_prn(r, m.partition, m.slot) && m.record_block >= scan_start[r]
+            && m.record_block < scan_start[r] + SCAN_ROUND_BLOCKS) round = r;
+      end
+      for (int j = 0; j < i; j++) begin
+        if (round >= 0 && round_of[j] == round && packets[j].partition == m.partition && packets[j].slot == m.slot) begin
+          fail($sformatf("round %0d partition %0d slot %0d: a second record, of block %0d", round, m.partition, m.slot, m.record_block));
+          round = -2;
+        end
+      end
+      round_of.push_back(round);
+      if (round == -1) begin
+        fail($sformatf("partition %0d slot %0d: record of block %0d with PRN %0d, from no set of the rounds",
+                       m.partition, m.slot, m.record_block, m.prn));
+      end
+      if (round < 0) continue;
+      expected = scan_start[round] + scan_lag(round, m.partition, m.slot);
+      if (!m.first || m.record_block != expected) begin
+        fail($sformatf("round %0d partition %0d slot %0d: record of block %0d with the first flag %0b, expected block %0d with the flag",
+                       round, m.partition, m.slot, m.record_block, m.first, expected));
+      end
+      count++;
+    end
+    if (count != SCAN_ROUNDS * CORRS * SLOTS) begin
+      fail($sformatf("%0d records of the rounds, expected %0d", count, SCAN_ROUNDS * CORRS * SLOTS));
+    end
+
+    // Slot order within a block, in the order of leaving
+    for (int round = 0; round < SCAN_ROUNDS; round++) begin
+      for (int p = 0; p < CORRS; p++) begin
+        string order = "";
+        own = {};
+        foreach (packets[i]) begin
+          if (round_of[i] == round && packets[i].partition == p) own.push_back(packets[i]);
+        end
+        foreach (own[j]) begin
+          order = {order, $sformatf(" %0d", own[j].slot)};
+          for (int i = 0; i < j; i++) begin
+            if (own[i].record_block == own[j].record_block && own[j].slot < own[i].slot && own[j].slot % 4 <= own[i].slot % 4) begin
+              fail($sformatf("round %0d partition %0d: record of slot %0d left before slot %0d's, both of block %0d",
+                             round, p, own[i].slot, own[j].slot, own[j].record_block));
+            end
+          end
+        end
+        $display("round %0d partition %0d: records of slots%s", round, p, order);
+      end
+    end
+  endfunction
+
+  // START BLOCKS OVER ALL 24 BITS
+  // A committed set loads at the first block b with (b - START_BLOCK) mod 2^24
+  // < 2^23, at START_BLOCK or, if that is past, at once (interface note,
+  // Partition registers). Partition p tests bits 4g + p in bit group g, and in
+  // each round sets every slot's START_BLOCK, for bit k, to one of:
+  //   at      L, a few blocks ahead, with bit k clear where that costs at most 8 blocks
+  //   ahead   L + 2^k, which the round waits for when it is within 40 blocks
+  //   behind  L - 2^k
+  // L + 2^23 and L - 2^23 are one value, 2^23 behind. Three rounds a bit: at
+  // and ahead by the parity of slot + k, the same swapped with the slots
+  // written in reverse, then at and behind. So every slot's START_BLOCK has
+  // bit k both set and clear, and differs in bit k from the slots written
+  // next to it. A set that the rule leaves pending takes the next round's PRN
+  // and START_BLOCK without a COMMIT. Each slot runs a quarter chip a sample
+  // with its translated code 8 chips before its epoch, so it sends a record
+  // of the block in which it loads, with the first flag, and the next one 64
+  // blocks later. A load at once may fall in any block from the one before
+  // the writes to the first block that all the round's writes precede.
+  localparam int BIT_GROUPS = 6;
+  localparam int START_SETTLE = 8;    // the writes of a round take about 6 blocks
+  localparam int START_HORIZON = 40;  // a load further ahead is not waited for
+
+  typedef struct {
+    int partition;
+    int slot;
+    int prn;
+    int low;
+    int high;
+    int round;
+  } load_t;
+
+  load_t start_loads[$];
+  bit    start_pending[CORRS][SLOTS];
+
+  function automatic bit start_due(int block, logic [23:0] start);
+    logic [23:0] distance = 24'(block) - start;
+    return !distance[23];
+  endfunction
+
+  task automatic run_start_bits();
+    write_t writes[$];
+    int     round = 0;
+
+    write_slot_enable(32'hFFFF_FFFF);
+    for (int p = 0; p < CORRS; p++) begin
+      writes = {};
+      for (int s = 0; s < SLOTS; s++) begin
+        writes.push_back(slot_write(p, s, SEED_DCO_RATE, 32'h4000_0000));
+        writes.push_back(slot_write(p, s, SEED_DCO_STATE, code_state(0)));
+        writes.push_back(slot_write(p, s, SEED_TCO_STATE, code_state(1015)));
+      end
+      send_writes(writes);
+    end
+
+    for (int group = 0; group < BIT_GROUPS; group++) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        int          first = direct_block();
+        int          settle = first + START_SETTLE;
+        int          last = settle;
+        logic [23:0] start[CORRS][SLOTS];
+
+        for (int p = 0; p < CORRS; p++) begin
+          int bit_number = 4 * group + p;
+          int at = first + START_SETTLE + 1;
+          while (at[bit_number] && at < first + START_SETTLE + 9) at++;
+          writes = {};
+          for (int k = 0; k < SLOTS; k++) begin
+            int slot = (variant == 1) ? SLOTS - 1 - k : k;
+            bit even = (slot + bit_number) % 2 == 0;
+            int prn = 1 + (8 * round + slot + p) % 32;
+            load_t expected;
+            if (variant == 1 ? !even : even) start[p][slot] = 24'(at);
+            else if (variant == 2) start[p][slot] = 24'(at) - (24'd1 << bit_number);
+            else start[p][slot] = 24'(at) + (24'd1 << bit_number);
+
+            // The rule, from the block before the writes
+            expected = '{partition: p, slot: slot, prn: prn, low: -1, high: -1, round: round};
+            for (int b = first - 1; b <= settle + START_HORIZON; b++) begin
+              if (start_due(b, start[p][slot])) begin
+                expected.low = b;
+                expected.high = (b < settle) ? settle : b;
+                break;
+              end
+            end
+
+            writes.push_back(slot_write(p, slot, SEED_PRN, 32'(prn)));
+            writes.push_back(slot_write(p, slot, SEED_START_BLOCK, {8'd0, start[p][slot]}));
+            if (!start_pending[p][slot]) writes.push_back(slot_write(p, slot, SEED_COMMIT, 32'd1));
+            start_pending[p][slot] = expected.low < 0;
+            if (expected.low >= 0) begin
+              start_loads.push_back(expected);
+              if (expected.high > last) last = expected.high;
+            end
+          end
+          send_writes(writes);
+        end
+        if (direct_block() >= settle - 1) begin
+          fail($sformatf("round %0d: the writes ended in block %0d, too late for block %0d", round, direct_block(), settle));
+        end
+
+        // The round's loads, and room in the measurement FIFO
+        wait_direct_block(last + 2);
+        while (packets.size() + 4 < start_loads.size()) @(posedge pkt_out_clk);
+        round++;
+      end
+    end
+    while (packets.size() < start_loads.size() && direct_block() < start_loads[$].high + 20) @(posedge pkt_out_clk);
+    repeat (2000) @(posedge clk_core);
+  endtask
+
+  function automatic void check_start_bits();
+    int taken = 0;
+    int running_prn[CORRS][SLOTS];
+    int running_block[CORRS][SLOTS];
+    int next[CORRS][SLOTS];
+    int exact = 0;
+
+    foreach (packets[i]) begin
+      meas_t m = packets[i];
+      load_t due;
+      int    index = -1;
+      if (m.status[1][15:0] != 0) begin
+        fail($sformatf("packet with %0d packet-in errors and %0d records dropped", m.status[1][15:8], m.status[1][7:0]));
+      end
+      if (m.slot >= SLOTS) begin
+        fail($sformatf("record from partition %0d slot %0d", m.partition, m.slot));
+        continue;
+      end
+      if (!m.first) begin
+        // Later lag interval of the set that loaded last
+        if (m.prn != running_prn[m.partition][m.slot] || (m.record_block - running_block[m.partition][m.slot]) % 64 != 0) begin
+          fail($sformatf("partition %0d slot %0d: record of block %0d, PRN %0d without the first flag, not 64 blocks on from the load of PRN %0d at block %0d",
+                         m.partition, m.slot, m.record_block, m.prn, running_prn[m.partition][m.slot], running_block[m.partition][m.slot]));
+        end
+        continue;
+      end
+
+      // Next expected load of the slot
+      for (int j = 0; j < start_loads.size() && index < 0; j++) begin
+        if (start_loads[j].partition == m.partition && start_loads[j].slot == m.slot && j >= next[m.partition][m.slot]) index = j;
+      end
+      if (index < 0) begin
+        fail($sformatf("partition %0d slot %0d: load at block %0d with PRN %0d, which the rule does not give",
+                       m.partition, m.slot, m.record_block, m.prn));
+        continue;
+      end
+      due = start_loads[index];
+      next[m.partition][m.slot] = index + 1;
+      if (m.prn != due.prn || m.record_block < due.low || m.record_block > due.high) begin
+        fail($sformatf("round %0d partition %0d slot %0d: load of PRN %0d at block %0d, expected PRN %0d in blocks %0d to %0d (bit %0d)",
+                       due.round, m.partition, m.slot, m.prn, m.record_block, due.prn, due.low, due.high,
+                       4 * (due.round / 3) + m.partition));
+      end
+      running_prn[m.partition][m.slot] = m.prn;
+      running_block[m.partition][m.slot] = m.record_block;
+      taken++;
+    end
+
+    foreach (start_loads[j]) begin
+      if (j >= next[start_loads[j].partition][start_loads[j].slot]) begin
+        fail($sformatf("round %0d partition %0d slot %0d: no load of PRN %0d in blocks %0d to %0d (bit %0d)",
+                       start_loads[j].round, start_loads[j].partition, start_loads[j].slot, start_loads[j].prn,
+                       start_loads[j].low, start_loads[j].high, 4 * (start_loads[j].round / 3) + start_loads[j].partition));
+      end
+      if (start_loads[j].low == start_loads[j].high) exact++;
+    end
+    $display("%0d loads in %0d rounds, %0d of them in one block the rule gives, %0d taken", start_loads.size(),
+             3 * BIT_GROUPS, exact, taken);
+  endfunction
+
+  // SLIP COUNTS
+  // The sequencer drops a translated sample (slip +1) or repeats one (slip -1)
+  // at a block start when the translated stream is 4 samples ahead or behind,
+  // a block takes at most one slip, and every packet carries the sequencer's
+  // signed count at its newest block (specification, Block timing; interface
+  // note, Packets out). A record's slip field counts the slips of the slot's
+  // passes since its restart, and the load pass takes none (specification,
+  // Slot states), so it must equal the sequencer's count at the record's
+  // block less its count at the load block. With loops off W moves only by
+  // slips, and counts them negative. The translated ADC runs 0.32% fast until
+  // block SLIP_TURN and then 1.0% slow, inside the 1.56% that slips can take
+  // up, so the count rises by one every 5 blocks and then falls by one every
+  // 1.5 blocks. Two slots of each partition, one in each engine, run at one
+  // code period every 16 blocks, their lag intervals 2 blocks apart so that
+  // packets come often; engine 0's slots load again at block SLIP_RELOAD,
+  // after the turn. Between two packets the count moves one
+  // way only, so the packets give each block's count within the range of the
+  // two around it.
+  localparam int SLIP_LOAD = 8;
+  localparam int SLIP_TURN = 60;
+  localparam int SLIP_RELOAD = 72;
+  localparam int SLIP_END = 136;
+  localparam int SLIP_GAP = 4;          // blocks between two packets that bound a count
+
+  function automatic int slip_slot(int partition, int engine);
+    return engine == 0 ? partition : 4 + (partition + 1) % 4;
+  endfunction
+
+  function automatic int slip_prn(int partition, int engine, int load);
+    return 1 + 2 * partition + engine + 8 * load;
+  endfunction
+
+  function automatic logic [15:0] slip_window(int partition, int engine);
+    return 16'(3 * partition + engine) - 16'd5;
+  endfunction
+
+  task automatic slip_sets(int engines, int load, int start);
+    write_t writes[$];
+    for (int p = 0; p < CORRS; p++) begin
+      writes = {};
+      for (int e = 0; e < engines; e++) begin
+        int slot = slip_slot(p, e);
+        writes.push_back(slot_write(p, slot, SEED_PRN, 32'(slip_prn(p, e, load))));
+        writes.push_back(slot_write(p, slot, SEED_DCO_RATE, FULL_RATE));
+        writes.push_back(slot_write(p, slot, SEED_TCO_STATE, full_state(2 * (2 * p + e))));
+        writes.push_back(slot_write(p, slot, SEED_WINDOW, {16'd0, slip_window(p, e)}));
+        writes.push_back(slot_write(p, slot, SEED_START_BLOCK, 32'(start)));
+        writes.push_back(slot_write(p, slot, SEED_COMMIT, 32'd1));
+      end
+      send_writes(writes);
+    end
+  endtask
+
+  task automatic run_slip_count();
+    write_t writes[$];
+    logic [31:0] enable = '0;
+    for (int p = 0; p < CORRS; p++) begin
+      for (int e = 0; e < ENGINES; e++) enable[8 * p + slip_slot(p, e)] = 1'b1;
+    end
+    translated_period_ps = ADC_PERIOD_PS - 124;
+    write_slot_enable(enable);
+    slip_sets(ENGINES, 0, SLIP_LOAD);
+    if (direct_block() >= SLIP_LOAD - 1) begin
+      fail($sformatf("the sets were written by block %0d, too late for block %0d", direct_block(), SLIP_LOAD));
+    end
+    wait_direct_block(SLIP_TURN);
+    translated_period_ps = ADC_PERIOD_PS + 396;
+    slip_sets(1, 1, SLIP_RELOAD);   // engine 0 alone
+    if (direct_block() >= SLIP_RELOAD - 1) begin
+      fail($sformatf("the new sets were written by block %0d, too late for block %0d", direct_block(), SLIP_RELOAD));
+    end
+    wait_direct_block(SLIP_END);
+    repeat (3000) @(posedge clk_core);
+  endtask
+
+  function automatic void check_slip_count();
+    int known_block[$];
+    int known_count[$];
+    int loads[CORRS][ENGINES];
+    int load_block[CORRS][ENGINES];
+    int most = 0;
+    int least = 0;
+    int checked = 0;
+
+    // Counts at the newest blocks of the packets, and 0 before block 0
+    known_block.push_back(-1);
+    known_count.push_back(0);
+    foreach (packets[i]) begin
+      int block = newest_block(packets[i]);
+      int count = int'($signed(packets[i].status[1][31:16]));
+      int at = known_block.size();
+      for (int j = 0; j < known_block.size(); j++) begin
+        if (known_block[j] == block && known_count[j] != count) begin
+          fail($sformatf("two packets give block %0d slip counts %0d and %0d", block, known_count[j], count));
+        end
+        if (known_block[j] > block && at == known_block.size()) at = j;
+      end
+      known_block.insert(at, block);
+      known_count.insert(at, count);
+    end
+
+    foreach (packets[i]) begin
+      meas_t m = packets[i];
+      int    engine = (m.slot == slip_slot(m.partition, 0)) ? 0 : (m.slot == slip_slot(m.partition, 1)) ? 1 : -1;
+      int    slips = int'($signed(m.beat[4][63:48]));
+      int    window = int'($signed(m.beat[0][29:14]));
+      int    low[2];
+      int    high[2];
+      int    blocks[2];
+      if (m.status[1][15:0] != 0) begin
+        fail($sformatf("packet with %0d packet-in errors and %0d records dropped", m.status[1][15:8], m.status[1][7:0]));
+      end
+      if (engine < 0 || m.slot >= SLOTS) begin
+        fail($sformatf("record from partition %0d slot %0d, which has no set", m.partition, m.slot));
+        continue;
+      end
+
+      // The set that sent it
+      if (m.prn == slip_prn(m.partition, engine, 1) && engine == 0) begin
+        if (m.first && loads[m.partition][engine] == 1) begin
+          loads[m.partition][engine] = 2;
+          load_block[m.partition][engine] = SLIP_RELOAD;
+        end
+      end else if (m.prn == slip_prn(m.partition, engine, 0) && m.first && loads[m.partition][engine] == 0) begin
+        loads[m.partition][engine] = 1;
+        load_block[m.partition][engine] = SLIP_LOAD;
+      end
+      if (m.prn != slip_prn(m.partition, engine, loads[m.partition][engine] - 1)
+          || m.first != (m.record_block - load_block[m.partition][engine] < 16)) begin
+        fail($sformatf("partition %0d slot %0d: record of block %0d with PRN %0d and the first flag %0b, from no set or out of turn",
+                       m.partition, m.slot, m.record_block, m.prn, m.first));
+        continue;
+      end
+
+      // The sequencer's count at the load block and at the record's block,
+      // for records that later packets follow
+      if (m.record_block > SLIP_END) continue;
+      blocks[0] = load_block[m.partition][engine];
+      blocks[1] = m.record_block;
+      for (int k = 0; k < 2; k++) begin
+        int j = 0;
+        while (j < known_block.size() - 1 && known_block[j + 1] <= blocks[k]) j++;
+        if (j == known_block.size() - 1 || known_block[j + 1] - known_block[j] > SLIP_GAP) begin
+          fail($sformatf("partition %0d slot %0d: no two packets within %0d blocks around block %0d",
+                         m.partition, m.slot, SLIP_GAP, blocks[k]));
+          low[k] = -32768;
+          high[k] = 32767;
+        end else begin
+          low[k] = (known_count[j] < known_count[j + 1]) ? known_count[j] : known_count[j + 1];
+          high[k] = (known_count[j] < known_count[j + 1]) ? known_count[j + 1] : known_count[j];
+        end
+      end
+      if (slips < low[1] - high[0] || slips > high[1] - low[0]) begin
+        fail($sformatf("partition %0d slot %0d: record of block %0d counts %0d slips since the load at block %0d, where the sequencer's counts give %0d to %0d",
+                       m.partition, m.slot, m.record_block, slips, blocks[0], low[1] - high[0], high[1] - low[0]));
+      end
+      if (window != int'($signed(slip_window(m.partition, engine))) - slips) begin
+        fail($sformatf("partition %0d slot %0d: record of block %0d has W %0d with %0d slips, expected %0d",
+                       m.partition, m.slot, m.record_block, window, slips, int'($signed(slip_window(m.partition, engine))) - slips));
+      end
+      if (slips > most) most = slips;
+      if (slips < least) least = slips;
+      checked++;
+    end
+
+    for (int p = 0; p < CORRS; p++) begin
+      if (loads[p][0] != 2 || loads[p][1] != 1) begin
+        fail($sformatf("partition %0d: %0d and %0d loads seen in engines 0 and 1, expected 2 and 1", p, loads[p][0], loads[p][1]));
+      end
+    end
+    if (most < 2 || least > -2) begin
+      fail($sformatf("slip counts of the records span only %0d to %0d, so both signs were not tested", least, most));
+    end
+    $display("%0d records checked, slip counts from %0d to %0d, sequencer count %0d at block %0d", checked, least, most,
+             known_count[known_count.size() - 1], known_block[known_block.size() - 1]);
+  endfunction
+
+  // POWERS OF A RELOADED SLOT
+  // A load clears the slot's direct prompt and noise powers, which read as 0
+  // until the slot's first direct interval ends (units note, Windows). Four
+  // slots of each partition, two in each engine and every local slot in two
+  // partitions, load a first set at block RELOAD_FIRST. Its direct interval
+  // ends 3 blocks later and its lag interval 4 to 7 blocks later, so that its
+  // first record carries the powers of that direct interval. A second set loads at block RELOAD_SECOND, before the first
+  // set's next interval ends, with its lag interval ending in the pass that
+  // loads and its direct interval 10 blocks later. Its first record must
+  // carry the first flag and zero direct powers, not the first set's.
+  localparam int RELOAD_FIRST = 16;
+  localparam int RELOAD_SECOND = 34;
+
+  function automatic bit reload_slot(int partition, int slot);
+    return slot % 4 == partition || slot % 4 == (partition + 1) % 4;
+  endfunction
+
+  function automatic int reload_prn(int partition, int slot, int set);
+    return 1 + (8 * partition + slot + 16 * set) % 32;
+  endfunction
+
+  task automatic reload_sets(int set, int start);
+    write_t writes[$];
+    for (int p = 0; p < CORRS; p++) begin
+      writes = {};
+      for (int s = 0; s < SLOTS; s++) begin
+        if (!reload_slot(p, s)) continue;
+        writes.push_back(slot_write(p, s, SEED_PRN, 32'(reload_prn(p, s, set))));
+        writes.push_back(slot_write(p, s, SEED_DCO_RATE, FULL_RATE));
+        writes.push_back(slot_write(p, s, SEED_DCO_STATE, full_state(set == 0 ? 3 : 10)));
+        writes.push_back(slot_write(p, s, SEED_TCO_STATE, full_state(s % 4 + (set == 0 ? 4 : 0))));
+        writes.push_back(slot_write(p, s, SEED_START_BLOCK, 32'(start)));
+        writes.push_back(slot_write(p, s, SEED_COMMIT, 32'd1));
+      end
+      send_writes(writes);
+    end
+    if (direct_block() >= start - 1) begin
+      fail($sformatf("set %0d was written by block %0d, too late for block %0d", set, direct_block(), start));
+    end
+  endtask
+
+  task automatic run_reload_powers();
+    write_slot_enable(32'hFFFF_FFFF);
+    reload_sets(0, RELOAD_FIRST);
+    wait_direct_block(RELOAD_FIRST + 8);
+    reload_sets(1, RELOAD_SECOND);
+    wait_direct_block(RELOAD_SECOND + 8);
+    while (packets.size() < CORRS * SLOTS && direct_block() < RELOAD_SECOND + 40) @(posedge pkt_out_clk);
+    repeat (2000) @(posedge clk_core);
+  endtask
+
+  function automatic void check_reload_powers();
+    int seen[CORRS][SLOTS];
+    foreach (packets[i]) begin
+      meas_t       m = packets[i];
+      logic [15:0] noise = m.beat[3][15:0];
+      logic [31:0] prompt = m.beat[4][31:0];
+      if (m.status[1][15:0] != 0) begin
+        fail($sformatf("packet with %0d packet-in errors and %0d records dropped", m.status[1][15:8], m.status[1][7:0]));
+      end
+      if (m.slot < SLOTS && seen[m.partition][m.slot] == 2 && !m.first && m.prn == reload_prn(m.partition, m.slot, 1)
+          && m.record_block == RELOAD_SECOND + m.slot % 4 + 16) begin
+        continue;
+      end
+      if (m.slot >= SLOTS || !reload_slot(m.partition, m.slot) || seen[m.partition][m.slot] >= 2) begin
+        fail($sformatf("partition %0d slot %0d: record of block %0d, PRN %0d, from no set or after both sets' first records",
+                       m.partition, m.slot, m.record_block, m.prn));
+        continue;
+      end
+      if (seen[m.partition][m.slot] == 0) begin
+        // First set, after its direct interval
+        int block = RELOAD_FIRST + 4 + m.slot % 4;
+        if (!m.first || m.prn != reload_prn(m.partition, m.slot, 0) || m.record_block != block) begin
+          fail($sformatf("partition %0d slot %0d: record of block %0d, PRN %0d, first flag %0b, expected the first set's first record, of block %0d",
+                         m.partition, m.slot, m.record_block, m.prn, m.first, block));
+        end else if (noise == 0 || prompt == 0) begin
+          fail($sformatf("partition %0d slot %0d: the first set's record has direct noise power %0d and prompt power %0d, so the reload shows nothing",
+                         m.partition, m.slot, noise, prompt));
+        end
+      end else begin
+        // Second set, before its first direct interval ends
+        int block = RELOAD_SECOND + m.slot % 4;
+        if (!m.first || m.prn != reload_prn(m.partition, m.slot, 1) || m.record_block != block || noise != 0 || prompt != 0) begin
+          fail($sformatf("partition %0d slot %0d: record of block %0d, PRN %0d, first flag %0b, direct noise power %0d, prompt power %0d; expected the second set's first record, of block %0d, with the flag and both powers 0",
+                         m.partition, m.slot, m.record_block, m.prn, m.first, noise, prompt, block));
+        end
+      end
+      seen[m.partition][m.slot]++;
+    end
+    for (int p = 0; p < CORRS; p++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (reload_slot(p, s) && seen[p][s] != 2) fail($sformatf("partition %0d slot %0d: %0d records, expected 2", p, s, seen[p][s]));
+      end
+    end
+  endfunction
+
   // MAIN
   initial begin
     if (!$value$plusargs("case=%s", run_case)) begin
@@ -591,6 +1204,22 @@ module tb_chip_gating;
       "load_beside": begin
         run_load_beside();
         check_load_beside();
+      end
+      "scan_order": begin
+        run_scan_order();
+        check_scan_order();
+      end
+      "start_bits": begin
+        run_start_bits();
+        check_start_bits();
+      end
+      "slip_count": begin
+        run_slip_count();
+        check_slip_count();
+      end
+      "reload_powers": begin
+        run_reload_powers();
+        check_reload_powers();
       end
       default: fail($sformatf("unknown case %s", run_case));
     endcase
