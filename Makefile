@@ -311,8 +311,8 @@ scan-sim-1p2: chip-1p2-final
 # Both levels are judged on their own placed and routed DEFs; the top's
 # DEFs are read with release 1.2's partition abstract.
 floorplan-check-1p2: chip-1p2-final
-	$(PYTHON) flow/check_floorplan.py --stage placed flow/ddt_corr/targets.json $(CORR12_BUILD)/ddt_corr_placed.def
-	$(PYTHON) flow/check_floorplan.py --stage routed flow/ddt_corr/targets.json $(CORR12_BUILD)/ddt_corr_routed.def
+	$(PYTHON) flow/check_floorplan.py --stage placed flow/ddt_corr/targets_1p2.json $(CORR12_BUILD)/ddt_corr_placed.def
+	$(PYTHON) flow/check_floorplan.py --stage routed flow/ddt_corr/targets_1p2.json $(CORR12_BUILD)/ddt_corr_routed.def
 	PARTITION_LEF=$(CORR12_VIEWS)/ddt_corr.lef \
 		$(PYTHON) flow/check_floorplan.py --stage placed flow/ddt_chip/targets.json $(CHIP12_BUILD)/ddt_chip_placed.def
 	PARTITION_LEF=$(CORR12_VIEWS)/ddt_corr.lef \

@@ -135,6 +135,13 @@ gave 85,379 cells and a core of 3.49 mm2. The outline is still about twice
 the first estimate of a 1.2 mm2 core, because the synthesized partition has
 1.9 times the cells of that estimate (42,655 against 23,000).
 
+Release 1.2 keeps the die and pins and takes the core to the die's north,
+east and west edges, where no pin stands, with one row of margin left at
+the pin edge: 1576.80 x 1391.04 um (2,193,392 um2). With the staging
+registers of its seed loads the partition routed at 64.1 to 64.3% inside
+release 1.0's margins, over the 64% target, and the larger core takes
+about 0.55 points off (run records of release 1.2's utilization).
+
 Macros, keep-outs and pins
 --------------------------
 

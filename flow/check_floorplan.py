@@ -24,6 +24,12 @@ def read_settings(path, known):
         text = line.split('#', 1)[0].strip()
         if not text:
             continue
+        if text.startswith('include '):
+            included = expand(text[len('include '):].strip(), values, f'{path}:{number}')
+            if not os.path.isfile(included):
+                raise CheckError(f'{path}:{number}: included settings {included} are missing')
+            values = read_settings(included, values)
+            continue
         match = pattern.match(text)
         if not match:
             raise CheckError(f'{path}:{number}: cannot read the setting line: {line.strip()}')
