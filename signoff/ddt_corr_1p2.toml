@@ -137,6 +137,15 @@ files = ["tests/unit/partition_rules/tb_partition_rules.sv"]
 plusargs = ["+case=slip_count +seed=1", "+case=start_order +seed=1", "+case=scan_order +seed=1",
             "+case=load_powers +seed=2", "+case=scan_age +seed=2"]
 
+# The chip gating bench, at the chip's pins, through the chip's RTL. Its
+# scan order, start bits, slip count and reload powers cases catch at the
+# pins what the partition rules bench catches at the partition's ports.
+
+[[extra_bench]]
+top = "tb_chip_gating"
+files = ["build/eco12/src/rtl/ddt_chip.sv", "build/eco12/src/rtl/ddt_capture.sv", "build/eco12/src/rtl/ddt_sequencer.sv", "build/eco12/src/rtl/ddt_pkt_rx.sv", "build/eco12/src/rtl/ddt_crc16.sv", "build/eco12/src/rtl/ddt_config.sv", "build/eco12/src/rtl/ddt_meas.sv", "build/eco12/src/rtl/ddt_pkt_tx.sv", "build/eco12/src/rtl/ddt_clock_ctrl.sv", "build/eco12/src/rtl/ddt_reset_ctrl.sv", "build/eco12/src/rtl/ddt_sram_2p_512x16.sv", "build/eco12/src/rtl/ddt_sram_1p_256x64.sv", "build/eco12/src/rtl/ddt_clock_mux.sv", "build/eco12/src/rtl/ddt_sync.sv", "build/eco12/src/rtl/ddt_reset_sync.sv", "build/eco12/src/rtl/ddt_pad_in.sv", "build/eco12/src/rtl/ddt_pad_out.sv", "build/eco12/src/rtl/ddt_pad_vdd.sv", "build/eco12/src/rtl/ddt_pad_vss.sv", "build/eco12/src/rtl/ddt_pad_iovdd.sv", "build/eco12/src/rtl/ddt_pad_iovss.sv", "tests/unit/chip_gating/tb_chip_gating.sv"]
+plusargs = ["+case=scan_order", "+case=start_bits", "+case=slip_count", "+case=reload_powers"]
+
 # FAULTS
 # Release 1.0's two faults of the tracking unit, put back into release 1.1's
 # RTL by editing its patches, under release 1.2's patches: the bench's
