@@ -208,12 +208,7 @@ and the windows of the pass before (at ENGINES = 3 on a memory of their
 own, after configuration writes alone). A set whose first register write
 or COMMIT since the slot's last load reaches the port at least 60 cycles
 before bc_first (50 at ENGINES = 3) loads at that pass under every load
-of the partition, and a later one can load in the next block's. At
-ENGINES = 2 there is one exception: when the windows of the pass before
-both carry a direct and a lag epoch (up to 34 store cycles) and
-configuration writes come at the full rate (16 in 72 cycles), the 22 reads
-can miss bc_first however early the set was committed, and it loads in
-the next block's.
+of the partition, and a later one can load in the next block's.
 
 The sequencer opens a gated partition's clock for every write to it, so
 no write is lost. Writes that arrive while the correlator array is in

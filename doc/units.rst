@@ -104,8 +104,9 @@ staging reads use. The leads that this gives are in the interface note
 (Partition registers).
 
 Windows. In the window after a pass the tracking unit first reads the slot
-state of the engines that did not load, then writes the loop state of
-those that did (dca rate, state word, dco rate and trim; the prompt and
+state of the engines that did not load (the first flag and PRN, and the
+direct powers unless the pass ends a direct interval, whose update
+replaces them), then writes the loop state of those that did (dca rate, state word, dco rate and trim; the prompt and
 noise powers and the previous peak of a loaded slot read as 0 until they
 are written). A direct update takes the engines in turn once their slot
 state is in, and a loaded slot's update takes its rates from the engine's

@@ -45,6 +45,12 @@ Patch                      Change
                            ENGINES = 3 the seed sets move to a memory of
                            their own (256x32), which takes the configuration
                            writes and staging reads off the store.
+10-state-reads.patch       A window whose pass ends a direct interval reads
+                           the slot's first flag and PRN alone, not the
+                           direct powers that its update replaces, which
+                           leaves the store the cycles for both engines'
+                           staging reads beside full-rate configuration
+                           writes at ENGINES = 2.
 11-first-read-check.patch  The sequencer's check that a pass reads from its
                            block's start leaves out a stream whose capture
                            reset was high in the cycle before, since that
