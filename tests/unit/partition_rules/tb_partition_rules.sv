@@ -1917,6 +1917,160 @@ module tb_partition_rules;
     report_records("reset load");
   endtask
 
+  // CASE: SEED LOADS UNDER HEAVY WINDOWS
+  // Loops on with the least gains, L = 1 and N = 1, and every slot on one
+  // code rate near a chip a sample and one code phase, so that the direct
+  // and lag intervals of every slot end in one block (heavy) and each window
+  // of that block carries a direct update and a lag scan. Engine slot s of
+  // every engine gets a new set for block start = heavy + lag, committed
+  // about six blocks ahead. Two runs of 8 seed-register writes to other
+  // slots, never committed, come at the full write rate in the pass before
+  // slot s's pass of start, the first offset cycles after that pass's
+  // bc_first. Every new set must load at start.
+  localparam bit [31:0] LEAST_GAINS = 32'h0001_0001;
+  localparam bit [9:0]  HEAVY_CHIP = 10'd1015;    // epochs about 8 samples into the pass
+
+  int    heavy_late = 0;
+  string heavy_late_list = "";
+
+  task automatic heavy_scenario(int index, int engine_slot, int lag, int offset);
+    bit [23:0] first_block;
+    bit [23:0] heavy;
+    bit [23:0] start;
+    bit [23:0] before_block;
+    int        before_slot;
+    bit [31:0] rate;
+    bit [31:0] fraction;
+    int        chips_per_pass;
+    seeds_t    old_sets[SLOTS];
+    seeds_t    fresh[ENGINES];
+    first_t    ends[$];
+    longint unsigned at;
+    longint unsigned commit_at;
+    longint unsigned run_at;
+    string     name;
+    bit        late;
+
+    first_block = 24'(70000 + 64 * index);
+    quiet_reset();
+
+    // old sets, one rate and one phase
+    rate = 32'hF800_0000 | 32'($urandom % 32'h0800_0000);
+    fraction = $urandom;
+    queue_write(REG_GAIN_CARRIER, LEAST_GAINS);
+    queue_write(REG_GAIN_CODE, LEAST_GAINS);
+    queue_write(REG_LOOP, {15'd0, 1'b1, 2'd0, 4'($urandom % 4), 6'd0, 4'd0});
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      old_sets[slot] = quick_seeds(6'(1 + slot), first_block + 24'd1);
+      old_sets[slot].dco_rate = rate;
+      old_sets[slot].dco_state[9:0] = HEAVY_CHIP;
+      old_sets[slot].tco_state[9:0] = HEAVY_CHIP;
+      old_sets[slot].dco_frac = fraction;
+      old_sets[slot].tco_frac = fraction;
+      queue_seeds(slot, old_sets[slot]);
+    end
+    at = play_stream(cycle + 10, CONFIG_MAX_WRITES, 1'b0, 0);
+    interval_ends(old_sets[0], first_block + 24'd1, first_block + 24'd40, ends);
+    if (ends[0].block != first_block + 24'd1 || first_direct_pass(old_sets[0]) != 1)
+      $fatal(1, "the old sets' first epochs miss their load pass");
+    heavy = ends[1].block;
+    start = heavy + 24'(lag);
+    plan_blocks(first_block, int'(start - first_block) + 4, at + longint'(RUN_IDLE));
+
+    // new sets, translated epoch in the load pass, direct epoch blocks later
+    for (int e = 0; e < ENGINES; e++) begin
+      fresh[e] = quick_seeds(6'(20 + e), start);
+      fresh[e].dco_rate = rate;
+      fresh[e].dco_state[9:0] = 10'd500;
+      fresh[e].tco_state[9:0] = HEAVY_CHIP;
+      if (first_record(fresh[e], start).block != start || first_direct_pass(fresh[e]) < 4)
+        $fatal(1, "new set of engine %0d: epochs not where planned", e);
+      queue_seeds(4 * e + engine_slot, fresh[e]);
+    end
+    commit_at = play_stream(pass_at(start - 24'd6, 0), CONFIG_MAX_WRITES, 1'b0, 0);
+
+    // Uncommitted runs. They go to PRN to WINDOW only, because the tracking
+    // unit keeps START_BLOCK in flip-flops and a write there may take no
+    // store cycle.
+    before_slot = (engine_slot + 3) % 4;
+    before_block = engine_slot == 0 ? start - 24'd1 : start;
+    run_at = pass_at(before_block, before_slot) + longint'(offset);
+    for (int run = 0; run < 2; run++) begin
+      for (int k = 0; k < CONFIG_MAX_WRITES; k++) begin
+        int slot;
+        do slot = int'($urandom % SLOTS);
+        while (slot % 4 == engine_slot);
+        write_exact(run_at + longint'(k), slot_address(slot, 4'($urandom % 11)), $urandom);
+      end
+      run_at += longint'(CONFIG_MAX_WRITES + RUN_IDLE);
+    end
+    check_write_rule();
+    run_until(plan_end() + FINISH_CYCLES);
+
+    name = $sformatf("heavy block %0d, engine slot %0d, start block %0d, first run %0d cycles after slot %0d's bc_first of block %0d",
+                     heavy, engine_slot, start, offset, before_slot, before_block);
+    $display("scenario %0d: %s, code rate %08h", index, name, rate);
+
+    // Every other slot's record of the heavy block shows both epochs in that pass.
+    chips_per_pass = int'((64 * longint'(rate) + (64'd1 << 32) - 1) >> 32);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int found;
+      if (slot % 4 == engine_slot) continue;
+      found = -1;
+      foreach (records[i]) if (rec_prn(records[i]) == old_sets[slot].prn && rec_block(records[i]) == heavy) found = i;
+      if (found < 0) fail($sformatf("%s: slot %0d sent no record of the heavy block", name, slot));
+      else if (int'(records[found].beat[1][63:54]) >= chips_per_pass || int'(records[found].beat[1][31:22]) >= chips_per_pass)
+        fail($sformatf("%s: slot %0d record of the heavy block at chips %0d and %0d, not both epochs in that pass", name, slot,
+                       records[found].beat[1][63:54], records[found].beat[1][31:22]));
+    end
+
+    // every new set at start
+    late = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      int slot;
+      int i;
+      slot = 4 * e + engine_slot;
+      i = find_record(fresh[e].prn, commit_at);
+      if (i >= 0 && rec_block(records[i]) != start) begin
+        late = 1'b1;
+        fail($sformatf("%s: slot %0d PRN %0d loaded at block %0d, %0d after its start block", name, slot, fresh[e].prn,
+                       rec_block(records[i]), int'(rec_block(records[i]) - start)));
+      end
+      check_load(name, slot, fresh[e], start, commit_at);
+      if (count_first(fresh[e].prn, 0) != 1)
+        fail($sformatf("%s: slot %0d PRN %0d sent %0d first records", name, slot, fresh[e].prn, count_first(fresh[e].prn, 0)));
+      foreach (records[j]) begin
+        if (rec_prn(records[j]) == old_sets[slot].prn && rec_block(records[j]) - start < 24'h80_0000)
+          fail($sformatf("%s: slot %0d old set (PRN %0d) sent a record of block %0d, at or after the load", name, slot,
+                         old_sets[slot].prn, rec_block(records[j])));
+      end
+    end
+    if (late) begin
+      heavy_late++;
+      heavy_late_list = {heavy_late_list, $sformatf(" (engine slot %0d, lag %0d, offset %0d)", engine_slot, lag, offset)};
+    end
+  endtask
+
+  // heavy_load takes engine slots 3 and 2 at lag 0 and engine slots 0 and 1
+  // at lag 1, each at one offset. heavy_sweep takes every engine slot, lag 0
+  // and 1, and the first run from 2 cycles before bc_first to 8 after.
+  task automatic case_heavy_load(bit sweep);
+    int    scenarios = 0;
+    string title;
+    if (sweep) begin
+      for (int engine_slot = 0; engine_slot < 4; engine_slot++)
+        for (int lag = 0; lag < 2; lag++)
+          for (int offset = -2; offset <= 8; offset++) heavy_scenario(scenarios++, engine_slot, lag, offset);
+    end else begin
+      heavy_scenario(scenarios++, 3, 0, 2);
+      heavy_scenario(scenarios++, 0, 1, 3);
+      heavy_scenario(scenarios++, 2, 0, 2);
+      heavy_scenario(scenarios++, 1, 1, 2);
+    end
+    title = sweep ? "heavy sweep" : "heavy load";
+    $display("%s: %0d scenarios, %0d with a late load%s", title, scenarios, heavy_late, heavy_late_list);
+  endtask
+
   // MAIN
   string case_name;
   int    seed;
@@ -1966,6 +2120,8 @@ module tb_partition_rules;
       "write_load":      case_record_rates(1'b1);
       "load_powers":     case_load_powers();
       "scan_age":        case_scan_age();
+      "heavy_load":      case_heavy_load(1'b0);
+      "heavy_sweep":     case_heavy_load(1'b1);
       default:           $fatal(1, "unknown case %s", case_name);
     endcase
 
