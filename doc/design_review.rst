@@ -566,7 +566,30 @@ unit benches.
      - Tie cells left without a load by the scan swap are removed, the
        clock gates of one enable are joined, and the reset and test_mode
        get trees by location (release 1.2's partition hooks).
-     - The floorplan check in CI: 64.0% routed (1,118,204 um2 of cells).
+     - The floorplan check in CI: 63.7% routed (1,124,175 um2 of cells,
+       on release 1.2's core of 2,193,392 um2).
+   * - 12
+     - At ENGINES = 2, a set committed blocks ahead loads a block late when
+       the windows of the pass before carry a direct and a lag epoch in
+       both engines and configuration writes come at the stated rate: the
+       writes and both windows left the store one cycle short of the 22
+       staging reads.
+     - serious
+     - A window whose pass ends a direct interval reads the first flag and
+       PRN alone, since its update replaces the direct powers
+       (10-state-reads.patch).
+     - Partition rules cases heavy_load and heavy_sweep at one to three
+       engines (88 inputs: each engine slot, the write runs' offset from
+       -2 to +8 cycles).
+   * - 13
+     - The sequencer's first-read assertion fires when a capture reset
+       clears the block starts at the edge that issues a pass's first read
+       (about one soft reset in 80), in both modes.
+     - low
+     - The check leaves out a stream whose capture reset was high in the
+       cycle before (11-first-read-check.patch).
+     - Chip rules cases capture_reset_moments and capture_reset_scan,
+       with a probe that moves the first read and must fire the check.
 
 Weaknesses found later
 ----------------------
@@ -663,16 +686,16 @@ Weaknesses found later
   GDS); they do not appear when the partitions are drawn in, so we take
   them for markers of the boxed view, not of the layout. The partition's
   own drc passes.
-- At ENGINES = 2 the staging reads share the store with the windows of the
-  pass before. When both engines' windows carry a direct and a lag epoch
-  and configuration writes come at the full rate (16 in 72 cycles), the 22
-  reads can miss the pass however early the set was committed, and it
-  loads a block late. The partition rules bench's heaviest span left one
-  idle store cycle (15 writes, 34 window cycles, 21 staging reads); the
-  interface note states the exception. At one and three engines the note
-  gives leads of 60 and 50 cycles, derived from the store's schedule and
-  the write rule; the bench's COMMIT-alone sweep loaded on time from 20
-  (one engine) and 16 cycles (two and three).
+- At ENGINES = 1 and 2 the staging reads share the store with the windows
+  of the pass before. With both engines' windows carrying a direct and a
+  lag epoch and configuration writes at the full rate (16 in 72 cycles),
+  the store has about two cycles to spare by count (16 writes, 30 window
+  cycles, 22 staging reads), and a window that also loads a set takes one
+  more; that margin rests on the count and on the heavy_sweep inputs, not
+  on a proof. The interface note gives leads of 60 cycles (50 at three
+  engines), derived from the store's schedule and the write rule; the
+  bench's COMMIT-alone sweep loaded on time from 20 (one engine) and 16
+  cycles (two and three).
 - The interface note's configuration write rate rests on simulation, not
   on an analysis of the store's schedule under every pattern: the cases
   write_load, write_dense and commit_lead drive it against the heaviest
