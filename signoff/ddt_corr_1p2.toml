@@ -20,13 +20,15 @@ max = 45.9
 
 # OUTLINE AND PINS
 # The partition is laid out anew from the synthesis of release 1.2's RTL, at
-# release 1.1's outline and with its pins. Release 1.1's partition ECO kept
+# release 1.1's die and with its pins. Release 1.1's partition ECO kept
 # release 1.0's, so the frozen check starts from release 1.0's final DEF.
+# The core alone differs (flow/ddt_corr/config_1p2.mk).
 
 [frozen]
 start = "build/ddt_corr/final/ddt_corr.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 lays the partition out anew inside the outline and pins of releases 1.0 and 1.1, which the top's abstract of the partition carries"
+except = ["core"]
+reason = "release 1.2 lays the partition out anew inside the die and pins of releases 1.0 and 1.1, which the top's abstract of the partition carries; its core reaches the die's north, east and west edges, where no pin stands, for the specification's 64% utilization"
 
 # MODES
 
