@@ -464,3 +464,95 @@ Open
   the unmutated RTL. The changed case was run again by hand on the
   unmutated RTL and on mutant 34 (fails with 8 errors, as above), but the
   check was not run again.
+
+Mutants at the chip's pins for the partition (patches 01 to 11)
+===============================================================
+
+The chip bench is the design's own bench at both levels, and at a release
+only it counts. With its gating part (eco/1.2/bench-gating.patch) it
+catches 23 of the partition's 30 drawn mutants and 18 of 20 in control
+logic, under the bar of 26. Its survivors at the partition are 12, 15, 17,
+22, 26, 28 and 34, the same draw as before on release 1.2's final RTL
+(patches 10 and 11 moved the line numbers by four). The partition rules
+bench catches 12, 17, 22 and 34 at the partition's ports, which the chip
+bench cannot reach, so four cases were added to the chip gating bench
+(tests/unit/chip_gating), written from the documents at the chip's pins
+alone:
+
+- scan_order: in two rounds, lag intervals of several slots end together
+  in eight patterns; of two slots whose intervals end in one block, the
+  lower slot whose pass is no later must send its record first (units
+  note, Lag scans), and each record is its set's first at the block its
+  set gives.
+- start_bits: START_BLOCK values a power of two either side of a near
+  block, for each of the 24 bits and both signs of the distance, spread
+  over the four partitions; 340 of 436 loads are held to the exact block
+  of the modular rule, the others (starts already past) to a range.
+- slip_count: the translated ADC runs 0.32% fast and then 1.0% slow, and
+  each record's slip count and window are held to the sequencer's counts
+  in the packets on either side of its block; the run fails unless it sees
+  slip counts of +2 or more and -2 or less.
+- reload_powers: 16 slots that have shown direct powers load new sets
+  whose first lag interval ends 0 to 3 blocks after the load; the first
+  record must carry the first flag and zero direct powers.
+
+Each case ran on sign-off's mutated netlist of the partition
+(mutants/mutated.v of the partition's mutants check, selected with
+``+signoff_mutant=N``) from an all-zeros and an all-ones start:
+
+==============  ======  ==============================================================================
+Case            Mutant  First error with the mutant (each case passes without it)
+==============  ======  ==============================================================================
+scan_order      12      record of slot 4 left before slot 0's, both of block 17
+start_bits      22      slot 5: load of PRN 8 at block 220, expected PRN 32 in blocks 212 to 212 (bit 10)
+slip_count      17      slot 0: record of block 24 counts -1 slips since the load at block 8, where the
+                        sequencer's counts give 1 to 1
+reload_powers   34      slot 1: record of block 35, PRN 18, first flag 1, direct noise power 215, prompt
+                        power 0; expected both powers 0
+==============  ======  ==============================================================================
+
+The four cases take 0.3 to 2.3 s each on the RTL. Mutant 15 (one slot's
+scan age counted in every cycle) is caught by none of them: for it to
+change an order, slot 1's scan must still wait after the next block's
+pass 0 with slot 0 queued behind it, which needs the scan ahead of it to
+last about a block. A scratch copy of the bench that read the tracking
+unit's signals saw scans of 140 to 320 cycles under every slow-down that
+the pins allow (uncommitted seed writes to every slot, loads and direct
+epochs during the scan, the ADC 10% fast), and the scan ahead always
+ended 30 to 65 cycles before slot 0 queued. Mutants 26 and 28 cannot be
+seen at the ports (above).
+
+Counts on the final RTL
+-----------------------
+
+Each run is ``signoff run ... --only mutants`` on release 1.2's sources
+with patches 01 to 11 and the bench patch (run numbers of runs/README.rst);
+the note lines give the design's own bench alone:
+
+=========================  ====================  ========================================
+Mutants (bar)              Chip bench alone      With the extra benches
+=========================  ====================  ========================================
+chip, all (26 of 30)       26                    26 (run 59)
+chip, control (14 of 20)   18                    19 (run 59; 103 by load_beside)
+partition, all (26 of 30)  23                    27 (run 69, partition rules and chip
+                                                 gating benches; run 71, the chip gating
+                                                 bench alone)
+partition, control         18                    18 (runs 69 and 71)
+(14 of 20)
+=========================  ====================  ========================================
+
+Run 71 read a copy of signoff/ddt_corr_1p2.toml without the partition
+rules bench (written to build/, not committed), so that the chip gating
+bench is the partition's only extra bench beside the chip bench's
+loop_length run, and mutants.csv names its
+scan_order, start_bits, slip_count and reload_powers runs as the catching
+runs of 12, 22, 17 and 34. The chip's survivors are 11, 24, 28 and 30 (as
+before) and 105 in control logic (u_meas.beat_count never reset), which
+run 54's own proof had found equivalent and run 59's did not; the
+partition's are 15, 26 and 28, and 90 and 94 in control logic.
+
+At a release the partition stays at 23 of 30 until the chip bench takes
+the chip gating bench's scan_order, start_bits, slip_count and
+reload_powers runs in, as it took the engine_stop and load_beside runs;
+with them the partition reaches 27 of 30. The chip's own bench alone
+reaches 26 of 30 and 18 of 20, over both bars.
