@@ -74,15 +74,15 @@ ddt_corr_1p1,timed_endpoints,76743
 ddt_corr_1p1,wire_length_um,2.91546e+06
 ddt_corr_1p2,bench_cycles,324181
 ddt_corr_1p2,bench_reports_per_ms,32
-ddt_corr_1p2,cell_area_um2,1.1182e+06
-ddt_corr_1p2,core_area_um2,2.17411e+06
+ddt_corr_1p2,cell_area_um2,1.12418e+06
+ddt_corr_1p2,core_area_um2,2.19339e+06
 ddt_corr_1p2,die_area_um2,2.19935e+06
 ddt_corr_1p2,excepted_endpoints,0
 ddt_corr_1p2,exceptions,3
-ddt_corr_1p2,hold_slack_ns,0.043009
+ddt_corr_1p2,hold_slack_ns,0.044252
 ddt_corr_1p2,period_ns,7.82
-ddt_corr_1p2,power_mw,37.6863
-ddt_corr_1p2,setup_slack_ns,0.368165
-ddt_corr_1p2,synth_cells,44962
-ddt_corr_1p2,timed_endpoints,79770
-ddt_corr_1p2,wire_length_um,3.20147e+06
+ddt_corr_1p2,power_mw,38.0809
+ddt_corr_1p2,setup_slack_ns,0.424095
+ddt_corr_1p2,synth_cells,44965
+ddt_corr_1p2,timed_endpoints,79742
+ddt_corr_1p2,wire_length_um,3.19967e+06
