@@ -702,3 +702,219 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - --
      - --
      - seed-staging-1p2
+   * - 56
+     - ddt_corr
+     - patches 01 to 10 (2abc8ca's sources)
+     - whole flow with release 1.0's core: 62.5% placed, 64.2% routed, over the 64% target
+     - 44,965
+     - --
+     - --
+     - --
+     - --
+     - 0 (router)
+     - 1.125
+     - state-reads-1p2
+   * - 57
+     - ddt_chip
+     - the same, partition of run 56
+     - whole flow and timing ECO on run 56's views; superseded by run 68
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 0 (router)
+     - --
+     - state-reads-1p2
+   * - 58
+     - ddt_corr
+     - patches 01 to 11
+     - mutants alone, extra benches the chip bench's loop_length run and the partition rules bench: all 27 of 30, control 18 of 20 (chip bench alone 23 and 18)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants-1p2
+   * - 59
+     - ddt_chip
+     - patches 01 to 11
+     - mutants alone with the chip gating bench: all 26 of 30, control 19 of 20 (chip bench alone 26 and 18)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants-1p2
+   * - 60
+     - ddt_corr
+     - the same
+     - trial: tree of sg13g2_buf_4 alone; 65.0% routed, 587 + 853 hold buffers
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - state-reads-1p2
+   * - 61
+     - ddt_corr
+     - the same
+     - trial: tree of sg13g2_buf_2 and buf_4; 64.9% routed, 677 + 1,135 hold buffers
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - state-reads-1p2
+   * - 62
+     - ddt_corr
+     - the same
+     - trial: tree skew bound 0.26 ns; 64.2% routed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - state-reads-1p2
+   * - 63
+     - ddt_corr
+     - the same
+     - trial: core equal to the die; 12 pin nets touched other metal, extraction stopped
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - state-reads-1p2
+   * - 64
+     - ddt_corr
+     - the same
+     - trial: placement density 0.68; 64.3% routed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - state-reads-1p2
+   * - 65
+     - ddt_corr
+     - the same
+     - trial: hold margin 0.06 ns; 64.3% routed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - state-reads-1p2
+   * - 66
+     - ddt_corr
+     - the same
+     - trial: core to the die's north, east and west edges; 63.7% routed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - state-reads-1p2
+   * - 67
+     - ddt_corr
+     - ebff752
+     - whole flow with run 66's core: 62.1% placed, 63.7% routed; views +0.37 ns setup (slow), +0.05 ns hold (fast)
+     - 44,965
+     - +0.37
+     - 0
+     - +0.05
+     - --
+     - 0 (router)
+     - 1.124
+     - state-reads-1p2
+   * - 68
+     - ddt_chip
+     - ebff752 (partition of run 67)
+     - whole flow, timing ECO: round 1 added one delay cell, round 2 nothing short of 0.05 ns; 59.2% placed, 61.5% routed (band)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 0 (router)
+     - --
+     - state-reads-1p2
+   * - 69
+     - ddt_corr
+     - the same
+     - mutants alone with the chip gating bench's four new cases as an extra bench: all 27 of 30, control 18 of 20 (chip bench alone 23 and 18)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants-1p2
+   * - 70
+     - ddt_corr
+     - run 67's layout
+     - whole sign-off, stopped after frozen failed on the core alone (the configuration still kept the whole outline)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - state-reads-1p2
+   * - 71
+     - ddt_corr
+     - the same
+     - mutants alone with the chip gating bench as the only added extra bench: all 27 of 30, control 18 of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants-1p2
+   * - 72
+     - ddt_corr
+     - run 67's layout (385ddf6's configuration)
+     - whole sign-off with --record: SIGNOFF PASS, 31 checks (frozen with the core excepted, drc, lvs, slack, power 38.08 mW, ir, gatesim, mutants 27 of 30 and 18 of 20, coverage, faults); figures written to runs/signoff.csv
+     - 44,965
+     - +0.424
+     - 0
+     - +0.044
+     - --
+     - 0 (router and drc)
+     - 1.124
+     - state-reads-1p2
+   * - 73
+     - ddt_chip
+     - run 68's GDS
+     - drc with the partitions drawn in (the 'tool:' row, signoff/ddt_chip_1p2_drc.toml): 63 min, 3 of 4 items passed; every rule but metal1_pin_Offgrid passed, 2,048 markers in the kit memory's own GDS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2,048 (tool row)
+     - --
+     - state-reads-1p2
