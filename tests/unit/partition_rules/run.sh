@@ -5,7 +5,7 @@ root=$(cd "$here/../../.." && pwd)
 rtl_dir=${RTL_DIR:-$root/build/eco12/src/rtl}
 model_dir=${MODEL_DIR:-$root/build/eco12/src/model}
 build=${BUILD_DIR:-$root/build/unit_partition_rules}
-cases=${CASES:-write_rate slot_number reset_release test_mode commit_running commit_distance replaced_set first_block engine_enable record_rates pass_edge reload_update slip_load commit_only slip_count start_order scan_order dense_load reset_load write_load write_dense commit_lead load_powers scan_age heavy_load heavy_sweep}
+cases=${CASES:-write_rate slot_number reset_release test_mode commit_running commit_distance replaced_set first_block engine_enable record_rates pass_edge reload_update slip_load commit_only slip_count start_order scan_order dense_load reset_load write_load write_dense commit_lead load_powers scan_age heavy_load heavy_sweep heavy_reload heavy_reload_sweep}
 sram=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 gate_cell=$root/tests/unit/track/sg13g2_slgcp_1.sv
 lib=${PDK_ROOT}/ihp-sg13g2/libs.ref
@@ -167,7 +167,7 @@ for name in $cases; do
           || { echo "FAIL: record_rates vectors at ENGINES = $engines"; status=1; continue; }
         run_case record_rates $engines 1 func +vectors="$vectors"
       done ;;
-    dense_load|reset_load|heavy_load|heavy_sweep)
+    dense_load|reset_load|heavy_load|heavy_sweep|heavy_reload|heavy_reload_sweep)
       for engines in 1 2 3; do run_case $name $engines $engines func; done ;;
     write_dense|commit_lead)
       # A second run with assertions off counts the records past a fired one.

@@ -2071,6 +2071,207 @@ module tb_partition_rules;
     $display("%s: %0d scenarios, %0d with a late load%s", title, scenarios, heavy_late, heavy_late_list);
   endtask
 
+  // CASE: SEED LOADS AFTER A HEAVY LOAD PASS
+  // As heavy_load, with new sets for engine slots s and s + d (d = 1 or 2)
+  // of every engine, both for the block T in which the old sets' intervals
+  // end. The sets of slot s start a few chips before the end of both code
+  // periods, so that their load pass also ends a direct and a lag interval,
+  // and its window writes the loop state, runs the direct update and copies
+  // the record in every engine. The sets of slot s + d are read into staging
+  // during the pass before their own, and two runs of 8 uncommitted writes
+  // come in that pass, the first offset cycles after its bc_first. A window
+  // runs during the pass after its own, so the staging reads meet the loaded
+  // window at d = 2, and at d = 1 the window of the pass before slot s's.
+  // Every new set must load at its start block.
+  //
+  // A slot s + d past slot 3 is of block T + 1, with START_BLOCK T + 1. At
+  // d = 1 and s = 0 the pass before slot s's is slot 3's of block T - 1, so
+  // that slot's old set loads a block early and its intervals end at T - 1.
+  int    reload_late = 0;
+  string reload_late_list = "";
+
+  task automatic reload_scenario(int index, int engine_slot, int distance, int offset);
+    bit [23:0] first_block;
+    bit [23:0] heavy;
+    bit [23:0] start[SLOTS];
+    bit [23:0] heavy_block[SLOTS];
+    bit        replaced[SLOTS];
+    int        staged_slot;
+    int        span_slot;
+    bit [23:0] span_block;
+    int        early_slot;
+    bit [31:0] rate;
+    bit [31:0] fraction;
+    int        chips_per_pass;
+    seeds_t    old_sets[SLOTS];
+    seeds_t    fresh[SLOTS];
+    first_t    ends[$];
+    longint unsigned at;
+    longint unsigned commit_at;
+    longint unsigned run_at;
+    string     name;
+    bit        late;
+
+    first_block = 24'(90000 + 64 * index);
+    staged_slot = (engine_slot + distance) % 4;
+    span_slot = (engine_slot + distance - 1) % 4;
+    early_slot = (distance == 1 && engine_slot == 0) ? 3 : -1;
+    quiet_reset();
+
+    // Loops on with carrier and code gains 0. The updates still run and
+    // write the store, and the first record of a set whose load pass ends a
+    // direct interval keeps the seeds' rates.
+    rate = 32'hF800_0000 | 32'($urandom % 32'h0800_0000);
+    fraction = $urandom;
+    queue_write(REG_GAIN_CARRIER, 32'd0);
+    queue_write(REG_GAIN_CODE, 32'h0001_0000);
+    queue_write(REG_LOOP, {15'd0, 1'b1, 2'd0, 4'd0, 6'd0, 4'd0});
+
+    // old sets, one rate and one phase
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      bit [23:0] loaded;
+      loaded = slot % 4 == early_slot ? first_block : first_block + 24'd1;
+      old_sets[slot] = quick_seeds(6'(1 + slot), loaded);
+      old_sets[slot].dco_rate = rate;
+      old_sets[slot].dco_state[9:0] = HEAVY_CHIP;
+      old_sets[slot].tco_state[9:0] = HEAVY_CHIP;
+      old_sets[slot].dco_frac = fraction;
+      old_sets[slot].tco_frac = fraction;
+      queue_seeds(slot, old_sets[slot]);
+      interval_ends(old_sets[slot], loaded, loaded + 24'd40, ends);
+      if (ends[0].block != loaded || first_direct_pass(old_sets[slot]) != 1)
+        $fatal(1, "the old sets' first epochs miss their load pass");
+      heavy_block[slot] = ends[1].block;
+    end
+    at = play_stream(cycle + 10, CONFIG_MAX_WRITES, 1'b0, 0);
+    heavy = heavy_block[engine_slot];
+    if (early_slot >= 0 && heavy_block[early_slot] != heavy - 24'd1)
+      $fatal(1, "slot %0d's old set does not end its intervals in the block before", early_slot);
+    plan_blocks(first_block, int'(heavy - first_block) + 5, at + longint'(RUN_IDLE));
+
+    // new sets: slot s ends both intervals in its load pass, slot s + d its
+    // lag interval alone
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      replaced[slot] = 1'b0;
+      start[slot] = 24'd0;
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      int slot;
+      slot = 4 * e + engine_slot;
+      replaced[slot] = 1'b1;
+      start[slot] = heavy;
+      fresh[slot] = quick_seeds(6'(20 + e), heavy);
+      fresh[slot].dco_rate = rate;
+      fresh[slot].dco_state[9:0] = 10'(1008 + $urandom % 15);
+      fresh[slot].tco_state[9:0] = 10'(1008 + $urandom % 15);
+      if (first_record(fresh[slot], heavy).block != heavy || first_direct_pass(fresh[slot]) != 1)
+        $fatal(1, "new set of slot %0d: epochs not in the load pass", slot);
+      queue_seeds(slot, fresh[slot]);
+
+      slot = 4 * e + staged_slot;
+      replaced[slot] = 1'b1;
+      start[slot] = engine_slot + distance > 3 ? heavy + 24'd1 : heavy;
+      fresh[slot] = quick_seeds(6'(26 + e), start[slot]);
+      fresh[slot].dco_rate = rate;
+      fresh[slot].dco_state[9:0] = 10'd500;
+      fresh[slot].tco_state[9:0] = HEAVY_CHIP;
+      if (first_record(fresh[slot], start[slot]).block != start[slot] || first_direct_pass(fresh[slot]) < 4)
+        $fatal(1, "new set of slot %0d: epochs not where planned", slot);
+      queue_seeds(slot, fresh[slot]);
+    end
+    commit_at = play_stream(pass_at(heavy - 24'd6, 0), CONFIG_MAX_WRITES, 1'b0, 0);
+
+    // uncommitted runs to the other engine slots
+    span_block = engine_slot + distance - 1 > 3 ? heavy + 24'd1 : heavy;
+    run_at = pass_at(span_block, span_slot) + longint'(offset);
+    for (int run = 0; run < 2; run++) begin
+      for (int k = 0; k < CONFIG_MAX_WRITES; k++) begin
+        int slot;
+        do slot = int'($urandom % SLOTS);
+        while (slot % 4 == engine_slot || slot % 4 == staged_slot);
+        write_exact(run_at + longint'(k), slot_address(slot, 4'($urandom % 11)), $urandom);
+      end
+      run_at += longint'(CONFIG_MAX_WRITES + RUN_IDLE);
+    end
+    check_write_rule();
+    run_until(plan_end() + FINISH_CYCLES);
+
+    name = $sformatf("heavy block %0d, engine slots %0d and %0d loading, first run %0d cycles after slot %0d's bc_first of block %0d",
+                     heavy, engine_slot, staged_slot, offset, span_slot, span_block);
+    $display("scenario %0d: %s, code rate %08h", index, name, rate);
+
+    // Every old set that is not replaced shows both epochs in the pass of its
+    // heavy block. A replaced slot is left out, because a load at T + 1 may
+    // drop its record of T (a restart drops a record not yet on the port).
+    chips_per_pass = int'((64 * longint'(rate) + (64'd1 << 32) - 1) >> 32);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int found;
+      if (replaced[slot]) continue;
+      found = -1;
+      foreach (records[i])
+        if (rec_prn(records[i]) == old_sets[slot].prn && rec_block(records[i]) == heavy_block[slot]) found = i;
+      if (found < 0) fail($sformatf("%s: slot %0d sent no record of its heavy block %0d", name, slot, heavy_block[slot]));
+      else if (int'(records[found].beat[1][63:54]) >= chips_per_pass || int'(records[found].beat[1][31:22]) >= chips_per_pass)
+        fail($sformatf("%s: slot %0d record of block %0d at chips %0d and %0d, not both epochs in that pass", name, slot,
+                       heavy_block[slot], records[found].beat[1][63:54], records[found].beat[1][31:22]));
+    end
+
+    // every new set at its start block
+    late = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int i;
+      if (!replaced[slot]) continue;
+      i = find_record(fresh[slot].prn, commit_at);
+      if (i >= 0 && rec_block(records[i]) != start[slot]) begin
+        late = 1'b1;
+        fail($sformatf("%s: slot %0d PRN %0d loaded at block %0d, %0d after its start block", name, slot, fresh[slot].prn,
+                       rec_block(records[i]), int'(rec_block(records[i]) - start[slot])));
+      end
+      check_load(name, slot, fresh[slot], start[slot], commit_at);
+
+      // A direct interval that ended in the load pass leaves its powers in
+      // the first record. At DSHIFT 0 both read 0 only when the prompt and
+      // noise sums of 64 random samples are all near 0.
+      if (i >= 0 && slot % 4 == engine_slot && records[i].beat[4][31:0] == 32'd0 && records[i].beat[3][15:0] == 16'd0)
+        fail($sformatf("%s: slot %0d PRN %0d first record has no direct powers from its load pass", name, slot,
+                       fresh[slot].prn));
+      if (count_first(fresh[slot].prn, 0) != 1)
+        fail($sformatf("%s: slot %0d PRN %0d sent %0d first records", name, slot, fresh[slot].prn,
+                       count_first(fresh[slot].prn, 0)));
+      foreach (records[j]) begin
+        if (rec_prn(records[j]) == old_sets[slot].prn && rec_block(records[j]) - start[slot] < 24'h80_0000)
+          fail($sformatf("%s: slot %0d old set (PRN %0d) sent a record of block %0d, at or after the load", name, slot,
+                         old_sets[slot].prn, rec_block(records[j])));
+      end
+    end
+    if (late) begin
+      reload_late++;
+      reload_late_list = {reload_late_list, $sformatf(" (engine slots %0d and %0d, offset %0d)", engine_slot, staged_slot,
+                                                      offset)};
+    end
+  endtask
+
+  // heavy_reload takes four inputs, and heavy_reload_sweep every engine slot
+  // s, d = 1 and 2, and the first run from 2 cycles before bc_first to 8
+  // after.
+  task automatic case_heavy_reload(bit sweep);
+    int    scenarios = 0;
+    string title;
+    if (sweep) begin
+      for (int engine_slot = 0; engine_slot < 4; engine_slot++)
+        for (int distance = 1; distance <= 2; distance++)
+          for (int offset = -2; offset <= 8; offset++)
+            reload_scenario(scenarios++, engine_slot, distance, offset);
+    end else begin
+      reload_scenario(scenarios++, 3, 1, -1);
+      reload_scenario(scenarios++, 0, 1, 2);
+      reload_scenario(scenarios++, 1, 2, 2);
+      reload_scenario(scenarios++, 2, 2, -1);
+    end
+    title = sweep ? "heavy reload sweep" : "heavy reload";
+    $display("%s: %0d scenarios, %0d with a late load%s", title, scenarios, reload_late, reload_late_list);
+  endtask
+
   // MAIN
   string case_name;
   int    seed;
@@ -2122,6 +2323,8 @@ module tb_partition_rules;
       "scan_age":        case_scan_age();
       "heavy_load":      case_heavy_load(1'b0);
       "heavy_sweep":     case_heavy_load(1'b1);
+      "heavy_reload":    case_heavy_reload(1'b0);
+      "heavy_reload_sweep": case_heavy_reload(1'b1);
       default:           $fatal(1, "unknown case %s", case_name);
     endcase
 
