@@ -578,9 +578,9 @@ unit benches.
      - A window whose pass ends a direct interval reads the first flag and
        PRN alone, since its update replaces the direct powers
        (10-state-reads.patch).
-     - Partition rules cases heavy_load and heavy_sweep at one to three
-       engines (88 inputs: each engine slot, the write runs' offset from
-       -2 to +8 cycles).
+     - Partition rules cases heavy_load, heavy_sweep, heavy_reload and
+       heavy_reload_sweep at one to three engines (88 inputs a sweep: each
+       engine slot, the write runs' offset from -2 to +8 cycles).
    * - 13
      - The sequencer's first-read assertion fires when a capture reset
        clears the block starts at the edge that issues a pass's first read
@@ -689,10 +689,13 @@ Weaknesses found later
 - At ENGINES = 1 and 2 the staging reads share the store with the windows
   of the pass before. With both engines' windows carrying a direct and a
   lag epoch and configuration writes at the full rate (16 in 72 cycles),
-  the store has about two cycles to spare by count (16 writes, 30 window
-  cycles, 22 staging reads), and a window that also loads a set takes one
-  more; that margin rests on the count and on the heavy_sweep inputs, not
-  on a proof. The interface note gives leads of 60 cycles (50 at three
+  the staging register of the next pass was complete 3 cycles before its
+  load decision at the least, on the heavy_sweep inputs, and 1 cycle when
+  the pass two before loaded sets whose first pass ends both intervals
+  (heavy_reload_sweep), measured at ENGINES = 2 with a probe of the
+  tracking unit's signals. That margin rests on these inputs, not on a
+  proof; copies of the tracking unit that lose 2 staging cycles fail
+  heavy_reload_sweep, and copies that lose 4 fail heavy_sweep. The interface note gives leads of 60 cycles (50 at three
   engines), derived from the store's schedule and the write rule; the
   bench's COMMIT-alone sweep loaded on time from 20 (one engine) and 16
   cycles (two and three).
