@@ -836,7 +836,7 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - state-reads-1p2
    * - 67
      - ddt_corr
-     - ebff752
+     - 2abc8ca's sources
      - whole flow with run 66's core: 62.1% placed, 63.7% routed; views +0.37 ns setup (slow), +0.05 ns hold (fast)
      - 44,965
      - +0.37
@@ -848,7 +848,7 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - state-reads-1p2
    * - 68
      - ddt_chip
-     - ebff752 (partition of run 67)
+     - 2abc8ca's sources (partition of run 67)
      - whole flow, timing ECO: round 1 added one delay cell, round 2 nothing short of 0.05 ns; 59.2% placed, 61.5% routed (band)
      - --
      - --

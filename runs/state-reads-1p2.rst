@@ -1,0 +1,134 @@
+Release 1.2 state reads, first-read check and last layout (patches 10, 11)
+==========================================================================
+
+Two faults remained after patch 09. At ENGINES = 2 a seed set committed
+blocks ahead loaded a block late when the windows of the pass before
+carried a direct and a lag epoch in both engines and configuration writes
+came at the interface note's rate; the interface note listed it as an
+exception. The sequencer's assertion on a pass's first read fired when a
+capture reset cleared the block starts at the edge that issued the read.
+Both were mended in RTL, so both levels were laid out again and signed
+off.
+
+Late loads at two engines
+-------------------------
+
+The partition rules bench's cases heavy_load and heavy_sweep
+(tests/unit/partition_rules) build the input from the interface note: L =
+1 and N = 1 with the least loop gains, every slot at one code rate near
+one chip a sample so that all direct and lag intervals end in one block,
+new sets for one engine slot of every engine committed six blocks ahead,
+and two runs of 8 uncommitted writes 52 cycles apart in the pass before.
+heavy_sweep runs 88 inputs (each engine slot, the heavy block or the one
+after it, the first run -2 to +8 cycles after bc_first). On the sources
+with patch 09 both failed at ENGINES = 2 alone, always on engine 1's
+slot::
+
+    ERROR cycle 20063: heavy block 70081, engine slot 0, start block 70082, first run 3 cycles after slot 3's bc_first of block 70081: slot 4 PRN 21 loaded at block 70083, 1 after its start block
+    heavy sweep: 88 scenarios, 10 with a late load
+
+Cause. At ENGINES = 1 and 2 the staging reads take the store in the cycles
+that configuration writes and the two lanes leave, between the first
+samples of the pass before and of the pass itself. In that span the 16
+writes, the two windows (34 store cycles: a slot state read of three
+words, a direct update of five and a record copy of nine, in each engine)
+and the 22 staging reads of two engines need more than the 71 cycles that
+the span has. A window whose pass ends a direct interval read the slot's
+prompt and noise powers, which its direct update replaces before the
+record copy takes them.
+
+Fix. eco/1.2/10-state-reads.patch: such a window reads the first flag and
+PRN alone (one store cycle an engine instead of three). The heaviest span
+then needs about 69 of its 71 cycles by count, and a window that also
+loads a set takes one more an engine (design review, Weaknesses found
+later). With the patch heavy_load and heavy_sweep pass at one to three
+engines, and heavy_sweep at ENGINES = 2 on seeds 4 to 8 gave 0 late loads
+in 88 inputs each. The whole partition rules bench passes (``make
+unit-1p2``, exit 0).
+
+The partition rules cases heavy_reload and heavy_reload_sweep then made
+the span heavier: new sets for two engine slots of every engine at the
+same start, those of the first seeded so that their first pass ends a
+direct and a lag interval, and the write runs in the span that stages the
+second (88 inputs at one to three engines). They pass on the mended RTL.
+A probe of the tracking unit's signals, in a copy of the bench, measured
+how many cycles the staging register of the next pass was complete
+before its load decision at ENGINES = 2: at least 3 on heavy_sweep's
+inputs and 1 on heavy_reload_sweep's. Copies of the tracking unit whose
+staging reads skip their first K free store cycles gave:
+
+====  ===============================  ===================================
+K     heavy_sweep, ENGINES = 2         heavy_reload_sweep, ENGINES = 2
+====  ===============================  ===================================
+1     pass                             pass
+2     pass                             10 of 88 late
+3     pass                             25 of 88 late
+4     16 of 88 late                    44 of 88 late
+====  ===============================  ===================================
+
+At ENGINES = 1 and 3 every K passed (margins of at least 47 and 29
+cycles). The margin of one cycle rests on these inputs, not on a proof
+(design review, Weaknesses found later).
+
+First read at a capture reset
+-----------------------------
+
+The chip rules cases capture_reset_moments (SOFT_RESET = 1, 2 and 3 in the
+functional mode, 36 writes aimed at the edge that issues a pass's first
+read) and capture_reset_scan (SOFT_RESET = 0xF in the scan configuration)
+stopped on the sequencer's assertion on the sources with patch 09. The
+assertion compared the read issued at an edge with the block starts as
+they stood after it, which a capture reset clears at that edge.
+eco/1.2/11-first-read-check.patch leaves a stream out of the comparison
+in the cycle after its capture reset was high. Both cases then pass (10
+and 4 resets met a first read), and a probe that reads from a block start
+plus one still fires the check.
+
+Utilization
+-----------
+
+The partition laid out on patch 10's RTL routed at 64.2% (run 56),
+against 64.0% for run 42 on patch 09's; the patch changes a few gates, so
+the difference is the spread of the flow itself. The clock tree takes
+about 31,000 um2 of the routed cell area (571 of its 1,449 leaf buffers
+are sg13g2_buf_8), hold repair about 3,000 um2 and the 624 tie cells
+3,400 um2. Each trial below is a whole layout from synthesis in a build
+folder of its own, judged by the floorplan check after routing:
+
+===========================================  ===========  =====================================
+Trial                                        Routed       Notes
+===========================================  ===========  =====================================
+run 56, release 1.0's core                   64.2%        231 + 117 hold buffers
+tree of sg13g2_buf_4 alone (run 60)          65.0%        587 + 853 hold buffers
+tree of sg13g2_buf_2 and buf_4 (run 61)      64.9%        677 + 1,135 hold buffers
+skew bound 0.26 ns (run 62)                  64.2%        tree skew 260 ps
+placement density 0.68 (run 64)              64.3%
+hold margin 0.06 ns (run 65)                 64.3%        57 + 133 hold buffers
+core equal to the die (run 63)               --           12 pin nets touched other metal at
+                                                          the south edge; extraction stopped
+core to the die, not at the pin (run 66)     63.7%        adopted
+===========================================  ===========  =====================================
+
+flow/ddt_corr/config_1p2.mk now takes the core to the die's north, east
+and west edges, where no pin stands, and keeps one row of margin at the
+south edge (2,193,392 um2 against 2,174,114). The memories move with the
+core's edges. The floorplan check reads release 1.2's settings through
+flow/ddt_corr/targets_1p2.json, and its settings reader follows the
+include of release 1.0's settings. Sign-off's frozen check counts the core
+as part of the outline: the partition's configuration keeps the die and
+lets the core differ (``except = ["core"]``, with its reason), and run 70,
+started before that change, failed there alone::
+
+    FAIL  frozen       3 of 4 items passed, 531 s
+            fail outline: 1 changes: core (was 4.8 3.78 1572.0 1391.04, is 0.0 3.78 1576.8 1394.82)
+
+Layouts
+-------
+
+Run 67 (``make corr-1p2-views THREADS=8``, 2 min 47 s) laid the partition
+out from the sources of ebff752: 62.1% placed and 63.7% routed, the
+views' worst slack +0.37 ns setup (slow) and +0.05 ns hold (fast). Run
+68 (``make chip-1p2 THREADS=6``, 11 min) laid out the top on its views;
+the timing ECO added one delay cell (u_meas.u_fifo.u_macro/A_DIN[20]) in
+its first round and found nothing short of 0.05 ns in its second. The top
+measures 59.2% placed and 61.5% routed in its band.
