@@ -145,11 +145,19 @@ def check_currents(path, shapes, limits, cut_between):
                 unit = 'mA/um'
             else:
                 layer = cut_between.get((layer0, layer1))
-                if layer is None:
-                    raise MeasureError(f'{path}: no cut layer between {layer0} and {layer1}')
-                shapes = [shape for shape in candidates(index, layer, x0, y0)
-                          if shape[0] == 'via' and inside(shape, x0, y0)]
+                shapes = []
+                if layer is not None:
+                    shapes = [shape for shape in candidates(index, layer, x0, y0)
+                              if shape[0] == 'via' and inside(shape, x0, y0)]
                 if not shapes:
+                    # A connection inside a partition belongs to the
+                    # partition's own grid, which its own run judges.
+                    if (any(inside(macro, x0, y0) for macro in macros)
+                            and any(inside(macro, x1, y1) for macro in macros)):
+                        on_macros += 1
+                        continue
+                    if layer is None:
+                        raise MeasureError(f'{path}: no cut layer between {layer0} and {layer1}')
                     raise MeasureError(f'{path}: no {layer} via at {x0}, {y0}')
                 capacity = sum(shape[6] for shape in shapes)
                 unit = 'mA/cut'
