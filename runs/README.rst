@@ -704,7 +704,7 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - seed-staging-1p2
    * - 56
      - ddt_corr
-     - patches 01 to 10 (2abc8ca's sources)
+     - patches 01 to 11, release 1.0's core
      - whole flow with release 1.0's core: 62.5% placed, 64.2% routed, over the 64% target
      - 44,965
      - --
@@ -917,4 +917,28 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - --
      - 2,048 (tool row)
      - --
+     - state-reads-1p2
+   * - 74
+     - ddt_chip
+     - run 68's layout
+     - whole sign-off with --record, stopped in mutants when the disk filled (27 checks passed before)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - state-reads-1p2
+   * - 75
+     - ddt_chip
+     - run 68's layout
+     - whole sign-off with --record: SIGNOFF PASS, 31 checks (frozen, crossings, slack, power 184.65 mW, gatesim, ir, lvs, drc with density, mutants 26 of 30 and 19 of 20, coverage, levels against run 72, goals); figures written to runs/signoff.csv
+     - 12,037
+     - +0.076
+     - 0
+     - +0.064
+     - --
+     - 0 (router and drc)
+     - 0.320
      - state-reads-1p2

@@ -31,19 +31,19 @@ ddt_chip_1p1,timed_endpoints,25690
 ddt_chip_1p1,wire_length_um,1.16434e+06
 ddt_chip_1p2,bench_cycles,324181
 ddt_chip_1p2,bench_reports_per_ms,32
-ddt_chip_1p2,cell_area_um2,321094
+ddt_chip_1p2,cell_area_um2,319939
 ddt_chip_1p2,core_area_um2,9.99732e+06
 ddt_chip_1p2,die_area_um2,1.5083e+07
 ddt_chip_1p2,excepted_endpoints,282
 ddt_chip_1p2,exceptions,11
-ddt_chip_1p2,hold_slack_ns,0.065016
+ddt_chip_1p2,hold_slack_ns,0.063861
 ddt_chip_1p2,max_delays_ns,57.82
 ddt_chip_1p2,period_ns,7.82
-ddt_chip_1p2,power_mw,182.854
-ddt_chip_1p2,setup_slack_ns,0.091122
-ddt_chip_1p2,synth_cells,12054
+ddt_chip_1p2,power_mw,184.654
+ddt_chip_1p2,setup_slack_ns,0.076348
+ddt_chip_1p2,synth_cells,12037
 ddt_chip_1p2,timed_endpoints,23081
-ddt_chip_1p2,wire_length_um,1.14594e+06
+ddt_chip_1p2,wire_length_um,1.14149e+06
 ddt_corr,bench_cycles,324181
 ddt_corr,bench_reports_per_ms,32
 ddt_corr,cell_area_um2,1.11061e+06

@@ -132,3 +132,63 @@ views' worst slack +0.37 ns setup (slow) and +0.05 ns hold (fast). Run
 the timing ECO added one delay cell (u_meas.u_fifo.u_macro/A_DIN[20]) in
 its first round and found nothing short of 0.05 ns in its second. The top
 measures 59.2% placed and 61.5% routed in its band.
+
+Sign-off and own scripts
+------------------------
+
+Run 72 (``signoff run signoff/ddt_corr_1p2.toml --record -j 6``, 66 min)
+gave SIGNOFF PASS for the partition with 31 checks::
+
+    SIGNOFF PASS ddt_corr_1p2: 31 passed; not applicable: rebuilt, levels, record
+    figures: ... synth_cells=44965 die_area_um2=2.1994e+06 core_area_um2=2.1934e+06 cell_area_um2=1.1242e+06 ... power_mw=38.081 period_ns=7.82 setup_slack_ns=0.42409 hold_slack_ns=0.044252
+
+The top's first whole run on run 68 (run 74) stopped in the mutants
+check when the machine's disk filled (``OSError(28, 'No space left on
+device')``), after 27 checks had passed; the build folders of finished
+helpers and older clones were removed, and run 75 ran the whole
+configuration again (``signoff run signoff/ddt_chip_1p2.toml --record -j
+6``, 64 min) and gave SIGNOFF PASS with 31 checks, levels among them
+against run 72's report::
+
+    SIGNOFF PASS ddt_chip_1p2: 31 passed; not applicable: rebuilt, faults, record
+    figures: ... synth_cells=12037 ... power_mw=184.65 period_ns=7.82 setup_slack_ns=0.076348 hold_slack_ns=0.063861
+
+Its mutants are those of run 59 (26 of 30, control 19 of 20; the chip
+bench alone 26 and 18), and its coverage by the chip bench alone 99.5%
+of lines and 98.5% of branches.
+
+Own scripts on runs 67 and 68: ``make floorplan-check-1p2`` (all pass,
+figures above), ``make eqcheck-1p2`` (both netlists EQUIVALENT, 14 s and
+1 s), ``make scan-sim-1p2`` (SCAN PASS through all eight chains, 14,919
+shift cycles), ``make unit-1p2`` (exit 0) and ``make measure-1p2``:
+
+========================================  ===========================
+Measurement (slow corner unless named)    Runs 67 and 68
+========================================  ===========================
+insertion, clock pad to latest flop       4.549 ns
+skew within a partition / core domain     0.226 ns / 0.556 ns
+trunk spread at the partition gates       2 ps (slow and fast)
+gate enables within one cycle             all 15, both corners
+flat setup, slow / fast                   +0.076 ns / +2.537 ns
+flat hold, slow / fast                    +0.189 ns / +0.047 ns
+static drop, partition (own grid run)     0.154% VDD, 0.150% VSS
+static drop, top (own grid run)           2.852% VDD, 2.561% VSS
+========================================  ===========================
+
+The own static-drop run now fails its rail limit: 3.006% VDD in all,
+over 3%, and the top's share over its 2%. The worst node of each
+partition's VDD is the partition's own terminal, which the grid analysis
+places at the centre of the partition on Metal1 (1.16577 V for u_corr1 at
+2757.53, 2746.39), where the earlier abstract put it on TopMetal1. Since
+the core reaches the die's edges, the partition's abstract carries VDD
+and VSS pins on Metal1 (the row rails, 304 and 306 shapes) and Metal5 at
+its east and west edges, and the analysis joins them to the TopMetal1
+pins through 7,190 connections of its own model; the top's own cells see
+at most 1.627% (clk_trunk_6, 1.180473 V). The own script needed one
+change to run on these grids: a connection between layers whose two ends
+lie inside a partition is left to the partition's own run, as wires
+there already were (flow/measure/power_grid.py).
+Sign-off's ir check passes at both levels (the top's VDD 0.97%, VSS
+0.70% in its own analysis). Taking the partition's supply shapes back
+from its die edges, or reading the partition's drop at its TopMetal1
+pins, was not done; the miss stays open.

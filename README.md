@@ -35,57 +35,63 @@ in eco/1.1. Release 1.1 is signed off: from a clean clone of a1c2a44,
 with every own script passing, and ended with release 1.1's hand-off
 views; it is tagged v1.1.
 
-Release 1.2 lowers the partition's power at release 1.1's function,
-outline and pins (runs/release-1.2.rst, runs/power-1p2.rst), and mends
-faults found at the chip's pins and the partition's ports: seed sets load
-at the start of their start block's pass with the registers as they then
-stand, at one to three engines, at the least pass spacing and after a
-partition reset; a record carries the carrier rates after its own pass's
-loop update; the status words of a packet belong to one block; the record
-names every slot at three engines; three assertions hold on all allowed
+Release 1.2 lowers the partition's power at release 1.1's function, die
+and pins (runs/release-1.2.rst, runs/power-1p2.rst), and mends faults
+found at the chip's pins and the partition's ports: seed sets load at the
+start of their start block's pass with the registers as they then stand,
+at one to three engines, at the least pass spacing, after a partition
+reset and beside the heaviest windows with configuration writes at the
+stated rate; a record carries the carrier rates after its own pass's loop
+update; the status words of a packet belong to one block; the record
+names every slot at three engines; four assertions hold on all allowed
 input; and the tracking unit meets its deadlines under configuration
-writes at the stated rate (runs/mends-1p2.rst, runs/seed-staging-1p2.rst).
-Its RTL changes are patches 01 to 09 in eco/1.2. Both levels are laid out
-anew from the mended sources: the partition at release 1.1's outline and
-pins with release 1.2's own hooks (runs/utilization-1p2.rst), the top with
-release 1.0's flow on the new partition. Release 1.2 is not released yet:
-its release run from a clean clone is still to be made, and at a release
-the mutant bars count the design's own bench alone (Open, below).
+writes at the stated rate (runs/mends-1p2.rst, runs/seed-staging-1p2.rst,
+runs/state-reads-1p2.rst). Its RTL changes are patches 01 to 11 in
+eco/1.2, beside the locked chip bench's own patch. Both levels are laid
+out anew from the mended sources: the partition at release 1.1's die and
+pins, with a core that reaches the die's edges but at the pins, and
+release 1.2's own hooks (runs/utilization-1p2.rst,
+runs/state-reads-1p2.rst), the top with release 1.0's flow on the new
+partition. Both levels sign off in the working build (runs 72 and 75).
+Release 1.2 is not released: at a release the mutant bars count the
+design's own bench alone, which catches 23 of the partition's 30 drawn
+mutants until the chip bench takes in the chip gating bench's runs
+(Release, below).
 
 Each figure below names the run that made it (runs/README.rst): for
 release 1.0 its release run (runs 19 and 20) unless a row says otherwise,
 for release 1.1 its release run on a1c2a44 (runs 26 and 27) unless a row
-says otherwise, and for release 1.2 the working build's runs 42 to 55:
-the partition laid out from d4ef5f7 and the top from 3633cea, whose
-partition inputs equal d4ef5f7's, and its own scripts on those layouts;
-the commits after 3633cea change records, tests and sign-off
-configurations, not the layouts.
+says otherwise, and for release 1.2 the working build's runs 67 to 75:
+the partition and the top laid out from the sources of 2abc8ca (runs 67
+and 68), which a clean clone of 8956411 laid out again byte for byte, and
+its own scripts on those layouts; the commits after 2abc8ca change
+records, tests, documents and sign-off configurations, not the layouts.
 
 ## Targets and results
 
 | Target (specification) | Value | Release 1.0 | Release 1.1 | Release 1.2 (working build, mended) | Source |
 |---|---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.820 ns | partition +0.476 ns, top +0.077 ns at sign-off; flat +0.077 ns (slow), +2.515 ns (fast) | partition +0.190 ns, top +0.077 ns at sign-off; flat +0.054 ns (slow), +2.515 ns (fast) | partition +0.368 ns, top +0.091 ns at sign-off; flat +0.091 ns (slow) | sign-off slack, and flow/measure (flat) |
-| Hold, 50 ps uncertainty | >= 0 | partition +0.080 ns; top +0.052 ns (func) and +0.089 ns (shift) at the fast corner; flat +0.194 ns (slow), +0.052 ns (fast) | partition +0.076 ns; top +0.052 ns (func) and +0.089 ns (shift, scan_en free) at the fast corner; flat +0.182 ns (slow), +0.052 ns (fast) | partition +0.043 ns; top +0.065 ns (func, fast) and +0.098 ns (shift, fast); flat +0.197 ns (slow), +0.049 ns (fast) | sign-off slack, and flow/measure (flat) |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.820 ns | partition +0.476 ns, top +0.077 ns at sign-off; flat +0.077 ns (slow), +2.515 ns (fast) | partition +0.190 ns, top +0.077 ns at sign-off; flat +0.054 ns (slow), +2.515 ns (fast) | partition +0.424 ns, top +0.076 ns at sign-off; flat +0.076 ns (slow) | sign-off slack, and flow/measure (flat) |
+| Hold, 50 ps uncertainty | >= 0 | partition +0.080 ns; top +0.052 ns (func) and +0.089 ns (shift) at the fast corner; flat +0.194 ns (slow), +0.052 ns (fast) | partition +0.076 ns; top +0.052 ns (func) and +0.089 ns (shift, scan_en free) at the fast corner; flat +0.182 ns (slow), +0.052 ns (fast) | partition +0.044 ns; top +0.064 ns at sign-off (fast); flat +0.189 ns (slow), +0.047 ns (fast) | sign-off slack, and flow/measure (flat) |
 | Reports with 32 slots busy | at least 32 per ms | 32 per ms (bench run workload) | 32 per ms | 32 per ms | bench |
 | Broadcast latency | at most 4 cycles | 3 cycles, held by assertions in every bench run | the same | the same | bench (assertions in rtl/ddt_sequencer.sv, rtl/ddt_corr.sv) |
 | Satellites | 32 | 32 (ENGINES = 2) | 32 | 32 | bench; runs/size-rework.rst |
-| Cells at synthesis (estimate 112,000) | -- | 4 x 43,172 + 11,858 | 4 x 43,171 + 11,858 (the partition's ECO: 2,081 cells added, 1,703 removed) | 4 x 44,962 + 12,054 | size; the ECO's report |
-| Utilization, partition | 64% | 62.0% at placement, 63.6% after routing | 62.0% at placement (release 1.0's), 63.8% after the ECO | 62.5% at placement, 64.0% (63.96%) after routing | floorplan check |
-| Utilization, top | 62% | 58.7% at placement, 61.7% after routing (band) | 58.7% at placement, 61.7% after the ECO (band) | 59.3% at placement, 61.6% after routing (band; laid out anew) | floorplan check |
+| Cells at synthesis (estimate 112,000) | -- | 4 x 43,172 + 11,858 | 4 x 43,171 + 11,858 (the partition's ECO: 2,081 cells added, 1,703 removed) | 4 x 44,965 + 12,037 | size; the ECO's report |
+| Utilization, partition | 64% | 62.0% at placement, 63.6% after routing | 62.0% at placement (release 1.0's), 63.8% after the ECO | 62.1% at placement, 63.7% after routing, on a core that reaches the die's edges but at the pins | floorplan check |
+| Utilization, top | 62% | 58.7% at placement, 61.7% after routing (band) | 58.7% at placement, 61.7% after the ECO (band) | 59.2% at placement, 61.5% after routing (band; laid out anew) | floorplan check |
 | Plain channels | at most 40 um | centre 20.16, west 29.76, east 10.08, north and south 11.34 um | unchanged | unchanged | floorplan check |
-| Core / die area (estimate 4.2 / 6.9 mm2) | -- | 10.0 / 15.1 mm2 | unchanged (outline frozen) | unchanged (outline and pins kept) | goals (die), doc/chip_floorplan.rst |
-| Insertion delay, pad to every flop | at most 5.9 ns | 4.088 ns (slow) | 4.104 ns (slow) | 4.751 ns (slow) | flow/measure |
-| Skew within a partition / across the core domain | 0.5 / 0.8 ns | 0.161 ns / 0.229 ns (slow) | 0.180 ns / 0.245 ns (slow) | 0.231 ns / 0.659 ns (slow) | flow/measure |
-| Trunk arrival at the partition-entry gates | within 150 ps | 4 ps (slow), 3 ps (fast) | 4 ps (slow), 3 ps (fast) | 11 ps (slow), 8 ps (fast) | flow/measure |
+| Core / die area (estimate 4.2 / 6.9 mm2) | -- | 10.0 / 15.1 mm2 | unchanged (outline frozen) | unchanged (die and pins kept; the partition's core larger inside its die) | goals (die), doc/chip_floorplan.rst |
+| Insertion delay, pad to every flop | at most 5.9 ns | 4.088 ns (slow) | 4.104 ns (slow) | 4.549 ns (slow) | flow/measure |
+| Skew within a partition / across the core domain | 0.5 / 0.8 ns | 0.161 ns / 0.229 ns (slow) | 0.180 ns / 0.245 ns (slow) | 0.226 ns / 0.556 ns (slow) | flow/measure |
+| Trunk arrival at the partition-entry gates | within 150 ps | 4 ps (slow), 3 ps (fast) | 4 ps (slow), 3 ps (fast) | 2 ps (slow), 2 ps (fast) | flow/measure |
 | Gate enables | one cycle | all 15 within one cycle at both corners | the same | all 15 within one cycle at both corners | flow/measure |
-| Static IR drop (1% partition, 2% top, 3% in all) | 3% | sign-off ir passes at both levels; own grid run at an activity of 0.1, fed over any supply pad: top 1.305% VDD / 1.161% VSS, partition 0.182% / 0.195%, 1.487% / 1.356% in all | sign-off ir passes at both levels; own grid run fed at each rail's own pads: top 1.967% VDD / 1.584% VSS, partition 0.182% / 0.228%, 2.149% / 1.811% in all | partition's sign-off ir passes; own grid run fed at each rail's own pads: top 1.824% VDD / 1.688% VSS, partition 0.203% / 0.221%, 2.027% / 1.909% in all | ir, and flow/measure (own grid run) |
-| Current density | DC limits of the technology | 15.5% of the limit at worst (TopMetal2, VDD, top) | 22.6% of the limit at worst (TopMetal1, top) | 18.4% of the limit at worst (TopMetal1, top) | flow/measure |
-| Line and branch coverage | 90% | chip 99.2% / 98.0%; partition 99.1% / 97.9% | chip 99.3% / 98.3%; partition 99.3% / 98.4% | partition 99.1% / 98.4%; chip 99.5% / 98.7% | coverage |
-| Mutants (all / control) | 26 of 30 / 14 of 20 | chip 26 / 17, by the bench's own runs; partition 26 / 15 | chip 27 / 17 (90% / 85%); partition 26 / 15 (86.7% / 75.0%); runs/mutants-1p1.rst for the chip's survivors | chip 26 / 20 with the chip gating bench (25 / 15 by the locked bench alone); partition 27 / 18 with the partition rules bench (23 / 18 by the chip bench alone); extra benches do not count at a release | mutants |
-| Bench run time, all runs | under 40 s | 25.9 s for the 12 runs (top's run; 22.4 s in run 18) | 52 s for the chip's 12 runs and 58 s for the partition's 14 (release run, loaded machine); at a load of about 4, 46 s for the chip's runs and 47 s for release 1.0's unchanged bench (working build); not met | 23.6 s for the partition's 14 runs (sign-off's rtl_simulation_s), 23.9 s for the chip's 18 (working build) | bench |
+| Static IR drop (1% partition, 2% top, 3% in all) | 3% | sign-off ir passes at both levels; own grid run at an activity of 0.1, fed over any supply pad: top 1.305% VDD / 1.161% VSS, partition 0.182% / 0.195%, 1.487% / 1.356% in all | sign-off ir passes at both levels; own grid run fed at each rail's own pads: top 1.967% VDD / 1.584% VSS, partition 0.182% / 0.228%, 2.149% / 1.811% in all | sign-off ir passes at both levels (partition 0.03%, top 0.97%); own grid run at each rail's own pads: partition 0.154% / 0.150%, top 2.852% / 2.561%, 3.006% / 2.711% in all, not met (Status, Open) | ir, and flow/measure (own grid run) |
+| Current density | DC limits of the technology | 15.5% of the limit at worst (TopMetal2, VDD, top) | 22.6% of the limit at worst (TopMetal1, top) | 16.1% of the limit at worst (TopMetal1, top; own grid run of the open IR item) | flow/measure |
+| Line and branch coverage | 90% | chip 99.2% / 98.0%; partition 99.1% / 97.9% | chip 99.3% / 98.3%; partition 99.3% / 98.4% | partition 99.6% / 98.7%; chip 99.5% / 98.5% (chip bench alone) | coverage |
+| Mutants (all / control) | 26 of 30 / 14 of 20 | chip 26 / 17, by the bench's own runs; partition 26 / 15 | chip 27 / 17 (90% / 85%); partition 26 / 15 (86.7% / 75.0%); runs/mutants-1p1.rst for the chip's survivors | chip 26 / 19 with the chip gating bench (26 / 18 by the chip bench alone); partition 27 / 18 with the extra benches, and with the chip gating bench alone (23 / 18 by the chip bench alone); extra benches do not count at a release | mutants |
+| Bench run time, all runs | under 40 s | 25.9 s for the 12 runs (top's run; 22.4 s in run 18) | 52 s for the chip's 12 runs and 58 s for the partition's 14 (release run, loaded machine); at a load of about 4, 46 s for the chip's runs and 47 s for release 1.0's unchanged bench (working build); not met | 24.8 s for the chip's 12 runs with the gating part (run 75) and 22.0 s for the partition's 11 (run 72; sign-off's rtl_simulation_s) | bench |
 | Routing | 0 violations | 0 at both levels; partition drc (with the kit's extra rules) and lvs pass; top lvs and drc pass | 0 at both levels; lvs and drc pass at both levels; drc with the kit's extra rules passes at both levels (working build, `--only drc`; the top with the fill-space step that removed 901 fill shapes under the filler space; runs/release-1.1.rst) | 0 at both levels; the partition's drc with the kit's extra rules and lvs pass; the top's lvs and drc with density pass | routing, drc, lvs |
-| Power on the workload (typical corner) | -- | 248.2 mW for the chip, 54.0 mW a partition | 248.4 mW for the chip, 54.1 mW a partition | 182.85 mW for the chip (goal 216.0), 37.69 mW a partition (goal 45.9) | power |
+| Power on the workload (typical corner) | -- | 248.2 mW for the chip, 54.0 mW a partition | 248.4 mW for the chip, 54.1 mW a partition | 184.65 mW for the chip (goal 216.0), 38.08 mW a partition (goal 45.9) | power |
 
 ## Status
 
@@ -165,96 +171,112 @@ Release 1.1, closed (runs/release-1.1.rst):
 - release 1.0 still builds and signs off by its own target: `make signoff-1.0 SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone of 6537076 gave SIGNOFF PASS at both levels with the same final DEFs (runs/release-1.0.rst).
 
 Release 1.2, closed in the working build (runs/release-1.2.rst for the
-power changes, runs/mends-1p2.rst and runs/seed-staging-1p2.rst for the
-mends, runs/utilization-1p2.rst, runs/mutants-1p2.rst):
+power changes, runs/mends-1p2.rst, runs/seed-staging-1p2.rst and
+runs/state-reads-1p2.rst for the mends and the last layouts,
+runs/utilization-1p2.rst, runs/mutants-1p2.rst):
 
 - the power breakdown of release 1.1's partition by group, unit and clock
   tree share, by an own script that reproduces sign-off's power_mw
   (flow/power/breakdown.py, runs/power-1p2.rst);
 - release 1.2's RTL as patches in eco/1.2 on a copy of release 1.1's
-  sources (`make eco12-src`), with the locked bench, model and cases
-  unchanged: the power changes (01 to 03), and the mends of seed loads at
-  their start block (04), record rates after their own pass's update
-  (05), the local slot at three engines (06), three assertions that
-  stopped simulations on allowed input (07), status words of one block
-  (08), and the seed staging and window schedule (09: bc_slot names the
-  next pass between passes, a seed bank of its own at three engines, and
-  a shorter window for loading passes);
+  sources (`make eco12-src`), with the model and cases unchanged and the
+  locked chip bench's own patch (its gating part) applied after them: the
+  power changes (01 to 03), and the mends of seed loads at their start
+  block (04), record rates after their own pass's update (05), the local
+  slot at three engines (06), three assertions that stopped simulations
+  on allowed input (07), status words of one block (08), the seed staging
+  and window schedule (09: bc_slot names the next pass between passes, a
+  seed bank of its own at three engines, a shorter window for loading
+  passes), the slot state reads of a window that ends a direct interval
+  (10: seed sets committed ahead load on time at two engines beside the
+  heaviest windows and full-rate writes), and the first-read assertion at
+  a capture reset (11);
 - the review of the power changes and of the mends (doc/design_review.rst,
-  Release 1.2 power changes and Release 1.2 mends), and the interface note
-  and specification brought to what the design does, with the seed-load
-  leads (60 cycles, 50 at three engines) and the one exception at two
-  engines;
+  Release 1.2 power changes and Release 1.2 mends, rows 1 to 13), and the
+  interface note and specification brought to what the design does, with
+  the seed-load leads (60 cycles, 50 at three engines) at every allowed
+  ENGINES;
 - release 1.2's unit benches (`make unit-1p2`): the partition rules bench
   at one to three engines (seed loads at the least pass spacing, after a
-  partition reset and under configuration writes at the stated rate, the
-  COMMIT lead, record rates, slot numbers, resets, test mode, the write
-  rate, writes around a pass start, powers after a load, scan order), the
-  chip rules bench at the pins (status words, seed loads by packet, a set
-  loaded after an array reset, with the sequencer's bc_slot rule checked
-  before every pass), the chip gating bench (stopped engines, a load beside
-  running slots), each case seen to fail before its mend or on its
-  mutant; the lock-step bench of the power patches against release 1.1,
-  the noise-field bench and the engine bench, each with its planted
-  faults;
+  partition reset, under configuration writes at the stated rate and
+  beside the heaviest windows, the COMMIT lead, record rates, slot
+  numbers, resets, test mode, the write rate, writes around a pass start,
+  powers after a load, scan order), the chip rules bench (status words,
+  seed loads by packet, a set loaded after an array reset, capture resets
+  aimed at a pass's first read in both modes), the chip gating bench at
+  the pins (stopped engines, a load beside running slots, scan order,
+  start blocks over all 24 bits, slip counts, powers after a reload),
+  each case seen to fail before its mend or on its mutant; the lock-step
+  bench of the power patches against release 1.1, the noise-field bench
+  and the engine bench, each with its planted faults;
 - the partition's utilization: unloaded tie cells removed, the clock gates
   of each enable joined, the reset and test_mode given trees by location,
-  in release 1.2's own hooks; 62.5% placed and 64.0% routed (run 42);
-- both levels laid out anew: the partition from d4ef5f7 at release 1.1's
-  outline and pins (run 42), the top from 3633cea with release 1.0's
-  flow, release 1.1's shift constraints, release 1.2's functional
-  constraints and three more delay cells ahead of its own tree (run 53;
-  with the partition's joined clock gates the top of run 43 left a
-  core-domain skew of 0.965 ns, now 0.659 ns);
+  and a core that reaches the die's north, east and west edges; 62.1%
+  placed and 63.7% routed (run 67);
+- both levels laid out anew from the sources of 2abc8ca: the partition at
+  release 1.1's die and pins (run 67), the top with release 1.0's flow,
+  release 1.1's shift constraints, release 1.2's functional constraints
+  and ten delay cells ahead of its own tree (run 68); a clean clone of
+  8956411 laid both out again with the same final DEF and GDS;
 - sign-off of both levels in the working build: the partition's whole run
-  52 gave SIGNOFF PASS (32 checks, among them frozen, drc with the kit's
-  extra rules, lvs, slack, power 37.69 mW against a goal of 45.9 mW, ir,
-  gatesim, mutants, faults and record against run 47's figures); the
-  top's whole run 54 passed 30 checks (frozen, crossings, slack, power
-  182.85 mW against 216.0 mW, gatesim, ir, lvs, drc with density,
-  mutants, goals among them) and failed levels alone, which read run 47's
-  failed report; run 55, levels alone, then passed against run 52;
-- mutants with the extra benches (runs 49 and 50): the chip 26 of 30 and
-  control 20 of 20, its survivors 11, 28 and 30 proved equal to the
-  design and 24 argued; the partition 27 of 30 and control 18 of 20, its
-  survivors 15, 26, 28, 90 and 94 explained in runs/mutants-1p2.rst;
+  72 gave SIGNOFF PASS (31 checks, among them frozen with the core
+  excepted, drc with the kit's extra rules, lvs, slack, power 38.08 mW
+  against a goal of 45.9 mW, ir, gatesim, mutants, coverage and faults),
+  and the top's whole run 75 gave SIGNOFF PASS (31 checks, among them
+  frozen, crossings, slack, power 184.65 mW against 216.0 mW, gatesim, ir,
+  lvs, drc with density, mutants, coverage, levels against run 72's
+  report, and goals);
+- mutants on the final RTL (runs 59, 69 and 71): the chip 26 of 30 and
+  control 19 of 20 with the chip gating bench, 26 and 18 by the chip bench
+  alone; the partition 27 of 30 and control 18 of 20 with the extra
+  benches, and the same with the chip gating bench alone at the chip's
+  pins, 23 and 18 by the chip bench alone; survivors explained in
+  runs/mutants-1p2.rst;
 - the own scripts on these layouts: model tests, four-state simulation,
   unit benches, floorplan check, scan shift simulation through all eight
   chains and the equivalence of both 1.2 netlists with the 1.2 RTL;
-  clock measurements (insertion 4.751 ns, skews 0.231 and 0.659 ns, trunk
-  spread 11 ps, the 15 gate enables), flat timing (+0.091 ns setup at the
-  slow corner, +0.049 ns hold at the fast), the static drop at each
-  rail's own pads (2.027% VDD, 1.909% VSS in all) and current density
-  (18.4%) on the layouts of runs 42 and 53;
+  clock measurements (insertion 4.549 ns, skews 0.226 and 0.556 ns, trunk
+  spread 2 ps, the 15 gate enables) and flat timing (+0.076 ns setup at
+  the slow corner, +0.047 ns hold at the fast) on the layouts of runs 67
+  and 68;
 - GDS streams repeat byte for byte; releases 1.0 and 1.1 still build, their
   final DEFs equal to their records (runs/release-1.2.rst).
 
 Open:
 
-- release 1.2's release run from a clean clone (`make signoff
-  SIGNOFF_FLAGS=--release THREADS=8`), its hand-off views (`make
-  handoff-1p2`, not written in the working build), record and the tag
-  v1.2. At a release the mutant bars count the design's own bench alone,
-  which catches 25 of 30 at the chip and 23 of 30 at the partition; the
-  chip bench is locked, and the runs that catch the rest (the chip gating
-  bench's engine_stop and load_beside) have to be taken into it by its
-  holder;
-- no single whole run of the top passes yet: run 54 failed levels alone,
-  and levels passed in run 55 on its own;
+- release 1.2's release run. At a release the mutant bars count the
+  design's own bench alone, which catches 26 of 30 at the chip and 23 of
+  30 at the partition. The chip bench is locked; with the chip gating
+  bench's scan_order, start_bits, slip_count and reload_powers runs taken
+  into it, as its engine_stop and load_beside runs were, the partition
+  reaches 27 of 30 (run 71). The release run from a clean clone of 8956411
+  (run 76) is described under Release. No tag v1.2 is made;
 - the chip's drc with the partitions drawn in (signoff/ddt_chip_1p2_drc.toml)
   stays pending with its 'tool:' reason. Run again with sign-off 1.6d on
-  release 1.2's GDS of run 43, both decks ran to the end (run 51): every
-  rule passed but metal1_pin_Offgrid, with 2,048 markers in the kit
-  memory's own GDS inside the partitions; the chip's density rules and its
-  whole-run drc with the partitions boxed pass;
-- weaknesses in doc/design_review.rst: at two engines a set can load a
-  block late when both windows of the pass before carry a direct and a lag
-  epoch and configuration writes come at the full rate; the configuration
-  write rate rests on simulation; status word 0's lost bits are live; and
-  from earlier releases the translated noise field's Gold
-  cross-correlation (a limit), the direct noise field's saturation at a
-  low DSHIFT, blocks left out after an ADC clock restarts, and five north
-  and south pad paths routed round the partitions;
+  the GDS of run 68 (run 73), every rule passed but metal1_pin_Offgrid,
+  with 2,048 markers in the kit memory's own GDS inside the partitions;
+  the chip's density rules and its whole-run drc with the partitions
+  boxed pass;
+- the own static-drop run on runs 67 and 68 misses its limit: 3.006% VDD
+  in all (top 2.852%, partition 0.154%), over 3%, and the top's share over
+  2%. Its worst node is each partition's supply terminal, which the grid
+  analysis now places at the partition's centre on Metal1, since the
+  partition's abstract carries VDD and VSS pins on Metal1 and Metal5 at
+  the die edges that its core reaches; the top's own cells see at most
+  1.627%. Sign-off's ir passes at both levels. Neither taking the
+  partition's supply shapes back from its die edges nor reading its drop
+  at its TopMetal1 pins was done, so `make measure-1p2`, and with it the
+  end of `make signoff`, fails (runs/state-reads-1p2.rst);
+- weaknesses in doc/design_review.rst: at two engines the staging margin
+  beside the heaviest windows and full-rate writes is one cycle on the
+  inputs measured, not proved; the configuration write rate rests on
+  simulation; status word 0's lost bits are live; and from earlier
+  releases the translated noise field's Gold cross-correlation (a limit),
+  the direct noise field's saturation at a low DSHIFT, blocks left out
+  after an ADC clock restarts, and five north and south pad paths routed
+  round the partitions;
+- partition mutant 15 is caught by no bench, and 26, 28, 90 and 94 rest on
+  arguments (runs/mutants-1p2.rst);
 - tests/unit/track (the tracking unit's first unit bench) no longer
   builds, and no make target runs it;
 - the scripts that no release 1.2 layout needs stay in the tree outside
@@ -262,8 +284,10 @@ Open:
   run in `make signoff-1.1` (its release run was made at a1c2a44);
   release 1.2's earlier top, release 1.1's top with a timing ECO
   (`make chip-1p2-on-1p1`, `make chip-1p2-unchanged`), ran at dd54292;
-  and the partition layout of runs 34 to 38, before release 1.2's own
-  partition hooks and patch 09, builds at ec9eb81.
+  the partition layout of runs 34 to 38, before release 1.2's own
+  partition hooks and patch 09, builds at ec9eb81; and the partition
+  inside release 1.0's core, on patches 01 to 09 (runs 42 to 55), builds
+  at ec94e66.
 
 ENGINES = 1 would bring the chip to about 111,600 cells, nearest the
 specification's estimate, but it serves 16 satellites; two engines are kept
@@ -297,10 +321,19 @@ that record; its design inputs (all but runs/, doc/, this README and
 .gitignore) equal a1c2a44's. Where the tag does not travel with the
 repository, 2ba04c2 is release 1.1's release commit.
 
-Release 1.2 has no release run yet; `make signoff SIGNOFF_FLAGS=--release
-THREADS=8` from a clean clone is the next step (Status, Open). Its bars
-count the mutants of the design's own bench alone, which catches 25 of 30
-at each level, so that run would not pass as the design stands.
+Release 1.2 is not released. Its release run, `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of 8956411 (run 76), laid out
+both levels again with the same final DEFs and GDS as the working build.
+It first stopped in the scan shift simulation's build when the machine's
+disk filled; the same target, started again in the same clone with
+`SIGNOFF_FLAGS="--release -j 4" THREADS=4`, went on from there.
+Its partition sign-off was still running when this was written. At a release the mutant bars count the design's own bench
+alone, which catches 23 of the partition's 30 until the chip bench takes
+in the chip gating bench's runs, and `make measure-1p2` fails on the own
+static-drop limit (Status, Open), so no release run can pass as the
+repository stands. The working build's whole runs 72 and 75 sign off both
+levels, and `make handoff-1p2` wrote the hand-off views from them
+(build/handoff, MANIFEST.json with both verdicts).
 
 ## Hand-off views
 
@@ -348,13 +381,11 @@ the placed and routed DEFs, sign-off's checks of the routed layouts
 (placement, macros, grid, routing, antenna, slack, constrained, sdc,
 exceptions, clocks) with the 1.2 configurations, and the equivalence
 check of both final netlists with release 1.2's RTL. Release 1.0's
-layouts are no longer built in CI. `make ci THREADS=4` on a clean clone
-of 914805e, pinned to four cores of a machine that other runs loaded,
-passed in 47 minutes: the function side took 46 (the partition's mutants
-18 and the top's 21), the layout side 19. `.ci/run` on a clean clone of f6bc7c5
-passed in 84 minutes, on four cores beside three sign-off runs: the
-partition's mutants at 28 of 30 through the extra bench, the top's at 25
-of 30 as the pending row lists (SIGNOFF PARTIAL, open: mutants). `make pad-table` writes the pad
+layouts are no longer built in CI. `.ci/run` on a clean clone of
+10671bb passed in 50 minutes, pinned to five cores beside two sign-off
+runs: function checks exit 0 (the partition's mutants with the partition
+rules and chip gating benches, the top's with the chip gating bench) and
+layout exit 0. `make pad-table` writes the pad
 table of the integration notes.
 
 `make signoff` signs off release 1.2 from a clean checkout. It builds
