@@ -192,3 +192,18 @@ Sign-off's ir check passes at both levels (the top's VDD 0.97%, VSS
 0.70% in its own analysis). Taking the partition's supply shapes back
 from its die edges, or reading the partition's drop at its TopMetal1
 pins, was not done; the miss stays open.
+
+Hand-off views
+--------------
+
+``make handoff-1p2`` at 1cd8059 wrote 12 views a level to build/handoff
+from the databases that runs 72 and 75 read, with MANIFEST.json naming
+both verdicts (PASS) and the sources unchanged since those runs. The GDS
+files are those of runs 67 and 68 and of the clean clone of 8956411:
+
+============  ====================================================================
+GDS           SHA-256
+============  ====================================================================
+ddt_corr.gds  bc0e7730532b6a8f9044629287951f16b8cf1e7c475f9987df91004662a46476
+ddt_chip.gds  7954b9cf3a4af936c4a67bae0f5de74ba7ef2d92e0f070a1a78fe265475f159e
+============  ====================================================================
