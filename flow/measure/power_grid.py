@@ -208,7 +208,7 @@ def read_summary(folder):
                 if not match:
                     raise MeasureError(f'{path}: cannot read the line {line.strip()}')
                 nets.append((match.group(1), match.group(2) == 'GROUND', int(match.group(4)), match.group(5)))
-            elif words[0] in ('activity', 'block_power', 'total_power', 'pad_power', 'feed', 'fed'):
+            elif words[0] in ('activity', 'block_power', 'block_supply', 'total_power', 'pad_power', 'feed', 'fed'):
                 notes.append(line.strip())
             else:
                 raise MeasureError(f'{path}: cannot read the line {line.strip()}')

@@ -29,6 +29,36 @@ foreach lib [grid_env MEASURE_LIBS] {
     read_liberty [grid_file $lib]
 }
 read_db [grid_file [grid_env MEASURE_DB]]
+
+# SUPPLY PINS OF HARDENED BLOCKS
+# A block whose abstract also carries supply pins on low metal at its edges
+# takes a copy whose supply pins are those that the top's grid feeds
+# (flow/measure/supply_lef.py). The analysis gives each instance one node at
+# the centre of its lowest pin layer, which for pins on Metal1 at the edges
+# lies in the middle of the block, joined to the grid only through the
+# analysis' own model of the pins.
+set supply_swaps {}
+if {[info exists ::env(MEASURE_BLOCK_SUPPLY_LEF)]} {
+    foreach {master lef} $::env(MEASURE_BLOCK_SUPPLY_LEF) {
+        read_lef [grid_file $lef]
+        set supply_master [[ord::get_db] findMaster ${master}_supply]
+        if {$supply_master eq "NULL"} {
+            grid_fail "no ${master}_supply in $lef"
+        }
+        set count 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ne $master} continue
+            if {![$inst swapMaster $supply_master]} {
+                grid_fail "[$inst getName] does not take ${master}_supply"
+            }
+            incr count
+        }
+        if {$count == 0} {
+            grid_fail "no instance of $master for its supply pins"
+        }
+        lappend supply_swaps "$master fed at the supply pins of $lef x $count"
+    }
+}
 set ::clock_tree_built [grid_env MEASURE_TREE_BUILT 1]
 read_sdc [grid_file [grid_env MEASURE_SDC]]
 if {$::clock_tree_built} {
@@ -63,7 +93,7 @@ if {[info exists ::env(MEASURE_BLOCK_POWER)]} {
         }
         set count 0
         foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] eq $master} {
+            if {[[$inst getMaster] getName] in [list $master ${master}_supply]} {
                 set_pdnsim_inst_power -inst [$inst getName] -power $watts
                 incr count
             }
@@ -289,6 +319,9 @@ puts $summary "design [$block getName]"
 puts $summary "activity $activity"
 puts $summary "total_power $total W"
 puts $summary "pad_power $pad_total W of $pad_count pad cells, not drawn from the core nets"
+foreach entry $supply_swaps {
+    puts $summary "block_supply $entry"
+}
 foreach entry $block_power {
     puts $summary "block_power $entry"
 }
