@@ -123,12 +123,22 @@ measure-corr-ir:
 		|| { tail -5 $(MEASURE_BUILD)/grid_corr.log; exit 1; }
 	$(MEASURE_CHECK_GRID) --report $(MEASURE_BUILD)/ir_corr.rpt $(MEASURE_BUILD)/grid_corr
 
+# The partition is fed at its TopMetal1 straps. Where its abstract also has
+# supply pins on lower metal at its edges, which no top shape meets, the
+# grid analysis takes a copy of the abstract and of its typical view with
+# the TopMetal1 pins alone, under the name ddt_corr_supply.
 measure-ir: measure-corr-ir
+	python3 $(MEASURE_SCRIPTS)/supply_lef.py $(MEASURE_CORR_VIEWS)/ddt_corr.lef ddt_corr TopMetal1 VDD,VSS \
+		ddt_corr_supply $(MEASURE_BUILD)/ddt_corr_supply.lef
+	sed -e 's/^library (ddt_corr_typ)/library (ddt_corr_supply_typ)/' -e 's/^  cell ("ddt_corr")/  cell ("ddt_corr_supply")/' \
+		$(MEASURE_CORR_VIEWS)/ddt_corr_typ.lib > $(MEASURE_BUILD)/ddt_corr_supply_typ.lib
+	grep -q 'cell ("ddt_corr_supply")' $(MEASURE_BUILD)/ddt_corr_supply_typ.lib
 	env $(MEASURE_GRID_COMMON) MEASURE_OUT=$(MEASURE_BUILD)/grid_chip MEASURE_DB=$(MEASURE_CHIP_DB) \
 		MEASURE_SPEF="$(filter-out none,$(MEASURE_CHIP_SPEF_typ))" MEASURE_SDC=$(CHIP_SDC) \
-		MEASURE_LIBS="$(call measure_chip_libs,typ) $(MEASURE_CORR_VIEWS)/ddt_corr_typ.lib" MEASURE_FEED=pads \
+		MEASURE_LIBS="$(call measure_chip_libs,typ) $(MEASURE_BUILD)/ddt_corr_supply_typ.lib" MEASURE_FEED=pads \
 		MEASURE_SUPPLY_PADS="$(MEASURE_SUPPLY_PADS)" \
 		MEASURE_TREE_BUILT=$(MEASURE_CHIP_TREE_BUILT) \
+		MEASURE_BLOCK_SUPPLY_LEF="ddt_corr $(MEASURE_BUILD)/ddt_corr_supply.lef" \
 		MEASURE_BLOCK_POWER="ddt_corr $$(awk '/^total_power/ {print $$2}' $(MEASURE_BUILD)/grid_corr/summary.txt)" \
 		$(MEASURE_LAYOUT) $(MEASURE_SCRIPTS)/power_grid.tcl > $(MEASURE_BUILD)/grid_chip.log 2>&1 \
 		|| { tail -5 $(MEASURE_BUILD)/grid_chip.log; exit 1; }
