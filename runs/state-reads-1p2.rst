@@ -172,26 +172,30 @@ gate enables within one cycle             all 15, both corners
 flat setup, slow / fast                   +0.076 ns / +2.537 ns
 flat hold, slow / fast                    +0.189 ns / +0.047 ns
 static drop, partition (own grid run)     0.154% VDD, 0.150% VSS
-static drop, top (own grid run)           2.852% VDD, 2.561% VSS
+static drop, top (own grid run)           1.627% VDD, 1.412% VSS
+static drop in all                        1.781% VDD, 1.562% VSS
+current density, worst                    16.1% (TopMetal1, top)
 ========================================  ===========================
 
-The own static-drop run now fails its rail limit: 3.006% VDD in all,
-over 3%, and the top's share over its 2%. The worst node of each
-partition's VDD is the partition's own terminal, which the grid analysis
-places at the centre of the partition on Metal1 (1.16577 V for u_corr1 at
-2757.53, 2746.39), where the earlier abstract put it on TopMetal1. Since
-the core reaches the die's edges, the partition's abstract carries VDD
-and VSS pins on Metal1 (the row rails, 304 and 306 shapes) and Metal5 at
-its east and west edges, and the analysis joins them to the TopMetal1
-pins through 7,190 connections of its own model; the top's own cells see
-at most 1.627% (clk_trunk_6, 1.180473 V). The own script needed one
-change to run on these grids: a connection between layers whose two ends
-lie inside a partition is left to the partition's own run, as wires
-there already were (flow/measure/power_grid.py).
-Sign-off's ir check passes at both levels (the top's VDD 0.97%, VSS
-0.70% in its own analysis). Taking the partition's supply shapes back
-from its die edges, or reading the partition's drop at its TopMetal1
-pins, was not done; the miss stays open.
+The first own static-drop run on these layouts failed its rail limit:
+3.006% VDD in all (top 2.852%), over 3%. Its worst node was each
+partition's own supply terminal, which the grid analysis places at the
+centre of the partition on Metal1 (1.16577 V for u_corr1 at 2757.53,
+2746.39). Since the core reaches the die's edges, the partition's abstract
+carries VDD and VSS pins on Metal1 (the row rails, 304 and 306 shapes)
+and Metal5 at its east and west edges, which the earlier abstract did
+not, and the analysis joined them to the TopMetal1 pins through 7,190
+connections of its own model. No top shape meets those edge pins: the
+top's Metal1 rails in the centre channel end 2.4 um from both partitions
+(1968.96 to 1984.32 um), and no top Metal5 stripe ends at a partition
+edge. The run now feeds each partition at its TopMetal1 pins, from a copy
+of its abstract and typical view with those pins alone
+(flow/measure/supply_lef.py, the partition renamed ddt_corr_supply for
+the analysis), and the script leaves connections between layers inside a
+partition to the partition's own run, as it did its wires. The top's worst
+node is then one of its own cells (clk_trunk_6, 1.180473 V): 1.627% VDD
+and 1.781% in all. Sign-off's ir check passes at both levels (the top's
+VDD 0.97%, the partition's 0.03%, in its own analysis).
 
 Hand-off views
 --------------

@@ -85,8 +85,8 @@ records, tests, documents and sign-off configurations, not the layouts.
 | Skew within a partition / across the core domain | 0.5 / 0.8 ns | 0.161 ns / 0.229 ns (slow) | 0.180 ns / 0.245 ns (slow) | 0.226 ns / 0.556 ns (slow) | flow/measure |
 | Trunk arrival at the partition-entry gates | within 150 ps | 4 ps (slow), 3 ps (fast) | 4 ps (slow), 3 ps (fast) | 2 ps (slow), 2 ps (fast) | flow/measure |
 | Gate enables | one cycle | all 15 within one cycle at both corners | the same | all 15 within one cycle at both corners | flow/measure |
-| Static IR drop (1% partition, 2% top, 3% in all) | 3% | sign-off ir passes at both levels; own grid run at an activity of 0.1, fed over any supply pad: top 1.305% VDD / 1.161% VSS, partition 0.182% / 0.195%, 1.487% / 1.356% in all | sign-off ir passes at both levels; own grid run fed at each rail's own pads: top 1.967% VDD / 1.584% VSS, partition 0.182% / 0.228%, 2.149% / 1.811% in all | sign-off ir passes at both levels (partition 0.03%, top 0.97%); own grid run at each rail's own pads: partition 0.154% / 0.150%, top 2.852% / 2.561%, 3.006% / 2.711% in all, not met (Status, Open) | ir, and flow/measure (own grid run) |
-| Current density | DC limits of the technology | 15.5% of the limit at worst (TopMetal2, VDD, top) | 22.6% of the limit at worst (TopMetal1, top) | 16.1% of the limit at worst (TopMetal1, top; own grid run of the open IR item) | flow/measure |
+| Static IR drop (1% partition, 2% top, 3% in all) | 3% | sign-off ir passes at both levels; own grid run at an activity of 0.1, fed over any supply pad: top 1.305% VDD / 1.161% VSS, partition 0.182% / 0.195%, 1.487% / 1.356% in all | sign-off ir passes at both levels; own grid run fed at each rail's own pads: top 1.967% VDD / 1.584% VSS, partition 0.182% / 0.228%, 2.149% / 1.811% in all | sign-off ir passes at both levels (partition 0.03%, top 0.97%); own grid run fed at each rail's own pads, the partitions at their TopMetal1 pins: top 1.627% VDD / 1.412% VSS, partition 0.154% / 0.150%, 1.781% / 1.562% in all | ir, and flow/measure (own grid run) |
+| Current density | DC limits of the technology | 15.5% of the limit at worst (TopMetal2, VDD, top) | 22.6% of the limit at worst (TopMetal1, top) | 16.1% of the limit at worst (TopMetal1, top) | flow/measure |
 | Line and branch coverage | 90% | chip 99.2% / 98.0%; partition 99.1% / 97.9% | chip 99.3% / 98.3%; partition 99.3% / 98.4% | partition 99.6% / 98.7%; chip 99.5% / 98.5% (chip bench alone) | coverage |
 | Mutants (all / control) | 26 of 30 / 14 of 20 | chip 26 / 17, by the bench's own runs; partition 26 / 15 | chip 27 / 17 (90% / 85%); partition 26 / 15 (86.7% / 75.0%); runs/mutants-1p1.rst for the chip's survivors | chip 26 / 19 with the chip gating bench (26 / 18 by the chip bench alone); partition 27 / 18 with the extra benches, and with the chip gating bench alone (23 / 18 by the chip bench alone); extra benches do not count at a release | mutants |
 | Bench run time, all runs | under 40 s | 25.9 s for the 12 runs (top's run; 22.4 s in run 18) | 52 s for the chip's 12 runs and 58 s for the partition's 14 (release run, loaded machine); at a load of about 4, 46 s for the chip's runs and 47 s for release 1.0's unchanged bench (working build); not met | 24.8 s for the chip's 12 runs with the gating part (run 75) and 22.0 s for the partition's 11 (run 72; sign-off's rtl_simulation_s) | bench |
@@ -236,9 +236,11 @@ runs/utilization-1p2.rst, runs/mutants-1p2.rst):
   unit benches, floorplan check, scan shift simulation through all eight
   chains and the equivalence of both 1.2 netlists with the 1.2 RTL;
   clock measurements (insertion 4.549 ns, skews 0.226 and 0.556 ns, trunk
-  spread 2 ps, the 15 gate enables) and flat timing (+0.076 ns setup at
-  the slow corner, +0.047 ns hold at the fast) on the layouts of runs 67
-  and 68;
+  spread 2 ps, the 15 gate enables), flat timing (+0.076 ns setup at the
+  slow corner, +0.047 ns hold at the fast), the static drop at each rail's
+  own pads with the partitions fed at their TopMetal1 pins (1.781% VDD,
+  1.562% VSS in all) and current density (16.1%) on the layouts of runs
+  67 and 68;
 - GDS streams repeat byte for byte; releases 1.0 and 1.1 still build, their
   final DEFs equal to their records (runs/release-1.2.rst).
 
@@ -257,16 +259,6 @@ Open:
   with 2,048 markers in the kit memory's own GDS inside the partitions;
   the chip's density rules and its whole-run drc with the partitions
   boxed pass;
-- the own static-drop run on runs 67 and 68 misses its limit: 3.006% VDD
-  in all (top 2.852%, partition 0.154%), over 3%, and the top's share over
-  2%. Its worst node is each partition's supply terminal, which the grid
-  analysis now places at the partition's centre on Metal1, since the
-  partition's abstract carries VDD and VSS pins on Metal1 and Metal5 at
-  the die edges that its core reaches; the top's own cells see at most
-  1.627%. Sign-off's ir passes at both levels. Neither taking the
-  partition's supply shapes back from its die edges nor reading its drop
-  at its TopMetal1 pins was done, so `make measure-1p2`, and with it the
-  end of `make signoff`, fails (runs/state-reads-1p2.rst);
 - weaknesses in doc/design_review.rst: at two engines the staging margin
   beside the heaviest windows and full-rate writes is one cycle on the
   inputs measured, not proved; the configuration write rate rests on
@@ -329,8 +321,7 @@ disk filled; the same target, started again in the same clone with
 `SIGNOFF_FLAGS="--release -j 4" THREADS=4`, went on from there.
 Its partition sign-off was still running when this was written. At a release the mutant bars count the design's own bench
 alone, which catches 23 of the partition's 30 until the chip bench takes
-in the chip gating bench's runs, and `make measure-1p2` fails on the own
-static-drop limit (Status, Open), so no release run can pass as the
+in the chip gating bench's runs, so no release run can pass as the
 repository stands. The working build's whole runs 72 and 75 sign off both
 levels, and `make handoff-1p2` wrote the hand-off views from them
 (build/handoff, MANIFEST.json with both verdicts).
