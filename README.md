@@ -65,7 +65,8 @@ says otherwise, and for release 1.2 the working build's runs 67 to 75:
 the partition and the top laid out from the sources of 2abc8ca (runs 67
 and 68), which a clean clone of 8956411 laid out again byte for byte, and
 its own scripts on those layouts; the commits after 2abc8ca change
-records, tests, documents and sign-off configurations, not the layouts.
+records, tests, documents, sign-off configurations and the own
+measurement scripts, not the layouts.
 
 ## Targets and results
 
