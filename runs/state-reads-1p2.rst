@@ -144,8 +144,8 @@ gave SIGNOFF PASS for the partition with 31 checks::
 
 The top's first whole run on run 68 (run 74) stopped in the mutants
 check when the machine's disk filled (``OSError(28, 'No space left on
-device')``), after 27 checks had passed; the build folders of finished
-helpers and older clones were removed, and run 75 ran the whole
+device')``), after 27 checks had passed; older build folders and clones
+were removed, and run 75 ran the whole
 configuration again (``signoff run signoff/ddt_chip_1p2.toml --record -j
 6``, 64 min) and gave SIGNOFF PASS with 31 checks, levels among them
 against run 72's report::
