@@ -942,3 +942,15 @@ leaves the memories out. A dash is a figure that the stage does not give.
      - 0 (router and drc)
      - 0.320
      - state-reads-1p2
+   * - 76
+     - both
+     - a clean clone of 8956411
+     - release run, ``make signoff SIGNOFF_FLAGS=--release``: both layouts again, DEF and GDS equal to runs 67 and 68; the first attempt stopped at the scan shift simulation's build on a full disk (37 min), the same target started again in the same clone with ``SIGNOFF_FLAGS="--release -j 4" THREADS=4`` (87 min): partition SIGNOFF FAIL, 30 passed (record 16 of 16 against run 72), mutants 23 of 30 by the chip bench alone under the release bar of 85%; lock not applicable in the clone; the top's run not reached
+     - 44,965
+     - +0.424
+     - 0
+     - +0.044
+     - --
+     - 0 (router and drc)
+     - 1.124
+     - state-reads-1p2

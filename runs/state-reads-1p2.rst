@@ -211,3 +211,29 @@ GDS           SHA-256
 ddt_corr.gds  bc0e7730532b6a8f9044629287951f16b8cf1e7c475f9987df91004662a46476
 ddt_chip.gds  7954b9cf3a4af936c4a67bae0f5de74ba7ef2d92e0f070a1a78fe265475f159e
 ============  ====================================================================
+
+Release run
+-----------
+
+Run 76 was ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+8956411. It laid out release 1.0's layouts and both release 1.2 levels
+again, with final DEFs and GDS equal to those of runs 67 and 68, and its
+model tests, four-state simulation and unit benches passed. It first
+stopped in the scan shift simulation's build when the machine's disk
+filled (37 minutes in); the same target, started again in the same clone
+with ``SIGNOFF_FLAGS="--release -j 4" THREADS=4``, went on from there (87
+minutes) and ended at the partition's sign-off::
+
+    FAIL  mutants      1 of 2 items passed, 3713 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent, 3 set aside)
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL ddt_corr_1p2 (not signed off): 30 passed; failed: mutants; not applicable: lock, rebuilt, levels
+
+At a release the chip bench alone counts, and its survivors at the
+partition are 12, 15, 17, 22, 26 and 28 of those drawn; the chip gating
+bench catches 12, 17 and 22 (and 34) at the pins, and counts once the
+chip bench takes those runs in. The clone stands outside the folder that
+holds the locked limits, so its lock check did not apply. ``make
+signoff`` stops at the first failing level, so the top's release run, the
+measurements, the equivalence checks and the hand-off of the release were
+not reached.

@@ -319,8 +319,12 @@ SIGNOFF_FLAGS=--release` from a clean clone of 8956411 (run 76), laid out
 both levels again with the same final DEFs and GDS as the working build.
 It first stopped in the scan shift simulation's build when the machine's
 disk filled; the same target, started again in the same clone with
-`SIGNOFF_FLAGS="--release -j 4" THREADS=4`, went on from there.
-Its partition sign-off was still running when this was written. At a release the mutant bars count the design's own bench
+`SIGNOFF_FLAGS="--release -j 4" THREADS=4`, went on from there and ended
+at the partition's sign-off: SIGNOFF FAIL, 30 checks passed (record
+among them, against run 72's figures) and mutants failed, 23 of 30 by the
+chip bench alone under the release bar of 85%. The clone stood outside
+the folder with the locked limits, so its lock check did not apply, and
+the top's release run was not reached (runs/state-reads-1p2.rst). At a release the mutant bars count the design's own bench
 alone, which catches 23 of the partition's 30 until the chip bench takes
 in the chip gating bench's runs, so no release run can pass as the
 repository stands. The working build's whole runs 72 and 75 sign off both
