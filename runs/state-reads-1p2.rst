@@ -230,8 +230,8 @@ minutes) and ended at the partition's sign-off::
     SIGNOFF FAIL ddt_corr_1p2 (not signed off): 30 passed; failed: mutants; not applicable: lock, rebuilt, levels
 
 At a release the chip bench alone counts, and its survivors at the
-partition are 12, 15, 17, 22, 26 and 28 of those drawn; the chip gating
-bench catches 12, 17 and 22 (and 34) at the pins, and counts once the
+partition are 12, 15, 17, 22, 26, 28 and 34 of those drawn; the chip
+gating bench catches 12, 17, 22 and 34 at the pins, and counts once the
 chip bench takes those runs in. The clone stands outside the folder that
 holds the locked limits, so its lock check did not apply. ``make
 signoff`` stops at the first failing level, so the top's release run, the
